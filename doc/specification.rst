@@ -1,0 +1,296 @@
+Indigirka-SPS specification
+===========================
+
+Indigirka-SPS is the single-pulse search block of the FRB search chip. It takes
+dedispersed rows from the dedisperser, forms boxcar sums at several widths,
+normalizes them against a running median and MAD, flags hits, groups the hits
+into clusters by friends-of-friends, and sends each closed cluster to the
+formatter as one 128-bit record. It is one hardened level, ``sps``, with top
+module ``sps_top``, built on IHP SG13G2 for a 130 MHz core clock.
+
+The ports, registers and handshakes are in the interface note, which this
+document does not repeat. The reference model in ``model/`` follows this
+document to the bit.
+
+Throughput
+----------
+
+A row is one header beat and 264 data beats. We need 64 beams by 4,096 DM
+trials every 2,048 x 327.68 us = 671.09 ms, which is 390,625 rows/s, or 332.8
+core cycles per row at 130 MHz. A row costs 265 cycles without stalls, so 67
+cycles per row (20%) are left for merge stalls and backpressure.
+
+- The figure is ``FIGURE row_cycles N`` from the workload run of the testbench:
+  core cycles from the first header taken to the last beat taken, divided by the
+  number of rows and rounded up. The bar is N <= 332.
+- The clusterer takes one hit per cycle, plus one cycle for each extra label in
+  a merge. A row with more hits than its free cycles stalls the input for the
+  excess. Stored rows are read two hits per cycle, so a dense row costs nothing
+  in later rows.
+
+The workload has 32 rows over two beams (16 DM trials each, one time block)
+with Gaussian-like noise of mean 1,000 and standard deviation about 30 counts,
+four dispersed pulses that cross several trials, RFI bursts that raise all
+lanes for 8 to 40 samples, and one dense row in which a broad burst gives 512
+or more hits. The settings are K = 4.0, median step 9 and MAD step 7, with the
+initial median and MAD set near the noise of one sample (INIT_M = 1,000 x 512,
+INIT_D = 20 x 512). It averages at least 64 hits per row. The case generator prints the hit
+counts that it produced, and the same run gives the activity for power.
+
+Data path
+---------
+
+Data moves west to east through these units. Each advances one beat or one hit
+per cycle when the next unit can take it.
+
+=============  ==================  ==========================================================
+unit           module              function
+=============  ==================  ==========================================================
+ingress        sps_ingress         input flops, skid buffer, header decode, beat count, checks
+prefix sum     sps_prefix_sum      8-lane prefix plus carry, 23-bit modular sums
+boxcar         sps_boxcar          history of 8 beats of sums, B = S[n] - S[n-W]
+normalizer     sps_normalizer      median and MAD per width, thresholds, beam save and load
+width stats    sps_width_stats     one width's median, MAD and threshold loops
+hit extractor  sps_hit_extract     two flagged (lane, width) pairs per cycle into a hit queue
+S/N divider    sps_snr_divide      (B - m) / d as unsigned 8.8, one hit per cycle
+clusterer      sps_clusterer       window, label merge, hit lists, cluster table, closure
+output FIFO    sps_output_fifo     256 records, output register and skid buffer
+register port  sps_register_port   reg_clk front end and four-phase crossing
+register file  sps_register_file   registers and counters in the core domain
+=============  ==================  ==========================================================
+
+Wrappers hold every cell that is not plain logic: ``sps_sram_1p256x64``,
+``sps_sram_2p256x32``, ``sps_sram_1p512x64``, ``sps_clock_gate``
+(sg13g2_slgcp_1), ``sps_sync`` (two flops) and ``sps_reset_sync``.
+
+Row sequencing
+~~~~~~~~~~~~~~
+
+The ingress numbers the data beats of a row from 0. Beats 0 to 7 are the
+lead-in, and beats 8 to 263 are data beats 0 to 255 of the row, carrying
+samples 0 to 2047. Only data beats update the statistics and give hits.
+
+Within a row the units downstream of the ingress advance only when a beat
+enters, so a pause of ``dd_valid`` freezes them. After the last beat of a row,
+and only then, they advance with empty beats until the row has left them. A
+row's beats therefore stand next to each other in every pipeline, and every
+result below depends only on the data and the settings, never on input timing.
+
+Prefix sum and boxcars
+~~~~~~~~~~~~~~~~~~~~~~
+
+The prefix sum restarts at each header. With x[k] the sample at time k (from
+-64), S[n] = x[-64] + ... + x[n] modulo 2^23. Width k of N (``WIDTH_COUNT``) is
+W_k = round(64^(k/(N-1))):
+
+=====  =======================================
+N      widths in samples
+=====  =======================================
+8      1, 2, 3, 6, 11, 20, 35, 64 (planned)
+7      1, 2, 4, 8, 16, 32, 64
+6      1, 2, 5, 12, 28, 64
+5      1, 3, 8, 23, 64
+4      1, 4, 16, 64
+=====  =======================================
+
+The boxcar at time n and width W is B = S[n] - S[n-W] modulo 2^23, read as a
+signed 23-bit number. With unsigned 16-bit samples B lies in 0 to 4,194,240,
+so it never wraps. A hit at time n covers samples n-W+1 to n.
+
+Normalizer
+~~~~~~~~~~
+
+Each width keeps a median m and a MAD d, both unsigned 31-bit fixed point with
+9 fraction bits. Write X = B x 512 for a boxcar in the same units. For each data
+beat j of a row (j = 0 to 255) and each width, with m(j-1) and d(j-1) the values
+after beat j-1, and the eight lanes i = 0 to 7:
+
+- c = sum over i of sign(X_i - m(j-1)), from -8 to 8.
+- m(j) = clamp(m(j-1) + c x 2^MSTEP, 0, 2^31 - 1).
+- e_i = abs(X_i - m(j-1)).
+- c' = sum over i of sign(e_i - d(j-1)).
+- d(j) = clamp(d(j-1) + c' x 2^DSTEP, 512, 2^31 - 1).
+- T(j) = floor(K x d(j-3) / 8).
+- Lane i is a hit at this width when X_i - m(j-1) > T(j).
+
+Here m(-1) and d(-1), d(-2) and d(-3) are the values at the start of the row.
+The median loop compares, counts, adds and registers in one cycle, and the
+deviations e_i are formed in the same stage from the same m and compared with d
+one stage later. The threshold T is formed from the registered d by one small
+multiplier per width in a stage of its own, which is why it lags d by two beats.
+K, MSTEP and DSTEP are the copies taken at the row's header.
+
+The values at the start of a row are those after the last beat of the previous
+row of the same beam. At a beam change the old beam's m and d of every width are
+written to STATS and the new beam's are read, or set from INIT_M and INIT_D
+when the new beam has not been current since reset. Width k then starts from
+m = min(INIT_M x W_k, 2^31 - 1) and d = min(max(INIT_D x W_k, 512), 2^31 - 1),
+since the sum of W samples scales the baseline by W. A 64-bit valid vector,
+cleared by reset, records which beams have been saved. Reset leaves no beam
+current, so the first header after reset always loads and saves nothing.
+
+S/N and hit order
+~~~~~~~~~~~~~~~~~
+
+A hit at time t = 8j + i, width index w, has
+
+    snr = min(65535, floor((X_i - m(j-1)) x 256 / d(j-3)))
+
+which is unsigned 8.8. The hits of a beat are taken in (time, width) order:
+lane 0 widths 0 to N-1, then lane 1, and so on. So the hits of a row arrive at
+the clusterer in (time, width) order, and the rows arrive in the order taken.
+
+Clusterer
+~~~~~~~~~
+
+A hit (D, t, w) is a friend of an earlier hit (D', t', w') of the same beam and
+time block when
+
+- abs(t - t') <= LINK_TIME,
+- abs(w - w') <= LINK_WIDTH, and
+- the rows are the same, or the earlier hit's row is stored and
+  1 <= (D - D') mod 4096 <= LINK_DM,
+
+where D is the DM trial from the header. The clusters are the sets of hits
+joined by chains of friends (friends-of-friends). The clusterer keeps the hit
+lists of the current row and the four rows before it, and a hit can only link to
+a hit in these.
+
+Labels. Each open cluster has a root label from 0 to 255. A label map of 256
+entries points every label in use straight at its root. The clusterer takes the
+hits one at a time in arrival order and finds the roots of all earlier friends:
+
+- No friend: the hit takes the lowest free label L, which becomes a root with
+  map[L] = L. With no free label the hit is dropped, counted in DROPPED, and
+  neither stored nor linked.
+- Friends of one root: the hit joins that cluster.
+- Friends of several roots: they merge into the lowest root. Every map entry that
+  pointed at another of the roots then points at the lowest. The merged labels
+  stay in use until their root closes. Each extra root costs one stall cycle.
+
+The hit is then stored in the current row's hit list with its root label, unless
+the row already has 512 stored hits, in which case it is counted in UNSTORED and
+only the current row can link to it.
+
+Cluster table. Each root has an entry with the lowest and highest DM, time and
+width of its hits, the peak hit and the hit count. A hit widens the box, may
+become the peak and adds one to the count. A merge combines the entries.
+
+Ages and closure. Each root has an age from 0 to 7. A hit that joins or forms a
+cluster sets the root's age to 0, as does a merge for the surviving root. At
+every header, before any hit of the new row is taken:
+
+1. If the header is the first after reset, a beam change or the end of a time
+   block, every root is closed (cause 1 or 2), every stored row is marked empty
+   and the LINK copy is taken. Otherwise every root's age goes up by one (held at
+   7), and each root whose age is then above LINK_DM is closed (cause 0).
+2. The current row's hit list becomes the first previous row, and so on, and the
+   oldest is dropped.
+
+A flush does step 1 with cause 3 at its place between rows. A closed root gives
+one record, and it and every label that points at it become free. Roots close in
+ascending label order, and all closures of a header or flush are done before the
+next hit is taken.
+
+Record order. Records reach the output in the order of closure: header by
+header and flush by flush as they were taken, and within one of them in
+ascending root label. This order follows from the data and the settings alone.
+
+Window. The clusterer keeps the hits near the current one as runs rather than
+single hits. For each of the five rows and each width it holds up to two runs
+(first time, last time, label). Hits of one width in one row that lie within
+LINK_TIME of each other are friends, so a run belongs to one cluster, and a hit
+at time t has a friend in a run exactly when t lies within [first - LINK_TIME,
+last + LINK_TIME]. Two runs per width cover every span of 2 x LINK_TIME + 1
+samples, so the window is exact. Stored rows are read two hits per cycle ahead
+of the current hit by LINK_TIME, and a third run of one width waits until the
+oldest has left the window. A merge renames every copy of the merged roots in
+the same cycle: window entries, map entries and every entry being written into
+the window, so that in the next cycle no copy of a merged root is left.
+
+Memories
+--------
+
+==========  ===============================  =====  ==============================================
+name        macro                            count  use
+==========  ===============================  =====  ==============================================
+ROW0-ROW9   RM_IHPSG13_1P_256x64_c2_bm_bist  10     hit lists, two per row slot (even and odd hits):
+                                                    time 11, width 3, S/N 16, label 8 bits
+CT0-CT3     RM_IHPSG13_2P_256x32_c2_bm_bist  4      cluster table, 256 x 128 bits
+FIFO0-3     RM_IHPSG13_2P_256x32_c2_bm_bist  4      output FIFO, 256 x 128 bits
+STATS       RM_IHPSG13_1P_512x64_c2_bm_bist  1      m and d per beam and width, address beam x 8 + width
+==========  ===============================  =====  ==============================================
+
+Every SRAM output goes straight into a flop placed beside the macro. STATS is
+read in two cycles: its data leaves 0.72 ns after its access time, uncertainty
+and derate, so the controller keeps the cycle after a read idle, the
+constraints carry a multicycle of 2 from its clock pin, and the testbench
+asserts the idle cycle. A_DLY and B_DLY are tied to 1, BIST inputs to 0 and bit
+masks to all ones.
+
+Clocks, resets and modes
+------------------------
+
+=====  =========  ==========================  ==========
+clock  port       func                        shift
+=====  =========  ==========================  ==========
+core   clk        7.692 ns (130 MHz)          40 ns
+reg    reg_clk    20 ns, asynchronous to clk  40 ns
+=====  =========  ==========================  ==========
+
+- Uncertainty is 0.23 ns for setup and 0.05 ns for hold on every clock in both
+  modes. Timing uses 5% OCV on cells and nets at the slow corner (1.08 V, 125 C,
+  maximum RC) and the fast corner (1.32 V, -40 C, minimum RC).
+- Modes are ``func`` (test_mode = 0, scan_en = 0) and ``shift`` (test_mode = 1,
+  scan_en = 1), set by case analysis.
+- Crossings are bounded by set_max_delay of at most one core period with
+  set_false_path -hold. The register port crosses by a four-phase handshake:
+  the request is synchronized into ``clk``, address and data are held stable by
+  the front end and qualified by it, and the acknowledge is synchronized back.
+- In the register port front end only the request flop is reset by reg_rst_n.
+  Address, write and data flops have no reset, so a request cut by reg_rst_n
+  after the core has seen it still lands whole. rst_n also clears the reg_clk
+  side's request and acknowledge state (released in reg_clk), so reg_ack cannot
+  report an access that a core reset erased.
+- Clock gates stop the normalizer and the clusterer between rows. Their test
+  enable is scan_en.
+- Full scan uses 16 chains on clk and one on reg_clk, balanced within 10%,
+  never crossing a clock domain and never ending on a synchronizer's first
+  stage. test_mode bypasses the reset synchronizers.
+
+Port budgets
+~~~~~~~~~~~~
+
+=============  ====  =====================  ======================
+interface      edge  revision A             revision B
+=============  ====  =====================  ======================
+dd_* in        west  3.1 ns input delay     3.85 ns input delay
+cand_* out     east  3.5 ns output delay    north, 4.2 ns
+reg_*          south 9 ns each way of 20    9 ns each way of 20
+scan           south 10 ns each way of 40   10 ns each way of 40
+=============  ====  =====================  ======================
+
+Budgets count from the mean clock arrival at the registers, so only a port
+flop's offset from that mean enters them. Ports are driven by sg13g2_buf_4 and
+loaded with 25 fF.
+
+Floorplan
+---------
+
+The outline is a 3:2 rectangle at 66% utilization, where utilization is standard
+cells (without fill and decap) plus macros over the core area. The macros total
+1.852 mm2 by their LEF sizes. The figures below come from the first synthesis
+and are derived in the run records.
+
+- Signals use Metal1 to Metal5. The grid uses Metal1 rails, Metal5 and TopMetal1
+  stripes and macro grids on Metal5 across the SRAMs' Metal4 pins. Block supply
+  pins are on TopMetal1, and TopMetal2 is left to the chip.
+- All SRAMs lie horizontal (R0 or MX) with their pin edge facing logic.
+- ROW and CT macros form two memory columns of facing pairs either side of a
+  compact clusterer core, STATS lies on the north-west edge over the normalizer,
+  and FIFO0 to FIFO3 lie along the south edge. The north edge's middle third
+  carries no macro, so revision B's ``cand_*`` pins there reach the output
+  register through placeable rows.
+- ``dd_*`` pins are spread over the middle of the west edge, ``cand_*`` pins over
+  the north part of the east edge, and the register port, clock, reset and test
+  pins over the south edge.
