@@ -1,0 +1,149 @@
+// Window of hit runs for the four stored rows and the current row, with its friend test.
+module sps_cluster_window #(
+  parameter WIDTH_COUNT = 8
+) (
+  input                        clk,
+  input                        rst_n,
+  input                        clear,
+  input  [3:0]                 link_time,
+  input  [10:0]                time_floor,
+
+  // merge rename
+  input                        rename,
+  input  [7:0]                 rename_from,
+  input  [7:0]                 rename_to,
+
+  // stored hits, two per slot and cycle
+  input  [3:0]                 head_valid,
+  input  [43:0]                head_time,
+  input  [11:0]                head_width,
+  input  [31:0]                head_raw,
+  input  [31:0]                head_root,
+  input  [3:0]                 next_valid,
+  input  [43:0]                next_time,
+  input  [11:0]                next_width,
+  input  [31:0]                next_raw,
+  output [3:0]                 take_head,
+  output [3:0]                 take_next,
+
+  // hits of the current row
+  input                        current_insert,
+  input  [10:0]                current_time,
+  input  [2:0]                 current_width,
+  input  [7:0]                 current_label,
+
+  // friend test
+  input  [3:0]                 reach,
+  input  [WIDTH_COUNT-1:0]     width_ok,
+  input  [11:0]                time_high,
+  input  [10:0]                time_low,
+  output [9*WIDTH_COUNT-1:0]   match,
+  output [9*WIDTH_COUNT*8-1:0] labels
+);
+
+  localparam RUNS = 4 * WIDTH_COUNT;
+  localparam STORED = 2 * RUNS;
+
+  wire [STORED*8-1:0]      run_labels;
+  wire [RUNS-1:0]          head_blocked;
+  wire [RUNS-1:0]          next_blocked;
+
+  reg  [WIDTH_COUNT*11-1:0] current_last;
+  reg  [WIDTH_COUNT*8-1:0]  current_label_run;
+  reg  [WIDTH_COUNT-1:0]    current_valid;
+
+  // STORED ROWS
+  genvar g_slot;
+  genvar g_width;
+  generate
+    for (g_slot = 0; g_slot < 4; g_slot = g_slot + 1) begin : g_stored_slot
+      wire [2:0]             head_hit_width;
+      wire [2:0]             next_hit_width;
+      wire [7:0]             root;
+      wire [WIDTH_COUNT-1:0] head_here;
+      wire [WIDTH_COUNT-1:0] next_here;
+
+      assign head_hit_width = head_width[g_slot*3 +: 3];
+      assign next_hit_width = next_width[g_slot*3 +: 3];
+      assign root = (rename && head_root[g_slot*8 +: 8] == rename_from) ? rename_to : head_root[g_slot*8 +: 8];
+
+      // Only the blocked flag of the width that each hit goes to counts.
+      assign take_head[g_slot] = head_valid[g_slot] & ~|(head_here & head_blocked[g_slot*WIDTH_COUNT +: WIDTH_COUNT]);
+      assign take_next[g_slot] = take_head[g_slot] & next_valid[g_slot] &
+                                 ~|(next_here & next_blocked[g_slot*WIDTH_COUNT +: WIDTH_COUNT]);
+
+      for (g_width = 0; g_width < WIDTH_COUNT; g_width = g_width + 1) begin : g_stored_width
+        localparam PAIR = g_slot * WIDTH_COUNT + g_width;
+
+        assign head_here[g_width] = head_hit_width == g_width;
+        assign next_here[g_width] = next_hit_width == g_width;
+
+        sps_run_pair u_run_pair (
+          .clk          (clk),
+          .rst_n        (rst_n),
+          .clear        (clear),
+          .link_time    (link_time),
+          .time_floor   (time_floor),
+          .rename       (rename),
+          .rename_from  (rename_from),
+          .rename_to    (rename_to),
+          .head_time    (head_time[g_slot*11 +: 11]),
+          .next_time    (next_time[g_slot*11 +: 11]),
+          .same_width   (head_hit_width == next_hit_width),
+          .same_label   (head_raw[g_slot*8 +: 8] == next_raw[g_slot*8 +: 8]),
+          .take_head    (take_head[g_slot] & head_here[g_width]),
+          .take_next    (take_next[g_slot] & next_here[g_width]),
+          .root         (root),
+          .head_blocked (head_blocked[PAIR]),
+          .next_blocked (next_blocked[PAIR]),
+          .enable       (reach[g_slot] & width_ok[g_width]),
+          .time_high    (time_high),
+          .time_low     (time_low),
+          .match        (match[2*PAIR +: 2]),
+          .labels       (run_labels[16*PAIR +: 16])
+        );
+      end
+    end
+  endgenerate
+
+  // CURRENT ROW
+  // One run per width is enough here, because hits arrive in time order and an older run
+  // can never again be a friend.
+  generate
+    for (g_width = 0; g_width < WIDTH_COUNT; g_width = g_width + 1) begin : g_current
+      wire here;
+      wire extend;
+      wire [7:0] renamed;
+
+      assign here = current_insert & (current_width == g_width);
+      assign extend = current_valid[g_width] &
+                      ({1'b0, current_time} <= {1'b0, current_last[g_width*11 +: 11]} + {8'd0, link_time});
+      assign renamed = (rename && current_label_run[g_width*8 +: 8] == rename_from) ? rename_to :
+                                                                                      current_label_run[g_width*8 +: 8];
+
+      always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+          current_valid[g_width] <= 1'b0;
+        else if (clear)
+          current_valid[g_width] <= 1'b0;
+        else if (here)
+          current_valid[g_width] <= 1'b1;
+      end
+
+      always @(posedge clk) begin
+        if (here)
+          current_last[g_width*11 +: 11] <= current_time;
+        if (here && !extend)
+          current_label_run[g_width*8 +: 8] <= current_label;
+        else
+          current_label_run[g_width*8 +: 8] <= renamed;
+      end
+
+      assign match[STORED + g_width] = current_valid[g_width] & width_ok[g_width] &
+                                       (current_last[g_width*11 +: 11] >= time_low);
+    end
+  endgenerate
+
+  assign labels = {current_label_run, run_labels};
+
+endmodule

@@ -1,0 +1,806 @@
+// Friends-of-friends clusterer: links hits into clusters and sends a record per closed cluster.
+module sps_clusterer #(
+  parameter WIDTH_COUNT = 8
+) (
+  input          clk,
+  input          rst_n,
+  input          scan_en,
+
+  // hit stream
+  input          hs_valid,
+  output         hs_ready,
+  input  [1:0]   hs_kind,
+  input  [10:0]  hs_time,
+  input  [2:0]   hs_width,
+  input  [15:0]  hs_snr,
+  input  [5:0]   hs_beam,
+  input  [11:0]  hs_dm,
+  input  [15:0]  hs_block,
+  input  [1:0]   hs_close,
+
+  // link settings
+  input  [3:0]   link_time,
+  input  [2:0]   link_width,
+  input  [2:0]   link_dm,
+
+  // records
+  output         rec_valid,
+  input          rec_ready,
+  output [127:0] rec_data,
+
+  // status
+  output         dropped,
+  output         unstored,
+  output [8:0]   labels_used,
+  output         busy
+);
+
+  localparam ENTRIES = 9 * WIDTH_COUNT;
+  localparam KIND_HIT = 2'd0;
+  localparam KIND_ROW = 2'd1;
+  localparam KIND_FLUSH = 2'd2;
+  localparam STATE_RUN = 2'd0;
+  localparam STATE_STEP = 2'd1;
+  localparam STATE_CLOSE = 2'd2;
+  localparam STATE_ROTATE = 2'd3;
+  localparam OP_MERGE = 2'd0;
+  localparam OP_FINAL = 2'd1;
+  localparam OP_INIT = 2'd2;
+  localparam OP_CLOSE = 2'd3;
+
+  wire gated_clk;
+
+  // input queue
+  reg  [1:0]  input_valid;
+  reg  [59:0] input_first;
+  reg  [59:0] input_second;
+  wire [59:0] item;
+  wire        item_push;
+  wire        item_pop;
+  wire [1:0]  head_kind;
+  wire [10:0] head_time;
+  wire [2:0]  head_width;
+  wire [15:0] head_snr;
+  wire [5:0]  head_beam;
+  wire [11:0] head_dm;
+  wire [7:0]  head_block;
+  wire [1:0]  head_close;
+  wire        head_hit;
+  wire        head_token;
+  // token sequence and row state
+  reg  [1:0]  state;
+  reg  [3:0]  copy_time;
+  reg  [2:0]  copy_width;
+  reg  [2:0]  copy_dm;
+  reg  [5:0]  row_beam;
+  reg  [7:0]  row_block;
+  reg  [11:0] row_dm;
+  reg  [1:0]  close_cause;
+  reg  [3:0]  slot_valid;        // logical slot 0 is the current row
+  reg  [47:0] slot_dm;
+  reg  [49:0] slot_count;
+  reg  [3:0]  reach;             // stored slots 1 to 4 within LINK_DM
+  reg  [2:0]  current_slot;      // physical slot of the current row
+  reg  [10:0] time_floor;
+  wire [2:0]  link_dm_used;
+  wire        close_all;
+  wire        rotate;
+  wire [3:0]  reach_next;
+  wire        close_any;
+  wire [7:0]  close_label;
+  wire        close_busy;
+  wire        close_ready;
+  wire        close_take;
+  wire        step;
+  // compare stage
+  reg                   compare_valid;
+  reg  [10:0]           compare_time;
+  reg  [2:0]            compare_width;
+  reg  [15:0]           compare_snr;
+  reg  [11:0]           compare_high;
+  reg  [10:0]           compare_low;
+  reg  [WIDTH_COUNT-1:0] compare_width_ok;
+  wire                  passed;
+  wire                  enter_compare;
+  wire                  leave_compare;
+  wire [ENTRIES-1:0]    window_match;
+  wire [ENTRIES*8-1:0]  window_labels;
+  wire                  forward;
+  wire [ENTRIES:0]      compare_match;
+  wire [7:0]            first_label;
+  wire [WIDTH_COUNT-1:0] width_ok_next;
+  wire [3:0]            width_distance;
+  // merge stage
+  reg                   merge_valid;
+  reg                   merge_first;
+  reg                   merge_has;
+  reg  [ENTRIES:0]      merge_match;
+  reg  [7:0]            merge_low;
+  reg  [7:0]            merge_forward_label;
+  reg  [10:0]           merge_time;
+  reg  [2:0]            merge_width;
+  reg  [15:0]           merge_snr;
+  wire [ENTRIES:0]      other;
+  wire [(ENTRIES+1)*8-1:0] merge_labels;
+  wire                  other_found;
+  wire [7:0]            other_label;
+  wire                  other_lower;
+  wire                  merge_step;
+  wire                  merge_done;
+  wire                  merge_dropped;
+  wire [7:0]            merge_root;
+  wire [7:0]            rename_from;
+  wire [7:0]            rename_to;
+  wire                  free_valid;
+  wire [7:0]            free_label;
+  wire                  store;
+  // status and labels
+  reg         dropped_pulse;
+  reg         unstored_pulse;
+  wire [31:0] lookup_raw;
+  wire [31:0] lookup_root;
+  // hit lists
+  reg         store_enable;
+  reg         store_odd;
+  reg  [7:0]  store_addr;
+  reg  [37:0] store_data;
+  wire [3:0]  reader_active;
+  wire [3:0]  read_enable;
+  wire [31:0] read_addr;
+  wire [87:0] even_data;
+  wire [87:0] odd_data;
+  wire [3:0]  stored_head_valid;
+  wire [87:0] stored_head;
+  wire [3:0]  stored_next_valid;
+  wire [87:0] stored_next;
+  wire [3:0]  take_head;
+  wire [3:0]  take_next;
+  wire [3:0]  exhausted;
+  wire [3:0]  progress;
+  wire [3:0]  slot_passed;
+  wire [11:0] head_reach;
+  wire [11:0] reader_slot;       // physical slot of each stored row
+  reg  [219:0] capture;          // 22 bits per ROW SRAM
+  reg  [4:0]  capture_load;
+  wire [639:0] row_rdata;
+  reg  [9:0]  row_enable;
+  reg  [9:0]  row_write;
+  reg  [79:0] row_addr;
+  reg  [4:0]  pair_read;
+  wire [63:0] row_wdata;
+  // window and cluster table
+  wire [10:0] window_floor;
+  wire         table_close_ready;
+  wire         table_busy;
+  wire         table_read_enable;
+  wire [7:0]   table_read_addr;
+  wire [127:0] table_read_data;
+  wire         table_write_enable;
+  wire [7:0]   table_write_addr;
+  wire [127:0] table_write_data;
+  wire         op_valid;
+  wire [1:0]   op_kind;
+  wire [7:0]   op_label;
+  wire        clock_enable;
+
+  // INPUT QUEUE
+  // Item fields: kind, time, width, S/N, beam, DM, block, close.
+
+  assign item = {hs_kind, hs_time, hs_width, hs_snr, hs_beam, hs_dm, hs_block[7:0], hs_close};
+  assign hs_ready = ~input_valid[1];
+  assign item_push = hs_valid & ~input_valid[1];
+
+  assign head_kind = input_first[59:58];
+  assign head_time = input_first[57:47];
+  assign head_width = input_first[46:44];
+  assign head_snr = input_first[43:28];
+  assign head_beam = input_first[27:22];
+  assign head_dm = input_first[21:10];
+  assign head_block = input_first[9:2];
+  assign head_close = input_first[1:0];
+  assign head_hit = input_valid[0] & (head_kind == KIND_HIT);
+  assign head_token = input_valid[0] & (head_kind != KIND_HIT);
+
+  always @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      input_valid <= 2'b00;
+    end else if (item_pop) begin
+      input_valid <= {item_push & input_valid[1], input_valid[1] | item_push};
+    end else if (item_push) begin
+      input_valid <= {input_valid[0], 1'b1};
+    end
+  end
+
+  always @(posedge gated_clk) begin
+    if (item_pop) begin
+      input_first <= input_valid[1] ? input_second : item;
+      input_second <= item;
+    end else if (item_push) begin
+      if (input_valid[0])
+        input_second <= item;
+      else
+        input_first <= item;
+    end
+  end
+
+  // SETTINGS AND ROW STATE
+
+  assign link_dm_used = (link_dm == 3'd0) ? 3'd1 : (link_dm > 3'd4) ? 3'd4 : link_dm;
+  assign close_all = (head_kind == KIND_FLUSH) | (head_close != 2'd0);
+  assign rotate = state == STATE_ROTATE;
+  assign item_pop = (rotate & head_token) | (head_hit & enter_compare);
+
+  genvar g_slot;
+  generate
+    for (g_slot = 1; g_slot < 5; g_slot = g_slot + 1) begin : g_reach
+      wire [11:0] distance;
+      assign distance = head_dm - slot_dm[(g_slot-1)*12 +: 12];
+      assign reach_next[g_slot-1] = slot_valid[g_slot-1] & ~close_all & (distance != 12'd0) &
+                                    (distance <= {9'd0, copy_dm});
+    end
+  endgenerate
+
+  // TOKEN SEQUENCE
+
+  assign step = state == STATE_STEP;
+  assign close_take = (state == STATE_CLOSE) & close_any & close_ready;
+
+  always @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state <= STATE_RUN;
+      close_cause <= 2'd0;
+    end else begin
+      case (state)
+        STATE_RUN: begin
+          if (head_token && !compare_valid && !merge_valid)
+            state <= STATE_STEP;
+        end
+        STATE_STEP: begin
+          state <= STATE_CLOSE;
+          close_cause <= (head_kind == KIND_FLUSH) ? 2'd3 : head_close;
+        end
+        STATE_CLOSE: begin
+          if (!close_busy)
+            state <= STATE_ROTATE;
+        end
+        default: begin
+          state <= STATE_RUN;
+        end
+      endcase
+    end
+  end
+
+  // SLOTS AND COPIES
+  // Slots turn over in the step cycle, so the stored rows of the new row are read while the
+  // closures run. The record header keeps the old row until the closures are issued.
+  always @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      copy_time <= 4'd4;
+      copy_width <= 3'd1;
+      copy_dm <= 3'd2;
+      row_beam <= 6'd0;
+      row_block <= 8'd0;
+      row_dm <= 12'd0;
+      slot_valid <= 4'd0;
+      slot_dm <= 48'd0;
+      slot_count <= 50'd0;
+      reach <= 4'd0;
+      current_slot <= 3'd0;
+    end else if (step) begin
+      if (close_all) begin
+        copy_time <= link_time;
+        copy_width <= link_width;
+        copy_dm <= link_dm_used;
+      end
+      if (head_kind == KIND_ROW) begin
+        slot_valid <= {slot_valid[2:0] & {3{~close_all}}, 1'b1};
+        slot_dm <= {slot_dm[35:0], head_dm};
+        slot_count <= {slot_count[39:0], 10'd0};
+        reach <= reach_next;
+        current_slot <= (current_slot == 3'd4) ? 3'd0 : current_slot + 3'd1;
+      end else begin
+        slot_valid <= 4'd0;
+        reach <= 4'd0;
+      end
+    end else if (rotate) begin
+      if (head_kind == KIND_ROW) begin
+        row_beam <= head_beam;
+        row_block <= head_block;
+        row_dm <= head_dm;
+      end
+    end else if (store) begin
+      slot_count[9:0] <= slot_count[9:0] + 10'd1;
+    end
+  end
+
+  // COMPARE STAGE
+
+  generate
+    for (g_slot = 0; g_slot < WIDTH_COUNT; g_slot = g_slot + 1) begin : g_width_ok
+      wire [3:0] distance;
+      assign distance = (head_width > g_slot) ? {1'b0, head_width} - g_slot : g_slot - {1'b0, head_width};
+      assign width_ok_next[g_slot] = distance <= {1'b0, copy_width};
+    end
+  endgenerate
+
+  assign enter_compare = (state == STATE_RUN) & head_hit & passed & (~compare_valid | leave_compare);
+  assign leave_compare = compare_valid & (~merge_valid | merge_done);
+
+  always @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n)
+      compare_valid <= 1'b0;
+    else if (enter_compare)
+      compare_valid <= 1'b1;
+    else if (leave_compare)
+      compare_valid <= 1'b0;
+  end
+
+  always @(posedge gated_clk) begin
+    if (enter_compare) begin
+      compare_time <= head_time;
+      compare_width <= head_width;
+      compare_snr <= head_snr;
+      compare_high <= {1'b0, head_time} + {8'd0, copy_time};
+      compare_low <= (head_time > {7'd0, copy_time}) ? head_time - {7'd0, copy_time} : 11'd0;
+      compare_width_ok <= width_ok_next;
+    end
+  end
+
+  always @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n)
+      time_floor <= 11'd0;
+    else if (step)
+      time_floor <= 11'd0;
+    else if (enter_compare)
+      time_floor <= head_time;
+  end
+
+  // The hit finishing in the merge stage reaches the current row runs only at the end of
+  // this cycle, so the hit moving up is linked to it here.
+  assign width_distance = (compare_width > merge_width) ? {1'b0, compare_width} - {1'b0, merge_width} :
+                                                          {1'b0, merge_width} - {1'b0, compare_width};
+  assign forward = merge_done & ~merge_dropped &
+                   ((compare_time - merge_time) <= {7'd0, copy_time}) &
+                   (width_distance <= {1'b0, copy_width});
+  assign compare_match = {forward, window_match};
+
+  sps_select_first #(
+    .COUNT      (ENTRIES + 1),
+    .DATA_WIDTH (8)
+  ) u_first_select (
+    .valid    (compare_match),
+    .data     ({merge_root, window_labels}),
+    .found    (),
+    .selected (first_label)
+  );
+
+  // MERGE STAGE
+  // Each cycle one root of the hit's friends that differs from the running lowest root is
+  // picked, and the higher of the two is renamed to the lower everywhere. The loop is compare,
+  // select and register only.
+
+  assign merge_labels = {merge_forward_label, window_labels};
+
+  generate
+    for (g_slot = 0; g_slot <= ENTRIES; g_slot = g_slot + 1) begin : g_other
+      assign other[g_slot] = merge_match[g_slot] & (merge_labels[g_slot*8 +: 8] != merge_low);
+    end
+  endgenerate
+
+  sps_select_first #(
+    .COUNT      (ENTRIES + 1),
+    .DATA_WIDTH (8)
+  ) u_other_select (
+    .valid    (other),
+    .data     (merge_labels),
+    .found    (other_found),
+    .selected (other_label)
+  );
+
+  assign other_lower = other_label < merge_low;
+  assign merge_step = merge_valid & other_found;
+  assign rename_from = other_lower ? merge_low : other_label;
+  assign rename_to = other_lower ? other_label : merge_low;
+  assign merge_done = merge_valid & ~other_found;
+  // A hit without friends has no match bits, so it always finishes in its first merge cycle.
+  assign merge_dropped = merge_valid & ~merge_has & ~free_valid;
+  assign merge_root = merge_has ? merge_low : free_label;
+  assign store = merge_done & ~merge_dropped & (slot_count[9:0] < 10'd512);
+
+  always @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n)
+      merge_valid <= 1'b0;
+    else if (leave_compare)
+      merge_valid <= 1'b1;
+    else if (merge_done)
+      merge_valid <= 1'b0;
+  end
+
+  always @(posedge gated_clk) begin
+    if (leave_compare) begin
+      merge_first <= 1'b1;
+      merge_has <= |compare_match;
+      merge_match <= compare_match;
+      merge_low <= first_label;
+      merge_forward_label <= merge_root;
+      merge_time <= compare_time;
+      merge_width <= compare_width;
+      merge_snr <= compare_snr;
+    end else if (merge_step) begin
+      merge_first <= 1'b0;
+      merge_low <= rename_to;
+      if (merge_forward_label == rename_from)
+        merge_forward_label <= rename_to;
+    end
+  end
+
+  // STATUS PULSES
+
+  always @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      dropped_pulse <= 1'b0;
+      unstored_pulse <= 1'b0;
+    end else begin
+      dropped_pulse <= merge_dropped;
+      unstored_pulse <= merge_done & ~merge_dropped & ~(slot_count[9:0] < 10'd512);
+    end
+  end
+
+  assign dropped = dropped_pulse;
+  assign unstored = unstored_pulse;
+
+  // LABELS
+
+  sps_label_map #(
+    .PORTS (4)
+  ) u_label_map (
+    .clk         (gated_clk),
+    .rst_n       (rst_n),
+    .rename      (merge_step),
+    .rename_from (rename_from),
+    .rename_to   (rename_to),
+    .allocate    (merge_valid & ~merge_has & free_valid),
+    .touch       (merge_done & merge_has),
+    .touch_label (merge_low),
+    .free_valid  (free_valid),
+    .free_label  (free_label),
+    .lookup_raw  (lookup_raw),
+    .lookup_root (lookup_root),
+    .step        (step),
+    .close_all   (close_all),
+    .link_dm     (copy_dm),
+    .close_take  (close_take),
+    .close_any   (close_any),
+    .close_label (close_label),
+    .close_busy  (close_busy),
+    .labels_used (labels_used)
+  );
+
+  // HIT LIST WRITE
+
+  always @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n)
+      store_enable <= 1'b0;
+    else
+      store_enable <= store;
+  end
+
+  always @(posedge gated_clk) begin
+    if (store) begin
+      store_odd <= slot_count[0];
+      store_addr <= slot_count[8:1];
+      store_data <= {merge_root, merge_snr, merge_width, merge_time};
+    end
+  end
+
+  // STORED ROW READERS
+
+  assign head_reach = {1'b0, head_time} + {8'd0, copy_time};
+
+  generate
+    for (g_slot = 0; g_slot < 4; g_slot = g_slot + 1) begin : g_reader
+      wire [2:0] physical;
+      assign physical = (current_slot > g_slot) ? current_slot - 3'd1 - g_slot :
+                                                  current_slot + 3'd4 - g_slot;
+      assign reader_slot[g_slot*3 +: 3] = physical;
+      assign reader_active[g_slot] = (state != STATE_STEP) & reach[g_slot];
+      assign even_data[g_slot*22 +: 22] = capture[physical*44 +: 22];
+      assign odd_data[g_slot*22 +: 22] = capture[physical*44 + 22 +: 22];
+      assign lookup_raw[g_slot*8 +: 8] = stored_head[g_slot*22 +: 8];
+      assign slot_passed[g_slot] = ~reach[g_slot] | exhausted[g_slot] |
+                                   (stored_head_valid[g_slot] & ({1'b0, stored_head[g_slot*22+11 +: 11]} > head_reach));
+
+      sps_hit_list u_hit_list (
+        .clk         (gated_clk),
+        .rst_n       (rst_n),
+        .clear       (step),
+        .active      (reader_active[g_slot]),
+        .hit_count   (slot_count[(g_slot+1)*10 +: 10]),
+        .read_enable (read_enable[g_slot]),
+        .read_addr   (read_addr[g_slot*8 +: 8]),
+        .even_data   (even_data[g_slot*22 +: 22]),
+        .odd_data    (odd_data[g_slot*22 +: 22]),
+        .head_valid  (stored_head_valid[g_slot]),
+        .head        (stored_head[g_slot*22 +: 22]),
+        .next_valid  (stored_next_valid[g_slot]),
+        .next        (stored_next[g_slot*22 +: 22]),
+        .take_head   (take_head[g_slot]),
+        .take_next   (take_next[g_slot]),
+        .exhausted   (exhausted[g_slot]),
+        .progress    (progress[g_slot])
+      );
+    end
+  endgenerate
+
+  assign passed = &slot_passed;
+
+  // ROW SRAM PORTS
+  integer     physical;
+  integer     reader;
+
+  assign row_wdata = {26'd0, store_data};
+
+  always @* begin
+    row_enable = 10'd0;
+    row_write = 10'd0;
+    row_addr = 80'd0;
+    pair_read = 5'd0;
+    for (physical = 0; physical < 5; physical = physical + 1) begin
+      if (current_slot == physical[2:0]) begin
+        row_enable[2*physical] = store_enable & ~store_odd;
+        row_enable[2*physical+1] = store_enable & store_odd;
+        row_write[2*physical] = 1'b1;
+        row_write[2*physical+1] = 1'b1;
+        row_addr[2*physical*8 +: 8] = store_addr;
+        row_addr[(2*physical+1)*8 +: 8] = store_addr;
+      end
+      for (reader = 0; reader < 4; reader = reader + 1) begin
+        if (reader_slot[reader*3 +: 3] == physical[2:0]) begin
+          pair_read[physical] = read_enable[reader];
+          row_enable[2*physical] = read_enable[reader];
+          row_enable[2*physical+1] = read_enable[reader];
+          row_addr[2*physical*8 +: 8] = read_addr[reader*8 +: 8];
+          row_addr[(2*physical+1)*8 +: 8] = read_addr[reader*8 +: 8];
+        end
+      end
+    end
+  end
+
+  // Only time, width and label leave the capture flops beside each macro.
+  integer row;
+  always @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n)
+      capture_load <= 5'd0;
+    else
+      capture_load <= pair_read;
+  end
+
+  always @(posedge gated_clk) begin
+    for (row = 0; row < 10; row = row + 1) begin
+      if (capture_load[row/2])
+        capture[row*22 +: 22] <= {row_rdata[row*64 +: 11], row_rdata[row*64+11 +: 3], row_rdata[row*64+30 +: 8]};
+    end
+  end
+
+  sps_sram_1p256x64 u_row0 (
+    .clk   (gated_clk),
+    .enable(row_enable[0]),
+    .write (row_write[0]),
+    .addr  (row_addr[7:0]),
+    .wdata (row_wdata),
+    .rdata (row_rdata[63:0])
+  );
+
+  sps_sram_1p256x64 u_row1 (
+    .clk   (gated_clk),
+    .enable(row_enable[1]),
+    .write (row_write[1]),
+    .addr  (row_addr[15:8]),
+    .wdata (row_wdata),
+    .rdata (row_rdata[127:64])
+  );
+
+  sps_sram_1p256x64 u_row2 (
+    .clk   (gated_clk),
+    .enable(row_enable[2]),
+    .write (row_write[2]),
+    .addr  (row_addr[23:16]),
+    .wdata (row_wdata),
+    .rdata (row_rdata[191:128])
+  );
+
+  sps_sram_1p256x64 u_row3 (
+    .clk   (gated_clk),
+    .enable(row_enable[3]),
+    .write (row_write[3]),
+    .addr  (row_addr[31:24]),
+    .wdata (row_wdata),
+    .rdata (row_rdata[255:192])
+  );
+
+  sps_sram_1p256x64 u_row4 (
+    .clk   (gated_clk),
+    .enable(row_enable[4]),
+    .write (row_write[4]),
+    .addr  (row_addr[39:32]),
+    .wdata (row_wdata),
+    .rdata (row_rdata[319:256])
+  );
+
+  sps_sram_1p256x64 u_row5 (
+    .clk   (gated_clk),
+    .enable(row_enable[5]),
+    .write (row_write[5]),
+    .addr  (row_addr[47:40]),
+    .wdata (row_wdata),
+    .rdata (row_rdata[383:320])
+  );
+
+  sps_sram_1p256x64 u_row6 (
+    .clk   (gated_clk),
+    .enable(row_enable[6]),
+    .write (row_write[6]),
+    .addr  (row_addr[55:48]),
+    .wdata (row_wdata),
+    .rdata (row_rdata[447:384])
+  );
+
+  sps_sram_1p256x64 u_row7 (
+    .clk   (gated_clk),
+    .enable(row_enable[7]),
+    .write (row_write[7]),
+    .addr  (row_addr[63:56]),
+    .wdata (row_wdata),
+    .rdata (row_rdata[511:448])
+  );
+
+  sps_sram_1p256x64 u_row8 (
+    .clk   (gated_clk),
+    .enable(row_enable[8]),
+    .write (row_write[8]),
+    .addr  (row_addr[71:64]),
+    .wdata (row_wdata),
+    .rdata (row_rdata[575:512])
+  );
+
+  sps_sram_1p256x64 u_row9 (
+    .clk   (gated_clk),
+    .enable(row_enable[9]),
+    .write (row_write[9]),
+    .addr  (row_addr[79:72]),
+    .wdata (row_wdata),
+    .rdata (row_rdata[639:576])
+  );
+
+  // WINDOW
+
+  assign window_floor = merge_valid ? merge_time :
+                        compare_valid ? compare_time :
+                        head_hit ? head_time :
+                        time_floor;
+
+  sps_cluster_window #(
+    .WIDTH_COUNT (WIDTH_COUNT)
+  ) u_window (
+    .clk            (gated_clk),
+    .rst_n          (rst_n),
+    .clear          (step),
+    .link_time      (copy_time),
+    .time_floor     (window_floor),
+    .rename         (merge_step),
+    .rename_from    (rename_from),
+    .rename_to      (rename_to),
+    .head_valid     (stored_head_valid),
+    .head_time      ({stored_head[3*22+11 +: 11], stored_head[2*22+11 +: 11], stored_head[22+11 +: 11], stored_head[11 +: 11]}),
+    .head_width     ({stored_head[3*22+8 +: 3], stored_head[2*22+8 +: 3], stored_head[22+8 +: 3], stored_head[8 +: 3]}),
+    .head_raw       ({stored_head[3*22 +: 8], stored_head[2*22 +: 8], stored_head[22 +: 8], stored_head[0 +: 8]}),
+    .head_root      (lookup_root),
+    .next_valid     (stored_next_valid),
+    .next_time      ({stored_next[3*22+11 +: 11], stored_next[2*22+11 +: 11], stored_next[22+11 +: 11], stored_next[11 +: 11]}),
+    .next_width     ({stored_next[3*22+8 +: 3], stored_next[2*22+8 +: 3], stored_next[22+8 +: 3], stored_next[8 +: 3]}),
+    .next_raw       ({stored_next[3*22 +: 8], stored_next[2*22 +: 8], stored_next[22 +: 8], stored_next[0 +: 8]}),
+    .take_head      (take_head),
+    .take_next      (take_next),
+    .current_insert (merge_done & ~merge_dropped),
+    .current_time   (merge_time),
+    .current_width  (merge_width),
+    .current_label  (merge_root),
+    .reach          (reach),
+    .width_ok       (compare_width_ok),
+    .time_high      (compare_high),
+    .time_low       (compare_low),
+    .match          (window_match),
+    .labels         (window_labels)
+  );
+
+  // CLUSTER TABLE
+
+  assign close_ready = table_close_ready;
+  assign op_valid = close_take | (merge_valid & ~merge_dropped);
+  assign op_kind = close_take ? OP_CLOSE :
+                   merge_step ? OP_MERGE :
+                   merge_has ? OP_FINAL :
+                   OP_INIT;
+  assign op_label = close_take ? close_label :
+                    merge_step ? rename_from :
+                    merge_root;
+
+  sps_cluster_table u_cluster_table (
+    .clk          (gated_clk),
+    .rst_n        (rst_n),
+    .op_valid     (op_valid),
+    .op_kind      (op_kind),
+    .op_label     (op_label),
+    .op_first     (merge_first),
+    .op_dm        (row_dm),
+    .op_time      (merge_time),
+    .op_width     (merge_width),
+    .op_snr       (merge_snr),
+    .op_header    ({row_beam, row_block, close_cause}),
+    .close_ready  (table_close_ready),
+    .read_enable  (table_read_enable),
+    .read_addr    (table_read_addr),
+    .read_data    (table_read_data),
+    .write_enable (table_write_enable),
+    .write_addr   (table_write_addr),
+    .write_data   (table_write_data),
+    .rec_valid    (rec_valid),
+    .rec_ready    (rec_ready),
+    .rec_data     (rec_data),
+    .busy         (table_busy)
+  );
+
+  sps_sram_2p256x32 u_ct0 (
+    .clk          (gated_clk),
+    .read_enable  (table_read_enable),
+    .read_addr    (table_read_addr),
+    .read_data    (table_read_data[31:0]),
+    .write_enable (table_write_enable),
+    .write_addr   (table_write_addr),
+    .write_data   (table_write_data[31:0])
+  );
+
+  sps_sram_2p256x32 u_ct1 (
+    .clk          (gated_clk),
+    .read_enable  (table_read_enable),
+    .read_addr    (table_read_addr),
+    .read_data    (table_read_data[63:32]),
+    .write_enable (table_write_enable),
+    .write_addr   (table_write_addr),
+    .write_data   (table_write_data[63:32])
+  );
+
+  sps_sram_2p256x32 u_ct2 (
+    .clk          (gated_clk),
+    .read_enable  (table_read_enable),
+    .read_addr    (table_read_addr),
+    .read_data    (table_read_data[95:64]),
+    .write_enable (table_write_enable),
+    .write_addr   (table_write_addr),
+    .write_data   (table_write_data[95:64])
+  );
+
+  sps_sram_2p256x32 u_ct3 (
+    .clk          (gated_clk),
+    .read_enable  (table_read_enable),
+    .read_addr    (table_read_addr),
+    .read_data    (table_read_data[127:96]),
+    .write_enable (table_write_enable),
+    .write_addr   (table_write_addr),
+    .write_data   (table_write_data[127:96])
+  );
+
+  // BUSY AND CLOCK GATE
+
+  assign busy = input_valid[0] | compare_valid | merge_valid | (state != STATE_RUN) |
+                table_busy | store_enable;
+  assign clock_enable = hs_valid | busy | (|progress) | dropped_pulse | unstored_pulse;
+
+  sps_clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (clock_enable),
+    .test_enable (scan_en),
+    .gated_clk   (gated_clk)
+  );
+
+endmodule

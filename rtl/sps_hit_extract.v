@@ -1,0 +1,203 @@
+// Takes the flagged lanes and widths of each beat in hit order into the hit queue.
+module sps_hit_extract #(
+  parameter WIDTH_COUNT = 8
+) (
+  input                          clk,
+  input                          rst_n,
+  input                          advance,
+
+  // flagged beat
+  input                          in_valid,
+  input  [1:0]                   in_kind,
+  input  [7:0]                   in_count,
+  input  [35:0]                  in_info,
+  input  [8*WIDTH_COUNT-1:0]     in_flag,
+  input  [8*WIDTH_COUNT*31-1:0]  in_value,
+  input  [WIDTH_COUNT*31-1:0]    in_mad,
+  output                         ready,
+
+  // queue head
+  output                         entry_valid,
+  output [1:0]                   entry_kind,
+  output [75:0]                  entry_word,
+  input                          entry_pop,
+
+  output [1:0]                   hits_found,
+  output                         busy
+);
+
+  localparam FLAGS = 8 * WIDTH_COUNT;
+  localparam [31:0] COUNT_WORD = WIDTH_COUNT;
+  localparam [3:0] WIDTH_LIMIT = COUNT_WORD[3:0];
+  localparam DEPTH = 64;
+
+  localparam [1:0] KIND_DATA = 2'd0;
+
+  // PICK THE FIRST TWO FLAGS
+  // One doubling network counts, for every flag, whether one or at least two
+  // flags lie below it, so both picks and the test for a third come out of
+  // six OR levels.
+
+  reg  [FLAGS-1:0] taken;
+  reg  [FLAGS-1:0] remaining;
+  reg  [FLAGS-1:0] below_one;
+  reg  [FLAGS-1:0] below_two;
+  reg  [FLAGS-1:0] first;
+  reg  [FLAGS-1:0] second;
+  reg              more;
+
+  integer shift;
+
+  always @* begin
+    remaining = (in_valid & (in_kind == KIND_DATA)) ? in_flag & ~taken : {FLAGS{1'b0}};
+    below_one = remaining << 1;
+    below_two = {FLAGS{1'b0}};
+    for (shift = 1; shift < FLAGS; shift = shift * 2) begin
+      below_two = below_two | (below_two << shift) | (below_one & (below_one << shift));
+      below_one = below_one | (below_one << shift);
+    end
+    first = remaining & ~below_one;
+    second = remaining & below_one & ~below_two;
+    more = |(remaining & below_two);
+  end
+
+  // SELECT THE PICKED HITS
+
+  reg [2:0]             first_lane;
+  reg [2:0]             first_width;
+  reg [30:0]            first_value;
+  reg [2:0]             second_lane;
+  reg [2:0]             second_width;
+  reg [30:0]            second_value;
+  reg [7:0]             first_column;
+  reg [7:0]             second_column;
+  reg [30:0]            first_mad;
+  reg [30:0]            second_mad;
+  reg [3:0]             lane;
+  reg [3:0]             width;
+
+  integer flag_index;
+
+  always @* begin
+    first_lane = 3'd0;
+    first_width = 3'd0;
+    first_value = 31'd0;
+    second_lane = 3'd0;
+    second_width = 3'd0;
+    second_value = 31'd0;
+    first_column = 8'd0;
+    second_column = 8'd0;
+    for (lane = 4'd0; lane < 4'd8; lane = lane + 4'd1) begin
+      for (width = 4'd0; width < WIDTH_LIMIT; width = width + 4'd1) begin
+        flag_index = lane * WIDTH_COUNT + {28'd0, width};
+        first_lane = first_lane | ({3{first[flag_index]}} & lane[2:0]);
+        first_width = first_width | ({3{first[flag_index]}} & width[2:0]);
+        first_value = first_value | ({31{first[flag_index]}} & in_value[31*flag_index +: 31]);
+        first_column[width[2:0]] = first_column[width[2:0]] | first[flag_index];
+        second_lane = second_lane | ({3{second[flag_index]}} & lane[2:0]);
+        second_width = second_width | ({3{second[flag_index]}} & width[2:0]);
+        second_value = second_value | ({31{second[flag_index]}} & in_value[31*flag_index +: 31]);
+        second_column[width[2:0]] = second_column[width[2:0]] | second[flag_index];
+      end
+    end
+    first_mad = 31'd0;
+    second_mad = 31'd0;
+    for (width = 4'd0; width < WIDTH_LIMIT; width = width + 4'd1) begin
+      first_mad = first_mad | ({31{first_column[width[2:0]]}} & in_mad[31*width +: 31]);
+      second_mad = second_mad | ({31{second_column[width[2:0]]}} & in_mad[31*width +: 31]);
+    end
+  end
+
+  // QUEUE CONTROL
+
+  reg  [6:0]  count;
+  reg  [5:0]  write_pointer;
+  reg  [5:0]  read_pointer;
+  reg         token_sent;
+
+  wire        room;
+  wire        is_data;
+  wire        is_token;
+  wire        push_token;
+  wire        push_first;
+  wire        push_second;
+  wire        push_any;
+  wire [1:0]  pushes;
+  wire [10:0] first_time;
+  wire [10:0] second_time;
+  wire [77:0] first_entry;
+  wire [77:0] second_entry;
+
+  // Two free entries are asked for whatever the beat holds, which keeps the
+  // check off the pick logic.
+  assign room = (count <= DEPTH - 2);
+  assign is_data = in_valid & (in_kind == KIND_DATA);
+  assign is_token = in_valid & (in_kind != KIND_DATA);
+  assign push_token = is_token & ~token_sent & room;
+  assign push_first = (|first) & room;
+  assign push_second = (|second) & room;
+  assign push_any = push_token | push_first;
+  assign pushes = {1'b0, push_any} + {1'b0, push_second};
+
+  assign ready = ~in_valid |
+                 (is_data & ((remaining == {FLAGS{1'b0}}) | (room & ~more))) |
+                 (is_token & (token_sent | room));
+
+  assign first_time = {in_count, first_lane};
+  assign second_time = {in_count, second_lane};
+  assign first_entry = is_token ? {in_kind, 40'd0, in_info} : {KIND_DATA, first_time, first_width, first_value, first_mad};
+  assign second_entry = {KIND_DATA, second_time, second_width, second_value, second_mad};
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      taken <= {FLAGS{1'b0}};
+      token_sent <= 1'b0;
+    end else if (advance) begin
+      taken <= {FLAGS{1'b0}};
+      token_sent <= 1'b0;
+    end else begin
+      taken <= taken | ({FLAGS{room}} & (first | second));
+      token_sent <= token_sent | push_token;
+    end
+  end
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      count <= 7'd0;
+      write_pointer <= 6'd0;
+      read_pointer <= 6'd0;
+    end else begin
+      count <= count + {5'd0, pushes} - {6'd0, entry_pop};
+      write_pointer <= write_pointer + {4'd0, pushes};
+      read_pointer <= read_pointer + {5'd0, entry_pop};
+    end
+  end
+
+  // QUEUE
+  // The entries are plain flops, written two at a time at the write pointer.
+
+  reg  [78*DEPTH-1:0] queue;
+  wire [5:0]          second_pointer;
+
+  integer entry;
+
+  assign second_pointer = write_pointer + 6'd1;
+
+  always @(posedge clk) begin
+    for (entry = 0; entry < DEPTH; entry = entry + 1) begin
+      if (push_any & (write_pointer == entry[5:0])) begin
+        queue[78*entry +: 78] <= first_entry;
+      end else if (push_second & (second_pointer == entry[5:0])) begin
+        queue[78*entry +: 78] <= second_entry;
+      end
+    end
+  end
+
+  assign entry_valid = (count != 7'd0);
+  assign entry_kind = queue[78*read_pointer+76 +: 2];
+  assign entry_word = queue[78*read_pointer +: 76];
+
+  assign hits_found = {1'b0, push_first} + {1'b0, push_second};
+  assign busy = entry_valid | (is_data & (remaining != {FLAGS{1'b0}})) | (is_token & ~token_sent);
+
+endmodule

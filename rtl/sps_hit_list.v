@@ -1,0 +1,110 @@
+// Reader of one stored row: pair reads from its two ROW SRAMs into a queue of eight hits.
+module sps_hit_list (
+  input         clk,
+  input         rst_n,
+  input         clear,
+  input         active,
+  input  [9:0]  hit_count,
+
+  // SRAM pair
+  output        read_enable,
+  output [7:0]  read_addr,
+  input  [21:0] even_data,
+  input  [21:0] odd_data,
+
+  // queue head
+  output        head_valid,
+  output [21:0] head,
+  output        next_valid,
+  output [21:0] next,
+  input         take_head,
+  input         take_next,
+
+  output        exhausted,
+  output        progress
+);
+
+  reg [8:0]    read_pointer;
+  reg          access_valid;     // pair in the SRAM access cycle
+  reg          access_odd;
+  reg          capture_valid;    // pair in the capture flops
+  reg          capture_odd;
+  reg [8*22-1:0] queue;
+  reg [2:0]    queue_read;
+  reg [2:0]    queue_write;
+  reg [3:0]    queue_count;
+
+  wire [8:0]   pair_count;
+  wire [8:0]   odd_count;
+  wire [4:0]   committed;
+  wire         room;
+  wire [1:0]   pushed;
+  wire [1:0]   popped;
+  wire [2:0]   next_read;
+  wire [2:0]   second_write;
+
+  assign pair_count = hit_count[9:1] + {8'd0, hit_count[0]};
+  assign odd_count = hit_count[9:1];
+
+  // CREDIT
+  // A read is issued only when the queue can hold it and every pair still in flight.
+  assign committed = {1'b0, queue_count} + {2'd0, access_valid, 1'b0} + {2'd0, capture_valid, 1'b0};
+  assign room = committed <= 5'd6;
+  assign read_enable = active & (read_pointer < pair_count) & room;
+  assign read_addr = read_pointer[7:0];
+
+  // QUEUE
+  assign next_read = queue_read + 3'd1;
+  assign second_write = queue_write + 3'd1;
+  assign head_valid = queue_count != 4'd0;
+  assign next_valid = queue_count > 4'd1;
+  assign head = queue[queue_read*22 +: 22];
+  assign next = queue[next_read*22 +: 22];
+
+  assign pushed = capture_valid ? (capture_odd ? 2'd2 : 2'd1) : 2'd0;
+  assign popped = {1'b0, take_head} + {1'b0, take_next};
+
+  assign exhausted = (read_pointer >= pair_count) & ~access_valid & ~capture_valid & (queue_count == 4'd0);
+  assign progress = read_enable | access_valid | capture_valid | take_head;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_pointer <= 9'd0;
+      access_valid <= 1'b0;
+      access_odd <= 1'b0;
+      capture_valid <= 1'b0;
+      capture_odd <= 1'b0;
+      queue_read <= 3'd0;
+      queue_write <= 3'd0;
+      queue_count <= 4'd0;
+    end else if (clear) begin
+      read_pointer <= 9'd0;
+      access_valid <= 1'b0;
+      access_odd <= 1'b0;
+      capture_valid <= 1'b0;
+      capture_odd <= 1'b0;
+      queue_read <= 3'd0;
+      queue_write <= 3'd0;
+      queue_count <= 4'd0;
+    end else begin
+      if (read_enable)
+        read_pointer <= read_pointer + 9'd1;
+      access_valid <= read_enable;
+      access_odd <= read_pointer < odd_count;
+      capture_valid <= access_valid;
+      capture_odd <= access_odd;
+      queue_read <= queue_read + {1'b0, popped};
+      queue_write <= queue_write + {1'b0, pushed};
+      queue_count <= queue_count + {2'd0, pushed} - {2'd0, popped};
+    end
+  end
+
+  always @(posedge clk) begin
+    if (capture_valid) begin
+      queue[queue_write*22 +: 22] <= even_data;
+      if (capture_odd)
+        queue[second_write*22 +: 22] <= odd_data;
+    end
+  end
+
+endmodule

@@ -1,0 +1,273 @@
+// Input flops, skid buffer and row framing of the dedisperser stream.
+module sps_ingress (
+  input          clk,
+  input          rst_n,
+
+  // dedisperser
+  input          dd_valid,
+  input          dd_header,
+  input  [127:0] dd_data,
+  output         dd_ready,
+
+  // settings copied at each header
+  input  [7:0]   thresh_k,
+  input  [3:0]   median_step,
+  input  [3:0]   mad_step,
+
+  // flush
+  input          flush_request,
+  output         flush_taken,
+
+  // pipeline control
+  input          extract_ready,
+  input          stats_hold,
+  input          downstream_valid,
+  output         advance,
+
+  // beat to the prefix sum
+  output         beat_valid,
+  output [1:0]   beat_kind,
+  output         beat_lead,
+  output [7:0]   beat_count,
+  output [51:0]  beat_info,
+  output [127:0] beat_data,
+
+  // status
+  output         row_open,
+  output         row_taken,
+  output         short_row,
+  output         extra_beat,
+  output         busy
+);
+
+  localparam [1:0] KIND_DATA   = 2'd0;
+  localparam [1:0] KIND_HEADER = 2'd1;
+  localparam [1:0] KIND_FLUSH  = 2'd2;
+
+  localparam [1:0] CLOSE_AGE   = 2'd0;
+  localparam [1:0] CLOSE_BEAM  = 2'd1;
+  localparam [1:0] CLOSE_BLOCK = 2'd2;
+
+  localparam [8:0] LAST_BEAT   = 9'd263;
+
+  // INPUT FLOPS
+
+  reg         input_valid;           // dd_valid as sampled
+  reg         input_ready;           // dd_ready in the same cycle
+  reg         input_header;
+  reg [127:0] input_data;
+  reg         ready;
+
+  wire        arrived;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      input_valid <= 1'b0;
+      input_ready <= 1'b0;
+    end else begin
+      input_valid <= dd_valid;
+      input_ready <= ready;
+    end
+  end
+
+  always @(posedge clk) begin
+    input_header <= dd_header;
+    input_data <= dd_data;
+  end
+
+  assign arrived = input_valid & input_ready;
+
+  // SKID BUFFER
+
+  reg  [1:0]   skid_count;
+  reg          skid_header_0;
+  reg          skid_header_1;
+  reg  [127:0] skid_data_0;
+  reg  [127:0] skid_data_1;
+
+  wire         skid_any;
+  wire         head_valid;
+  wire         head_header;
+  wire [127:0] head_data;
+  wire         pop;
+  wire         bypass;
+  wire         store;
+  wire         unload;
+  wire [1:0]   skid_count_next;
+
+  assign skid_any = (skid_count != 2'd0);
+  assign head_valid = skid_any | arrived;
+  assign head_header = skid_any ? skid_header_0 : input_header;
+  assign head_data = skid_any ? skid_data_0 : input_data;
+
+  assign bypass = pop & ~skid_any;
+  assign store = arrived & ~bypass;
+  assign unload = pop & skid_any;
+  assign skid_count_next = skid_count + {1'b0, store} - {1'b0, unload};
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      skid_count <= 2'd0;
+    end else begin
+      skid_count <= skid_count_next;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (unload | (store & ~skid_any)) begin
+      skid_header_0 <= (skid_count == 2'd2) ? skid_header_1 : input_header;
+      skid_data_0 <= (skid_count == 2'd2) ? skid_data_1 : input_data;
+    end
+    if (store & ((skid_count == 2'd2) | ((skid_count == 2'd1) & ~unload))) begin
+      skid_header_1 <= input_header;
+      skid_data_1 <= input_data;
+    end
+  end
+
+  // A beat taken in this cycle may still land in the skid buffer two cycles
+  // later, so ready is offered only while that cannot overflow it.
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ready <= 1'b0;
+    end else begin
+      ready <= (skid_count_next == 2'd0) | ((skid_count_next == 2'd1) & ~ready);
+    end
+  end
+
+  assign dd_ready = ready;
+
+  // ROW FRAMING
+
+  reg         open;
+  reg  [8:0]  beat_number;
+  reg         first_header;          // no header taken since reset
+  reg  [5:0]  last_beam;
+  reg  [15:0] last_block;
+  reg         flush_taken_pulse;
+  reg         beat_valid_q;
+
+  wire        at_boundary;
+  wire        offer_flush;
+  wire        offer_header;
+  wire        offer_data;
+  wire        discard;
+  wire        offer;
+  wire        drain;
+  wire [5:0]  head_beam;
+  wire [11:0] head_dm;
+  wire [15:0] head_block;
+  wire [1:0]  close_cause;
+
+  // The flush register clears one cycle after flush_taken, so the request is
+  // ignored in that cycle to avoid taking it twice.
+  assign at_boundary = ~open | (head_valid & head_header);
+  assign offer_flush = flush_request & ~flush_taken_pulse & at_boundary;
+  assign offer_header = ~offer_flush & head_valid & head_header;
+  assign offer_data = ~offer_flush & head_valid & ~head_header & open;
+  assign discard = ~offer_flush & head_valid & ~head_header & ~open;
+  assign offer = offer_flush | offer_header | offer_data;
+
+  // Empty beats run only between rows, until the last row has left the pipeline
+  assign drain = ~open & (beat_valid_q | downstream_valid);
+  assign advance = extract_ready & ~stats_hold & (offer | drain);
+  assign pop = (advance & (offer_header | offer_data)) | discard;
+
+  assign head_beam = head_data[5:0];
+  assign head_dm = head_data[17:6];
+  assign head_block = head_data[33:18];
+  assign close_cause = (first_header | (head_beam != last_beam)) ? CLOSE_BEAM :
+                       (head_block != last_block) ? CLOSE_BLOCK : CLOSE_AGE;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      open <= 1'b0;
+      beat_number <= 9'd0;
+    end else if (advance & offer_flush) begin
+      open <= 1'b0;
+    end else if (advance & offer_header) begin
+      open <= 1'b1;
+      beat_number <= 9'd0;
+    end else if (advance & offer_data) begin
+      open <= (beat_number != LAST_BEAT);
+      beat_number <= beat_number + 9'd1;
+    end
+  end
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      first_header <= 1'b1;
+      last_beam <= 6'd0;
+      last_block <= 16'd0;
+    end else if (advance & offer_header) begin
+      first_header <= 1'b0;
+      last_beam <= head_beam;
+      last_block <= head_block;
+    end
+  end
+
+  // BEAT REGISTER
+
+  reg  [1:0]  beat_kind_q;
+  reg         beat_lead_q;
+  reg  [7:0]  beat_count_q;
+  reg  [51:0] beat_info_q;
+  reg [127:0] beat_data_q;
+
+  wire [7:0]  data_number;
+
+  assign data_number = beat_number[7:0] - 8'd8;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      beat_valid_q <= 1'b0;
+    end else if (advance) begin
+      beat_valid_q <= offer;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (advance) begin
+      beat_kind_q <= offer_flush ? KIND_FLUSH : offer_header ? KIND_HEADER : KIND_DATA;
+      beat_lead_q <= (beat_number < 9'd8);
+      beat_count_q <= (beat_number < 9'd8) ? beat_number[7:0] : data_number;
+      beat_info_q <= {mad_step, median_step, thresh_k, close_cause, head_block, head_dm, head_beam};
+      beat_data_q <= head_data;
+    end
+  end
+
+  assign beat_valid = beat_valid_q;
+  assign beat_kind = beat_kind_q;
+  assign beat_lead = beat_lead_q;
+  assign beat_count = beat_count_q;
+  assign beat_info = beat_info_q;
+  assign beat_data = beat_data_q;
+
+  // EVENTS
+
+  reg row_taken_pulse;
+  reg short_row_pulse;
+  reg extra_beat_pulse;
+
+  // A row ended by a header is counted once, at the flush when one goes first
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      flush_taken_pulse <= 1'b0;
+      row_taken_pulse <= 1'b0;
+      short_row_pulse <= 1'b0;
+      extra_beat_pulse <= 1'b0;
+    end else begin
+      flush_taken_pulse <= advance & offer_flush;
+      row_taken_pulse <= advance & offer_header;
+      short_row_pulse <= advance & (offer_flush | offer_header) & open;
+      extra_beat_pulse <= discard;
+    end
+  end
+
+  assign flush_taken = flush_taken_pulse;
+  assign row_open = open;
+  assign row_taken = row_taken_pulse;
+  assign short_row = short_row_pulse;
+  assign extra_beat = extra_beat_pulse;
+  assign busy = arrived | skid_any | beat_valid_q;
+
+endmodule

@@ -1,0 +1,181 @@
+// Label map, free list, root flags and ages of the 256 cluster labels.
+module sps_label_map #(
+  parameter PORTS = 4
+) (
+  input                    clk,
+  input                    rst_n,
+
+  // merge rename
+  input                    rename,
+  input  [7:0]             rename_from,
+  input  [7:0]             rename_to,
+
+  // hit results
+  input                    allocate,
+  input                    touch,
+  input  [7:0]             touch_label,
+  output reg               free_valid,
+  output reg [7:0]         free_label,
+
+  // stored label lookups
+  input  [PORTS*8-1:0]     lookup_raw,
+  output [PORTS*8-1:0]     lookup_root,
+
+  // closure
+  input                    step,
+  input                    close_all,
+  input  [2:0]             link_dm,
+  input                    close_take,
+  output                   close_any,
+  output [7:0]             close_label,
+  output                   close_busy,
+
+  output reg [8:0]         labels_used
+);
+
+  reg [256*8-1:0] map;
+  reg [255:0]     in_use;
+  reg [255:0]     root;
+  reg [256*3-1:0] age;
+  reg [255:0]     close_set;
+  reg             close_pending;
+  reg [7:0]       close_root;
+
+  reg [256*8-1:0] map_next;
+  reg [255:0]     in_use_next;
+  reg [255:0]     root_next;
+  reg [256*3-1:0] age_next;
+  reg [255:0]     close_set_next;
+  reg [2:0]       age_step;
+  reg [8:0]       count;
+  reg [256*9-1:0] tally;
+
+  wire [255:0]    points_at;
+  wire [255:0]    closes_with;
+  wire [255:0]    free_vector;
+  wire            next_free_valid;
+  wire [7:0]      next_free_label;
+  wire [256*8-1:0] label_numbers;
+
+  integer label;
+  integer level;
+  integer node;
+
+  // LOOKUPS
+  genvar g_port;
+  genvar g_label;
+  generate
+    for (g_port = 0; g_port < PORTS; g_port = g_port + 1) begin : g_lookup
+      assign lookup_root[g_port*8 +: 8] = map[lookup_raw[g_port*8 +: 8]*8 +: 8];
+    end
+    for (g_label = 0; g_label < 256; g_label = g_label + 1) begin : g_number
+      assign label_numbers[g_label*8 +: 8] = g_label;
+      assign points_at[g_label] = map[g_label*8 +: 8] == rename_from;
+      assign closes_with[g_label] = map[g_label*8 +: 8] == close_root;
+    end
+  endgenerate
+
+  // NEXT STATE
+  always @* begin
+    map_next = map;
+    in_use_next = in_use;
+    root_next = root;
+    age_next = age;
+    close_set_next = close_set;
+    for (label = 0; label < 256; label = label + 1) begin
+      if (rename && points_at[label])
+        map_next[label*8 +: 8] = rename_to;
+      if (close_pending && closes_with[label])
+        in_use_next[label] = 1'b0;
+      if (rename && rename_from == label[7:0])
+        root_next[label] = 1'b0;
+      if (close_pending && close_root == label[7:0])
+        root_next[label] = 1'b0;
+      if (allocate && free_label == label[7:0]) begin
+        map_next[label*8 +: 8] = free_label;
+        in_use_next[label] = 1'b1;
+        root_next[label] = 1'b1;
+      end
+
+      age_step = age[label*3 +: 3];
+      if (age_step != 3'd7)
+        age_step = age_step + 3'd1;
+      if (step && !close_all)
+        age_next[label*3 +: 3] = age_step;
+      if ((allocate && free_label == label[7:0]) || (touch && touch_label == label[7:0]))
+        age_next[label*3 +: 3] = 3'd0;
+
+      if (step)
+        close_set_next[label] = root[label] & (close_all | (age_step > link_dm));
+      else if (close_take && close_label == label[7:0])
+        close_set_next[label] = 1'b0;
+    end
+  end
+
+  // LOWEST FREE LABEL
+  assign free_vector = ~in_use_next;
+
+  sps_select_first #(
+    .COUNT      (256),
+    .DATA_WIDTH (8)
+  ) u_free_select (
+    .valid    (free_vector),
+    .data     (label_numbers),
+    .found    (next_free_valid),
+    .selected (next_free_label)
+  );
+
+  // LOWEST ROOT TO CLOSE
+  sps_select_first #(
+    .COUNT      (256),
+    .DATA_WIDTH (8)
+  ) u_close_select (
+    .valid    (close_set),
+    .data     (label_numbers),
+    .found    (close_any),
+    .selected (close_label)
+  );
+
+  assign close_busy = close_any | close_pending;
+
+  // LABELS IN USE
+  // Pairwise adder tree, eight levels deep.
+  always @* begin
+    for (node = 0; node < 256; node = node + 1)
+      tally[node*9 +: 9] = {8'd0, in_use[node]};
+    for (level = 1; level <= 8; level = level + 1) begin
+      for (node = 0; node < (256 >> level); node = node + 1)
+        tally[node*9 +: 9] = tally[2*node*9 +: 9] + tally[(2*node+1)*9 +: 9];
+    end
+    count = tally[8:0];
+  end
+
+  // REGISTERS
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      in_use <= 256'd0;
+      root <= 256'd0;
+      close_set <= 256'd0;
+      close_pending <= 1'b0;
+      close_root <= 8'd0;
+      free_valid <= 1'b1;
+      free_label <= 8'd0;
+      labels_used <= 9'd0;
+    end else begin
+      in_use <= in_use_next;
+      root <= root_next;
+      close_set <= close_set_next;
+      close_pending <= close_take;
+      close_root <= close_label;
+      free_valid <= next_free_valid;
+      free_label <= next_free_label;
+      labels_used <= count;
+    end
+  end
+
+  always @(posedge clk) begin
+    map <= map_next;
+    age <= age_next;
+  end
+
+endmodule

@@ -1,0 +1,240 @@
+// Pipelined S/N divider that turns queued hits into the hit stream.
+module sps_snr_divide (
+  input         clk,
+  input         rst_n,
+
+  // queue head
+  input         entry_valid,
+  input  [1:0]  entry_kind,
+  input  [75:0] entry_word,
+  output        entry_pop,
+
+  // hit stream
+  output        hs_valid,
+  input         hs_ready,
+  output [1:0]  hs_kind,
+  output [10:0] hs_time,
+  output [2:0]  hs_width,
+  output [15:0] hs_snr,
+  output [5:0]  hs_beam,
+  output [11:0] hs_dm,
+  output [15:0] hs_block,
+  output [1:0]  hs_close,
+
+  output        busy
+);
+
+  localparam STAGES = 8;             // two quotient bits each
+
+  localparam [1:0] KIND_DATA = 2'd0;
+
+  reg run;                           // pipeline may move, from the output buffer's fill
+
+  assign entry_pop = run & entry_valid;
+
+  // INPUT STAGE
+  // A hit carries its time and width in the payload, a token its own fields.
+
+  reg        input_valid;
+  reg [1:0]  input_kind;
+  reg [35:0] input_payload;
+  reg [30:0] input_value;
+  reg [30:0] input_divisor;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      input_valid <= 1'b0;
+    end else if (run) begin
+      input_valid <= entry_valid;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (run) begin
+      input_kind <= entry_kind;
+      input_payload <= (entry_kind == KIND_DATA) ? {22'd0, entry_word[75:62]} : entry_word[35:0];
+      input_value <= entry_word[61:31];
+      input_divisor <= entry_word[30:0];
+    end
+  end
+
+  // LONG DIVISION
+  // The dividend is value x 256. Its top 23 bits seed the remainder, which
+  // stays below the divisor unless the quotient saturates, and the low eight
+  // value bits and then zeros are shifted in, two per stage.
+
+  wire [STAGES-1:0] stage_valid;
+
+  genvar stage;
+  generate
+    for (stage = 0; stage < STAGES; stage = stage + 1) begin : g_stage
+      wire                from_valid;
+      wire [1:0]          from_kind;
+      wire [35:0]         from_payload;
+      wire [30:0]         from_remainder;
+      wire [30:0]         from_divisor;
+      wire [1:0]          from_bits;
+      wire                from_saturate;
+      wire [31:0]         trial_1;
+      wire [32:0]         less_1;
+      wire                bit_1;
+      wire [30:0]         remainder_1;
+      wire [31:0]         trial_2;
+      wire [32:0]         less_2;
+      wire                bit_2;
+      reg                 valid;
+      reg  [1:0]          kind;
+      reg  [35:0]         payload;
+      reg  [2*stage+1:0]  quotient;
+      reg                 saturate;
+
+      if (stage == 0) begin : g_source
+        assign from_valid = input_valid;
+        assign from_kind = input_kind;
+        assign from_payload = input_payload;
+        assign from_remainder = {8'd0, input_value[30:8]};
+        assign from_divisor = input_divisor;
+        assign from_bits = input_value[7:6];
+        assign from_saturate = ({8'd0, input_value[30:8]} >= input_divisor);
+
+        always @(posedge clk) begin
+          if (run) begin
+            quotient <= {bit_1, bit_2};
+          end
+        end
+      end else begin : g_source
+        assign from_valid = g_stage[stage-1].valid;
+        assign from_kind = g_stage[stage-1].kind;
+        assign from_payload = g_stage[stage-1].payload;
+        assign from_remainder = g_stage[stage-1].g_carry.remainder;
+        assign from_divisor = g_stage[stage-1].g_carry.divisor;
+        assign from_saturate = g_stage[stage-1].saturate;
+
+        if (stage < 4) begin : g_bits
+          assign from_bits = g_stage[stage-1].g_low.low[7-2*stage:6-2*stage];
+        end else begin : g_zero
+          assign from_bits = 2'd0;
+        end
+
+        always @(posedge clk) begin
+          if (run) begin
+            quotient <= {g_stage[stage-1].quotient, bit_1, bit_2};
+          end
+        end
+      end
+
+      // One subtraction per bit gives both the quotient bit and the new remainder
+      assign trial_1 = {from_remainder, from_bits[1]};
+      assign less_1 = {1'b0, trial_1} - {2'd0, from_divisor};
+      assign bit_1 = ~less_1[32];
+      assign remainder_1 = bit_1 ? less_1[30:0] : trial_1[30:0];
+      assign trial_2 = {remainder_1, from_bits[0]};
+      assign less_2 = {1'b0, trial_2} - {2'd0, from_divisor};
+      assign bit_2 = ~less_2[32];
+
+      always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          valid <= 1'b0;
+        end else if (run) begin
+          valid <= from_valid;
+        end
+      end
+
+      always @(posedge clk) begin
+        if (run) begin
+          kind <= from_kind;
+          payload <= from_payload;
+          saturate <= from_saturate;
+        end
+      end
+
+      assign stage_valid[stage] = valid;
+
+      // The last stage needs neither remainder nor divisor
+      if (stage < STAGES - 1) begin : g_carry
+        reg [30:0] remainder;
+        reg [30:0] divisor;
+
+        always @(posedge clk) begin
+          if (run) begin
+            remainder <= bit_2 ? less_2[30:0] : trial_2[30:0];
+            divisor <= from_divisor;
+          end
+        end
+      end
+
+      // Value bits still to be shifted in
+      if (stage < 3) begin : g_low
+        reg  [5-2*stage:0] low;
+        wire [5-2*stage:0] low_next;
+
+        if (stage == 0) begin : g_input
+          assign low_next = input_value[5:0];
+        end else begin : g_previous
+          assign low_next = g_stage[stage-1].g_low.low[5-2*stage:0];
+        end
+
+        always @(posedge clk) begin
+          if (run) begin
+            low <= low_next;
+          end
+        end
+      end
+    end
+  endgenerate
+
+  // OUTPUT BUFFER
+  // The head drives the stream straight from flops. run is the registered
+  // "buffer not full", so hs_ready reaches only the buffer and never the
+  // divider stages.
+
+  reg  [1:0]  buffer_count;
+  reg  [53:0] head;
+  reg  [53:0] spare;
+
+  wire        push;
+  wire        pop;
+  wire [53:0] result;
+  wire [1:0]  buffer_count_next;
+  wire [15:0] quotient;
+
+  assign quotient = g_stage[STAGES-1].saturate ? 16'hFFFF : g_stage[STAGES-1].quotient;
+  assign result = {g_stage[STAGES-1].kind, g_stage[STAGES-1].payload, quotient};
+  assign push = run & g_stage[STAGES-1].valid;
+  assign pop = hs_valid & hs_ready;
+  assign buffer_count_next = buffer_count + {1'b0, push} - {1'b0, pop};
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      buffer_count <= 2'd0;
+      run <= 1'b0;
+    end else begin
+      buffer_count <= buffer_count_next;
+      run <= (buffer_count_next != 2'd2);
+    end
+  end
+
+  always @(posedge clk) begin
+    if (pop) begin
+      head <= (buffer_count == 2'd2) ? spare : result;
+    end else if (push & (buffer_count == 2'd0)) begin
+      head <= result;
+    end
+    if (push & (buffer_count == 2'd1) & ~pop) begin
+      spare <= result;
+    end
+  end
+
+  assign hs_valid = (buffer_count != 2'd0);
+  assign hs_kind = head[53:52];
+  assign hs_time = head[29:19];
+  assign hs_width = head[18:16];
+  assign hs_snr = head[15:0];
+  assign hs_beam = head[21:16];
+  assign hs_dm = head[33:22];
+  assign hs_block = head[49:34];
+  assign hs_close = head[51:50];
+
+  assign busy = (|stage_valid) | hs_valid;
+
+endmodule
