@@ -12,8 +12,10 @@ Ports
 -----
 
 All core-side ports are timed on the rising edge of ``clk``. Every ``dd_*`` and
-``cand_*`` input enters a flop directly, and every ``dd_*`` and ``cand_*`` output
-leaves a flop directly.
+``cand_*`` output leaves a flop directly, and every ``dd_*`` input enters a flop
+directly. ``cand_ready`` enters one flop directly and also selects the load of
+the output register, because the output register must hold a record that was
+not taken in the same edge. That select is the only logic behind an input port.
 
 ================  ====  =====  =========  ==================================================
 port              dir   width  clock      use

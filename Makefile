@@ -1,0 +1,115 @@
+DESIGN_NAME := sps
+DESIGN_TOP := sps_top
+BUILD_DIR := build/$(DESIGN_NAME)
+RTL_LIST ?= rtl/files.f
+SDC_FILE := constraints/sps.sdc
+THREADS ?= 8
+WIDTH_COUNT ?= 4
+
+include tools/tools.mk
+
+# KIT
+PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+MACROS := RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist
+
+# Macro views come from the kit's SRAM folder. The flow platform's copies of the single-port
+# Liberty files give the outputs' capacitance limit in the wrong unit (6.4e-14 pF for 64 fF).
+macro_view = $(firstword $(wildcard $(SRAM_DIR)/$(1) $(PLATFORM_DIR)/$(1)))
+
+TECH_LEF := $(PLATFORM_DIR)/lef/sg13g2_tech.lef
+CELL_LEF := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+MACRO_LEFS := $(foreach m,$(MACROS),$(call macro_view,lef/$(m).lef))
+SLOW_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(foreach m,$(MACROS),$(call macro_view,lib/$(m)_slow_1p08V_125C.lib))
+FAST_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(foreach m,$(MACROS),$(call macro_view,lib/$(m)_fast_1p32V_m55C.lib))
+RC_FILE := $(PLATFORM_DIR)/setRC.tcl
+
+# Bus keepers, probe and tristate cells, latches and scan flops are never mapped. The plain
+# clock gate is left out, and the one with a test enable enters only through its wrapper.
+# Scan flops come in at the floorplan, and delay cells only with hold repair.
+DONT_USE_CELLS := sg13g2_sighold sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_dfrbp_2 \
+	sg13g2_sdf* sg13g2_dl* sg13g2_ebufn_* sg13g2_einvn_* sg13g2_antennanp \
+	sg13g2_fill_* sg13g2_decap_*
+PNR_DONT_USE := sg13g2_sighold sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_sdfbbp_1 \
+	sg13g2_dlhq_1 sg13g2_dlhr_1 sg13g2_dlhrq_1 sg13g2_dllr_1 sg13g2_dllrq_1 \
+	sg13g2_ebufn_* sg13g2_einvn_* sg13g2_antennanp
+
+# FLOORPLAN AND PLACEMENT SETTINGS
+CORE_UTILIZATION := 66
+CELL_AREA_GROWTH := 0.15
+ASPECT_RATIO := 1.5
+CORE_MARGIN := 40
+MACRO_HALO := 10
+MACRO_CHANNEL := 70
+FIFO_CHANNEL := 70
+CLUSTER_STRIP := 500
+PLACE_DENSITY := 0.70
+
+export WIDTH_COUNT DESIGN_NAME DESIGN_TOP BUILD_DIR RTL_LIST SDC_FILE THREADS SDC_HELPER_DIR SYNTH_EFFORT
+export TECH_LEF CELL_LEF MACRO_LEFS SLOW_LIBS FAST_LIBS RC_FILE DONT_USE_CELLS PNR_DONT_USE
+export CORE_UTILIZATION CELL_AREA_GROWTH ASPECT_RATIO CORE_MARGIN MACRO_HALO MACRO_CHANNEL FIFO_CHANNEL CLUSTER_STRIP PLACE_DENSITY
+export SYNTH_NETLIST := $(BUILD_DIR)/1_synth.v
+export SYNTH_STAT := $(BUILD_DIR)/1_synth.stat
+export FLOORPLAN_DB := $(BUILD_DIR)/2_floorplan.odb
+export FLOORPLAN_DEF := $(BUILD_DIR)/2_floorplan.def
+export FLOORPLAN_SETTINGS := $(BUILD_DIR)/2_floorplan.settings.tcl
+export PLACE_DB := $(BUILD_DIR)/3_place.odb
+export PLACE_DEF := $(BUILD_DIR)/3_place.def
+export REPORT_DIR := $(BUILD_DIR)/reports
+
+# CONTENT STAMPS
+# Each stage depends on a stamp that holds the checksums of its inputs and settings. The stamp
+# is rewritten only when that content changes, so make reruns a stage on a real change alone.
+STAMP_DIR := $(BUILD_DIR)/stamps
+RTL_FILES = $(shell sed -e 's|//.*||' -e 's|#.*||' -e '/^+/d' $(RTL_LIST) 2>/dev/null)
+
+SYNTH_INPUTS = $(RTL_LIST) $(RTL_FILES) $(SDC_FILE) tools/synth.tcl tools/tools.mk $(SLOW_LIBS) $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)
+SYNTH_VALUES = $(WIDTH_COUNT) $(DESIGN_TOP) $(DONT_USE_CELLS) $(SYNTH_EFFORT) $(THREADS)
+FLOORPLAN_INPUTS = $(SYNTH_NETLIST) $(SDC_FILE) flow/setup.tcl flow/floorplan.tcl flow/scan.tcl flow/pdn.tcl tools/tools.mk $(SLOW_LIBS) $(FAST_LIBS) $(MACRO_LEFS) $(RC_FILE)
+FLOORPLAN_VALUES = $(PNR_DONT_USE) $(CORE_UTILIZATION) $(CELL_AREA_GROWTH) $(ASPECT_RATIO) $(CORE_MARGIN) $(MACRO_HALO) $(MACRO_CHANNEL) $(FIFO_CHANNEL) $(CLUSTER_STRIP)
+PLACE_INPUTS = $(FLOORPLAN_DB) $(SDC_FILE) flow/setup.tcl flow/place.tcl tools/tools.mk
+PLACE_VALUES = $(PNR_DONT_USE) $(PLACE_DENSITY)
+
+define write_stamp
+	@mkdir -p $(STAMP_DIR)
+	@{ md5sum $(1); echo "$(2)" | md5sum; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+MAKEFLAGS += --no-builtin-rules
+.SUFFIXES:
+
+.PHONY: all synth floorplan place clean versions FORCE
+all: place
+
+synth: $(SYNTH_NETLIST)
+floorplan: $(FLOORPLAN_DB)
+place: $(PLACE_DB)
+
+$(STAMP_DIR)/synth.md5: FORCE
+	$(call write_stamp,$(SYNTH_INPUTS),$(SYNTH_VALUES))
+$(STAMP_DIR)/floorplan.md5: $(SYNTH_NETLIST) FORCE
+	$(call write_stamp,$(FLOORPLAN_INPUTS),$(FLOORPLAN_VALUES))
+$(STAMP_DIR)/place.md5: $(FLOORPLAN_DB) FORCE
+	$(call write_stamp,$(PLACE_INPUTS),$(PLACE_VALUES))
+
+$(SYNTH_NETLIST): $(STAMP_DIR)/synth.md5
+	@mkdir -p $(BUILD_DIR) $(REPORT_DIR)
+	$(SYNTH_CMD) > $(BUILD_DIR)/1_synth.log 2>&1 || { tail -30 $(BUILD_DIR)/1_synth.log; exit 1; }
+	@tail -5 $(BUILD_DIR)/1_synth.log
+
+$(FLOORPLAN_DB): $(STAMP_DIR)/floorplan.md5
+	$(PNR_CMD) flow/floorplan.tcl > $(BUILD_DIR)/2_floorplan.log 2>&1 || { tail -30 $(BUILD_DIR)/2_floorplan.log; exit 1; }
+	@grep -h '^FLOORPLAN' $(BUILD_DIR)/2_floorplan.log || true
+
+$(PLACE_DB): $(STAMP_DIR)/place.md5
+	$(PNR_CMD) flow/place.tcl > $(BUILD_DIR)/3_place.log 2>&1 || { tail -30 $(BUILD_DIR)/3_place.log; exit 1; }
+	@grep -h '^PLACE' $(BUILD_DIR)/3_place.log || true
+
+versions:
+	@$(TOOL_VERSIONS)
+
+clean:
+	rm -rf $(BUILD_DIR)
+
+FORCE:

@@ -1,0 +1,131 @@
+# The mode comes from SIGNOFF_MODE (func or shift). The flow leaves it unset: it then
+# times the functional clocks with test_mode and scan_en free, so that shift paths get
+# hold repair too.
+set mode flow
+if {[info exists ::env(SIGNOFF_MODE)]} {
+    set mode $::env(SIGNOFF_MODE)
+}
+if {$mode ni {flow func shift}} {
+    error "sps.sdc: unknown mode $mode"
+}
+
+source /opt/signoff/sdc.tcl
+
+# CLOCKS
+if {$mode eq "shift"} {
+    set clk_period 40.0
+    set reg_clk_period 40.0
+} else {
+    set clk_period 7.692
+    set reg_clk_period 20.0
+}
+create_clock -name clk -period $clk_period [get_ports clk]
+create_clock -name reg_clk -period $reg_clk_period [get_ports reg_clk]
+set_clock_uncertainty -setup 0.23 [all_clocks]
+set_clock_uncertainty -hold 0.05 [all_clocks]
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+
+# DERATES
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# MODES
+# test_mode is static in both modes. The flow holds it low to time the reset synchronizers,
+# and the bound on rst_n below covers the bypass.
+if {$mode eq "flow"} {
+    set_case_analysis 0 [get_ports test_mode]
+}
+# Functional mode holds the test controls low.
+if {$mode eq "func"} {
+    set_case_analysis 0 [get_ports test_mode]
+    set_case_analysis 0 [get_ports scan_en]
+}
+# Shift mode holds both high, which bypasses the reset synchronizers and has every scan
+# flop take its scan input.
+if {$mode eq "shift"} {
+    set_case_analysis 1 [get_ports test_mode]
+    set_case_analysis 1 [get_ports scan_en]
+}
+
+# DRIVERS AND LOADS
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.025 [all_outputs]
+
+# PORT GROUPS
+set test_controls [get_ports {test_mode scan_en}]
+set core_inputs [get_ports {dd_valid dd_header dd_data[*] cand_ready}]
+set core_outputs [get_ports {dd_ready cand_valid cand_data[*]}]
+set port_inputs [get_ports {reg_req reg_write reg_addr[*] reg_wdata[*]}]
+set port_outputs [get_ports {reg_ack reg_rdata[*]}]
+
+# The chain on reg_clk uses the last scan port, and the other sixteen chains run on clk.
+set port_chain_in [get_ports -quiet {scan_in[16]}]
+set port_chain_out [get_ports -quiet {scan_out[16]}]
+set core_chain_in {}
+set core_chain_out {}
+for {set chain 0} {$chain < 16} {incr chain} {
+    lappend core_chain_in {*}[get_ports -quiet "scan_in\[$chain\]"]
+    lappend core_chain_out {*}[get_ports -quiet "scan_out\[$chain\]"]
+}
+
+set core_clock [at_mean_arrival clk]
+set port_clock [at_mean_arrival reg_clk]
+
+# CORE CLOCK PORTS
+if {$mode eq "shift"} {
+    set_input_delay {*}$core_clock -max 10.0 [concat $core_inputs $test_controls $core_chain_in]
+    set_input_delay {*}$core_clock -min 0.0 [concat $core_inputs $test_controls $core_chain_in]
+    set_output_delay {*}$core_clock -max 10.0 [concat $core_outputs $core_chain_out]
+    set_output_delay {*}$core_clock -min 0.0 [concat $core_outputs $core_chain_out]
+} else {
+    set_input_delay {*}$core_clock -max 3.1 [concat $core_inputs $test_controls $core_chain_in]
+    set_input_delay {*}$core_clock -min 0.0 [concat $core_inputs $test_controls $core_chain_in]
+    set_output_delay {*}$core_clock -max 3.5 [concat $core_outputs $core_chain_out]
+    set_output_delay {*}$core_clock -min 0.0 [concat $core_outputs $core_chain_out]
+}
+
+# REGISTER PORT
+if {$mode eq "shift"} {
+    set port_budget 10.0
+} else {
+    set port_budget 9.0
+}
+set_input_delay {*}$port_clock -max $port_budget [concat $port_inputs $port_chain_in]
+set_input_delay {*}$port_clock -min 0.0 [concat $port_inputs $port_chain_in]
+set_output_delay {*}$port_clock -max $port_budget [concat $port_outputs $port_chain_out]
+set_output_delay {*}$port_clock -min 0.0 [concat $port_outputs $port_chain_out]
+
+# RESETS
+# rst_n and reg_rst_n assert asynchronously and are released through reset synchronizers,
+# so they have no clock: bound their delay to every register and leave hold unchecked.
+set_max_delay 7.692 -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]
+set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
+# A zero delay only marks each reset as a timed input of its own domain; the bound above is
+# what limits it.
+set_input_delay {*}$core_clock 0.0 [get_ports rst_n]
+set_input_delay {*}$port_clock 0.0 [get_ports reg_rst_n]
+
+# CROSSINGS
+# The register port crosses by a four-phase handshake through two-flop synchronizers, and
+# address and data are stable while the synchronized request qualifies them. The bound of
+# one core period keeps the settled data ahead of the synchronized request.
+set_max_delay 7.692 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
+# The acknowledge, the read data and the core reset of the reg_clk side cross back the same way.
+set_max_delay 7.692 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
+
+# MEMORIES
+# The STATS read leaves the macro only 0.72 ns before the next edge after access time,
+# uncertainty and derate. The normalizer keeps the cycle after each read idle, so the read
+# data is captured two cycles after the read.
+set stats_clock_pins [get_pins -quiet -of_objects [get_cells -quiet -hierarchical -filter "ref_name == RM_IHPSG13_1P_512x64_c2_bm_bist"] -filter "name == A_CLK"]
+if {[llength $stats_clock_pins]} {
+    set_multicycle_path 2 -setup -from $stats_clock_pins
+    set_multicycle_path 1 -hold -from $stats_clock_pins
+}

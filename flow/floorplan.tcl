@@ -1,0 +1,260 @@
+source [file join [file dirname [info script]] setup.tcl]
+
+read_verilog $::env(SYNTH_NETLIST)
+link_design $::env(DESIGN_TOP)
+read_sdc $::env(SDC_FILE)
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Scan flops replace the plain ones right after the floorplan. A flop's scan twin is the
+# cell of the same name with sdf in place of df (sg13g2_dfrbpq_1 and sg13g2_sdfrbpq_1).
+proc scan_twin {master} {
+    if {![regsub {^sg13g2_df} [$master getName] {sg13g2_sdf} name]} {
+        return ""
+    }
+    set twin [[ord::get_db] findMaster $name]
+    if {$twin eq "NULL"} {
+        return ""
+    }
+    return $twin
+}
+
+proc area_um2 {master} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}
+}
+
+# AREA
+set cell_area 0.0
+set scan_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + [area_um2 $master]}]
+        continue
+    }
+    set cell_area [expr {$cell_area + [area_um2 $master]}]
+    set twin [scan_twin $master]
+    if {$twin ne ""} {
+        set scan_area [expr {$scan_area + [area_um2 $twin] - [area_um2 $master]}]
+    }
+}
+
+# OUTLINE
+# The core holds the macros and the synthesized cells with their scan flops at the target
+# utilization, with an allowance for the clock tree and repair, in a die of the given
+# aspect ratio with a fixed margin round the core.
+set utilization [expr {$::env(CORE_UTILIZATION) / 100.0}]
+set growth [expr {1.0 + $::env(CELL_AREA_GROWTH)}]
+set core_area [expr {(($cell_area + $scan_area) * $growth + $macro_area) / $utilization}]
+
+foreach lib [[ord::get_db] getLibs] {
+    set site [$lib findSite CoreSite]
+    if {$site ne "NULL"} {
+        break
+    }
+}
+set site_width [expr {double([$site getWidth]) / $dbu}]
+set row_height [expr {double([$site getHeight]) / $dbu}]
+
+# The margin is rounded up to whole sites and rows, so that the core starts on their grid.
+set margin_x [expr {ceil($::env(CORE_MARGIN) / $site_width) * $site_width}]
+set margin_y [expr {ceil($::env(CORE_MARGIN) / $row_height) * $row_height}]
+set ratio $::env(ASPECT_RATIO)
+set b [expr {2 * $margin_x + 2 * $ratio * $margin_y}]
+set die_height [expr {($b + sqrt($b * $b - 4 * $ratio * (4 * $margin_x * $margin_y - $core_area))) / (2 * $ratio)}]
+set core_height [expr {ceil(($die_height - 2 * $margin_y) / $row_height) * $row_height}]
+set die_height [expr {$core_height + 2 * $margin_y}]
+set core_width [expr {ceil(($ratio * $die_height - 2 * $margin_x) / $site_width) * $site_width}]
+set die_width [expr {$core_width + 2 * $margin_x}]
+
+initialize_floorplan -site CoreSite \
+    -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
+
+# TRACKS
+# Signal layers share the cells' grid: 0.48 um across and 0.42 um up.
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+    make_tracks $layer -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
+}
+make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
+make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
+
+# Signals stay on Metal2 to Metal5; TopMetal1 carries the supply and TopMetal2 is the chip's.
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+
+puts [format "FLOORPLAN cells %.0f um2, scan flops %.0f um2, macros %.0f um2" $cell_area $scan_area $macro_area]
+puts [format "FLOORPLAN die %.2f x %.2f um, core %.2f x %.2f um, %.1f%% used now and %.1f%% with the allowance" \
+    $die_width $die_height $core_width $core_height \
+    [expr {100 * ($cell_area + $scan_area + $macro_area) / ($core_width * $core_height)}] \
+    [expr {100 * (($cell_area + $scan_area) * $growth + $macro_area) / ($core_width * $core_height)}]]
+
+# MACROS
+# Each macro is found by its master and told apart by the index in its instance path:
+# u_row0 to u_row9, u_ct0 to u_ct3, u_fifo0 to u_fifo3, and u_stats.
+proc macros_of {master_name pattern count} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] ne $master_name} {
+            continue
+        }
+        set name [$inst getName]
+        if {[regexp -nocase -- $pattern $name -> index]} {
+            lappend found [list [expr {$index eq "" ? 0 : $index}] $name $inst]
+        }
+    }
+    if {[llength $found] != $count} {
+        error "floorplan: found [llength $found] instances of $master_name matching $pattern, expected $count"
+    }
+    lmap entry [lsort -integer -index 0 [lsort -dictionary -index 1 $found]] { lindex $entry 2 }
+}
+
+set rows [macros_of RM_IHPSG13_1P_256x64_c2_bm_bist {u_row_?(\d+)} 10]
+set tables [macros_of RM_IHPSG13_2P_256x32_c2_bm_bist {u_ct_?(\d+)} 4]
+set fifos [macros_of RM_IHPSG13_2P_256x32_c2_bm_bist {u_fifo_?(\d+)} 4]
+set stats [macros_of RM_IHPSG13_1P_512x64_c2_bm_bist {u_stats()} 1]
+
+set core [$block getCoreArea]
+set core_x [expr {double([$core xMin]) / $dbu}]
+set core_y [expr {double([$core yMin]) / $dbu}]
+set core_top [expr {double([$core yMax]) / $dbu}]
+set core_right [expr {double([$core xMax]) / $dbu}]
+
+proc width_of {inst} { expr {double([[$inst getMaster] getWidth]) / [[ord::get_db_block] getDbUnitsPerMicron]} }
+proc height_of {inst} { expr {double([[$inst getMaster] getHeight]) / [[ord::get_db_block] getDbUnitsPerMicron]} }
+
+# Places a macro with its lower left corner on the site grid next to x, y, rounded
+# towards the free side (up or down in y, east or west in x) so that no gap shrinks below
+# its setting, fixes it, and gives back the corner.
+proc put_macro {inst x y orient {x_side east} {y_side up}} {
+    global core_x core_y site_width row_height dbu
+    set sites [expr {($x - $core_x) / $site_width}]
+    set rows [expr {($y - $core_y) / $row_height}]
+    set sites [expr {$x_side eq "east" ? ceil($sites - 1e-6) : floor($sites + 1e-6)}]
+    set rows [expr {$y_side eq "up" ? ceil($rows - 1e-6) : floor($rows + 1e-6)}]
+    set x [expr {$core_x + $sites * $site_width}]
+    set y [expr {$core_y + $rows * $row_height}]
+    $inst setOrient $orient
+    $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    $inst setPlacementStatus FIRM
+    return [list $x $y]
+}
+
+set halo $::env(MACRO_HALO)
+set channel $::env(MACRO_CHANNEL)
+set apart [expr {2 * $halo}]
+
+# The output FIFO lies along the south edge, pins up, flush with the east end. The
+# register port's pins come in through the gap left at the west end.
+set fifo_width [width_of [lindex $fifos 0]]
+set fifo_height [height_of [lindex $fifos 0]]
+set fifo_x $core_right
+foreach fifo [lreverse $fifos] {
+    set fifo_x [lindex [put_macro $fifo [expr {$fifo_x - $fifo_width}] $core_y MX west up] 0]
+    set fifo_x [expr {$fifo_x - $apart}]
+}
+set port_gap [expr {$fifo_x + $apart - $core_x}]
+
+# Two memory columns stand either side of the clusterer's strip, the east one flush with
+# the core's east edge. From the bottom up each holds a ROW pair, a CT pair, a ROW pair
+# and one ROW facing the north band. A pair is R0 over MX, pins facing across a channel,
+# and every channel opens onto the strip at the column's inner edge.
+set row_width [width_of [lindex $rows 0]]
+set column_bottom [expr {$core_y + $fifo_height + $::env(FIFO_CHANNEL)}]
+set east_inner [expr {$core_right - $row_width}]
+set west_inner [expr {$east_inner - $::env(CLUSTER_STRIP)}]
+
+proc stack_column {macros inner side} {
+    global column_bottom channel apart
+    set y $column_bottom
+    foreach {lower upper} $macros {
+        set x [expr {$side eq "west" ? $inner - [width_of $lower] : $inner}]
+        set y [expr {[lindex [put_macro $lower $x $y MX west] 1] + [height_of $lower]}]
+        if {$upper eq ""} {
+            break
+        }
+        set x [expr {$side eq "west" ? $inner - [width_of $upper] : $inner}]
+        set y [lindex [put_macro $upper $x [expr {$y + $channel}] R0 west] 1]
+        set y [expr {$y + [height_of $upper] + $apart}]
+    }
+    return $y
+}
+set west_top [stack_column [list [lindex $rows 3] [lindex $rows 2] [lindex $tables 1] [lindex $tables 0] \
+    [lindex $rows 1] [lindex $rows 0] [lindex $rows 8]] $west_inner west]
+set east_top [stack_column [list [lindex $rows 7] [lindex $rows 6] [lindex $tables 3] [lindex $tables 2] \
+    [lindex $rows 5] [lindex $rows 4] [lindex $rows 9]] $east_inner east]
+set column_top [expr {max($west_top, $east_top) - $apart}]
+
+# STATS sits in the north-west corner, pins down towards the normalizer.
+set stats [lindex $stats 0]
+put_macro $stats $core_x [expr {$core_top - [height_of $stats]}] R0 east down
+
+set west_left [expr {$west_inner - $row_width}]
+set stats_right [expr {$core_x + [width_of $stats]}]
+puts [format "FLOORPLAN DSP region %.0f um wide, north band %.0f um, register port gap %.0f um" \
+    [expr {$west_left - $core_x}] [expr {$core_top - $column_top}] $port_gap]
+if {$stats_right + $apart > $west_left} {
+    error "floorplan: the core is too narrow to keep STATS clear of the west memory column"
+}
+# The north band keeps room for the output register and revision B's corridor.
+if {$core_top - $column_top < 440} {
+    error "floorplan: the north band is [expr {round($core_top - $column_top)}] um, under 440 um"
+}
+
+# HALOS
+# Rows are cut round each macro, so that no cell sits against its pins or its supply straps.
+cut_rows -halo_width_x $halo -halo_width_y $halo
+
+# PINS
+# Dedisperser input over the middle of the west edge, candidates over the north band's
+# stretch of the east edge, and register port, clock, reset and test through the gap at
+# the west end of the south edge.
+proc ports_like {patterns} {
+    set names {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        set name [$bterm getName]
+        foreach pattern $patterns {
+            if {[string match $pattern $name]} {
+                lappend names $name
+                break
+            }
+        }
+    }
+    return [lsort -dictionary $names]
+}
+set west_pins [ports_like {dd_*}]
+set east_pins [ports_like {cand_*}]
+set south_pins [ports_like {reg_* clk rst_n test_mode scan_en scan_in* scan_out*}]
+
+set west_low [expr {$die_height / 3}]
+set west_high [expr {2 * $die_height / 3}]
+set east_low [expr {$column_top + $halo}]
+set east_high [expr {$die_height - $margin_y}]
+set south_low $margin_x
+set south_high [expr {$margin_x + $port_gap}]
+if {$south_high - $south_low < [llength $south_pins] * 1.0} {
+    error "floorplan: the register port gap of $port_gap um is too narrow for [llength $south_pins] pins"
+}
+
+set_io_pin_constraint -pin_names $west_pins -region left:$west_low-$west_high
+set_io_pin_constraint -pin_names $east_pins -region right:$east_low-$east_high
+set_io_pin_constraint -pin_names $south_pins -region bottom:$south_low-$south_high
+place_pins -hor_layers Metal3 -ver_layers Metal2 -corner_avoidance $margin_x
+
+# SCAN AND POWER
+source [file join [file dirname [info script]] scan.tcl]
+source [file join [file dirname [info script]] pdn.tcl]
+
+write_db $::env(FLOORPLAN_DB)
+write_def $::env(FLOORPLAN_DEF)
+
+# The settings that the layout check holds the floorplan to.
+set settings [open $::env(FLOORPLAN_SETTINGS) w]
+puts $settings "set core_utilization $::env(CORE_UTILIZATION)"
+puts $settings "set core_margin $::env(CORE_MARGIN)"
+puts $settings "set max_signal_layer Metal5"
+puts $settings "set macro_halo $halo"
+puts $settings "set macro_channel $channel"
+close $settings

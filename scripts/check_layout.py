@@ -1,0 +1,138 @@
+#!/usr/bin/env python3
+
+import argparse
+import re
+import sys
+
+MACRO_SIZES = {
+    "RM_IHPSG13_1P_256x64_c2_bm_bist": (784.48, 118.78),
+    "RM_IHPSG13_2P_256x32_c2_bm_bist": (702.83, 136.97),
+    "RM_IHPSG13_1P_512x64_c2_bm_bist": (784.48, 191.34),
+}
+MACRO_COUNTS = {
+    "RM_IHPSG13_1P_256x64_c2_bm_bist": 10,
+    "RM_IHPSG13_2P_256x32_c2_bm_bist": 8,
+    "RM_IHPSG13_1P_512x64_c2_bm_bist": 1,
+}
+SIGNAL_LAYERS = {"Metal1", "Metal2", "Metal3", "Metal4", "Metal5"}
+PIN_SIDES = [
+    (re.compile(r"^dd_"), "west"),
+    (re.compile(r"^cand_"), "east"),
+    (re.compile(r"^(reg_|clk$|rst_n$|test_mode$|scan_)"), "south"),
+]
+
+
+def read_def(path):
+    text = open(path).read()
+    units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    die = [int(v) for v in re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text).groups()]
+    components = []
+    section = re.search(r"^COMPONENTS \d+ ;(.*?)^END COMPONENTS", text, re.S | re.M).group(1)
+    for entry in section.split(";"):
+        match = re.search(r"-\s+(\S+)\s+(\S+).*?\+\s+(PLACED|FIXED|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)", entry, re.S)
+        if match:
+            name, master, _, x, y, orient = match.groups()
+            components.append((name, master, int(x), int(y), orient))
+    pins = []
+    section = re.search(r"^PINS \d+ ;(.*?)^END PINS", text, re.S | re.M)
+    for entry in (section.group(1).split(";") if section else []):
+        match = re.search(r"-\s+(\S+).*?\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", entry, re.S)
+        if match and "+ USE POWER" not in entry and "+ USE GROUND" not in entry:
+            pins.append((match.group(1), int(match.group(2)), int(match.group(3))))
+    wire_layers = set()
+    section = re.search(r"^NETS \d+ ;(.*?)^END NETS", text, re.S | re.M)
+    if section:
+        wire_layers = set(re.findall(r"(?:ROUTED|NEW)\s+(\S+)", section.group(1)))
+    return units, die, components, pins, wire_layers
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("def_file")
+    parser.add_argument("--settings", required=True, help="the flow's floorplan settings (Tcl set lines)")
+    parser.add_argument("--cell-area", type=float, help="standard-cell area in um2 for the utilization check")
+    args = parser.parse_args()
+
+    failures = []
+    checked = 0
+
+    def check(condition, message):
+        nonlocal checked
+        checked += 1
+        if not condition:
+            failures.append(message)
+
+    units, die, components, pins, wire_layers = read_def(args.def_file)
+    x0, y0, x1, y1 = (v / units for v in die)
+    width = x1 - x0
+    height = y1 - y0
+
+    # OUTLINE
+    check(abs(width / height - 1.5) < 0.015, f"outline {width:.1f} x {height:.1f} um is not 3:2")
+    check(width * height <= 7.0e6, f"die area {width * height / 1e6:.3f} mm2 is above 7 mm2")
+
+    # FLOW SETTINGS
+    settings = {}
+    for line in open(args.settings):
+        match = re.match(r"\s*set\s+(\w+)\s+(\S+)", line)
+        if match:
+            settings[match.group(1)] = match.group(2).strip('"{}')
+    check(settings.get("max_signal_layer") == "Metal5", "the flow's top signal layer is not Metal5")
+    check(settings.get("core_utilization") in ("66", "0.66"), "the flow's utilization is not 66%")
+    margin = float(settings.get("core_margin", "0"))
+    check(abs(margin - 40.0) < 0.5, f"die-to-core margin {margin} um is not 40 um")
+
+    # MACROS
+    macros = [c for c in components if c[1] in MACRO_SIZES]
+    for master, count in MACRO_COUNTS.items():
+        found = sum(1 for m in macros if m[1] == master)
+        check(found == count, f"{found} instances of {master}, expected {count}")
+    boxes = []
+    for name, master, x, y, orient in macros:
+        w, h = MACRO_SIZES[master]
+        left, bottom = x / units, y / units
+        boxes.append((name, left, bottom, left + w, bottom + h))
+        check(orient in ("N", "FS"), f"{name} is placed {orient}, not R0 or MX")
+        inside = left >= x0 + margin - 0.01 and bottom >= y0 + margin - 0.01
+        inside = inside and left + w <= x1 - margin + 0.01 and bottom + h <= y1 - margin + 0.01
+        check(inside, f"{name} lies outside the core")
+        in_north_band = bottom + h > y1 - margin - 440.0
+        in_middle_third = left < x0 + 2 * width / 3 and left + w > x0 + width / 3
+        check(not (in_north_band and in_middle_third), f"{name} lies in the north edge's middle third")
+    for i, a in enumerate(boxes):
+        for b in boxes[i + 1:]:
+            gap_x = max(b[1] - a[3], a[1] - b[3])
+            gap_y = max(b[2] - a[4], a[2] - b[4])
+            check(max(gap_x, gap_y) >= 20.0, f"{a[0]} and {b[0]} are closer than 20 um")
+
+    # UTILIZATION
+    if args.cell_area is not None:
+        macro_area = sum(MACRO_SIZES[m[1]][0] * MACRO_SIZES[m[1]][1] for m in macros)
+        core_area = (width - 2 * margin) * (height - 2 * margin)
+        utilization = (args.cell_area + macro_area) / core_area
+        check(0.60 <= utilization <= 0.72, f"utilization {utilization:.3f} is outside 0.60 to 0.72")
+
+    # PIN SIDES
+    sides_seen = 0
+    for name, x, y in pins:
+        base = name.split("[")[0]
+        for pattern, side in PIN_SIDES:
+            if pattern.search(base):
+                sides_seen += 1
+                px, py = x / units, y / units
+                distance = {"west": px - x0, "east": x1 - px, "south": py - y0, "north": y1 - py}
+                check(min(distance, key=distance.get) == side, f"pin {name} is not on the {side} edge")
+    check(sides_seen >= 300, f"only {sides_seen} signal pins found in the DEF")
+
+    # ROUTING LAYERS
+    extra = {layer for layer in wire_layers if layer.startswith(("Metal", "TopMetal")) and layer not in SIGNAL_LAYERS}
+    check(not extra, f"signal wires on {sorted(extra)}")
+
+    for message in failures:
+        print(f"FAIL {message}")
+    print(f"{checked - len(failures)} passed, {len(failures)} failed")
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
