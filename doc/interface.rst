@@ -163,7 +163,7 @@ core reset. ``busy`` is high while any beat, hit, flush or closure is in flight
 behind the input, so ``busy`` low with ``STATUS[0]`` low means that every record
 of the rows taken so far has reached the output FIFO. A LINK_DM of 0 acts as 1
 and one above 4 acts as 4, and the register reads back what was written. A
-starting MAD below 512 acts as 512. STAT_M and STAT_D read 0 while no beam is current.
+starting MAD below 512 acts as 512. STAT_M and STAT_D read 0 while no beam is current, and for a STAT_SEL of WIDTH_COUNT or more.
 
 When settings take effect
 ~~~~~~~~~~~~~~~~~~~~~~~~~

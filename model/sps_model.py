@@ -143,7 +143,7 @@ def unpack_record(value):
 
 
 class SpsModel:
-    def __init__(self, width_count=8):
+    def __init__(self, width_count=4):
         self.widths = WIDTH_TABLE[width_count]
         self.records = []
         self.trace = None  # set to a list to log every hit the clusterer takes

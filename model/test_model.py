@@ -18,8 +18,8 @@ def send_row(model, beam, dm, samples, block=0):
         model.apply(("BEAT", beat_data(samples[8 * j:8 * j + 8])))
 
 
-def quiet_model(init_d=2):
-    model = SpsModel()
+def quiet_model(init_d=2, width_count=4):
+    model = SpsModel(width_count)
     model.apply(("WRITE", sps.INIT_M, 1000 * 512))
     model.apply(("WRITE", sps.INIT_D, init_d * 512))
     model.apply(("WRITE", sps.STEPS, 0x000))
@@ -37,12 +37,15 @@ class Normalizer(unittest.TestCase):
             self.assertEqual(widths, tuple(round(64 ** (k / (count - 1))) for k in range(count)))
 
     def test_flat_row_moves_only_the_mad(self):
-        model = quiet_model()
-        send_row(model, 0, 0, flat_row())
-        self.assertEqual(model.apply(("STATS", 0)), 0 << 96 | 512000 << 32 | 512)
-        self.assertEqual(model.apply(("STATS", 2)), 2 << 96 | 1536000 << 32 | 1024)
-        self.assertEqual(model.apply(("STATS", 7)), 7 << 96 | 64000 * 512 << 32 | 65536 - 2048)
-        self.assertEqual(model.count[sps.HITS], 0)
+        # Step 0 moves d down by 8 per beat, 2048 over a row
+        expected = {4: {0: (512000, 512), 2: (16000 * 512, 16384 - 2048), 3: (64000 * 512, 65536 - 2048)},
+                    8: {0: (512000, 512), 2: (1536000, 1024), 7: (64000 * 512, 65536 - 2048)}}
+        for count, widths in expected.items():
+            model = quiet_model(width_count=count)
+            send_row(model, 0, 0, flat_row())
+            for width, (m, d) in widths.items():
+                self.assertEqual(model.apply(("STATS", width)), width << 96 | m << 32 | d)
+            self.assertEqual(model.count[sps.HITS], 0)
 
     def test_single_spike(self):
         # K = 6.0 and d = 1024 give T = 6144; a 20-count spike is 10240 over m
@@ -63,14 +66,15 @@ class Normalizer(unittest.TestCase):
         send_row(model, 1, 0, flat_row())
         model.apply(("WRITE", sps.INIT_D, 9 * 512))
         send_row(model, 0, 1, flat_row())
-        self.assertEqual(model.apply(("STATS", 2)) & 0xFFFFFFFF, 512)
+        self.assertEqual(model.apply(("STATS", 1)) & 0xFFFFFFFF, 512)
+        self.assertEqual(model.apply(("STATS", 2)) & 0xFFFFFFFF, 16 * 1024 - 2 * 2048)
         model.apply(("CORE_RESET",))
         self.assertEqual(model.apply(("READ", sps.STAT_M)) & 0xFFFFFFFF, 0)
         self.assertEqual(model.apply(("READ", sps.THRESH)) & 0xFFFFFFFF, 0x30)
         for address, value in ((sps.INIT_M, 1000 * 512), (sps.INIT_D, 9 * 512), (sps.STEPS, 0)):
             model.apply(("WRITE", address, value))
         send_row(model, 0, 2, flat_row())
-        self.assertEqual(model.apply(("STATS", 2)) & 0xFFFFFFFF, 9 * 3 * 512 - 2048)
+        self.assertEqual(model.apply(("STATS", 2)) & 0xFFFFFFFF, 9 * 16 * 512 - 2048)
 
 
 class Clusterer(unittest.TestCase):
@@ -135,10 +139,11 @@ class Clusterer(unittest.TestCase):
 
     def test_unstored_hits_link_in_their_own_row(self):
         self.header(0)
-        feed(self.model, [(time // 8, time % 8) for time in range(513)])
+        feed(self.model, [(time // 4, time % 4) for time in range(513)])
         self.assertEqual(self.model.count[sps.UNSTORED], 1)
+        self.assertEqual(self.model.root_of[:2], [0, None])
         self.header(1)
-        feed(self.model, [(64, 0), (80, 0)])
+        feed(self.model, [(60, 0), (132, 0)])
         self.assertEqual(self.model.root_of[:3], [0, 1, None])
 
     def test_peak_ties_and_saturation(self):

@@ -678,12 +678,12 @@ module sps_tb;
     expect_all("after writes to read-only and unmapped addresses");
 
     stage("STAT_M and STAT_D with no beam current");
-    for (int width = 0; width < 8; width++) begin
+    for (int width = 0; width < 4; width++) begin
       host_write(STAT_SEL, width);
       host_expect(STAT_M, 32'h0, $sformatf("no beam current, width %0d", width));
       host_expect(STAT_D, 32'h0, $sformatf("no beam current, width %0d", width));
     end
-    expected_register[STAT_SEL] = 32'h7;
+    expected_register[STAT_SEL] = 32'h3;
 
     stage("flush with no row open");
     host_write(CMD, 32'hFFFF_FFFE);

@@ -147,10 +147,10 @@ def workload(width_count):
     case.settings(k=32, steps=0x709, init_m=1000 * 512, init_d=20 * 512)
 
     # beam, DM trial of best alignment, arrival time, intrinsic width, fluence
-    pulses = [(2, 5, 400, 2, 300), (2, 11, 1500, 6, 500), (3, 3, 900, 3, 350), (3, 12, 1800, 1, 250)]
+    pulses = [(2, 5, 400, 2, 450), (2, 11, 1500, 6, 750), (3, 3, 900, 3, 550), (3, 12, 1800, 1, 400)]
     # beam, DM trial, start, length, amplitude
-    bursts = [(2, 2, 1100, 30, 25), (2, 9, 300, 12, 40), (3, 6, 1600, 40, 20), (3, 14, 700, 8, 60)]
-    dense = (3, 8, 1200, 44, 300)
+    bursts = [(2, 2, 1100, 30, 30), (2, 9, 300, 12, 50), (3, 6, 1600, 40, 25), (3, 14, 700, 8, 80)]
+    dense = (3, 8, 1200, 140, 300)
     beams = (2, 3)
     row_counts = []
     for beam in beams:
@@ -235,8 +235,12 @@ def directed(width_count):
     # DR3 and DR4 forwarding and merge rename
     case.op("CAND", 1)
     first_row = case.model.count[sps.ROWS] + 1
+    # Move the first spike back by more than the third widest width and less than the
+    # second widest. Its merges then land while only the two widest widths flag, which
+    # gives a merge two hits after a hit to the same cluster.
+    shift = (case.model.widths[-3] + case.model.widths[-2]) // 2
     for step in range(5):
-        case.row(1, 102 + step, spike_row([1000 - 25 * step, 200 + 20 * step, 1600 + 9 * step]))
+        case.row(1, 102 + step, spike_row([1000 - shift * step, 200 + 20 * step, 1600 + 9 * step]))
     patterns = find_patterns(case.model.trace, first_row)
     expect(patterns == {"ABA", "ABCA", "merge after A"}, "DR3 patterns missing: %s" % patterns)
     case.write(sps.LINK, link(2, 1, 3))
@@ -359,10 +363,10 @@ def limits(width_count):
     # More than 512 hits in a row
     case.write(sps.LINK, link(4, 1, 2))
     samples = quiet()
-    add(samples, 1000, 3000, 80)
+    add(samples, 1000, 3000, 180)
     case.row(1, 0, samples)
     first = len(case.model.records)
-    case.row(1, 1, lone_row([1040, 1075]))
+    case.row(1, 1, lone_row([1040, 1160]))
     case.flush()
     expect(case.model.count[sps.UNSTORED] > 200 and len(case.model.records) - first == 2,
            "unstored hits not as planned")
@@ -438,7 +442,7 @@ CASES = (workload, directed, limits, resets)
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--width-count", type=int, default=8, choices=sorted(sps.WIDTH_TABLE))
+    parser.add_argument("--width-count", type=int, default=4, choices=sorted(sps.WIDTH_TABLE))
     parser.add_argument("--out", default=HERE)
     arguments = parser.parse_args()
     for build in CASES:
