@@ -41,21 +41,21 @@ module sps_cluster_table (
   reg [1:0]   read_kind;
   reg [7:0]   read_label;
   reg         read_first;
-  reg [109:0] read_hit;
+  reg [41:0]  read_hit;          // DM, time, width and S/N
   reg [15:0]  read_header;
 
   reg         access_valid;
   reg [1:0]   access_kind;
   reg [7:0]   access_label;
   reg         access_first;
-  reg [109:0] access_hit;
+  reg [41:0]  access_hit;
   reg [15:0]  access_header;
 
   reg         update_valid;
   reg [1:0]   update_kind;
   reg [7:0]   update_label;
   reg         update_first;
-  reg [109:0] update_hit;
+  reg [41:0]  update_hit;
   reg [15:0]  update_header;
   reg [109:0] captured;
 
@@ -134,7 +134,7 @@ module sps_cluster_table (
     read_kind <= op_kind;
     read_label <= op_label;
     read_first <= op_first;
-    read_hit <= single_hit(op_dm, op_time, op_width, op_snr);
+    read_hit <= {op_dm, op_time, op_width, op_snr};
     read_header <= op_header;
     access_kind <= read_kind;
     access_label <= read_label;
@@ -158,7 +158,7 @@ module sps_cluster_table (
                  captured;
 
   // COMBINE
-  assign hit_entry = update_hit;
+  assign hit_entry = single_hit(update_hit[41:30], update_hit[29:19], update_hit[18:16], update_hit[15:0]);
   assign base = update_first ? hit_entry : accumulator;
   assign combined = (update_kind == KIND_INIT) ? hit_entry : merge_entries(base, entry);
 

@@ -10,7 +10,8 @@ module sps_cluster_window #(
 
   // merge rename
   input                        rename,
-  input  [7:0]                 rename_from,
+  input  [7:0]                 rename_pick,
+  input  [7:0]                 rename_low,
   input  [7:0]                 rename_to,
 
   // stored hits, two per slot and cycle
@@ -45,12 +46,19 @@ module sps_cluster_window #(
   localparam STORED = 2 * RUNS;
 
   wire [STORED*8-1:0]      run_labels;
+  wire [11:0]              floor_difference;
+  wire [10:0]              floor_low;
+  wire                     floor_above;
   wire [RUNS-1:0]          head_blocked;
   wire [RUNS-1:0]          next_blocked;
 
   reg  [WIDTH_COUNT*11-1:0] current_last;
   reg  [WIDTH_COUNT*8-1:0]  current_label_run;
   reg  [WIDTH_COUNT-1:0]    current_valid;
+
+  assign floor_difference = {1'b0, time_floor} - {8'd0, link_time};
+  assign floor_above = ~floor_difference[11] & (floor_difference != 12'd0);
+  assign floor_low = floor_difference[10:0];
 
   // STORED ROWS
   genvar g_slot;
@@ -60,12 +68,20 @@ module sps_cluster_window #(
       wire [2:0]             head_hit_width;
       wire [2:0]             next_hit_width;
       wire [7:0]             root;
+      wire [11:0]            head_difference;
+      wire [11:0]            next_difference;
+      wire [10:0]            head_low;
+      wire [10:0]            next_low;
       wire [WIDTH_COUNT-1:0] head_here;
       wire [WIDTH_COUNT-1:0] next_here;
 
+      assign head_difference = {1'b0, head_time[g_slot*11 +: 11]} - {8'd0, link_time};
+      assign next_difference = {1'b0, next_time[g_slot*11 +: 11]} - {8'd0, link_time};
+      assign head_low = head_difference[11] ? 11'd0 : head_difference[10:0];
+      assign next_low = next_difference[11] ? 11'd0 : next_difference[10:0];
       assign head_hit_width = head_width[g_slot*3 +: 3];
       assign next_hit_width = next_width[g_slot*3 +: 3];
-      assign root = (rename && head_root[g_slot*8 +: 8] == rename_from) ? rename_to : head_root[g_slot*8 +: 8];
+      assign root = (rename && (head_root[g_slot*8 +: 8] == rename_pick || head_root[g_slot*8 +: 8] == rename_low)) ? rename_to : head_root[g_slot*8 +: 8];
 
       // Only the blocked flag of the width that each hit goes to counts.
       assign take_head[g_slot] = head_valid[g_slot] & ~|(head_here & head_blocked[g_slot*WIDTH_COUNT +: WIDTH_COUNT]);
@@ -82,13 +98,16 @@ module sps_cluster_window #(
           .clk          (clk),
           .rst_n        (rst_n),
           .clear        (clear),
-          .link_time    (link_time),
-          .time_floor   (time_floor),
+          .floor_low    (floor_low),
+          .floor_above  (floor_above),
           .rename       (rename),
-          .rename_from  (rename_from),
+          .rename_pick  (rename_pick),
+          .rename_low   (rename_low),
           .rename_to    (rename_to),
           .head_time    (head_time[g_slot*11 +: 11]),
+          .head_low     (head_low),
           .next_time    (next_time[g_slot*11 +: 11]),
+          .next_low     (next_low),
           .same_width   (head_hit_width == next_hit_width),
           .same_label   (head_raw[g_slot*8 +: 8] == next_raw[g_slot*8 +: 8]),
           .take_head    (take_head[g_slot] & head_here[g_width]),
@@ -118,7 +137,8 @@ module sps_cluster_window #(
       assign here = current_insert & (current_width == g_width);
       assign extend = current_valid[g_width] &
                       ({1'b0, current_time} <= {1'b0, current_last[g_width*11 +: 11]} + {8'd0, link_time});
-      assign renamed = (rename && current_label_run[g_width*8 +: 8] == rename_from) ? rename_to :
+      assign renamed = (rename && (current_label_run[g_width*8 +: 8] == rename_pick ||
+                                    current_label_run[g_width*8 +: 8] == rename_low)) ? rename_to :
                                                                                       current_label_run[g_width*8 +: 8];
 
       always @(posedge clk or negedge rst_n) begin

@@ -376,8 +376,9 @@ module sps_clusterer #(
 
   // MERGE STAGE
   // Each cycle one root of the hit's friends that differs from the running lowest root is
-  // picked, and the higher of the two is renamed to the lower everywhere. The loop is compare,
-  // select and register only.
+  // picked, and both are renamed to the lower of the two everywhere. Every copy compares itself
+  // with both labels, so the pick reaches the comparators without waiting for the magnitude
+  // compare. The loop is compare, select and register only.
 
   assign merge_labels = {merge_forward_label, window_labels};
 
@@ -429,7 +430,7 @@ module sps_clusterer #(
     end else if (merge_step) begin
       merge_first <= 1'b0;
       merge_low <= rename_to;
-      if (merge_forward_label == rename_from)
+      if (merge_forward_label == other_label || merge_forward_label == merge_low)
         merge_forward_label <= rename_to;
     end
   end
@@ -458,6 +459,8 @@ module sps_clusterer #(
     .rst_n       (rst_n),
     .rename      (merge_step),
     .rename_from (rename_from),
+    .rename_pick (other_label),
+    .rename_low  (merge_low),
     .rename_to   (rename_to),
     .allocate    (merge_valid & ~merge_has & free_valid),
     .touch       (merge_done & merge_has),
@@ -688,7 +691,8 @@ module sps_clusterer #(
     .link_time      (copy_time),
     .time_floor     (window_floor),
     .rename         (merge_step),
-    .rename_from    (rename_from),
+    .rename_pick    (other_label),
+    .rename_low     (merge_low),
     .rename_to      (rename_to),
     .head_valid     (stored_head_valid),
     .head_time      ({stored_head[3*22+11 +: 11], stored_head[2*22+11 +: 11], stored_head[22+11 +: 11], stored_head[11 +: 11]}),

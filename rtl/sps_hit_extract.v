@@ -6,7 +6,7 @@ module sps_hit_extract #(
   input                          rst_n,
   input                          advance,
 
-  // flagged beat
+  // beat in the MAD stage with its flags
   input                          in_valid,
   input  [1:0]                   in_kind,
   input  [7:0]                   in_count,
@@ -29,7 +29,8 @@ module sps_hit_extract #(
   localparam FLAGS = 8 * WIDTH_COUNT;
   localparam [31:0] COUNT_WORD = WIDTH_COUNT;
   localparam [3:0] WIDTH_LIMIT = COUNT_WORD[3:0];
-  localparam DEPTH = 64;
+  localparam SLOTS = 8;              // entries in each of the two banks
+  localparam DEPTH = 2 * SLOTS;
 
   localparam [1:0] KIND_DATA = 2'd0;
 
@@ -110,9 +111,11 @@ module sps_hit_extract #(
 
   // QUEUE CONTROL
 
-  reg  [6:0]  count;
-  reg  [5:0]  write_pointer;
-  reg  [5:0]  read_pointer;
+  reg  [4:0]  count;
+  reg  [3:0]  write_slot;
+  reg         write_odd;
+  reg  [3:0]  read_slot;
+  reg         read_odd;
   reg         token_sent;
 
   wire        room;
@@ -161,41 +164,70 @@ module sps_hit_extract #(
     end
   end
 
+  // Each pointer is a slot and a bank, even first
+  function [3:0] next_slot;
+    input [3:0] slot;
+    begin
+      next_slot = (slot == SLOTS - 1) ? 4'd0 : slot + 4'd1;
+    end
+  endfunction
+
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      count <= 7'd0;
-      write_pointer <= 6'd0;
-      read_pointer <= 6'd0;
+      count <= 5'd0;
+      write_slot <= 4'd0;
+      write_odd <= 1'b0;
+      read_slot <= 4'd0;
+      read_odd <= 1'b0;
     end else begin
-      count <= count + {5'd0, pushes} - {6'd0, entry_pop};
-      write_pointer <= write_pointer + {4'd0, pushes};
-      read_pointer <= read_pointer + {5'd0, entry_pop};
-    end
-  end
-
-  // QUEUE
-  // The entries are plain flops, written two at a time at the write pointer.
-
-  reg  [78*DEPTH-1:0] queue;
-  wire [5:0]          second_pointer;
-
-  integer entry;
-
-  assign second_pointer = write_pointer + 6'd1;
-
-  always @(posedge clk) begin
-    for (entry = 0; entry < DEPTH; entry = entry + 1) begin
-      if (push_any & (write_pointer == entry[5:0])) begin
-        queue[78*entry +: 78] <= first_entry;
-      end else if (push_second & (second_pointer == entry[5:0])) begin
-        queue[78*entry +: 78] <= second_entry;
+      count <= count + {3'd0, pushes} - {4'd0, entry_pop};
+      if (pushes == 2'd2) begin
+        write_slot <= next_slot(write_slot);
+      end else if (pushes == 2'd1) begin
+        write_slot <= write_odd ? next_slot(write_slot) : write_slot;
+        write_odd <= ~write_odd;
+      end
+      if (entry_pop) begin
+        read_slot <= read_odd ? next_slot(read_slot) : read_slot;
+        read_odd <= ~read_odd;
       end
     end
   end
 
-  assign entry_valid = (count != 7'd0);
-  assign entry_kind = queue[78*read_pointer+76 +: 2];
-  assign entry_word = queue[78*read_pointer +: 76];
+  // QUEUE
+  // Entries alternate between an even and an odd bank, so the two hits of a
+  // cycle always land in different banks and each entry has a single source.
+
+  reg  [78*SLOTS-1:0] even_bank;
+  reg  [78*SLOTS-1:0] odd_bank;
+
+  wire [3:0]          even_slot;
+  wire                even_write;
+  wire                odd_write;
+  wire [77:0]         even_entry;
+  wire [77:0]         odd_entry;
+
+  assign even_slot = write_odd ? next_slot(write_slot) : write_slot;
+  assign even_write = write_odd ? push_second : push_any;
+  assign odd_write = write_odd ? push_any : push_second;
+  assign even_entry = write_odd ? second_entry : first_entry;
+  assign odd_entry = write_odd ? first_entry : second_entry;
+
+  integer slot;
+
+  always @(posedge clk) begin
+    for (slot = 0; slot < SLOTS; slot = slot + 1) begin
+      if (even_write & (even_slot == slot[3:0])) begin
+        even_bank[78*slot +: 78] <= even_entry;
+      end
+      if (odd_write & (write_slot == slot[3:0])) begin
+        odd_bank[78*slot +: 78] <= odd_entry;
+      end
+    end
+  end
+
+  assign entry_valid = (count != 5'd0);
+  assign {entry_kind, entry_word} = read_odd ? odd_bank[78*read_slot +: 78] : even_bank[78*read_slot +: 78];
 
   assign hits_found = {1'b0, push_first} + {1'b0, push_second};
   assign busy = entry_valid | (is_data & (remaining != {FLAGS{1'b0}})) | (is_token & ~token_sent);

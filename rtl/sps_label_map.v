@@ -8,6 +8,8 @@ module sps_label_map #(
   // merge rename
   input                    rename,
   input  [7:0]             rename_from,
+  input  [7:0]             rename_pick,
+  input  [7:0]             rename_low,
   input  [7:0]             rename_to,
 
   // hit results
@@ -70,7 +72,7 @@ module sps_label_map #(
     end
     for (g_label = 0; g_label < 256; g_label = g_label + 1) begin : g_number
       assign label_numbers[g_label*8 +: 8] = g_label;
-      assign points_at[g_label] = map[g_label*8 +: 8] == rename_from;
+      assign points_at[g_label] = (map[g_label*8 +: 8] == rename_pick) | (map[g_label*8 +: 8] == rename_low);
       assign closes_with[g_label] = map[g_label*8 +: 8] == close_root;
     end
   endgenerate

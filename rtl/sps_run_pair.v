@@ -3,17 +3,20 @@ module sps_run_pair (
   input             clk,
   input             rst_n,
   input             clear,
-  input  [3:0]      link_time,
-  input  [10:0]     time_floor,
+  input  [10:0]     floor_low,        // time_floor - LINK_TIME
+  input             floor_above,      // time_floor > LINK_TIME
 
   // merge rename
   input             rename,
-  input  [7:0]      rename_from,
+  input  [7:0]      rename_pick,
+  input  [7:0]      rename_low,
   input  [7:0]      rename_to,
 
   // stored hits of this width
   input  [10:0]     head_time,
+  input  [10:0]     head_low,         // head time - LINK_TIME, floored at 0
   input  [10:0]     next_time,
+  input  [10:0]     next_low,
   input             same_width,
   input             same_label,
   input             take_head,
@@ -40,29 +43,25 @@ module sps_run_pair (
   wire [10:0] older_last;
   wire        newer_valid;
   wire        older_valid;
-  wire [11:0] newer_reach;
   wire        newer_gone;
   wire        older_gone;
   wire        extend_head;
   wire        extend_next;
-  wire [11:0] head_reach;
 
   assign newer_last = newer ? last[21:11] : last[10:0];
   assign older_last = newer ? last[10:0] : last[21:11];
   assign newer_valid = newer ? valid[1] : valid[0];
   assign older_valid = newer ? valid[0] : valid[1];
-  assign newer_reach = {1'b0, newer_last} + {8'd0, link_time};
-  assign head_reach = {1'b0, head_time} + {8'd0, link_time};
-  assign newer_gone = newer_reach < {1'b0, time_floor};
-  assign older_gone = ({1'b0, older_last} + {8'd0, link_time}) < {1'b0, time_floor};
+  // A run is gone when last + LINK_TIME < time_floor, compared without an adder per run.
+  assign newer_gone = floor_above & (newer_last < floor_low);
+  assign older_gone = floor_above & (older_last < floor_low);
 
   // INSERTION DECISIONS
   // A new run goes into the older entry, which must be free or out of reach of every hit not
   // yet finished. The second hit may start a run only with the first hit's stored label.
-  assign extend_head = newer_valid & ({1'b0, head_time} <= newer_reach);
+  assign extend_head = newer_valid & (newer_last >= head_low);
   assign head_blocked = ~extend_head & older_valid & ~older_gone;
-  assign extend_next = same_width ? ({1'b0, next_time} <= head_reach) :
-                                    (newer_valid & ({1'b0, next_time} <= newer_reach));
+  assign extend_next = same_width ? (head_time >= next_low) : (newer_valid & (newer_last >= next_low));
   assign next_blocked = ~extend_next &
                         (~same_label | (same_width & ~extend_head ? newer_valid & ~newer_gone :
                                                                     older_valid & ~older_gone));
@@ -130,7 +129,7 @@ module sps_run_pair (
       assign is_newer = newer == g_run;
       assign write_open = is_newer ? open_newer : open_older;
       assign write_last = is_newer & set_newer_last;
-      assign renamed = (rename && label[g_run*8 +: 8] == rename_from) ? rename_to : label[g_run*8 +: 8];
+      assign renamed = (rename && (label[g_run*8 +: 8] == rename_pick || label[g_run*8 +: 8] == rename_low)) ? rename_to : label[g_run*8 +: 8];
 
       always @(posedge clk or negedge rst_n) begin
         if (!rst_n)

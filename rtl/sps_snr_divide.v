@@ -76,11 +76,10 @@ module sps_snr_divide (
       wire [1:0]          from_bits;
       wire                from_saturate;
       wire [31:0]         trial_1;
-      wire [32:0]         less_1;
+      wire [31:0]         less_1;
       wire                bit_1;
       wire [30:0]         remainder_1;
       wire [31:0]         trial_2;
-      wire [32:0]         less_2;
       wire                bit_2;
       reg                 valid;
       reg  [1:0]          kind;
@@ -123,14 +122,14 @@ module sps_snr_divide (
         end
       end
 
-      // One subtraction per bit gives both the quotient bit and the new remainder
+      // One subtraction per bit gives both the quotient bit and the new
+      // remainder. The trial is below twice the divisor, so bit 31 of the
+      // difference is its sign.
       assign trial_1 = {from_remainder, from_bits[1]};
-      assign less_1 = {1'b0, trial_1} - {2'd0, from_divisor};
-      assign bit_1 = ~less_1[32];
+      assign less_1 = trial_1 - {1'b0, from_divisor};
+      assign bit_1 = ~less_1[31];
       assign remainder_1 = bit_1 ? less_1[30:0] : trial_1[30:0];
       assign trial_2 = {remainder_1, from_bits[0]};
-      assign less_2 = {1'b0, trial_2} - {2'd0, from_divisor};
-      assign bit_2 = ~less_2[32];
 
       always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -150,10 +149,14 @@ module sps_snr_divide (
 
       assign stage_valid[stage] = valid;
 
-      // The last stage needs neither remainder nor divisor
+      // The last stage needs neither remainder nor divisor, only its last bit
       if (stage < STAGES - 1) begin : g_carry
-        reg [30:0] remainder;
-        reg [30:0] divisor;
+        wire [31:0] less_2;
+        reg  [30:0] remainder;
+        reg  [30:0] divisor;
+
+        assign less_2 = trial_2 - {1'b0, from_divisor};
+        assign bit_2 = ~less_2[31];
 
         always @(posedge clk) begin
           if (run) begin
@@ -161,6 +164,8 @@ module sps_snr_divide (
             divisor <= from_divisor;
           end
         end
+      end else begin : g_last
+        assign bit_2 = (trial_2 >= {1'b0, from_divisor});
       end
 
       // Value bits still to be shifted in

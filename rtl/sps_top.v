@@ -1,6 +1,6 @@
 // Single-pulse search block: boxcar search, clusterer, output FIFO and registers.
 module sps_top #(
-  parameter WIDTH_COUNT = 8
+  parameter WIDTH_COUNT = 4
 ) (
   input          clk,
   input          rst_n,

@@ -25,7 +25,7 @@ module sps_width_stats #(
 
   // flags of the beat in the MAD stage
   output [7:0]   flag,
-  output [247:0] value,
+  output [247:0] value,              // eight deviations of 31 bits
   output [30:0]  flag_mad
 );
 
@@ -39,53 +39,81 @@ module sps_width_stats #(
 
   integer lane;
 
+  // STEP DECODE
+  // The steps are row constants, so the shift of each vote becomes a one-hot
+  // select and the offset of the lowest vote is subtracted beside the compares.
+
+  reg  [15:0]  median_select;
+  reg  [15:0]  mad_select;
+
+  integer bit_index;
+
+  always @* begin
+    for (bit_index = 0; bit_index < 16; bit_index = bit_index + 1) begin
+      median_select[bit_index] = (median_step == bit_index[3:0]);
+      mad_select[bit_index] = (mad_step == bit_index[3:0]);
+    end
+  end
+
+  function [32:0] shift_vote;
+    input [4:0]  vote;
+    input [15:0] select;
+    integer place;
+    begin
+      shift_vote = 33'd0;
+      for (place = 0; place < 16; place = place + 1) begin
+        shift_vote = shift_vote | ({33{select[place]}} & ({28'd0, vote} << place));
+      end
+    end
+  endfunction
+
   // MEDIAN STAGE
   // The boxcar in m's units is B x 512. Its low nine bits are zero, so B is
   // compared with the integer part of m, and equal only when m has no fraction.
+  // The vote is counted as 2 x above + equal, which is c + 8.
 
   reg  [32:0]  sample;
-  reg  [32:0]  difference;
+  reg  [32:0]  difference;           // bit 31 is never needed, the size is below 2^31
   reg  [7:0]   above;
   reg  [7:0]   equal;
-  reg  [7:0]   below;
-  reg  [255:0] deviation_next;
-  reg  [3:0]   above_count;
-  reg  [3:0]   below_count;
+  reg  [247:0] deviation_next;
+  reg  [7:0]   flag_next;
+  reg  [4:0]   median_vote;
   reg  [32:0]  median_sum;
   reg  [30:0]  median_next;
 
-  wire [4:0]   median_vote;
+  reg  [38:0]  threshold;            // K x d, eight times T
+
+  wire [32:0]  median_base;
 
   always @* begin
     above = 8'd0;
     equal = 8'd0;
-    below = 8'd0;
+    flag_next = 8'd0;
     for (lane = 0; lane < 8; lane = lane + 1) begin
       sample = {{1{boxcar[23*lane+22]}}, boxcar[23*lane +: 23], 9'd0};
       difference = sample - {2'd0, m};
       above[lane] = $signed(boxcar[23*lane +: 23]) > $signed({1'b0, m[30:9]});
       equal[lane] = (boxcar[23*lane +: 23] == {1'b0, m[30:9]}) & (m[8:0] == 9'd0);
-      below[lane] = ~above[lane] & ~equal[lane];
-      deviation_next[32*lane +: 32] = difference[32] ? 32'd0 - difference[31:0] : difference[31:0];
+      deviation_next[31*lane +: 31] = difference[32] ? 31'd0 - difference[30:0] : difference[30:0];
+      flag_next[lane] = median_beat & above[lane] & ({5'd0, difference[30:0], 3'd0} > threshold);
     end
   end
 
   always @* begin
-    above_count = 4'd0;
-    below_count = 4'd0;
+    median_vote = 5'd0;
     for (lane = 0; lane < 8; lane = lane + 1) begin
-      above_count = above_count + {3'd0, above[lane]};
-      below_count = below_count + {3'd0, below[lane]};
+      median_vote = median_vote + {3'd0, above[lane], equal[lane]};
     end
   end
 
-  assign median_vote = {1'b0, above_count} - {1'b0, below_count};
+  assign median_base = {2'd0, m} - shift_vote(5'd8, median_select);
 
   always @* begin
-    median_sum = {2'd0, m} + ({{28{median_vote[4]}}, median_vote} << median_step);
+    median_sum = median_base + shift_vote(median_vote, median_select);
     if (median_sum[32]) begin
       median_next = 31'd0;
-    end else if (median_sum > MAXIMUM) begin
+    end else if (median_sum[31]) begin
       median_next = MAXIMUM[30:0];
     end else begin
       median_next = median_sum[30:0];
@@ -93,53 +121,49 @@ module sps_width_stats #(
   end
 
   // MAD STAGE
+  // The floor is tested on a second sum that is 512 lower, so both clamps
+  // come from sign bits.
 
-  reg  [255:0] deviation;
-  reg  [7:0]   positive;
+  reg  [247:0] deviation;
+  reg  [7:0]   flag_q;
   reg  [7:0]   mad_above;
   reg  [7:0]   mad_equal;
-  reg  [7:0]   mad_below;
-  reg  [3:0]   mad_above_count;
-  reg  [3:0]   mad_below_count;
-  reg  [32:0]  mad_sum;
+  reg  [4:0]   mad_vote;
+  reg  [31:0]  mad_sum;
+  reg  [32:0]  mad_floor_sum;
   reg  [30:0]  mad_next;
-  reg  [7:0]   flag_next;
 
   reg  [30:0]  history_1;            // d one beat back
   reg  [30:0]  history_2;            // d two beats back
-  reg  [38:0]  threshold;            // K x d, eight times T
 
-  wire [4:0]   mad_vote;
+  wire [32:0]  mad_base;
+  wire [32:0]  mad_floor_base;
 
   always @* begin
     mad_above = 8'd0;
     mad_equal = 8'd0;
-    mad_below = 8'd0;
-    flag_next = 8'd0;
     for (lane = 0; lane < 8; lane = lane + 1) begin
-      mad_below[lane] = deviation[32*lane +: 32] < {1'b0, d};
-      mad_equal[lane] = deviation[32*lane +: 32] == {1'b0, d};
-      mad_above[lane] = ~mad_below[lane] & ~mad_equal[lane];
-      flag_next[lane] = mad_beat & positive[lane] & ({4'd0, deviation[32*lane +: 32], 3'd0} > threshold);
+      mad_above[lane] = deviation[31*lane +: 31] > d;
+      mad_equal[lane] = deviation[31*lane +: 31] == d;
     end
   end
 
   always @* begin
-    mad_above_count = 4'd0;
-    mad_below_count = 4'd0;
+    mad_vote = 5'd0;
     for (lane = 0; lane < 8; lane = lane + 1) begin
-      mad_above_count = mad_above_count + {3'd0, mad_above[lane]};
-      mad_below_count = mad_below_count + {3'd0, mad_below[lane]};
+      mad_vote = mad_vote + {3'd0, mad_above[lane], mad_equal[lane]};
     end
   end
 
-  assign mad_vote = {1'b0, mad_above_count} - {1'b0, mad_below_count};
+  assign mad_base = {2'd0, d} - shift_vote(5'd8, mad_select);
+  assign mad_floor_base = mad_base - MINIMUM_MAD;
 
   always @* begin
-    mad_sum = {2'd0, d} + ({{28{mad_vote[4]}}, mad_vote} << mad_step);
-    if (mad_sum[32] | (mad_sum < MINIMUM_MAD)) begin
+    mad_sum = mad_base[31:0] + shift_vote(mad_vote, mad_select)[31:0];
+    mad_floor_sum = mad_floor_base + shift_vote(mad_vote, mad_select);
+    if (mad_floor_sum[32]) begin
       mad_next = MINIMUM_MAD[30:0];
-    end else if (mad_sum > MAXIMUM) begin
+    end else if (mad_sum[31]) begin
       mad_next = MAXIMUM[30:0];
     end else begin
       mad_next = mad_sum[30:0];
@@ -192,13 +216,14 @@ module sps_width_stats #(
   end
 
   // THRESHOLD STAGE
-  // The product is formed from d two beats back and used one beat later, so
-  // a beat at the MAD stage compares against K x d(j-3). For an integer
-  // deviation e, 8e > K x d is the same test as e > floor(K x d / 8).
+  // The product is taken from d while the beat that will use it enters the
+  // median stage, so the flag of beat j is formed there against K x d(j-3).
+  // For an integer deviation e, 8e > K x d is the same test as
+  // e > floor(K x d / 8).
 
   always @(posedge clk) begin
     if (advance) begin
-      threshold <= {31'd0, k} * {8'd0, history_1};
+      threshold <= {31'd0, k} * {8'd0, d};
     end
   end
 
@@ -207,23 +232,16 @@ module sps_width_stats #(
   always @(posedge clk) begin
     if (advance) begin
       deviation <= deviation_next;
-      positive <= above;
+      flag_q <= flag_next;
     end
   end
 
-  // The hit extractor takes the flags straight from the MAD stage, which
-  // holds its beat until every flag is taken. A flagged deviation is positive
-  // and below 2^31, so 31 bits carry it.
-  genvar select;
-  generate
-    for (select = 0; select < 8; select = select + 1) begin : g_value
-      assign value[31*select +: 31] = deviation[32*select +: 31];
-    end
-  endgenerate
+  // A flagged deviation is positive, so it is the value itself
+  assign value = deviation;
 
   assign median = m;
   assign mad = d;
-  assign flag = flag_next;
+  assign flag = flag_q;
   assign flag_mad = history_2;
 
 endmodule
