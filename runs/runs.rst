@@ -1,0 +1,29 @@
+Runs
+====
+
+One row per run that decided something. Slack is at the slow corner in func
+mode, in ns. Area is standard-cell area without the SRAMs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage
+     - WNS
+     - TNS
+     - hold
+     - overflow
+     - DRC
+     - area mm2
+     - record
+   * - synth W8, W6, W4
+     - 348adab+
+     - synthesis
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 3.105, 2.710, 2.331
+     - synthesis-width-count.rst
