@@ -82,8 +82,9 @@ Protocol faults are counted and the block carries on:
 - A data beat outside a row (after the 264th beat, or before the first header)
   is taken and discarded. ``ERRORS[31:16]`` counts it.
 
-``dd_ready`` is low in core reset and rises within 4 ``clk`` cycles after the
-released reset reaches the core (the reset synchronizer adds 2 cycles). It
+``dd_ready`` is low in core reset and rises at the fifth ``clk`` edge after
+``rst_n`` rises (a two-flop core synchronizer, then a two-flop local one in each
+unit, then the input's ready flop). It
 falls when the block is full downstream, and for a beam change, which needs about
 30 cycles to save and load the per-beam statistics.
 

@@ -29,7 +29,7 @@ module sps_hit_extract #(
   localparam FLAGS = 8 * WIDTH_COUNT;
   localparam [31:0] COUNT_WORD = WIDTH_COUNT;
   localparam [3:0] WIDTH_LIMIT = COUNT_WORD[3:0];
-  localparam SLOTS = 8;              // entries in each of the two banks
+  localparam SLOTS = 12;             // entries in each of the two banks
   localparam DEPTH = 2 * SLOTS;
 
   localparam [1:0] KIND_DATA = 2'd0;

@@ -117,15 +117,19 @@ module sps_normalizer #(
   // The copies change as the header leaves the median stage, after the last
   // beat of the previous row has passed both loops with the old values.
 
-  reg [7:0] row_k;
-  reg [3:0] row_median_step;
-  reg [3:0] row_mad_step;
+  reg [7:0]  row_k;
+  reg [15:0] row_median_select;      // median step, one-hot
+  reg [15:0] row_mad_select;         // MAD step, one-hot
+
+  integer step;
 
   always @(posedge gated_clk) begin
     if (advance & in_valid & (in_kind == KIND_HEADER)) begin
       row_k <= in_info[43:36];
-      row_median_step <= in_info[47:44];
-      row_mad_step <= in_info[51:48];
+      for (step = 0; step < 16; step = step + 1) begin
+        row_median_select[step] <= (in_info[47:44] == step[3:0]);
+        row_mad_select[step] <= (in_info[51:48] == step[3:0]);
+      end
     end
   end
 
@@ -175,25 +179,25 @@ module sps_normalizer #(
       sps_width_stats #(
         .SAMPLES (width_samples(WIDTH_COUNT, width))
       ) u_width_stats (
-        .clk          (gated_clk),
-        .advance      (advance),
-        .median_beat  (median_beat),
-        .mad_beat     (mad_beat),
-        .boxcar       (in_boxcar[184*width +: 184]),
-        .median_step  (row_median_step),
-        .mad_step     (row_mad_step),
-        .k            (row_k),
-        .load_initial (load_initial),
-        .init_m       (init_m),
-        .init_d       (init_d),
-        .load_saved   (load_saved & (load_index == width)),
-        .saved_m      (capture[61:31]),
-        .saved_d      (capture[30:0]),
-        .median       (median[31*width +: 31]),
-        .mad          (mad[31*width +: 31]),
-        .flag         (flag[8*width +: 8]),
-        .value        (value[248*width +: 248]),
-        .flag_mad     (out_mad[31*width +: 31])
+        .clk           (gated_clk),
+        .advance       (advance),
+        .median_beat   (median_beat),
+        .mad_beat      (mad_beat),
+        .boxcar        (in_boxcar[184*width +: 184]),
+        .median_select (row_median_select),
+        .mad_select    (row_mad_select),
+        .k             (row_k),
+        .load_initial  (load_initial),
+        .init_m        (init_m),
+        .init_d        (init_d),
+        .load_saved    (load_saved & (load_index == width)),
+        .saved_m       (capture[61:31]),
+        .saved_d       (capture[30:0]),
+        .median        (median[31*width +: 31]),
+        .mad           (mad[31*width +: 31]),
+        .flag          (flag[8*width +: 8]),
+        .value         (value[248*width +: 248]),
+        .flag_mad      (out_mad[31*width +: 31])
       );
       for (lane = 0; lane < 8; lane = lane + 1) begin : g_lane
         assign out_flag[lane*WIDTH_COUNT + width] = flag[8*width + lane];
@@ -335,6 +339,12 @@ module sps_normalizer #(
     .wdata ({2'd0, memory_wdata}),
     .rdata (memory_rdata)
   );
+
+  // The constraints time the STATS read as a two-cycle path, which holds only
+  // while the cycle after a read starts no access and leaves the data unused.
+  stats_read_idle: assert property (@(posedge gated_clk)
+    !read_wait || (!memory_enable && !read_capture))
+    else $error("STATS accessed or read data used in the cycle after a read");
 
   // Capture flops sit beside the macro
   always @(posedge gated_clk) begin

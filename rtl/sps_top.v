@@ -42,6 +42,50 @@ module sps_top #(
     .rst_n_out (core_rst_n)
   );
 
+  // Every unit takes its reset from a flop pair of its own, placed with the
+  // unit and released by the core synchronizer, so that no reset net spans
+  // the die and all units leave reset in the same cycle.
+  wire dsp_rst_n;
+  wire clusterer_rst_n;
+  wire fifo_rst_n;
+  wire register_file_rst_n;
+  wire port_core_rst_n;              // core side of the register port
+
+  sps_reset_sync u_dsp_reset_sync (
+    .clk       (clk),
+    .rst_n_in  (core_rst_n),
+    .test_mode (test_mode),
+    .rst_n_out (dsp_rst_n)
+  );
+
+  sps_reset_sync u_clusterer_reset_sync (
+    .clk       (clk),
+    .rst_n_in  (core_rst_n),
+    .test_mode (test_mode),
+    .rst_n_out (clusterer_rst_n)
+  );
+
+  sps_reset_sync u_fifo_reset_sync (
+    .clk       (clk),
+    .rst_n_in  (core_rst_n),
+    .test_mode (test_mode),
+    .rst_n_out (fifo_rst_n)
+  );
+
+  sps_reset_sync u_register_file_reset_sync (
+    .clk       (clk),
+    .rst_n_in  (core_rst_n),
+    .test_mode (test_mode),
+    .rst_n_out (register_file_rst_n)
+  );
+
+  sps_reset_sync u_port_reset_sync (
+    .clk       (clk),
+    .rst_n_in  (core_rst_n),
+    .test_mode (test_mode),
+    .rst_n_out (port_core_rst_n)
+  );
+
   sps_reset_sync u_register_reset_sync (
     .clk       (reg_clk),
     .rst_n_in  (reg_rst_n),
@@ -116,7 +160,7 @@ module sps_top #(
     .WIDTH_COUNT (WIDTH_COUNT)
   ) u_dsp (
     .clk           (clk),
-    .rst_n         (core_rst_n),
+    .rst_n         (dsp_rst_n),
     .scan_en       (scan_en),
     .dd_valid      (dd_valid),
     .dd_header     (dd_header),
@@ -158,7 +202,7 @@ module sps_top #(
     .WIDTH_COUNT (WIDTH_COUNT)
   ) u_clusterer (
     .clk         (clk),
-    .rst_n       (core_rst_n),
+    .rst_n       (clusterer_rst_n),
     .scan_en     (scan_en),
     .hs_valid    (hs_valid),
     .hs_ready    (hs_ready),
@@ -186,7 +230,7 @@ module sps_top #(
 
   sps_output_fifo u_output_fifo (
     .clk            (clk),
-    .rst_n          (core_rst_n),
+    .rst_n          (fifo_rst_n),
     .rec_valid      (rec_valid),
     .rec_ready      (rec_ready),
     .rec_data       (rec_data),
@@ -210,7 +254,7 @@ module sps_top #(
     .reg_ack        (reg_ack),
     .reg_rdata      (reg_rdata),
     .clk            (clk),
-    .rst_n          (core_rst_n),
+    .rst_n          (port_core_rst_n),
     .access         (access),
     .access_write   (access_write),
     .access_address (access_address),
@@ -220,7 +264,7 @@ module sps_top #(
 
   sps_register_file u_register_file (
     .clk            (clk),
-    .rst_n          (core_rst_n),
+    .rst_n          (register_file_rst_n),
     .access         (access),
     .access_write   (access_write),
     .access_address (access_address),

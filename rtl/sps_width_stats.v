@@ -8,8 +8,8 @@ module sps_width_stats #(
   input          mad_beat,           // a data beat is in the MAD stage
 
   input  [183:0] boxcar,
-  input  [3:0]   median_step,
-  input  [3:0]   mad_step,
+  input  [15:0]  median_select,      // steps, one-hot
+  input  [15:0]  mad_select,
   input  [7:0]   k,
 
   // start values
@@ -39,21 +39,9 @@ module sps_width_stats #(
 
   integer lane;
 
-  // STEP DECODE
-  // The steps are row constants, so the shift of each vote becomes a one-hot
-  // select and the offset of the lowest vote is subtracted beside the compares.
-
-  reg  [15:0]  median_select;
-  reg  [15:0]  mad_select;
-
-  integer bit_index;
-
-  always @* begin
-    for (bit_index = 0; bit_index < 16; bit_index = bit_index + 1) begin
-      median_select[bit_index] = (median_step == bit_index[3:0]);
-      mad_select[bit_index] = (mad_step == bit_index[3:0]);
-    end
-  end
+  // VOTE SHIFT
+  // The steps come one-hot, so the shift of a vote is an AND-OR select, and
+  // the offset of the lowest vote is subtracted beside the compares.
 
   function [32:0] shift_vote;
     input [4:0]  vote;
@@ -73,7 +61,7 @@ module sps_width_stats #(
   // The vote is counted as 2 x above + equal, which is c + 8.
 
   reg  [32:0]  sample;
-  reg  [32:0]  difference;           // bit 31 is never needed, the size is below 2^31
+  reg  [32:0]  difference;
   reg  [7:0]   above;
   reg  [7:0]   equal;
   reg  [247:0] deviation_next;
@@ -96,7 +84,7 @@ module sps_width_stats #(
       above[lane] = $signed(boxcar[23*lane +: 23]) > $signed({1'b0, m[30:9]});
       equal[lane] = (boxcar[23*lane +: 23] == {1'b0, m[30:9]}) & (m[8:0] == 9'd0);
       deviation_next[31*lane +: 31] = difference[32] ? 31'd0 - difference[30:0] : difference[30:0];
-      flag_next[lane] = median_beat & above[lane] & ({5'd0, difference[30:0], 3'd0} > threshold);
+      flag_next[lane] = median_beat & above[lane] & ({4'd0, difference[31:0], 3'd0} > threshold);
     end
   end
 
@@ -130,7 +118,7 @@ module sps_width_stats #(
   reg  [7:0]   mad_equal;
   reg  [4:0]   mad_vote;
   reg  [31:0]  mad_sum;
-  reg  [32:0]  mad_floor_sum;
+  reg          mad_floor;
   reg  [30:0]  mad_next;
 
   reg  [30:0]  history_1;            // d one beat back
@@ -138,6 +126,7 @@ module sps_width_stats #(
 
   wire [32:0]  mad_base;
   wire [32:0]  mad_floor_base;
+  wire [32:0]  mad_shift;
 
   always @* begin
     mad_above = 8'd0;
@@ -157,11 +146,12 @@ module sps_width_stats #(
 
   assign mad_base = {2'd0, d} - shift_vote(5'd8, mad_select);
   assign mad_floor_base = mad_base - MINIMUM_MAD;
+  assign mad_shift = shift_vote(mad_vote, mad_select);
 
   always @* begin
-    mad_sum = mad_base[31:0] + shift_vote(mad_vote, mad_select)[31:0];
-    mad_floor_sum = mad_floor_base + shift_vote(mad_vote, mad_select);
-    if (mad_floor_sum[32]) begin
+    mad_sum = mad_base[31:0] + mad_shift[31:0];
+    mad_floor = $signed(mad_floor_base + mad_shift) < 0;
+    if (mad_floor) begin
       mad_next = MINIMUM_MAD[30:0];
     end else if (mad_sum[31]) begin
       mad_next = MAXIMUM[30:0];
