@@ -43,11 +43,14 @@ MACRO_HALO := 10
 MACRO_CHANNEL := 70
 FIFO_CHANNEL := 70
 CLUSTER_STRIP := 500
+CHANNEL_MOUTH := 40
+CHANNEL_DENSITY := 40
 PLACE_DENSITY := 0.70
+SETUP_MARGIN := 0.0
 
 export WIDTH_COUNT DESIGN_NAME DESIGN_TOP BUILD_DIR RTL_LIST SDC_FILE THREADS SDC_HELPER_DIR SYNTH_EFFORT
 export TECH_LEF CELL_LEF MACRO_LEFS SLOW_LIBS FAST_LIBS RC_FILE DONT_USE_CELLS PNR_DONT_USE
-export CORE_UTILIZATION CELL_AREA_GROWTH ASPECT_RATIO CORE_MARGIN MACRO_HALO MACRO_CHANNEL FIFO_CHANNEL CLUSTER_STRIP PLACE_DENSITY
+export CORE_UTILIZATION CELL_AREA_GROWTH ASPECT_RATIO CORE_MARGIN MACRO_HALO MACRO_CHANNEL FIFO_CHANNEL CLUSTER_STRIP CHANNEL_MOUTH CHANNEL_DENSITY PLACE_DENSITY SETUP_MARGIN
 export SYNTH_NETLIST := $(BUILD_DIR)/1_synth.v
 export SYNTH_STAT := $(BUILD_DIR)/1_synth.stat
 export FLOORPLAN_DB := $(BUILD_DIR)/2_floorplan.odb
@@ -55,7 +58,9 @@ export FLOORPLAN_DEF := $(BUILD_DIR)/2_floorplan.def
 export FLOORPLAN_SETTINGS := $(BUILD_DIR)/2_floorplan.settings.tcl
 export PLACE_DB := $(BUILD_DIR)/3_place.odb
 export PLACE_DEF := $(BUILD_DIR)/3_place.def
+export PLACE_NETLIST := $(BUILD_DIR)/3_place.v
 export REPORT_DIR := $(BUILD_DIR)/reports
+PLACE_FIGURES := $(foreach mode,func shift,$(REPORT_DIR)/3_place_$(mode).figures)
 
 # CONTENT STAMPS
 # Each stage depends on a stamp that holds the checksums of its inputs and settings. The stamp
@@ -66,9 +71,9 @@ RTL_FILES = $(shell sed -e 's|//.*||' -e 's|#.*||' -e '/^+/d' $(RTL_LIST) 2>/dev
 SYNTH_INPUTS = $(RTL_LIST) $(RTL_FILES) $(SDC_FILE) tools/synth.tcl tools/tools.mk $(SLOW_LIBS) $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)
 SYNTH_VALUES = $(WIDTH_COUNT) $(DESIGN_TOP) $(DONT_USE_CELLS) $(SYNTH_EFFORT) $(THREADS)
 FLOORPLAN_INPUTS = $(SYNTH_NETLIST) $(SDC_FILE) flow/setup.tcl flow/floorplan.tcl flow/scan.tcl flow/pdn.tcl tools/tools.mk $(SLOW_LIBS) $(FAST_LIBS) $(MACRO_LEFS) $(RC_FILE)
-FLOORPLAN_VALUES = $(PNR_DONT_USE) $(CORE_UTILIZATION) $(CELL_AREA_GROWTH) $(ASPECT_RATIO) $(CORE_MARGIN) $(MACRO_HALO) $(MACRO_CHANNEL) $(FIFO_CHANNEL) $(CLUSTER_STRIP)
-PLACE_INPUTS = $(FLOORPLAN_DB) $(SDC_FILE) flow/setup.tcl flow/place.tcl tools/tools.mk
-PLACE_VALUES = $(PNR_DONT_USE) $(PLACE_DENSITY)
+FLOORPLAN_VALUES = $(PNR_DONT_USE) $(CORE_UTILIZATION) $(CELL_AREA_GROWTH) $(ASPECT_RATIO) $(CORE_MARGIN) $(MACRO_HALO) $(MACRO_CHANNEL) $(FIFO_CHANNEL) $(CLUSTER_STRIP) $(CHANNEL_MOUTH) $(CHANNEL_DENSITY)
+PLACE_INPUTS = $(FLOORPLAN_DB) $(SDC_FILE) flow/setup.tcl flow/place.tcl flow/stitch.tcl tools/tools.mk
+PLACE_VALUES = $(PNR_DONT_USE) $(PLACE_DENSITY) $(SETUP_MARGIN)
 
 define write_stamp
 	@mkdir -p $(STAMP_DIR)
@@ -84,7 +89,7 @@ all: place
 
 synth: $(SYNTH_NETLIST)
 floorplan: $(FLOORPLAN_DB)
-place: $(PLACE_DB)
+place: $(PLACE_DB) $(PLACE_FIGURES)
 
 $(STAMP_DIR)/synth.md5: FORCE
 	$(call write_stamp,$(SYNTH_INPUTS),$(SYNTH_VALUES))
@@ -105,6 +110,12 @@ $(FLOORPLAN_DB): $(STAMP_DIR)/floorplan.md5
 $(PLACE_DB): $(STAMP_DIR)/place.md5
 	$(PNR_CMD) flow/place.tcl > $(BUILD_DIR)/3_place.log 2>&1 || { tail -30 $(BUILD_DIR)/3_place.log; exit 1; }
 	@grep -h '^PLACE' $(BUILD_DIR)/3_place.log || true
+
+# PLACEMENT REPORTS
+# Each sign-off mode is timed in a session of its own, from the placed database.
+$(REPORT_DIR)/3_place_%.figures: $(PLACE_DB) $(SDC_FILE) flow/report_place.tcl
+	SIGNOFF_MODE=$* $(PNR_CMD) flow/report_place.tcl > $(BUILD_DIR)/3_place_$*.log 2>&1 || { tail -30 $(BUILD_DIR)/3_place_$*.log; exit 1; }
+	@grep -h '^REPORT' $(BUILD_DIR)/3_place_$*.log
 
 versions:
 	@$(TOOL_VERSIONS)

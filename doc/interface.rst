@@ -238,7 +238,7 @@ reg_rst_n  100 ns                the register port's request flop and handshake 
 
 After a core reset the registers hold their reset values, no beam is current,
 and the SRAM contents are undefined but never read before they are written.
-After ``rst_n`` rises, ``dd_ready`` rises within 4 ``clk`` cycles of the
-synchronized release, and a register request is acknowledged normally. After
+After ``rst_n`` rises, ``dd_ready`` rises at the fifth ``clk`` edge, and a
+register request is acknowledged normally. After
 ``reg_rst_n`` rises, a request can start in the first ``reg_clk`` cycle, and is
 acknowledged once any acknowledge left from before the reset has fallen.

@@ -113,7 +113,7 @@ after beat j-1, and the eight lanes i = 0 to 7:
 - T(j) = floor(K x d(j-3) / 8).
 - Lane i is a hit at this width when X_i - m(j-1) > T(j).
 
-Here m(-1) and d(-1), d(-2) and d(-3) are the values at the start of the row.
+Here m(-1) and d(-1), d(-2) and d(-3) are the values at the start of the row, at every header.
 The median loop compares, counts, adds and registers in one cycle, and the
 deviations e_i are formed in the same stage from the same m and compared with d
 one stage later. The threshold T is formed from the registered d by one small
@@ -207,6 +207,43 @@ of the current hit by LINK_TIME, and a third run of one width waits until the
 oldest has left the window. A merge renames every copy of the merged roots in
 the same cycle: window entries, map entries and every entry being written into
 the window, so that in the next cycle no copy of a merged root is left.
+
+Detailed rules
+~~~~~~~~~~~~~~
+
+These settle cases that the sections above leave open. The model and the RTL
+follow them.
+
+- A close-all empties all five hit lists, the list of the row that has just
+  ended included, before the lists shift. A flush does step 1 only, so the next
+  header of the same beam is an ordinary age step with nothing open.
+- The first header after reset counts as a beam change. It closes nothing,
+  loads the start values and takes the LINK copy.
+- A dropped hit is not stored, does not count toward the 512, is never linked
+  and updates no cluster. An unstored hit joins or forms its cluster, updates
+  its entry and count, and can be linked only by later hits of its own row.
+- D' is the DM trial of the stored row's header. Rows must come in ascending DM
+  order within a beam and time block, and other orders give undefined links.
+- dm_first, dm_last and the peak's tie-break compare DM trials as plain numbers.
+- A merge sets the surviving root's age to 0, combines the entries with the same
+  peak rule, and adds the counts with saturation at 65535.
+- A short row shifts the hit lists like a full row. The normalizer keeps the
+  updates of the beats it has seen.
+- The threshold lag restarts at every header, so d(-1), d(-2) and d(-3) all
+  equal the row's start value even within one beam.
+- HITS counts every hit found, dropped and unstored hits included. LABELS counts
+  the labels in use, merged labels that are no longer roots included. A short
+  row is counted in ERRORS at the header that ends it, and beats before the first
+  header after a core reset count as beats outside a row.
+- When a flush is pending at a header that ends an open row early, the flush is
+  taken first and the short row is counted once.
+- THRESH and STEPS are copied when the header leaves the input skid buffer.
+- A beam's bit in the valid vector is set when its values are saved. The STATS
+  word is {2'b00, m[30:0], d[30:0]} at address beam x 8 + width.
+- The hit test is done as 8 x (X - m) > K x d, which equals the test against
+  T = floor(K x d / 8) for integer values.
+- End of block compares all 16 block bits, and the record carries the low 8
+  bits of its own rows' block.
 
 Memories
 --------

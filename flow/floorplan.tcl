@@ -166,6 +166,7 @@ set column_bottom [expr {$core_y + $fifo_height + $::env(FIFO_CHANNEL)}]
 set east_inner [expr {$core_right - $row_width}]
 set west_inner [expr {$east_inner - $::env(CLUSTER_STRIP)}]
 
+set channels {}
 proc stack_column {macros inner side} {
     global column_bottom channel apart
     set y $column_bottom
@@ -176,7 +177,9 @@ proc stack_column {macros inner side} {
             break
         }
         set x [expr {$side eq "west" ? $inner - [width_of $upper] : $inner}]
+        set channel_bottom $y
         set y [lindex [put_macro $upper $x [expr {$y + $channel}] R0 west] 1]
+        lappend ::channels [list $inner $channel_bottom $y $side [expr {max([width_of $lower], [width_of $upper])}]]
         set y [expr {$y + [height_of $upper] + $apart}]
     }
     return $y
@@ -206,6 +209,26 @@ if {$core_top - $column_top < 440} {
 # HALOS
 # Rows are cut round each macro, so that no cell sits against its pins or its supply straps.
 cut_rows -halo_width_x $halo -halo_width_y $halo
+
+# CHANNEL MOUTHS
+# The SRAM channels carry every pin's wire out to the clusterer's strip, so the global routes
+# overflow at their mouths once cells crowd in. A partial blockage over each channel and a
+# stretch of the strip before it keeps cell density there low, while the capture flops can
+# still sit beside the pins.
+set mouth $::env(CHANNEL_MOUTH)
+foreach channel $channels {
+    lassign $channel inner bottom top side width
+    if {$side eq "west"} {
+        set x0 [expr {$inner - $width}]
+        set x1 [expr {$inner + $mouth}]
+    } else {
+        set x0 [expr {$inner - $mouth}]
+        set x1 [expr {$inner + $width}]
+    }
+    set blockage [odb::dbBlockage_create $block [expr {round($x0 * $dbu)}] [expr {round($bottom * $dbu)}] \
+        [expr {round($x1 * $dbu)}] [expr {round($top * $dbu)}]]
+    $blockage setMaxDensity $::env(CHANNEL_DENSITY)
+}
 
 # PINS
 # Dedisperser input over the middle of the west edge, candidates over the north band's
@@ -257,4 +280,5 @@ puts $settings "set core_margin $::env(CORE_MARGIN)"
 puts $settings "set max_signal_layer Metal5"
 puts $settings "set macro_halo $halo"
 puts $settings "set macro_channel $channel"
+puts $settings "set channel_density $::env(CHANNEL_DENSITY)"
 close $settings

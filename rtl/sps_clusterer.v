@@ -115,12 +115,15 @@ module sps_clusterer #(
   reg                   merge_first;
   reg                   merge_has;
   reg  [ENTRIES:0]      merge_match;
+  reg  [ENTRIES:0]      merge_same;    // label equals merge_low
   reg  [7:0]            merge_low;
   reg  [7:0]            merge_forward_label;
   reg  [10:0]           merge_time;
   reg  [2:0]            merge_width;
   reg  [15:0]           merge_snr;
   wire [ENTRIES:0]      other;
+  wire [ENTRIES:0]      same_first;
+  wire [ENTRIES:0]      same_pick;
   wire [(ENTRIES+1)*8-1:0] merge_labels;
   wire                  other_found;
   wire [7:0]            other_label;
@@ -376,15 +379,18 @@ module sps_clusterer #(
 
   // MERGE STAGE
   // Each cycle one root of the hit's friends that differs from the running lowest root is
-  // picked, and both are renamed to the lower of the two everywhere. Every copy compares itself
-  // with both labels, so the pick reaches the comparators without waiting for the magnitude
-  // compare. The loop is compare, select and register only.
+  // picked, and both are renamed to the lower of the two everywhere. Whether an entry already
+  // carries the lowest root is kept in merge_same, so the loop is select, compare and register.
+  // After a rename exactly the entries that held the pick or the lowest root hold the new one.
 
   assign merge_labels = {merge_forward_label, window_labels};
 
   generate
     for (g_slot = 0; g_slot <= ENTRIES; g_slot = g_slot + 1) begin : g_other
-      assign other[g_slot] = merge_match[g_slot] & (merge_labels[g_slot*8 +: 8] != merge_low);
+      assign same_first[g_slot] = (g_slot == ENTRIES) ? (merge_root == first_label) :
+                                                        (window_labels[g_slot*8 +: 8] == first_label);
+      assign same_pick[g_slot] = merge_labels[g_slot*8 +: 8] == other_label;
+      assign other[g_slot] = merge_match[g_slot] & ~merge_same[g_slot];
     end
   endgenerate
 
@@ -422,6 +428,7 @@ module sps_clusterer #(
       merge_first <= 1'b1;
       merge_has <= |compare_match;
       merge_match <= compare_match;
+      merge_same <= same_first;
       merge_low <= first_label;
       merge_forward_label <= merge_root;
       merge_time <= compare_time;
@@ -429,6 +436,7 @@ module sps_clusterer #(
       merge_snr <= compare_snr;
     end else if (merge_step) begin
       merge_first <= 1'b0;
+      merge_same <= merge_same | same_pick;
       merge_low <= rename_to;
       if (merge_forward_label == other_label || merge_forward_label == merge_low)
         merge_forward_label <= rename_to;
@@ -458,7 +466,6 @@ module sps_clusterer #(
     .clk         (gated_clk),
     .rst_n       (rst_n),
     .rename      (merge_step),
-    .rename_from (rename_from),
     .rename_pick (other_label),
     .rename_low  (merge_low),
     .rename_to   (rename_to),

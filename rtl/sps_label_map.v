@@ -1,4 +1,4 @@
-// Label map, free list, root flags and ages of the 256 cluster labels.
+// Label map, free list and ages of the 256 cluster labels.
 module sps_label_map #(
   parameter PORTS = 4
 ) (
@@ -7,7 +7,6 @@ module sps_label_map #(
 
   // merge rename
   input                    rename,
-  input  [7:0]             rename_from,
   input  [7:0]             rename_pick,
   input  [7:0]             rename_low,
   input  [7:0]             rename_to,
@@ -37,7 +36,6 @@ module sps_label_map #(
 
   reg [256*8-1:0] map;
   reg [255:0]     in_use;
-  reg [255:0]     root;
   reg [256*3-1:0] age;
   reg [255:0]     close_set;
   reg             close_pending;
@@ -45,15 +43,16 @@ module sps_label_map #(
 
   reg [256*8-1:0] map_next;
   reg [255:0]     in_use_next;
-  reg [255:0]     root_next;
   reg [256*3-1:0] age_next;
   reg [255:0]     close_set_next;
   reg [2:0]       age_step;
   reg [8:0]       count;
   reg [256*9-1:0] tally;
 
-  wire [255:0]    points_at;
-  wire [255:0]    closes_with;
+  wire [7:0]      low_or_closed;
+  wire [255:0]    same_pick;
+  wire [255:0]    same_low;
+  wire [255:0]    root;
   wire [255:0]    free_vector;
   wire            next_free_valid;
   wire [7:0]      next_free_label;
@@ -62,6 +61,10 @@ module sps_label_map #(
   integer label;
   integer level;
   integer node;
+
+  // A closure never overlaps a merge, so the release compare shares the comparators of the
+  // lowest root.
+  assign low_or_closed = close_pending ? close_root : rename_low;
 
   // LOOKUPS
   genvar g_port;
@@ -72,8 +75,9 @@ module sps_label_map #(
     end
     for (g_label = 0; g_label < 256; g_label = g_label + 1) begin : g_number
       assign label_numbers[g_label*8 +: 8] = g_label;
-      assign points_at[g_label] = (map[g_label*8 +: 8] == rename_pick) | (map[g_label*8 +: 8] == rename_low);
-      assign closes_with[g_label] = map[g_label*8 +: 8] == close_root;
+      assign same_pick[g_label] = map[g_label*8 +: 8] == rename_pick;
+      assign same_low[g_label] = map[g_label*8 +: 8] == low_or_closed;
+      assign root[g_label] = in_use[g_label] & (map[g_label*8 +: 8] == g_label);
     end
   endgenerate
 
@@ -81,22 +85,16 @@ module sps_label_map #(
   always @* begin
     map_next = map;
     in_use_next = in_use;
-    root_next = root;
     age_next = age;
     close_set_next = close_set;
     for (label = 0; label < 256; label = label + 1) begin
-      if (rename && points_at[label])
+      if (rename && (same_pick[label] || same_low[label]))
         map_next[label*8 +: 8] = rename_to;
-      if (close_pending && closes_with[label])
+      if (close_pending && same_low[label])
         in_use_next[label] = 1'b0;
-      if (rename && rename_from == label[7:0])
-        root_next[label] = 1'b0;
-      if (close_pending && close_root == label[7:0])
-        root_next[label] = 1'b0;
       if (allocate && free_label == label[7:0]) begin
         map_next[label*8 +: 8] = free_label;
         in_use_next[label] = 1'b1;
-        root_next[label] = 1'b1;
       end
 
       age_step = age[label*3 +: 3];
@@ -156,7 +154,6 @@ module sps_label_map #(
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       in_use <= 256'd0;
-      root <= 256'd0;
       close_set <= 256'd0;
       close_pending <= 1'b0;
       close_root <= 8'd0;
@@ -165,7 +162,6 @@ module sps_label_map #(
       labels_used <= 9'd0;
     end else begin
       in_use <= in_use_next;
-      root <= root_next;
       close_set <= close_set_next;
       close_pending <= close_take;
       close_root <= close_label;
