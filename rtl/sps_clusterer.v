@@ -107,6 +107,7 @@ module sps_clusterer #(
   wire [ENTRIES*8-1:0]  window_labels;
   wire                  forward;
   wire [ENTRIES:0]      compare_match;
+  wire [(ENTRIES+1)*8-1:0] compare_labels;
   wire [7:0]            first_label;
   wire [WIDTH_COUNT-1:0] width_ok_next;
   wire [3:0]            width_distance;
@@ -366,13 +367,14 @@ module sps_clusterer #(
                    ((compare_time - merge_time) <= {7'd0, copy_time}) &
                    (width_distance <= {1'b0, copy_width});
   assign compare_match = {forward, window_match};
+  assign compare_labels = {merge_root, window_labels};
 
   sps_select_first #(
     .COUNT      (ENTRIES + 1),
     .DATA_WIDTH (8)
   ) u_first_select (
     .valid    (compare_match),
-    .data     ({merge_root, window_labels}),
+    .data     (compare_labels),
     .found    (),
     .selected (first_label)
   );
@@ -387,8 +389,7 @@ module sps_clusterer #(
 
   generate
     for (g_slot = 0; g_slot <= ENTRIES; g_slot = g_slot + 1) begin : g_other
-      assign same_first[g_slot] = (g_slot == ENTRIES) ? (merge_root == first_label) :
-                                                        (window_labels[g_slot*8 +: 8] == first_label);
+      assign same_first[g_slot] = compare_labels[g_slot*8 +: 8] == first_label;
       assign same_pick[g_slot] = merge_labels[g_slot*8 +: 8] == other_label;
       assign other[g_slot] = merge_match[g_slot] & ~merge_same[g_slot];
     end

@@ -39,6 +39,7 @@ module sps_label_map #(
   reg [256*3-1:0] age;
   reg [255:0]     close_set;
   reg             close_pending;
+  reg [255:0]     release_set;       // labels freed by the last closure
   reg [7:0]       close_root;
 
   reg [256*8-1:0] map_next;
@@ -63,7 +64,8 @@ module sps_label_map #(
   integer node;
 
   // A closure never overlaps a merge, so the release compare shares the comparators of the
-  // lowest root.
+  // lowest root. The released labels are registered to keep the comparators out of the
+  // free list's path, because the first hit after the closures takes a label three cycles later.
   assign low_or_closed = close_pending ? close_root : rename_low;
 
   // LOOKUPS
@@ -90,7 +92,7 @@ module sps_label_map #(
     for (label = 0; label < 256; label = label + 1) begin
       if (rename && (same_pick[label] || same_low[label]))
         map_next[label*8 +: 8] = rename_to;
-      if (close_pending && same_low[label])
+      if (release_set[label])
         in_use_next[label] = 1'b0;
       if (allocate && free_label == label[7:0]) begin
         map_next[label*8 +: 8] = free_label;
@@ -157,6 +159,7 @@ module sps_label_map #(
       close_set <= 256'd0;
       close_pending <= 1'b0;
       close_root <= 8'd0;
+      release_set <= 256'd0;
       free_valid <= 1'b1;
       free_label <= 8'd0;
       labels_used <= 9'd0;
@@ -165,6 +168,7 @@ module sps_label_map #(
       close_set <= close_set_next;
       close_pending <= close_take;
       close_root <= close_label;
+      release_set <= same_low & {256{close_pending}};
       free_valid <= next_free_valid;
       free_label <= next_free_label;
       labels_used <= count;
