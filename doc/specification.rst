@@ -25,8 +25,7 @@ cycles per row (20%) are left for merge stalls and backpressure.
   number of rows and rounded up. The bar is N <= 332.
 - The clusterer takes one hit per cycle, plus one cycle for each extra label in
   a merge. A row with more hits than its free cycles stalls the input for the
-  excess. Stored rows are read two hits per cycle, so a dense row costs nothing
-  in later rows.
+  excess. Stored rows are read up to two hits per cycle (see Known limit below).
 
 The workload has 32 rows over two beams (16 DM trials each, one time block)
 with Gaussian-like noise of mean 1,000 and standard deviation about 30 counts,
@@ -207,6 +206,36 @@ of the current hit by LINK_TIME, and a third run of one width waits until the
 oldest has left the window. A merge renames every copy of the merged roots in
 the same cycle: window entries, map entries and every entry being written into
 the window, so that in the next cycle no copy of a merged root is left.
+
+Pipeline and cycle costs
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The DSP chain advances all its stages on one signal. A beat passes the input
+skid buffer, the ingress output register, two prefix-sum stages and the boxcar
+register, where the median loop runs, and the MAD stage, where the MAD loop runs
+and the flags wait for the hit extractor. The extractor takes two flags per
+cycle into a 24-entry hit queue and stops the chain while a beat still has
+flags left or the queue lacks room for two. The S/N divider takes one hit per
+cycle in 8 stages of two quotient bits. From a beat taken at the input to its
+first hit at the clusterer is 17 cycles.
+
+A beam change holds the input for 29 cycles when the new beam has been seen
+before (8 STATS writes, then 8 reads each followed by its idle cycle), 11 when
+it has not, and 3 for the first header after reset.
+
+The clusterer takes one hit per cycle plus one cycle for each extra root of a
+merge. A row start or flush token costs about 4 cycles plus one per closure,
+and the first hit of a row that needs stored rows waits about 4 cycles while
+their reading starts. The output FIFO sends at most one record every two
+cycles, which is far above the rate at which clusters close.
+
+Known limit. Stored rows are read two hits per cycle only while the second hit
+extends a run or carries the same label, and a stored hit enters the window
+only once the older run of its width has left it. A dense stored row of mixed
+labels is therefore read at about one hit per cycle, and each of the next
+LINK_DM rows can wait up to a few hundred cycles behind it when its own hits are
+sparse. The workload's dense row of 632 hits stays within the bar (row_cycles
+321), but a block that sends such rows often would not.
 
 Detailed rules
 ~~~~~~~~~~~~~~
