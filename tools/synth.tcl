@@ -60,7 +60,9 @@ if {[llength $gates]} {
 }
 
 # BUILD
-synthesize -effort $::env(SYNTH_EFFORT)
+# The inner stages guide the equivalence checker from the RTL to the netlists of the flow.
+file delete -force $::env(SYNTH_STAGES)
+synthesize -effort $::env(SYNTH_EFFORT) -stages $::env(SYNTH_STAGES)
 
 report_results
 report_cell_usage -flat > $::env(SYNTH_STAT)

@@ -6,4 +6,28 @@ SDC_HELPER_DIR ?= /opt/signoff
 
 PNR_CMD = laypnr -exit -no_init -no_splash -threads $(THREADS)
 
+VIEW_CMD = QT_QPA_PLATFORM=offscreen openroad -no_init -exit -threads $(THREADS)
+
 TOOL_VERSIONS = gatesyn --version; laypnr -version
+
+# EQUIVALENCE
+# The checker refuses paths through symbolic links and inputs in its own folder, so it runs
+# in the real folder behind the build link, with its inputs one folder below. The RTL reads
+# some words past their end, which gives x, so x in the reference is taken as don't care.
+EQUIV_BUDGET ?= 1800
+EQUIV_LIBS = $(subst $(eval) ,$(comma) ,$(foreach lib,$(SLOW_LIBS),'$(lib)'))
+comma := ,
+
+define EQUIV_STEPS
+rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
+gatesyn ref --top $(DESIGN_TOP) -G WIDTH_COUNT=$(WIDTH_COUNT) $(foreach lib,$(SLOW_LIBS),--lib $(lib)) \
+	--remove-port scan_out --findings $(EQUIV_DIR)/in/ref.findings -o $(EQUIV_DIR)/in/ref.v $(RTL_FILES) \
+	> $(EQUIV_DIR)/ref.log 2>&1 || { tail -20 $(EQUIV_DIR)/ref.log; exit 1; }
+EQUIV_NETLIST=$(EQUIV_DIR)/in/net.v $(PNR_CMD) tools/equiv_netlist.tcl > $(EQUIV_DIR)/netlist.log 2>&1 \
+	|| { tail -20 $(EQUIV_DIR)/netlist.log; exit 1; }
+cp -r $(SYNTH_STAGES) $(EQUIV_DIR)/in/stages
+sed -e 's|@TOP@|$(DESIGN_TOP)|' -e "s|@LIBS@|$(EQUIV_LIBS)|" -e 's|@THREADS@|$(THREADS)|' \
+	-e 's|@BUDGET@|$(EQUIV_BUDGET)|' tools/equiv.yaml.in > $(EQUIV_DIR)/equiv.yaml
+cd $$(realpath $(EQUIV_DIR)) && /usr/bin/time -f 'EQUIV wall %e s' eqcheck --config equiv.yaml > run.log 2>&1; \
+	status=$$?; tail -5 run.log; echo "EQUIV exit $$status"; exit $$status
+endef
