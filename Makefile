@@ -53,6 +53,7 @@ export TECH_LEF CELL_LEF MACRO_LEFS SLOW_LIBS FAST_LIBS RC_FILE DONT_USE_CELLS P
 export CORE_UTILIZATION CELL_AREA_GROWTH ASPECT_RATIO CORE_MARGIN MACRO_HALO MACRO_CHANNEL FIFO_CHANNEL CLUSTER_STRIP CHANNEL_MOUTH CHANNEL_DENSITY PLACE_DENSITY SETUP_MARGIN
 export SYNTH_NETLIST := $(BUILD_DIR)/1_synth.v
 export SYNTH_STAT := $(BUILD_DIR)/1_synth.stat
+export SYNTH_STAGES := $(BUILD_DIR)/1_synth_stages
 export FLOORPLAN_DB := $(BUILD_DIR)/2_floorplan.odb
 export FLOORPLAN_DEF := $(BUILD_DIR)/2_floorplan.def
 export FLOORPLAN_SETTINGS := $(BUILD_DIR)/2_floorplan.settings.tcl
@@ -60,6 +61,7 @@ export PLACE_DB := $(BUILD_DIR)/3_place.odb
 export PLACE_DEF := $(BUILD_DIR)/3_place.def
 export PLACE_NETLIST := $(BUILD_DIR)/3_place.v
 export REPORT_DIR := $(BUILD_DIR)/reports
+EQUIV_DIR := $(BUILD_DIR)/equiv
 PLACE_FIGURES := $(foreach mode,func shift,$(REPORT_DIR)/3_place_$(mode).figures)
 
 # CONTENT STAMPS
@@ -84,7 +86,7 @@ endef
 MAKEFLAGS += --no-builtin-rules
 .SUFFIXES:
 
-.PHONY: all synth floorplan place clean versions FORCE
+.PHONY: all synth floorplan place pictures equiv early check-layout check-layout-selftest flow-check clean versions FORCE
 all: place
 
 synth: $(SYNTH_NETLIST)
@@ -116,6 +118,48 @@ $(PLACE_DB): $(STAMP_DIR)/place.md5
 $(REPORT_DIR)/3_place_%.figures: $(PLACE_DB) $(SDC_FILE) flow/report_place.tcl
 	SIGNOFF_MODE=$* $(PNR_CMD) flow/report_place.tcl > $(BUILD_DIR)/3_place_$*.log 2>&1 || { tail -30 $(BUILD_DIR)/3_place_$*.log; exit 1; }
 	@grep -h '^REPORT' $(BUILD_DIR)/3_place_$*.log
+
+# PICTURES
+pictures: $(PLACE_DB)
+	PICTURE_DEF=$(PLACE_DEF) PICTURE_DIR=$(REPORT_DIR) $(VIEW_CMD) flow/picture.tcl > $(BUILD_DIR)/pictures.log 2>&1 \
+		|| { tail -20 $(BUILD_DIR)/pictures.log; exit 1; }
+	@grep -h '^PICTURE' $(BUILD_DIR)/pictures.log
+
+# CHECKS
+# The early sign-off run takes the placed DEF, with the scan chains stitched.
+early: $(PLACE_DB)
+	signoff run signoff/$(DESIGN_NAME).toml --early $(PLACE_DEF) --out build/signoff_early
+
+CHECK_LAYOUT = python3 scripts/check_layout.py --settings $(FLOORPLAN_SETTINGS) \
+	--cell-area $$(awk '$$1 == "cell_area_um2" { print $$2 }' $(REPORT_DIR)/3_place_func.figures)
+
+check-layout: $(PLACE_FIGURES)
+	$(CHECK_LAYOUT) $(PLACE_DEF)
+
+# Two broken copies of the placed DEF, one with STATS turned upside down and one with
+# cand_valid moved to the west edge, must each fail the layout check on a point that the
+# placed DEF itself passes.
+SELFTEST_DIR := $(BUILD_DIR)/selftest
+check-layout-selftest: $(PLACE_FIGURES)
+	@mkdir -p $(SELFTEST_DIR)
+	sed -E 's/^( *- u_dsp\.u_normalizer\.u_stats\.u_macro RM_[^ ]+ .*\) )N ;/\1S ;/' $(PLACE_DEF) > $(SELFTEST_DIR)/turned_macro.def
+	sed -E '/^ *- cand_valid \+ NET/,/PLACED/ s/PLACED \( [0-9]+ /PLACED ( 0 /' $(PLACE_DEF) > $(SELFTEST_DIR)/moved_pin.def
+	-@$(CHECK_LAYOUT) $(PLACE_DEF) | grep '^FAIL' > $(SELFTEST_DIR)/placed.fail
+	@for broken in turned_macro moved_pin; do \
+		if $(CHECK_LAYOUT) $(SELFTEST_DIR)/$$broken.def | grep '^FAIL' | grep -vxF -f $(SELFTEST_DIR)/placed.fail > $(SELFTEST_DIR)/$$broken.fail; then \
+			echo "PASS the layout check refused $$broken.def: $$(head -1 $(SELFTEST_DIR)/$$broken.fail)"; \
+		else \
+			echo "FAIL the layout check found nothing new in $$broken.def"; exit 1; \
+		fi; \
+	done
+
+flow-check: $(PLACE_FIGURES)
+	python3 scripts/flow_check.py $(PLACE_FIGURES) --pending signoff/pending
+
+# EQUIVALENCE
+# The placed netlist, scan chains included, against the RTL with scan_en held low.
+equiv: $(PLACE_DB)
+	$(EQUIV_STEPS)
 
 versions:
 	@$(TOOL_VERSIONS)

@@ -21,7 +21,13 @@ estimate_parasitics -placement
 repair_design
 detailed_placement
 
+# The late paths before timing repair show what the RTL leaves to the repair.
 estimate_parasitics -placement
+write_report 3_place_before_repair.rpt {
+    report_worst_slack -max
+    report_tns
+    report_checks -path_delay max -corner slow -group_path_count 40 -endpoint_path_count 1 -format end
+}
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 detailed_placement
 check_placement -verbose
