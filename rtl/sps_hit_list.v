@@ -99,11 +99,15 @@ module sps_hit_list (
     end
   end
 
+  // The queue is written entry by entry, because a variable part-select on the left
+  // becomes a shift with a negative offset that the simulator gets wrong in the netlist.
+  integer entry;
   always @(posedge clk) begin
-    if (capture_valid) begin
-      queue[queue_write*22 +: 22] <= even_data;
-      if (capture_odd)
-        queue[second_write*22 +: 22] <= odd_data;
+    for (entry = 0; entry < 8; entry = entry + 1) begin
+      if (capture_valid && queue_write == entry[2:0])
+        queue[entry*22 +: 22] <= even_data;
+      if (capture_valid && capture_odd && second_write == entry[2:0])
+        queue[entry*22 +: 22] <= odd_data;
     end
   end
 

@@ -342,7 +342,7 @@ module sps_normalizer #(
 
   // The constraints time the STATS read as a two-cycle path, which holds only
   // while the cycle after a read starts no access and leaves the data unused.
-  stats_read_idle: assert property (@(posedge gated_clk)
+  stats_read_idle: assert property (@(posedge gated_clk) disable iff (!rst_n)
     !read_wait || (!memory_enable && !read_capture))
     else $error("STATS accessed or read data used in the cycle after a read");
 
