@@ -168,3 +168,30 @@ clean:
 	rm -rf $(BUILD_DIR)
 
 FORCE:
+
+# CONTINUOUS INTEGRATION
+# The test command of the README. Every step must pass; a step that cannot run fails.
+.PHONY: ci model-test cases-check function
+CI_OUT := build/ci
+
+model-test:
+	python3 model/test_model.py
+
+cases-check:
+	rm -rf $(CI_OUT)/cases && mkdir -p $(CI_OUT)/cases
+	python3 tests/cases/generate.py --out $(CI_OUT)/cases > $(CI_OUT)/cases.log
+	for file in $(CI_OUT)/cases/*.stim $(CI_OUT)/cases/*.rec; do \
+		cmp $$file tests/cases/$$(basename $$file) || exit 1; \
+	done
+	@echo "cases: the committed files equal the generator's output"
+
+function:
+	signoff run signoff/sps.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/function
+
+ci: model-test cases-check function
+	$(MAKE) place
+	$(MAKE) flow-check
+	$(MAKE) check-layout-selftest
+	$(MAKE) check-layout
+	$(MAKE) early
+	$(MAKE) equiv
