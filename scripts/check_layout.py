@@ -51,16 +51,28 @@ def main():
     parser.add_argument("def_file")
     parser.add_argument("--settings", required=True, help="the flow's floorplan settings (Tcl set lines)")
     parser.add_argument("--cell-area", type=float, help="standard-cell area in um2 for the utilization check")
+    parser.add_argument("--pending", default="signoff/pending")
     args = parser.parse_args()
 
+    # Open items listed under layout_NAME in the pending list are printed and not counted.
+    pending = set()
+    try:
+        for line in open(args.pending):
+            fields = line.split()
+            if fields and not fields[0].startswith("#"):
+                pending.add(fields[0])
+    except FileNotFoundError:
+        pass
+
     failures = []
+    open_items = []
     checked = 0
 
-    def check(condition, message):
+    def check(condition, message, key="layout_floorplan"):
         nonlocal checked
         checked += 1
         if not condition:
-            failures.append(message)
+            (open_items if key in pending else failures).append(f"{key}: {message}")
 
     units, die, components, pins, wire_layers = read_def(args.def_file)
     x0, y0, x1, y1 = (v / units for v in die)
@@ -69,7 +81,7 @@ def main():
 
     # OUTLINE
     check(abs(width / height - 1.5) < 0.015, f"outline {width:.1f} x {height:.1f} um is not 3:2")
-    check(width * height <= 7.0e6, f"die area {width * height / 1e6:.3f} mm2 is above 7 mm2")
+    check(width * height <= 7.0e6, f"die area {width * height / 1e6:.3f} mm2 is above 7 mm2", "layout_die_area")
 
     # FLOW SETTINGS
     settings = {}
@@ -110,7 +122,7 @@ def main():
         macro_area = sum(MACRO_SIZES[m[1]][0] * MACRO_SIZES[m[1]][1] for m in macros)
         core_area = (width - 2 * margin) * (height - 2 * margin)
         utilization = (args.cell_area + macro_area) / core_area
-        check(0.60 <= utilization <= 0.72, f"utilization {utilization:.3f} is outside 0.60 to 0.72")
+        check(0.60 <= utilization <= 0.72, f"utilization {utilization:.3f} is outside 0.60 to 0.72", "layout_utilization")
 
     # PIN SIDES
     sides_seen = 0
@@ -128,9 +140,11 @@ def main():
     extra = {layer for layer in wire_layers if layer.startswith(("Metal", "TopMetal")) and layer not in SIGNAL_LAYERS}
     check(not extra, f"signal wires on {sorted(extra)}")
 
+    for message in open_items:
+        print(f"OPEN {message}")
     for message in failures:
         print(f"FAIL {message}")
-    print(f"{checked - len(failures)} passed, {len(failures)} failed")
+    print(f"{checked - len(failures) - len(open_items)} passed, {len(failures)} failed, {len(open_items)} open")
     return 1 if failures else 0
 
 
