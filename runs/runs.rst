@@ -27,3 +27,13 @@ mode, in ns. Area is standard-cell area without the SRAMs.
      - n/a
      - 3.105, 2.710, 2.331
      - synthesis-width-count.rst
+   * - first placement
+     - b9743b3+
+     - placement
+     - +0.445
+     - 0
+     - n/a
+     - 42,688 (trial global route)
+     - n/a
+     - 2.368
+     - placement-first.rst
