@@ -37,3 +37,13 @@ mode, in ns. Area is standard-cell area without the SRAMs.
      - n/a
      - 2.368
      - placement-first.rst
+   * - workload throughput
+     - f844c37
+     - testbench
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - throughput.rst (row_cycles 321)
