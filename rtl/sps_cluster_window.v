@@ -161,6 +161,13 @@ module sps_cluster_window #(
 
       assign match[STORED + g_width] = current_valid[g_width] & width_ok[g_width] &
                                        (current_last[g_width*11 +: 11] >= time_low);
+
+      // Merged root renamed
+      merged_root_renamed: assert property (@(posedge clk) disable iff (!rst_n)
+        rename && rename_pick != rename_low |=>
+          !current_valid[g_width] ||
+          current_label_run[g_width*8 +: 8] != $past(rename_pick == rename_to ? rename_low : rename_pick))
+        else $error("current row run still holds merged root");
     end
   endgenerate
 

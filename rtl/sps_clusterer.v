@@ -165,6 +165,7 @@ module sps_clusterer #(
   wire [11:0] head_reach;
   wire [11:0] reader_slot;       // physical slot of each stored row
   reg  [219:0] capture;          // 22 bits per ROW SRAM
+  wire [351:0] capture_read;     // padded to eight slots
   reg  [4:0]  capture_load;
   wire [639:0] row_rdata;
   reg  [9:0]  row_enable;
@@ -508,6 +509,10 @@ module sps_clusterer #(
 
   assign head_reach = {1'b0, head_time} + {8'd0, copy_time};
 
+  // Physical slots 5 to 7 never occur, but the 3-bit index can name them, so the
+  // capture flops are padded with zeros to keep every read inside the vector.
+  assign capture_read = {132'd0, capture};
+
   generate
     for (g_slot = 0; g_slot < 4; g_slot = g_slot + 1) begin : g_reader
       wire [2:0] physical;
@@ -515,8 +520,8 @@ module sps_clusterer #(
                                                   current_slot + 3'd4 - g_slot;
       assign reader_slot[g_slot*3 +: 3] = physical;
       assign reader_active[g_slot] = (state != STATE_STEP) & reach[g_slot];
-      assign even_data[g_slot*22 +: 22] = capture[physical*44 +: 22];
-      assign odd_data[g_slot*22 +: 22] = capture[physical*44 + 22 +: 22];
+      assign even_data[g_slot*22 +: 22] = capture_read[physical*44 +: 22];
+      assign odd_data[g_slot*22 +: 22] = capture_read[physical*44 + 22 +: 22];
       assign lookup_raw[g_slot*8 +: 8] = stored_head[g_slot*22 +: 8];
       assign slot_passed[g_slot] = ~reach[g_slot] | exhausted[g_slot] |
                                    (stored_head_valid[g_slot] & ({1'b0, stored_head[g_slot*22+11 +: 11]} > head_reach));

@@ -226,8 +226,16 @@ module sps_hit_extract #(
     end
   end
 
+  // Slots 12 to 15 never occur, but the 4-bit index can name them, so each bank is
+  // padded with zeros to 16 slots to keep every read inside the vector.
+  wire [78*16-1:0] even_read;
+  wire [78*16-1:0] odd_read;
+
+  assign even_read = {{78*(16-SLOTS){1'b0}}, even_bank};
+  assign odd_read = {{78*(16-SLOTS){1'b0}}, odd_bank};
+
   assign entry_valid = (count != 5'd0);
-  assign {entry_kind, entry_word} = read_odd ? odd_bank[78*read_slot +: 78] : even_bank[78*read_slot +: 78];
+  assign {entry_kind, entry_word} = read_odd ? odd_read[78*read_slot +: 78] : even_read[78*read_slot +: 78];
 
   assign hits_found = {1'b0, push_first} + {1'b0, push_second};
   assign busy = entry_valid | (is_data & (remaining != {FLAGS{1'b0}})) | (is_token & ~token_sent);

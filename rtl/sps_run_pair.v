@@ -152,6 +152,12 @@ module sps_run_pair (
         end
       end
 
+      // A merge must leave no copy of the root it removes, written entries included.
+      merged_root_renamed: assert property (@(posedge clk) disable iff (!rst_n)
+        rename && rename_pick != rename_low |=>
+          !valid[g_run] || label[g_run*8 +: 8] != $past(rename_pick == rename_to ? rename_low : rename_pick))
+        else $error("stored run still holds merged root");
+
       // FRIEND TEST
       assign match[g_run] = valid[g_run] & enable &
                             ({1'b0, first[g_run*11 +: 11]} <= time_high) &
