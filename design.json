@@ -73,7 +73,9 @@
       "+case=directed +gaps=1 +seed=5",
       "+case=limits",
       "+case=limits +gaps=1 +seed=9",
-      "+case=resets"
+      "+case=resets",
+      "+case=sweeps",
+      "+case=sweeps +gaps=1 +seed=13"
     ]
   },
   "spec": "doc/specification.rst",

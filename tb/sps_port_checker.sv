@@ -1,3 +1,5 @@
+`timescale 1ns / 1ps
+
 module sps_port_checker (
   input logic         clk,
   input logic         rst_n,
@@ -82,6 +84,22 @@ module sps_port_checker (
     core_reset_before <= (rst_n !== 1'b1);
     held_before <= (rst_n === 1'b1 && cand_valid === 1'b1 && cand_ready !== 1'b1);
     data_before <= cand_data;
+  end
+
+  // Both outputs leave flops whose reset asserts asynchronously, so they
+  // must be low 1 ns after rst_n falls, before any clk edge can act.
+  always @(negedge rst_n) begin
+    #1.0;
+    if (armed && rst_n === 1'b0) begin
+      if (dd_ready !== 1'b0) begin
+        error_count++;
+        $error("dd_ready is %b 1 ns after rst_n fell", dd_ready);
+      end
+      if (cand_valid !== 1'b0) begin
+        error_count++;
+        $error("cand_valid is %b 1 ns after rst_n fell", cand_valid);
+      end
+    end
   end
 
   // dd_ready must rise within 4 cycles of the synchronized release, and the

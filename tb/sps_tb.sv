@@ -760,6 +760,73 @@ module sps_tb;
     for (int address = 0; address < 64; address++)
       expected_register[address] = reset_value(address[5:0]);
     expect_all("after a core reset");
+
+    flush_race();
+  endtask
+
+  // FLUSH RACING A HEADER
+  // Row 0 and row 1 of beam 12 carry a spike at the same time, so they form one
+  // cluster unless a flush falls between them. A zero row of beam 13 then closes
+  // whatever is left. The flush write is started at every clk offset around the
+  // header of row 1, and it must act exactly once: before the header (two
+  // records, causes 3 and 1) or after the row (one record of both rows, cause 3).
+  function automatic logic [127:0] spike_beat(input int beat, input int time_of_spike);
+    logic [127:0] word;
+    word = '0;
+    for (int lane = 0; lane < 8; lane++)
+      if (8 * beat + lane - 64 == time_of_spike)
+        word[16 * lane +: 16] = 16'd3000;
+    return word;
+  endfunction
+
+  task automatic send_spike_row(input int beam, input int dm, input int time_of_spike);
+    send_beat(1'b1, header_word(beam, dm, 0));
+    for (int beat = 0; beat < ROW_BEATS; beat++)
+      send_beat(1'b0, spike_beat(beat, time_of_spike));
+  endtask
+
+  task automatic flush_race;
+    logic single;
+    logic split;
+    int ahead;
+    int behind;
+
+    stage("flush written at every offset around a header");
+    cand_mode = 0;
+    ahead = 0;
+    behind = 0;
+    for (int offset = 0; offset < 32; offset++) begin
+      capture_start();
+      send_spike_row(12, 0, 500);
+      fork
+        host_write(CMD, 32'h1);
+        begin
+          repeat (offset) @(posedge clk);
+          send_spike_row(12, 1, 500);
+        end
+      join
+      send_spike_row(13, 0, -100);
+      wait_idle_poll();
+      drain_output();
+      capture_on = 1'b0;
+
+      single = captured_count == 1 && captured[0][113:112] == 2'd3
+               && captured[0][109:98] == 12'd0 && captured[0][97:86] == 12'd1;
+      split = captured_count == 2 && captured[0][113:112] == 2'd3 && captured[1][113:112] == 2'd1
+              && captured[0][97:86] == 12'd0 && captured[1][109:98] == 12'd1;
+      if (single)
+        behind++;
+      else if (split)
+        ahead++;
+      else begin
+        `BENCH_ERROR(("flush at offset %0d acted other than once: %0d records", offset, captured_count))
+        for (int i = 0; i < captured_count && i < 4; i++)
+          $display("  record %0d: %s", i, record_text(captured[i]));
+      end
+    end
+    $display("flush taken before the header %0d times, after the row %0d times", ahead, behind);
+    if (ahead == 0 || behind == 0)
+      `BENCH_ERROR(("the offsets did not reach both sides of the header"))
   endtask
 
   // RESETS TEST, TRAFFIC

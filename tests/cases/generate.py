@@ -128,7 +128,7 @@ class Case:
         with open(os.path.join(directory, self.name + ".rec"), "w") as rec:
             rec.write("\n".join(banner[:2]) + "\n")
             rec.writelines("%032x\n" % value for value in self.model.records)
-        hits = self.model.count[sps.HITS]
+        hits = sum(self.model.row_hits)
         print("%-9s rows %4d  beats %6d  hits %6d  records %5d  lines %6d"
               % (self.name, self.rows, self.beats, hits, len(self.model.records), len(self.lines)))
 
@@ -426,6 +426,16 @@ def resets(width_count):
     case.read(sps.CMD)
     case.read(sps.ROWS)
 
+    # Core reset at every cycle of a drain
+    samples = quiet(0)
+    for time in range(100, 2000, 100):
+        spike(samples, time)
+    for offset in range(8):
+        case.row(1, 0, samples)
+        case.op("FLUSH")
+        case.op("IDLE", 4 + offset)
+        case.op("CORE_RESET")
+
     case.settings(**NOISY)
     case.row(0, 4, noisy(rng))
     case.stats()
@@ -437,7 +447,72 @@ def resets(width_count):
     return case
 
 
-CASES = (workload, directed, limits, resets)
+# SWEEPS
+
+def window_row(rng, spikes):
+    samples = noisy(rng)
+    for _ in range(spikes):
+        time = rng.randrange(40, 2000)
+        if rng.random() < 0.3:
+            lone(samples, time, rng.choice((150, 300)))
+        else:
+            add(samples, time, rng.choice((120, 250, 500)), rng.choice((1, 2, 3, 6)))
+    return samples
+
+
+def sweeps(width_count):
+    case = Case("sweeps", ["dense links over all four stored rows, merges among high labels,",
+                           "every beam left with moved statistics and restored"], width_count)
+    rng = random.Random(29)
+
+    # Dense links over four stored rows
+    case.settings(k=32, steps=0x709, init_m=1000 * 512, init_d=20 * 512)
+    first_row = case.model.count[sps.ROWS] + 1
+    for beam, link_value in ((40, link(1, 1, 4)), (41, link(2, 0, 3)), (42, link(3, 2, 4)), (43, link(0, 1, 4))):
+        case.write(sps.LINK, link_value)
+        for dm in range(12):
+            case.row(beam, dm, window_row(rng, 12))
+    case.flush()
+    window = [entry for entry in case.model.trace if entry[0] >= first_row]
+    merges = sum(entry[5] == "merge" for entry in window)
+    print("sweeps    window rows: hits %d  merges %d  most hits in a row %d"
+          % (len(window), merges, max(case.model.row_hits[first_row - 1:])))
+    expect(merges >= 150, "too few merges in the window rows: %d" % merges)
+
+    # Merges among high labels
+    # Each hit of row 1 falls between two of the 250 single-hit clusters of row 0 and
+    # merges them while the other labels are in use. Row 2 keeps some pairs open.
+    case.op("CORE_RESET")
+    case.settings(link_value=link(4, 0, 1), **QUIET)
+    first_row = case.model.count[sps.ROWS] + 1
+    case.row(50, 0, lone_row(range(8, 2008, 8)))
+    case.row(50, 1, lone_row(range(12, 2000, 16)))
+    case.row(50, 2, lone_row(range(20, 2000, 24)))
+    case.row(50, 3, quiet())
+    case.flush()
+    merged = set()
+    for entry in case.model.trace:
+        if entry[0] >= first_row and entry[5] == "merge":
+            merged.update(entry[7])
+    expect(len(merged) >= 240, "only %d labels took part in merges" % len(merged))
+
+    # Every beam left with moved statistics and restored
+    case.op("CORE_RESET")
+    case.settings(k=0xFF, steps=0x100, init_m=1000 * 512 + 77, init_d=20 * 512 + 45)
+    means = [1000 + rng.randrange(-40, 41) for _ in range(64)]
+    for beam in range(64):
+        case.row(beam, 0, noisy(rng, means[beam]), beats=sps.LEAD_IN_BEATS + 24)
+    for step in range(1, 65):
+        beam = 5 * step % 64
+        case.row(beam, 1, noisy(rng, means[beam]))
+        case.stats()
+
+    case.op("FLUSH")
+    case.read_all()
+    return case
+
+
+CASES = (workload, directed, limits, resets, sweeps)
 
 
 def main():
