@@ -10,6 +10,14 @@ VIEW_CMD = QT_QPA_PLATFORM=offscreen openroad -no_init -exit -threads $(THREADS)
 
 TOOL_VERSIONS = gatesyn --version; laypnr -version
 
+# GLOBAL ROUTE FIGURES
+# The router's final congestion table, its last overflow count and its notes on wire length
+# and the tightest area, cut from the log of the global route.
+define GROUTE_OVERFLOW
+{ sed -n '/Final congestion report/,/^Total /p' $(1); grep -h 'GRT-9038' $(1) | tail -n 1; \
+	grep -h 'GRT-0018\|GRT-901[12]' $(1) || true; }
+endef
+
 # EQUIVALENCE
 # The checker refuses paths through symbolic links and inputs in its own folder, so it runs
 # in the real folder behind the build link, with its inputs one folder below. The RTL reads
