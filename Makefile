@@ -36,21 +36,25 @@ PNR_DONT_USE := sg13g2_sighold sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g
 
 # FLOORPLAN AND PLACEMENT SETTINGS
 CORE_UTILIZATION := 66
-CELL_AREA_GROWTH := 0.15
+# Placement took the synthesized cells with their scan flops from 2.19 to 2.37 mm2 (8%), and
+# the clock tree and hold buffers are allowed 3% more, so the routed cells come to 1.11 times
+# the synthesized area and the routed design lands near 66%.
+CELL_AREA_GROWTH := 0.11
 ASPECT_RATIO := 1.5
 CORE_MARGIN := 40
 MACRO_HALO := 10
-MACRO_CHANNEL := 70
-FIFO_CHANNEL := 70
+MACRO_CHANNEL := 100
+FIFO_CHANNEL := 110
+EAST_CORRIDOR := 120
 CLUSTER_STRIP := 500
-CHANNEL_MOUTH := 40
+CHANNEL_MOUTH := 60
 CHANNEL_DENSITY := 40
 PLACE_DENSITY := 0.70
 SETUP_MARGIN := 0.0
 
 export WIDTH_COUNT DESIGN_NAME DESIGN_TOP BUILD_DIR RTL_LIST SDC_FILE THREADS SDC_HELPER_DIR SYNTH_EFFORT
 export TECH_LEF CELL_LEF MACRO_LEFS SLOW_LIBS FAST_LIBS RC_FILE DONT_USE_CELLS PNR_DONT_USE
-export CORE_UTILIZATION CELL_AREA_GROWTH ASPECT_RATIO CORE_MARGIN MACRO_HALO MACRO_CHANNEL FIFO_CHANNEL CLUSTER_STRIP CHANNEL_MOUTH CHANNEL_DENSITY PLACE_DENSITY SETUP_MARGIN
+export CORE_UTILIZATION CELL_AREA_GROWTH ASPECT_RATIO CORE_MARGIN MACRO_HALO MACRO_CHANNEL FIFO_CHANNEL EAST_CORRIDOR CLUSTER_STRIP CHANNEL_MOUTH CHANNEL_DENSITY PLACE_DENSITY SETUP_MARGIN
 export SYNTH_NETLIST := $(BUILD_DIR)/1_synth.v
 export SYNTH_STAT := $(BUILD_DIR)/1_synth.stat
 export SYNTH_STAGES := $(BUILD_DIR)/1_synth_stages
@@ -60,6 +64,8 @@ export FLOORPLAN_SETTINGS := $(BUILD_DIR)/2_floorplan.settings.tcl
 export PLACE_DB := $(BUILD_DIR)/3_place.odb
 export PLACE_DEF := $(BUILD_DIR)/3_place.def
 export PLACE_NETLIST := $(BUILD_DIR)/3_place.v
+export GROUTE_DB := $(BUILD_DIR)/4_groute.odb
+export GROUTE_GUIDES := $(BUILD_DIR)/4_groute.guide
 export REPORT_DIR := $(BUILD_DIR)/reports
 EQUIV_DIR := $(BUILD_DIR)/equiv
 PLACE_FIGURES := $(foreach mode,func shift,$(REPORT_DIR)/3_place_$(mode).figures)
@@ -73,9 +79,11 @@ RTL_FILES = $(shell sed -e 's|//.*||' -e 's|#.*||' -e '/^+/d' $(RTL_LIST) 2>/dev
 SYNTH_INPUTS = $(RTL_LIST) $(RTL_FILES) $(SDC_FILE) tools/synth.tcl tools/tools.mk $(SLOW_LIBS) $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)
 SYNTH_VALUES = $(WIDTH_COUNT) $(DESIGN_TOP) $(DONT_USE_CELLS) $(SYNTH_EFFORT) $(THREADS)
 FLOORPLAN_INPUTS = $(SYNTH_NETLIST) $(SDC_FILE) flow/setup.tcl flow/floorplan.tcl flow/scan.tcl flow/pdn.tcl tools/tools.mk $(SLOW_LIBS) $(FAST_LIBS) $(MACRO_LEFS) $(RC_FILE)
-FLOORPLAN_VALUES = $(PNR_DONT_USE) $(CORE_UTILIZATION) $(CELL_AREA_GROWTH) $(ASPECT_RATIO) $(CORE_MARGIN) $(MACRO_HALO) $(MACRO_CHANNEL) $(FIFO_CHANNEL) $(CLUSTER_STRIP) $(CHANNEL_MOUTH) $(CHANNEL_DENSITY)
+FLOORPLAN_VALUES = $(PNR_DONT_USE) $(CORE_UTILIZATION) $(CELL_AREA_GROWTH) $(ASPECT_RATIO) $(CORE_MARGIN) $(MACRO_HALO) $(MACRO_CHANNEL) $(FIFO_CHANNEL) $(EAST_CORRIDOR) $(CLUSTER_STRIP) $(CHANNEL_MOUTH) $(CHANNEL_DENSITY)
 PLACE_INPUTS = $(FLOORPLAN_DB) $(SDC_FILE) flow/setup.tcl flow/place.tcl flow/stitch.tcl tools/tools.mk
 PLACE_VALUES = $(PNR_DONT_USE) $(PLACE_DENSITY) $(SETUP_MARGIN)
+GROUTE_INPUTS = $(PLACE_DB) $(SDC_FILE) flow/setup.tcl flow/groute.tcl tools/tools.mk
+GROUTE_VALUES = $(PNR_DONT_USE)
 
 define write_stamp
 	@mkdir -p $(STAMP_DIR)
@@ -86,12 +94,13 @@ endef
 MAKEFLAGS += --no-builtin-rules
 .SUFFIXES:
 
-.PHONY: all synth floorplan place pictures equiv early check-layout check-layout-selftest flow-check clean versions FORCE
+.PHONY: all synth floorplan place groute pictures equiv early check-layout check-layout-selftest flow-check clean versions FORCE
 all: place
 
 synth: $(SYNTH_NETLIST)
 floorplan: $(FLOORPLAN_DB)
 place: $(PLACE_DB) $(PLACE_FIGURES)
+groute: $(GROUTE_DB) $(REPORT_DIR)/4_groute_congestion.png
 
 $(STAMP_DIR)/synth.md5: FORCE
 	$(call write_stamp,$(SYNTH_INPUTS),$(SYNTH_VALUES))
@@ -99,6 +108,8 @@ $(STAMP_DIR)/floorplan.md5: $(SYNTH_NETLIST) FORCE
 	$(call write_stamp,$(FLOORPLAN_INPUTS),$(FLOORPLAN_VALUES))
 $(STAMP_DIR)/place.md5: $(FLOORPLAN_DB) FORCE
 	$(call write_stamp,$(PLACE_INPUTS),$(PLACE_VALUES))
+$(STAMP_DIR)/groute.md5: $(PLACE_DB) FORCE
+	$(call write_stamp,$(GROUTE_INPUTS),$(GROUTE_VALUES))
 
 $(SYNTH_NETLIST): $(STAMP_DIR)/synth.md5
 	@mkdir -p $(BUILD_DIR) $(REPORT_DIR)
@@ -113,6 +124,11 @@ $(PLACE_DB): $(STAMP_DIR)/place.md5
 	$(PNR_CMD) flow/place.tcl > $(BUILD_DIR)/3_place.log 2>&1 || { tail -30 $(BUILD_DIR)/3_place.log; exit 1; }
 	@grep -h '^PLACE' $(BUILD_DIR)/3_place.log || true
 
+$(GROUTE_DB): $(STAMP_DIR)/groute.md5
+	$(PNR_CMD) flow/groute.tcl > $(BUILD_DIR)/4_groute.log 2>&1 || { tail -30 $(BUILD_DIR)/4_groute.log; exit 1; }
+	$(call GROUTE_OVERFLOW,$(BUILD_DIR)/4_groute.log) > $(REPORT_DIR)/4_groute_overflow.rpt
+	@sed -n '/^Total /,$$p' $(REPORT_DIR)/4_groute_overflow.rpt
+
 # PLACEMENT REPORTS
 # Each sign-off mode is timed in a session of its own, from the placed database.
 $(REPORT_DIR)/3_place_%.figures: $(PLACE_DB) $(SDC_FILE) flow/report_place.tcl
@@ -124,6 +140,11 @@ pictures: $(PLACE_DB)
 	PICTURE_DEF=$(PLACE_DEF) PICTURE_DIR=$(REPORT_DIR) $(VIEW_CMD) flow/picture.tcl > $(BUILD_DIR)/pictures.log 2>&1 \
 		|| { tail -20 $(BUILD_DIR)/pictures.log; exit 1; }
 	@grep -h '^PICTURE' $(BUILD_DIR)/pictures.log
+
+# The router's crowded gcells are drawn over the macros, from its congestion report.
+$(REPORT_DIR)/4_groute_congestion.png: $(GROUTE_DB) scripts/congestion_picture.py
+	python3 scripts/congestion_picture.py --def $(PLACE_DEF) $(foreach lef,$(MACRO_LEFS),--lef $(lef)) \
+		--report $(REPORT_DIR)/4_groute_congestion.rpt --out $@
 
 # CHECKS
 # The early sign-off run takes the placed DEF, with the scan chains stitched.

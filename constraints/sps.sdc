@@ -35,10 +35,11 @@ set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
 # MODES
-# test_mode is static in both modes. The flow holds it low to time the reset synchronizers,
-# and the bound on rst_n below covers the bypass.
+# test_mode is static in both modes, so the flow leaves it free and cuts its own paths. Both
+# legs of each reset synchronizer's bypass mux are then repaired under the bound on rst_n
+# below, the synchronized reset of functional mode and the raw rst_n of shift mode.
 if {$mode eq "flow"} {
-    set_case_analysis 0 [get_ports test_mode]
+    set_false_path -from [get_ports test_mode]
 }
 # Functional mode holds the test controls low.
 if {$mode eq "func"} {

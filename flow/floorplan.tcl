@@ -157,13 +157,15 @@ foreach fifo [lreverse $fifos] {
 }
 set port_gap [expr {$fifo_x + $apart - $core_x}]
 
-# Two memory columns stand either side of the clusterer's strip, the east one flush with
-# the core's east edge. From the bottom up each holds a ROW pair, a CT pair, a ROW pair
-# and one ROW facing the north band. A pair is R0 over MX, pins facing across a channel,
-# and every channel opens onto the strip at the column's inner edge.
+# Two memory columns stand either side of the clusterer's strip. From the bottom up each
+# holds a ROW pair, a CT pair, a ROW pair and one ROW facing the north band. A pair is R0
+# over MX, pins facing across a channel, and every channel opens onto the strip at the
+# column's inner edge. The east column stands off the core's east edge by a corridor of
+# placeable rows, which carries the FIFO's read data north to the output register and
+# takes the east ends of that column's channels.
 set row_width [width_of [lindex $rows 0]]
 set column_bottom [expr {$core_y + $fifo_height + $::env(FIFO_CHANNEL)}]
-set east_inner [expr {$core_right - $row_width}]
+set east_inner [expr {$core_right - $::env(EAST_CORRIDOR) - $row_width}]
 set west_inner [expr {$east_inner - $::env(CLUSTER_STRIP)}]
 
 set channels {}
@@ -213,17 +215,17 @@ cut_rows -halo_width_x $halo -halo_width_y $halo
 # CHANNEL MOUTHS
 # The SRAM channels carry every pin's wire out to the clusterer's strip, so the global routes
 # overflow at their mouths once cells crowd in. A partial blockage over each channel and a
-# stretch of the strip before it keeps cell density there low, while the capture flops can
-# still sit beside the pins.
+# stretch of the core beyond both ends keeps cell density there low, while the capture flops
+# can still sit beside the pins.
 set mouth $::env(CHANNEL_MOUTH)
 foreach channel $channels {
     lassign $channel inner bottom top side width
     if {$side eq "west"} {
-        set x0 [expr {$inner - $width}]
+        set x0 [expr {max($core_x, $inner - $width - $mouth)}]
         set x1 [expr {$inner + $mouth}]
     } else {
         set x0 [expr {$inner - $mouth}]
-        set x1 [expr {$inner + $width}]
+        set x1 [expr {min($core_right, $inner + $width + $mouth)}]
     }
     set blockage [odb::dbBlockage_create $block [expr {round($x0 * $dbu)}] [expr {round($bottom * $dbu)}] \
         [expr {round($x1 * $dbu)}] [expr {round($top * $dbu)}]]

@@ -16,8 +16,10 @@ write_report 3_place_${mode}_limits.rpt {
     report_check_types -max_slew -max_capacitance -max_fanout -violators
 }
 
-# LATE PATHS BY UNIT
+# NEAR PATHS BY UNIT
 # A unit is the first level of the hierarchy, and the second inside u_dsp and u_clusterer.
+# Paths within 0.5 ns of their limit are counted, so that a placement that meets timing
+# still shows where it is tight.
 proc unit_of {pin} {
     set name [get_full_name $pin]
     if {[regexp {^(u_dsp|u_clusterer)\.([^.]+)\.} $name -> top unit]} {
@@ -29,10 +31,14 @@ proc unit_of {pin} {
     return "port $name"
 }
 
-set late_paths [find_timing_paths -path_delay max -corner slow -group_path_count 100000 -endpoint_path_count 1 -slack_max 0]
+set near_paths [find_timing_paths -path_delay max -corner slow -group_path_count 100000 -endpoint_path_count 1 -slack_max 0.5]
+set late_paths {}
 array set worst {}
 array set count {}
-foreach path $late_paths {
+foreach path $near_paths {
+    if {[get_property $path slack] < 0} {
+        lappend late_paths $path
+    }
     set key "[unit_of [get_property $path startpoint]] -> [unit_of [get_property $path endpoint]]"
     set slack [get_property $path slack]
     incr count($key)
