@@ -211,6 +211,7 @@ function:
 
 ci: model-test cases-check function
 	$(MAKE) place
+	$(MAKE) groute
 	$(MAKE) flow-check
 	$(MAKE) check-layout-selftest
 	$(MAKE) check-layout
