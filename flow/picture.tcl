@@ -7,6 +7,7 @@ read_def $::env(PICTURE_DEF)
 
 # LAYOUT
 save_image -width 1600 -display_option {{Layers/TopMetal1} false} $::env(PICTURE_DIR)/place.png
+save_image -width 900 -display_option {{Layers/TopMetal1} false} $::env(PICTURE_DIR)/place_small.png
 
 # CONGESTION
 # The estimate (RUDY) needs no routes. Its bins are also written out, so that the clusterer

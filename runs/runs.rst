@@ -47,3 +47,13 @@ mode, in ns. Area is standard-cell area without the SRAMs.
      - n/a
      - n/a
      - throughput.rst (row_cycles 321)
+   * - east corridor
+     - 560a536
+     - global route
+     - +0.093 (placed), -0.50 (global route)
+     - 0
+     - -0.690 (before the tree)
+     - 16,522
+     - n/a
+     - 2.347
+     - placement-corridor.rst
