@@ -50,7 +50,9 @@ by their record in ``runs/``.
      - The rename also applies to every entry written into the window in that
        cycle.
      - ``+case=directed``, merges while stored rows are read; ``+case=limits``,
-       many merges in one row
+       many merges in one row; the assertion ``merged_root_renamed`` on every
+       window entry. No case yet inserts a new stored run with a merged root in
+       the rename cycle (open)
    * - DR5
      - LINK_DM 1: cluster X (label 5, trial 10) closes and label 5 is reused.
        LINK_DM is then raised to 4, and trial 10's stored hits come back within
@@ -88,7 +90,9 @@ by their record in ``runs/``.
      - medium
      - Even and odd hits in two SRAMs read two per cycle, only rows within
        LINK_DM read, and a dense row in the workload.
-     - ``+case=workload``, its dense row and ``FIGURE row_cycles``
+     - ``+case=workload``, its dense row and ``FIGURE row_cycles`` (321, runs
+       throughput record); met for the workload only, see the specification's
+       known limit
    * - DR10
      - After reset the normalizer's current beam reads 0 with reset values. A
        first header for beam 0 is no beam change, so the row runs with d at one
@@ -103,23 +107,26 @@ by their record in ``runs/``.
      - high
      - The survivor is the lowest label, and each label has a 3-bit age in flops.
      - ``+case=directed``, clusters of different ages closing at one header;
-       the merge loop's placed slack in the placement record
+       the merge loop's placed slack, +0.222 ns (placement with the east
+       corridor)
    * - DR12
      - The window and label map alone are about 4,100 flops (0.26 mm2) against
        0.32 mm2 of clear band, and with their logic about 160% of it.
      - medium
      - The clusterer core has its own compact region of about 0.9 mm2 between
        the two memory columns.
-     - the first placement record, its congestion map and the merge loop's slack
+     - the first placement and the placement with the east corridor, their
+       congestion maps and global routes (overflow still open)
    * - DR13
      - Row 1 held 2,353 um of SRAMs on a 3,070 um north edge, covering the
        middle third where revision B puts the ``cand_*`` pins.
      - medium
      - The north edge's middle third carries no macro, and the north band holds
        the output register and a corridor.
-     - a trial of revision B's pins at global route (open)
+     - a trial of revision B's pins at global route, not run yet (open)
    * - DR14
      - With 40 um from die to core, 2.5 mm2 of cells gives a 7.02 mm2 die.
      - medium
      - The cell area budget is 2.45 mm2.
-     - the synthesis record, cell area against 2.45 mm2
+     - the synthesis record and the placement with the east corridor: 1.94 mm2
+       synthesized, 2.347 mm2 placed, die 6.915 mm2

@@ -10,22 +10,33 @@ SG13G2 at 130 MHz, with 19 SRAM macros.
 
 ![placed layout](runs/place.png)
 
-The block is **not signed off**. It is placed, not yet routed.
+The block is **not signed off**. It is placed and globally routed, with
+global-route overflow still open, and has no clock tree, detailed routing or
+GDS yet. The layout picture is the placed design of commit 560a536 (`make
+pictures`, `place_small.png`).
 
 ## Targets
 
 Figures name the run that made them. Slack is at the slow corner (1.08 V,
-125 C, 5% OCV) in func mode.
+125 C, 5% OCV, 0.23 ns uncertainty) with ideal clocks, before the tree.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 130 MHz (7.692 ns) | placed WNS: open | |
-| throughput | row_cycles <= 332 | 314 | testbench `+case=workload`, commit ccaaa26 |
-| cells | about 105,000 | 161,426 at WIDTH_COUNT 4 (first synthesis) | runs/synthesis-width-count.rst |
-| cell area | at most 2.45 mm2 | 2.331 mm2 before scan (first synthesis) | runs/synthesis-width-count.rst |
-| outline | 3:2 at 66%, under 7 mm2 | open | |
+| core clock | 130 MHz (7.692 ns) | placed WNS +0.093 ns func, +1.002 ns shift | runs/placement-corridor.rst, 560a536 |
+| throughput | row_cycles <= 332 | 321 | bench `+case=workload`, f844c37 |
+| cells | about 105,000 | 138,307 synthesized, 162,524 placed, at WIDTH_COUNT 4 | runs/placement-corridor.rst |
+| cell area | at most 2.45 mm2 | 1.94 mm2 synthesized, 2.347 mm2 placed | runs/placement-corridor.rst |
+| outline | 3:2 at 66%, under 7 mm2 | 3220.8 x 2147.0 um, 6.915 mm2, 64.8% placed | runs/placement-corridor.rst |
+| routing | no overflow, no DRC | global route overflow 16,522 tracks | runs/placement-corridor.rst |
 | static IR drop | at most 3% per rail | not run | |
-| sign-off | SIGNOFF PASS | lock, design, bench pass | `signoff run --only lock,design,bench` |
+| hold, fast corner | no violation | not repaired yet (-0.690 ns before the tree) | |
+| function | lock, design, bench, coverage, mutants | all pass; mutants 28 of 30 and 19 of 20 | `signoff run --only lock,design,bench,coverage,mutants`, 9ff1c05 |
+| equivalence | placed netlist equals the RTL | proved (96 s) on the first placement | runs/placement-first.rst |
+| sign-off | SIGNOFF PASS | whole run not made yet | |
+
+The cell count is above the plan's 105,000 even at four widths, the bottom of
+WIDTH_COUNT's range (runs/synthesis-width-count.rst). Open items stand in
+`signoff/pending`.
 
 ## Layout of the repository
 
@@ -41,7 +52,7 @@ Figures name the run that made them. Slack is at the slow corner (1.08 V,
 | `signoff/` | the sign-off configuration, the locked limits and the open items |
 | `doc/` | specification, interface note, design review |
 | `runs/` | the table of runs and their records |
-| `scripts/` | the layout target check |
+| `scripts/` | the layout target check, the flow's slack check and the congestion picture |
 
 ## Running
 
