@@ -345,16 +345,37 @@ Floorplan
 
 The outline is a 3:2 rectangle at 66% utilization, where utilization is standard
 cells (without fill and decap) plus macros over the core area. The macros total
-1.852 mm2 by their LEF sizes. The figures below come from the first synthesis
-and are derived in the run records.
+1.852 mm2 by their LEF sizes. We size the core from synthesis, since placement
+grew the synthesized cells and their scan flops by 8% and the clock tree and
+hold buffers are allowed 3% more:
+
+==================================  ==============================
+item                                value (commit 560a536)
+==================================  ==============================
+synthesized cells, WIDTH_COUNT 4    138,307, 1.941 mm2
+scan flops swapped in               16,728, +0.243 mm2
+growth for placement and the tree   x 1.11, 2.424 mm2
+macros                              1.852 mm2
+core at 66%                         4.276 / 0.66 = 6.48 mm2
+core                                3140.2 x 2063.9 um
+die (40 um margin, 3:2)             3220.8 x 2147.0 um, 6.915 mm2
+cell area budget for 7 mm2          2.45 mm2
+==================================  ==============================
+
+The macros are arranged as follows.
 
 - Signals use Metal1 to Metal5. The grid uses Metal1 rails, Metal5 and TopMetal1
   stripes and macro grids on Metal5 across the SRAMs' Metal4 pins. Block supply
   pins are on TopMetal1, and TopMetal2 is left to the chip.
 - All SRAMs lie horizontal (R0 or MX) with their pin edge facing logic.
 - ROW and CT macros form two memory columns of facing pairs either side of a
-  compact clusterer core, STATS lies on the north-west edge over the normalizer,
-  and FIFO0 to FIFO3 lie along the south edge. The north edge's middle third
+  compact clusterer core 500 um wide, with 100 um channels whose mouths open
+  onto the core. STATS lies on the north-west edge over the normalizer, and
+  FIFO0 to FIFO3 lie along the south edge with a 110 um channel above them.
+- A 120 um placeable corridor between the east column and the core's east edge
+  carries the traffic from the output FIFO to the cand output register.
+- Channel areas and their mouths carry partial placement blockages of 40%
+  density, so that the placer leaves room for the SRAMs' pin escapes. The north edge's middle third
   carries no macro, so revision B's ``cand_*`` pins there reach the output
   register through placeable rows.
 - ``dd_*`` pins are spread over the middle of the west edge, ``cand_*`` pins over
