@@ -124,7 +124,8 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
 # MEMORIES
 # The STATS read leaves the macro only 0.72 ns before the next edge after access time,
 # uncertainty and derate. The normalizer keeps the cycle after each read idle, so the read
-# data is captured two cycles after the read.
+# data is captured two cycles after the read. The assertion stats_read_idle in the normalizer
+# checks that idle cycle in every testbench run.
 set stats_clock_pins [get_pins -quiet -of_objects [get_cells -quiet -hierarchical -filter "ref_name == RM_IHPSG13_1P_512x64_c2_bm_bist"] -filter "name == A_CLK"]
 if {[llength $stats_clock_pins]} {
     set_multicycle_path 2 -setup -from $stats_clock_pins
