@@ -192,7 +192,7 @@ FORCE:
 
 # CONTINUOUS INTEGRATION
 # The test command of the README. Every step must pass; a step that cannot run fails.
-.PHONY: ci model-test cases-check function
+.PHONY: ci model-test cases-check function logic
 CI_OUT := build/ci
 
 model-test:
@@ -209,9 +209,14 @@ cases-check:
 function:
 	signoff run signoff/sps.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/function
 
+# Size, structure and crossings of the placed netlist, scan chains included.
+logic: $(PLACE_DB)
+	signoff run signoff/sps.toml --only size,structure,crossings --out $(CI_OUT)/logic
+
 ci: model-test cases-check function
 	$(MAKE) place
 	$(MAKE) groute
+	$(MAKE) logic
 	$(MAKE) flow-check
 	$(MAKE) check-layout-selftest
 	$(MAKE) check-layout

@@ -30,3 +30,38 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+[[allow]]
+what = "unread_input"
+names = ["reg_wdata[31]"]
+reason = "no register has a field in bit 31, so a write's top bit is never stored"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_register_port.request", "u_register_port.core_acknowledge"]
+reason = "the four-phase handshake's request into clk and acknowledge back into reg_clk, each through sps_sync"
+
+[[crossing]]
+scheme = "reset"
+from = ["reg_rst_n"]
+to = ["u_register_reset_sync.first_stage", "u_register_reset_sync.second_stage"]
+modes = ["func"]
+reason = "the register port reset, asserted asynchronously and released through its reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset_sync.first_stage", "u_core_reset_sync.second_stage", "u_register_core_reset_sync.first_stage", "u_register_core_reset_sync.second_stage"]
+modes = ["func"]
+reason = "the core reset, released through its synchronizer in clk and through a second one in reg_clk for the handshake state"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_register_port.request_address", "u_register_port.request_wdata", "u_register_port.request_write"]
+reason = "address, write and data are held from the request's launch until its acknowledge, and the core reads them only when the synchronized request rises"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_register_port.core_read_data"]
+to = ["u_register_port.read_data"]
+reason = "the core holds its read data from the access until the request falls, and reg_clk loads it only when the synchronized acknowledge rises"
