@@ -6,6 +6,9 @@ SDC_HELPER_DIR ?= /opt/signoff
 
 PNR_CMD = laypnr -exit -no_init -no_splash -threads $(THREADS)
 
+# The tree builder spends skew on timing unless a limit bounds it.
+CTS_TOOL_ARGS = -max_skew $(CLOCK_SKEW_LIMIT)
+
 VIEW_CMD = QT_QPA_PLATFORM=offscreen openroad -no_init -exit -threads $(THREADS)
 
 TOOL_VERSIONS = gatesyn --version; laypnr -version
