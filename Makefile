@@ -52,9 +52,16 @@ CHANNEL_DENSITY := 40
 PLACE_DENSITY := 0.70
 SETUP_MARGIN := 0.0
 
+# CLOCK TREE AND ROUTING SETTINGS
+CTS_CLUSTER_SIZE := 8
+CLOCK_SKEW_LIMIT := 0.15
+HOLD_MARGIN := 0.1
+ROUTE_ITERATIONS := 64
+
 export WIDTH_COUNT DESIGN_NAME DESIGN_TOP BUILD_DIR RTL_LIST SDC_FILE THREADS SDC_HELPER_DIR SYNTH_EFFORT
 export TECH_LEF CELL_LEF MACRO_LEFS SLOW_LIBS FAST_LIBS RC_FILE DONT_USE_CELLS PNR_DONT_USE
 export CORE_UTILIZATION CELL_AREA_GROWTH ASPECT_RATIO CORE_MARGIN MACRO_HALO MACRO_CHANNEL FIFO_CHANNEL EAST_CORRIDOR CLUSTER_STRIP CHANNEL_MOUTH CHANNEL_DENSITY PLACE_DENSITY SETUP_MARGIN
+export CTS_CLUSTER_SIZE CLOCK_SKEW_LIMIT HOLD_MARGIN CTS_TOOL_ARGS ROUTE_ITERATIONS
 export SYNTH_NETLIST := $(BUILD_DIR)/1_synth.v
 export SYNTH_STAT := $(BUILD_DIR)/1_synth.stat
 export SYNTH_STAGES := $(BUILD_DIR)/1_synth_stages
@@ -66,9 +73,15 @@ export PLACE_DEF := $(BUILD_DIR)/3_place.def
 export PLACE_NETLIST := $(BUILD_DIR)/3_place.v
 export GROUTE_DB := $(BUILD_DIR)/4_groute.odb
 export GROUTE_GUIDES := $(BUILD_DIR)/4_groute.guide
+export CTS_DB := $(BUILD_DIR)/5_cts.odb
+export CTS_DEF := $(BUILD_DIR)/5_cts.def
+export ROUTE_GUIDES := $(BUILD_DIR)/6_route.guide
+export ROUTE_DB := $(BUILD_DIR)/6_route.odb
+export ROUTE_DEF := $(BUILD_DIR)/6_route.def
 export REPORT_DIR := $(BUILD_DIR)/reports
 EQUIV_DIR := $(BUILD_DIR)/equiv
 PLACE_FIGURES := $(foreach mode,func shift,$(REPORT_DIR)/3_place_$(mode).figures)
+CTS_FIGURES := $(foreach mode,func shift,$(REPORT_DIR)/5_cts_$(mode).figures)
 
 # CONTENT STAMPS
 # Each stage depends on a stamp that holds the checksums of its inputs and settings. The stamp
@@ -84,6 +97,10 @@ PLACE_INPUTS = $(FLOORPLAN_DB) $(SDC_FILE) flow/setup.tcl flow/place.tcl flow/st
 PLACE_VALUES = $(PNR_DONT_USE) $(PLACE_DENSITY) $(SETUP_MARGIN)
 GROUTE_INPUTS = $(PLACE_DB) $(SDC_FILE) flow/setup.tcl flow/groute.tcl tools/tools.mk
 GROUTE_VALUES = $(PNR_DONT_USE)
+CTS_INPUTS = $(PLACE_DB) $(SDC_FILE) flow/setup.tcl flow/cts.tcl tools/tools.mk
+CTS_VALUES = $(PNR_DONT_USE) $(CTS_CLUSTER_SIZE) $(CLOCK_SKEW_LIMIT) $(SETUP_MARGIN) $(HOLD_MARGIN)
+ROUTE_INPUTS = $(CTS_DB) $(SDC_FILE) flow/setup.tcl flow/route.tcl tools/tools.mk
+ROUTE_VALUES = $(PNR_DONT_USE) $(ROUTE_ITERATIONS)
 
 define write_stamp
 	@mkdir -p $(STAMP_DIR)
@@ -94,13 +111,15 @@ endef
 MAKEFLAGS += --no-builtin-rules
 .SUFFIXES:
 
-.PHONY: all synth floorplan place groute pictures equiv early check-layout check-layout-selftest flow-check clean versions FORCE
+.PHONY: all synth floorplan place groute cts route pictures equiv early check-layout check-layout-selftest flow-check clean versions FORCE
 all: place
 
 synth: $(SYNTH_NETLIST)
 floorplan: $(FLOORPLAN_DB)
 place: $(PLACE_DB) $(PLACE_FIGURES)
 groute: $(GROUTE_DB) $(REPORT_DIR)/4_groute_congestion.png
+cts: $(CTS_DB) $(CTS_FIGURES)
+route: $(ROUTE_DB)
 
 $(STAMP_DIR)/synth.md5: FORCE
 	$(call write_stamp,$(SYNTH_INPUTS),$(SYNTH_VALUES))
@@ -110,6 +129,10 @@ $(STAMP_DIR)/place.md5: $(FLOORPLAN_DB) FORCE
 	$(call write_stamp,$(PLACE_INPUTS),$(PLACE_VALUES))
 $(STAMP_DIR)/groute.md5: $(PLACE_DB) FORCE
 	$(call write_stamp,$(GROUTE_INPUTS),$(GROUTE_VALUES))
+$(STAMP_DIR)/cts.md5: $(PLACE_DB) FORCE
+	$(call write_stamp,$(CTS_INPUTS),$(CTS_VALUES))
+$(STAMP_DIR)/route.md5: $(CTS_DB) FORCE
+	$(call write_stamp,$(ROUTE_INPUTS),$(ROUTE_VALUES))
 
 $(SYNTH_NETLIST): $(STAMP_DIR)/synth.md5
 	@mkdir -p $(BUILD_DIR) $(REPORT_DIR)
@@ -129,11 +152,25 @@ $(GROUTE_DB): $(STAMP_DIR)/groute.md5
 	$(call GROUTE_OVERFLOW,$(BUILD_DIR)/4_groute.log) > $(REPORT_DIR)/4_groute_overflow.rpt
 	@sed -n '/^Total /,$$p' $(REPORT_DIR)/4_groute_overflow.rpt
 
+$(CTS_DB): $(STAMP_DIR)/cts.md5
+	$(PNR_CMD) flow/cts.tcl > $(BUILD_DIR)/5_cts.log 2>&1 || { tail -30 $(BUILD_DIR)/5_cts.log; exit 1; }
+	@grep -h '^CTS' $(BUILD_DIR)/5_cts.log || true
+
+# Global routing must end without overflow before detailed routing starts.
+$(ROUTE_DB): $(STAMP_DIR)/route.md5
+	$(PNR_CMD) flow/route.tcl > $(BUILD_DIR)/6_route.log 2>&1 || { tail -30 $(BUILD_DIR)/6_route.log; exit 1; }
+	@grep -h '^ROUTE' $(BUILD_DIR)/6_route.log || true
+
 # PLACEMENT REPORTS
 # Each sign-off mode is timed in a session of its own, from the placed database.
 $(REPORT_DIR)/3_place_%.figures: $(PLACE_DB) $(SDC_FILE) flow/report_place.tcl
 	SIGNOFF_MODE=$* $(PNR_CMD) flow/report_place.tcl > $(BUILD_DIR)/3_place_$*.log 2>&1 || { tail -30 $(BUILD_DIR)/3_place_$*.log; exit 1; }
 	@grep -h '^REPORT' $(BUILD_DIR)/3_place_$*.log
+
+# CLOCK TREE REPORTS
+$(REPORT_DIR)/5_cts_%.figures: $(CTS_DB) $(SDC_FILE) flow/report_cts.tcl
+	SIGNOFF_MODE=$* $(PNR_CMD) flow/report_cts.tcl > $(BUILD_DIR)/5_cts_$*.log 2>&1 || { tail -30 $(BUILD_DIR)/5_cts_$*.log; exit 1; }
+	@grep -h '^REPORT' $(BUILD_DIR)/5_cts_$*.log
 
 # PICTURES
 pictures: $(PLACE_DB)
@@ -209,9 +246,9 @@ cases-check:
 function:
 	signoff run signoff/sps.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/function
 
-# Size, structure and crossings of the placed netlist, scan chains included.
+# Size, structure, crossings and gate-level runs of the placed netlist, scan chains included.
 logic: $(PLACE_DB)
-	signoff run signoff/sps.toml --only size,structure,crossings --out $(CI_OUT)/logic
+	signoff run signoff/sps.toml --only size,structure,crossings,gatesim --out $(CI_OUT)/logic
 
 ci: model-test cases-check function
 	$(MAKE) place

@@ -107,9 +107,11 @@ set_output_delay {*}$port_clock -min 0.0 [concat $port_outputs $port_chain_out]
 set_max_delay 7.692 -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]
 set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
 # A zero delay only marks each reset as a timed input of its own domain; the bound above is
-# what limits it.
-set_input_delay {*}$core_clock 0.0 [get_ports rst_n]
-set_input_delay {*}$port_clock 0.0 [get_ports reg_rst_n]
+# what limits it. The delay counts from the clock edge, not from the mean arrival, because
+# -ignore_clock_latency leaves a reference pin's arrival in the path and the tree would then
+# take its latency out of the bound.
+set_input_delay -clock clk 0.0 [get_ports rst_n]
+set_input_delay -clock reg_clk 0.0 [get_ports reg_rst_n]
 
 # CROSSINGS
 # The register port crosses by a four-phase handshake through two-flop synchronizers, and

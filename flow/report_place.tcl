@@ -17,45 +17,16 @@ write_report 3_place_${mode}_limits.rpt {
 }
 
 # NEAR PATHS BY UNIT
-# A unit is the first level of the hierarchy, and the second inside u_dsp and u_clusterer.
 # Paths within 0.5 ns of their limit are counted, so that a placement that meets timing
 # still shows where it is tight.
-proc unit_of {pin} {
-    set name [get_full_name $pin]
-    if {[regexp {^(u_dsp|u_clusterer)\.([^.]+)\.} $name -> top unit]} {
-        return "$top.[regsub {\[\d+\]$} $unit {}]"
-    }
-    if {[regexp {^([^.]+)\.} $name -> unit]} {
-        return $unit
-    }
-    return "port $name"
-}
-
 set near_paths [find_timing_paths -path_delay max -corner slow -group_path_count 100000 -endpoint_path_count 1 -slack_max 0.5]
 set late_paths {}
-array set worst {}
-array set count {}
 foreach path $near_paths {
     if {[get_property $path slack] < 0} {
         lappend late_paths $path
     }
-    set key "[unit_of [get_property $path startpoint]] -> [unit_of [get_property $path endpoint]]"
-    set slack [get_property $path slack]
-    incr count($key)
-    if {![info exists worst($key)] || $slack < $worst($key)} {
-        set worst($key) $slack
-    }
 }
-set rows {}
-foreach key [array names worst] {
-    lappend rows [list $worst($key) $count($key) $key]
-}
-set file [open [file join $::env(REPORT_DIR) 3_place_${mode}_units.rpt] w]
-puts $file [format "%9s %9s  %s" "worst ns" endpoints "start unit -> end unit"]
-foreach row [lsort -real -index 0 $rows] {
-    puts $file [format "%9.3f %9d  %s" {*}$row]
-}
-close $file
+write_unit_report 3_place_${mode}_units.rpt $near_paths
 
 # FIGURES
 set setup_slack [sta::worst_slack_cmd max]

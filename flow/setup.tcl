@@ -30,3 +30,40 @@ proc write_report {name command} {
     close $file
     return $text
 }
+
+# PATHS BY UNIT
+# A unit is the first level of the hierarchy, and the second inside u_dsp and u_clusterer.
+proc unit_of {pin} {
+    set name [get_full_name $pin]
+    if {[regexp {^(u_dsp|u_clusterer)\.([^.]+)\.} $name -> top unit]} {
+        return "$top.[regsub {\[\d+\]$} $unit {}]"
+    }
+    if {[regexp {^([^.]+)\.} $name -> unit]} {
+        return $unit
+    }
+    return "port $name"
+}
+
+# The worst slack and the count of endpoints for each pair of start and end units.
+proc write_unit_report {name paths} {
+    array set worst {}
+    array set count {}
+    foreach path $paths {
+        set key "[unit_of [get_property $path startpoint]] -> [unit_of [get_property $path endpoint]]"
+        set slack [get_property $path slack]
+        incr count($key)
+        if {![info exists worst($key)] || $slack < $worst($key)} {
+            set worst($key) $slack
+        }
+    }
+    set rows {}
+    foreach key [array names worst] {
+        lappend rows [list $worst($key) $count($key) $key]
+    }
+    set file [open [file join $::env(REPORT_DIR) $name] w]
+    puts $file [format "%9s %9s  %s" "worst ns" endpoints "start unit -> end unit"]
+    foreach row [lsort -real -index 0 $rows] {
+        puts $file [format "%9.3f %9d  %s" {*}$row]
+    }
+    close $file
+}
