@@ -42,3 +42,12 @@ sed -e 's|@TOP@|$(DESIGN_TOP)|' -e "s|@LIBS@|$(EQUIV_LIBS)|" -e 's|@THREADS@|$(T
 cd $$(realpath $(EQUIV_DIR)) && /usr/bin/time -f 'EQUIV wall %e s' eqcheck --config equiv.yaml > run.log 2>&1; \
 	status=$$?; tail -5 run.log; echo "EQUIV exit $$status"; exit $$status
 endef
+
+# FOUR-STATE SIMULATION
+# The kit's SRAM models run in their functional form; the clock gate cell uses the bench's own
+# model, since the kit's takes its inputs through nets that only its timing checks drive.
+SRAM_MODEL_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+SRAM_MODELS = $(SRAM_MODEL_DIR)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+	$(SRAM_MODEL_DIR)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+	$(foreach m,$(MACROS),$(SRAM_MODEL_DIR)/$(m).v)
+FOURSTATE_CMD = poppy sim -DFUNCTIONAL --top sps_known_tb $(SRAM_MODELS) tb/models/sg13g2_slgcp_1.v
