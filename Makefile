@@ -229,7 +229,7 @@ FORCE:
 
 # CONTINUOUS INTEGRATION
 # The test command of the README. Every step must pass; a step that cannot run fails.
-.PHONY: ci model-test cases-check function logic
+.PHONY: ci model-test cases-check function logic known known-selftest
 CI_OUT := build/ci
 
 model-test:
@@ -250,7 +250,20 @@ function:
 logic: $(PLACE_DB)
 	signoff run signoff/sps.toml --only size,structure,crossings,gatesim --out $(CI_OUT)/logic
 
-ci: model-test cases-check function
+# Four-state run: no control output may be unknown once both resets have acted. The self-test
+# removes the reset of the input skid buffer's count, which must leave dd_ready unknown.
+known:
+	@mkdir -p $(CI_OUT)
+	$(FOURSTATE_CMD) $(RTL_FILES) tb/sps_known_tb.sv > $(CI_OUT)/known.log 2>&1; tail -1 $(CI_OUT)/known.log
+	@grep -q '^KNOWN PASS' $(CI_OUT)/known.log && ! grep -q '^KNOWN FAIL' $(CI_OUT)/known.log
+
+known-selftest:
+	@mkdir -p $(CI_OUT)/known_bad
+	sed -e 's/if (!rst_n) begin\(\n\)*/&/' rtl/sps_ingress.v | python3 -c "import sys; text = sys.stdin.read(); old = \"if (!rst_n) begin\n      skid_count <= 2'd0;\"; assert old in text; sys.stdout.write(text.replace(old, \"if (1'b0) begin\n      skid_count <= 2'd0;\"))" < rtl/sps_ingress.v > $(CI_OUT)/known_bad/sps_ingress.v
+	$(FOURSTATE_CMD) $(subst rtl/sps_ingress.v,$(CI_OUT)/known_bad/sps_ingress.v,$(RTL_FILES)) tb/sps_known_tb.sv > $(CI_OUT)/known_bad.log 2>&1; true
+	@if grep -q '^KNOWN FAIL' $(CI_OUT)/known_bad.log; then echo "PASS the four-state run refused a skid count without reset"; else echo "FAIL the four-state run missed a skid count without reset"; exit 1; fi
+
+ci: model-test cases-check function known known-selftest
 	$(MAKE) place
 	$(MAKE) groute
 	$(MAKE) logic
