@@ -156,9 +156,13 @@ $(CTS_DB): $(STAMP_DIR)/cts.md5
 	$(PNR_CMD) flow/cts.tcl > $(BUILD_DIR)/5_cts.log 2>&1 || { tail -30 $(BUILD_DIR)/5_cts.log; exit 1; }
 	@grep -h '^CTS' $(BUILD_DIR)/5_cts.log || true
 
-# Global routing must end without overflow before detailed routing starts.
+# Global routing must end without overflow before detailed routing starts. The overflow
+# figures are cut from the log in either case.
 $(ROUTE_DB): $(STAMP_DIR)/route.md5
-	$(PNR_CMD) flow/route.tcl > $(BUILD_DIR)/6_route.log 2>&1 || { tail -30 $(BUILD_DIR)/6_route.log; exit 1; }
+	$(PNR_CMD) flow/route.tcl > $(BUILD_DIR)/6_route.log 2>&1; status=$$?; \
+	$(call GROUTE_OVERFLOW,$(BUILD_DIR)/6_route.log) > $(REPORT_DIR)/6_groute_overflow.rpt; \
+	sed -n '/^Total /,$$p' $(REPORT_DIR)/6_groute_overflow.rpt; \
+	if [ $$status -ne 0 ]; then tail -30 $(BUILD_DIR)/6_route.log; exit 1; fi
 	@grep -h '^ROUTE' $(BUILD_DIR)/6_route.log || true
 
 # PLACEMENT REPORTS

@@ -31,7 +31,8 @@ Figures name the run that made them. Slack is at the slow corner (1.08 V,
 | static IR drop | at most 3% per rail | not run | |
 | hold, fast corner | no violation | not repaired yet (-0.690 ns before the tree) | |
 | function | lock, design, bench, coverage, mutants | all pass; mutants 28 of 30 and 19 of 20 | `signoff run --only lock,design,bench,coverage,mutants`, 9ff1c05 |
-| equivalence | placed netlist equals the RTL | proved (96 s) on the first placement | runs/placement-first.rst |
+| logic | size, structure, crossings, gatesim | all pass on the placed netlist | `signoff run --only size,structure,crossings,gatesim`, RTL of 9ff1c05 |
+| equivalence | placed netlist equals the RTL | proved in 70 s | `make equiv`, CI run of 2993f00 |
 | sign-off | SIGNOFF PASS | whole run not made yet | |
 
 The cell count is above the plan's 105,000 even at four widths, the bottom of
@@ -56,10 +57,25 @@ WIDTH_COUNT's range (runs/synthesis-width-count.rst). Open items stand in
 
 ## Running
 
-The test command is `make ci`. It runs the model's self-checks, the testbench
-through the sign-off command (lock, design, bench and mutants), synthesis,
-floorplan and placement at full size, the early sign-off on the placed DEF, the
-layout target check and the equivalence check. `.ci/run` calls it.
+The test command is `make ci`, which `.ci/run` calls on a clean checkout. It
+runs, in order:
+
+- the model's self-checks, and a check that the committed cases equal the
+  generator's output;
+- the sign-off command's function checks (lock, design, bench with twelve
+  runs, coverage, mutants);
+- the four-state run in which no control output may be unknown after reset,
+  and its self-test on a copy with one reset removed;
+- synthesis, floorplan, placement and global routing at full size;
+- the sign-off command's size, structure, crossings and gate-level checks on
+  the placed netlist;
+- the flow's slack check, the layout target check and its self-test, the early
+  sign-off on the placed DEF, and the equivalence check of the placed netlist
+  against the RTL.
+
+A clean run took 8 minutes before the gate-level and four-state checks were
+added. Every stage of the flow keeps its database under `build/sps/` and runs
+again only when the content of its inputs changes.
 
 The project needs the sign-off command `signoff`, Verilator, Yosys, OpenROAD,
 KLayout, Python 3 and the IHP SG13G2 kit in `$PDK_ROOT`, plus the synthesis,
