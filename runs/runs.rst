@@ -57,3 +57,13 @@ mode, in ns. Area is standard-cell area without the SRAMs.
      - n/a
      - 2.347
      - placement-corridor.rst
+   * - revision B pins
+     - 560a536
+     - global route
+     - cand_* -1.195 (pins moved), +0.448 (port paths repaired), B budgets
+     - -9.77 (pins moved), 0 (repaired)
+     - n/a
+     - 18,952 (pins moved), 18,061 (repaired)
+     - n/a
+     - n/a
+     - revb-pin-trial.rst
