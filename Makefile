@@ -156,8 +156,8 @@ $(CTS_DB): $(STAMP_DIR)/cts.md5
 	$(PNR_CMD) flow/cts.tcl > $(BUILD_DIR)/5_cts.log 2>&1 || { tail -30 $(BUILD_DIR)/5_cts.log; exit 1; }
 	@grep -h '^CTS' $(BUILD_DIR)/5_cts.log || true
 
-# Global routing must end without overflow before detailed routing starts. The overflow
-# figures are cut from the log in either case.
+# Global routing must leave every gcell edge a free track before detailed routing starts.
+# The overflow figures are cut from the log in either case.
 $(ROUTE_DB): $(STAMP_DIR)/route.md5
 	$(PNR_CMD) flow/route.tcl > $(BUILD_DIR)/6_route.log 2>&1; status=$$?; \
 	$(call GROUTE_OVERFLOW,$(BUILD_DIR)/6_route.log) > $(REPORT_DIR)/6_groute_overflow.rpt; \

@@ -123,7 +123,9 @@ by their record in ``runs/``.
      - medium
      - The north edge's middle third carries no macro, and the north band holds
        the output register and a corridor.
-     - a trial of revision B's pins at global route, not run yet (open)
+     - the trial of revision B's pins at global route: +0.448 ns after a
+       port-path repair, but the north band overflows because the output
+       register is placed in the east corridor (open)
    * - DR14
      - With 40 um from die to core, 2.5 mm2 of cells gives a 7.02 mm2 die.
      - medium
