@@ -23,6 +23,7 @@ MACRO_LEFS := $(foreach m,$(MACROS),$(call macro_view,lef/$(m).lef))
 SLOW_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(foreach m,$(MACROS),$(call macro_view,lib/$(m)_slow_1p08V_125C.lib))
 FAST_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(foreach m,$(MACROS),$(call macro_view,lib/$(m)_fast_1p32V_m55C.lib))
 RC_FILE := $(PLATFORM_DIR)/setRC.tcl
+RCX_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
 
 # Bus keepers, probe and tristate cells, latches and scan flops are never mapped. The plain
 # clock gate is left out, and the one with a test enable enters only through its wrapper.
@@ -59,7 +60,7 @@ HOLD_MARGIN := 0.1
 ROUTE_ITERATIONS := 64
 
 export WIDTH_COUNT DESIGN_NAME DESIGN_TOP BUILD_DIR RTL_LIST SDC_FILE THREADS SDC_HELPER_DIR SYNTH_EFFORT
-export TECH_LEF CELL_LEF MACRO_LEFS SLOW_LIBS FAST_LIBS RC_FILE DONT_USE_CELLS PNR_DONT_USE
+export TECH_LEF CELL_LEF MACRO_LEFS SLOW_LIBS FAST_LIBS RC_FILE RCX_RULES DONT_USE_CELLS PNR_DONT_USE
 export CORE_UTILIZATION CELL_AREA_GROWTH ASPECT_RATIO CORE_MARGIN MACRO_HALO MACRO_CHANNEL FIFO_CHANNEL EAST_CORRIDOR CLUSTER_STRIP CHANNEL_MOUTH CHANNEL_DENSITY PLACE_DENSITY SETUP_MARGIN
 export CTS_CLUSTER_SIZE CLOCK_SKEW_LIMIT HOLD_MARGIN CTS_TOOL_ARGS ROUTE_ITERATIONS
 export SYNTH_NETLIST := $(BUILD_DIR)/1_synth.v
@@ -78,10 +79,12 @@ export CTS_DEF := $(BUILD_DIR)/5_cts.def
 export ROUTE_GUIDES := $(BUILD_DIR)/6_route.guide
 export ROUTE_DB := $(BUILD_DIR)/6_route.odb
 export ROUTE_DEF := $(BUILD_DIR)/6_route.def
+export ROUTE_SPEF := $(BUILD_DIR)/6_route.spef
 export REPORT_DIR := $(BUILD_DIR)/reports
 EQUIV_DIR := $(BUILD_DIR)/equiv
 PLACE_FIGURES := $(foreach mode,func shift,$(REPORT_DIR)/3_place_$(mode).figures)
 CTS_FIGURES := $(foreach mode,func shift,$(REPORT_DIR)/5_cts_$(mode).figures)
+ROUTE_FIGURES := $(foreach mode,func shift,$(REPORT_DIR)/6_route_$(mode).figures)
 
 # CONTENT STAMPS
 # Each stage depends on a stamp that holds the checksums of its inputs and settings. The stamp
@@ -99,7 +102,7 @@ GROUTE_INPUTS = $(PLACE_DB) $(SDC_FILE) flow/setup.tcl flow/groute.tcl tools/too
 GROUTE_VALUES = $(PNR_DONT_USE)
 CTS_INPUTS = $(PLACE_DB) $(SDC_FILE) flow/setup.tcl flow/cts.tcl tools/tools.mk
 CTS_VALUES = $(PNR_DONT_USE) $(CTS_CLUSTER_SIZE) $(CLOCK_SKEW_LIMIT) $(SETUP_MARGIN) $(HOLD_MARGIN)
-ROUTE_INPUTS = $(CTS_DB) $(SDC_FILE) flow/setup.tcl flow/route.tcl tools/tools.mk
+ROUTE_INPUTS = $(CTS_DB) $(SDC_FILE) flow/setup.tcl flow/route.tcl tools/tools.mk $(RCX_RULES)
 ROUTE_VALUES = $(PNR_DONT_USE) $(ROUTE_ITERATIONS)
 
 define write_stamp
@@ -119,7 +122,7 @@ floorplan: $(FLOORPLAN_DB)
 place: $(PLACE_DB) $(PLACE_FIGURES)
 groute: $(GROUTE_DB) $(REPORT_DIR)/4_groute_congestion.png
 cts: $(CTS_DB) $(CTS_FIGURES)
-route: $(ROUTE_DB)
+route: $(ROUTE_DB) $(ROUTE_FIGURES)
 
 $(STAMP_DIR)/synth.md5: FORCE
 	$(call write_stamp,$(SYNTH_INPUTS),$(SYNTH_VALUES))
@@ -171,10 +174,18 @@ $(REPORT_DIR)/3_place_%.figures: $(PLACE_DB) $(SDC_FILE) flow/report_place.tcl
 	SIGNOFF_MODE=$* $(PNR_CMD) flow/report_place.tcl > $(BUILD_DIR)/3_place_$*.log 2>&1 || { tail -30 $(BUILD_DIR)/3_place_$*.log; exit 1; }
 	@grep -h '^REPORT' $(BUILD_DIR)/3_place_$*.log
 
-# CLOCK TREE REPORTS
-$(REPORT_DIR)/5_cts_%.figures: $(CTS_DB) $(SDC_FILE) flow/report_cts.tcl
-	SIGNOFF_MODE=$* $(PNR_CMD) flow/report_cts.tcl > $(BUILD_DIR)/5_cts_$*.log 2>&1 || { tail -30 $(BUILD_DIR)/5_cts_$*.log; exit 1; }
+# CLOCK TREE AND ROUTING REPORTS
+# Both corners are timed with the tree propagated, from placement estimates after the tree
+# and from extracted wires after routing.
+$(REPORT_DIR)/5_cts_%.figures: $(CTS_DB) $(SDC_FILE) flow/setup.tcl flow/report_stage.tcl
+	SIGNOFF_MODE=$* STAGE=5_cts STAGE_DB=$(CTS_DB) $(PNR_CMD) flow/report_stage.tcl > $(BUILD_DIR)/5_cts_$*.log 2>&1 \
+		|| { tail -30 $(BUILD_DIR)/5_cts_$*.log; exit 1; }
 	@grep -h '^REPORT' $(BUILD_DIR)/5_cts_$*.log
+
+$(REPORT_DIR)/6_route_%.figures: $(ROUTE_DB) $(SDC_FILE) flow/setup.tcl flow/report_stage.tcl
+	SIGNOFF_MODE=$* STAGE=6_route STAGE_DB=$(ROUTE_DB) STAGE_SPEF=$(ROUTE_SPEF) $(PNR_CMD) flow/report_stage.tcl \
+		> $(BUILD_DIR)/6_route_$*.log 2>&1 || { tail -30 $(BUILD_DIR)/6_route_$*.log; exit 1; }
+	@grep -h '^REPORT' $(BUILD_DIR)/6_route_$*.log
 
 # PICTURES
 pictures: $(PLACE_DB)

@@ -67,3 +67,13 @@ mode, in ns. Area is standard-cell area without the SRAMs.
      - n/a
      - n/a
      - revb-pin-trial.rst
+   * - clock trees, first detailed route
+     - d872ac0+
+     - detailed route
+     - -0.364 (tree), -0.550 (routed)
+     - -9.14 (tree), -69.5 (routed)
+     - +0.096 (tree), -0.000 (routed)
+     - 20,582
+     - 0
+     - 2.408
+     - clock-tree.rst

@@ -1,0 +1,50 @@
+source [file join [file dirname [info script]] setup.tcl]
+
+read_db $::env(PLACE_DB)
+read_sdc $::env(SDC_FILE)
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+estimate_parasitics -placement
+
+set block [ord::get_db_block]
+set cells_before [llength [$block getInsts]]
+
+# CLOCK TREES
+# The kit's fanout limit of 8 holds on clock nets too, so a leaf drives 8 pins at most. The
+# gated branches of the normalizer and the clusterer are balanced against the free ones, and
+# every SRAM clock pin is a sink of its register tree.
+clock_tree_synthesis -sink_clustering_size $::env(CTS_CLUSTER_SIZE) {*}$::env(CTS_TOOL_ARGS)
+set cells_tree [llength [$block getInsts]]
+
+# PORT BUDGETS
+# The SDC is read again with the tree in place, so that port delays count from the mean
+# clock arrival at the registers rather than from the clock ports.
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+estimate_parasitics -placement
+
+write_report 5_cts_before_repair.rpt {
+    report_worst_slack -max
+    report_tns
+    report_worst_slack -min
+    report_checks -path_delay max -corner slow -group_path_count 40 -endpoint_path_count 1 -format end
+    report_checks -path_delay min -corner fast -group_path_count 40 -endpoint_path_count 1 -format end
+}
+
+# SETUP AND HOLD REPAIR
+# Setup is repaired at the slow corner and hold at both. The hold margin covers the SRAMs'
+# inputs, whose hold times at the fast corner are the least sure part of their models.
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+set cells_setup [llength [$block getInsts]]
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+set cells_hold [llength [$block getInsts]]
+
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+puts [format "CTS %d tree cells, %d setup repair cells, %d hold cells; setup %.3f ns, hold %.3f ns" \
+    [expr {$cells_tree - $cells_before}] [expr {$cells_setup - $cells_tree}] [expr {$cells_hold - $cells_setup}] \
+    [expr {[sta::worst_slack_cmd max] * 1e9}] [expr {[sta::worst_slack_cmd min] * 1e9}]]
+
+write_db $::env(CTS_DB)
+write_def $::env(CTS_DEF)

@@ -1,0 +1,59 @@
+source [file join [file dirname [info script]] setup.tcl]
+
+read_db $::env(CTS_DB)
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+
+# LAYER ADJUSTMENTS
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4-Metal5 0.15
+
+# GLOBAL ROUTE
+# Congestion is not allowed here, so the run stops if a gcell edge is left without a free
+# track. Overflow against the reduced capacities above alone lets it go on.
+global_route -verbose -guide_file $::env(ROUTE_GUIDES) \
+    -congestion_report_file [file join $::env(REPORT_DIR) 6_groute_congestion.rpt]
+
+estimate_parasitics -global_routing
+write_report 6_groute_timing.rpt {
+    report_worst_slack -max
+    report_tns
+    report_worst_slack -min
+    report_checks -path_delay max -corner slow -group_path_count 30 -endpoint_path_count 1 -format end
+}
+
+# ANTENNAS
+# The SRAM inputs have no antenna values in their LEF, so their nets are judged by the driver
+# side alone.
+repair_antennas sg13g2_antennanp
+check_placement -verbose
+
+# FILL
+# Decap cells break rule M1.b next to some cells, so the rows get plain fill cells only.
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+
+# DETAILED ROUTE
+set start [clock seconds]
+detailed_route -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1 \
+    -output_drc [file join $::env(REPORT_DIR) 6_route_drc.rpt]
+set minutes [expr {([clock seconds] - $start) / 60.0}]
+
+set antennas [check_antennas -report_file [file join $::env(REPORT_DIR) 6_route_antenna.rpt]]
+set violations 0
+if {[file exists [file join $::env(REPORT_DIR) 6_route_drc.rpt]]} {
+    set drc [open [file join $::env(REPORT_DIR) 6_route_drc.rpt]]
+    set violations [regexp -all -line {^violation type} [read $drc]]
+    close $drc
+}
+puts [format "ROUTE detailed routing %.1f min, %d DRC violations, %s antenna violations" $minutes $violations $antennas]
+
+# PARASITICS
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(ROUTE_SPEF)
+
+write_db $::env(ROUTE_DB)
+write_def $::env(ROUTE_DEF)

@@ -73,8 +73,10 @@ runs, in order:
   sign-off on the placed DEF, and the equivalence check of the placed netlist
   against the RTL.
 
-A clean run took 8 minutes before the gate-level and four-state checks were
-added. Every stage of the flow keeps its database under `build/sps/` and runs
+`make cts` builds the clock trees and repairs setup and hold at both corners,
+and `make route` routes the result in detail (runs/clock-tree.rst). CI does not
+run these two stages yet. A clean run took 8 minutes before the gate-level and
+four-state checks were added. Every stage of the flow keeps its database under `build/sps/` and runs
 again only when the content of its inputs changes.
 
 The project needs the sign-off command `signoff`, Verilator, Yosys, OpenROAD,
