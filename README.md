@@ -10,10 +10,12 @@ SG13G2 at 130 MHz, with 19 SRAM macros.
 
 ![placed layout](runs/place.png)
 
-The block is **not signed off**. It is placed and globally routed, with
-global-route overflow still open, and has no clock tree, detailed routing or
-GDS yet. The layout picture is the placed design of commit 560a536 (`make
-pictures`, `place_small.png`).
+The block is **not signed off**. CI takes it through placement and global
+routing. A first trial of the clock trees and detailed routing (outside CI)
+routed with no DRC or antenna violation but missed setup by 0.550 ns
+(runs/clock-tree.rst). There is no GDS and no whole sign-off run yet. The
+layout picture is the placed design of commit 560a536 (`make pictures`,
+`place_small.png`).
 
 ## Targets
 
@@ -27,9 +29,10 @@ Figures name the run that made them. Slack is at the slow corner (1.08 V,
 | cells | about 105,000 | 138,307 synthesized, 162,524 placed, at WIDTH_COUNT 4 | runs/placement-corridor.rst |
 | cell area | at most 2.45 mm2 | 1.94 mm2 synthesized, 2.347 mm2 placed | runs/placement-corridor.rst |
 | outline | 3:2 at 66%, under 7 mm2 | 3220.8 x 2147.0 um, 6.915 mm2, 64.8% placed | runs/placement-corridor.rst |
-| routing | no overflow, no DRC | global route overflow 16,522 tracks | runs/placement-corridor.rst |
+| routing | no overflow, no DRC | global route overflow 16,522 tracks; trial detailed route 0 DRC, 0 antenna | runs/placement-corridor.rst, runs/clock-tree.rst |
+| routed timing | no negative slack | trial: func setup -0.550 ns slow, shift +0.513 ns; hold 0.000 ns fast | runs/clock-tree.rst |
 | static IR drop | at most 3% per rail | not run | |
-| hold, fast corner | no violation | not repaired yet (-0.690 ns before the tree) | |
+| hold, fast corner | no violation | -0.690 ns before the tree, +0.096 after it, 0.000 routed (trial) | runs/clock-tree.rst |
 | function | lock, design, bench, coverage, mutants | all pass; mutants 28 of 30 and 19 of 20 | `signoff run --only lock,design,bench,coverage,mutants`, 9ff1c05 |
 | logic | size, structure, crossings, gatesim | all pass on the placed netlist | `signoff run --only size,structure,crossings,gatesim`, RTL of 9ff1c05 |
 | equivalence | placed netlist equals the RTL | proved in 70 s | `make equiv`, CI run of 2993f00 |
@@ -75,9 +78,8 @@ runs, in order:
 
 `make cts` builds the clock trees and repairs setup and hold at both corners,
 and `make route` routes the result in detail (runs/clock-tree.rst). CI does not
-run these two stages yet. A clean run took 8 minutes before the gate-level and
-four-state checks were added. Every stage of the flow keeps its database under `build/sps/` and runs
-again only when the content of its inputs changes.
+run these two stages yet. Every stage of the flow keeps its database under
+`build/sps/` and runs again only when the content of its inputs changes.
 
 The project needs the sign-off command `signoff`, Verilator, Yosys, OpenROAD,
 KLayout, Python 3 and the IHP SG13G2 kit in `$PDK_ROOT`, plus the synthesis,
