@@ -166,12 +166,10 @@ module sps_clusterer #(
   wire [11:0] reader_slot;       // physical slot of each stored row
   reg  [219:0] capture;          // 22 bits per ROW SRAM
   wire [351:0] capture_read;     // padded to eight slots
-  reg  [4:0]  capture_load;
   wire [639:0] row_rdata;
   reg  [9:0]  row_enable;
   reg  [9:0]  row_write;
   reg  [79:0] row_addr;
-  reg  [4:0]  pair_read;
   wire [63:0] row_wdata;
   // window and cluster table
   wire [10:0] window_floor;
@@ -560,7 +558,6 @@ module sps_clusterer #(
     row_enable = 10'd0;
     row_write = 10'd0;
     row_addr = 80'd0;
-    pair_read = 5'd0;
     for (physical = 0; physical < 5; physical = physical + 1) begin
       if (current_slot == physical[2:0]) begin
         row_enable[2*physical] = store_enable & ~store_odd;
@@ -572,7 +569,6 @@ module sps_clusterer #(
       end
       for (reader = 0; reader < 4; reader = reader + 1) begin
         if (reader_slot[reader*3 +: 3] == physical[2:0]) begin
-          pair_read[physical] = read_enable[reader];
           row_enable[2*physical] = read_enable[reader];
           row_enable[2*physical+1] = read_enable[reader];
           row_addr[2*physical*8 +: 8] = read_addr[reader*8 +: 8];
@@ -582,20 +578,14 @@ module sps_clusterer #(
     end
   end
 
-  // Only time, width and label leave the capture flops beside each macro.
+  // ROW CAPTURE
+  // Bits row*22 to row*22+21 sit beside macro u_row<row> and keep only time, width and label.
+  // They load on every clock and have no enable, because a hold mux in front of D would sit
+  // in the SRAM's read path. A reader uses them only in the cycle after its access.
   integer row;
-  always @(posedge gated_clk or negedge rst_n) begin
-    if (!rst_n)
-      capture_load <= 5'd0;
-    else
-      capture_load <= pair_read;
-  end
-
   always @(posedge gated_clk) begin
-    for (row = 0; row < 10; row = row + 1) begin
-      if (capture_load[row/2])
-        capture[row*22 +: 22] <= {row_rdata[row*64 +: 11], row_rdata[row*64+11 +: 3], row_rdata[row*64+30 +: 8]};
-    end
+    for (row = 0; row < 10; row = row + 1)
+      capture[row*22 +: 22] <= {row_rdata[row*64 +: 11], row_rdata[row*64+11 +: 3], row_rdata[row*64+30 +: 8]};
   end
 
   sps_sram_1p256x64 u_row0 (
