@@ -24,12 +24,12 @@ Figures name the run that made them. Slack is at the slow corner (1.08 V,
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 130 MHz (7.692 ns) | placed WNS +0.093 ns func, +1.002 ns shift | runs/placement-corridor.rst, 560a536 |
+| core clock | 130 MHz (7.692 ns) | placed WNS +0.184 ns func, +0.901 ns shift | CI run of d89b4b0 |
 | throughput | row_cycles <= 332 | 321 | bench `+case=workload`, f844c37 |
-| cells | about 105,000 | 138,307 synthesized, 162,524 placed, at WIDTH_COUNT 4 | runs/placement-corridor.rst |
-| cell area | at most 2.45 mm2 | 1.94 mm2 synthesized, 2.347 mm2 placed | runs/placement-corridor.rst |
-| outline | 3:2 at 66%, under 7 mm2 | 3220.8 x 2147.0 um, 6.915 mm2, 64.8% placed | runs/placement-corridor.rst |
-| routing | no overflow, no DRC | global route overflow 16,522 tracks; trial detailed route 0 DRC, 0 antenna | runs/placement-corridor.rst, runs/clock-tree.rst |
+| cells | about 105,000 | 138,399 synthesized, 162,992 placed, at WIDTH_COUNT 4 | CI run of d89b4b0 |
+| cell area | at most 2.45 mm2 | 1.943 mm2 synthesized, 2.347 mm2 placed | CI run of d89b4b0 |
+| outline | 3:2 at 66%, under 7 mm2 | 3226.6 x 2150.8 um, 6.940 mm2 | CI run of d89b4b0 |
+| routing | no overflow, no DRC | global route overflow 16,346 tracks (CI run of d89b4b0); trial detailed route 0 DRC, 0 antenna | runs/clock-tree.rst |
 | routed timing | no negative slack | trial: func setup -0.550 ns slow, shift +0.513 ns; hold 0.000 ns fast | runs/clock-tree.rst |
 | static IR drop | at most 3% per rail | not run | |
 | hold, fast corner | no violation | -0.690 ns before the tree, +0.096 after it, 0.000 routed (trial) | runs/clock-tree.rst |
@@ -76,8 +76,8 @@ runs, in order:
   sign-off on the placed DEF, and the equivalence check of the placed netlist
   against the RTL.
 
-A clean run of `.ci/run` took 12 minutes 22 seconds on the 15-core build
-machine (commit 49fc26e).
+A clean run of `.ci/run` took 12 minutes on the 15-core build machine
+(commit d89b4b0).
 
 `make cts` builds the clock trees and repairs setup and hold at both corners,
 and `make route` routes the result in detail (runs/clock-tree.rst). CI does not
