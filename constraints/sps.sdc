@@ -103,7 +103,9 @@ set_output_delay {*}$port_clock -min 0.0 [concat $port_outputs $port_chain_out]
 
 # RESETS
 # rst_n and reg_rst_n assert asynchronously and are released through reset synchronizers,
-# so they have no clock: bound their delay to every register and leave hold unchecked.
+# so they have no clock: bound their delay to every register and leave hold unchecked. The
+# bound also covers reg_rst_n's path into the core's reset synchronizer in clk, which lets a
+# core reset assert at once while the register port is held in reset.
 set_max_delay 7.692 -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]
 set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
 # A zero delay only marks each reset as a timed input of its own domain; the bound above is
@@ -116,12 +118,19 @@ set_input_delay -clock reg_clk 0.0 [get_ports reg_rst_n]
 # CROSSINGS
 # The register port crosses by a four-phase handshake through two-flop synchronizers, and
 # address and data are stable while the synchronized request qualifies them. The bound of
-# one core period keeps the settled data ahead of the synchronized request.
+# one core period keeps the settled data ahead of the synchronized request. The port's open
+# state crosses the same way into a synchronizer in clk, and the core reset waits for it, so
+# the bound also keeps that step inside the 3 clk edges of the specification's rst_n minimum.
 set_max_delay 7.692 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
-# The acknowledge, the read data and the core reset of the reg_clk side cross back the same way.
+# The acknowledge and the read data cross back the same way.
 set_max_delay 7.692 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
+# rst_n enters reg_clk only through the register port's synchronizer, which closes the port before
+# the core reset asserts. One core period keeps it inside the first reg_clk edge that the
+# specification's rst_n minimum allows for it.
+set_max_delay 7.692 -ignore_clock_latency -from [get_ports rst_n] -to [get_clocks reg_clk]
+set_false_path -hold -from [get_ports rst_n] -to [get_clocks reg_clk]
 
 # MEMORIES
 # The STATS read leaves the macro only 0.72 ns before the next edge after access time,

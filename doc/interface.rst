@@ -211,34 +211,50 @@ read of a counter while it counts          the value before or after the count
 register request while the core is in      not acknowledged until the core is out of reset,
 reset                                      then completed
 register request while reg_rst_n is low    not acknowledged, reg_ack stays low
-reg_rst_n during a request that the core   the access completes whole in the core, reg_ack
+reg_rst_n during a request that the core   the access is made whole or not at all, reg_ack
 has seen                                   is not raised for it
-rst_n during a register access             the access is erased with the register state,
-                                           reg_ack is not raised for it, a request still held
-                                           completes after the core leaves reset
+rst_n during a register access             an access acknowledged while rst_n is low was
+                                           made before the core reset, which erases it. A
+                                           request not yet acknowledged is made again after
+                                           the reset. A reg_ack already high stays high
+                                           until reg_req falls
 dd beat or cand transfer in core reset     none: dd_ready and cand_valid are low
 =========================================  =================================================
 
 Resets
 ------
 
-Both resets assert asynchronously and are released through a two-flop reset
-synchronizer in their own clock. In test mode the synchronizers are bypassed.
+``reg_rst_n`` asserts asynchronously. ``rst_n`` is first seen by the register
+port in ``reg_clk``, which drops its request and closes, and only then asserts
+in the core. The core reset is therefore in effect at most 103.1 ns (4
+``reg_clk`` and 3 ``clk`` periods) after ``rst_n`` falls, or as soon as both
+resets are low, and ``dd_ready`` and ``cand_valid`` are low from then on. ``reg_ack`` rises at the latest at the
+third ``reg_clk`` edge after ``rst_n`` falls, and a ``reg_ack`` already high
+stays high until ``reg_req`` falls. Both resets are released through a
+two-flop reset synchronizer in their own clock. In test mode the synchronizers
+and the wait for the register port are bypassed.
 
-=========  ====================  =========================================================
-reset      minimum length        what it clears
-=========  ====================  =========================================================
-rst_n      100 ns (13 clk and    every core register, counter, label, cluster, queue and
-           5 reg_clk cycles)     the output FIFO's pointers; the per-beam valid vector, so
-                                 every beam restarts from INIT_M and INIT_D; the
-                                 reg_clk side's request and acknowledge state
-reg_rst_n  100 ns                the register port's request flop and handshake state in
-                                 reg_clk; no core register
-=========  ====================  =========================================================
+=========  ==============  ===============================================================
+reset      minimum length  what it clears
+=========  ==============  ===============================================================
+rst_n      120 ns          every core register, counter, label, cluster, queue and the
+                           output FIFO's pointers; the per-beam valid vector, so every
+                           beam restarts from INIT_M and INIT_D; a register request not
+                           yet acknowledged, which is made again after the reset
+reg_rst_n  40 ns           the register port's request, acknowledge and read data in
+                           ``reg_clk``; no core register
+=========  ==============  ===============================================================
+
+``clk`` must run while ``rst_n`` is low. With ``reg_clk`` stopped, ``rst_n``
+resets the core only if ``reg_rst_n`` is asserted at least 40 ns before
+``rst_n`` rises. Both resets held low together for 120 ns reset the block
+whether ``reg_clk`` runs or not. The specification derives these lengths
+(Clocks, resets and modes).
 
 After a core reset the registers hold their reset values, no beam is current,
 and the SRAM contents are undefined but never read before they are written.
 After ``rst_n`` rises, ``dd_ready`` rises at the fifth ``clk`` edge, and a
 register request is acknowledged normally. After
 ``reg_rst_n`` rises, a request can start in the first ``reg_clk`` cycle, and is
-acknowledged once any acknowledge left from before the reset has fallen.
+acknowledged once the port has opened (fifth or sixth ``reg_clk`` edge) and any
+acknowledge left from before the reset has fallen.

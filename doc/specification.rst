@@ -164,32 +164,43 @@ hits one at a time in arrival order and finds the roots of all earlier friends:
   neither stored nor linked.
 - Friends of one root: the hit joins that cluster.
 - Friends of several roots: they merge into the lowest root. Every map entry that
-  pointed at another of the roots then points at the lowest. The merged labels
-  stay in use until their root closes. Each extra root costs one stall cycle.
+  pointed at another of the roots then points at the lowest. A merged root stays
+  in use as a label while stored hits that carry it can still be read, and is
+  then freed by its age. Each extra root costs one stall cycle.
 
-The hit is then stored in the current row's hit list with its root label, unless
-the row already has 512 stored hits, in which case it is counted in UNSTORED and
-only the current row can link to it.
+The hit is then stored in the current row's hit list with its root label. The
+hit extractor passes at most 512 hits of a row to the clusterer, so every hit
+that is not dropped is stored.
 
 Cluster table. Each root has an entry with the lowest and highest DM, time and
 width of its hits, the peak hit and the hit count. A hit widens the box, may
 become the peak and adds one to the count. A merge combines the entries.
 
-Ages and closure. Each root has an age from 0 to 7. A hit that joins or forms a
-cluster sets the root's age to 0, as does a merge for the surviving root. At
-every header, before any hit of the new row is taken:
+Ages and closure. Each label in use has an age from 0 to 7. A hit that joins or
+forms a cluster sets the root's age to 0. A merge sets the age of the surviving
+root and of each root that it merges to 0, because hits stored earlier in the
+same row carry the merged label. A label that already pointed at a merged root
+keeps its age, since no hit has carried it since its own merge. At every header,
+before any hit of the new row is taken:
 
 1. If the header is the first after reset, a beam change or the end of a time
-   block, every root is closed (cause 1 or 2), every stored row is marked empty
-   and the LINK copy is taken. Otherwise every root's age goes up by one (held at
-   7), and each root whose age is then above LINK_DM is closed (cause 0).
+   block, every root is closed (cause 1 or 2), every label is freed, every
+   stored row is marked empty and the LINK copy is taken. Otherwise every
+   label's age goes up by one (held at 7), each root whose age is then above
+   LINK_DM is closed (cause 0), and every label whose age is then above LINK_DM
+   is freed.
 2. The current row's hit list becomes the first previous row, and so on, and the
    oldest is dropped.
 
+An age above LINK_DM means that the rows holding the label are all more than
+LINK_DM headers back. With rows in ascending DM order they are also more than
+LINK_DM trials back, so no hit reads the label again and it can be reused. A
+merged label is never younger than its root, so the labels of a closed root are
+freed with it.
+
 A flush does step 1 with cause 3 at its place between rows. A closed root gives
-one record, and it and every label that points at it become free. Roots close in
-ascending label order, and all closures of a header or flush are done before the
-next hit is taken.
+one record. Roots close in ascending label order, and all closures of a header
+or flush are done before the next hit is taken.
 
 Record order. Records reach the output in the order of closure: header by
 header and flush by flush as they were taken, and within one of them in
@@ -215,8 +226,11 @@ skid buffer, the ingress output register, two prefix-sum stages and the boxcar
 register, where the median loop runs, and the MAD stage, where the MAD loop runs
 and the flags wait for the hit extractor. The extractor takes two flags per
 cycle into a 24-entry hit queue and stops the chain while a beat still has
-flags left or the queue lacks room for two. The S/N divider takes one hit per
-cycle in 8 stages of two quotient bits. From a beat taken at the input to its
+flags left or the queue lacks room for two. It passes the first 512 hits of a
+row in hit order, counted from the row's token. After the 512th it adds the
+flags left in a beat to HITS and UNSTORED in one cycle and discards them, so the
+rest of a flooded row costs one cycle per beat. The S/N divider takes one hit
+per cycle in 8 stages of two quotient bits. From a beat taken at the input to its
 first hit at the clusterer is 17 cycles.
 
 A beam change holds the input for 29 cycles when the new beam has been seen
@@ -234,8 +248,9 @@ extends a run or carries the same label, and a stored hit enters the window
 only once the older run of its width has left it. A dense stored row of mixed
 labels is therefore read at about one hit per cycle, and each of the next
 LINK_DM rows can wait up to a few hundred cycles behind it when its own hits are
-sparse. The workload's dense row of 632 hits stays within the bar (row_cycles
-321), but a block that sends such rows often would not.
+sparse. The workload's dense row of 632 hits, of which the clusterer takes 512,
+stays within the bar (row_cycles 317), but a block that sends such rows often
+would not.
 
 Detailed rules
 ~~~~~~~~~~~~~~
@@ -248,20 +263,22 @@ follow them.
   header of the same beam is an ordinary age step with nothing open.
 - The first header after reset counts as a beam change. It closes nothing,
   loads the start values and takes the LINK copy.
-- A dropped hit is not stored, does not count toward the 512, is never linked
-  and updates no cluster. An unstored hit joins or forms its cluster, updates
-  its entry and count, and can be linked only by later hits of its own row.
+- The 512 hits that the extractor passes in a row include those that the
+  clusterer then drops. A dropped hit is not stored, is never linked and updates
+  no cluster. A hit past the 512th of its row is counted in HITS and UNSTORED
+  and has no other effect.
 - D' is the DM trial of the stored row's header. Rows must come in ascending DM
-  order within a beam and time block, and other orders give undefined links.
+  order within a beam and time block, and other orders (a repeated DM included)
+  give undefined links.
 - dm_first, dm_last and the peak's tie-break compare DM trials as plain numbers.
-- A merge sets the surviving root's age to 0, combines the entries with the same
-  peak rule, and adds the counts with saturation at 65535.
+- A merge combines the entries with the same peak rule and adds the counts with
+  saturation at 65535.
 - A short row shifts the hit lists like a full row. The normalizer keeps the
   updates of the beats it has seen.
 - The threshold lag restarts at every header, so d(-1), d(-2) and d(-3) all
   equal the row's start value even within one beam.
 - HITS counts every hit found, dropped and unstored hits included. LABELS counts
-  the labels in use, merged labels that are no longer roots included. A short
+  the labels in use, merged labels that are not yet freed included. A short
   row is counted in ERRORS at the header that ends it, and beats before the first
   header after a core reset count as beats outside a row.
 - When a flush is pending at a header that ends an open row early, the flush is
@@ -313,28 +330,92 @@ reg    reg_clk    20 ns, asynchronous to clk  40 ns
   set_false_path -hold. The register port crosses by a four-phase handshake:
   the request is synchronized into ``clk``, address and data are held stable by
   the front end and qualified by it, and the acknowledge is synchronized back.
-- In the register port front end only the request flop is reset by reg_rst_n.
-  Address, write and data flops have no reset, so a request cut by reg_rst_n
-  after the core has seen it still lands whole. rst_n also clears the reg_clk
-  side's request and acknowledge state (released in reg_clk), so reg_ack cannot
-  report an access that a core reset erased.
+  rst_n is synchronized into reg_clk, and the port's open state back into clk.
+- The address, write and data flops of the register port front end have no
+  reset, so a request cut by reg_rst_n after the core has seen it still lands
+  whole.
 - Clock gates stop the normalizer and the clusterer between rows. Their test
   enable is scan_en.
 - Full scan uses 16 chains on clk and one on reg_clk, balanced within 10%,
   never crossing a clock domain and never ending on a synchronizer's first
   stage. test_mode bypasses the reset synchronizers.
 
+Resets
+~~~~~~
+
+reg_rst_n asserts asynchronously in the register port front end and is
+released through ``sps_reset_sync`` in reg_clk. rst_n never acts on a reg_clk
+flop directly, because an asynchronous clear in the middle of a handshake could
+raise reg_ack without loading reg_rdata, or drop reg_ack at any point of the
+host's cycle. Every reg_clk flop changes only at a reg_clk edge or when
+reg_rst_n asserts. The core reset is passed through the register port first:
+
+1. The front end sees rst_n low through an ``sps_sync`` in reg_clk, at the
+   second or third reg_clk edge after rst_n falls.
+2. At the next reg_clk edge it drops its request and closes the port. From that
+   edge on it takes no acknowledge while rst_n is low.
+3. The closed port reaches clk through an ``sps_sync``. Only then does the core
+   reset assert, asynchronously in every unit, within three clk edges. While
+   reg_rst_n holds the front end in reset it takes no acknowledge, so the core
+   reset then asserts as soon as rst_n is low, without waiting for either clock.
+4. When rst_n rises the core leaves reset through ``sps_reset_sync`` as before,
+   and the front end opens the port at the third or fourth reg_clk edge.
+
+The core reset therefore takes effect at most 4 reg_clk and 3 clk periods
+(103.1 ns) after rst_n falls, and dd_ready and cand_valid are low from then
+until the core leaves reset. Until then the core runs normally, and a beat
+taken or a record sent in that time belongs to the traffic before the reset.
+For the register port this gives the following rules:
+
+- reg_ack can rise up to the third reg_clk edge after rst_n falls, and never
+  later while rst_n is low. An access acknowledged while rst_n is low was made
+  before the core reset, which then erases it. A read returns the value from
+  before the reset.
+- A request that has not been acknowledged when the port closes is made again
+  once the core has left reset, so it completes against the core's reset state
+  (a read returns reset values, a write lands).
+- A reg_ack that is already high stays high until reg_req falls, through a core
+  reset too. Only reg_rst_n drops it at once.
+- A closed port takes no access in the core. A reg_rst_n alone therefore
+  changes no core register, and a request the core has seen is either made
+  whole or not at all. After reg_rst_n rises the port opens at the fifth or
+  sixth reg_clk edge, and a request waits for any acknowledge left from before
+  the reset to fall.
+
+In test mode rst_n resets the core straight from the pin, without waiting for
+the port, so that scan controls every reset.
+
+Each reset must last long enough for what it clears:
+
+=========  =======  ===========================================================
+reset      minimum  derivation
+=========  =======  ===========================================================
+rst_n      120 ns   4 reg_clk edges for the port to close (80 ns), 3 clk edges
+                    for the core to see it (23.1 ns) and 2 clk cycles in reset
+                    (15.4 ns), 118.5 ns in all
+reg_rst_n  40 ns    with rst_n low it asserts the core reset at once, and must
+                    last until the core has seen the port closed (3 clk edges,
+                    23.1 ns), rounded up to two reg_clk periods
+=========  =======  ===========================================================
+
+clk must run while rst_n is low, because the core reset waits for a clk
+synchronizer. With reg_clk stopped rst_n alone cannot close an open port and
+the core is not reset, so reg_rst_n must then be asserted at least 40 ns before
+rst_n rises. At power-on both resets held low together for 120 ns meet both
+rules whether reg_clk runs or not, and the core reset asserts as soon as both
+are low.
+
 Port budgets
 ~~~~~~~~~~~~
 
-=============  ====  =====================  ======================
-interface      edge  revision A             revision B
-=============  ====  =====================  ======================
-dd_* in        west  3.1 ns input delay     3.85 ns input delay
-cand_* out     east  3.5 ns output delay    north, 4.2 ns
-reg_*          south 9 ns each way of 20    9 ns each way of 20
-scan           south 10 ns each way of 40   10 ns each way of 40
-=============  ====  =====================  ======================
+=============  =====  =====================  ======================
+interface      edge   revision A             revision B
+=============  =====  =====================  ======================
+dd_* in        west   3.1 ns input delay     3.85 ns input delay
+cand_* out     east   3.5 ns output delay    north, 4.2 ns
+reg_*          south  9 ns each way of 20    9 ns each way of 20
+scan           south  10 ns each way of 40   10 ns each way of 40
+=============  =====  =====================  ======================
 
 Budgets count from the mean clock arrival at the registers, so only a port
 flop's offset from that mean enters them. Ports are driven by sg13g2_buf_4 and

@@ -182,10 +182,10 @@ class SpsModel:
         self.link = (0, 0, 1)
         self.root_of = [None] * LABEL_COUNT
         self.age = [0] * LABEL_COUNT
+        self.generation = [0] * LABEL_COUNT  # allocations of each label, to check stored labels
         self.clusters = {}
+        self.row_passed = 0
         self.current = collections.defaultdict(list)
-        self.current_stored = collections.defaultdict(list)
-        self.current_stored_count = 0
         self.previous = []
 
     # OPERATIONS
@@ -317,12 +317,11 @@ class SpsModel:
         elif block != self.block:
             self.close_all(CAUSE_BLOCK)
         else:
-            self.age_roots()
-        self.previous.insert(0, (self.dm, self.current_stored))
+            self.age_labels()
+        self.previous.insert(0, (self.dm, self.current))
         del self.previous[4:]
         self.current = collections.defaultdict(list)
-        self.current_stored = collections.defaultdict(list)
-        self.current_stored_count = 0
+        self.row_passed = 0
 
         self.block = block
         self.dm = dm
@@ -404,9 +403,19 @@ class SpsModel:
 
         for lane in range(LANES):
             for index, snr in flags[lane]:
-                self.count[HITS] += 1
-                self.row_hits[-1] += 1
-                self.take_hit(8 * j + lane, index, snr)
+                self.find_hit(8 * j + lane, index, snr)
+
+    # HIT EXTRACTOR
+
+    def find_hit(self, time, width, snr):
+        self.count[HITS] += 1
+        self.row_hits[-1] += 1
+        if self.row_passed == ROW_HIT_LIMIT:
+            self.count[UNSTORED] += 1
+            self.log(time, width, snr, "unstored", None, ())
+            return
+        self.row_passed += 1
+        self.take_hit(time, width, snr)
 
     # CLUSTERER
 
@@ -419,11 +428,11 @@ class SpsModel:
         roots = set()
         for hits in rows:
             for other_time in range(time - link_time, time + link_time + 1):
-                for other_width, label in hits.get(other_time, ()):
+                for other_width, label, generation in hits.get(other_time, ()):
                     if abs(other_width - width) <= link_width:
                         root = self.root_of[label]
-                        if root is None or self.root_of[root] != root:
-                            raise StimulusError("stored hit reaches a free label")
+                        if root is None or generation != self.generation[label]:
+                            raise StimulusError("stored hit reaches a freed label")
                         roots.add(root)
         return sorted(roots)
 
@@ -436,6 +445,7 @@ class SpsModel:
                 return
             root = self.root_of.index(None)
             self.root_of[root] = root
+            self.generation[root] += 1
             self.clusters[root] = Cluster(self.beam, self.block, self.dm, time, width, snr)
             action = "new"
         else:
@@ -444,37 +454,43 @@ class SpsModel:
                 for label in range(LABEL_COUNT):
                     if self.root_of[label] == other:
                         self.root_of[label] = root
+                self.age[other] = 0
                 self.clusters[root].absorb(self.clusters.pop(other))
             self.clusters[root].add(self.dm, time, width, snr)
             action = "merge" if len(roots) > 1 else "join"
         self.age[root] = 0
 
-        self.current[time].append((width, root))
-        if self.current_stored_count < ROW_HIT_LIMIT:
-            self.current_stored[time].append((width, root))
-            self.current_stored_count += 1
-        else:
-            self.count[UNSTORED] += 1
+        self.current[time].append((width, root, self.generation[root]))
         self.log(time, width, snr, action, root, roots)
 
     def log(self, time, width, snr, action, root, roots):
         if self.trace is not None:
             self.trace.append((self.count[ROWS], self.dm, time, width, snr, action, root, tuple(roots)))
 
-    def age_roots(self):
+    def age_labels(self):
+        # A label above LINK_DM was last stored more than LINK_DM rows back, where no
+        # hit reads it again. A merged label is never younger than its root, so the
+        # labels of every closed root go with it.
         link_dm = self.link[2]
+        in_use = [label for label in range(LABEL_COUNT) if self.root_of[label] is not None]
+        for label in in_use:
+            self.age[label] = min(self.age[label] + 1, 7)
         for root in self.open_roots():
-            self.age[root] = min(self.age[root] + 1, 7)
             if self.age[root] > link_dm:
                 self.close(root, CAUSE_AGE)
+        for label in in_use:
+            if self.age[label] > link_dm:
+                self.root_of[label] = None
+        for label in in_use:
+            root = self.root_of[label]
+            assert root is None or self.root_of[root] == root
 
     def close_all(self, cause):
         for root in self.open_roots():
             self.close(root, cause)
+        self.root_of = [None] * LABEL_COUNT
         self.previous = []
         self.current = collections.defaultdict(list)
-        self.current_stored = collections.defaultdict(list)
-        self.current_stored_count = 0
         link = self.settings[LINK]
         self.link = (link & 0xF, link >> 8 & 0x7, clamp(link >> 16 & 0x7, 1, 4))
 
@@ -484,6 +500,3 @@ class SpsModel:
     def close(self, root, cause):
         self.records.append(self.clusters.pop(root).record(cause))
         self.count[RECORDS] += 1
-        for label in range(LABEL_COUNT):
-            if self.root_of[label] == root:
-                self.root_of[label] = None

@@ -31,6 +31,11 @@ def feed(model, hits):
         model.take_hit(time, width, 256)
 
 
+def find(model, hits):
+    for time, width in hits:
+        model.find_hit(time, width, 256)
+
+
 class Normalizer(unittest.TestCase):
     def test_widths(self):
         for count, widths in sps.WIDTH_TABLE.items():
@@ -137,14 +142,54 @@ class Clusterer(unittest.TestCase):
         self.assertEqual(self.model.count[sps.DROPPED], 1)
         self.assertEqual(self.labels(), 256)
 
-    def test_unstored_hits_link_in_their_own_row(self):
-        self.header(0)
-        feed(self.model, [(time // 4, time % 4) for time in range(513)])
-        self.assertEqual(self.model.count[sps.UNSTORED], 1)
-        self.assertEqual(self.model.root_of[:2], [0, None])
-        self.header(1)
-        feed(self.model, [(60, 0), (132, 0)])
-        self.assertEqual(self.model.root_of[:3], [0, 1, None])
+    def test_merged_labels_free_by_age(self):
+        # A burst drifting 3 samples per trial takes a new label in every trial and merges
+        # it, so 300 trials would hold every label if merged labels stayed to the end.
+        self.model.write(sps.LINK, 0x10002)
+        for dm in range(300):
+            self.header(dm)
+            feed(self.model, [(1000 - 3 * dm, 0), (1002 - 3 * dm, 0)])
+        self.assertEqual(self.labels(), 3)
+        feed(self.model, [(1900, 0)])
+        self.assertEqual(self.model.count[sps.DROPPED], 0)
+        self.model.apply(("FLUSH",))
+        self.assertEqual([self.fields(i)["hits"] for i in range(2)], [600, 1])
+
+    def test_merged_label_read_until_freed(self):
+        # Label 1 is stored at 97 in the row of its merge, read again LINK_DM rows
+        # later and freed at the header after that.
+        self.model.write(sps.LINK, 0x20002)
+        self.header(10)
+        feed(self.model, [(100, 0)])
+        self.header(11)
+        feed(self.model, [(97, 0), (99, 0)])
+        self.header(12)
+        self.header(13)
+        self.assertEqual(self.labels(), 2)
+        feed(self.model, [(95, 0)])
+        self.assertEqual(self.model.root_of[:2], [0, 0])
+        self.header(14)
+        self.assertEqual(self.labels(), 1)
+        self.assertEqual(self.model.records, [])
+
+    def test_repointed_labels_keep_their_ages(self):
+        # Label 2 merges into 1 in row 21, and 1 into 0 in row 22. Label 2 then keeps
+        # its age from row 21, while label 1 starts again in row 22.
+        self.model.write(sps.LINK, 0x20003)
+        self.header(20)
+        feed(self.model, [(100, 0), (110, 0)])
+        self.header(21)
+        feed(self.model, [(106, 0), (109, 0)])
+        self.header(22)
+        feed(self.model, [(103, 0)])
+        self.assertEqual(self.model.root_of[:4], [0, 0, 0, None])
+        self.header(23)
+        self.assertEqual(self.labels(), 3)
+        self.header(24)
+        self.assertEqual(self.labels(), 2)
+        self.header(25)
+        self.assertEqual(self.labels(), 0)
+        self.assertEqual(self.fields(0)["hits"], 5)
 
     def test_peak_ties_and_saturation(self):
         cluster = Cluster(0, 0, 9, 50, 3, 700)
@@ -155,6 +200,46 @@ class Clusterer(unittest.TestCase):
         cluster.add(8, 61, 1, 600)
         cluster.add(8, 62, 1, 600)
         self.assertEqual(cluster.hits, 0xFFFF)
+
+
+class HitLimit(unittest.TestCase):
+    def setUp(self):
+        self.model = SpsModel()
+
+    def header(self, dm):
+        self.model.header(header_data(0, dm, 0))
+        self.model.row_open = False
+
+    def test_hits_past_512_are_discarded(self):
+        self.header(0)
+        find(self.model, [(time // 4, time % 4) for time in range(600)])
+        self.assertEqual(self.model.count[sps.HITS], 600)
+        self.assertEqual(self.model.count[sps.UNSTORED], 88)
+        self.header(1)
+        find(self.model, [(126, 0), (132, 0)])
+        self.model.apply(("FLUSH",))
+        self.assertEqual([unpack_record(value)["hits"] for value in self.model.records], [513, 1])
+
+    def test_dropped_hits_count_toward_512(self):
+        self.model.write(sps.LINK, 0x10000)
+        self.header(0)
+        find(self.model, [(time, 0) for time in range(600)])
+        self.assertEqual(self.model.count[sps.DROPPED], 256)
+        self.assertEqual(self.model.count[sps.UNSTORED], 88)
+
+    def test_flooded_row(self):
+        # Every width flags from sample 400 on, far past the 512th hit of the row
+        model = quiet_model()
+        samples = flat_row()
+        for time in range(400, 2048):
+            samples[64 + time] += 100
+        send_row(model, 0, 0, samples)
+        model.apply(("FLUSH",))
+        model.apply(("WAIT_IDLE",))
+        hits = model.read(sps.HITS)
+        self.assertGreater(hits, 4000)
+        self.assertEqual(model.read(sps.UNSTORED), hits - 512)
+        self.assertEqual(sum(unpack_record(value)["hits"] for value in model.records), 512)
 
 
 class Registers(unittest.TestCase):

@@ -30,7 +30,6 @@ module sps_clusterer #(
 
   // status
   output         dropped,
-  output         unstored,
   output [8:0]   labels_used,
   output         busy
 );
@@ -88,7 +87,6 @@ module sps_clusterer #(
   wire [3:0]  reach_next;
   wire        close_any;
   wire [7:0]  close_label;
-  wire        close_busy;
   wire        close_ready;
   wire        close_take;
   wire        step;
@@ -140,7 +138,6 @@ module sps_clusterer #(
   wire                  store;
   // status and labels
   reg         dropped_pulse;
-  reg         unstored_pulse;
   wire [31:0] lookup_raw;
   wire [31:0] lookup_root;
   // hit lists
@@ -263,7 +260,7 @@ module sps_clusterer #(
           close_cause <= (head_kind == KIND_FLUSH) ? 2'd3 : head_close;
         end
         STATE_CLOSE: begin
-          if (!close_busy)
+          if (!close_any)
             state <= STATE_ROTATE;
         end
         default: begin
@@ -412,7 +409,7 @@ module sps_clusterer #(
   // A hit without friends has no match bits, so it always finishes in its first merge cycle.
   assign merge_dropped = merge_valid & ~merge_has & ~free_valid;
   assign merge_root = merge_has ? merge_low : free_label;
-  assign store = merge_done & ~merge_dropped & (slot_count[9:0] < 10'd512);
+  assign store = merge_done & ~merge_dropped;
 
   always @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n)
@@ -443,20 +440,16 @@ module sps_clusterer #(
     end
   end
 
-  // STATUS PULSES
+  // DROP PULSE
 
   always @(posedge gated_clk or negedge rst_n) begin
-    if (!rst_n) begin
+    if (!rst_n)
       dropped_pulse <= 1'b0;
-      unstored_pulse <= 1'b0;
-    end else begin
+    else
       dropped_pulse <= merge_dropped;
-      unstored_pulse <= merge_done & ~merge_dropped & ~(slot_count[9:0] < 10'd512);
-    end
   end
 
   assign dropped = dropped_pulse;
-  assign unstored = unstored_pulse;
 
   // LABELS
 
@@ -469,6 +462,7 @@ module sps_clusterer #(
     .rename_pick (other_label),
     .rename_low  (merge_low),
     .rename_to   (rename_to),
+    .rename_from (rename_from),
     .allocate    (merge_valid & ~merge_has & free_valid),
     .touch       (merge_done & merge_has),
     .touch_label (merge_low),
@@ -482,7 +476,6 @@ module sps_clusterer #(
     .close_take  (close_take),
     .close_any   (close_any),
     .close_label (close_label),
-    .close_busy  (close_busy),
     .labels_used (labels_used)
   );
 
@@ -801,7 +794,7 @@ module sps_clusterer #(
 
   assign busy = input_valid[0] | compare_valid | merge_valid | (state != STATE_RUN) |
                 table_busy | store_enable;
-  assign clock_enable = hs_valid | busy | (|progress) | dropped_pulse | unstored_pulse;
+  assign clock_enable = hs_valid | busy | (|progress) | dropped_pulse;
 
   sps_clock_gate u_clock_gate (
     .clk         (clk),

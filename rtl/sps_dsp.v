@@ -37,6 +37,7 @@ module sps_dsp #(
   output         short_row,
   output         extra_beat,
   output [1:0]   hits_found,
+  output [6:0]   hits_unstored,
 
   // hit stream
   output         hs_valid,
@@ -208,23 +209,24 @@ module sps_dsp #(
   sps_hit_extract #(
     .WIDTH_COUNT (WIDTH_COUNT)
   ) u_hit_extract (
-    .clk         (clk),
-    .rst_n       (rst_n),
-    .advance     (advance),
-    .in_valid    (flag_valid),
-    .in_kind     (flag_kind),
-    .in_count    (flag_count),
-    .in_info     (flag_info),
-    .in_flag     (flag_bits),
-    .in_value    (flag_value),
-    .in_mad      (flag_mad),
-    .ready       (extract_ready),
-    .entry_valid (entry_valid),
-    .entry_kind  (entry_kind),
-    .entry_word  (entry_word),
-    .entry_pop   (entry_pop),
-    .hits_found  (hits_found),
-    .busy        (extract_busy)
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .advance       (advance),
+    .in_valid      (flag_valid),
+    .in_kind       (flag_kind),
+    .in_count      (flag_count),
+    .in_info       (flag_info),
+    .in_flag       (flag_bits),
+    .in_value      (flag_value),
+    .in_mad        (flag_mad),
+    .ready         (extract_ready),
+    .entry_valid   (entry_valid),
+    .entry_kind    (entry_kind),
+    .entry_word    (entry_word),
+    .entry_pop     (entry_pop),
+    .hits_found    (hits_found),
+    .hits_unstored (hits_unstored),
+    .busy          (extract_busy)
   );
 
   sps_snr_divide u_snr_divide (

@@ -23,6 +23,7 @@ module sps_hit_extract #(
   input                          entry_pop,
 
   output [1:0]                   hits_found,
+  output [6:0]                   hits_unstored,
   output                         busy
 );
 
@@ -31,6 +32,7 @@ module sps_hit_extract #(
   localparam [3:0] WIDTH_LIMIT = COUNT_WORD[3:0];
   localparam SLOTS = 12;             // entries in each of the two banks
   localparam DEPTH = 2 * SLOTS;
+  localparam [9:0] ROW_LIMIT = 10'd512;
 
   localparam [1:0] KIND_DATA = 2'd0;
 
@@ -109,6 +111,37 @@ module sps_hit_extract #(
     end
   end
 
+  // FLAGS PAST THE ROW LIMIT
+  // Once the row has sent ROW_LIMIT hits to the queue, the flags left in a beat are
+  // counted in one cycle and dropped. Pairwise adder tree, six levels deep.
+
+  reg  [9:0]    passed;            // hits of this row sent to the queue
+  reg  [6:0]    discarded;
+  reg  [63:0]   spread;
+  reg  [64*7-1:0] tally;
+  reg  [6:0]    left;
+
+  wire          full;
+  wire          last;
+
+  integer level;
+  integer node;
+
+  assign full = passed == ROW_LIMIT;
+  assign last = passed == ROW_LIMIT - 10'd1;
+
+  always @* begin
+    spread = 64'd0;
+    spread[FLAGS-1:0] = remaining;
+    for (node = 0; node < 64; node = node + 1)
+      tally[node*7 +: 7] = {6'd0, spread[node]};
+    for (level = 1; level <= 6; level = level + 1) begin
+      for (node = 0; node < (64 >> level); node = node + 1)
+        tally[node*7 +: 7] = tally[2*node*7 +: 7] + tally[(2*node+1)*7 +: 7];
+    end
+    left = tally[6:0];
+  end
+
   // QUEUE CONTROL
 
   reg  [4:0]  count;
@@ -119,6 +152,7 @@ module sps_hit_extract #(
   reg         token_sent;
 
   wire        room;
+  wire        keep_second;
   wire        is_data;
   wire        is_token;
   wire        push_token;
@@ -136,14 +170,15 @@ module sps_hit_extract #(
   assign room = (count <= DEPTH - 2);
   assign is_data = in_valid & (in_kind == KIND_DATA);
   assign is_token = in_valid & (in_kind != KIND_DATA);
+  assign keep_second = last & (|second);
   assign push_token = is_token & ~token_sent & room;
-  assign push_first = (|first) & room;
-  assign push_second = (|second) & room;
+  assign push_first = (|first) & room & ~full;
+  assign push_second = (|second) & room & ~full & ~last;
   assign push_any = push_token | push_first;
   assign pushes = {1'b0, push_any} + {1'b0, push_second};
 
   assign ready = ~in_valid |
-                 (is_data & ((remaining == {FLAGS{1'b0}}) | (room & ~more))) |
+                 (is_data & (full | (remaining == {FLAGS{1'b0}}) | (room & ~more & ~keep_second))) |
                  (is_token & (token_sent | room));
 
   assign first_time = {in_count, first_lane};
@@ -159,8 +194,22 @@ module sps_hit_extract #(
       taken <= {FLAGS{1'b0}};
       token_sent <= 1'b0;
     end else begin
-      taken <= taken | ({FLAGS{room}} & (first | second));
+      taken <= taken | (full ? remaining : ({FLAGS{room}} & (first | (second & {FLAGS{~last}}))));
       token_sent <= token_sent | push_token;
+    end
+  end
+
+  // Every token starts the count again, and only tokens lie between rows.
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      passed <= 10'd0;
+      discarded <= 7'd0;
+    end else begin
+      if (push_token)
+        passed <= 10'd0;
+      else
+        passed <= passed + {9'd0, push_first} + {9'd0, push_second};
+      discarded <= (is_data & full) ? left : 7'd0;
     end
   end
 
@@ -238,6 +287,8 @@ module sps_hit_extract #(
   assign {entry_kind, entry_word} = read_odd ? odd_read[78*read_slot +: 78] : even_read[78*read_slot +: 78];
 
   assign hits_found = {1'b0, push_first} + {1'b0, push_second};
-  assign busy = entry_valid | (is_data & (remaining != {FLAGS{1'b0}})) | (is_token & ~token_sent);
+  assign hits_unstored = discarded;
+  assign busy = entry_valid | (is_data & (remaining != {FLAGS{1'b0}})) | (is_token & ~token_sent) |
+                (discarded != 7'd0);
 
 endmodule

@@ -10,6 +10,7 @@ module sps_label_map #(
   input  [7:0]             rename_pick,
   input  [7:0]             rename_low,
   input  [7:0]             rename_to,
+  input  [7:0]             rename_from,
 
   // hit results
   input                    allocate,
@@ -29,7 +30,6 @@ module sps_label_map #(
   input                    close_take,
   output                   close_any,
   output [7:0]             close_label,
-  output                   close_busy,
 
   output reg [8:0]         labels_used
 );
@@ -38,19 +38,16 @@ module sps_label_map #(
   reg [255:0]     in_use;
   reg [256*3-1:0] age;
   reg [255:0]     close_set;
-  reg             close_pending;
-  reg [255:0]     release_set;       // labels freed by the last closure
-  reg [7:0]       close_root;
 
   reg [256*8-1:0] map_next;
   reg [255:0]     in_use_next;
   reg [256*3-1:0] age_next;
   reg [255:0]     close_set_next;
   reg [2:0]       age_step;
+  reg             expire;
   reg [8:0]       count;
   reg [256*9-1:0] tally;
 
-  wire [7:0]      low_or_closed;
   wire [255:0]    same_pick;
   wire [255:0]    same_low;
   wire [255:0]    root;
@@ -63,11 +60,6 @@ module sps_label_map #(
   integer level;
   integer node;
 
-  // A closure never overlaps a merge, so the release compare shares the comparators of the
-  // lowest root. The released labels are registered to keep the comparators out of the
-  // free list's path, because the first hit after the closures takes a label three cycles later.
-  assign low_or_closed = close_pending ? close_root : rename_low;
-
   // LOOKUPS
   genvar g_port;
   genvar g_label;
@@ -78,7 +70,7 @@ module sps_label_map #(
     for (g_label = 0; g_label < 256; g_label = g_label + 1) begin : g_number
       assign label_numbers[g_label*8 +: 8] = g_label;
       assign same_pick[g_label] = map[g_label*8 +: 8] == rename_pick;
-      assign same_low[g_label] = map[g_label*8 +: 8] == low_or_closed;
+      assign same_low[g_label] = map[g_label*8 +: 8] == rename_low;
       assign root[g_label] = in_use[g_label] & (map[g_label*8 +: 8] == g_label);
     end
   endgenerate
@@ -92,23 +84,29 @@ module sps_label_map #(
     for (label = 0; label < 256; label = label + 1) begin
       if (rename && (same_pick[label] || same_low[label]))
         map_next[label*8 +: 8] = rename_to;
-      if (release_set[label])
-        in_use_next[label] = 1'b0;
       if (allocate && free_label == label[7:0]) begin
         map_next[label*8 +: 8] = free_label;
         in_use_next[label] = 1'b1;
       end
 
+      // A merged root starts its age again, because hits of this row were stored with it.
+      // Labels already pointing at it keep theirs.
       age_step = age[label*3 +: 3];
       if (age_step != 3'd7)
         age_step = age_step + 3'd1;
       if (step && !close_all)
         age_next[label*3 +: 3] = age_step;
-      if ((allocate && free_label == label[7:0]) || (touch && touch_label == label[7:0]))
+      if ((allocate && free_label == label[7:0]) || (touch && touch_label == label[7:0]) ||
+          (rename && rename_from == label[7:0]))
         age_next[label*3 +: 3] = 3'd0;
 
+      // Every label past LINK_DM is freed here, roots and merged labels alike. A merged
+      // label is never younger than its root, so a closing root takes all its labels with it.
+      expire = step & (close_all | (age_step > link_dm));
+      if (expire)
+        in_use_next[label] = 1'b0;
       if (step)
-        close_set_next[label] = root[label] & (close_all | (age_step > link_dm));
+        close_set_next[label] = root[label] & expire;
       else if (close_take && close_label == label[7:0])
         close_set_next[label] = 1'b0;
     end
@@ -138,8 +136,6 @@ module sps_label_map #(
     .selected (close_label)
   );
 
-  assign close_busy = close_any | close_pending;
-
   // LABELS IN USE
   // Pairwise adder tree, eight levels deep.
   always @* begin
@@ -157,18 +153,12 @@ module sps_label_map #(
     if (!rst_n) begin
       in_use <= 256'd0;
       close_set <= 256'd0;
-      close_pending <= 1'b0;
-      close_root <= 8'd0;
-      release_set <= 256'd0;
       free_valid <= 1'b1;
       free_label <= 8'd0;
       labels_used <= 9'd0;
     end else begin
       in_use <= in_use_next;
       close_set <= close_set_next;
-      close_pending <= close_take;
-      close_root <= close_label;
-      release_set <= same_low & {256{close_pending}};
       free_valid <= next_free_valid;
       free_label <= next_free_label;
       labels_used <= count;

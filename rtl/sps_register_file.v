@@ -37,8 +37,8 @@ module sps_register_file (
   // counter events
   input         row_taken,
   input  [1:0]  hits_found,
+  input  [6:0]  hits_unstored,
   input         dropped,
-  input         unstored,
   input         record_written,
   input         short_row,
   input         extra_beat
@@ -179,7 +179,7 @@ module sps_register_file (
     if (!rst_n) begin
       hits_count <= 32'd0;
     end else begin
-      hits_count <= hits_count + {30'd0, hits_found};
+      hits_count <= hits_count + {30'd0, hits_found} + {25'd0, hits_unstored};
     end
   end
 
@@ -194,8 +194,8 @@ module sps_register_file (
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       unstored_count <= 32'd0;
-    end else if (unstored) begin
-      unstored_count <= unstored_count + 32'd1;
+    end else begin
+      unstored_count <= unstored_count + {25'd0, hits_unstored};
     end
   end
 

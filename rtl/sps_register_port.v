@@ -2,7 +2,7 @@
 module sps_register_port (
   input         reg_clk,
   input         reg_rst_n,          // reg_rst_n released in reg_clk
-  input         reg_core_rst_n,     // rst_n released in reg_clk
+  input         rst_n_pin,          // rst_n as it arrives, not yet synchronized
   input         reg_req,
   input         reg_write,
   input  [5:0]  reg_addr,
@@ -16,13 +16,16 @@ module sps_register_port (
   output        access_write,
   output [5:0]  access_address,
   output [31:0] access_wdata,
-  input  [31:0] access_rdata
+  input  [31:0] access_rdata,
+  output        port_open_core      // the port is open, as the core sees it
 );
 
-  wire        port_rst_n;
+  wire        core_running;
   wire        launch;
+  wire        complete;
   wire        core_acknowledge_sync;
 
+  reg         port_open;
   reg         request;
   reg         acknowledge;
   reg  [31:0] read_data;
@@ -30,22 +33,43 @@ module sps_register_port (
   reg  [5:0]  request_address;
   reg  [31:0] request_wdata;
 
+  wire        port_open_sync;
   wire        request_sync;
   reg         core_acknowledge;
   reg  [31:0] core_read_data;
 
   // REG_CLK SIDE
 
-  // Either reset clears the handshake flops, so reg_ack cannot report an
-  // access that a core reset erased.
-  assign port_rst_n = reg_rst_n & reg_core_rst_n;
+  // A core reset is seen here only through this synchronizer, so every flop
+  // of the front end changes at reg_clk edges. reg_rst_n makes it read as a
+  // core reset, which keeps the port closed until the core can be reached.
+  sps_sync u_core_running_sync (
+    .clk   (reg_clk),
+    .rst_n (reg_rst_n),
+    .d     (rst_n_pin),
+    .q     (core_running)
+  );
+
+  // The core reset waits for this flop to fall. It falls in the same edge
+  // that drops the request, and no acknowledge is taken after that edge.
+  always @(posedge reg_clk or negedge reg_rst_n) begin
+    if (!reg_rst_n) begin
+      port_open <= 1'b0;
+    end else begin
+      port_open <= core_running;
+    end
+  end
 
   // A new request waits for the acknowledge of the previous one to fall,
-  // including one left over from before a reg_rst_n.
-  assign launch = reg_req & ~acknowledge & ~request & ~core_acknowledge_sync;
+  // including one left over from before either reset.
+  assign launch = reg_req & port_open & ~acknowledge & ~request & ~core_acknowledge_sync;
 
-  always @(posedge reg_clk or negedge port_rst_n) begin
-    if (!port_rst_n) begin
+  assign complete = request & core_running & core_acknowledge_sync;
+
+  always @(posedge reg_clk or negedge reg_rst_n) begin
+    if (!reg_rst_n) begin
+      request <= 1'b0;
+    end else if (!core_running) begin
       request <= 1'b0;
     end else if (launch) begin
       request <= 1'b1;
@@ -54,18 +78,20 @@ module sps_register_port (
     end
   end
 
-  always @(posedge reg_clk or negedge port_rst_n) begin
-    if (!port_rst_n) begin
+  // An acknowledge already given stays up until the host drops its request,
+  // through a core reset too, so the handshake is never cut short.
+  always @(posedge reg_clk or negedge reg_rst_n) begin
+    if (!reg_rst_n) begin
       acknowledge <= 1'b0;
     end else begin
-      acknowledge <= reg_req & (acknowledge | (request & core_acknowledge_sync));
+      acknowledge <= reg_req & (acknowledge | complete);
     end
   end
 
-  always @(posedge reg_clk or negedge port_rst_n) begin
-    if (!port_rst_n) begin
+  always @(posedge reg_clk or negedge reg_rst_n) begin
+    if (!reg_rst_n) begin
       read_data <= 32'd0;
-    end else if (request & core_acknowledge_sync) begin
+    end else if (complete) begin
       read_data <= core_read_data;
     end
   end
@@ -80,12 +106,11 @@ module sps_register_port (
     end
   end
 
-  // Only the core reset clears this synchronizer. It keeps following the
-  // core through reg_rst_n, so a request after that reset waits for an
-  // acknowledge left from before it.
+  // The synchronizer has no reset and follows the core through both resets,
+  // so a request after either one waits for an acknowledge left from before it.
   sps_sync u_acknowledge_sync (
     .clk   (reg_clk),
-    .rst_n (reg_core_rst_n),
+    .rst_n (1'b1),
     .d     (core_acknowledge),
     .q     (core_acknowledge_sync)
   );
@@ -95,6 +120,17 @@ module sps_register_port (
 
   // CLK SIDE
 
+  // This synchronizer has no reset, because the core reset itself waits for
+  // it to show the port closed.
+  sps_sync u_port_open_sync (
+    .clk   (clk),
+    .rst_n (1'b1),
+    .d     (port_open),
+    .q     (port_open_sync)
+  );
+
+  assign port_open_core = port_open_sync;
+
   sps_sync u_request_sync (
     .clk   (clk),
     .rst_n (rst_n),
@@ -102,14 +138,16 @@ module sps_register_port (
     .q     (request_sync)
   );
 
-  // One access per request, acknowledge held until the request falls
-  assign access = request_sync & ~core_acknowledge;
+  // One access per request, acknowledge held until the request falls. A
+  // closed port takes no access, so none can land after the front end has
+  // stopped taking acknowledges.
+  assign access = request_sync & port_open_sync & ~core_acknowledge;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       core_acknowledge <= 1'b0;
     end else begin
-      core_acknowledge <= request_sync;
+      core_acknowledge <= request_sync & (core_acknowledge | port_open_sync);
     end
   end
 

@@ -31,13 +31,21 @@ module sps_top #(
 
   // RESETS
 
-  wire core_rst_n;                   // rst_n released in clk
+  wire core_reset_n;                 // rst_n, held off while the register port is open
+  wire core_rst_n;                   // core_reset_n released in clk
   wire register_rst_n;               // reg_rst_n released in reg_clk
-  wire register_core_rst_n;          // rst_n released in reg_clk
+  wire port_open_core;               // register port open, synchronized into clk
+
+  // rst_n reaches the core only once the register port has dropped its
+  // request and stopped taking acknowledges, so reg_ack never reports an
+  // access that the reset then erases. A port held in reset by reg_rst_n
+  // takes none, so the core reset need not wait then. Scan takes rst_n
+  // straight from the pin.
+  assign core_reset_n = rst_n | (port_open_core & reg_rst_n & ~test_mode);
 
   sps_reset_sync u_core_reset_sync (
     .clk       (clk),
-    .rst_n_in  (rst_n),
+    .rst_n_in  (core_reset_n),
     .test_mode (test_mode),
     .rst_n_out (core_rst_n)
   );
@@ -93,13 +101,6 @@ module sps_top #(
     .rst_n_out (register_rst_n)
   );
 
-  sps_reset_sync u_register_core_reset_sync (
-    .clk       (reg_clk),
-    .rst_n_in  (rst_n),
-    .test_mode (test_mode),
-    .rst_n_out (register_core_rst_n)
-  );
-
   // SETTINGS AND STATUS
 
   wire [7:0]   thresh_k;
@@ -123,8 +124,8 @@ module sps_top #(
   wire         short_row;
   wire         extra_beat;
   wire [1:0]   hits_found;
+  wire [6:0]   hits_unstored;
   wire         dropped;
-  wire         unstored;
   wire [8:0]   labels_used;
   wire         clusterer_busy;
   wire [8:0]   fifo_count;
@@ -184,6 +185,7 @@ module sps_top #(
     .short_row     (short_row),
     .extra_beat    (extra_beat),
     .hits_found    (hits_found),
+    .hits_unstored (hits_unstored),
     .hs_valid      (hs_valid),
     .hs_ready      (hs_ready),
     .hs_kind       (hs_kind),
@@ -221,7 +223,6 @@ module sps_top #(
     .rec_ready   (rec_ready),
     .rec_data    (rec_data),
     .dropped     (dropped),
-    .unstored    (unstored),
     .labels_used (labels_used),
     .busy        (clusterer_busy)
   );
@@ -246,7 +247,7 @@ module sps_top #(
   sps_register_port u_register_port (
     .reg_clk        (reg_clk),
     .reg_rst_n      (register_rst_n),
-    .reg_core_rst_n (register_core_rst_n),
+    .rst_n_pin      (rst_n),
     .reg_req        (reg_req),
     .reg_write      (reg_write),
     .reg_addr       (reg_addr),
@@ -259,7 +260,8 @@ module sps_top #(
     .access_write   (access_write),
     .access_address (access_address),
     .access_wdata   (access_wdata),
-    .access_rdata   (access_rdata)
+    .access_rdata   (access_rdata),
+    .port_open_core (port_open_core)
   );
 
   sps_register_file u_register_file (
@@ -292,8 +294,8 @@ module sps_top #(
     .labels_used    (labels_used),
     .row_taken      (row_taken),
     .hits_found     (hits_found),
+    .hits_unstored  (hits_unstored),
     .dropped        (dropped),
-    .unstored       (unstored),
     .record_written (record_written),
     .short_row      (short_row),
     .extra_beat     (extra_beat)

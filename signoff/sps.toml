@@ -38,22 +38,29 @@ reason = "no register has a field in bit 31, so a write's top bit is never store
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_register_port.request", "u_register_port.core_acknowledge"]
-reason = "the four-phase handshake's request into clk and acknowledge back into reg_clk, each through sps_sync"
+from = ["u_register_port.request", "u_register_port.core_acknowledge", "u_register_port.port_open"]
+reason = "the four-phase handshake's request into clk and acknowledge back into reg_clk, and the port's open state into clk, which the core reset waits for, each through sps_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_n"]
+to = ["u_register_port.u_core_running_sync.first_stage"]
+modes = ["func"]
+reason = "the core reset is sampled in reg_clk through sps_sync, so that the register port closes at a reg_clk edge before the core reset asserts"
 
 [[crossing]]
 scheme = "reset"
 from = ["reg_rst_n"]
-to = ["u_register_reset_sync.first_stage", "u_register_reset_sync.second_stage"]
+to = ["u_register_reset_sync.first_stage", "u_register_reset_sync.second_stage", "u_core_reset_sync.first_stage", "u_core_reset_sync.second_stage"]
 modes = ["func"]
-reason = "the register port reset, asserted asynchronously and released through its reset synchronizer"
+reason = "the register port reset, asserted asynchronously and released through its reset synchronizer. With rst_n low it also asserts the core reset at once, which the core's synchronizer releases"
 
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
-to = ["u_core_reset_sync.first_stage", "u_core_reset_sync.second_stage", "u_register_core_reset_sync.first_stage", "u_register_core_reset_sync.second_stage"]
+to = ["u_core_reset_sync.first_stage", "u_core_reset_sync.second_stage"]
 modes = ["func"]
-reason = "the core reset, released through its synchronizer in clk and through a second one in reg_clk for the handshake state"
+reason = "the core reset, asserted once the register port has closed and released through its synchronizer in clk"
 
 [[crossing]]
 scheme = "qualified"
