@@ -71,11 +71,11 @@
       "+case=workload +gaps=1 +seed=3",
       "+case=directed",
       "+case=directed +gaps=1 +seed=5",
-      "+case=limits",
-      "+case=limits +gaps=1 +seed=9",
+      "+case=limits,output",
+      "+case=limits,output +gaps=1 +seed=9",
       "+case=resets",
-      "+case=sweeps",
-      "+case=sweeps +gaps=1 +seed=13"
+      "+case=sweeps,drift",
+      "+case=sweeps,drift +gaps=1 +seed=13"
     ]
   },
   "spec": "doc/specification.rst",

@@ -4,6 +4,7 @@ module sps_port_checker (
   input logic         clk,
   input logic         rst_n,
   input logic         dd_valid,
+  input logic         dd_header,
   input logic         dd_ready,
   input logic         cand_valid,
   input logic         cand_ready,
@@ -20,33 +21,75 @@ module sps_port_checker (
 
   int error_count = 0;
 
-  // Outputs are judged only once both resets have been seen low across two
-  // edges of each clock, because the start state may be random or all ones.
-  int core_reset_edges = 0;
-  int reg_reset_edges = 0;
-  logic armed = 1'b0;
-
-  always @(posedge clk)
-    if (rst_n !== 1'b1 && reg_rst_n !== 1'b1 && core_reset_edges < 2)
-      core_reset_edges <= core_reset_edges + 1;
+  // CORE RESET IN EFFECT
+  // rst_n reaches the core only after the register port has closed, at the
+  // 4th reg_clk edge after rst_n falls at the latest, and the core reset is
+  // then in effect by the 3rd clk edge after that. With reg_rst_n low as well
+  // it is in effect at once. Until then the core may run on, so its outputs
+  // are judged as out of reset, except that cand_valid may fall.
+  int   port_edges = 0;          // reg_clk edges since rst_n fell
+  logic port_reset_since = 1'b0; // reg_rst_n low since rst_n fell
+  logic port_closed;
+  int   closed_edges = 0;        // clk edges since the port closed
+  logic core_held_late = 1'b0;
+  logic core_held;               // core reset known to be in effect
+  logic core_reached = 1'b0;
 
   always @(posedge reg_clk)
-    if (rst_n !== 1'b1 && reg_rst_n !== 1'b1 && reg_reset_edges < 2)
-      reg_reset_edges <= reg_reset_edges + 1;
+    if (rst_n !== 1'b1)
+      port_edges = port_edges + 1;
+    else
+      port_edges = 0;
+
+  // Both resets are low from time zero, which gives no edge.
+  initial
+    #0.001 port_reset_since = (rst_n !== 1'b1) && (reg_rst_n !== 1'b1);
+
+  always @(negedge rst_n or posedge rst_n or negedge reg_rst_n)
+    port_reset_since = (rst_n !== 1'b1) && (reg_rst_n !== 1'b1 || port_reset_since);
+
+  assign port_closed = (rst_n !== 1'b1) && port_edges >= 4;
 
   always @(posedge clk)
-    if (core_reset_edges >= 2 && reg_reset_edges >= 2)
+    if (!port_closed) begin
+      closed_edges <= 0;
+      core_held_late <= 1'b0;
+    end
+    else if (closed_edges < 3) begin
+      closed_edges <= closed_edges + 1;
+      core_held_late <= (closed_edges == 2);
+    end
+
+  assign core_held = (rst_n !== 1'b1) && (port_reset_since || core_held_late);
+
+  always @(negedge rst_n)
+    core_reached = 1'b0;
+
+  always @(posedge core_held)
+    core_reached = 1'b1;
+
+  // Outputs are judged only once a core reset is known to be in effect and
+  // reg_rst_n has been low, because the start state may be random or all ones.
+  logic port_reset_seen = 1'b0;
+  logic armed = 1'b0;
+
+  always @(posedge reg_clk or negedge reg_rst_n)
+    if (reg_rst_n !== 1'b1)
+      port_reset_seen <= 1'b1;
+
+  always @(posedge clk)
+    if (core_held && port_reset_seen)
       armed <= 1'b1;
 
   // CORE SIDE
-  logic         core_reset_before = 1'b1;
   logic         held_before = 1'b0;
+  logic         core_held_before = 1'b1;
   logic [127:0] data_before = '0;
   int           release_edges = -1;
 
   always @(posedge clk) begin
     if (armed) begin
-      if (rst_n !== 1'b1 && core_reset_before) begin
+      if (core_held && core_held_before) begin
         if (dd_ready !== 1'b0) begin
           error_count++;
           $error("dd_ready is %b in core reset", dd_ready);
@@ -57,7 +100,7 @@ module sps_port_checker (
         end
       end
 
-      if (rst_n === 1'b1 && !core_reset_before) begin
+      if (!core_held && !core_held_before) begin
         if (dd_ready !== 1'b0 && dd_ready !== 1'b1) begin
           error_count++;
           $error("dd_ready is %b out of reset", dd_ready);
@@ -70,7 +113,7 @@ module sps_port_checker (
           error_count++;
           $error("cand_data has unknown bits while cand_valid: %h", cand_data);
         end
-        if (held_before && cand_valid !== 1'b1) begin
+        if (held_before && cand_valid !== 1'b1 && rst_n === 1'b1) begin
           error_count++;
           $error("cand_valid fell while cand_ready was low");
         end
@@ -81,26 +124,59 @@ module sps_port_checker (
       end
     end
 
-    core_reset_before <= (rst_n !== 1'b1);
-    held_before <= (rst_n === 1'b1 && cand_valid === 1'b1 && cand_ready !== 1'b1);
+    core_held_before <= core_held;
+    held_before <= (!core_held && cand_valid === 1'b1 && cand_ready !== 1'b1);
     data_before <= cand_data;
   end
 
+  // RECORDS AFTER A CORE RESET
+  // The reset empties the output FIFO and closes nothing, and a record needs a
+  // hit, so cand_valid stays low until a header and then a data beat have been
+  // taken. A record offered before that was never written.
+  logic header_since_reset = 1'b0;
+  logic data_since_reset = 1'b0;
+
+  always @(posedge clk) begin
+    if (core_held) begin
+      header_since_reset <= 1'b0;
+      data_since_reset <= 1'b0;
+    end
+    else if (rst_n === 1'b1 && dd_valid === 1'b1 && dd_ready === 1'b1) begin
+      if (dd_header === 1'b1)
+        header_since_reset <= 1'b1;
+      else if (header_since_reset)
+        data_since_reset <= 1'b1;
+    end
+
+    if (armed && !core_held && !core_held_before && core_reached && !data_since_reset && cand_valid === 1'b1) begin
+      error_count++;
+      $error("cand_valid is high after a core reset before any row data was taken: %h", cand_data);
+    end
+  end
+
   // Both outputs leave flops whose reset asserts asynchronously, so they
-  // must be low 1 ns after rst_n falls, before any clk edge can act.
-  always @(negedge rst_n) begin
+  // must be low 1 ns after the clk edge that puts the core in reset.
+  always @(posedge core_held) begin
     #1.0;
-    if (armed && rst_n === 1'b0) begin
+    if (armed && core_held) begin
       if (dd_ready !== 1'b0) begin
         error_count++;
-        $error("dd_ready is %b 1 ns after rst_n fell", dd_ready);
+        $error("dd_ready is %b 1 ns after the core reset took effect", dd_ready);
       end
       if (cand_valid !== 1'b0) begin
         error_count++;
-        $error("cand_valid is %b 1 ns after rst_n fell", cand_valid);
+        $error("cand_valid is %b 1 ns after the core reset took effect", cand_valid);
       end
     end
   end
+
+  // A reset of the minimum length must reach the core before it ends.
+  always @(posedge rst_n)
+    if (armed && !core_reached) begin
+      error_count++;
+      $error("rst_n rose before the core reset took effect (%0d reg_clk edges, %0d clk edges with the port closed)",
+             port_edges, closed_edges);
+    end
 
   // dd_ready must rise within 4 cycles of the synchronized release, and the
   // reset synchronizer takes 2 edges, so it is sampled high by the 7th edge
@@ -123,7 +199,40 @@ module sps_port_checker (
     end
   end
 
-  // REGISTER PORT
+  // REGISTER PORT OUTPUT TIMING
+  // reg_ack and reg_rdata leave reg_clk flops, so they may change only at a
+  // rising edge of reg_clk, or at once when reg_rst_n asserts. A change at
+  // any other time, rst_n's edges included, is an asynchronous path. While
+  // rst_n is low, reg_ack may rise up to the 3rd reg_clk edge after its fall
+  // and never later.
+  realtime     reg_edge_time = -1.0;
+  realtime     reg_reset_time = -1.0;
+  logic        ack_seen = 1'b0;
+  logic [31:0] rdata_seen = '0;
+
+  always @(posedge reg_clk)
+    reg_edge_time = $realtime;
+
+  always @(negedge reg_rst_n)
+    reg_reset_time = $realtime;
+
+  always @(reg_ack or reg_rdata) begin
+    if (armed && (reg_ack !== ack_seen || reg_rdata !== rdata_seen)
+        && $realtime != reg_edge_time && $realtime != reg_reset_time) begin
+      error_count++;
+      $error("reg_ack or reg_rdata changed away from a reg_clk edge: reg_ack %b to %b, reg_rdata %h to %h (rst_n %b, reg_rst_n %b)",
+             ack_seen, reg_ack, rdata_seen, reg_rdata, rst_n, reg_rst_n);
+    end
+    if (armed && reg_ack === 1'b1 && ack_seen !== 1'b1 && rst_n !== 1'b1 && port_edges > 3) begin
+      error_count++;
+      $error("reg_ack rose at reg_clk edge %0d after rst_n fell, later than the 3rd", port_edges);
+    end
+    ack_seen = reg_ack;
+    rdata_seen = reg_rdata;
+  end
+
+  // REGISTER PORT HANDSHAKE
+  // A core reset does not suspend the handshake, so only reg_rst_n does.
   logic        port_reset_before = 1'b1;
   logic        request_before = 1'b0;
   logic        ack_before = 1'b0;
@@ -134,13 +243,13 @@ module sps_port_checker (
   logic [31:0] rdata_before = '0;
   logic        port_in_reset;
 
-  assign port_in_reset = (rst_n !== 1'b1) || (reg_rst_n !== 1'b1);
+  assign port_in_reset = (reg_rst_n !== 1'b1);
 
   always @(posedge reg_clk) begin
     if (armed) begin
-      if (port_in_reset && port_reset_before && reg_ack !== 1'b0) begin
+      if (port_in_reset && reg_ack !== 1'b0) begin
         error_count++;
-        $error("reg_ack is %b while a reset is asserted (rst_n %b, reg_rst_n %b)", reg_ack, rst_n, reg_rst_n);
+        $error("reg_ack is %b while reg_rst_n is asserted", reg_ack);
       end
 
       if (!port_in_reset && !port_reset_before) begin

@@ -33,7 +33,8 @@ module sps_tb;
   // CLOCKS
   real clk_period = 7.692;
   real reg_period = 20.0;
-  real reset_length = 100.0;   // minimum length of either reset
+  real core_reset_length = 120.0;   // minimum length of rst_n
+  real port_reset_length = 40.0;    // minimum length of reg_rst_n
   logic clk = 1'b0;
   logic reg_clk = 1'b0;
 
@@ -44,10 +45,17 @@ module sps_tb;
   end
 
   // The register clock starts 3.3 ns late so that its edges drift against
-  // those of clk instead of meeting them at a fixed phase.
+  // those of clk instead of meeting them at a fixed phase. It stops low while
+  // reg_clock_on is clear.
+  logic reg_clock_on = 1'b1;
+
   initial begin
     #3.3;
-    forever #(reg_period / 2.0) reg_clk = ~reg_clk;
+    forever begin
+      #(reg_period / 2.0);
+      if (reg_clock_on || reg_clk)
+        reg_clk = ~reg_clk;
+    end
   end
 
   int cycle = 0;
@@ -103,6 +111,7 @@ module sps_tb;
     .clk        (clk),
     .rst_n      (rst_n),
     .dd_valid   (dd_valid),
+    .dd_header  (dd_header),
     .dd_ready   (dd_ready),
     .cand_valid (cand_valid),
     .cand_ready (cand_ready),
@@ -203,6 +212,8 @@ module sps_tb;
   int row_beats = 0;
   int first_header_cycle = -1;
   int last_beat_cycle = -1;
+  int header_cycle = -1;
+  int longest_row = 0;        // header to header, back-to-back rows only
 
   always @(posedge clk)
     if (rst_n === 1'b1 && dd_valid === 1'b1 && dd_ready === 1'b1) begin
@@ -211,6 +222,9 @@ module sps_tb;
         row_beats = 0;
         if (first_header_cycle < 0)
           first_header_cycle = cycle;
+        if (rows_taken > 1 && cycle - header_cycle > longest_row)
+          longest_row = cycle - header_cycle;
+        header_cycle = cycle;
       end
       else
         row_beats++;
@@ -229,8 +243,10 @@ module sps_tb;
   int captured_count = 0;
   logic capture_on = 1'b0;
 
+  // A record can still be sent while rst_n is low, until the core reset has
+  // reached the core, and then belongs to the traffic before the reset.
   always @(posedge clk)
-    if (rst_n === 1'b1 && cand_valid === 1'b1 && cand_ready === 1'b1) begin
+    if (checks.armed && !checks.core_held && cand_valid === 1'b1 && cand_ready === 1'b1) begin
       records_seen++;
       if (capture_on) begin
         if (captured_count < 1024)
@@ -249,8 +265,44 @@ module sps_tb;
       end
     end
 
-  // cand_ready modes: 0 always high, 1 random, 2 low
+  // cand_ready modes: 0 always high, 1 random, 2 low, 3 mixed
   int cand_mode = 0;
+  int pattern = 0;
+  int pattern_left = 0;
+  int pattern_step = 0;
+  int run_left = 0;
+
+  // The mixed mode steps through five patterns, each for a random number of
+  // cycles: alternation every cycle, random levels, a long low stretch, two
+  // cycles high and two low, and random levels held for 1 to 8 cycles.
+  task automatic mixed_ready;
+    if (pattern_left == 0) begin
+      pattern = (pattern + 1) % 5;
+      cand_random = next_random(cand_random);
+      pattern_left = (pattern == 2) ? 64 + int'(cand_random[15:8]) : 32 + int'(cand_random[13:8]);
+      pattern_step = int'(cand_random[16]);
+      run_left = 0;
+    end
+    case (pattern)
+      0: cand_ready = pattern_step[0];
+      1: begin
+        cand_random = next_random(cand_random);
+        cand_ready = cand_random[0];
+      end
+      2: cand_ready = 1'b0;
+      3: cand_ready = pattern_step[1];
+      default: begin
+        if (run_left == 0) begin
+          cand_random = next_random(cand_random);
+          cand_ready = cand_random[0];
+          run_left = 1 + int'(cand_random[3:1]);
+        end
+        run_left--;
+      end
+    endcase
+    pattern_step++;
+    pattern_left--;
+  endtask
 
   always @(negedge clk)
     case (cand_mode)
@@ -259,6 +311,7 @@ module sps_tb;
         cand_random = next_random(cand_random);
         cand_ready = cand_random[0];
       end
+      3: mixed_ready();
       default: cand_ready = 1'b0;
     endcase
 
@@ -289,6 +342,11 @@ module sps_tb;
 
     beat_serial++;
     @(negedge clk);
+
+    // A reset that cuts the traffic leaves its own beat on the input.
+    if (dd_abort)
+      return;
+
     dd_valid = 1'b1;
     dd_header = header;
     dd_data = data;
@@ -453,7 +511,8 @@ module sps_tb;
   endtask
 
   // CASE RUNNER
-  logic [135:0] stim [0:65535];
+  localparam int STIM_DEPTH = 131072;
+  logic [135:0] stim [0:STIM_DEPTH - 1];
   int reset_points [0:255];
   int reset_count = 0;
   int next_reset = 0;
@@ -465,19 +524,25 @@ module sps_tb;
       record_limit = record_total;
   endtask
 
+  // Records keep their old place until the core reset has taken effect.
   task automatic core_reset_op(input int index);
-    if (record_index > index)
-      `BENCH_ERROR(("%0d records arrived before a core reset that expects %0d", record_index, index))
+    realtime fall_time;
     #(clk_period / 4.0);
     rst_n = 1'b0;
+    fall_time = $realtime;
+    while (checks.core_held !== 1'b1 && $realtime - fall_time < core_reset_length)
+      #0.5;
+    if (record_index > index)
+      `BENCH_ERROR(("%0d records arrived before a core reset that expects %0d", record_index, index))
     record_index = index;
     next_reset++;
     set_record_limit();
-    #(reset_length);
+    if ($realtime - fall_time < core_reset_length)
+      #(core_reset_length - ($realtime - fall_time));
     rst_n = 1'b1;
   endtask
 
-  task automatic run_case;
+  task automatic run_case(input string name);
     string stim_file;
     string rec_file;
     int position;
@@ -489,19 +554,22 @@ module sps_tb;
     int span;
     int row_cycles;
 
-    stim_file = {case_dir, "/", case_name, ".stim"};
-    rec_file = {case_dir, "/", case_name, ".rec"};
-    stage({"case ", case_name});
+    stim_file = {case_dir, "/", name, ".stim"};
+    rec_file = {case_dir, "/", name, ".rec"};
+    stage({"case ", name});
+    rows_taken = 0;
+    first_header_cycle = -1;
+    longest_row = 0;
 
     // Unfilled entries keep op EE, so a missing or empty file is seen.
-    for (int i = 0; i < 65536; i++)
+    for (int i = 0; i < STIM_DEPTH; i++)
       stim[i] = {8'hEE, 128'h0};
     $readmemh(stim_file, stim);
     $readmemh(rec_file, rec);
 
     end_position = -1;
     reset_count = 0;
-    for (int i = 0; i < 65536 && end_position < 0; i++) begin
+    for (int i = 0; i < STIM_DEPTH && end_position < 0; i++) begin
       if (stim[i][135:128] == 8'h0A && reset_count < 256) begin
         reset_points[reset_count] = stim[i][31:0];
         reset_count++;
@@ -509,7 +577,7 @@ module sps_tb;
       if (stim[i][135:128] == 8'h00)
         end_position = i;
       if (stim[i][135:128] == 8'hEE)
-        i = 65536;
+        i = STIM_DEPTH;
     end
     if (end_position < 0) begin
       `BENCH_ERROR(("%s has no END entry or could not be read", stim_file))
@@ -570,13 +638,14 @@ module sps_tb;
     case_active = 1'b0;
 
     // THROUGHPUT
-    if (case_name == "workload") begin
+    if (name == "workload") begin
       if (rows_taken == 0 || first_header_cycle < 0)
         `BENCH_ERROR(("workload took no rows"))
       else begin
         span = last_beat_cycle - first_header_cycle + 1;
         row_cycles = (span + rows_taken - 1) / rows_taken;
-        $display("row_cycles %0d over %0d rows in %0d cycles, bar %0d", row_cycles, rows_taken, span, ROW_CYCLES_BAR);
+        $display("row_cycles %0d over %0d rows in %0d cycles, bar %0d, longest row %0d cycles",
+                 row_cycles, rows_taken, span, ROW_CYCLES_BAR, longest_row);
         if (!gaps_on)
           $display("FIGURE row_cycles %0d", row_cycles);
         if (enforce_rate && row_cycles > ROW_CYCLES_BAR)
@@ -755,7 +824,7 @@ module sps_tb;
     stage("core reset restores every register");
     #(clk_period / 3.0);
     rst_n = 1'b0;
-    #(reset_length);
+    #(core_reset_length);
     rst_n = 1'b1;
     for (int address = 0; address < 64; address++)
       expected_register[address] = reset_value(address[5:0]);
@@ -975,7 +1044,7 @@ module sps_tb;
         dd_abort = 1'b1;
         chatter_stop = 1'b1;
         offer_reference_header();
-        #(reset_length);
+        #(core_reset_length);
         capture_start();
         rst_n = 1'b1;
         dd_abort = 1'b0;
@@ -991,7 +1060,7 @@ module sps_tb;
     #1.3;
     rst_n = 1'b0;
     offer_reference_header();
-    #(reset_length);
+    #(core_reset_length);
     capture_start();
     rows_mark = rows_taken;
     chatter_stop = 1'b0;
@@ -1008,7 +1077,7 @@ module sps_tb;
         wait_for_cut_point(rows_mark);
         reg_rst_n = 1'b0;
         chatter_stop = 1'b1;
-        #(reset_length);
+        #(port_reset_length);
         reg_rst_n = 1'b1;
         host_start_now = 1'b1;
         host_expect(THRESH, reset_value(THRESH), "first request after the register port reset");
@@ -1020,6 +1089,7 @@ module sps_tb;
       `BENCH_ERROR(("STAT_SEL reads %h after a write cut by reg_rst_n, expected %h or %h",
                     value, chatter_done, chatter_next))
 
+    // Each reset is released after its own minimum length.
     stage("both resets together in mid-traffic");
     cand_mode = 2;
     chatter_stop = 1'b0;
@@ -1034,10 +1104,11 @@ module sps_tb;
         dd_abort = 1'b1;
         chatter_stop = 1'b1;
         offer_reference_header();
-        #(reset_length);
+        #(port_reset_length);
+        reg_rst_n = 1'b1;
+        #(core_reset_length - port_reset_length);
         capture_start();
         rst_n = 1'b1;
-        reg_rst_n = 1'b1;
         dd_abort = 1'b0;
         host_start_now = 1'b1;
         fork
@@ -1047,6 +1118,103 @@ module sps_tb;
       end
     join
     compare_with_reference("after both resets in mid-traffic");
+
+    // With reg_clk stopped, rst_n alone cannot reach the core. reg_rst_n is
+    // asserted for its minimum length before rst_n rises, and the clock runs
+    // again only after both have risen.
+    stage("core reset with reg_clk stopped in mid-traffic");
+    host_write(THRESH, 32'h0000_005A);
+    cand_mode = 2;
+    rows_mark = rows_taken;
+    fork
+      traffic_cut();
+      begin
+        while (!(rows_taken >= rows_mark + 2 && row_beats >= 100))
+          @(posedge clk);
+        cand_mode = 1;
+        @(negedge reg_clk);
+        reg_clock_on = 1'b0;
+        #1.7;
+        rst_n = 1'b0;
+        dd_abort = 1'b1;
+        offer_reference_header();
+        #(core_reset_length - port_reset_length);
+        reg_rst_n = 1'b0;
+        #(port_reset_length);
+        capture_start();
+        rst_n = 1'b1;
+        reg_rst_n = 1'b1;
+        dd_abort = 1'b0;
+        fork
+          begin
+            #(2.0 * reg_period);
+            reg_clock_on = 1'b1;
+            host_start_now = 1'b1;
+            host_expect(THRESH, reset_value(THRESH), "first request after a core reset with reg_clk stopped");
+          end
+          traffic_reference();
+        join
+      end
+    join
+    compare_with_reference("after a core reset with reg_clk stopped");
+
+    resets_in_drain();
+  endtask
+
+  // RESETS TEST, OUTPUT DRAIN
+  // The reference records wait in the output FIFO until cand_ready rises, and
+  // the core reset lands in each of the eight cycles after that, so also while
+  // a FIFO read is in flight. reg_rst_n is asserted first, so that the core
+  // reset takes effect as rst_n falls.
+  task automatic resets_in_drain;
+    int kept;
+    string sent;
+
+    stage("core reset in each cycle of an output drain");
+    sent = "";
+    @(negedge clk);
+    rst_n = 1'b0;
+    reg_rst_n = 1'b0;
+    #(core_reset_length);
+    rst_n = 1'b1;
+    reg_rst_n = 1'b1;
+
+    for (int offset = 0; offset < 8; offset++) begin
+      cand_mode = 2;
+      capture_start();
+      for (int dm = 0; dm < 5; dm++)
+        send_row(9, dm, 0);
+      host_write(CMD, 32'h1);
+      wait_idle_poll();
+
+      @(posedge clk);
+      #1.3;
+      reg_rst_n = 1'b0;
+      cand_mode = 0;
+      @(negedge clk);
+      repeat (offset + 1) @(posedge clk);
+      #(clk_period / 4.0);
+      rst_n = 1'b0;
+      kept = captured_count;
+      #(port_reset_length);
+      reg_rst_n = 1'b1;
+      #(core_reset_length - port_reset_length);
+      rst_n = 1'b1;
+      repeat (64) @(posedge clk);
+      capture_on = 1'b0;
+      sent = $sformatf("%s %0d", sent, kept);
+
+      if (kept == 0 || kept >= reference_count)
+        `BENCH_ERROR(("drain cut after %0d cycles: %0d of %0d records were sent before the reset, so it did not land in the drain",
+                      offset + 1, kept, reference_count))
+      if (captured_count != kept)
+        `BENCH_ERROR(("drain cut after %0d cycles: %0d records arrived after the core reset", offset + 1, captured_count - kept))
+      for (int i = 0; i < captured_count && i < reference_count && i < 1024; i++)
+        if (captured[i] !== reference[i])
+          `BENCH_ERROR(("drain cut after %0d cycles: record %0d is %h, the reference run gave %h",
+                        offset + 1, i, captured[i], reference[i]))
+    end
+    $display("records sent before the reset, cycles 1 to 8 of the drain:%s", sent);
   endtask
 
   // RESETS TEST, REGISTER TRANSFERS
@@ -1076,10 +1244,19 @@ module sps_tb;
     host_expect(STAT_SEL, expected_register[STAT_SEL], where);
   endtask
 
-  // One transfer to INIT_M with a reset asserted at offset cycles of clk
-  // after the request rises (before it, for a negative offset).
-  task automatic cut_transfer(input logic core, input logic write, input int offset);
-    string where;
+  logic hold_request = 1'b0;         // the host keeps reg_req high through reg_rst_n
+  int acked_before = 0;              // outcomes of transfers cut by rst_n
+  int acked_during = 0;
+  int acked_after = 0;
+
+  // Phases of the rst_n fall within a reg_clk cycle, in ns after its rising
+  // edge. The ends lie 50 ps from an edge.
+  real phases [0:7] = '{0.05, 2.5, 5.0, 9.95, 10.05, 15.0, 17.5, 19.95};
+
+  // One transfer to INIT_M with a reset asserted reset_delay after a falling
+  // edge of reg_clk. The request rises two reg_clk periods after that edge,
+  // so the front end first samples it 2.5 periods after it.
+  task automatic cut_transfer(input logic core, input logic write, input real reset_delay, input string where);
     logic [31:0] old_value;
     logic [31:0] rdata;
     logic [31:0] value;
@@ -1088,8 +1265,7 @@ module sps_tb;
     real release_time;
     real acked_at;
 
-    where = $sformatf("%s cut by %s at offset %0d", write ? "write" : "read", core ? "rst_n" : "reg_rst_n", offset);
-    host_follows_reg_reset = core || (offset % 2 == 0);
+    host_follows_reg_reset = core || !hold_request;
 
     // old value
     if (core && write)
@@ -1104,23 +1280,22 @@ module sps_tb;
     release_time = 0.0;
     fork
       begin
-        if (offset < 0)
-          #((-offset) * clk_period);
-        else
-          host_start_now = 1'b1;
+        #(2.0 * reg_period);
+        host_start_now = 1'b1;
         host_access(write, INIT_M, NEW_M, rdata, acked);
         acked_at = ack_time;
       end
       begin
-        if (offset > 0)
-          #(offset * clk_period);
-        #1.3;
+        #(reset_delay);
         assert_time = $realtime;
-        if (core)
+        if (core) begin
           rst_n = 1'b0;
-        else
+          #(core_reset_length);
+        end
+        else begin
           reg_rst_n = 1'b0;
-        #(reset_length);
+          #(port_reset_length);
+        end
         release_time = $realtime;
         rst_n = 1'b1;
         reg_rst_n = 1'b1;
@@ -1129,18 +1304,25 @@ module sps_tb;
     host_follows_reg_reset = 1'b1;
 
     host_read(INIT_M, value);
-    if (acked && acked_at > assert_time && acked_at < release_time)
-      `BENCH_ERROR(("%s: host saw reg_ack during the reset", where))
     if (core) begin
+      // An acknowledge while rst_n is low reports an access made before the
+      // core reset, which the reset then erases. A request still open when
+      // the port closed is made again after the reset.
       for (int address = 0; address < 64; address++)
         expected_register[address] = reset_value(address[5:0]);
+      if (acked && acked_at < assert_time)
+        acked_before++;
+      else if (acked && acked_at < release_time)
+        acked_during++;
+      else if (acked)
+        acked_after++;
       if (!acked)
         `BENCH_ERROR(("%s: a request held through a core reset was never acknowledged", where))
-      else if (acked_at < assert_time) begin
+      else if (acked_at < release_time) begin
         if (value !== 32'h0)
-          `BENCH_ERROR(("%s: INIT_M reads %h, expected the reset value 0 because the reset came after the acknowledge", where, value))
+          `BENCH_ERROR(("%s: INIT_M reads %h, expected the reset value 0 because the access was acknowledged before the reset ended", where, value))
         if (!write && rdata !== old_value)
-          `BENCH_ERROR(("%s: read returned %h, expected %h", where, rdata, old_value))
+          `BENCH_ERROR(("%s: read acknowledged before the reset ended returned %h, expected the value from before it, %h", where, rdata, old_value))
       end
       else begin
         if (write && value !== NEW_M)
@@ -1152,6 +1334,8 @@ module sps_tb;
       end
     end
     else begin
+      if (acked && acked_at > assert_time && acked_at < release_time)
+        `BENCH_ERROR(("%s: host saw reg_ack during the register port reset", where))
       if (write && acked && value !== NEW_M)
         `BENCH_ERROR(("%s: INIT_M reads %h after an acknowledged write of %h", where, value, NEW_M))
       if (write && !acked && value !== OLD_M && value !== NEW_M)
@@ -1169,6 +1353,7 @@ module sps_tb;
   task automatic resets_in_transfers;
     real start;
     int cycles;
+    int edges;
 
     stage("register transfers cut by either reset");
     for (int address = 0; address < 64; address++)
@@ -1179,15 +1364,39 @@ module sps_tb;
     host_start_now = 1'b1;
     host_write(INIT_M, OLD_M);
     cycles = $rtoi(($realtime - start) / clk_period) + 3;
-    $display("a write takes %0.1f ns, offsets -3 to %0d clk cycles", $realtime - start, cycles - 1);
+    edges = $rtoi(($realtime - start) / reg_period) + 1;
+    $display("a write takes %0.1f ns, offsets -3 to %0d clk cycles and -1 to %0d reg_clk cycles",
+             $realtime - start, cycles - 1, edges);
 
-    for (int write = 1; write >= 0; write--)
-      for (int offset = -3; offset < cycles; offset++)
-        cut_transfer(1'b0, write[0], offset);
+    // Each reset at every clk cycle from 3 before the request to 3 after the
+    // acknowledge has fallen. At odd offsets the host holds its request
+    // through reg_rst_n.
+    for (int core = 0; core < 2; core++)
+      for (int write = 1; write >= 0; write--)
+        for (int offset = -3; offset < cycles; offset++) begin
+          hold_request = (offset % 2 != 0);
+          cut_transfer(core[0], write[0], 2.0 * reg_period + offset * clk_period + 1.3,
+                       $sformatf("%s cut by %s at clk offset %0d", write != 0 ? "write" : "read",
+                                 core != 0 ? "rst_n" : "reg_rst_n", offset));
+        end
+    hold_request = 1'b0;
 
+    // rst_n falling in each reg_clk cycle of a transfer, from the cycle before
+    // the request is first sampled, at phases across the cycle. Every outcome
+    // must occur: acknowledged before rst_n falls, while it is low, and after.
+    acked_before = 0;
+    acked_during = 0;
+    acked_after = 0;
     for (int write = 1; write >= 0; write--)
-      for (int offset = -3; offset < cycles; offset++)
-        cut_transfer(1'b1, write[0], offset);
+      for (int cycle = -1; cycle <= edges; cycle++)
+        for (int phase = 0; phase < 8; phase++)
+          cut_transfer(1'b1, write[0], 2.5 * reg_period + cycle * reg_period + phases[phase],
+                       $sformatf("%s cut by rst_n in reg_clk cycle %0d at %0.2f ns", write != 0 ? "write" : "read",
+                                 cycle, phases[phase]));
+    $display("rst_n across a transfer: acknowledged %0d times before the fall, %0d while low, %0d after the rise",
+             acked_before, acked_during, acked_after);
+    if (acked_before == 0 || acked_during == 0 || acked_after == 0)
+      `BENCH_ERROR(("the rst_n sweep did not reach every outcome"))
   endtask
 
   task automatic test_resets;
@@ -1195,6 +1404,35 @@ module sps_tb;
       resets_in_traffic();
     if (part == "all" || part == "transfers")
       resets_in_transfers();
+  endtask
+
+  // A comma-separated list of cases runs them in turn, each after both
+  // resets, as if in a run of its own.
+  task automatic run_case_list;
+    string name;
+    int start;
+    int count;
+    start = 0;
+    count = 0;
+    for (int i = 0; i <= case_name.len(); i++)
+      if (i == case_name.len() || case_name[i] == ",") begin
+        name = case_name.substr(start, i - 1);
+        start = i + 1;
+        count++;
+        if (count > 1) begin
+          @(negedge clk);
+          cand_mode = 0;
+          rst_n = 1'b0;
+          reg_rst_n = 1'b0;
+          #(core_reset_length);
+          rst_n = 1'b1;
+          reg_rst_n = 1'b1;
+        end
+        if (name.len() == 0)
+          `BENCH_ERROR(("empty name in the case list %s", case_name))
+        else
+          run_case(name);
+      end
   endtask
 
   // RUN CONTROL
@@ -1243,11 +1481,12 @@ module sps_tb;
     cand_random = next_random(cand_random | 32'h1);
 
     // FIRST RESET
-    // Both resets start asserted and are held for their minimum length, so
-    // every run also covers that length from whatever state the design starts.
+    // Both resets start asserted together and are held for the core reset's
+    // minimum length, as at power-on, so every run also covers that length
+    // from whatever state the design starts.
     rst_n = 1'b0;
     reg_rst_n = 1'b0;
-    #(reset_length);
+    #(core_reset_length);
     rst_n = 1'b1;
     reg_rst_n = 1'b1;
 
@@ -1258,7 +1497,7 @@ module sps_tb;
     else if (test_name != "")
       `BENCH_ERROR(("unknown test %s", test_name))
     else if (case_name != "")
-      run_case();
+      run_case_list();
     else
       `BENCH_ERROR(("give +test=NAME or +case=NAME"))
 

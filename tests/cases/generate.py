@@ -151,19 +151,33 @@ def workload(width_count):
     # beam, DM trial, start, length, amplitude
     bursts = [(2, 2, 1100, 30, 30), (2, 9, 300, 12, 50), (3, 6, 1600, 40, 25), (3, 14, 700, 8, 80)]
     dense = (3, 8, 1200, 140, 300)
+    # Interference over every width for 250 samples, inserted after trial 7 of beam 2, and a
+    # row flagged at every sample and width as the last trial of beam 3. Both pass 512 hits.
+    interference = (2, 7, 900, 250, 300)
+    flagged = (3, 15, 10000)
     beams = (2, 3)
+    extra = random.Random(20250102)
     row_counts = []
     for beam in beams:
-        for dm in range(16):
+        rows = []
+        for trial in range(16):
             samples = noisy(rng)
             for pulse_beam, best, arrival, width, fluence in pulses:
-                offset = dm - best
+                offset = trial - best
                 smear = width + 3 * abs(offset)
                 if pulse_beam == beam and abs(offset) <= 4:
                     add(samples, arrival + 6 * offset, fluence // smear, smear)
-            for burst_beam, burst_dm, start, length, amplitude in bursts + [dense]:
-                if (burst_beam, burst_dm) == (beam, dm):
+            for burst_beam, burst_trial, start, length, amplitude in bursts + [dense]:
+                if (burst_beam, burst_trial) == (beam, trial):
                     add(samples, start, amplitude, length)
+            rows.append(samples)
+            if (beam, trial) == interference[:2]:
+                samples = noisy(extra)
+                add(samples, *interference[2:])
+                rows.append(samples)
+            if (beam, trial) == flagged[:2]:
+                rows.append([sample + flagged[2] for sample in noisy(extra)])
+        for dm, samples in enumerate(rows):
             row_counts.append(case.row(beam, dm, samples))
 
     case.op("FLUSH")
@@ -171,11 +185,15 @@ def workload(width_count):
     case.stats()
 
     total = sum(row_counts)
-    print("workload  hits per row: mean %.1f  min %d  max %d  dense row %d  rows over 265 hits %d"
-          % (total / len(row_counts), min(row_counts), max(row_counts),
-             row_counts[beams.index(dense[0]) * 16 + dense[1]], sum(count > 265 for count in row_counts)))
+    dense_count = row_counts[17 + dense[1]]
+    interference_count = row_counts[interference[1] + 1]
+    print("workload  hits per row: mean %.1f  min %d  max %d  dense row %d  interference row %d  flagged row %d"
+          % (total / len(row_counts), min(row_counts), max(row_counts), dense_count, interference_count,
+             row_counts[-1]))
     expect(total >= 64 * len(row_counts), "workload averages under 64 hits per row")
-    expect(max(row_counts) >= 512, "workload has no dense row")
+    expect(dense_count >= 512, "workload has no dense row")
+    expect(interference_count >= 1000, "the interference row gives only %d hits" % interference_count)
+    expect(row_counts[-1] == 2048 * width_count, "the flagged row is not flagged everywhere")
     return case
 
 
@@ -216,7 +234,8 @@ def find_patterns(trace, first_row):
 
 def directed(width_count):
     case = Case("directed", ["design review cases DR1 to DR5, DR8 and DR11, beam restore, short rows,",
-                             "beats outside a row, setting writes during rows, full-scale samples"], width_count)
+                             "beats outside a row, setting writes during rows, full-scale samples,",
+                             "flushes in mid-row and with no row open"], width_count)
     case.read(sps.ID)
     case.settings(link_value=link(15, 1, 1), **QUIET)
     case.read(sps.LINK)
@@ -322,9 +341,86 @@ def directed(width_count):
     expect(any(entry[3] == len(case.model.widths) - 1 for entry in case.model.trace if entry[1] == 0 and entry[0] == case.model.count[sps.ROWS] - 1),
            "DR2 pulse not found at the widest width")
 
+    # Flush in mid-row
+    # The flush is written while beat 70 (time 496) waits. It must act after the row, so
+    # the hits at 10 and 1000 close as two records, and no label of the row may reach the
+    # hits of the next row at the same times.
+    case.settings(link_value=link(4, 1, 2), **QUIET)
+    first = len(case.model.records)
+    case.row(20, 100, lone_row([10, 1000]), during={70: [("FLUSH",)]})
+    case.row(20, 101, lone_row([10, 1001]))
+    case.wait()
+    case.read(sps.LABELS)
+    flushed = [(r["cause"], r["dm_first"], r["dm_last"], r["time_first"]) for r in case.records_since(first)]
+    expect(flushed == [(3, 100, 100, 10), (3, 100, 100, 1000)], "mid-row flush records %s" % flushed)
+
+    # Flush with no row open
+    # Clusters of two ages are open when the flush is written. It must close all of them at
+    # once, so WAIT_IDLE sees every record without another header.
+    case.row(20, 102, lone_row([300, 1500]))
+    case.wait()
+    first = len(case.model.records)
+    case.flush()
+    idle = [(r["cause"], r["dm_first"], r["dm_last"], r["time_first"]) for r in case.records_since(first)]
+    expect(idle == [(3, 101, 101, 10), (3, 101, 101, 1001), (3, 102, 102, 300), (3, 102, 102, 1500)],
+           "idle flush records %s" % idle)
+
+    # The same with the flush written right after the last beat, while the row's hits are
+    # still in the pipeline.
+    case.row(20, 103, lone_row([10, 1000]))
+    case.op("FLUSH")
+    case.wait()
+    case.row(20, 104, lone_row([10, 1000]))
+    case.wait()
+    first = len(case.model.records)
+    case.flush()
+    after = [(r["cause"], r["dm_first"], r["dm_last"]) for r in case.records_since(first)]
+    expect(after == [(3, 104, 104)] * 2, "flush after the last beat let row 103 reach row 104: %s" % after)
+
+    # DR4 stored run inserted in the cycle of its label's merge
+    for beam, link_time in ((21, 2), (22, 4)):
+        merge_rename_rows(case, beam, link_time)
+
     case.op("FLUSH")
     case.read_all()
     return case
+
+
+def merge_rename_rows(case, beam, link_time):
+    # Width 0 only, LINK_DM 1. Rows D-2 and D-1 hold cluster X at the old time and
+    # cluster H in row D-1 at two runs, near and waiting, which the bridge hit of row
+    # D-2 joins into one cluster. X comes first, so it has the lower label. In row D the
+    # joining hit joins X, and the merging hit, next in the pipeline, merges H into X.
+    # Row D-1 has three runs of one width for the window's two places, so the waiting run
+    # enters only once the old run is out of reach. That happens as the merging hit
+    # becomes the earliest hit in flight, in the cycle of its merge, so the waiting run
+    # enters carrying H and must be renamed on the way in. A last hit next to the waiting
+    # run must then join X.
+    case.write(sps.LINK, link(link_time, 0, 1))
+    rows = [[], [], []]
+    count = 0
+    old = 60
+    for shift in range(link_time):
+        for gap in range(1, link_time + 1):
+            joining = old + 1
+            merging = old + link_time + 1
+            near = merging + 1 + shift
+            waiting = near + link_time + gap
+            bridge = near + link_time
+            rows[0] += [old, bridge]
+            rows[1] += [old, near, waiting]
+            rows[2] += [joining, merging, waiting + 1]
+            count += 1
+            old += 48
+    first = len(case.model.records)
+    trace = len(case.model.trace)
+    for dm, times in enumerate(rows):
+        case.row(beam, 10 + dm, lone_row(times))
+    case.flush()
+    records = case.records_since(first)
+    merges = sum(entry[5] == "merge" for entry in case.model.trace[trace:])
+    expect(len(records) == count == merges and all(r["hits"] == 8 for r in records),
+           "DR4 rows give %d records and %d merges for %d groups" % (len(records), merges, count))
 
 
 # LIMITS
@@ -386,6 +482,36 @@ def limits(width_count):
     merges = sum(entry[5] == "merge" for entry in case.model.trace if entry[0] > merges)
     expect(merges >= 150, "too few merges: %d" % merges)
 
+    # Interference past 512 hits
+    # Every width flags for 250 samples, about 1,000 hits in one cluster, then every sample
+    # and width of a row flags. A lone hit next to a hit among the first 512 must join its
+    # cluster, and one next to a later hit must start a new one.
+    case.write(sps.LINK, link(4, 1, 2))
+    samples = quiet()
+    add(samples, 600, 3000, 250)
+    interference = case.row(4, 0, samples)
+    case.row(4, 1, lone_row([650, 800]))
+    case.wait()
+    for address in (sps.HITS, sps.UNSTORED, sps.DROPPED, sps.RECORDS, sps.LABELS):
+        case.read(address)
+    flagged = case.row(4, 2, quiet(4000))
+    case.row(4, 3, lone_row([50, 1500]))
+    case.wait()
+    for address in (sps.HITS, sps.UNSTORED, sps.DROPPED, sps.RECORDS, sps.LABELS):
+        case.read(address)
+    case.flush()
+    expect(interference >= 1000 and flagged == 2048 * width_count, "interference rows give %d and %d hits"
+           % (interference, flagged))
+
+    # The same interference with every hit its own cluster, so labels run out within the
+    # first 512 hits.
+    case.write(sps.LINK, link(0, 0, 1))
+    case.row(5, 0, samples)
+    case.wait()
+    for address in (sps.HITS, sps.UNSTORED, sps.DROPPED, sps.RECORDS, sps.LABELS):
+        case.read(address)
+    case.flush()
+
     case.op("FLUSH")
     case.read_all()
     return case
@@ -427,12 +553,17 @@ def resets(width_count):
     case.read(sps.ROWS)
 
     # Core reset at every cycle of a drain
-    samples = quiet(0)
+    # A spike of 800 counts flags every width but the widest, so the 19 spikes stay
+    # within the 512 hits that the clusterer takes in a row.
+    samples = quiet()
     for time in range(100, 2000, 100):
-        spike(samples, time)
+        spike(samples, time, 800)
     for offset in range(8):
+        case.settings(**QUIET)
+        first = len(case.model.records)
         case.row(1, 0, samples)
         case.op("FLUSH")
+        expect(len(case.model.records) - first == 19, "the drain has %d records" % (len(case.model.records) - first))
         case.op("IDLE", 4 + offset)
         case.op("CORE_RESET")
 
@@ -512,7 +643,60 @@ def sweeps(width_count):
     return case
 
 
-CASES = (workload, directed, limits, resets, sweeps)
+# OUTPUT
+
+def output(width_count):
+    case = Case("output", ["a long backlog of records under cand_ready that alternates every cycle,",
+                           "changes at random and stays low for long stretches"], width_count)
+    case.settings(link_value=link(0, 0, 1), **QUIET)
+
+    # Each row closes 120 single-hit clusters at the header after next, faster than the
+    # output can send them under the mixed cand_ready, so records queue in the FIFO.
+    case.op("CAND", 3)
+    for dm in range(16):
+        case.row(60, dm, lone_row(range(100 + 4 * (dm % 2), 1060, 8)))
+    case.op("FLUSH")
+    case.read_all()
+    expect(len(case.model.records) == 16 * 120 and case.model.count[sps.DROPPED] == 0,
+           "output case gives %d records" % len(case.model.records))
+    return case
+
+
+# DRIFT
+
+def drift(width_count):
+    case = Case("drift", ["one cluster that takes a new label and merges it in each of 300 trials,",
+                          "with isolated hits where the old rule had run out of labels"], width_count)
+    case.settings(link_value=link(2, 0, 1), **QUIET)
+
+    # Trial n has hits at a and a + 2 with a = 1990 - 3n. The hit at a - 3 of the next trial
+    # is three samples from the stored run, so it takes a new label, and the one at a - 1
+    # merges the two. Keeping every merged label until the root closes would use up all 256
+    # labels by trial 256.
+    trials = 300
+    isolated = {250: [200], 254: [400], 255: [600], 256: [150, 500], 257: [350], 258: [250], 280: [300], 299: [450]}
+    for dm in range(trials):
+        time = 1990 - 3 * dm
+        case.row(7, dm, lone_row([time, time + 2] + isolated.get(dm, [])))
+        if dm % 50 == 49 or dm in isolated:
+            case.wait()
+            case.read(sps.LABELS)
+            case.read(sps.DROPPED)
+    case.op("FLUSH")
+    case.read_all()
+
+    records = case.records_since(0)
+    chain = [r for r in records if r["time_last"] == 1992]
+    merges = sum(entry[5] == "merge" for entry in case.model.trace)
+    expect(len(chain) == 1 and chain[0]["hits"] == 2 * trials and chain[0]["dm_last"] == trials - 1,
+           "the drift did not stay one cluster: %s" % chain)
+    expect(merges == trials - 1, "the drift merged %d labels" % merges)
+    expect(case.model.count[sps.DROPPED] == 0 and len(records) == 1 + sum(map(len, isolated.values())),
+           "%d hits dropped and %d records" % (case.model.count[sps.DROPPED], len(records)))
+    return case
+
+
+CASES = (workload, directed, limits, resets, sweeps, output, drift)
 
 
 def main():
