@@ -51,3 +51,15 @@ SRAM_MODELS = $(SRAM_MODEL_DIR)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
 	$(SRAM_MODEL_DIR)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
 	$(foreach m,$(MACROS),$(SRAM_MODEL_DIR)/$(m).v)
 FOURSTATE_CMD = poppy sim -DFUNCTIONAL --top sps_known_tb $(SRAM_MODELS) tb/models/sg13g2_slgcp_1.v
+
+# HOOKS
+# Steps that use the router's own commands, sourced by the flow's stage scripts.
+ROUTE_REPAIR_HOOK = tools/hooks/route_repair.tcl
+
+# SCAN SHIFT SIMULATION
+# The netlist runs on the kit's cell models with their specify blocks left out, and on the
+# SRAM models of FOURSTATE_CMD. The kit's clock gate model works here, so the bench's own
+# model is not added, which would define the cell twice.
+STDCELL_MODEL_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+SCAN_SIM_CMD = poppy sim -nospecify -DFUNCTIONAL --threads 1 --build-threads 1 --top sps_scan_tb \
+	$(STDCELL_MODEL_DIR)/sg13g2_stdcell.v $(STDCELL_MODEL_DIR)/sg13g2_udp.v $(SRAM_MODELS)
