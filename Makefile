@@ -49,20 +49,33 @@ FIFO_CHANNEL := 110
 EAST_CORRIDOR := 120
 CLUSTER_STRIP := 500
 CHANNEL_MOUTH := 60
-CHANNEL_DENSITY := 40
-PLACE_DENSITY := 0.70
+PLACE_DENSITY := 0.65
+CAPTURE_BAND := 30
+FANOUT_TREE_BUFFER := sg13g2_buf_8
 SETUP_MARGIN := 0.0
 
 # CLOCK TREE AND ROUTING SETTINGS
 CTS_CLUSTER_SIZE := 8
 CLOCK_SKEW_LIMIT := 0.15
-HOLD_MARGIN := 0.1
+CTS_SETUP_MARGIN := 0.2
+DESIGN_MARGIN := 20
+SRAM_PIN_BUFFER := sg13g2_buf_4
+SRAM_PIN_OFFSET := 15
+HOLD_MARGIN := 0.15
 ROUTE_ITERATIONS := 64
+GROUTE_SETUP_MARGIN := 0.0
+
+# FINAL REPAIR SETTINGS
+# The repair extracts nominal wires, while the slow corner's capacitance is 12% higher, so
+# setup is repaired to a margin.
+FINAL_SETUP_MARGIN := 0.5
+FINAL_HOLD_MARGIN := 0.1
 
 export WIDTH_COUNT DESIGN_NAME DESIGN_TOP BUILD_DIR RTL_LIST SDC_FILE THREADS SDC_HELPER_DIR SYNTH_EFFORT
 export TECH_LEF CELL_LEF MACRO_LEFS SLOW_LIBS FAST_LIBS RC_FILE RCX_RULES DONT_USE_CELLS PNR_DONT_USE
-export CORE_UTILIZATION CELL_AREA_GROWTH ASPECT_RATIO CORE_MARGIN MACRO_HALO MACRO_CHANNEL FIFO_CHANNEL EAST_CORRIDOR CLUSTER_STRIP CHANNEL_MOUTH CHANNEL_DENSITY PLACE_DENSITY SETUP_MARGIN
-export CTS_CLUSTER_SIZE CLOCK_SKEW_LIMIT HOLD_MARGIN CTS_TOOL_ARGS ROUTE_ITERATIONS
+export CORE_UTILIZATION CELL_AREA_GROWTH ASPECT_RATIO CORE_MARGIN MACRO_HALO MACRO_CHANNEL FIFO_CHANNEL EAST_CORRIDOR CLUSTER_STRIP CHANNEL_MOUTH PLACE_DENSITY CAPTURE_BAND FANOUT_TREE_BUFFER SETUP_MARGIN
+export CTS_CLUSTER_SIZE CLOCK_SKEW_LIMIT DESIGN_MARGIN CTS_SETUP_MARGIN SRAM_PIN_BUFFER SRAM_PIN_OFFSET HOLD_MARGIN CTS_TOOL_ARGS ROUTE_ITERATIONS
+export GROUTE_SETUP_MARGIN FINAL_SETUP_MARGIN FINAL_HOLD_MARGIN ROUTE_REPAIR_HOOK
 export SYNTH_NETLIST := $(BUILD_DIR)/1_synth.v
 export SYNTH_STAT := $(BUILD_DIR)/1_synth.stat
 export SYNTH_STAGES := $(BUILD_DIR)/1_synth_stages
@@ -80,11 +93,17 @@ export ROUTE_GUIDES := $(BUILD_DIR)/6_route.guide
 export ROUTE_DB := $(BUILD_DIR)/6_route.odb
 export ROUTE_DEF := $(BUILD_DIR)/6_route.def
 export ROUTE_SPEF := $(BUILD_DIR)/6_route.spef
+export FINAL_DB := $(BUILD_DIR)/7_final.odb
+export FINAL_DEF := $(BUILD_DIR)/7_final.def
+export FINAL_NETLIST := $(BUILD_DIR)/7_final.v
+export FINAL_SPEF := $(BUILD_DIR)/7_final.spef
+FINAL_GDS := $(BUILD_DIR)/7_final.gds
 export REPORT_DIR := $(BUILD_DIR)/reports
 EQUIV_DIR := $(BUILD_DIR)/equiv
 PLACE_FIGURES := $(foreach mode,func shift,$(REPORT_DIR)/3_place_$(mode).figures)
 CTS_FIGURES := $(foreach mode,func shift,$(REPORT_DIR)/5_cts_$(mode).figures)
 ROUTE_FIGURES := $(foreach mode,func shift,$(REPORT_DIR)/6_route_$(mode).figures)
+FINAL_FIGURES := $(foreach mode,func shift,$(REPORT_DIR)/7_final_$(mode).figures)
 
 # CONTENT STAMPS
 # Each stage depends on a stamp that holds the checksums of its inputs and settings. The stamp
@@ -92,18 +111,20 @@ ROUTE_FIGURES := $(foreach mode,func shift,$(REPORT_DIR)/6_route_$(mode).figures
 STAMP_DIR := $(BUILD_DIR)/stamps
 RTL_FILES = $(shell sed -e 's|//.*||' -e 's|#.*||' -e '/^+/d' $(RTL_LIST) 2>/dev/null)
 
-SYNTH_INPUTS = $(RTL_LIST) $(RTL_FILES) $(SDC_FILE) tools/synth.tcl tools/tools.mk $(SLOW_LIBS) $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)
-SYNTH_VALUES = $(WIDTH_COUNT) $(DESIGN_TOP) $(DONT_USE_CELLS) $(SYNTH_EFFORT) $(THREADS)
-FLOORPLAN_INPUTS = $(SYNTH_NETLIST) $(SDC_FILE) flow/setup.tcl flow/floorplan.tcl flow/scan.tcl flow/pdn.tcl tools/tools.mk $(SLOW_LIBS) $(FAST_LIBS) $(MACRO_LEFS) $(RC_FILE)
-FLOORPLAN_VALUES = $(PNR_DONT_USE) $(CORE_UTILIZATION) $(CELL_AREA_GROWTH) $(ASPECT_RATIO) $(CORE_MARGIN) $(MACRO_HALO) $(MACRO_CHANNEL) $(FIFO_CHANNEL) $(EAST_CORRIDOR) $(CLUSTER_STRIP) $(CHANNEL_MOUTH) $(CHANNEL_DENSITY)
-PLACE_INPUTS = $(FLOORPLAN_DB) $(SDC_FILE) flow/setup.tcl flow/place.tcl flow/stitch.tcl tools/tools.mk
-PLACE_VALUES = $(PNR_DONT_USE) $(PLACE_DENSITY) $(SETUP_MARGIN)
-GROUTE_INPUTS = $(PLACE_DB) $(SDC_FILE) flow/setup.tcl flow/groute.tcl tools/tools.mk
-GROUTE_VALUES = $(PNR_DONT_USE)
-CTS_INPUTS = $(PLACE_DB) $(SDC_FILE) flow/setup.tcl flow/cts.tcl tools/tools.mk
-CTS_VALUES = $(PNR_DONT_USE) $(CTS_CLUSTER_SIZE) $(CLOCK_SKEW_LIMIT) $(SETUP_MARGIN) $(HOLD_MARGIN)
-ROUTE_INPUTS = $(CTS_DB) $(SDC_FILE) flow/setup.tcl flow/route.tcl tools/tools.mk $(RCX_RULES)
-ROUTE_VALUES = $(PNR_DONT_USE) $(ROUTE_ITERATIONS)
+SYNTH_INPUTS = $(RTL_LIST) $(RTL_FILES) $(SDC_FILE) tools/synth.tcl $(SLOW_LIBS) $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)
+SYNTH_VALUES = $(SYNTH_CMD) $(WIDTH_COUNT) $(DESIGN_TOP) $(DONT_USE_CELLS) $(SYNTH_EFFORT) $(THREADS)
+FLOORPLAN_INPUTS = $(SYNTH_NETLIST) $(SDC_FILE) flow/setup.tcl flow/floorplan.tcl flow/scan.tcl flow/pdn.tcl $(SLOW_LIBS) $(FAST_LIBS) $(MACRO_LEFS) $(RC_FILE)
+FLOORPLAN_VALUES = $(PNR_CMD) $(PNR_DONT_USE) $(CORE_UTILIZATION) $(CELL_AREA_GROWTH) $(ASPECT_RATIO) $(CORE_MARGIN) $(MACRO_HALO) $(MACRO_CHANNEL) $(FIFO_CHANNEL) $(EAST_CORRIDOR) $(CLUSTER_STRIP) $(CHANNEL_MOUTH)
+PLACE_INPUTS = $(FLOORPLAN_DB) $(SDC_FILE) flow/setup.tcl flow/place.tcl flow/stitch.tcl flow/tie_pins.tcl flow/capture.tcl flow/fanout_tree.tcl
+PLACE_VALUES = $(PNR_CMD) $(PNR_DONT_USE) $(PLACE_DENSITY) $(CAPTURE_BAND) $(FANOUT_TREE_BUFFER) $(SETUP_MARGIN)
+GROUTE_INPUTS = $(PLACE_DB) $(SDC_FILE) flow/setup.tcl flow/groute.tcl
+GROUTE_VALUES = $(PNR_CMD) $(PNR_DONT_USE)
+CTS_INPUTS = $(PLACE_DB) $(SDC_FILE) flow/setup.tcl flow/cts.tcl flow/sram_pins.tcl
+CTS_VALUES = $(PNR_CMD) $(CTS_TOOL_ARGS) $(PNR_DONT_USE) $(CTS_CLUSTER_SIZE) $(CLOCK_SKEW_LIMIT) $(DESIGN_MARGIN) $(CTS_SETUP_MARGIN) $(SRAM_PIN_BUFFER) $(SRAM_PIN_OFFSET) $(HOLD_MARGIN)
+ROUTE_INPUTS = $(CTS_DB) $(SDC_FILE) flow/setup.tcl flow/route.tcl $(RCX_RULES)
+ROUTE_VALUES = $(PNR_CMD) $(PNR_DONT_USE) $(ROUTE_ITERATIONS) $(DESIGN_MARGIN) $(GROUTE_SETUP_MARGIN) $(HOLD_MARGIN)
+FINAL_INPUTS = $(ROUTE_DB) $(SDC_FILE) flow/setup.tcl flow/final.tcl $(ROUTE_REPAIR_HOOK) $(RCX_RULES)
+FINAL_VALUES = $(PNR_CMD) $(PNR_DONT_USE) $(ROUTE_ITERATIONS) $(DESIGN_MARGIN) $(FINAL_SETUP_MARGIN) $(FINAL_HOLD_MARGIN)
 
 define write_stamp
 	@mkdir -p $(STAMP_DIR)
@@ -114,7 +135,7 @@ endef
 MAKEFLAGS += --no-builtin-rules
 .SUFFIXES:
 
-.PHONY: all synth floorplan place groute cts route pictures equiv early check-layout check-layout-selftest flow-check clean versions FORCE
+.PHONY: all synth floorplan place groute cts route final gds pictures equiv early check-layout check-layout-selftest flow-check clean versions FORCE
 all: place
 
 synth: $(SYNTH_NETLIST)
@@ -123,6 +144,8 @@ place: $(PLACE_DB) $(PLACE_FIGURES)
 groute: $(GROUTE_DB) $(REPORT_DIR)/4_groute_congestion.png
 cts: $(CTS_DB) $(CTS_FIGURES)
 route: $(ROUTE_DB) $(ROUTE_FIGURES)
+final: $(FINAL_DB) $(FINAL_FIGURES)
+gds: $(FINAL_GDS)
 
 $(STAMP_DIR)/synth.md5: FORCE
 	$(call write_stamp,$(SYNTH_INPUTS),$(SYNTH_VALUES))
@@ -136,6 +159,8 @@ $(STAMP_DIR)/cts.md5: $(PLACE_DB) FORCE
 	$(call write_stamp,$(CTS_INPUTS),$(CTS_VALUES))
 $(STAMP_DIR)/route.md5: $(CTS_DB) FORCE
 	$(call write_stamp,$(ROUTE_INPUTS),$(ROUTE_VALUES))
+$(STAMP_DIR)/final.md5: $(ROUTE_DB) FORCE
+	$(call write_stamp,$(FINAL_INPUTS),$(FINAL_VALUES))
 
 $(SYNTH_NETLIST): $(STAMP_DIR)/synth.md5
 	@mkdir -p $(BUILD_DIR) $(REPORT_DIR)
@@ -168,6 +193,26 @@ $(ROUTE_DB): $(STAMP_DIR)/route.md5
 	if [ $$status -ne 0 ]; then tail -30 $(BUILD_DIR)/6_route.log; exit 1; fi
 	@grep -h '^ROUTE' $(BUILD_DIR)/6_route.log || true
 
+$(FINAL_DB): $(STAMP_DIR)/final.md5
+	$(PNR_CMD) flow/final.tcl > $(BUILD_DIR)/7_final.log 2>&1 || { tail -30 $(BUILD_DIR)/7_final.log; exit 1; }
+	@grep -h '^FINAL' $(BUILD_DIR)/7_final.log
+$(FINAL_NETLIST) $(FINAL_DEF): $(FINAL_DB) ;
+
+# GDS
+# The routed DEF is streamed with the kit's layer map, and the cells and SRAMs take their
+# layouts from the kit's GDS files.
+STDCELL_GDS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds
+MACRO_GDS := $(foreach m,$(MACROS),$(SRAM_DIR)/gds/$(m).gds)
+GDS_MAP := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map
+PYTHON_EXE ?= python3
+
+$(FINAL_GDS): $(FINAL_DB) scripts/merge_gds.py
+	$(PYTHON_EXE) scripts/merge_gds.py --def $(FINAL_DEF) --top $(DESIGN_TOP) --map $(GDS_MAP) \
+		$(foreach lef,$(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS),--lef $(lef)) \
+		$(foreach gds,$(STDCELL_GDS) $(MACRO_GDS),--gds $(gds)) --out $@ > $(BUILD_DIR)/7_gds.log 2>&1 \
+		|| { tail -20 $(BUILD_DIR)/7_gds.log; exit 1; }
+	@grep -h '^GDS' $(BUILD_DIR)/7_gds.log
+
 # PLACEMENT REPORTS
 # Each sign-off mode is timed in a session of its own, from the placed database.
 $(REPORT_DIR)/3_place_%.figures: $(PLACE_DB) $(SDC_FILE) flow/report_place.tcl
@@ -186,6 +231,11 @@ $(REPORT_DIR)/6_route_%.figures: $(ROUTE_DB) $(SDC_FILE) flow/setup.tcl flow/rep
 	SIGNOFF_MODE=$* STAGE=6_route STAGE_DB=$(ROUTE_DB) STAGE_SPEF=$(ROUTE_SPEF) $(PNR_CMD) flow/report_stage.tcl \
 		> $(BUILD_DIR)/6_route_$*.log 2>&1 || { tail -30 $(BUILD_DIR)/6_route_$*.log; exit 1; }
 	@grep -h '^REPORT' $(BUILD_DIR)/6_route_$*.log
+
+$(REPORT_DIR)/7_final_%.figures: $(FINAL_DB) $(SDC_FILE) flow/setup.tcl flow/report_stage.tcl
+	SIGNOFF_MODE=$* STAGE=7_final STAGE_DB=$(FINAL_DB) STAGE_SPEF=$(FINAL_SPEF) $(PNR_CMD) flow/report_stage.tcl \
+		> $(BUILD_DIR)/7_final_$*.log 2>&1 || { tail -30 $(BUILD_DIR)/7_final_$*.log; exit 1; }
+	@grep -h '^REPORT' $(BUILD_DIR)/7_final_$*.log
 
 # PICTURES
 pictures: $(PLACE_DB)
@@ -226,13 +276,60 @@ check-layout-selftest: $(PLACE_FIGURES)
 		fi; \
 	done
 
-flow-check: $(PLACE_FIGURES)
-	python3 scripts/flow_check.py $(PLACE_FIGURES) --pending signoff/pending
+# The routed design's slack in both modes and corners, its unconstrained endpoints and the
+# router's violations, against the open items.
+flow-check: $(FINAL_FIGURES)
+	python3 scripts/flow_check.py $(FINAL_FIGURES) --drc $(REPORT_DIR)/7_final_drc.rpt --pending signoff/pending
 
 # EQUIVALENCE
-# The placed netlist, scan chains included, against the RTL with scan_en held low.
-equiv: $(PLACE_DB)
+# The routed netlist, scan chains included, against the RTL with scan_en held low.
+equiv: $(FINAL_DB)
 	$(EQUIV_STEPS)
+
+# SCAN SHIFT
+# Every chain of the stitched netlist is shifted in the simulator, and each chain's delay from
+# scan_in to scan_out must equal its flop count in the placement log.
+.PHONY: scan-shift scan-shift-selftest
+SCAN_NETLIST ?= $(FINAL_NETLIST)
+SCAN_DIR ?= $(BUILD_DIR)/scan
+SCAN_LENGTHS = $(SCAN_DIR)/chain_lengths.txt
+SCAN_SEED ?= 1
+
+define SCAN_RUN
+$(SCAN_SIM_CMD) $(1) tb/sps_scan_tb.sv +lengths=$(SCAN_LENGTHS) +seed=$(SCAN_SEED) > $(2) 2>&1
+endef
+
+$(SCAN_LENGTHS): $(BUILD_DIR)/3_place.log
+	@mkdir -p $(SCAN_DIR)
+	sed -n 's/^PLACE scan chain \([0-9]*\): \([0-9]*\) flops$$/\1 \2/p' $< > $@
+
+scan-shift: $(SCAN_NETLIST) $(SCAN_LENGTHS) tb/sps_scan_tb.sv
+	@flops=$$(grep -cE '^ *sg13g2_sdf' $(SCAN_NETLIST)); \
+	chained=$$(awk '{ total += $$2 } END { print total + 0 }' $(SCAN_LENGTHS)); \
+	echo "scan flops: $$flops in the netlist, $$chained in chains"; [ "$$flops" -eq "$$chained" ]
+	$(call SCAN_RUN,$(SCAN_NETLIST),$(SCAN_DIR)/scan_shift.log); status=$$?; \
+	grep -h '^chain \|^SCAN ' $(SCAN_DIR)/scan_shift.log || tail -20 $(SCAN_DIR)/scan_shift.log; \
+	[ $$status -eq 0 ] && grep -qx 'SCAN PASS' $(SCAN_DIR)/scan_shift.log && ! grep -q '^SCAN FAIL' $(SCAN_DIR)/scan_shift.log
+
+# One flop in a copy of the netlist takes the scan input of the flop ahead of it, which drops
+# that flop from its chain. Exactly one chain must then fail, and the other sixteen pass.
+scan-shift-selftest: $(SCAN_NETLIST) $(SCAN_LENGTHS) tb/sps_scan_tb.sv
+	python3 -c "import re, sys; text = open(sys.argv[1]).read(); flops = list(re.finditer(r'^[ \t]*sg13g2_sdf\w*\s+(\S+)\s*\((.*?)\);', text, re.M | re.S)); pin = lambda flop, name: re.search(r'\.' + name + r'\((.*?)\)', flop.group(2), re.S).group(1); by_output = {pin(flop, 'Q').strip(): flop for flop in flops}; victim = next(flop for flop in flops[len(flops) // 2:] if pin(flop, 'SCD').strip() in by_output); skipped = by_output[pin(victim, 'SCD').strip()]; body = re.sub(r'\.SCD\(.*?\)', lambda link: '.SCD(' + pin(skipped, 'SCD') + ')', victim.group(0), count=1, flags=re.S); open(sys.argv[2], 'w').write(text[:victim.start()] + body + text[victim.end():]); print('broken link:', victim.group(1), 'now skips', skipped.group(1))" \
+		$(SCAN_NETLIST) $(SCAN_DIR)/broken_link.v
+	-$(call SCAN_RUN,$(SCAN_DIR)/broken_link.v,$(SCAN_DIR)/broken_link.log)
+	@grep -h '^chain .*FAIL' $(SCAN_DIR)/broken_link.log || true
+	@if grep -q '^SCAN FAIL' $(SCAN_DIR)/broken_link.log && [ $$(grep -c '^chain .*FAIL' $(SCAN_DIR)/broken_link.log) -eq 1 ] \
+		&& [ $$(grep -c '^chain .* pass$$' $(SCAN_DIR)/broken_link.log) -eq 16 ]; then \
+		echo "PASS the scan shift refused a netlist with one chain link broken"; \
+	else \
+		echo "FAIL the scan shift did not single out the broken chain"; exit 1; \
+	fi
+
+# SIGN-OFF
+# A whole sign-off run on the routed design and its GDS, after the project's own checks.
+.PHONY: signoff
+signoff: $(FINAL_GDS) $(FINAL_FIGURES) known scan-shift
+	signoff run signoff/$(DESIGN_NAME).toml
 
 versions:
 	@$(TOOL_VERSIONS)
@@ -261,8 +358,8 @@ cases-check:
 function:
 	signoff run signoff/sps.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/function
 
-# Size, structure, crossings and gate-level runs of the placed netlist, scan chains included.
-logic: $(PLACE_DB)
+# Size, structure, crossings and gate-level runs of the routed netlist, scan chains included.
+logic: $(FINAL_DB)
 	signoff run signoff/sps.toml --only size,structure,crossings,gatesim --out $(CI_OUT)/logic
 
 # Four-state run: no control output may be unknown once both resets have acted. The self-test
@@ -279,8 +376,7 @@ known-selftest:
 	@if grep -q '^KNOWN FAIL' $(CI_OUT)/known_bad.log; then echo "PASS the four-state run refused a skid count without reset"; else echo "FAIL the four-state run missed a skid count without reset"; exit 1; fi
 
 ci: model-test cases-check function known known-selftest
-	$(MAKE) place
-	$(MAKE) groute
+	$(MAKE) final
 	$(MAKE) logic
 	$(MAKE) flow-check
 	$(MAKE) check-layout-selftest

@@ -30,10 +30,20 @@ write_report 5_cts_before_repair.rpt {
     report_checks -path_delay min -corner fast -group_path_count 40 -endpoint_path_count 1 -format end
 }
 
+# DESIGN RULES
+# Slew and load are repaired again with the tree in place. The margins cover the extracted
+# wires of the slow corner, whose capacitance came out 12 to 14% above the estimates.
+repair_design -slew_margin $::env(DESIGN_MARGIN) -cap_margin $::env(DESIGN_MARGIN)
+source [file join [file dirname [info script]] sram_pins.tcl]
+detailed_placement
+estimate_parasitics -placement
+set cells_design [llength [$block getInsts]]
+
 # SETUP AND HOLD REPAIR
-# Setup is repaired at the slow corner and hold at both. The hold margin covers the SRAMs'
-# inputs, whose hold times at the fast corner are the least sure part of their models.
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+# Setup is repaired at the slow corner and hold at both. The setup margin is what routing
+# took from the first trial tree (0.19 ns). The hold margin covers the SRAMs' inputs, whose
+# hold times at the fast corner are the least sure part of their models.
+repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN)
 set cells_setup [llength [$block getInsts]]
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 set cells_hold [llength [$block getInsts]]
@@ -42,8 +52,8 @@ detailed_placement
 check_placement -verbose
 
 estimate_parasitics -placement
-puts [format "CTS %d tree cells, %d setup repair cells, %d hold cells; setup %.3f ns, hold %.3f ns" \
-    [expr {$cells_tree - $cells_before}] [expr {$cells_setup - $cells_tree}] [expr {$cells_hold - $cells_setup}] \
+puts [format "CTS %d tree cells, %d design repair cells, %d setup repair cells, %d hold cells; setup %.3f ns, hold %.3f ns" \
+    [expr {$cells_tree - $cells_before}] [expr {$cells_design - $cells_tree}] [expr {$cells_setup - $cells_design}] [expr {$cells_hold - $cells_setup}] \
     [expr {[sta::worst_slack_cmd max] * 1e9}] [expr {[sta::worst_slack_cmd min] * 1e9}]]
 
 write_db $::env(CTS_DB)

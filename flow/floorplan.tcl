@@ -214,9 +214,10 @@ cut_rows -halo_width_x $halo -halo_width_y $halo
 
 # CHANNEL MOUTHS
 # The SRAM channels carry every pin's wire out to the clusterer's strip, so the global routes
-# overflow at their mouths once cells crowd in. A partial blockage over each channel and a
-# stretch of the core beyond both ends keeps cell density there low, while the capture flops
-# can still sit beside the pins.
+# overflow at their mouths once cells crowd in. A soft blockage over each channel and a
+# stretch of the core beyond both ends keeps the global placer out, while the capture flops,
+# tie cells and pin buffers are placed there by hand and legalized. A partial blockage kept
+# every cell out, capture flops too, which then stood on the far side of their SRAM.
 set mouth $::env(CHANNEL_MOUTH)
 foreach channel $channels {
     lassign $channel inner bottom top side width
@@ -229,7 +230,7 @@ foreach channel $channels {
     }
     set blockage [odb::dbBlockage_create $block [expr {round($x0 * $dbu)}] [expr {round($bottom * $dbu)}] \
         [expr {round($x1 * $dbu)}] [expr {round($top * $dbu)}]]
-    $blockage setMaxDensity $::env(CHANNEL_DENSITY)
+    $blockage setSoft
 }
 
 # PINS
@@ -282,5 +283,4 @@ puts $settings "set core_margin $::env(CORE_MARGIN)"
 puts $settings "set max_signal_layer Metal5"
 puts $settings "set macro_halo $halo"
 puts $settings "set macro_channel $channel"
-puts $settings "set channel_density $::env(CHANNEL_DENSITY)"
 close $settings

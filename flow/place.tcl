@@ -11,12 +11,20 @@ source [file join [file dirname [info script]] stitch.tcl]
 # PORT BUFFERS
 buffer_ports
 
+# SRAM TIE CELLS AND CAPTURE FLOPS
+# Both are placed before the trees below, which group pins by location.
+source [file join [file dirname [info script]] tie_pins.tcl]
+source [file join [file dirname [info script]] capture.tcl]
+
+# RESET AND SCAN ENABLE TREES
+source [file join [file dirname [info script]] fanout_tree.tcl]
+set_dont_touch [get_cells tree_*]
+
 # GLOBAL PLACEMENT
 global_placement -density $::env(PLACE_DENSITY) -timing_driven -routability_driven
 
 # REPAIR
-# The reset, scan enable and other wide nets get buffer trees here, against the kit's
-# fanout limit of 8.
+# Other wide nets get buffer trees here, against the kit's fanout limit of 8.
 estimate_parasitics -placement
 repair_design
 detailed_placement

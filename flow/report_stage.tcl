@@ -4,8 +4,15 @@ set stage $::env(STAGE)
 read_db $::env(STAGE_DB)
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
+# The slow corner takes the extracted capacitance at 112% and the fast corner at 88%, for
+# maximum and minimum RC.
 if {[info exists ::env(STAGE_SPEF)]} {
-    read_spef $::env(STAGE_SPEF)
+    foreach {corner scale} {slow 1.12 fast 0.88} {
+        set spef [file join $::env(REPORT_DIR) ${stage}_${::env(SIGNOFF_MODE)}_${corner}.spef]
+        exec sed -e "s/^\\*C_UNIT 1 PF/*C_UNIT $scale PF/" $::env(STAGE_SPEF) > $spef
+        read_spef -corner $corner $spef
+        file delete $spef
+    }
 } else {
     estimate_parasitics -placement
 }
@@ -113,6 +120,25 @@ foreach clock {clk reg_clk} {
         }
     }
 }
+
+# UNCONSTRAINED ENDPOINTS
+# An input port that nothing reads (reg_wdata[31]) is listed too, and is not counted.
+with_output_to_variable checks { check_setup -verbose -unconstrained_endpoints }
+set unconstrained 0
+foreach line [lrange [split $checks "\n"] 1 end] {
+    set name [string trim $line]
+    if {$name eq ""} {
+        continue
+    }
+    set port [get_ports -quiet $name]
+    if {$port ne "" && [get_property $port direction] eq "input" &&
+        ![llength [get_pins -quiet -of_objects [get_nets -quiet -of_objects $port]]]} {
+        continue
+    }
+    incr unconstrained
+}
+write_report ${stage}_${mode}_unconstrained.rpt { puts $checks }
+puts $figures "unconstrained_endpoints $unconstrained"
 
 # AREA AND CELLS
 # Cells are counted by the names that the tree, the repairs and synthesis give them. Fill

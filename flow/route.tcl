@@ -13,9 +13,12 @@ set_global_routing_layer_adjustment Metal4-Metal5 0.15
 # GLOBAL ROUTE
 # Congestion is not allowed here, so the run stops if a gcell edge is left without a free
 # track. Overflow against the reduced capacities above alone lets it go on.
-global_route -verbose -guide_file $::env(ROUTE_GUIDES) \
-    -congestion_report_file [file join $::env(REPORT_DIR) 6_groute_congestion.rpt]
+global_route -verbose -congestion_report_file [file join $::env(REPORT_DIR) 6_groute_congestion.rpt]
 
+# REPAIR ON GLOBAL ROUTES
+# Routes round crowded gcells put up to four times the placed estimate on some nets of the
+# label map, which the repair after the tree could not see. They are repaired here, and the
+# design is routed again.
 estimate_parasitics -global_routing
 write_report 6_groute_timing.rpt {
     report_worst_slack -max
@@ -23,17 +26,19 @@ write_report 6_groute_timing.rpt {
     report_worst_slack -min
     report_checks -path_delay max -corner slow -group_path_count 30 -endpoint_path_count 1 -format end
 }
+repair_design -slew_margin $::env(DESIGN_MARGIN) -cap_margin $::env(DESIGN_MARGIN)
+repair_timing -setup -setup_margin $::env(GROUTE_SETUP_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+detailed_placement
+check_placement -verbose
+global_route -verbose -guide_file $::env(ROUTE_GUIDES) \
+    -congestion_report_file [file join $::env(REPORT_DIR) 6_groute_congestion.rpt]
 
 # ANTENNAS
 # The SRAM inputs have no antenna values in their LEF, so their nets are judged by the driver
 # side alone.
 repair_antennas sg13g2_antennanp
 check_placement -verbose
-
-# FILL
-# Decap cells break rule M1.b next to some cells, so the rows get plain fill cells only.
-filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-global_connect
 
 # DETAILED ROUTE
 set start [clock seconds]
@@ -50,10 +55,12 @@ if {[file exists [file join $::env(REPORT_DIR) 6_route_drc.rpt]]} {
 }
 puts [format "ROUTE detailed routing %.1f min, %d DRC violations, %s antenna violations" $minutes $violations $antennas]
 
+# The database and DEF are written before extraction, which drops the router's patches.
+write_db $::env(ROUTE_DB)
+write_def $::env(ROUTE_DEF)
+
 # PARASITICS
+lef_via_resistance
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(ROUTE_SPEF)
-
-write_db $::env(ROUTE_DB)
-write_def $::env(ROUTE_DEF)

@@ -18,7 +18,21 @@ foreach lib $::env(FAST_LIBS) {
 set_dont_use $::env(PNR_DONT_USE)
 
 # WIRES
+# The RC file gives the vias the resistances that suit placement estimates. Extraction takes
+# the technology LEF's own values, which are kept here and put back by lef_via_resistance.
+set ::lef_via_resistance {}
+foreach layer [[ord::get_db_tech] getLayers] {
+    if {[$layer getType] eq "CUT"} {
+        lappend ::lef_via_resistance [$layer getName] [$layer getResistance]
+    }
+}
 source $::env(RC_FILE)
+
+proc lef_via_resistance {} {
+    foreach {name ohms} $::lef_via_resistance {
+        [[ord::get_db_tech] findLayer $name] setResistance $ohms
+    }
+}
 
 # Write a report to the stage's report folder.
 proc write_report {name command} {
@@ -66,4 +80,14 @@ proc write_unit_report {name paths} {
         puts $file [format "%9.3f %9d  %s" {*}$row]
     }
     close $file
+}
+
+# The y of a point in front of an SRAM's pin edge. The pins lie along the bottom edge of its
+# LEF, so they face up when the macro is mirrored about the x axis or turned round.
+proc pin_edge_y {macro offset} {
+    set outline [$macro getBBox]
+    if {[$macro getOrient] in {MX R180}} {
+        return [expr {[$outline yMax] + $offset}]
+    }
+    return [expr {[$outline yMin] - $offset}]
 }

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 
 import argparse
+import re
 import sys
 
 
@@ -26,29 +27,45 @@ def read_pending(path):
     return keys
 
 
+def count_drc(path):
+    return len(re.findall(r"^violation type", open(path).read(), re.MULTILINE))
+
+
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("figures", nargs="+", help="figures of the placed design, one file per mode")
+    parser.add_argument("figures", nargs="+", help="figures of one stage, one file per mode")
     parser.add_argument("--pending", default="signoff/pending")
+    parser.add_argument("--drc", help="the router's final violation report")
     args = parser.parse_args()
 
     pending = read_pending(args.pending)
     failures = []
     for path in args.figures:
         figures = read_figures(path)
-        for key in ("setup_slack_ns", "setup_tns_ns", "unconstrained_endpoints"):
-            if key not in figures:
-                failures.append(f"{path} has no {key}")
-        if any(path in failure for failure in failures):
+        slacks = {key: value for key, value in figures.items()
+                  if re.fullmatch(r"(setup|hold)_slack(_slow|_fast)?_ns", key)}
+        if not any(key.startswith("setup") for key in slacks) or "unconstrained_endpoints" not in figures:
+            failures.append(f"{path} has no setup slack or no count of unconstrained endpoints")
             continue
-        slack = figures["setup_slack_ns"]
+        for key, slack in sorted(slacks.items()):
+            check = key.split("_")[0]
+            print(f"{path}: {key} {slack:.3f}")
+            if slack < 0 and f"flow_{check}_slack" not in pending:
+                failures.append(f"{path}: negative {key} {slack:.3f} ns")
         unconstrained = int(figures["unconstrained_endpoints"])
-        print(f"{path}: setup slack {slack:.3f} ns, TNS {figures['setup_tns_ns']:.3f} ns, "
-              f"{unconstrained} unconstrained endpoints")
-        if slack < 0 and "flow_setup_slack" not in pending:
-            failures.append(f"{path}: negative setup slack {slack:.3f} ns")
+        print(f"{path}: {unconstrained} unconstrained endpoints")
         if unconstrained > 0 and "flow_unconstrained" not in pending:
             failures.append(f"{path}: {unconstrained} unconstrained endpoints")
+
+    if args.drc:
+        try:
+            violations = count_drc(args.drc)
+        except FileNotFoundError:
+            failures.append(f"no router violation report {args.drc}")
+        else:
+            print(f"{args.drc}: {violations} router violations")
+            if violations and "flow_router_drc" not in pending:
+                failures.append(f"{violations} router violations")
 
     for failure in failures:
         print(f"FAIL {failure}")

@@ -1,9 +1,15 @@
 include = "signoff/sps.limits.toml"
 design = "design.json"
 
+patience = 3
+
 [files]
 synth = "build/sps/1_synth.v"
-def = "build/sps/3_place.def"
+def = "build/sps/7_final.def"
+gds = "build/sps/7_final.gds"
+
+[decks]
+extra_rules = false
 
 [[mode]]
 name = "func"

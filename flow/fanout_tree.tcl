@@ -1,0 +1,97 @@
+# Reset and scan enable nets reach thousands of flop pins. Left to the design repair, they grow
+# into long chains of buffers along one Steiner tree (25 in a row on the clusterer's reset), so
+# they get balanced trees here: the pins are cut into groups of eight by location, each group
+# gets a buffer at its centre, and the buffers are grouped in the same way up to the driver.
+set block [ord::get_db_block]
+set tree_master [[ord::get_db] findMaster $::env(FANOUT_TREE_BUFFER)]
+set tree_inputs [[$tree_master findMTerm A] getName]
+set tree_fanout 8
+
+proc pin_location {iterm} {
+    set box [[$iterm getInst] getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# Cut a list of {iterm x y} into groups of at most tree_fanout, halving across the longer side.
+proc split_pins {pins} {
+    global tree_fanout
+    if {[llength $pins] <= $tree_fanout} {
+        return [list $pins]
+    }
+    set xs [lmap pin $pins {lindex $pin 1}]
+    set ys [lmap pin $pins {lindex $pin 2}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set index [expr {$width >= $height ? 1 : 2}]
+    set sorted [lsort -integer -index $index $pins]
+    # Groups stay full: the first half takes a multiple of tree_fanout pins.
+    set groups [expr {([llength $pins] + $tree_fanout - 1) / $tree_fanout}]
+    set half [expr {($groups / 2) * $tree_fanout}]
+    concat [split_pins [lrange $sorted 0 [expr {$half - 1}]]] [split_pins [lrange $sorted $half end]]
+}
+
+proc build_fanout_tree {net} {
+    global block tree_master tree_fanout
+    set driver ""
+    set pins {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
+        } else {
+            lappend pins [list $iterm {*}[pin_location $iterm]]
+        }
+    }
+    set level 0
+    set buffers 0
+    set base [regsub -all {[^A-Za-z0-9]+} [$net getName] _]
+    while {[llength $pins] > $tree_fanout} {
+        set next {}
+        set group_number 0
+        foreach group [split_pins $pins] {
+            set name "tree_${base}_${level}_${group_number}"
+            set buffer [odb::dbInst_create $block $tree_master $name]
+            set xs [lmap pin $group {lindex $pin 1}]
+            set ys [lmap pin $group {lindex $pin 2}]
+            set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+            set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+            $buffer setLocation $x $y
+            $buffer setPlacementStatus PLACED
+            set branch [odb::dbNet_create $block "${name}_net"]
+            foreach pin $group {
+                set iterm [lindex $pin 0]
+                $iterm disconnect
+                $iterm connect $branch
+            }
+            [$buffer findITerm X] connect $branch
+            [$buffer findITerm A] connect $net
+            lappend next [list [$buffer findITerm A] $x $y]
+            incr group_number
+            incr buffers
+        }
+        set pins $next
+        incr level
+    }
+    puts [format "PLACE fanout tree %s: %d buffers in %d levels" [$net getName] $buffers $level]
+}
+
+# NETS
+# A net gets a tree when it reaches at least 64 reset or scan enable pins. The constant net
+# that holds the resets of flops without one gets a tree too, for the fanout limit.
+set tree_nets {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL"} {
+        continue
+    }
+    set wide 0
+    foreach iterm [$net getITerms] {
+        if {[[$iterm getMTerm] getName] in {RESET_B SCE}} {
+            incr wide
+        }
+    }
+    if {$wide >= 64} {
+        lappend tree_nets $net
+    }
+}
+foreach net $tree_nets {
+    build_fanout_tree $net
+}
