@@ -135,7 +135,7 @@ endef
 MAKEFLAGS += --no-builtin-rules
 .SUFFIXES:
 
-.PHONY: all synth floorplan place groute cts route final gds pictures equiv early check-layout check-layout-selftest flow-check clean versions FORCE
+.PHONY: all synth floorplan place groute cts route final gds pictures final-picture equiv early check-layout check-layout-selftest flow-check clean versions FORCE
 all: place
 
 synth: $(SYNTH_NETLIST)
@@ -242,6 +242,11 @@ pictures: $(PLACE_DB)
 	PICTURE_DEF=$(PLACE_DEF) PICTURE_DIR=$(REPORT_DIR) $(VIEW_CMD) flow/picture.tcl > $(BUILD_DIR)/pictures.log 2>&1 \
 		|| { tail -20 $(BUILD_DIR)/pictures.log; exit 1; }
 	@grep -h '^PICTURE' $(BUILD_DIR)/pictures.log
+
+final-picture: $(FINAL_DB)
+	PICTURE_DEF=$(FINAL_DEF) PICTURE_DIR=$(REPORT_DIR) $(VIEW_CMD) flow/picture_final.tcl > $(BUILD_DIR)/picture_final.log 2>&1 \
+		|| { tail -20 $(BUILD_DIR)/picture_final.log; exit 1; }
+	@grep -h '^PICTURE' $(BUILD_DIR)/picture_final.log
 
 # The router's crowded gcells are drawn over the macros, from its congestion report.
 $(REPORT_DIR)/4_groute_congestion.png: $(GROUTE_DB) scripts/congestion_picture.py
@@ -378,6 +383,8 @@ known-selftest:
 ci: model-test cases-check function known known-selftest
 	$(MAKE) final
 	$(MAKE) logic
+	$(MAKE) scan-shift
+	$(MAKE) scan-shift-selftest
 	$(MAKE) flow-check
 	$(MAKE) check-layout-selftest
 	$(MAKE) check-layout

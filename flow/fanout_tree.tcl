@@ -44,6 +44,36 @@ proc build_fanout_tree {net} {
     set level 0
     set buffers 0
     set base [regsub -all {[^A-Za-z0-9]+} [$net getName] _]
+
+    # A constant net gets a tie cell for each group instead, since a tie cell driving buffers
+    # across the die left their inputs at 2.67 ns of slew.
+    set tie [$driver getInst]
+    if {[string match sg13g2_tie* [[$tie getMaster] getName]]} {
+        set port [[$driver getMTerm] getName]
+        set group_number 0
+        foreach group [split_pins $pins] {
+            set name "tie_${base}_${group_number}"
+            set cell [odb::dbInst_create $block [$tie getMaster] $name]
+            set xs [lmap pin $group {lindex $pin 1}]
+            set ys [lmap pin $group {lindex $pin 2}]
+            $cell setLocation [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}] \
+                [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+            $cell setPlacementStatus PLACED
+            set branch [odb::dbNet_create $block "${name}_net"]
+            foreach pin $group {
+                set iterm [lindex $pin 0]
+                $iterm disconnect
+                $iterm connect $branch
+            }
+            [$cell findITerm $port] connect $branch
+            incr group_number
+        }
+        odb::dbInst_destroy $tie
+        odb::dbNet_destroy $net
+        puts [format "PLACE constant net %s: %d tie cells" $base $group_number]
+        return
+    }
+
     while {[llength $pins] > $tree_fanout} {
         set next {}
         set group_number 0
@@ -76,7 +106,7 @@ proc build_fanout_tree {net} {
 
 # NETS
 # A net gets a tree when it reaches at least 64 reset or scan enable pins. The constant net
-# that holds the resets of flops without one gets a tree too, for the fanout limit.
+# that holds the resets of flops without one is cut up too, for the fanout limit.
 set tree_nets {}
 foreach net [$block getNets] {
     if {[$net getSigType] ne "SIGNAL"} {
