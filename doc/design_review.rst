@@ -3,7 +3,7 @@ Design review
 
 The first plan was read against the requirements three times, once for faults in
 ordinary operation, once at limits, errors and mode changes, and once against
-the budgets. Each finding below was shown with a failing case and changed the
+the budgets. A second reading of the plan found DR15 to DR19. Each finding below was shown with a failing case and changed the
 plan. Severity is high where the block would fail a requirement or could not be
 built as planned, and medium where it would work only with a change the plan did
 not allow for. The last column names the testbench run or the layout run that
@@ -49,10 +49,11 @@ by their record in ``runs/``.
      - medium
      - The rename also applies to every entry written into the window in that
        cycle.
-     - ``+case=directed``, merges while stored rows are read; ``+case=limits``,
-       many merges in one row; the assertion ``merged_root_renamed`` on every
-       window entry. No case yet inserts a new stored run with a merged root in
-       the rename cycle (open)
+     - ``+case=directed``, merges while stored rows are read, and 16 groups
+       that insert a waiting stored run carrying the merged label in the merge
+       cycle (a copy without that rename fails them); ``+case=limits``, many
+       merges in one row; the assertion ``merged_root_renamed`` on every window
+       entry
    * - DR5
      - LINK_DM 1: cluster X (label 5, trial 10) closes and label 5 is reused.
        LINK_DM is then raised to 4, and trial 10's stored hits come back within
@@ -74,7 +75,8 @@ by their record in ``runs/``.
      - The core acknowledges, rst_n falls 5 ns later and clears the register
        just written, yet reg_ack still rises.
      - medium
-     - rst_n also clears the reg_clk side's request and acknowledge state.
+     - rst_n reaches the reg_clk side through a synchronizer, which closes the
+       port before the core reset asserts (see DR19).
      - ``+test=resets``, rst_n in each cycle of a transfer
    * - DR8
      - A flush frees label 42 while trial 10's hit list still carries it. In row
@@ -90,9 +92,9 @@ by their record in ``runs/``.
      - medium
      - Even and odd hits in two SRAMs read two per cycle, only rows within
        LINK_DM read, and a dense row in the workload.
-     - ``+case=workload``, its dense row and ``FIGURE row_cycles`` (321, runs
-       throughput record); met for the workload only, see the specification's
-       known limit
+     - ``+case=workload``, its dense row and ``FIGURE row_cycles``: 321 before
+       the flooded rows of DR18 joined the workload, 349 with them (open, see
+       the specification's known limit)
    * - DR10
      - After reset the normalizer's current beam reads 0 with reset values. A
        first header for beam 0 is no beam change, so the row runs with d at one
@@ -115,20 +117,77 @@ by their record in ``runs/``.
      - medium
      - The clusterer core has its own compact region of about 0.9 mm2 between
        the two memory columns.
-     - the first placement and the placement with the east corridor, their
-       congestion maps and global routes (overflow still open)
+     - the first placement, the placement with the east corridor and the first
+       full pass (runs/first-full-pass.rst): routed with no DRC, 25,975 tracks
+       of global-route overflow left at the clusterer core
    * - DR13
      - Row 1 held 2,353 um of SRAMs on a 3,070 um north edge, covering the
        middle third where revision B puts the ``cand_*`` pins.
      - medium
      - The north edge's middle third carries no macro, and the north band holds
        the output register and a corridor.
-     - the trial of revision B's pins at global route: +0.448 ns after a
-       port-path repair, but the north band overflows because the output
-       register is placed in the east corridor (open)
+     - the trials of revision B's pins at global route (runs/revb-pin-trial.rst
+       and runs/revb-pin-trial-full-pass.rst): +0.285 ns after a port-path
+       repair on the first full pass, with the output register placed beside
+       FIFO3; holding it in the north band cost 0.83 ns on the FIFO read path
+       (open)
    * - DR14
      - With 40 um from die to core, 2.5 mm2 of cells gives a 7.02 mm2 die.
      - medium
      - The cell area budget is 2.45 mm2.
-     - the synthesis record and the placement with the east corridor: 1.94 mm2
-       synthesized, 2.347 mm2 placed, die 6.915 mm2
+     - the synthesis record and the first full pass: 1.927 mm2 synthesized,
+       2.532 mm2 routed at 67.9%, die 6.890 mm2; the routed cells exceed the
+       budget (open)
+   * - DR15
+     - LINK_TIME 2, LINK_DM 1, one width: a burst drifts by three samples a trial,
+       so each trial takes a new label and merges it into the cluster. Merged
+       labels stayed in use until their root closed, so after 256 trials one
+       cluster held every label and every new hit in the beam was dropped.
+     - high
+     - Each label has an age. A merge restarts the merged root's age, and every
+       label whose age passes LINK_DM is freed at the header, since no readable
+       row can hold it.
+     - ``+case=sweeps,drift``, a 300-trial drift with isolated hits late in it,
+       LABELS and DROPPED read every 50 trials; model self-checks of the exact
+       step at which a merged label is freed
+   * - DR16
+     - Record A is on the output and B waits. If the output register saw only a
+       registered cand_ready, it would send A twice when ready rises and lose A
+       when ready falls, and the 4.36 ns input budget would leave out the select.
+     - medium
+     - cand_ready selects the output register's load in the same cycle; the
+       interface note states it, and the input path is timed with that select.
+     - ``+case=limits,output``, 1,920 records under ready toggling each cycle,
+       random and held low (a copy with a registered ready fails at the first
+       record); the cand_ready path in the routed timing of both revisions
+   * - DR17
+     - A flush in mid-row freed the row's labels while the current row's list
+       kept them, so a hit at time 10 of the next row joined an unrelated cluster
+       that reused the label.
+     - high
+     - A flush is taken only between rows, and a close-all empties all five
+       lists, the current one included. With no row open it is taken at once.
+     - ``+case=directed``, a flush written at beat 70 of a row with hits at 10
+       and 1000 and the next row's hits at 10 and 1001; a flush with no row open
+   * - DR18
+     - Interference flags all widths for 250 samples. Every hit past the 512
+       that a row can store still passed the clusterer at one a cycle, so such
+       rows cost about 1,700 cycles each and a few beams of them broke real time.
+     - high
+     - The hit extractor passes the first 512 hits of a row and counts the flags
+       left in a beat in one cycle, so the rest of a flooded row costs one
+       cycle a beat.
+     - ``+case=limits,output``, a 1,080-hit row and a fully flagged row with the
+       counters read; ``+case=workload`` with both kinds of row: row_cycles 349
+       against 332 (open, see the specification's known limit)
+   * - DR19
+     - rst_n cleared the reg_clk side's synchronizer asynchronously, so a reset
+       just before a reg_clk edge could leave reg_ack set while reg_rdata held
+       old data, or drop reg_ack at any point of the host's cycle.
+     - medium
+     - rst_n reaches the register port through a synchronizer in reg_clk, the
+       port closes, and only then does the core reset assert, within 103.1 ns.
+       rst_n lasts at least 120 ns.
+     - ``+test=resets``, rst_n falling at eight phases in every reg_clk cycle of
+       a read and a write; the port checker's rule that reg_ack and reg_rdata
+       change only at a reg_clk edge or when reg_rst_n asserts

@@ -27,11 +27,12 @@ cycles per row (20%) are left for merge stalls and backpressure.
   a merge. A row with more hits than its free cycles stalls the input for the
   excess. Stored rows are read up to two hits per cycle (see Known limit below).
 
-The workload has 32 rows over two beams (16 DM trials each, one time block)
+The workload has 34 rows over two beams (17 DM trials each, one time block)
 with Gaussian-like noise of mean 1,000 and standard deviation about 30 counts,
 four dispersed pulses that cross several trials, RFI bursts that raise all
-lanes for 8 to 40 samples, and one dense row in which a broad burst gives 512
-or more hits. The settings are K = 4.0, median step 9 and MAD step 7, with the
+lanes for 8 to 40 samples, one dense row in which a broad burst gives 512
+or more hits, one row with interference over all widths for 250 samples
+(about 1,080 hits) and one row flagged at every sample and width (8,192 hits). The settings are K = 4.0, median step 9 and MAD step 7, with the
 initial median and MAD set near the noise of one sample (INIT_M = 1,000 x 512,
 INIT_D = 20 x 512). It averages at least 64 hits per row. The case generator prints the hit
 counts that it produced, and the same run gives the activity for power.
@@ -248,9 +249,12 @@ extends a run or carries the same label, and a stored hit enters the window
 only once the older run of its width has left it. A dense stored row of mixed
 labels is therefore read at about one hit per cycle, and each of the next
 LINK_DM rows can wait up to a few hundred cycles behind it when its own hits are
-sparse. The workload's dense row of 632 hits, of which the clusterer takes 512,
-stays within the bar (row_cycles 317), but a block that sends such rows often
-would not.
+sparse. Each row that reaches the 512 limit costs about 720 cycles itself and
+about 460 in each of the next two rows. With its dense row and its two flooded
+rows, the workload measures row_cycles 349, above the bar of 332. With the 67
+spare cycles of a row, the block keeps up while such rows are rarer than about
+one in thirteen and no other row is dense. A faster read of dense stored rows
+is a change of the window, and is left open.
 
 Detailed rules
 ~~~~~~~~~~~~~~
@@ -421,6 +425,31 @@ Budgets count from the mean clock arrival at the registers, so only a port
 flop's offset from that mean enters them. Ports are driven by sg13g2_buf_4 and
 loaded with 25 fF.
 
+On the layout of the first full pass the port paths measure as below, at global
+route and the slow corner with ideal clocks. Revision B's pins are those of the
+trial in runs/revb-pin-trial-full-pass.rst, after a repair of the port paths
+alone (as placed in parentheses). The path runs from the pin to the register
+for inputs, and from the clock edge to the pin for outputs.
+
+=================  ========  ==================  ======  =============  ==============
+port group         revision  pin to register     wire    longest path   worst slack
+                             um, min/mean/max    budget  ns             ns
+=================  ========  ==================  ======  =============  ==============
+dd_* in            A         599 / 1055 / 1600   4.36    0.770          +3.121
+dd_* in            B         599 / 1055 / 1600   3.61    0.807          +2.317
+dd_ready out       A         1635                3.96    1.675          +2.287
+dd_ready out       B         1635                3.96    1.761          +2.201
+cand_* out         A         1296 / 1518 / 1746  3.96    2.935          +1.027
+cand_* out         B         2686 / 3314 / 3876  3.26    2.977 (5.119)  +0.285 (-1.857)
+cand_ready in      A         1386 / 1580 / 2615  4.36    2.390          +1.486
+cand_ready in      B         2060 / 2772 / 2979  4.36    2.884 (3.063)  +1.004 (+0.700)
+=================  ========  ==================  ======  =============  ==============
+
+The output register was placed in the south-east corner beside FIFO3, not in
+the north band that the floorplan keeps for it, and the ingress register beside
+FIFO0, up to 1.6 mm from the dd_* pins. Both ports still meet revision A's
+budgets, but revision B's outputs meet theirs only after the port-path repair.
+
 Floorplan
 ---------
 
@@ -431,17 +460,25 @@ grew the synthesized cells and their scan flops by 8% and the clock tree and
 hold buffers are allowed 3% more:
 
 ==================================  ==============================
-item                                value (commit 560a536)
+item                                value (first full pass)
 ==================================  ==============================
-synthesized cells, WIDTH_COUNT 4    138,307, 1.941 mm2
-scan flops swapped in               16,728, +0.243 mm2
-growth for placement and the tree   x 1.11, 2.424 mm2
+synthesized cells, WIDTH_COUNT 4    138,142, 1.927 mm2
+scan flops swapped in               16,477, +0.239 mm2
+growth for placement and the tree   x 1.11, 2.405 mm2
 macros                              1.852 mm2
-core at 66%                         4.276 / 0.66 = 6.48 mm2
-core                                3140.2 x 2063.9 um
-die (40 um margin, 3:2)             3220.8 x 2147.0 um, 6.915 mm2
+core at 66%                         4.257 / 0.66 = 6.45 mm2
+core                                3134.4 x 2060.1 um
+die (40 um margin, 3:2)             3215.0 x 2143.3 um, 6.890 mm2
 cell area budget for 7 mm2          2.45 mm2
+routed cell area                    2.532 mm2, 67.9% of the core
 ==================================  ==============================
+
+The routed cells came to 1.17 times the synthesized area with its scan flops,
+not 1.11. Placement, with its reset and scan enable trees, the SRAMs' tie cells
+and its repair, reached 2.456 mm2, and the tree, hold buffers and the repairs on
+global and extracted routes added 0.076 mm2. The routed design therefore stands
+at 67.9% and above the 2.45 mm2 budget. A core sized for 66% at the routed area
+would be 6.64 mm2, and its die 7.07 mm2, over the 7 mm2 ceiling.
 
 The macros are arranged as follows.
 
@@ -455,10 +492,21 @@ The macros are arranged as follows.
   FIFO0 to FIFO3 lie along the south edge with a 110 um channel above them.
 - A 120 um placeable corridor between the east column and the core's east edge
   carries the traffic from the output FIFO to the cand output register.
-- Channel areas and their mouths carry partial placement blockages of 40%
-  density, so that the placer leaves room for the SRAMs' pin escapes. The north edge's middle third
+- Channel areas and their mouths carry soft placement blockages, so that the
+  placer leaves them to the SRAMs' pin escapes. Only the capture flops, the
+  tie cells of constant SRAM pins and buffers of SRAM pins are placed there,
+  each in front of its pin. The north edge's middle third
   carries no macro, so revision B's ``cand_*`` pins there reach the output
   register through placeable rows.
 - ``dd_*`` pins are spread over the middle of the west edge, ``cand_*`` pins over
   the north part of the east edge, and the register port, clock, reset and test
   pins over the south edge.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 696f596. It went through the first full pass to a
+routed GDS and a whole sign-off run (runs/first-full-pass.rst) with coverage of
+99.6% of lines and 98.9% of branches and the mutant bars met. From here on an
+RTL change needs a reason from a report, a review or a failing test, named in
+its commit message.

@@ -77,3 +77,33 @@ mode, in ns. Area is standard-cell area without the SRAMs.
      - 0
      - 2.408
      - clock-tree.rst
+   * - first full pass, run 6 (soft channels)
+     - 696f596+
+     - final repair
+     - +0.183 (flow, nominal RC), -0.513 (sign-off)
+     - -28.7 (sign-off)
+     - +0.101
+     - 53,647
+     - 0
+     - 2.517
+     - first-full-pass.rst
+   * - first full pass, run 10
+     - 2ae9a24
+     - final repair, GDS, whole sign-off
+     - -0.009
+     - -0.009
+     - +0.074
+     - 25,975
+     - 0
+     - 2.532
+     - first-full-pass.rst
+   * - revision B pins, first full pass
+     - 2ae9a24
+     - global route
+     - cand_* -1.857 (pins moved), +0.285 (port paths repaired), B budgets
+     - -46.9 (pins moved), 0 (repaired)
+     - n/a
+     - 27,032 (pins moved), 24,122 (repaired)
+     - n/a
+     - n/a
+     - revb-pin-trial-full-pass.rst
