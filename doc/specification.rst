@@ -425,8 +425,9 @@ Budgets count from the mean clock arrival at the registers, so only a port
 flop's offset from that mean enters them. Ports are driven by sg13g2_buf_4 and
 loaded with 25 fF.
 
-On the layout of the first full pass the port paths measure as below, at global
-route and the slow corner with ideal clocks. Revision B's pins are those of the
+On the placement of commit 2ae9a24 (run 10 of the first full pass, which the
+final run changes only in the constant net's tie cells) the port paths measure
+as below, at global route and the slow corner with ideal clocks. Revision B's pins are those of the
 trial in runs/revb-pin-trial-full-pass.rst, after a repair of the port paths
 alone (as placed in parentheses). The path runs from the pin to the register
 for inputs, and from the clock edge to the pin for outputs.

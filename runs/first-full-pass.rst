@@ -5,7 +5,7 @@ This pass took the RTL of commit 696f596 (the RTL freeze) from synthesis to a
 routed, filled GDS, and made one whole sign-off run in both modes at all three
 corners. Every layout run below was made with ``make final`` at 8 threads from
 the flow as it then stood. The flow that reached the result is commit
-2ae9a24. Slack is in ns. The flow's own figures read the extracted capacitance
+aac3823. Slack is in ns. The flow's own figures read the extracted capacitance
 at 112% for the slow corner and 88% for the fast one, as sign-off does; runs
 before run 8 were read at 100%, which the table marks.
 
@@ -33,7 +33,9 @@ run change                                    overflow    setup slow   hold fast
 8   repair on global routes, placement        25,473      -0.102       +0.077        23 endpoints late
     density 0.65
 9   final setup margin 0.4 ns                 25,975      -0.038       +0.075        5 endpoints late
-10  final margin 0.5 ns, rounds for any gain  25,975      -0.009       +0.074        kept (commit 2ae9a24)
+10  final margin 0.5 ns, rounds for any gain  25,975      -0.009       +0.074        sign-off: slack passes, 3 pins
+                                                                                     over slew on the constant tree
+11  tie cells for the constant reset net      19,566      +0.008       +0.136        kept (commit aac3823)
 ==  ========================================  ==========  ===========  ============  ============================
 
 Causes and fixes
@@ -67,24 +69,30 @@ Causes and fixes
   crowded area and cost 3 ns, which the repair after the tree could not see. A
   repair on global routes now comes before detailed routing, and a placement
   density of 0.65 took the overflow from 64,052 to 25,473 tracks.
+- **The constant reset net.** Run 10's whole sign-off run passed slack but
+  found slews of 2.67 ns at the inputs of the top buffers of the constant
+  net's tree, which a single tie cell drove across the die; the flow's own
+  timer treats the constant net as untimed. That net is now cut into groups of
+  eight pins, each with a tie cell of its own.
 
 Before and after
 ----------------
 
 =========================  ===========================  ===========================
-item                       first trial (clock-tree.rst)  this pass, run 10
+item                       first trial (clock-tree.rst)  this pass, run 11
 =========================  ===========================  ===========================
-func setup, slow           -0.550 (413 endpoints)        -0.009 (1 endpoint)
-func setup, fast           +2.636                        +2.751
-hold, slow / fast          +0.051 / -0.000               +0.306 / +0.074
-shift setup, slow          +0.513                        +1.359
+func setup, slow           -0.550 (413 endpoints)        +0.008
+func setup, fast           +2.636                        +2.712
+hold, slow / fast          +0.051 / -0.000               +0.396 / +0.136
+shift setup, slow          +0.513                        +0.549
 SRAM pins over limits      72                            0
 router DRC, antenna        0, 0                          0, 0
-global route overflow      20,582                        25,975
-cell area, utilization     2.408 mm2, 65.7%              2.532 mm2, 67.9%
+global route overflow      20,582                        19,566
+cell area, utilization     2.408 mm2, 65.7%              2.505 mm2, 67.5%
 =========================  ===========================  ===========================
 
-The one late endpoint is in the label map's free-label loop::
+In run 10 the one late endpoint was in the label map's free-label loop, which
+the repair brought to -0.009 ns::
 
     Startpoint: u_clusterer.copy_dm[2]$_DFFE_PN0P_
     Endpoint: u_clusterer.u_label_map.free_label[2]$_DFF_PN0_
@@ -93,16 +101,18 @@ The one late endpoint is in the label map's free-label loop::
          1    0.05    0.73    0.81    8.12 ^ _188263_/Y (sg13g2_o21ai_1)
                                      -0.01   slack (VIOLATED)
 
-Clock trees, from the flow's own report (``build/sps/reports/7_final_func.figures``,
+Sign-off read run 10 at +0.043 ns setup and +0.067 ns hold.
+
+Clock trees of run 11, from the flow's own report (``build/sps/reports/7_final_func.figures``,
 insertion delay midway between the early and late arrival at each pin):
 
 =========  ======  =========================  =====  ==========================
 clock      corner  flops min / mean / max     skew   SRAM pins min / mean / max
 =========  ======  =========================  =====  ==========================
-clk        slow    2.193 / 2.341 / 2.625      0.432  2.226 / 2.342 / 2.487
-clk        fast    0.992 / 1.065 / 1.260      0.268  1.020 / 1.076 / 1.140
-reg_clk    slow    0.819 / 0.824 / 0.833      0.013  none
-reg_clk    fast    0.346 / 0.352 / 0.357      0.011  none
+clk        slow    2.287 / 2.421 / 2.612      0.325  2.350 / 2.416 / 2.509
+clk        fast    1.004 / 1.080 / 1.177      0.173  1.038 / 1.074 / 1.176
+reg_clk    slow    0.877 / 0.889 / 0.897      0.020  none
+reg_clk    fast    0.392 / 0.400 / 0.404      0.012  none
 =========  ======  =========================  =====  ==========================
 
 Trials not kept

@@ -1,8 +1,10 @@
 Revision B pin trial on the first full pass
 ===========================================
 
-This repeats the revision B pin trial (DR13) on the routed layout of the first
-full pass. We took its placed database, moved the ``cand_*`` pins where
+This repeats the revision B pin trial (DR13) on the layout of the first full
+pass, as commit 2ae9a24 placed it (run 10 in first-full-pass.rst; the final run
+11 differs only in the tie cells of the constant reset net). We took its placed
+and clock tree databases, moved the ``cand_*`` pins where
 revision B puts them and timed the port paths at global route with revision
 B's budgets. Nothing in the repository changed for it. The scripts, the
 changed SDC and the databases stayed in the build folder.
