@@ -107,3 +107,13 @@ mode, in ns. Area is standard-cell area without the SRAMs.
      - n/a
      - n/a
      - revb-pin-trial-full-pass.rst
+   * - first full pass, run 11, whole sign-off
+     - aac3823
+     - GDS, sign-off
+     - +0.008 (flow), +0.082 (sign-off)
+     - 0
+     - +0.136 (flow), +0.089 (sign-off)
+     - 19,566
+     - 0
+     - 2.505
+     - first-full-pass.rst, signoff-excerpts.rst
