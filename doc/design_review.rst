@@ -136,7 +136,7 @@ by their record in ``runs/``.
      - medium
      - The cell area budget is 2.45 mm2.
      - the synthesis record and the first full pass: 1.927 mm2 synthesized,
-       2.532 mm2 routed at 67.9%, die 6.890 mm2; the routed cells exceed the
+       2.505 mm2 routed at 67.5%, die 6.890 mm2; the routed cells exceed the
        budget (open)
    * - DR15
      - LINK_TIME 2, LINK_DM 1, one width: a burst drifts by three samples a trial,

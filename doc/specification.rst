@@ -471,15 +471,15 @@ core at 66%                         4.257 / 0.66 = 6.45 mm2
 core                                3134.4 x 2060.1 um
 die (40 um margin, 3:2)             3215.0 x 2143.3 um, 6.890 mm2
 cell area budget for 7 mm2          2.45 mm2
-routed cell area                    2.532 mm2, 67.9% of the core
+routed cell area                    2.505 mm2, 67.5% of the core
 ==================================  ==============================
 
-The routed cells came to 1.17 times the synthesized area with its scan flops,
-not 1.11. Placement, with its reset and scan enable trees, the SRAMs' tie cells
-and its repair, reached 2.456 mm2, and the tree, hold buffers and the repairs on
-global and extracted routes added 0.076 mm2. The routed design therefore stands
-at 67.9% and above the 2.45 mm2 budget. A core sized for 66% at the routed area
-would be 6.64 mm2, and its die 7.07 mm2, over the 7 mm2 ceiling.
+The routed cells came to 1.16 times the synthesized area with its scan flops,
+not 1.11, because of the reset and scan enable trees, the SRAMs' tie cells, the
+clock tree, hold buffers and the repairs at placement, on global routes and on
+extracted wires. The routed design therefore stands at 67.5% and above the
+2.45 mm2 budget. A core sized for 66% at the routed area would be 6.60 mm2
+(3146.9 x 2097.9 um), and its die 7.03 mm2, over the 7 mm2 ceiling.
 
 The macros are arranged as follows.
 

@@ -47,7 +47,7 @@ WIDTH_COUNT's range (runs/synthesis-width-count.rst). Open items stand in
 
 - row_cycles 349 against 332 with flooded rows in the workload (specification,
   Known limit);
-- routed cell area above the 2.45 mm2 budget, at 67.9% utilization;
+- routed cell area above the 2.45 mm2 budget, at 67.5% utilization;
 - global-route overflow at the clusterer core, which detailed routing closes;
 - the output register is not in the north band that revision B needs (DR13);
 - the planned size of the locked limits (210,000 cells) misstates the
