@@ -57,3 +57,7 @@ load_ff = 25
 [[goal]]
 figure = "bench_row_cycles"
 max = 332
+
+[[goal]]
+figure = "die_area_um2"
+max = 6900000
