@@ -51,6 +51,8 @@ if {[info exists ::env(WIDTH_COUNT)] && $::env(WIDTH_COUNT) ne ""} {
 }
 read_rtl -top $::env(DESIGN_TOP) {*}$parameters {*}$include_dirs {*}$sources
 
+# The SDC keeps its layout-only settings out of synthesis when FLOW_STAGE says so.
+set ::env(FLOW_STAGE) synthesis
 read_sdc -read_dir $::env(SDC_HELPER_DIR) $::env(SDC_FILE)
 
 # Clock gates of the source stay as written, even where an enable is constant.
