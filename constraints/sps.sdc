@@ -90,6 +90,23 @@ if {$mode eq "shift"} {
     set_output_delay {*}$core_clock -min 0.0 [concat $core_outputs $core_chain_out]
 }
 
+# SCAN ENABLE
+# The functional mode holds scan_en low and the shift mode gives it 30 ns of the 40 ns shift
+# period, so the flow gives it the same budget on the functional clock: a 10 ns input delay
+# and five periods (38.5 ns) for setup, with hold kept at the launch edge, and the register
+# port's flops get the 40 ns of the shift period in place of the crossing bound. Timed at 7.692 ns,
+# its tree of 2,000 buffers gained repair buffers that neither mode needs. The sign-off modes
+# do not use this exception, and the shift mode times the same paths at their real period.
+# Synthesis, where scan_en reaches only the clock gates, keeps the functional budget: with the
+# shift budget it built the rest of the netlist for speed, at 1.4% more area.
+set synthesis [expr {[info exists ::env(FLOW_STAGE)] && $::env(FLOW_STAGE) eq "synthesis"}]
+if {$mode eq "flow" && !$synthesis} {
+    set_input_delay {*}$core_clock -max 10.0 [get_ports scan_en]
+    set_multicycle_path 5 -setup -from [get_ports scan_en]
+    set_multicycle_path 4 -hold -from [get_ports scan_en]
+    set_max_delay 40.0 -from [get_ports scan_en] -to [get_clocks reg_clk]
+}
+
 # REGISTER PORT
 if {$mode eq "shift"} {
     set port_budget 10.0

@@ -4,7 +4,7 @@
 # gets a buffer at its centre, and the buffers are grouped in the same way up to the driver.
 set block [ord::get_db_block]
 set tree_master [[ord::get_db] findMaster $::env(FANOUT_TREE_BUFFER)]
-set tree_inputs [[$tree_master findMTerm A] getName]
+set leaf_master [[ord::get_db] findMaster $::env(FANOUT_LEAF_BUFFER)]
 set tree_fanout 8
 
 proc pin_location {iterm} {
@@ -31,7 +31,7 @@ proc split_pins {pins} {
 }
 
 proc build_fanout_tree {net} {
-    global block tree_master tree_fanout
+    global block tree_master leaf_master tree_fanout
     set driver ""
     set pins {}
     foreach iterm [$net getITerms] {
@@ -43,7 +43,16 @@ proc build_fanout_tree {net} {
     }
     set level 0
     set buffers 0
+    set center_x [expr {round([tcl::mathop::+ {*}[lmap pin $pins {lindex $pin 1}]] / double([llength $pins]))}]
+    set center_y [expr {round([tcl::mathop::+ {*}[lmap pin $pins {lindex $pin 2}]] / double([llength $pins]))}]
     set base [regsub -all {[^A-Za-z0-9]+} [$net getName] _]
+
+    # Scan enable is timed at the shift period alone, so its leaves can be small. Reset
+    # leaves keep the strong buffer, since recovery is timed at the core clock.
+    set leaf $tree_master
+    if {[[[lindex $pins 0 0] getMTerm] getName] eq "SCE"} {
+        set leaf $leaf_master
+    }
 
     # A constant net gets a tie cell for each group instead, since a tie cell driving buffers
     # across the die left their inputs at 2.67 ns of slew.
@@ -79,7 +88,7 @@ proc build_fanout_tree {net} {
         set group_number 0
         foreach group [split_pins $pins] {
             set name "tree_${base}_${level}_${group_number}"
-            set buffer [odb::dbInst_create $block $tree_master $name]
+            set buffer [odb::dbInst_create $block [expr {$level == 0 ? $leaf : $tree_master}] $name]
             set xs [lmap pin $group {lindex $pin 1}]
             set ys [lmap pin $group {lindex $pin 2}]
             set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
@@ -102,12 +111,16 @@ proc build_fanout_tree {net} {
         incr level
     }
     puts [format "PLACE fanout tree %s: %d buffers in %d levels" [$net getName] $buffers $level]
+    if {$leaf eq $tree_master} {
+        lappend ::reset_tree_drivers [list [$driver getInst] $center_x $center_y]
+    }
 }
 
 # NETS
 # A net gets a tree when it reaches at least 64 reset or scan enable pins. The constant net
 # that holds the resets of flops without one is cut up too, for the fanout limit.
 set tree_nets {}
+set ::reset_tree_drivers {}
 foreach net [$block getNets] {
     if {[$net getSigType] ne "SIGNAL"} {
         continue

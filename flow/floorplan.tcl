@@ -43,12 +43,14 @@ foreach inst [$block getInsts] {
 }
 
 # OUTLINE
-# The core holds the macros and the synthesized cells with their scan flops at the target
-# utilization, with an allowance for the clock tree and repair, in a die of the given
-# aspect ratio with a fixed margin round the core.
-set utilization [expr {$::env(CORE_UTILIZATION) / 100.0}]
-set growth [expr {1.0 + $::env(CELL_AREA_GROWTH)}]
-set core_area [expr {(($cell_area + $scan_area) * $growth + $macro_area) / $utilization}]
+# The outline is fixed at the die that 66% utilization gives for the frozen design, with the
+# core 40 um in from the die's edge on the site and row grid (specification, Floorplan).
+set die_width 3215.04
+set die_height 2143.26
+set margin_x 40.32
+set margin_y 41.58
+set core_width [expr {$die_width - 2 * $margin_x}]
+set core_height [expr {$die_height - 2 * $margin_y}]
 
 foreach lib [[ord::get_db] getLibs] {
     set site [$lib findSite CoreSite]
@@ -58,17 +60,6 @@ foreach lib [[ord::get_db] getLibs] {
 }
 set site_width [expr {double([$site getWidth]) / $dbu}]
 set row_height [expr {double([$site getHeight]) / $dbu}]
-
-# The margin is rounded up to whole sites and rows, so that the core starts on their grid.
-set margin_x [expr {ceil($::env(CORE_MARGIN) / $site_width) * $site_width}]
-set margin_y [expr {ceil($::env(CORE_MARGIN) / $row_height) * $row_height}]
-set ratio $::env(ASPECT_RATIO)
-set b [expr {2 * $margin_x + 2 * $ratio * $margin_y}]
-set die_height [expr {($b + sqrt($b * $b - 4 * $ratio * (4 * $margin_x * $margin_y - $core_area))) / (2 * $ratio)}]
-set core_height [expr {ceil(($die_height - 2 * $margin_y) / $row_height) * $row_height}]
-set die_height [expr {$core_height + 2 * $margin_y}]
-set core_width [expr {ceil(($ratio * $die_height - 2 * $margin_x) / $site_width) * $site_width}]
-set die_width [expr {$core_width + 2 * $margin_x}]
 
 initialize_floorplan -site CoreSite \
     -die_area [list 0 0 $die_width $die_height] \
@@ -86,10 +77,9 @@ make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 
 puts [format "FLOORPLAN cells %.0f um2, scan flops %.0f um2, macros %.0f um2" $cell_area $scan_area $macro_area]
-puts [format "FLOORPLAN die %.2f x %.2f um, core %.2f x %.2f um, %.1f%% used now and %.1f%% with the allowance" \
+puts [format "FLOORPLAN die %.2f x %.2f um, core %.2f x %.2f um, %.1f%% used by the scan netlist" \
     $die_width $die_height $core_width $core_height \
-    [expr {100 * ($cell_area + $scan_area + $macro_area) / ($core_width * $core_height)}] \
-    [expr {100 * (($cell_area + $scan_area) * $growth + $macro_area) / ($core_width * $core_height)}]]
+    [expr {100 * ($cell_area + $scan_area + $macro_area) / ($core_width * $core_height)}]]
 
 # MACROS
 # Each macro is found by its master and told apart by the index in its instance path:
@@ -233,6 +223,14 @@ foreach channel $channels {
     $blockage setSoft
 }
 
+# EAST CORRIDOR
+# The corridor carries the output FIFO's 128 data wires north to the cand_* pins. Cells that
+# the placer spread into it left those wires too few tracks, so a soft blockage keeps the
+# global placer out, while the legalizer may still put port buffers and capture flops there.
+set corridor [odb::dbBlockage_create $block [expr {round(($east_inner + $row_width) * $dbu)}] \
+    [expr {round($column_bottom * $dbu)}] [expr {round($core_right * $dbu)}] [expr {round($column_top * $dbu)}]]
+$corridor setSoft
+
 # PINS
 # Dedisperser input over the middle of the west edge, candidates over the north band's
 # stretch of the east edge, and register port, clock, reset and test through the gap at
@@ -267,7 +265,8 @@ if {$south_high - $south_low < [llength $south_pins] * 1.0} {
 set_io_pin_constraint -pin_names $west_pins -region left:$west_low-$west_high
 set_io_pin_constraint -pin_names $east_pins -region right:$east_low-$east_high
 set_io_pin_constraint -pin_names $south_pins -region bottom:$south_low-$south_high
-place_pins -hor_layers Metal3 -ver_layers Metal2 -corner_avoidance $margin_x
+# Packed at two tracks, the candidate pins overflowed the Metal3 tracks in front of them.
+place_pins -hor_layers Metal3 -ver_layers Metal2 -corner_avoidance $margin_x -min_distance $::env(PIN_SPACING)
 
 # SCAN AND POWER
 source [file join [file dirname [info script]] scan.tcl]

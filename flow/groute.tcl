@@ -5,12 +5,7 @@ read_sdc $::env(SDC_FILE)
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 
 # LAYER ADJUSTMENTS
-# Metal2 keeps most of its tracks free for pin access, above all along the SRAMs' Metal2 pin
-# edges, and Metal3 half. These cuts apply to global routing alone, so they are set here and
-# never seen by the placer, which would inflate cells against them.
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4-Metal5 0.15
+source [file join [file dirname [info script]] layers.tcl]
 
 # GLOBAL ROUTE
 global_route -allow_congestion -verbose \

@@ -19,9 +19,70 @@ source [file join [file dirname [info script]] capture.tcl]
 # RESET AND SCAN ENABLE TREES
 source [file join [file dirname [info script]] fanout_tree.tcl]
 set_dont_touch [get_cells tree_*]
+# The design repair took the SRAM tie groups apart into one tie cell a pin (4,000 cells).
+set_dont_touch [get_cells tie_*]
+set_dont_touch [get_nets tie_*]
+
+# LAYER ADJUSTMENTS
+# The placer judges congestion on global routes with the capacities that routing will have,
+# and swells cells where those overflow, up to a density cap that keeps the rest from packing.
+source [file join [file dirname [info script]] layers.tcl]
 
 # GLOBAL PLACEMENT
-global_placement -density $::env(PLACE_DENSITY) -timing_driven -routability_driven
+global_placement -density $::env(PLACE_DENSITY) -timing_driven -routability_driven \
+    -routability_max_density $::env(ROUTABILITY_MAX_DENSITY) \
+    -routability_target_rc_metric $::env(ROUTABILITY_TARGET)
+
+# RESET SYNCHRONIZERS
+# A reset synchronizer stays near the reset pin, and its output then crossed the die to its
+# tree in a chain of 20 buffers, which left recovery 0.4 ns short. The driver of each reset
+# tree and the synchronizer flops behind it are moved to the middle of the tree's pins and
+# legalized there, so that the long wire is the raw reset's, which has a period of its own.
+proc flop_behind {iterm} {
+    while {1} {
+        set net [$iterm getNet]
+        if {$net eq "NULL"} {
+            return NULL
+        }
+        set driver NULL
+        foreach other [$net getITerms] {
+            if {[$other isOutputSignal]} {
+                set driver [$other getInst]
+            }
+        }
+        if {$driver eq "NULL"} {
+            return NULL
+        }
+        set master [[$driver getMaster] getName]
+        if {[string match sg13g2_*df* $master]} {
+            return $driver
+        }
+        if {![string match sg13g2_buf_* $master]} {
+            return NULL
+        }
+        set iterm [$driver findITerm A]
+    }
+}
+foreach tree $::reset_tree_drivers {
+    lassign $tree driver x y
+    set moved [list $driver]
+    foreach iterm [$driver getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set flop [flop_behind $iterm]
+        while {$flop ne "NULL" && [lsearch -exact $moved $flop] < 0 && [llength $moved] < 4} {
+            lappend moved $flop
+            set flop [flop_behind [$flop findITerm D]]
+        }
+    }
+    foreach inst $moved {
+        $inst setLocation $x $y
+    }
+    puts [format "PLACE reset driver %s and %d flops moved to (%.0f, %.0f) um" [$driver getName] \
+        [expr {[llength $moved] - 1}] [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+}
+detailed_placement
 
 # REPAIR
 # Other wide nets get buffer trees here, against the kit's fanout limit of 8.

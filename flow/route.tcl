@@ -6,9 +6,7 @@ read_sdc $::env(SDC_FILE)
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 
 # LAYER ADJUSTMENTS
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4-Metal5 0.15
+source [file join [file dirname [info script]] layers.tcl]
 
 # GLOBAL ROUTE
 # Congestion is not allowed here, so the run stops if a gcell edge is left without a free
