@@ -85,8 +85,9 @@ Protocol faults are counted and the block carries on:
 ``dd_ready`` is low in core reset and rises at the fifth ``clk`` edge after
 ``rst_n`` rises (a two-flop core synchronizer, then a two-flop local one in each
 unit, then the input's ready flop). It
-falls when the block is full downstream, and for a beam change, which needs about
-30 cycles to save and load the per-beam statistics.
+falls when the block is full downstream, and for a beam change, which needs 17
+cycles at four widths to save and load the per-beam statistics (specification,
+Pipeline and cycle costs).
 
 Candidate output
 ----------------

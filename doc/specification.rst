@@ -25,7 +25,8 @@ cycles per row (20%) are left for merge stalls and backpressure.
   number of rows and rounded up. The bar is N <= 332.
 - The clusterer takes one hit per cycle, plus one cycle for each extra label in
   a merge. A row with more hits than its free cycles stalls the input for the
-  excess. Stored rows are read up to two hits per cycle (see Known limit below).
+  excess. Stored rows add only the stored hits in reach of the row's own hits
+  (see Pipeline and cycle costs).
 
 The workload has 34 rows over two beams (17 DM trials each, one time block)
 with Gaussian-like noise of mean 1,000 and standard deviation about 30 counts,
@@ -213,11 +214,43 @@ single hits. For each of the five rows and each width it holds up to two runs
 LINK_TIME of each other are friends, so a run belongs to one cluster, and a hit
 at time t has a friend in a run exactly when t lies within [first - LINK_TIME,
 last + LINK_TIME]. Two runs per width cover every span of 2 x LINK_TIME + 1
-samples, so the window is exact. Stored rows are read two hits per cycle ahead
-of the current hit by LINK_TIME, and a third run of one width waits until the
-oldest has left the window. A merge renames every copy of the merged roots in
-the same cycle: window entries, map entries and every entry being written into
-the window, so that in the next cycle no copy of a merged root is left.
+samples, so the window is exact. A merge renames every copy of the merged roots
+in the same cycle: window entries, map entries and every entry being written
+into the window, so that in the next cycle no copy of a merged root is left.
+
+Stored rows. Each stored row within LINK_DM has a reader, which inserts the
+row's hits into the window in hit order ahead of the hits being compared. Below,
+t is the time of the next hit to compare: the hit at the clusterer's input, or
+else the last hit compared. A stored hit below t - LINK_TIME is out of reach. No
+hit still to come can be its friend, and a hit in the compare or merge stage
+already has every stored friend in the window.
+
+- A reader reads one pair per cycle, the even and the odd hit at one address of
+  its two ROW SRAMs, into a queue of eight hits. It reads only while at most six
+  hits are queued or in flight, and a pair reaches the queue three cycles after
+  its read.
+- Each cycle the window takes the first queued hit and may take the second. A
+  first hit out of reach is dropped without a write, together with the second
+  when that is out of reach too. Otherwise the first hit enters unless it would
+  open a third run of its width while the older run still reaches the earliest
+  unfinished hit, and the second enters with it when it extends a run, or opens
+  one with the first hit's stored label where a run entry is free.
+- While a row is written, the time of every 64th hit (hits 64, 128 and so on to
+  448) is kept in an index of seven entries per row slot, which turns over with
+  the hit lists. In each cycle a reader finds the last entry of its row below
+  t - LINK_TIME. When that entry's pair (its hit number divided by two) lies
+  beyond the next pair the reader would read, the reader drops its queue and the
+  pairs in flight and goes on from that pair. The entry is found in one cycle
+  and the jump is made in the next.
+- A hit waits at the clusterer's input until the first queued hit of every
+  reader lies beyond t + LINK_TIME, or the reader has nothing left.
+
+Dropping and skipping hits out of reach keeps the window exact. Where the
+earlier hits of a run were dropped, the run starts at its first kept hit, which
+lies within LINK_TIME of a dropped hit and so at or before t. For every hit
+still to come it gives the same friend test as the whole run. The index entries
+have no reset, because a reader uses an entry only once the row's hit count has
+passed it, and the counts are reset.
 
 Pipeline and cycle costs
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -227,34 +260,68 @@ skid buffer, the ingress output register, two prefix-sum stages and the boxcar
 register, where the median loop runs, and the MAD stage, where the MAD loop runs
 and the flags wait for the hit extractor. The extractor takes two flags per
 cycle into a 24-entry hit queue and stops the chain while a beat still has
-flags left or the queue lacks room for two. It passes the first 512 hits of a
-row in hit order, counted from the row's token. After the 512th it adds the
-flags left in a beat to HITS and UNSTORED in one cycle and discards them, so the
-rest of a flooded row costs one cycle per beat. The S/N divider takes one hit
-per cycle in 8 stages of two quotient bits. From a beat taken at the input to its
-first hit at the clusterer is 17 cycles.
+flags to pass or the queue lacks room for two. A beat with no flags, or past the
+limit below, goes through even when the queue is full. While the queue has room
+a beat therefore holds the chain for half its flags, rounded up, and at least
+one cycle. The beat that reaches the limit holds it for half the flags that it
+passes, rounded up, plus one cycle. It passes the first 512
+hits of a row in hit order, counted from the row's token. After the 512th it
+adds the flags left in a beat to HITS and UNSTORED in one cycle and discards
+them, so the rest of a flooded row costs one cycle per beat. The S/N divider takes
+one hit per cycle in 8 stages of two quotient bits, behind an input stage and
+ahead of a two-entry output buffer. From a beat taken at the input to its first
+hit at the clusterer is 17 cycles. While the input is held, seven beats lie
+between the input and the extractor.
 
-A beam change holds the input for 29 cycles when the new beam has been seen
-before (8 STATS writes, then 8 reads each followed by its idle cycle), 11 when
-it has not, and 3 for the first header after reset.
+A beam change holds the input for 3 x WIDTH_COUNT + 5 cycles when the new beam
+has been seen before (a STATS write per width, then a read per width, each
+followed by its idle cycle), WIDTH_COUNT + 3 when it has not, and 3 for the
+first header after reset. At 4 widths that is 17, 7 and 3 cycles.
 
-The clusterer takes one hit per cycle plus one cycle for each extra root of a
-merge. A row start or flush token costs about 4 cycles plus one per closure,
-and the first hit of a row that needs stored rows waits about 4 cycles while
-their reading starts. The output FIFO sends at most one record every two
-cycles, which is far above the rate at which clusters close.
+The clusterer's cycles of a row start (or flush) are the cycles in which its
+input holds that token or one of the row's hits without taking it. With the
+output ready they come as follows.
 
-Known limit. Stored rows are read two hits per cycle only while the second hit
-extends a run or carries the same label, and a stored hit enters the window
-only once the older run of its width has left it. A dense stored row of mixed
-labels is therefore read at about one hit per cycle, and each of the next
-LINK_DM rows can wait up to a few hundred cycles behind it when its own hits are
-sparse. Each row that reaches the 512 limit costs about 720 cycles itself and
-about 460 in each of the next two rows. With its dense row and its two flooded
-rows, the workload measures row_cycles 349, above the bar of 332. With the 67
-spare cycles of a row, the block keeps up while such rows are rarer than about
-one in thirteen and no other row is dense. A faster read of dense stored rows
-is a change of the window, and is left open.
+- The token waits until the previous row's last hit has left the merge stage,
+  which is at most 2 cycles plus that hit's extra roots, and is then held 4
+  cycles and one more per closure.
+- Each hit is held one cycle, plus one cycle for each extra root of a merge
+  ahead of it, plus the cycles in which it waits for the readers. Hits past the
+  512th never reach the clusterer.
+
+A hit's wait follows from the rules of the window and depends only on the
+stored hits near it: up to 2 cycles for a jump, 3 for the read, one per pair
+read from the index entry up to t - LINK_TIME (31 at most), and about one per
+stored hit within LINK_TIME of t that the slowest reader has not yet inserted.
+So a row costs its own hits, merges and closures, and the stored rows add only
+the stored hits in reach of its own hits, however many hits they hold
+elsewhere.
+
+The cycle model in ``model/`` follows these rules cycle by cycle from the hit
+extractor to the window. For each row start and flush of a stimulus it gives the
+clusterer's cycles and the cycles from the row's header to the next one at the
+input, for rows sent back to back with the output ready. A row start or flush
+that follows other traffic (register accesses, waits or a reset) gets neither
+figure, and a row with such traffic before the next header gets no input
+figure. The testbench checks the input figure of every such row of the
+committed cases, with no tolerance, and the stalls of every row past 512 hits
+against the extractor's rule above. The clusterer's own figure is not checked
+by the testbench.
+
+The output FIFO sends at most one record every two cycles, which is far above
+the rate at which clusters close.
+
+Known limit. The clusterer takes one hit per cycle behind a hit queue of 24
+entries, so a burst of hits over all widths holds the input for about its hit
+count less the queue, and a row that reaches the 512 limit costs about 720
+cycles itself. The workload measures row_cycles 336 against the bar of 332
+(testbench, ``+case=workload``). Its three rows at the 512 limit take 2,207 of
+its 11,413 cycles, and its other 31 rows average 297. With the workload's other
+rows, the block keeps up while rows at the 512 limit are rarer than about one
+in twelve. A row whose own hits lie among dense stored hits of mixed labels still
+waits about one cycle per stored hit in reach, since such hits enter the window
+one per cycle. A clusterer that takes two hits per cycle, or a deeper hit queue,
+would be a change of the clusterer's core and is left open.
 
 Detailed rules
 ~~~~~~~~~~~~~~
@@ -456,30 +523,77 @@ Floorplan
 
 The outline is a 3:2 rectangle at 66% utilization, where utilization is standard
 cells (without fill and decap) plus macros over the core area. The macros total
-1.852 mm2 by their LEF sizes. We size the core from synthesis, since placement
-grew the synthesized cells and their scan flops by 8% and the clock tree and
-hold buffers are allowed 3% more:
+1.852 mm2 by their LEF sizes. The outline was derived once, at the RTL freeze,
+from the first full pass, and the floorplan script now holds it as constants:
 
 ==================================  ==============================
-item                                value (first full pass)
+item                                value
 ==================================  ==============================
-synthesized cells, WIDTH_COUNT 4    138,142, 1.927 mm2
+synthesized cells, WIDTH_COUNT 4    138,142, 1.927 mm2 (first full pass)
 scan flops swapped in               16,477, +0.239 mm2
 growth for placement and the tree   x 1.11, 2.405 mm2
 macros                              1.852 mm2
 core at 66%                         4.257 / 0.66 = 6.45 mm2
-core                                3134.4 x 2060.1 um
-die (40 um margin, 3:2)             3215.0 x 2143.3 um, 6.890 mm2
-cell area budget for 7 mm2          2.45 mm2
-routed cell area                    2.505 mm2, 67.5% of the core
+core                                3134.40 x 2060.10 um (6.457 mm2)
+die (40 um margin on the grid)      3215.04 x 2143.26 um (6.891 mm2)
+routed cells at 65.5% to 66.5%      2.377 to 2.442 mm2
 ==================================  ==============================
 
-The routed cells came to 1.16 times the synthesized area with its scan flops,
-not 1.11, because of the reset and scan enable trees, the SRAMs' tie cells, the
-clock tree, hold buffers and the repairs at placement, on global routes and on
-extracted wires. The routed design therefore stands at 67.5% and above the
-2.45 mm2 budget. A core sized for 66% at the routed area would be 6.60 mm2
-(3146.9 x 2097.9 um), and its die 7.03 mm2, over the 7 mm2 ceiling.
+The margin is 40.32 um across (84 sites) and 41.58 um up (11 rows), so the core
+starts on the site and row grid. A design change must fit the routed cells into
+2.377 to 2.442 mm2; the outline does not follow synthesis any more.
+
+Cell growth. In the first full pass the routed cells came to 1.16 times the
+synthesized area with its scan flops, 2.505 mm2 and 67.5%. The run record of
+the cell area growth gives the growth by class and stage. We recovered it at
+its causes:
+
+- The scan enable tree was timed at the core clock. Functional mode holds
+  scan_en low and shift mode gives it 30 ns of 40, so the flow now gives it the
+  shift budget (constraints, scan enable) and its 2,060 leaf buffers are
+  sg13g2_buf_2 instead of sg13g2_buf_8.
+- The design repair split the SRAM tie groups of eight pins into one tie cell
+  a pin. The tie cells are now kept as placed.
+- Margins follow the measured correlation between the flow's report and
+  sign-off (see Margins below) instead of fixed allowances.
+
+Margins. The flow's stage report reads the extracted wires with the slow
+corner's capacitance 12% above nominal and the fast corner's 12% below, as
+sign-off's maximum and minimum RC. In the first full pass it read setup 0.074 ns
+below sign-off (+0.008 against +0.082 ns) and hold 0.047 ns above it (+0.136
+against +0.089 ns). The margins are set from those figures:
+
+- Hold is repaired to 0.1 ns after the tree, on global routes and on the
+  extracted wires: the 0.047 ns by which the flow reads hold too high, and
+  0.05 ns for the SRAMs' hold times at the fast corner, the least sure part of
+  their models.
+- The repair on extracted wires works on nominal capacitance. On the label
+  map's paths, which are driven by small cells over long wires, nominal and the
+  slow corner's capacitance differed by up to 0.35 ns, so that repair aims at
+  0.4 ns of setup slack.
+- The repair after the tree keeps 0.2 ns, which routing took from the first
+  trial tree.
+
+Layer adjustments. Global routing and the placer's congestion estimate both
+take Metal2 at 35% of its tracks, Metal3 at 50% and Metal4 and Metal5 at 85%.
+Metal2 is the first layer above the cells' Metal1 pins and carries the SRAMs'
+pins along their bottom edges, so most of it is left for pin access. Metal3 is
+shared between access to Metal2 and horizontal routing. With these capacities,
+detailed routing takes well under a minute, and global routing must end with no
+overflow against them, so that the repair on global routes sees routes that
+detailed routing can keep. Three causes of the first pass's 19,566 tracks of
+overflow were fixed:
+
+- The supply stacks from the Metal1 rails to the TopMetal1 straps were as wide
+  as the 4 um straps on every layer, which closed the tracks under each strap.
+  The straps are now 2 um wide, and each stack has at most two cuts a layer.
+- The placer did not know the reduced capacities, so it packed the clusterer's
+  strip to the placement density. It now swells cells where global routes would
+  pass 90% of those capacities, up to a density of 0.8.
+- The 128 candidate wires cross the east corridor, which the placer had filled
+  with label map logic. A soft blockage keeps the global placer out of it, and
+  the clusterer's strip is 630 um wide instead of 500, at the cost of the DSP
+  region (815 um).
 
 The macros are arranged as follows.
 
@@ -488,7 +602,7 @@ The macros are arranged as follows.
   pins are on TopMetal1, and TopMetal2 is left to the chip.
 - All SRAMs lie horizontal (R0 or MX) with their pin edge facing logic.
 - ROW and CT macros form two memory columns of facing pairs either side of a
-  compact clusterer core 500 um wide, with 100 um channels whose mouths open
+  compact clusterer core 630 um wide, with 100 um channels whose mouths open
   onto the core. STATS lies on the north-west edge over the normalizer, and
   FIFO0 to FIFO3 lie along the south edge with a 110 um channel above them.
 - A 120 um placeable corridor between the east column and the core's east edge

@@ -142,12 +142,33 @@ def unpack_record(value):
     return {name: (value >> position) & ((1 << size) - 1) for name, position, size in layout}
 
 
+class TokenCost:
+    # What a row start or flush costs in the cycle model: its closures, the flags of each beat,
+    # the hits that the clusterer takes with their extra roots, and the stored rows in reach.
+    def __init__(self, kind, dm, closures, link_time, stored, hold, paused):
+        self.kind = kind
+        self.dm = dm
+        self.closures = closures
+        self.link_time = link_time
+        self.stored = stored  # hit lists (time, width, label) of the stored rows within LINK_DM
+        self.hold = hold  # beam change at this header: "first", "seen", "new" or None
+        self.paused = paused  # other traffic since the last token
+        self.interrupted = False  # other traffic before the next token
+        self.beats = []  # (flags, flags passed to the clusterer) of each beat
+        self.hits = []  # (time, extra roots) of each hit the clusterer takes
+
+    def merges(self):
+        return sum(extra for _, extra in self.hits)
+
+
 class SpsModel:
     def __init__(self, width_count=4):
         self.widths = WIDTH_TABLE[width_count]
         self.records = []
         self.trace = None  # set to a list to log every hit the clusterer takes
         self.row_hits = []  # hits per header, for statistics
+        self.costs = []  # one per row start and flush, kept through resets
+        self.paused = True
         self.cand_mode = 0
         self.reset()
 
@@ -192,6 +213,8 @@ class SpsModel:
 
     def apply(self, op):
         name = op[0]
+        if name not in ("HEADER", "BEAT"):
+            self.pause()
         if name == "HEADER":
             self.header(op[1])
             return op[1]
@@ -295,7 +318,9 @@ class SpsModel:
             raise StimulusError("flush issued too close to the end of its row")
         self.flush_pending = False
         self.flush_beats_left = None
+        records = len(self.records)
         self.close_all(CAUSE_FLUSH)
+        self.start_cost("flush", len(self.records) - records, self.dm, [], None)
 
     # INGRESS
 
@@ -311,6 +336,12 @@ class SpsModel:
         self.row_hits.append(0)
 
         first = self.beam is None
+        records = len(self.records)
+        hold = None
+        if first:
+            hold = "first"
+        elif beam != self.beam:
+            hold = "seen" if beam in self.saved else "new"
         if first or beam != self.beam:
             self.close_all(CAUSE_BEAM)
             self.change_beam(beam)
@@ -322,6 +353,9 @@ class SpsModel:
         del self.previous[4:]
         self.current = collections.defaultdict(list)
         self.row_passed = 0
+        stored = [[(time, width, label) for time in sorted(hits) for width, label, _ in hits[time]]
+                  for stored_dm, hits in self.previous if 1 <= (dm - stored_dm) % DM_MODULUS <= self.link[2]]
+        self.start_cost("row", len(self.records) - records, dm, stored, hold)
 
         self.block = block
         self.dm = dm
@@ -343,8 +377,11 @@ class SpsModel:
         for sample in samples:
             self.row_samples.append(sample)
             self.prefix.append((self.prefix[-1] + sample) % SUM_MODULUS)
+        flags = 0
+        passed = self.row_passed
         if self.beat_index >= LEAD_IN_BEATS:
-            self.normalize(self.beat_index - LEAD_IN_BEATS)
+            flags = self.normalize(self.beat_index - LEAD_IN_BEATS)
+        self.costs[-1].beats.append((flags, self.row_passed - passed))
         self.beat_index += 1
         if self.flush_beats_left:
             self.flush_beats_left -= 1
@@ -404,6 +441,7 @@ class SpsModel:
         for lane in range(LANES):
             for index, snr in flags[lane]:
                 self.find_hit(8 * j + lane, index, snr)
+        return sum(map(len, flags))
 
     # HIT EXTRACTOR
 
@@ -438,6 +476,8 @@ class SpsModel:
 
     def take_hit(self, time, width, snr):
         roots = self.friend_roots(time, width)
+        if self.costs:
+            self.costs[-1].hits.append((time, max(len(roots) - 1, 0)))
         if not roots:
             if None not in self.root_of:
                 self.count[DROPPED] += 1
@@ -462,6 +502,17 @@ class SpsModel:
 
         self.current[time].append((width, root, self.generation[root]))
         self.log(time, width, snr, action, root, roots)
+
+    def pause(self):
+        # Register traffic and waits leave gaps in the input that the cycle model cannot see.
+        if self.costs:
+            self.costs[-1].interrupted = True
+        self.paused = True
+
+    def start_cost(self, kind, closures, dm, stored, hold):
+        paused = self.paused or self.cand_mode != 0
+        self.costs.append(TokenCost(kind, dm, closures, self.link[0], stored, hold, paused))
+        self.paused = False
 
     def log(self, time, width, snr, action, root, roots):
         if self.trace is not None:
@@ -500,3 +551,320 @@ class SpsModel:
     def close(self, root, cause):
         self.records.append(self.clusters.pop(root).record(cause))
         self.count[RECORDS] += 1
+
+
+# CYCLE MODEL
+# Cycle by cycle from the hit extractor to the clusterer's window, with back-to-back input
+# and the output always ready. It gives for each row start or flush the cycles in which the
+# clusterer holds that token or one of its hits without taking it, and the cycles from the
+# row's header to the next one at the input.
+
+HIT_QUEUE = 24
+DIVIDER_STAGES = 9
+INDEX_STRIDE = 64  # hits of a stored row per index entry
+INDEX_ENTRIES = 7
+READER_CREDIT = 6  # hits queued or in flight before a reader stops reading
+INPUT_CHAIN = 7  # items between the input and the hit extractor when the input is held
+
+
+class RunPair:
+    def __init__(self):
+        self.first = [0, 0]
+        self.last = [0, 0]
+        self.valid = [False, False]
+        self.newer = 0
+
+    def decide(self, head, following, same_label, floor_low, floor_above, link_time):
+        # Insertion rules of one width for a stored head hit and the hit after it.
+        newer_last = self.last[self.newer]
+        older_last = self.last[1 - self.newer]
+        newer_valid = self.valid[self.newer]
+        older_valid = self.valid[1 - self.newer]
+        newer_gone = floor_above and newer_last < floor_low
+        older_gone = floor_above and older_last < floor_low
+        extend_head = newer_valid and newer_last >= max(head[0] - link_time, 0)
+        head_blocked = not extend_head and older_valid and not older_gone
+        if following is None:
+            return extend_head, head_blocked, False, True
+        same_width = head[1] == following[1]
+        next_low = max(following[0] - link_time, 0)
+        extend_next = head[0] >= next_low if same_width else newer_valid and newer_last >= next_low
+        if same_width and not extend_head:
+            occupied = newer_valid and not newer_gone
+        else:
+            occupied = older_valid and not older_gone
+        next_blocked = not extend_next and (not same_label or occupied)
+        return extend_head, head_blocked, extend_next, next_blocked
+
+    def update(self, take_head, take_next, head_time, next_time, extend_head, extend_next):
+        newer = self.newer
+        older = 1 - newer
+        if take_head and take_next:
+            if extend_head and extend_next:
+                self.last[newer] = next_time
+            elif extend_head:
+                self.last[newer] = head_time
+                self.first[older], self.last[older], self.valid[older] = next_time, next_time, True
+                self.newer = older
+            elif extend_next:
+                self.first[older], self.last[older], self.valid[older] = head_time, next_time, True
+                self.newer = older
+            else:
+                self.first[older], self.last[older], self.valid[older] = head_time, head_time, True
+                self.first[newer], self.last[newer], self.valid[newer] = next_time, next_time, True
+        elif take_head or take_next:
+            time = head_time if take_head else next_time
+            if extend_head if take_head else extend_next:
+                self.last[newer] = time
+            else:
+                self.first[older], self.last[older], self.valid[older] = time, time, True
+                self.newer = older
+
+
+class Reader:
+    # One stored row: pair reads, a queue of hits, the index skip and the row's runs.
+    def __init__(self, hits, width_count):
+        self.hits = hits
+        self.pairs = (len(hits) + 1) // 2
+        self.index = [hits[INDEX_STRIDE * entry][0] for entry in range(1, INDEX_ENTRIES + 1)
+                      if INDEX_STRIDE * entry < len(hits)]
+        self.pointer = 0
+        self.access = None
+        self.capture = None
+        self.queue = collections.deque()
+        self.skip = 0
+        self.runs = [RunPair() for _ in range(width_count)]
+
+    def exhausted(self):
+        return self.pointer >= self.pairs and self.access is None and self.capture is None and not self.queue
+
+    def passed(self, reach):
+        return self.exhausted() or (bool(self.queue) and self.queue[0][0] > reach)
+
+    def cycle(self, skip_floor, floor_low, floor_above, link_time):
+        jump = self.skip > self.pointer
+        read = not jump and self.pointer < self.pairs and \
+            len(self.queue) + 2 * (self.access is not None) + 2 * (self.capture is not None) <= READER_CREDIT
+
+        # Window insertion of the queue head and the hit after it
+        taken = 0
+        if self.queue:
+            head = self.queue[0]
+            following = self.queue[1] if len(self.queue) > 1 else None
+            head_stale = head[0] < skip_floor
+            same_label = following is not None and following[2] == head[2]
+            head_runs = self.runs[head[1]]
+            extend_head, head_blocked, _, _ = head_runs.decide(head, following, same_label, floor_low,
+                                                               floor_above, link_time)
+            take_head = head_stale or not head_blocked
+            take_next = False
+            if take_head and following is not None:
+                next_runs = self.runs[following[1]]
+                _, _, extend_next, next_blocked = next_runs.decide(head, following, same_label, floor_low,
+                                                                   floor_above, link_time)
+                take_next = following[0] < skip_floor if head_stale else not next_blocked
+            if take_head and not head_stale:
+                if take_next and following[1] == head[1]:
+                    head_runs.update(True, True, head[0], following[0], extend_head, extend_next)
+                else:
+                    head_runs.update(True, False, head[0], 0, extend_head, False)
+                    if take_next:
+                        next_runs.update(False, True, head[0], following[0], False, extend_next)
+            taken = take_head + take_next
+
+        # Reads, in-flight pairs and the queue
+        skip = 0
+        for entry, time in enumerate(self.index, 1):
+            if time < skip_floor:
+                skip = entry * INDEX_STRIDE // 2
+        if jump:
+            self.pointer = self.skip
+            self.access = None
+            self.capture = None
+            self.queue.clear()
+        else:
+            for _ in range(taken):
+                self.queue.popleft()
+            if self.capture is not None:
+                self.queue.extend(self.hits[2 * self.capture:2 * self.capture + 2])
+            self.capture = self.access
+            self.access = self.pointer if read else None
+            self.pointer += read
+        self.skip = skip
+
+
+def predict_cycles(costs, width_count=4):
+    # For each entry of SpsModel.costs: the clusterer's cycles and the cycles from its header
+    # to the next at the input, each None where other traffic leaves gaps the model cannot see.
+    # A beam change holds the normalizer while it saves the old beam and loads the new one
+    hold_cycles = {"first": 3, "new": width_count + 3, "seen": 3 * width_count + 5}
+
+    held = [0] * len(costs)
+    started = [None] * len(costs)  # place of each token among the items that the extractor takes
+    taken = []  # cycle in which the extractor takes each item
+
+    # Hit extractor, hit queue, S/N divider and the clusterer's two-entry input
+    items = []
+    for number, cost in enumerate(costs):
+        items.append(("token", number))
+        if cost.kind == "row" and cost.hold:
+            items.append(("hold", hold_cycles[cost.hold]))
+        hit = 0
+        for flags, passed in cost.beats:
+            items.append(("beat", number, hit, passed, flags > passed))
+            hit += passed
+    item = 0
+    left = None  # flags of the current beat still to push
+    hold = 0
+    queue = collections.deque()
+    divider = [None] * DIVIDER_STAGES
+    buffer = collections.deque()
+    run = True
+    inbox = collections.deque()
+
+    # Clusterer
+    state = "run"
+    closures = 0
+    compare = None
+    merge = None
+    time_floor = 0
+    readers = []
+    link_time = 0
+    cycle = 0
+
+    def in_flight():
+        return queue or any(divider) or buffer or inbox or compare or merge or state != "run"
+
+    while item < len(items) or in_flight():
+        # Extractor: one item per cycle, two flags per cycle, only while the queue has room for two
+        room = len(queue) <= HIT_QUEUE - 2
+        pushes = []
+        if hold:
+            hold -= 1
+        elif item < len(items):
+            kind = items[item][0]
+            if kind == "token":
+                number = items[item][1]
+                if costs[number].paused and in_flight():
+                    pass  # traffic paused here, so the pipeline drains first
+                elif room:
+                    pushes.append(("token", number))
+                    started[number] = len(taken)
+                    taken.append(cycle)
+                    item += 1
+            elif kind == "hold":
+                hold = items[item][1] - 1
+                item += 1
+            else:
+                _, number, first, passed, over = items[item]
+                if left is None:
+                    left = [first, passed, over]
+                if left[1] == 0:
+                    item += 1
+                    left = None
+                    taken.append(cycle)
+                elif room:
+                    count = min(2, left[1])
+                    pushes += [("hit", number, left[0] + k) for k in range(count)]
+                    left[0] += count
+                    left[1] -= count
+                    if left[1] == 0 and not left[2]:
+                        item += 1
+                        left = None
+                        taken.append(cycle)
+                    elif left[1] == 0:
+                        left[2] = False
+
+        # S/N divider and its output buffer
+        pop_buffer = bool(buffer) and len(inbox) < 2
+        push_buffer = run and divider[-1] is not None
+        if run:
+            leaving = divider[-1]
+            divider = [queue.popleft() if queue else None] + divider[:-1]
+        else:
+            leaving = None
+        queue.extend(pushes)
+        moved = buffer.popleft() if pop_buffer else None
+        if push_buffer:
+            buffer.append(leaving)
+        run = len(buffer) != 2
+
+        # Clusterer: floors and the stored-row readers
+        head = inbox[0] if inbox else None
+        head_hit = head is not None and head[0] == "hit"
+        head_time = costs[head[1]].hits[head[2]][0] if head_hit else 0
+        if head is not None:
+            held[head[1]] += 1
+        merge_done = merge is not None and merge[1] == 0
+        leave_compare = compare is not None and (merge is None or merge_done)
+        if merge is not None:
+            window_floor = merge[0]
+        elif compare is not None:
+            window_floor = compare
+        else:
+            window_floor = head_time if head_hit else time_floor
+        reach_floor = head_time if head_hit else time_floor
+        skip_floor = reach_floor - link_time if reach_floor > link_time else 0
+        floor_low = window_floor - link_time
+        floor_above = floor_low > 0
+        active = state != "step"
+        passed = all(reader.passed(head_time + link_time) for reader in readers) if active else False
+        enter = state == "run" and head_hit and passed and (compare is None or leave_compare)
+        if active:
+            for reader in readers:
+                reader.cycle(skip_floor, floor_low, floor_above, link_time)
+
+        # Clusterer: token sequence, compare and merge
+        pop = enter
+        if state == "run":
+            if head is not None and head[0] == "token" and compare is None and merge is None:
+                state = "step"
+        elif state == "step":
+            token = costs[head[1]]
+            closures = token.closures
+            if token.kind == "row":
+                link_time = token.link_time
+                readers = [Reader(hits, width_count) for hits in token.stored]
+            else:
+                readers = []
+            time_floor = 0
+            state = "close"
+        elif state == "close":
+            if closures:
+                closures -= 1
+            else:
+                state = "rotate"
+        else:
+            state = "run"
+            pop = True
+        if merge is not None and not merge_done:
+            merge[1] -= 1
+        elif merge_done:
+            merge = None
+        if leave_compare:
+            merge = [compare, compare_extra]
+            compare = None
+        if enter:
+            compare = head_time
+            compare_extra = costs[head[1]].hits[head[2]][1]
+            time_floor = head_time
+        if pop:
+            inbox.popleft()
+        if moved is not None:
+            inbox.append(moved)
+        cycle += 1
+
+    # A header is taken at the input once the chain ahead of the extractor has room for it,
+    # which is when the extractor takes the item INPUT_CHAIN places before it.
+    def header_cycle(number):
+        place = started[number] - INPUT_CHAIN
+        return taken[place] if place >= 0 else 0
+
+    entries = []
+    for number, cost in enumerate(costs):
+        if number + 1 < len(costs) and not cost.paused and not cost.interrupted:
+            rows = header_cycle(number + 1) - header_cycle(number)
+        else:
+            rows = None
+        entries.append((None if cost.paused else held[number], rows))
+    return entries

@@ -242,6 +242,54 @@ class HitLimit(unittest.TestCase):
         self.assertEqual(sum(unpack_record(value)["hits"] for value in model.records), 512)
 
 
+class Cycles(unittest.TestCase):
+    # Rows sent back to back after the settings, so every row but the first has a prediction.
+    def run_rows(self, rows, beams=None):
+        model = quiet_model()
+        for number, samples in enumerate(rows):
+            beam = beams[number] if beams else 0
+            send_row(model, beam, number, samples)
+        model.apply(("FLUSH",))
+        return model, sps.predict_cycles(model.costs)
+
+    def test_quiet_rows_and_beam_changes(self):
+        model, cycles = self.run_rows([flat_row()] * 5, beams=[0, 0, 1, 0, 0])
+        self.assertEqual([held for held, _ in cycles], [None, 4, 4, 4, 4, None])
+        # Beam 1 is new and beam 0 comes back seen: WIDTH_COUNT + 3 and 3 x WIDTH_COUNT + 5
+        self.assertEqual([rows for _, rows in cycles], [None, 265, 265 + 7, 265 + 17, None, None])
+
+    def test_extractor_takes_two_flags_per_cycle(self):
+        samples = flat_row()
+        samples[64 + 1000] += 20
+        model, cycles = self.run_rows([flat_row(), samples, flat_row()])
+        flags = max(count for count, _ in model.costs[1].beats)
+        self.assertGreater(flags, 2)
+        self.assertEqual(cycles[1][1], 265 + (flags + 1) // 2 - 1)
+        self.assertEqual(cycles[1][0], 4 + len(model.costs[1].hits))
+
+    def test_skip_over_a_flooded_stored_row(self):
+        # 512 stored hits between 400 and about 530, then one spike soon after them
+        flooded = flat_row()
+        for time in range(400, 650):
+            flooded[64 + time] += 100
+        late = flat_row()
+        late[64 + 600] += 20
+        model, cycles = self.run_rows([flat_row(), flooded, late, flat_row()])
+        stored = model.costs[2].stored
+        self.assertEqual(max(map(len, stored)), 512)
+        own = 4 + model.costs[2].closures + len(model.costs[2].hits) + model.costs[2].merges()
+        waits = cycles[2][0] - own
+        # 2 to jump, 3 to read, 32 pairs from hit 448 on and the hit after them
+        self.assertLessEqual(waits, 40)
+        saved = sps.INDEX_ENTRIES
+        sps.INDEX_ENTRIES = 0
+        try:
+            unindexed = sps.predict_cycles(model.costs)
+        finally:
+            sps.INDEX_ENTRIES = saved
+        self.assertGreater(unindexed[2][0] - own, 150)
+
+
 class Registers(unittest.TestCase):
     def test_reset_values_and_masks(self):
         model = SpsModel()

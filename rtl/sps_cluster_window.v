@@ -7,6 +7,7 @@ module sps_cluster_window #(
   input                        clear,
   input  [3:0]                 link_time,
   input  [10:0]                time_floor,
+  input  [10:0]                skip_floor,        // next hit to compare - LINK_TIME
 
   // merge rename
   input                        rename,
@@ -74,6 +75,8 @@ module sps_cluster_window #(
       wire [10:0]            next_low;
       wire [WIDTH_COUNT-1:0] head_here;
       wire [WIDTH_COUNT-1:0] next_here;
+      wire                   head_stale;
+      wire                   next_stale;
 
       assign head_difference = {1'b0, head_time[g_slot*11 +: 11]} - {8'd0, link_time};
       assign next_difference = {1'b0, next_time[g_slot*11 +: 11]} - {8'd0, link_time};
@@ -83,10 +86,17 @@ module sps_cluster_window #(
       assign next_hit_width = next_width[g_slot*3 +: 3];
       assign root = (rename && (head_root[g_slot*8 +: 8] == rename_pick || head_root[g_slot*8 +: 8] == rename_low)) ? rename_to : head_root[g_slot*8 +: 8];
 
+      // A stored hit below skip_floor can reach no hit still to come, so it is dropped without a
+      // write. A stale head never shares its cycle with a live hit, because the live hit could
+      // need the run that the head would have opened.
+      assign head_stale = head_time[g_slot*11 +: 11] < skip_floor;
+      assign next_stale = next_time[g_slot*11 +: 11] < skip_floor;
+
       // Only the blocked flag of the width that each hit goes to counts.
-      assign take_head[g_slot] = head_valid[g_slot] & ~|(head_here & head_blocked[g_slot*WIDTH_COUNT +: WIDTH_COUNT]);
+      assign take_head[g_slot] = head_valid[g_slot] &
+                                 (head_stale | ~|(head_here & head_blocked[g_slot*WIDTH_COUNT +: WIDTH_COUNT]));
       assign take_next[g_slot] = take_head[g_slot] & next_valid[g_slot] &
-                                 ~|(next_here & next_blocked[g_slot*WIDTH_COUNT +: WIDTH_COUNT]);
+                                 (head_stale ? next_stale : ~|(next_here & next_blocked[g_slot*WIDTH_COUNT +: WIDTH_COUNT]));
 
       for (g_width = 0; g_width < WIDTH_COUNT; g_width = g_width + 1) begin : g_stored_width
         localparam PAIR = g_slot * WIDTH_COUNT + g_width;
@@ -110,8 +120,8 @@ module sps_cluster_window #(
           .next_low     (next_low),
           .same_width   (head_hit_width == next_hit_width),
           .same_label   (head_raw[g_slot*8 +: 8] == next_raw[g_slot*8 +: 8]),
-          .take_head    (take_head[g_slot] & head_here[g_width]),
-          .take_next    (take_next[g_slot] & next_here[g_width]),
+          .take_head    (take_head[g_slot] & ~head_stale & head_here[g_width]),
+          .take_next    (take_next[g_slot] & ~head_stale & next_here[g_width]),
           .root         (root),
           .head_blocked (head_blocked[PAIR]),
           .next_blocked (next_blocked[PAIR]),

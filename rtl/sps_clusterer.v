@@ -35,6 +35,9 @@ module sps_clusterer #(
 );
 
   localparam ENTRIES = 9 * WIDTH_COUNT;
+  localparam INDEX_SHIFT = 5;    // log2 of the pairs per index entry
+  localparam INDEX_ENTRIES = (256 >> INDEX_SHIFT) - 1;
+  localparam INDEX_BITS = INDEX_ENTRIES * 11;
   localparam KIND_HIT = 2'd0;
   localparam KIND_ROW = 2'd1;
   localparam KIND_FLUSH = 2'd2;
@@ -81,6 +84,9 @@ module sps_clusterer #(
   reg  [3:0]  reach;             // stored slots 1 to 4 within LINK_DM
   reg  [2:0]  current_slot;      // physical slot of the current row
   reg  [10:0] time_floor;
+  reg  [5*INDEX_BITS-1:0] index_time;   // logical slot 0 is the current row
+  wire [10:0] reach_floor;
+  wire [10:0] skip_floor;
   wire [2:0]  link_dm_used;
   wire        close_all;
   wire        rotate;
@@ -313,6 +319,21 @@ module sps_clusterer #(
     end
   end
 
+  // HIT LIST INDEX
+  // The time of the first hit of every 32nd pair of a row, from pair 32 on, so that readers can
+  // skip hits that no hit still to come can reach. Entries have no reset: a reader uses an entry
+  // only once the row's hit count has passed it, and the counts are reset and turn over with
+  // the entries.
+  integer entry;
+  always @(posedge gated_clk) begin
+    if (step && head_kind == KIND_ROW)
+      index_time[5*INDEX_BITS-1:INDEX_BITS] <= index_time[4*INDEX_BITS-1:0];
+    for (entry = 1; entry <= INDEX_ENTRIES; entry = entry + 1) begin
+      if (store && {22'd0, slot_count[9:0]} == (entry << (INDEX_SHIFT + 1)))
+        index_time[(entry-1)*11 +: 11] <= merge_time;
+    end
+  end
+
   // COMPARE STAGE
 
   generate
@@ -500,6 +521,12 @@ module sps_clusterer #(
 
   assign head_reach = {1'b0, head_time} + {8'd0, copy_time};
 
+  // A hit in the compare or merge stage has every stored hit it can reach in the window
+  // already, so a stored hit not yet inserted and more than LINK_TIME below the next hit to
+  // compare is out of reach of every hit still to come.
+  assign reach_floor = head_hit ? head_time : time_floor;
+  assign skip_floor = (reach_floor > {7'd0, copy_time}) ? reach_floor - {7'd0, copy_time} : 11'd0;
+
   // Physical slots 5 to 7 never occur, but the 3-bit index can name them, so the
   // capture flops are padded with zeros to keep every read inside the vector.
   assign capture_read = {132'd0, capture};
@@ -517,12 +544,16 @@ module sps_clusterer #(
       assign slot_passed[g_slot] = ~reach[g_slot] | exhausted[g_slot] |
                                    (stored_head_valid[g_slot] & ({1'b0, stored_head[g_slot*22+11 +: 11]} > head_reach));
 
-      sps_hit_list u_hit_list (
+      sps_hit_list #(
+        .INDEX_SHIFT (INDEX_SHIFT)
+      ) u_hit_list (
         .clk         (gated_clk),
         .rst_n       (rst_n),
         .clear       (step),
         .active      (reader_active[g_slot]),
         .hit_count   (slot_count[(g_slot+1)*10 +: 10]),
+        .skip_floor  (skip_floor),
+        .index_time  (index_time[(g_slot+1)*INDEX_BITS +: INDEX_BITS]),
         .read_enable (read_enable[g_slot]),
         .read_addr   (read_addr[g_slot*8 +: 8]),
         .even_data   (even_data[g_slot*22 +: 22]),
@@ -686,6 +717,7 @@ module sps_clusterer #(
     .clear          (step),
     .link_time      (copy_time),
     .time_floor     (window_floor),
+    .skip_floor     (skip_floor),
     .rename         (merge_step),
     .rename_pick    (other_label),
     .rename_low     (merge_low),

@@ -1,10 +1,17 @@
 // Reader of one stored row: pair reads from its two ROW SRAMs into a queue of eight hits.
-module sps_hit_list (
+module sps_hit_list #(
+  parameter INDEX_SHIFT   = 5,
+  parameter INDEX_ENTRIES = (256 >> INDEX_SHIFT) - 1
+) (
   input         clk,
   input         rst_n,
   input         clear,
   input         active,
   input  [9:0]  hit_count,
+
+  // skip over hits out of reach
+  input  [10:0] skip_floor,
+  input  [INDEX_ENTRIES*11-1:0] index_time,
 
   // SRAM pair
   output        read_enable,
@@ -33,6 +40,8 @@ module sps_hit_list (
   reg [2:0]    queue_read;
   reg [2:0]    queue_write;
   reg [3:0]    queue_count;
+  reg [7-INDEX_SHIFT:0] skip_entry;
+  reg [7-INDEX_SHIFT:0] skip_next;
 
   wire [8:0]   pair_count;
   wire [8:0]   odd_count;
@@ -42,15 +51,42 @@ module sps_hit_list (
   wire [1:0]   popped;
   wire [2:0]   next_read;
   wire [2:0]   second_write;
+  wire [8:0]   skip_pair;
+  wire         jump;
 
   assign pair_count = hit_count[9:1] + {8'd0, hit_count[0]};
   assign odd_count = hit_count[9:1];
+
+  // SKIP
+  // Entry i holds the time of the first hit of pair i << INDEX_SHIFT. Every hit ahead of the
+  // last entry below skip_floor is out of reach of the hits still to come, so the reader drops
+  // its queue and the pairs in flight and goes on from that entry's pair.
+  integer mark;
+  always @* begin
+    skip_next = {(8-INDEX_SHIFT){1'b0}};
+    for (mark = 1; mark <= INDEX_ENTRIES; mark = mark + 1) begin
+      if ({22'd0, hit_count} > (mark << (INDEX_SHIFT + 1)) && index_time[(mark-1)*11 +: 11] < skip_floor)
+        skip_next = mark[7-INDEX_SHIFT:0];
+    end
+  end
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      skip_entry <= {(8-INDEX_SHIFT){1'b0}};
+    else if (clear)
+      skip_entry <= {(8-INDEX_SHIFT){1'b0}};
+    else
+      skip_entry <= skip_next;
+  end
+
+  assign skip_pair = {1'b0, skip_entry, {INDEX_SHIFT{1'b0}}};
+  assign jump = active & (skip_pair > read_pointer);
 
   // CREDIT
   // A read is issued only when the queue can hold it and every pair still in flight.
   assign committed = {1'b0, queue_count} + {2'd0, access_valid, 1'b0} + {2'd0, capture_valid, 1'b0};
   assign room = committed <= 5'd6;
-  assign read_enable = active & (read_pointer < pair_count) & room;
+  assign read_enable = active & ~jump & (read_pointer < pair_count) & room;
   assign read_addr = read_pointer[7:0];
 
   // QUEUE
@@ -65,7 +101,7 @@ module sps_hit_list (
   assign popped = {1'b0, take_head} + {1'b0, take_next};
 
   assign exhausted = (read_pointer >= pair_count) & ~access_valid & ~capture_valid & (queue_count == 4'd0);
-  assign progress = read_enable | access_valid | capture_valid | take_head;
+  assign progress = read_enable | access_valid | capture_valid | take_head | jump;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -77,8 +113,8 @@ module sps_hit_list (
       queue_read <= 3'd0;
       queue_write <= 3'd0;
       queue_count <= 4'd0;
-    end else if (clear) begin
-      read_pointer <= 9'd0;
+    end else if (clear || jump) begin
+      read_pointer <= clear ? 9'd0 : skip_pair;
       access_valid <= 1'b0;
       access_odd <= 1'b0;
       capture_valid <= 1'b0;

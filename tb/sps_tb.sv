@@ -215,9 +215,57 @@ module sps_tb;
   int header_cycle = -1;
   int longest_row = 0;        // header to header, back-to-back rows only
 
+  // A STALLS entry arms a window over beats first to last of the next row, over which
+  // the input must stall for exactly the given number of cycles.
+  logic window_armed = 1'b0;
+  logic window_open = 1'b0;
+  int window_first = 0;
+  int window_last = 0;
+  int window_expected = 0;
+  int window_start = 0;
+  int windows_checked = 0;
+  int windows_skipped = 0;
+
+  // A CYCLES entry gives the cycles from the next header to the one after it, when the
+  // input is offered back to back and cand_ready stays high.
+  logic row_armed = 1'b0;
+  logic row_open = 1'b0;
+  int row_next_expected = 0;
+  int row_next_tolerance = 0;
+  int row_expected = 0;
+  int row_tolerance = 0;
+  int row_start = 0;
+  int rows_checked = 0;
+  int rows_skipped = 0;
+
+  task automatic check_row(input int counted);
+    rows_checked++;
+    $display("row %0d: %0d cycles from header to header, %0d from the cycle model", rows_taken, counted,
+             row_expected);
+    if (counted > row_expected + row_tolerance || counted < row_expected - row_tolerance)
+      `BENCH_ERROR(("row %0d: %0d cycles from header to header, expected %0d within %0d",
+                    rows_taken, counted, row_expected, row_tolerance))
+  endtask
+
+  task automatic check_window(input int stalls);
+    windows_checked++;
+    $display("row %0d, beats %0d to %0d: stall count %0d, %0d from the hit extractor's costs",
+             rows_taken, window_first, window_last, stalls, window_expected);
+    if (stalls != window_expected)
+      `BENCH_ERROR(("row %0d, beats %0d to %0d: stall count %0d, expected %0d",
+                    rows_taken, window_first, window_last, stalls, window_expected))
+  endtask
+
   always @(posedge clk)
     if (rst_n === 1'b1 && dd_valid === 1'b1 && dd_ready === 1'b1) begin
       if (dd_header) begin
+        if (row_open)
+          check_row(cycle - row_start);
+        row_open = row_armed;
+        row_armed = 1'b0;
+        row_start = cycle;
+        row_expected = row_next_expected;
+        row_tolerance = row_next_tolerance;
         rows_taken++;
         row_beats = 0;
         if (first_header_cycle < 0)
@@ -225,9 +273,20 @@ module sps_tb;
         if (rows_taken > 1 && cycle - header_cycle > longest_row)
           longest_row = cycle - header_cycle;
         header_cycle = cycle;
+        if (window_open)
+          `BENCH_ERROR(("row %0d ended before beat %0d of its stall window", rows_taken - 1, window_last))
+        window_open = window_armed;
+        window_armed = 1'b0;
       end
-      else
+      else begin
+        if (window_open && row_beats == window_first)
+          window_start = cycle;
+        if (window_open && row_beats == window_last) begin
+          window_open = 1'b0;
+          check_window(cycle - window_start - (window_last - window_first));
+        end
         row_beats++;
+      end
       last_beat_cycle = cycle;
     end
 
@@ -560,6 +619,14 @@ module sps_tb;
     rows_taken = 0;
     first_header_cycle = -1;
     longest_row = 0;
+    window_armed = 1'b0;
+    window_open = 1'b0;
+    windows_skipped = 0;
+    windows_checked = 0;
+    row_armed = 1'b0;
+    row_open = 1'b0;
+    rows_checked = 0;
+    rows_skipped = 0;
 
     // Unfilled entries keep op EE, so a missing or empty file is seen.
     for (int i = 0; i < STIM_DEPTH; i++)
@@ -605,7 +672,16 @@ module sps_tb;
           repeat (64) @(posedge clk);
           if (record_index != record_total)
             `BENCH_ERROR(("END: %0d records received, expected %0d", record_index, record_total))
-          $display("%0d records compared, %0d rows taken", record_index, rows_taken);
+          $display("%0d records compared, %0d rows taken, %0d rows timed, %0d stall windows checked",
+                   record_index, rows_taken, rows_checked, windows_checked);
+          if (windows_skipped > 0)
+            $display("%0d stall windows not checked, because input gaps stall the rows too", windows_skipped);
+          if (window_armed || window_open)
+            `BENCH_ERROR(("END: a stall window was never completed"))
+          if (rows_skipped > 0)
+            $display("%0d row cycle counts not checked, because of the input gaps", rows_skipped);
+          if (row_armed || row_open)
+            `BENCH_ERROR(("END: a row's cycle count was never completed"))
           finished = 1'b1;
         end
         8'h01: send_beat(1'b1, argument);
@@ -628,6 +704,25 @@ module sps_tb;
           wait_records(argument[31:0], $sformatf("entry %0d WAIT_IDLE", position));
         end
         8'h0A: core_reset_op(argument[31:0]);
+        8'h0B: begin
+          if (gaps_on)
+            windows_skipped++;
+          else begin
+            window_armed = 1'b1;
+            window_first = int'(argument[15:0]);
+            window_last = int'(argument[31:16]);
+            window_expected = int'(argument[63:32]);
+          end
+        end
+        8'h0C: begin
+          if (gaps_on)
+            rows_skipped++;
+          else begin
+            row_armed = 1'b1;
+            row_next_expected = int'(argument[31:0]);
+            row_next_tolerance = int'(argument[47:32]);
+          end
+        end
         default: begin
           `BENCH_ERROR(("entry %0d of %s has unknown op %h", position, stim_file, op))
           finished = 1'b1;

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import collections
 import os
 import random
 import sys
@@ -12,10 +13,12 @@ from sps_model import SpsModel, header_data, beat_data, unpack_record
 
 OP_CODE = {
     "END": 0x00, "HEADER": 0x01, "BEAT": 0x02, "WRITE": 0x03, "READ": 0x04, "FLUSH": 0x05,
-    "IDLE": 0x06, "STATS": 0x07, "CAND": 0x08, "WAIT_IDLE": 0x09, "CORE_RESET": 0x0A,
+    "IDLE": 0x06, "STATS": 0x07, "CAND": 0x08, "WAIT_IDLE": 0x09, "CORE_RESET": 0x0A, "STALLS": 0x0B,
+    "CYCLES": 0x0C,
 }
 
 ROW_SAMPLES = 2112
+ROW_CYCLE_TOLERANCE = 0
 BACKGROUND = 1000
 
 ALL_REGISTERS = (sps.ID, sps.CMD, sps.STATUS, sps.THRESH, sps.STEPS, sps.INIT_M, sps.INIT_D, sps.LINK,
@@ -57,6 +60,56 @@ def clip(samples):
     return [min(max(sample, 0), 0xFFFF) for sample in samples]
 
 
+# HIT EXTRACTOR CYCLES
+
+# Beats between a beat taken at the input and the same beat at the hit extractor are
+# fewer than this, so a stall shows at the input within this many beats.
+PIPELINE_MARGIN = 10
+# Flagless beats ahead of a checked stretch, long enough for the hit queue to drain.
+QUEUE_DRAIN_BEATS = 40
+
+
+def extractor_cycles(flags):
+    # Two flags per cycle until the row has passed 512 hits. A beat with flags left after
+    # the 512th hit spends one more cycle to discard them, and every later beat costs one.
+    cycles = []
+    passed = 0
+    for count in flags:
+        if passed == sps.ROW_HIT_LIMIT:
+            cycles.append(1)
+            continue
+        taken = min(count, sps.ROW_HIT_LIMIT - passed)
+        passed += taken
+        cycles.append(max(1, (taken + 1) // 2) + int(count > taken))
+    return cycles
+
+
+def stall_window(flags):
+    # A stretch of data beats over which the input must stall for exactly the extractor's
+    # extra cycles, or None. The stretch starts in flagless beats ahead of the beat with the
+    # 512th hit, so the queue has room there, and else after that beat. Either way its ends
+    # lie among beats that cost one cycle, so the pipeline between input and extractor does
+    # not blur them.
+    passed = 0
+    limit_beat = None
+    for beat, count in enumerate(flags):
+        if passed + count >= sps.ROW_HIT_LIMIT:
+            limit_beat = beat
+            break
+        passed += count
+    last = len(flags) - 1
+    if limit_beat is None or limit_beat > last - 2 * PIPELINE_MARGIN - 1:
+        return None
+    stalls = [cycles - 1 for cycles in extractor_cycles(flags)]
+    start = limit_beat - PIPELINE_MARGIN - 1
+    quiet_from = start - QUEUE_DRAIN_BEATS
+    few = sps.ROW_HIT_LIMIT - passed <= 8
+    if quiet_from < 0 or any(flags[quiet_from:limit_beat]) or not few:
+        start = limit_beat + PIPELINE_MARGIN + 1
+    expected = sum(stalls[start - PIPELINE_MARGIN:])
+    return start + sps.LEAD_IN_BEATS, last + sps.LEAD_IN_BEATS, expected
+
+
 class Case:
     def __init__(self, name, note, width_count):
         self.name = name
@@ -66,10 +119,15 @@ class Case:
         self.lines = []
         self.beats = 0
         self.rows = 0
+        self.windows = []
+        self.ahead = collections.defaultdict(list)  # bench entries that go ahead of a line
+        self.headers = {}  # line of the header of each row start in the model's costs
 
     def op(self, *op):
         argument = self.model.apply(op)
         self.lines.append(OP_CODE[op[0]] << 128 | argument)
+        if op[0] == "HEADER":
+            self.headers[len(self.model.costs) - 1] = len(self.lines) - 1
         if op[0] == "BEAT":
             self.beats += 1
         if op[0] == "HEADER":
@@ -100,12 +158,28 @@ class Case:
 
     def row(self, beam, dm, samples, block=0, beats=sps.ROW_BEATS, during=None):
         samples = clip(samples)
+        header_line = len(self.lines)
         self.op("HEADER", header_data(beam, dm, block))
+        row = self.model.count[sps.ROWS]
+        trace = len(self.model.trace)
         for j in range(beats):
             for op in (during or {}).get(j, ()):
                 self.op(*op)
             self.op("BEAT", beat_data(samples[8 * j:8 * j + 8]))
-        return self.model.row_hits[-1]
+        hits = self.model.row_hits[-1]
+
+        # Rows past 512 hits get a STALLS entry ahead of their header.
+        if hits > sps.ROW_HIT_LIMIT and beats == sps.ROW_BEATS:
+            flags = [0] * (sps.ROW_BEATS - sps.LEAD_IN_BEATS)
+            for entry in self.model.trace[trace:]:
+                if entry[0] == row:
+                    flags[entry[2] // 8] += 1
+            window = stall_window(flags)
+            if window is not None:
+                first, last, expected = window
+                self.ahead[header_line].append(OP_CODE["STALLS"] << 128 | expected << 32 | last << 16 | first)
+                self.windows.append((row, first, last, expected))
+        return hits
 
     def settings(self, k, steps, init_m, init_d, link_value=None):
         self.write(sps.THRESH, k)
@@ -115,22 +189,35 @@ class Case:
         if link_value is not None:
             self.write(sps.LINK, link_value)
 
+    def check_cycles(self):
+        # Every row that the cycle model predicts gets a CYCLES entry ahead of its header, with
+        # the cycles from that header to the next one at the input.
+        predicted = {}
+        for number, (_, cycles) in enumerate(sps.predict_cycles(self.model.costs, len(self.model.widths))):
+            if cycles is not None and number in self.headers:
+                entry = OP_CODE["CYCLES"] << 128 | ROW_CYCLE_TOLERANCE << 32 | cycles
+                self.ahead[self.headers[number]].append(entry)
+                predicted[number] = cycles
+        return predicted
+
     def records_since(self, start):
         return [unpack_record(value) for value in self.model.records[start:]]
 
     def save(self, directory):
         self.op("END")
+        predicted = self.check_cycles()
         banner = ["// generated by tests/cases/generate.py, do not edit",
                   "// case %s" % self.name] + ["// note %s" % line for line in self.note]
         with open(os.path.join(directory, self.name + ".stim"), "w") as stim:
             stim.write("\n".join(banner) + "\n")
-            stim.writelines("%034x\n" % line for line in self.lines)
+            for number, line in enumerate(self.lines):
+                stim.writelines("%034x\n" % entry for entry in self.ahead[number] + [line])
         with open(os.path.join(directory, self.name + ".rec"), "w") as rec:
             rec.write("\n".join(banner[:2]) + "\n")
             rec.writelines("%032x\n" % value for value in self.model.records)
         hits = sum(self.model.row_hits)
-        print("%-9s rows %4d  beats %6d  hits %6d  records %5d  lines %6d"
-              % (self.name, self.rows, self.beats, hits, len(self.model.records), len(self.lines)))
+        print("%-9s rows %4d  beats %6d  hits %6d  records %5d  lines %6d  rows timed %4d" % (
+            self.name, self.rows, self.beats, hits, len(self.model.records), len(self.lines), len(predicted)))
 
 
 def expect(condition, message):
@@ -512,6 +599,27 @@ def limits(width_count):
         case.read(address)
     case.flush()
 
+    # The 512th hit in a quiet stretch
+    # Bright spikes give 85 hits each and weak ones 21, so 511, 509 and 510 hits come
+    # before the stretch. Its one beat with flags holds one, three and four lone hits, so
+    # the 512th hit ends its beat after an odd count twice, and once has a flag after it.
+    # The queue has drained by then, so the input stalls for exactly the extractor's extra
+    # cycles of that beat. Interference later in the row is discarded at one beat a cycle.
+    case.write(sps.LINK, link(4, 1, 1))
+    plans = ((6, 0, [700], [1200]), (5, 4, [], [1200, 1202, 1204]), (6, 0, [], [1200, 1202, 1204, 1206]))
+    for dm, (bright, weak, early, last) in enumerate(plans):
+        samples = quiet()
+        for index in range(bright + weak):
+            spike(samples, 100 + 80 * index, 3000 if index < bright else 800)
+        for time in early + last:
+            lone(samples, time)
+        add(samples, 1400, 3000, 100)
+        case.row(6, dm, samples)
+        case.flush()
+    windows = [window[1:] for window in case.windows[-3:]]
+    expect(windows == [(147, 263, 0), (147, 263, 1), (147, 263, 1)],
+           "quiet-stretch rows give stall windows %s" % windows)
+
     case.op("FLUSH")
     case.read_all()
     return case
@@ -696,7 +804,50 @@ def drift(width_count):
     return case
 
 
-CASES = (workload, directed, limits, resets, sweeps, output, drift)
+# STORED
+
+def stored(width_count):
+    case = Case("stored", ["a dense stored row of mixed labels, the sparse rows that read it and",
+                           "ordinary rows after them"], width_count)
+    rng = random.Random(41)
+    case.settings(link_value=link(1, 0, 3), **QUIET)
+
+    # A bright spike and eight lone hits, twelve clusters
+    def ordinary():
+        times = sorted(rng.sample(range(20, 250), 8))
+        samples = lone_row([8 * time for time in times])
+        spike(samples, 8 * rng.randrange(20, 250) + 4)
+        return samples
+
+    for dm in range(3):
+        case.row(30, dm, ordinary())
+
+    # Four bright spikes give a cluster for each width, whose hits alternate in the stored row
+    # wherever several widths flag. 172 lone hits two samples apart give a cluster each.
+    first_cost = len(case.model.costs)
+    samples = quiet()
+    for index in range(4):
+        spike(samples, 300 + 80 * index)
+    for index in range(172):
+        lone(samples, 700 + 2 * index)
+    dense = case.row(30, 3, samples)
+
+    # Hits far before, inside and far after the dense row's span
+    for dm in range(4, 7):
+        case.row(30, dm, lone_row([100 + 10 * dm, 330 + 7 * dm, 801 + 40 * dm, 1900 + 10 * dm]))
+    for dm in range(7, 12):
+        case.row(30, dm, ordinary())
+    case.op("FLUSH")
+    case.read_all()
+    predicted = sps.predict_cycles(case.model.costs, width_count)[first_cost - 1:first_cost + 7]
+    print("stored    input cycles from header to header, from the row before the dense one: %s"
+          % ", ".join("%d" % cycles for _, cycles in predicted))
+    expect(dense == sps.ROW_HIT_LIMIT and case.model.count[sps.DROPPED] == 0,
+           "the dense row gives %d hits and %d are dropped" % (dense, case.model.count[sps.DROPPED]))
+    return case
+
+
+CASES = (workload, directed, limits, resets, sweeps, output, drift, stored)
 
 
 def main():
