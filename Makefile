@@ -45,7 +45,7 @@ FIFO_CHANNEL := 110
 EAST_CORRIDOR := 120
 CLUSTER_STRIP := 630
 CHANNEL_MOUTH := 60
-PLACE_DENSITY := 0.65
+PLACE_DENSITY := 0.60
 CAPTURE_BAND := 30
 FANOUT_TREE_BUFFER := sg13g2_buf_8
 FANOUT_LEAF_BUFFER := sg13g2_buf_2
@@ -281,10 +281,11 @@ check-layout-selftest: $(PLACE_FIGURES)
 		fi; \
 	done
 
-# The routed design's slack in both modes and corners, its unconstrained endpoints and the
-# router's violations, against the open items.
+# The routed design's slack in both modes and corners, its utilization, unconstrained
+# endpoints, global-route overflow and the router's violations, against the open items.
 flow-check: $(FINAL_FIGURES)
-	python3 scripts/flow_check.py $(FINAL_FIGURES) --drc $(REPORT_DIR)/7_final_drc.rpt --pending signoff/pending
+	python3 scripts/flow_check.py $(FINAL_FIGURES) --drc $(REPORT_DIR)/7_final_drc.rpt \
+		--overflow $(REPORT_DIR)/6_groute_overflow.rpt --pending signoff/pending
 
 # EQUIVALENCE
 # The routed netlist, scan chains included, against the RTL with scan_en held low.

@@ -14,10 +14,11 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # the core leaves Metal5 to signals, and Metal5 straps lie over the SRAMs alone.
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
-add_pdn_stripe -grid core -layer TopMetal1 -width 2.0 -spacing 4.0 -pitch 60.0 -offset 10.0 -extend_to_boundary
+add_pdn_stripe -grid core -layer TopMetal1 -width 2.2 -spacing 4.0 -pitch 60.0 -offset 10.0 -extend_to_boundary
 # Each rail meets each strap through a stack of vias up to TopMetal1. Stacks as wide as the
 # strap closed the signal tracks under every strap, where global routing overflowed; two cuts
-# a layer carry the rails' current many times over.
+# a layer carry the rails' current many times over. At 2 um the straps took no via from the
+# SRAMs' Metal5 straps, so they are 2.2 um wide.
 add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns 2
 
 # SRAM GRIDS
@@ -30,3 +31,7 @@ add_pdn_connect -grid sram -layers {Metal4 Metal5}
 add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
 
 pdngen
+
+# Every supply pin, the SRAMs' included, must reach the straps.
+check_power_grid -net VDD
+check_power_grid -net VSS

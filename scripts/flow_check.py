@@ -36,6 +36,7 @@ def main():
     parser.add_argument("figures", nargs="+", help="figures of one stage, one file per mode")
     parser.add_argument("--pending", default="signoff/pending")
     parser.add_argument("--drc", help="the router's final violation report")
+    parser.add_argument("--overflow", help="the overflow figures of the routing stage's global route")
     args = parser.parse_args()
 
     pending = read_pending(args.pending)
@@ -52,6 +53,13 @@ def main():
             print(f"{path}: {key} {slack:.3f}")
             if slack < 0 and f"flow_{check}_slack" not in pending:
                 failures.append(f"{path}: negative {key} {slack:.3f} ns")
+        if "utilization_pct" not in figures:
+            failures.append(f"{path} has no utilization")
+        else:
+            utilization = float(figures["utilization_pct"])
+            print(f"{path}: utilization {utilization:.1f}%")
+            if not 65.5 <= utilization <= 66.5 and "cell_area_budget" not in pending:
+                failures.append(f"{path}: utilization {utilization:.1f}% is outside 65.5% to 66.5%")
         unconstrained = int(figures["unconstrained_endpoints"])
         print(f"{path}: {unconstrained} unconstrained endpoints")
         if unconstrained > 0 and "flow_unconstrained" not in pending:
@@ -66,6 +74,19 @@ def main():
             print(f"{args.drc}: {violations} router violations")
             if violations and "flow_router_drc" not in pending:
                 failures.append(f"{violations} router violations")
+
+    if args.overflow:
+        try:
+            counts = re.findall(r"Overflow: (\d+) tracks", open(args.overflow).read())
+        except FileNotFoundError:
+            counts = None
+        if not counts:
+            failures.append(f"no overflow figure in {args.overflow}")
+        else:
+            overflow = int(counts[-1])
+            print(f"{args.overflow}: global-route overflow {overflow} tracks")
+            if overflow and "flow_groute_overflow" not in pending:
+                failures.append(f"global-route overflow of {overflow} tracks")
 
     for failure in failures:
         print(f"FAIL {failure}")
