@@ -69,8 +69,8 @@
       "+test=resets +verilator+rand+reset+2 +verilator+seed+7",
       "+case=workload",
       "+case=workload +gaps=1 +seed=3",
-      "+case=directed,stored",
-      "+case=directed,stored +gaps=1 +seed=5",
+      "+case=directed,stored,index",
+      "+case=directed,stored,index +gaps=1 +seed=5",
       "+case=limits,output",
       "+case=limits,output +gaps=1 +seed=9",
       "+case=resets",

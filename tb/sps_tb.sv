@@ -216,9 +216,14 @@ module sps_tb;
   int longest_row = 0;        // header to header, back-to-back rows only
 
   // A STALLS entry arms a window over beats first to last of the next row, over which
-  // the input must stall for exactly the given number of cycles.
+  // the input must stall for exactly the given number of cycles. The entry is kept in a next
+  // copy until the header, because the runner reads it at the edge that takes the previous
+  // row's last beat, which closes that row's own window.
   logic window_armed = 1'b0;
   logic window_open = 1'b0;
+  int window_next_first = 0;
+  int window_next_last = 0;
+  int window_next_expected = 0;
   int window_first = 0;
   int window_last = 0;
   int window_expected = 0;
@@ -277,6 +282,9 @@ module sps_tb;
           `BENCH_ERROR(("row %0d ended before beat %0d of its stall window", rows_taken - 1, window_last))
         window_open = window_armed;
         window_armed = 1'b0;
+        window_first = window_next_first;
+        window_last = window_next_last;
+        window_expected = window_next_expected;
       end
       else begin
         if (window_open && row_beats == window_first)
@@ -709,9 +717,9 @@ module sps_tb;
             windows_skipped++;
           else begin
             window_armed = 1'b1;
-            window_first = int'(argument[15:0]);
-            window_last = int'(argument[31:16]);
-            window_expected = int'(argument[63:32]);
+            window_next_first = int'(argument[15:0]);
+            window_next_last = int'(argument[31:16]);
+            window_next_expected = int'(argument[63:32]);
           end
         end
         8'h0C: begin

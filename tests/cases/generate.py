@@ -591,9 +591,14 @@ def limits(width_count):
            % (interference, flagged))
 
     # The same interference with every hit its own cluster, so labels run out within the
-    # first 512 hits.
+    # first 512 hits. A fully flagged row follows back to back. Its stall window starts earlier
+    # than the first row's, and its STALLS entry is read as the first row's window closes.
     case.write(sps.LINK, link(0, 0, 1))
     case.row(5, 0, samples)
+    case.row(5, 1, quiet(4000))
+    first, second = case.windows[-2:]
+    expect(second[0] == first[0] + 1 and second[1] < first[1], "flooded rows give stall windows %s and %s"
+           % (first, second))
     case.wait()
     for address in (sps.HITS, sps.UNSTORED, sps.DROPPED, sps.RECORDS, sps.LABELS):
         case.read(address)
@@ -847,7 +852,141 @@ def stored(width_count):
     return case
 
 
-CASES = (workload, directed, limits, resets, sweeps, output, drift, stored)
+# INDEX
+
+def index(width_count):
+    case = Case("index", ["index entries at the edge of reach, stale entries after rows with more hits,",
+                          "labels freed while stored hits are dropped, stored rows out of reach"], width_count)
+    case.settings(link_value=link(2, 0, 1), **QUIET)
+
+    def stored_hits(row):
+        return [(entry[2], entry[3]) for entry in case.model.trace
+                if entry[0] == row and entry[5] not in ("drop", "unstored")]
+
+    # Entries at exactly t - LINK_TIME
+    # Hit 64 x m - 1 of the stored row is width 0 of the last spike, and the entry at hit 64 x m
+    # is width 1 of the same time. The own hit LINK_TIME later must join the first, so the
+    # reader must not skip to that entry. The lone hits ahead of the spike hold the reader back.
+    dm = 0
+    for entry in range(1, 8):
+        for link_time in (1, 2, 15):
+            case.write(sps.LINK, link(link_time, 0, 1))
+            case.flush()
+            samples = quiet()
+            count = 0
+            time = 60
+            while count + 85 <= 64 * entry - 1 and count < 425:
+                spike(samples, time)
+                time += 80
+                count += 85
+            while count < 64 * entry - 1:
+                lone(samples, time)
+                time += link_time + 2
+                count += 1
+            edge = time + 20
+            spike(samples, edge)
+            case.row(3, dm, quiet())
+            row = case.model.count[sps.ROWS] + 1
+            case.row(3, dm + 1, samples)
+            hits = stored_hits(row)
+            expect(hits[64 * entry - 1:64 * entry + 1] == [(edge, 0), (edge, 1)],
+                   "entry %d does not follow a width-0 hit of its own time" % entry)
+            case.row(3, dm + 2, lone_row([edge + link_time]))
+            dm += 3
+
+    # Stale entries
+    # A row of 512 early hits, then a row of exactly 64 x m later hits, whose entries from m on
+    # are left from earlier rows, then a hit next to the second row's last hit.
+    case.write(sps.LINK, link(1, 0, 1))
+    case.flush()
+    early = quiet()
+    for number in range(6):
+        spike(early, 20 + 70 * number)
+    lone(early, 460)
+    lone(early, 470)
+    for entry in range(1, 8):
+        late = quiet()
+        count = 0
+        time = 600
+        while count + 85 <= 64 * entry and count < 425:
+            spike(late, time)
+            time += 70
+            count += 85
+        while count < 64 * entry:
+            lone(late, time + 2)
+            time += 3
+            count += 1
+        case.row(4, dm, early)
+        row = case.model.count[sps.ROWS] + 1
+        case.row(4, dm + 1, late)
+        hits = stored_hits(row)
+        expect(len(stored_hits(row - 1)) == 512 and len(hits) == 64 * entry, "stale entry rows miscounted")
+        case.row(4, dm + 2, lone_row([hits[-1][0] + 1]))
+        dm += 3
+
+    # Flush, beam change and core reset after a full row
+    # Each follows a row of 512 hits and comes before rows of fewer hits that are read.
+    case.row(4, dm, early)
+    case.flush()
+    case.row(4, dm + 1, lone_row([30, 900]), beats=150)
+    case.row(4, dm + 2, lone_row([31, 901, 1500]))
+    case.row(4, dm + 3, early)
+    case.row(5, 0, lone_row([25, 480]), beats=120)
+    case.row(5, 1, lone_row([26, 481, 2000]))
+    case.row(5, 2, early)
+    case.row(5, 3, early, beats=80)
+    case.op("CORE_RESET")
+    case.settings(link_value=link(1, 0, 2), **QUIET)
+    case.row(6, 0, lone_row(range(400, 610, 3)))
+    case.row(6, 1, lone_row([20, 401, 605, 1999]))
+    case.row(6, 2, lone_row([21, 402, 606, 2000]))
+
+    # Labels freed by age while stored hits are dropped
+    # Rows of 150 to 250 single-hit clusters alternate with sparse rows that link to a few of
+    # them, with DM steps of 1 and 2.
+    rng = random.Random(5)
+    dropped = case.model.count[sps.DROPPED]
+    dm = 0
+    for link_dm in (1, 2):
+        case.write(sps.LINK, link(1, 0, link_dm))
+        case.flush()
+        for number in range(10):
+            if number % 2 == 0:
+                count = rng.randrange(150, 251)
+                start = rng.randrange(0, 2047 - 3 * count)
+                times = range(start, start + 3 * count, 3)
+            else:
+                times = sorted(rng.sample(range(0, 2046), 12))
+                times = [times[0]] + [b for a, b in zip(times, times[1:]) if b - a > 3]
+            case.row(8, dm, lone_row(times))
+            dm += rng.choice((1, 1, 2))
+    expect(case.model.count[sps.DROPPED] > dropped, "the label rows drop no hit")
+
+    # Stored rows out of reach
+    # With LINK_TIME 0, lone hits at even times in trial D - 1 and at odd times in trial D never
+    # link. Each pair of rows comes again after an empty trial. The last stored row of 512 hits
+    # ends by sample 470, and its third width-0 run holds the reader until the own hit at 2000,
+    # which then waits for the 64 hits after the last entry.
+    case.write(sps.LINK, link(0, 0, 1))
+    case.flush()
+    dm = 0
+    for stored_count, step, own_count in ((160, 8, 95), (140, 4, 115)):
+        stored_row = lone_row(range(400, 400 + 2 * stored_count, 2))
+        own_row = lone_row(range(401, 401 + step * own_count, step))
+        for first in (stored_row, quiet()):
+            for samples in (quiet(), first, own_row, quiet(), quiet()):
+                case.row(7, dm, samples)
+                dm += 1
+    for samples in (quiet(), early, lone_row([2000]), quiet(), quiet()):
+        case.row(7, dm, samples)
+        dm += 1
+
+    case.op("FLUSH")
+    case.read_all()
+    return case
+
+
+CASES = (workload, directed, limits, resets, sweeps, output, drift, stored, index)
 
 
 def main():
