@@ -3,10 +3,13 @@ Design review
 
 The first plan was read against the requirements three times, once for faults in
 ordinary operation, once at limits, errors and mode changes, and once against
-the budgets. A second reading of the plan found DR15 to DR19. Each finding below was shown with a failing case and changed the
-plan. Severity is high where the block would fail a requirement or could not be
-built as planned, and medium where it would work only with a change the plan did
-not allow for. The last column names the testbench run or the layout run that
+the budgets. A second reading of the plan found DR15 to DR19. Each finding up to DR19 was shown with a failing case and changed the
+plan. A reading of the stored-row read and its index (specification, Clusterer)
+found DR20, which is open, and DR21, which corrected the specification, and DR22 to DR25 record the parts of that
+reading that showed no fault, with the cases that were run. Severity is high
+where the block would fail a requirement or could not be built as planned,
+medium where it would work only with a change the plan did not allow for, and
+low where only a figure of the plan is wrong. The last column names the testbench run or the layout run that
 covers the finding. Testbench runs are named by their plusargs, and layout runs
 by their record in ``runs/``.
 
@@ -191,3 +194,92 @@ by their record in ``runs/``.
      - ``+test=resets``, rst_n falling at eight phases in every reg_clk cycle of
        a read and a write; the port checker's rule that reg_ack and reg_rdata
        change only at a reg_clk edge or when reg_rst_n asserts
+   * - DR20
+     - LINK_TIME 0, LINK_WIDTH 0, LINK_DM 1. Trial D-1 holds 160 lone hits at
+       the even samples 400 to 718, and trial D holds 95 lone hits at odd
+       samples every 8 samples from 401, so no stored hit lies within LINK_TIME
+       of a hit of trial D. The reader stops at the third width-0 run beyond
+       the last hit compared and reads and drops the stored hits before the
+       next hit only once that hit is at the input. Trial D waits 78 cycles for
+       the reader and takes 322 cycles from header to header, against 265 after
+       an empty trial. With 140 stored hits and 115 hits every 4 samples it
+       takes 369 cycles against 301, above the bar of 332. The specification
+       says that stored rows add only the stored hits in reach of a row's own
+       hits.
+     - medium
+     - Open. The specification's cost rules now count the wait of up to 32
+       pairs a hit after a held reader. The change that would remove it, readers
+       that take t from the next hit in the S/N divider while the clusterer's
+       input is empty, is not made; the workload measures row_cycles 336.
+     - ``+case=index`` in the run ``+case=directed,stored,index``, rows 118
+       and 128: 322 and 369 cycles from header to header against 265 and 301
+       (rows 123 and 133), equal to the cycle model
+   * - DR21
+     - A trial of 512 hits that end by sample 470, whose third width-0 run
+       holds the reader until the only hit of the next trial, at sample 2000,
+       is at the input. The reader jumps to hit 448 and drops the 32 pairs from
+       there, so the hit waits 37 cycles (2 for the jump, 3 for the read and
+       one per pair). The specification allows at most 31 pairs.
+     - low
+     - The specification gives 32 pairs at most, as the model's own test
+       assumes. Of about 13,000 hits that waited in random rows, none
+       waited longer than 37 cycles plus the stored hits within LINK_TIME of it.
+     - ``+case=index``, the row with the hit at 2000. The wait was seen with a
+       probe on the clusterer's input in simulation, since the testbench sees
+       only the row's 265 cycles.
+   * - DR22
+     - No fault found in the window's exactness with the index. Stored rows of
+       63 to 65 hits, of 127 to 129 and so on to 447 to 450, and of 511 and
+       512 hits, with LINK_TIME 0, 1, 4 and 15 and every LINK_WIDTH, were read
+       by hits at every index entry's time and its neighbours' times plus and
+       minus LINK_TIME and LINK_TIME + 1, at the first and last stored hit and
+       at samples 0 and 2047. An index entry whose time is exactly
+       t - LINK_TIME follows an in-reach width-0 hit of the same time. About
+       1,200 random rows of spikes, bursts, combs of lone hits and sparse rows
+       with random LINK settings were run as well. Every record and every
+       row's cycle count equals the model.
+     - none
+     - None needed. No committed case places an index entry at exactly
+       t - LINK_TIME. A copy of the reader that takes such an entry as out of
+       reach passes all of them and fails ``+case=index`` at record 63.
+     - ``+case=index`` in the run ``+case=directed,stored,index`` and its
+       ``+gaps=1 +seed=5`` twin, the entry groups. The reach
+       and random rows were run from generated stimuli that are not kept.
+   * - DR23
+     - No fault found in the rename of merged roots while readers insert,
+       drop or jump. In 1,200 rows with LINK_TIME 4, 7 and 15, LINK_WIDTH 3 and
+       LINK_DM 4, bright spikes merge roots among rows of separate clusters.
+       They gave 482 merge cycles in which a reader inserted one stored hit,
+       1,208 in which it inserted two, 74 with a hit dropped out of reach and
+       5 with a jump.
+     - none
+     - None needed. Records and cycle counts equal the model, and
+       ``merged_root_renamed`` held with assertions enabled.
+     - ``+case=directed``, the DR4 groups. The merge rows were run from
+       generated stimuli that are not kept.
+   * - DR24
+     - No fault found in the index's turnover and its entries without reset.
+       A row of 512 hits is followed by one of exactly 64, 128 and so on to 448
+       hits, whose later entries still hold the first row's times, and then by
+       a hit next to the second row's last hit. A flush, a beam change and a
+       core reset at beat 80 of a row each follow a row of 512 hits and come
+       before shorter rows that are read. The random rows of DR22 add flushes,
+       beam and block changes, short rows, core resets and LINK writes.
+     - none
+     - None needed. A copy of the reader that uses an entry once the row's
+       count equals its hit number fails ``+case=index`` and the DROPPED count
+       of ``+case=limits``.
+     - ``+case=index``, also from a random start state
+       (``+verilator+rand+reset+2``, three seeds) and with ``+gaps=1``
+   * - DR25
+     - No fault found in labels freed by age while stored hits are dropped.
+       With LINK_DM 1 to 4 and DM steps of 1 and 2, rows of 120 to 250
+       single-hit clusters alternate with sparse rows, so labels are freed and
+       reused at each header while most stored hits are dropped unread. In 96
+       rows 2,377 hits found no free label and 4,765 stored hits were dropped
+       out of reach. Records equal the model, whose check that no stored
+       friend carries a freed label held.
+     - none
+     - None needed.
+     - ``+case=index``, its label rows with LINK_DM 1 and 2. The rows with
+       LINK_DM 3 and 4 were run from a generated stimulus that is not kept.

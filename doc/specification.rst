@@ -291,11 +291,17 @@ output ready they come as follows.
 
 A hit's wait follows from the rules of the window and depends only on the
 stored hits near it: up to 2 cycles for a jump, 3 for the read, one per pair
-read from the index entry up to t - LINK_TIME (31 at most), and about one per
+read from the index entry up to t - LINK_TIME (32 at most), and about one per
 stored hit within LINK_TIME of t that the slowest reader has not yet inserted.
-So a row costs its own hits, merges and closures, and the stored rows add only
-the stored hits in reach of its own hits, however many hits they hold
-elsewhere.
+A reader that holds a third run of one width, which still reaches the last hit
+compared, reads and drops the stored hits before the next hit only once that
+hit is at the clusterer's input, so that hit can also wait for up to 32 pairs
+of stored hits that lie between it and the previous hit. So a row costs its own
+hits, merges and closures, the stored hits in reach of its own hits, and at
+most 32 pairs for each hit that follows a held reader, however many hits the
+stored rows hold elsewhere. A row of sparse hits after a stored row of
+interleaved lone hits can therefore take more than 332 cycles (design review,
+DR20).
 
 The cycle model in ``model/`` follows these rules cycle by cycle from the hit
 extractor to the window. For each row start and flush of a stimulus it gives the
@@ -569,8 +575,10 @@ against +0.089 ns). The margins are set from those figures:
   their models.
 - The repair on extracted wires works on nominal capacitance. On the label
   map's paths, which are driven by small cells over long wires, nominal and the
-  slow corner's capacitance differed by up to 0.35 ns, so that repair aims at
-  0.4 ns of setup slack.
+  slow corner's capacitance differed by up to 0.5 ns, more than any fixed margin
+  would cover. That repair therefore puts the slow corner's 12% on the wire
+  capacitance of the paths near its target, and aims at 0.1 ns of setup slack,
+  a little above the 0.074 ns by which the stage report read below sign-off.
 - The repair after the tree keeps 0.2 ns, which routing took from the first
   trial tree.
 
@@ -586,10 +594,11 @@ overflow were fixed:
 
 - The supply stacks from the Metal1 rails to the TopMetal1 straps were as wide
   as the 4 um straps on every layer, which closed the tracks under each strap.
-  The straps are now 2 um wide, and each stack has at most two cuts a layer.
+  The straps are now 2.2 um wide, the least that still takes a via from the
+  SRAMs' Metal5 straps, and each stack has at most two cuts a layer.
 - The placer did not know the reduced capacities, so it packed the clusterer's
   strip to the placement density. It now swells cells where global routes would
-  pass 90% of those capacities, up to a density of 0.8.
+  pass 70% of those capacities, up to a density of 0.9.
 - The 128 candidate wires cross the east corridor, which the placer had filled
   with label map logic. A soft blockage keeps the global placer out of it, and
   the clusterer's strip is 630 um wide instead of 500, at the cost of the DSP
@@ -617,11 +626,25 @@ The macros are arranged as follows.
   the north part of the east edge, and the register port, clock, reset and test
   pins over the south edge.
 
+Size
+----
+
+The plan gave the block about 105,000 cells. Synthesis gives 141,472 cells
+(1.973 mm2) at WIDTH_COUNT 4, the bottom of its range, for the RTL of commit
+b16d7d2 (``make synth``), and 138,142 for the RTL of the first freeze. The
+planned size is corrected to the synthesized count at four widths, neither
+padded nor cut. The locked limit of cells is a ceiling on size, which the
+sign-off's size check holds the synthesized count to, and the design is well
+inside it.
+
 RTL freeze
 ----------
 
-The RTL is frozen at commit 696f596. It went through the first full pass to a
-routed GDS and a whole sign-off run (runs/first-full-pass.rst) with coverage of
-99.6% of lines and 98.9% of branches and the mutant bars met. From here on an
-RTL change needs a reason from a report, a review or a failing test, named in
-its commit message.
+The RTL was first frozen at commit 696f596 and went through the first full pass
+to a routed GDS and a whole sign-off run (runs/first-full-pass.rst). It changed
+once since, at commit b16d7d2, for a failing test: the workload's row_cycles
+of 349 against the bar of 332, and the case ``stored``, whose rows after a dense
+stored row waited for every stored hit to be read. That change was reviewed by
+concrete cases (doc/design_review.rst, DR20 onwards). The RTL is frozen again at
+commit b16d7d2. From here on an RTL change needs a reason from a report, a
+review or a failing test, named in its commit message.

@@ -24,3 +24,50 @@ DR9 is met for the workload only. The dense row is stored and read again by the
 next LINK_DM rows, which wait behind it because its mixed labels are read at
 about one hit per cycle (see Known limit in the specification). A block that
 sent dense rows more often than the workload does would fall below the bar.
+
+Closing the bar with flooded rows
+---------------------------------
+
+The workload later gained a 1,080-hit interference row and a fully flagged row
+(34 rows), and the bar was missed. We made three attempts, each measured with
+``+case=workload`` in ``signoff run signoff/sps.toml --only bench``.
+
+===============================================  =========  ==========  ==========
+attempt                                          commit     row_cycles  cells
+===============================================  =========  ==========  ==========
+1. extractor passes 512 hits a row               696f596    349         138,142
+2. readers skip stored hits out of reach         b16d7d2    336         141,472
+3. as 2, with a 30-entry hit queue (not kept)    scratch    333         not made
+===============================================  =========  ==========  ==========
+
+Attempt 2 keeps, for each row slot, the times of hits 64, 128 to 448 in an index
+of seven entries, and a reader jumps past the stored hits that lie before the
+current hit's time minus LINK_TIME. The window also drops queued stored hits out
+of reach, two per cycle. Header-to-header cycles of the rows that follow the
+workload's dense and flooded rows, before and after:
+
+===================================  ======  =====  =============================
+row                                  before  after  cycles waiting for the readers
+===================================  ======  =====  =============================
+beam 2, DM 8 (flooded, 1,090 hits)   723     723    0 and 0
+beam 2, DM 9                         467     309    209 and 44
+beam 2, DM 10                        456     326    205 and 36
+beam 3, DM 8 (dense, 632 hits)       733     733    4 and 3
+beam 3, DM 9                         283     283    195 and 41
+beam 3, DM 10                        280     280    187 and 40
+beam 3, DM 11                        427     291    9 and 5
+beam 3, DM 16 (8,192 hits)           750     751    0 and 0
+===================================  ======  =====  =============================
+
+The directed case ``stored`` (a 512-hit row of about 180 clusters, then sparse
+rows) shows the same: its rows after the dense one took 346 and 612 cycles with
+the old read, and take 336 and 319 with the new one, as the model predicts.
+
+What is left is not the read. A scratch copy in which stored rows cost no cycles
+at all still measured 334, because the clusterer takes one hit per cycle behind
+its 24-entry hit queue, and the workload's three rows at the 512 limit take
+2,207 of its 11,413 cycles. Attempt 3, a hit queue of 30 entries, measured 333
+in a scratch copy. It was not kept: it does not reach the bar and costs about
+470 flops, while the routed cells are already above their budget. The bar needs
+a clusterer that takes two hits per cycle, which is left open
+(``sps:goals:bench_row_cycles`` in ``signoff/pending``).
