@@ -260,7 +260,8 @@ by their record in ``runs/``.
    * - DR24
      - No fault found in the index's turnover and its entries without reset.
        A row of 512 hits is followed by one of exactly 64, 128 and so on to 448
-       hits, whose later entries still hold the first row's times, and then by
+       hits, whose later entries still hold times left by earlier rows in that
+       slot (the five slots turn over against a three-row pattern), and then by
        a hit next to the second row's last hit. A flush, a beam change and a
        core reset at beat 80 of a row each follow a row of 512 hits and come
        before shorter rows that are read. The random rows of DR22 add flushes,
