@@ -9,7 +9,24 @@ global_placement -density $::env(PLACE_DENSITY)
 source [file join [file dirname [info script]] stitch.tcl]
 
 # PORT BUFFERS
+# The setup repair once took out the buffer behind reg_req, which feeds gates rather than a
+# flop, and sign-off wants a buffer at every port. The register port's request, address and
+# data have a 9 ns budget, so their buffers are kept as inserted. The port's reset is not
+# among them, since it is bounded to the core's registers too.
 buffer_ports
+set port_input_buffers {}
+foreach bterm [[ord::get_db_block] getBTerms] {
+    set name [$bterm getName]
+    if {![regexp {^reg_(req|write|addr|wdata)} $name] || [$bterm getIoType] ne "INPUT"} {
+        continue
+    }
+    foreach iterm [[$bterm getNet] getITerms] {
+        if {[string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+            lappend port_input_buffers [[$iterm getInst] getName]
+        }
+    }
+}
+set_dont_touch [get_cells $port_input_buffers]
 
 # SRAM TIE CELLS AND CAPTURE FLOPS
 # Both are placed before the trees below, which group pins by location.
