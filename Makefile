@@ -391,3 +391,4 @@ ci: model-test cases-check function known known-selftest
 	$(MAKE) check-layout
 	$(MAKE) early
 	$(MAKE) equiv
+include flow/views.mk
