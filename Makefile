@@ -332,10 +332,12 @@ scan-shift-selftest: $(SCAN_NETLIST) $(SCAN_LENGTHS) tb/sps_scan_tb.sv
 	fi
 
 # SIGN-OFF
-# A whole sign-off run on the routed design and its GDS, after the project's own checks.
+# A whole sign-off run on the routed design and its GDS, after the project's own checks, and
+# then revision B's (eco/eco.mk).
 .PHONY: signoff
 signoff: $(FINAL_GDS) $(FINAL_FIGURES) known scan-shift
 	signoff run signoff/$(DESIGN_NAME).toml
+	$(MAKE) signoff-revb
 
 versions:
 	@$(TOOL_VERSIONS)
@@ -391,4 +393,11 @@ ci: model-test cases-check function known known-selftest
 	$(MAKE) check-layout
 	$(MAKE) early
 	$(MAKE) equiv
+	$(MAKE) revb
+	$(MAKE) revb-count
+	$(MAKE) revb-count-selftest
+	$(MAKE) revb-early
+	$(MAKE) revb-equiv
+
 include flow/views.mk
+include eco/eco.mk

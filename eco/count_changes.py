@@ -1,0 +1,132 @@
+#!/usr/bin/env python3
+
+import argparse
+import re
+import sys
+
+
+def lef_classes(paths):
+    classes = {}
+    for path in paths:
+        master = None
+        with open(path) as lef:
+            for line in lef:
+                words = line.split()
+                if len(words) >= 2 and words[0] == "MACRO":
+                    master = words[1]
+                elif master and len(words) >= 2 and words[0] == "CLASS":
+                    classes[master] = " ".join(words[1:]).rstrip(" ;")
+                elif master and words[:2] == ["END", master]:
+                    master = None
+    return classes
+
+
+def sequential_cells(paths):
+    cells = set()
+    cell_start = re.compile(r'^\s*cell\s*\(\s*"?([^")\s]+)"?\s*\)')
+    storage = re.compile(r"^\s*(ff|latch|ff_bank|latch_bank|statetable)\s*\(")
+    for path in paths:
+        current = None
+        with open(path) as liberty:
+            for line in liberty:
+                match = cell_start.match(line)
+                if match:
+                    current = match.group(1)
+                elif current and storage.match(line):
+                    cells.add(current)
+    return cells
+
+
+def components(path):
+    placed = {}
+    statement = ""
+    inside = False
+    entry = re.compile(r"^-\s+(\S+)\s+(\S+)(.*)$", re.S)
+    place = re.compile(r"\+\s+(PLACED|FIXED|FIRM|COVER|UNPLACED)\s*(?:\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*(\S+))?")
+    with open(path) as def_file:
+        for line in def_file:
+            if not inside:
+                inside = line.startswith("COMPONENTS")
+                continue
+            if line.startswith("END COMPONENTS"):
+                break
+            statement += line
+            if ";" not in line:
+                continue
+            match = entry.match(statement.strip())
+            statement = ""
+            if not match:
+                continue
+            name, master, rest = match.groups()
+            location = place.search(rest)
+            where = location.group(2, 3, 4) if location else None
+            placed[name] = (master, where)
+    if not inside:
+        sys.exit(f"count: {path} has no COMPONENTS section")
+    return placed
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--start", required=True, help="DEF of the revision the ECO started from")
+    parser.add_argument("--final", required=True, help="DEF after the ECO")
+    parser.add_argument("--lef", action="append", required=True)
+    parser.add_argument("--liberty", action="append", required=True)
+    parser.add_argument("--limit-pct", type=float, default=3.0)
+    parser.add_argument("--list", help="file that gets every changed instance")
+    arguments = parser.parse_args()
+
+    classes = lef_classes(arguments.lef)
+    sequential = sequential_cells(arguments.liberty)
+    if not sequential:
+        sys.exit("count: the Liberty files name no sequential cell")
+    start = components(arguments.start)
+    final = components(arguments.final)
+
+    # Fill cells are taken out and put back by every routing step, so they are not counted.
+    def is_fill(master):
+        if master not in classes:
+            sys.exit(f"count: master {master} is in no LEF given")
+        return classes[master].startswith("CORE SPACER")
+
+    start = {name: state for name, state in start.items() if not is_fill(state[0])}
+    final = {name: state for name, state in final.items() if not is_fill(state[0])}
+
+    added = sorted(set(final) - set(start))
+    removed = sorted(set(start) - set(final))
+    kept = set(start) & set(final)
+    resized = sorted(name for name in kept if start[name][0] != final[name][0])
+    moved = sorted(name for name in kept if start[name][1] != final[name][1])
+    changed = set(added) | set(resized) | set(moved)
+    percent = 100.0 * len(changed) / len(start)
+
+    flops = sorted(name for name in changed | set(removed)
+                   if start.get(name, final.get(name))[0] in sequential
+                   or final.get(name, start.get(name))[0] in sequential)
+
+    if arguments.list:
+        with open(arguments.list, "w") as listing:
+            for kind, names in (("added", added), ("removed", removed), ("resized", resized), ("moved", moved)):
+                for name in names:
+                    before = start.get(name, ("-", None))
+                    after = final.get(name, ("-", None))
+                    listing.write(f"{kind} {name} {before[0]} {after[0]}\n")
+
+    print(f"COUNT {len(start)} instances in the start, {len(final)} after, fill cells aside")
+    print(f"COUNT added {len(added)}, removed {len(removed)}, resized {len(resized)}, moved {len(moved)}")
+    print(f"COUNT {len(changed)} instances added, resized or moved, {percent:.2f}% against {arguments.limit_pct:g}%")
+    failed = False
+    if percent > arguments.limit_pct:
+        print(f"COUNT FAIL {percent:.2f}% of the instances changed, over {arguments.limit_pct:g}%")
+        failed = True
+    if flops:
+        print(f"COUNT FAIL {len(flops)} registers added, removed, resized or moved, such as {flops[0]}")
+        failed = True
+    if failed:
+        return 1
+    print("COUNT PASS")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
