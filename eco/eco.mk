@@ -32,7 +32,7 @@ $(REVB_SDC): $(SDC_FILE) eco/sps_revb_sdc.patch
 
 # ECO
 REVB_INPUTS = $(FINAL_DB) $(REVB_SDC) $(REPORT_DIR)/6_groute_congestion.rpt eco/revb.tcl eco/port_slack.tcl \
-	eco/congestion.tcl flow/setup.tcl flow/layers.tcl $(RCX_RULES)
+	eco/congestion.tcl eco/hold_clock_wires.py eco/revb_finish.tcl flow/setup.tcl flow/layers.tcl $(RCX_RULES)
 REVB_VALUES = $(ECO_PNR_CMD) $(PNR_DONT_USE) $(ECO_PORT_BUFFER) $(ROUTE_ITERATIONS) $(DESIGN_MARGIN)
 
 define revb_stamp
@@ -44,13 +44,24 @@ endef
 $(REVB_STAMPS)/eco.md5: $(FINAL_DB) $(REVB_SDC) FORCE
 	$(call revb_stamp,$(REVB_INPUTS),$(REVB_VALUES))
 
+# The ECO routes in one session and writes DEF, revision A's clock wires are put back into it,
+# and a second session routes again what they cross, fills and writes the results.
+REVB_ROUTED_DEF := $(REVB_DIR)/7_eco_routed.def
+REVB_HELD_DEF := $(REVB_DIR)/7_eco_held.def
+
 $(REVB_DB): $(REVB_STAMPS)/eco.md5
 	@mkdir -p $(REVB_REPORTS)
 	THREADS=$(ECO_THREADS) ECO_START_DB=$(FINAL_DB) ECO_START_CONGESTION=$(REPORT_DIR)/6_groute_congestion.rpt \
-		ECO_PORT_BUFFER=$(ECO_PORT_BUFFER) REVB_SDC=$(REVB_SDC) REVB_DB=$@ REVB_DEF=$(REVB_DEF) \
-		REVB_NETLIST=$(REVB_NETLIST) REVB_SPEF=$(REVB_SPEF) REPORT_DIR=$(REVB_REPORTS) \
+		ECO_PORT_BUFFER=$(ECO_PORT_BUFFER) REVB_SDC=$(REVB_SDC) REVB_ROUTED_DEF=$(REVB_ROUTED_DEF) \
+		REPORT_DIR=$(REVB_REPORTS) \
 		$(ECO_PNR_CMD) eco/revb.tcl > $(REVB_DIR)/7_eco.log 2>&1 || { tail -30 $(REVB_DIR)/7_eco.log; exit 1; }
 	@grep -h '^ECO' $(REVB_DIR)/7_eco.log
+	python3 eco/hold_clock_wires.py --start $(FINAL_DEF) --routed $(REVB_ROUTED_DEF) --out $(REVB_HELD_DEF)
+	THREADS=$(ECO_THREADS) REVB_HELD_DEF=$(REVB_HELD_DEF) REVB_SDC=$(REVB_SDC) REVB_DB=$@ REVB_DEF=$(REVB_DEF) \
+		REVB_NETLIST=$(REVB_NETLIST) REVB_SPEF=$(REVB_SPEF) REPORT_DIR=$(REVB_REPORTS) \
+		$(ECO_PNR_CMD) eco/revb_finish.tcl > $(REVB_DIR)/7_eco_finish.log 2>&1 \
+		|| { tail -30 $(REVB_DIR)/7_eco_finish.log; exit 1; }
+	@grep -h '^ECO' $(REVB_DIR)/7_eco_finish.log
 $(REVB_DEF) $(REVB_NETLIST) $(REVB_SPEF): $(REVB_DB) ;
 
 # GDS

@@ -196,35 +196,12 @@ detailed_route -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1 \
     -output_drc [file join $::env(REPORT_DIR) 7_eco_route_drc.rpt]
 puts [format "ECO detailed routing %.1f min" [expr {([clock seconds] - $route_start) / 60.0}]]
 
-# The marks come off before the database is written, so that they bind no later step.
+# The marks come off before the layout is written, so that they bind no later step.
 unset_dont_touch [get_cells $frozen_cells]
 unset_dont_touch [get_nets $frozen_nets]
 
-# FILL
-filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-global_connect
-check_placement -verbose
-
-# CHECKS
-set antennas [check_antennas -report_file [file join $::env(REPORT_DIR) 7_final_antenna.rpt]]
-set drc_file [file join $::env(REPORT_DIR) 7_final_drc.rpt]
-drt::check_drc -output_file $drc_file
-set drc [open $drc_file]
-set violations [regexp -all -line {^violation type} [read $drc]]
-close $drc
-puts [format "ECO %d DRC violations, %s antenna violations" $violations $antennas]
-
-# The database and DEF are written before extraction, which drops the router's patches.
-write_db $::env(REVB_DB)
-write_def $::env(REVB_DEF)
-write_verilog $::env(REVB_NETLIST)
-
-lef_via_resistance
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(REVB_SPEF)
-read_extracted $::env(REVB_SPEF)
-foreach line [port_slack_lines "ECO routed"] {
-    puts $line
-}
-puts [format "ECO done in %.1f min" [expr {([clock seconds] - $start) / 60.0}]]
+# The router also moved wires of the clock tree, which shifted clock arrivals by up to 18 ps.
+# The routed layout goes out as DEF, the clock wires of revision A are put back into it, and
+# eco/revb_finish.tcl routes again what they cross.
+write_def $::env(REVB_ROUTED_DEF)
+puts [format "ECO routed in %.1f min" [expr {([clock seconds] - $start) / 60.0}]]
