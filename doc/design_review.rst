@@ -130,9 +130,12 @@ by their record in ``runs/``.
      - The north edge's middle third carries no macro, and the north band holds
        the output register and a corridor.
      - the trials of revision B's pins at global route (runs/revb-pin-trial.rst
-       and runs/revb-pin-trial-full-pass.rst): +0.285 ns after a port-path
-       repair on the first full pass, with the output register placed beside
-       FIFO3; holding it in the north band cost 0.83 ns on the FIFO read path
+       and runs/revb-pin-trial-full-pass.rst), and revision B's ECO on the
+       closing layout of A (runs/revb-eco.rst): the cand_* outputs meet B's
+       budget with +0.435 ns in the flow's report, and the ECO's routes add 4
+       tracks of overflow in the north band. The output register stands beside
+       FIFO3, so the 130 new wires cross the north band above the label map,
+       and clock arrivals move by more than 5 ps at thousands of registers
        (open)
    * - DR14
      - With 40 um from die to core, 2.5 mm2 of cells gives a 7.02 mm2 die.

@@ -524,6 +524,19 @@ the north band that the floorplan keeps for it, and the ingress register beside
 FIFO0, up to 1.6 mm from the dd_* pins. Both ports still meet revision A's
 budgets, but revision B's outputs meet theirs only after the port-path repair.
 
+On the closing layouts, revision A's run r8 (runs/closure.rst) and revision B
+made from it by the ECO (runs/revb-eco.rst), the flow's report on extracted
+wires gives this worst setup slack at the slow corner in functional mode:
+
+=================  ==========  ==========
+port group         revision A  revision B
+=================  ==========  ==========
+dd_* in            +2.738      +1.974
+dd_ready out       +2.714      +2.727
+cand_* out         +1.542      +0.435
+cand_ready in      +0.871      +0.286
+=================  ==========  ==========
+
 Floorplan
 ---------
 
