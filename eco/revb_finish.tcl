@@ -74,8 +74,26 @@ if {$moved} {
 puts "ECO clock wires kept as in revision A"
 
 # FILL
+# A layout read from DEF carries no rules of global connection, and without them the fill
+# cells' supply pins stay on no net.
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD!$} -power
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDDARRAY!$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS!$} -ground
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
+set unpowered 0
+foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+            incr unpowered
+        }
+    }
+}
+if {$unpowered} {
+    error "eco: $unpowered supply pins are on no net"
+}
 check_placement -verbose
 
 # CHECKS
