@@ -117,3 +117,53 @@ mode, in ns. Area is standard-cell area without the SRAMs.
      - 0
      - 2.505
      - first-full-pass.rst, signoff-excerpts.rst
+   * - closure trials t1 to t10 on the RTL of 696f596
+     - d3aa260 and trials
+     - final
+     - -0.644 to +0.089 (flow)
+     - n/a
+     - +0.111 to +0.131 (flow)
+     - 25,180 to 419
+     - 0
+     - 2.405 to 2.433
+     - closure.rst
+   * - stored-row index, throughput
+     - b16d7d2
+     - bench
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - row_cycles 349 to 336
+     - throughput.rst
+   * - closure runs r1 to r7, a1, a3, d2, o1, o2
+     - 0a17eb1 to a3afade and trials
+     - final
+     - -1.208 to +0.262 (flow)
+     - n/a
+     - +0.070 to +0.116 (flow)
+     - 9,152 to 605
+     - 0
+     - 2.455 to 2.513
+     - closure.rst
+   * - closing run r8 of revision A, whole sign-off
+     - 033c199
+     - GDS, sign-off
+     - +0.147 (flow), +0.184 (sign-off)
+     - 0
+     - +0.087 (flow), +0.088 (sign-off)
+     - 879
+     - 0
+     - 2.499
+     - closure.rst, signoff-excerpts.rst
+   * - revision B by ECO on r8
+     - dc15eff
+     - GDS, sign-off
+     - -0.057 (flow), -0.008 (sign-off)
+     - -0.10 (flow)
+     - +0.087 (flow)
+     - 4 (ECO routes)
+     - 0
+     - 2.505
+     - revb-eco.rst, signoff-excerpts.rst

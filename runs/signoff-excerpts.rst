@@ -1,77 +1,104 @@
-Sign-off of the first full pass
-===============================
+Sign-off of the closing runs
+============================
 
-This is the whole sign-off run of commit aac3823 (the flow of run 11 in
-first-full-pass.rst), made with ``signoff run signoff/sps.toml --record`` on
-``build/sps/7_final.def`` and ``7_final.gds``, in both modes at the slow,
-typical and fast corners. The project's own checks ran before it in
-``make signoff``: the four-state run (``KNOWN PASS``) and the scan shift of all
-17 chains of the routed netlist (``SCAN PASS``). ``runs/signoff.csv`` holds its
-figures.
+Revision A
+----------
 
-Verdict
--------
+This is the whole sign-off run of the closing layout of revision A (run r8 of
+the closure record, the flow of commit 033c199 built by ``make final gds``),
+made with ``signoff run signoff/sps.toml`` at commit 129a817, after a run with
+``--record`` over the checks that give the recorded figures had renewed
+``runs/signoff.csv``. The project's own checks ran on the same layout:
+``make known`` (``KNOWN PASS``), ``make scan-shift`` (all 17 chains pass) and its
+self-test.
 
 ::
 
-    SIGNOFF FAIL sps (not signed off): 28 passed; failed: goals; not applicable:
-    frozen, rebuilt, levels, faults, record
+    OPEN  goals        1 of 2 items passed, 0 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF OPEN sps (not signed off): 29 passed; open: goals; not applicable:
+    frozen, rebuilt, levels, faults
 
-The one failing check is the throughput goal, which stands in
-``signoff/pending`` (``sps:goals:bench_row_cycles``), so the run reads as open
-once that row is in place::
+The one open item is the throughput goal, which stands in ``signoff/pending``
+(``sps:goals:bench_row_cycles``)::
 
-    FAIL  goals        0 of 1 items passed
-            fail bench_row_cycles: 349 (at most 332)
+    fail bench_row_cycles: 336 (at most 332)
 
-Every other check passed: lock, design, bench, coverage, mutants, gatesim,
-size, equiv, rtl, structure, crossings, placement, macros, grid, routing,
-antenna, power, ir, drc, lvs, corners, parasitics, slack, clocks, electrical,
-sdc, constrained and exceptions.
+The die-area goal passes (6,890,667 um2, at most 6,900,000). Every other check
+passed: lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl,
+structure, crossings, placement, macros, grid, routing, antenna, power, ir, drc,
+lvs, corners, parasitics, slack, clocks, electrical, sdc, constrained, exceptions
+and record.
 
-Worst paths by mode and corner
-------------------------------
+Worst paths, slack in ns (``slack`` check):
 
-Slack in ns, from the ``slack`` check's items.
+======  ======  ==========================================================  ========
+mode    corner  worst setup path                                            slack
+======  ======  ==========================================================  ========
+func    slow    ``u_clusterer.g_reader[0].u_hit_list.queue_read[0]`` to      +0.184
+                the window
+func    typ     ``cand_ready`` to ``u_output_fifo.out_data[85]``            +2.276
+func    fast    ``cand_ready`` to ``u_output_fifo.out_data[85]``            +2.999
+shift   slow    ``u_register_port.request_address[5]`` to                  +1.807
+                ``core_read_data[21]``
+======  ======  ==========================================================  ========
 
-======  ======  ==============================================================  ========
-mode    corner  worst setup path                                                 slack
-======  ======  ==============================================================  ========
-func    slow    ``u_clusterer.g_reader[1].u_hit_list.queue_read[2]`` to the      +0.082
-                window's ``g_stored_slot[1]...u_run_pair.label[11]``
-func    typ     ``cand_ready`` to ``u_output_fifo.out_data[55]``                 +2.340
-func    fast    ``cand_ready`` to ``u_output_fifo.out_data[43]``                 +3.064
-shift   slow    ``u_register_port.request_address[4]`` to ``core_read_data[13]`` +1.865
-shift   typ     ``u_register_port.request_address[4]`` to ``core_read_data[12]`` +4.212
-shift   fast    ``u_register_port.request_address[4]`` to ``core_read_data[12]`` +5.517
-======  ======  ==============================================================  ========
+Hold is +0.211 ns at the slow corner, +0.134 typical and +0.088 fast
+(``u_output_fifo.write_data[99]`` into FIFO3's ``B_DIN[3]``). Recovery is +2.382
+ns and removal +0.284 ns in functional mode; in shift mode ``rst_n`` reaches the
+label map's resets with +1.406 ns.
 
-======  ======  ==============================================================  ========
-mode    corner  worst hold path                                                  slack
-======  ======  ==============================================================  ========
-both    slow    ``dd_data[100]`` to ``u_dsp.u_ingress.input_data[100]``          +0.359
-both    typ     ``dd_data[100]`` to ``u_dsp.u_ingress.input_data[100]``          +0.188
-both    fast    ``dd_data[100]`` to ``u_dsp.u_ingress.input_data[100]``          +0.089
-======  ======  ==============================================================  ========
+Other figures of the run:
 
-Recovery is +1.048 ns (func, slow) and removal +0.339 ns (fast). Port
-registers lie within 0.130 ns of the mean clock arrival (limit 0.5 ns), and
-the clock slew at registers is at most 61 ps at the typical corner.
+==========================  ==========================================
+figure                      value
+==========================  ==========================================
+synthesized cells           141,453 (sign-off's count)
+placed cells                174,062
+standard-cell area          2.499 mm2, 67.4% of the core
+die                         3215.04 x 2143.26 um, 6.891 mm2
+static IR drop              0.161% (1.94 mV), fed at every TopMetal1 strap
+power, workload             117.5 mW (clock tree 28.0 mW)
+clock latency, skew         2.484 ns mean arrival, 0.291 ns skew (slow)
+port register skew          0.085 ns
+coverage                    99.6% of lines, 99.0% of branches
+mutants                     93% caught, 95% in control logic
+wire length                 12.7 m, 1,475,886 vias, 0 router violations
+==========================  ==========================================
 
-Other figures
--------------
+Revision B
+----------
 
-- Area: die 6.891 mm2, core 6.457 mm2, cells 2.505 mm2, from 138,142
-  synthesized cells; 12.95 m of signal wire.
-- Power: 117.7 mW on the workload, func mode, typical corner, with activity on
-  100% of 598,933 pins (zero-delay simulation, so glitches are left out).
-- Static IR drop: 0.046% on VDD and 0.035% on VSS. The run feeds each net over
-  all of its TopMetal1 pin shapes (156 and 159), as if the chip's grid reached
-  every strap; the chip-level share of the 3% is not modelled.
-- DRC: the kit's main rules, with no marker. The extra rules and the density
-  rules were not run (``decks.extra_rules = false``; no metal fill is drawn).
-- LVS: clean; the SRAMs are the kit's black boxes.
-- The ``exceptions`` check names the STATS multicycle of ``constraints/sps.sdc``
-  as needing the project's own proof; the assertion ``stats_read_idle`` in
-  the normalizer checks the idle cycle after each STATS read in every bench
-  run.
+This is the whole sign-off run of revision B, built by ``make revb`` from the
+layout above with the ECO scripts of commit a771adb, made with ``signoff run
+signoff/sps_revb.toml --record``, which also wrote revision B's rows of
+``runs/signoff.csv``.
+
+::
+
+    FAIL  slack        38 of 39 items passed, 470 s
+            fail setup/func/slow_1p08V_125C: -0.008165 ns (at least 0),
+            u_clusterer.u_label_map.age[291] to u_clusterer.u_label_map.free_label[0];
+            2 of 34711 endpoints miss, by 0.01317 ns in all
+    FAIL  goals        1 of 2 items passed, 0 s
+            fail bench_row_cycles: 336 (at most 332)
+    PASS  frozen       5 of 5 items passed, 698 s
+    SIGNOFF FAIL sps_revb (not signed off): 28 passed; failed: slack, goals;
+    not applicable: rebuilt, levels, faults, record
+
+The goal failed because its pending row named revision A alone; the row now
+covers both names, and the setup miss has a row of its own, so both are listed.
+Every other check passed, the port targets of revision B among them (``slack``
+and ``sdc``), and ``frozen`` found no change to ports, logic, clock tree,
+placement or outline, with 129 cells added and 1,160 nets rerouted. Hold is
++0.088 ns, the static IR drop 0.161%, power 117.5 mW and utilization 67.5%.
+
+The project's clock comparison on the parasitics of both whole runs (``make
+revb-clock``) fails: 5,490 register clock pins moved by more than 5 ps at the
+slow corner (worst 22.5 ps) and 2,041 at the fast corner (worst 10.6 ps). It
+stands in ``signoff/pending`` as ``revb_clock_arrival`` (runs/revb-eco.rst).
+
+Release runs
+------------
+
+@@RELEASE@@

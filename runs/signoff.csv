@@ -14,3 +14,18 @@ sps,setup_slack_ns,0.184238
 sps,synth_cells,141453
 sps,timed_endpoints,72972
 sps,wire_length_um,1.27076e+07
+sps_revb,bench_row_cycles,336
+sps_revb,cell_area_um2,2.50465e+06
+sps_revb,core_area_um2,6.45718e+06
+sps_revb,die_area_um2,6.89067e+06
+sps_revb,excepted_endpoints,4120
+sps_revb,exceptions,14
+sps_revb,hold_slack_ns,0.087675
+sps_revb,max_delays_ns,7.692
+sps_revb,multicycles,3
+sps_revb,period_ns,7.692
+sps_revb,power_mw,117.544
+sps_revb,setup_slack_ns,-0.008165
+sps_revb,synth_cells,141453
+sps_revb,timed_endpoints,72972
+sps_revb,wire_length_um,1.29575e+07
