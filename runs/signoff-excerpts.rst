@@ -101,4 +101,11 @@ stands in ``signoff/pending`` as ``revb_clock_arrival`` (runs/revb-eco.rst).
 Release runs
 ------------
 
-@@RELEASE@@
+``signoff run signoff/sps.toml --release`` on revision A's closing layout
+(commit 5e6826f) reads ``SIGNOFF FAIL sps (not signed off): 29 passed; failed:
+goals``, since a release allows no open item and the throughput goal is open.
+
+``signoff run signoff/sps_revb.toml --release`` on revision B was stopped after
+14 minutes, when the build machine's disk filled, and gave no verdict. Up to
+then it had failed ``slack`` (the same -0.008 ns) and passed the other checks it
+had reached. With revision B's open items it cannot pass either.
