@@ -88,6 +88,8 @@ signoff/sps_revb.toml --record``, which also wrote revision B's rows of
 
 The goal failed because its pending row named revision A alone; the row now
 covers both names, and the setup miss has a row of its own, so both are listed.
+A later run of ``--only bench,placement,goals`` on the same layout reads ``OPEN
+goals``, so the widened row matches revision B.
 Every other check passed, the port targets of revision B among them (``slack``
 and ``sdc``), and ``frozen`` found no change to ports, logic, clock tree,
 placement or outline, with 129 cells added and 1,160 nets rerouted. Hold is

@@ -30,22 +30,22 @@ setup and at the fast corner for hold, in both modes.
 | target | specification | revision A | revision B | run |
 |---|---|---|---|---|
 | core clock | 130 MHz (7.692 ns) | setup +0.184 ns, hold +0.088 ns | setup -0.008 ns (2 endpoints), hold +0.088 ns | sign-off `slack` |
-| port budgets | A: in 3.1 ns, out 3.5 ns; B: `dd_*` in 3.85 ns, `cand_*` out 4.2 ns | all met | met; `cand_*` out +0.435 ns, `cand_ready` in +0.286 ns (flow) | sign-off `slack` |
+| port budgets | A: in 3.1 ns, out 3.5 ns; B: `dd_*` in 3.85 ns, `cand_*` out 4.2 ns | all met | met; `cand_*` out +0.435 ns, `cand_ready` in +0.286 ns in `make revb` (a771adb) | sign-off `slack`, `make revb` |
 | throughput | row_cycles <= 332 | 336 | same RTL | bench `+case=workload` |
 | cells | about 105,000 planned, corrected to the count at WIDTH_COUNT 4 | 141,453 synthesized, 174,062 placed | 129 buffers added | sign-off `size`, `placement` |
 | utilization | 66% (65.5% to 66.5%) | 67.4% (2.499 mm2 of cells) | 67.5% | sign-off `placement` |
 | outline | 3:2, die at most 6.9 mm2 | 3215.04 x 2143.26 um, 6.891 mm2 | same | sign-off `goals`, `placement` |
-| global route | no overflow at the flow's capacities | 879 tracks | n/a | flow, `6_groute_overflow.rpt` |
+| global route | no overflow at the flow's capacities | 879 tracks | n/a | routing stage of run r8 (flow of 033c199), `6_groute_overflow.rpt` |
 | routing | no DRC, Metal1 to Metal5 | 0 router violations, 0 antenna | 0 router violations, 0 antenna | sign-off `routing`, `antenna` |
 | DRC, LVS | clean | pass (the kit's extra rules and density not run) | pass | sign-off `drc`, `lvs` |
 | static IR drop | at most 3% per rail | 0.16%, fed over every TopMetal1 strap | 0.16% | sign-off `ir` |
 | power | reported | 117.5 mW on the workload | 117.5 mW | sign-off `power` |
-| clock tree | built, skew bounded | clk 2.38 to 2.65 ns slow, flop skew 0.277 ns | frozen | flow report |
-| ECO | at most 3% of instances, no register, clock arrival within 5 ps | n/a | 129 cells added (0.07%), no register; 5,490 clock pins over 5 ps (worst 22.5 ps) | `make revb-count`, `make revb-clock` |
+| clock tree | built, skew bounded | clk 2.38 to 2.65 ns slow, flop skew 0.277 ns | frozen | final stage report of run r8 |
+| ECO | at most 3% of instances, no register, clock arrival within 5 ps | n/a | 129 cells added (0.07%), no register; 5,490 clock pins over 5 ps (worst 22.5 ps) | `make revb-count`, `make revb-clock` on both whole runs |
 | function | lock, design, bench, coverage, mutants | all pass; 99.6% of lines, 99.0% of branches; mutants 93% and 95% | same RTL | sign-off |
 | logic | equivalence, structure, crossings, gate-level runs | all pass | all pass; `frozen` passes | sign-off, `make revb-equiv` |
-| scan | 17 chains shift | 16 chains of 1,049 to 1,050 flops and one of 79 pass | same chains | `make scan-shift` |
-| four-state | no control output unknown after reset | pass | same RTL | `make known` |
+| scan | 17 chains shift | 16 chains of 1,049 to 1,050 flops and one of 79 pass | same chains | `make scan-shift` on run r8 |
+| four-state | no control output unknown after reset | pass | same RTL | `make known` at 129a817 |
 
 ## Open items
 
@@ -62,8 +62,8 @@ attempts (runs/throughput.rst, runs/closure.rst, runs/revb-eco.rst):
   ECO's new `cand_*` wires run beside; the ECO may repair only the port paths;
 - revision B's clock arrivals: 5,490 register clock pins moved by more than
   5 ps at the slow corner (worst 22.5 ps), 2,041 at the fast corner;
-- DR13: the output register stands beside FIFO3, not in the north band, which
-  is the cause of both of revision B's items.
+- DR13 (design review): the output register stands beside FIFO3, not in the
+  north band, which is the cause of both of revision B's items above.
 
 Weaknesses not covered by a sign-off check: mutant survivor `read_pending`
 of the output FIFO is not argued in full (tb/README.rst); a row of sparse hits after a stored
