@@ -23,10 +23,13 @@ cycles per row (20%) are left for merge stalls and backpressure.
 - The figure is ``FIGURE row_cycles N`` from the workload run of the testbench:
   core cycles from the first header taken to the last beat taken, divided by the
   number of rows and rounded up. The bar is N <= 332.
-- The clusterer takes one hit per cycle, plus one cycle for each extra label in
-  a merge. A row with more hits than its free cycles stalls the input for the
-  excess. Stored rows add only the stored hits in reach of the row's own hits
-  (see Pipeline and cycle costs).
+- The clusterer takes one unit per cycle, plus one cycle for each extra label in
+  a merge. A unit is a pair of hits of one sample whose widths lie within
+  LINK_WIDTH, or a single hit (see Clusterer). A row with more units than its
+  free cycles stalls the input for the excess. Stored rows add only the stored
+  hits in reach of the row's own hits (see Pipeline and cycle costs).
+- The hit extractor passes at most two hits per cycle, so the beats that hold a
+  row's first 512 hits cost at least 256 cycles.
 
 The workload has 34 rows over two beams (17 DM trials each, one time block)
 with Gaussian-like noise of mean 1,000 and standard deviation about 30 counts,
@@ -36,13 +39,14 @@ or more hits, one row with interference over all widths for 250 samples
 (about 1,080 hits) and one row flagged at every sample and width (8,192 hits). The settings are K = 4.0, median step 9 and MAD step 7, with the
 initial median and MAD set near the noise of one sample (INIT_M = 1,000 x 512,
 INIT_D = 20 x 512). It averages at least 64 hits per row. The case generator prints the hit
-counts that it produced, and the same run gives the activity for power.
+counts that it produced and the row_cycles of the cycle model, and the same run
+gives the activity for power.
 
 Data path
 ---------
 
-Data moves west to east through these units. Each advances one beat or one hit
-per cycle when the next unit can take it.
+Data moves west to east through these units. Each advances one beat, or one
+group of up to two hits, per cycle when the next unit can take it.
 
 =============  ==================  ==========================================================
 unit           module              function
@@ -52,8 +56,8 @@ prefix sum     sps_prefix_sum      8-lane prefix plus carry, 23-bit modular sums
 boxcar         sps_boxcar          history of 8 beats of sums, B = S[n] - S[n-W]
 normalizer     sps_normalizer      median and MAD per width, thresholds, beam save and load
 width stats    sps_width_stats     one width's median, MAD and threshold loops
-hit extractor  sps_hit_extract     two flagged (lane, width) pairs per cycle into a hit queue
-S/N divider    sps_snr_divide      (B - m) / d as unsigned 8.8, one hit per cycle
+hit extractor  sps_hit_extract     up to two flags per cycle in hit order into a hit queue
+S/N divider    sps_snr_divide      (B - m) / d as unsigned 8.8, two lanes, two hits per cycle
 clusterer      sps_clusterer       window, label merge, hit lists, cluster table, closure
 output FIFO    sps_output_fifo     256 records, output register and skid buffer
 register port  sps_register_port   reg_clk front end and four-phase crossing
@@ -157,33 +161,55 @@ joined by chains of friends (friends-of-friends). The clusterer keeps the hit
 lists of the current row and the four rows before it, and a hit can only link to
 a hit in these.
 
+Groups and pairs. The hit extractor passes the flags of a beat in hit order, two
+at a time: flags 0 and 1 of the beat, then flags 2 and 3, and so on, counting
+every flag of the beat. Such a group, or the last flag of a beat alone, travels
+to the clusterer as one item. A group of two is a pair when both hits have the
+same time and their width indices differ by at most LINK_WIDTH. The clusterer
+takes a pair as one unit and every other hit as a unit of its own, in arrival
+order, so a group of two that is not a pair gives two units.
+
+The two hits of a pair are friends of each other. Another hit is a friend of
+either of them exactly when it passes the time and row tests and its width lies
+in [w_low - LINK_WIDTH, w_high + LINK_WIDTH], where w_low and w_high are the
+pair's widths. This interval is the union of the two width tests, and it is
+contiguous because w_high - w_low <= LINK_WIDTH. With LINK_WIDTH 0 no group is a
+pair, since the hits of one time have different widths. The groups follow from
+the flags of each beat and the pair test from the LINK copy, so units, labels
+and records depend only on the data and the settings.
+
 Labels. Each open cluster has a root label from 0 to 255. A label map of 256
 entries points every label in use straight at its root. The clusterer takes the
-hits one at a time in arrival order and finds the roots of all earlier friends:
+units in arrival order and finds the roots of all earlier friends of the unit's
+hits:
 
-- No friend: the hit takes the lowest free label L, which becomes a root with
-  map[L] = L. With no free label the hit is dropped, counted in DROPPED, and
-  neither stored nor linked.
-- Friends of one root: the hit joins that cluster.
+- No friend: the unit takes the lowest free label L, which becomes a root with
+  map[L] = L. With no free label every hit of the unit is dropped, counted in
+  DROPPED, and neither stored nor linked.
+- Friends of one root: the unit joins that cluster.
 - Friends of several roots: they merge into the lowest root. Every map entry that
   pointed at another of the roots then points at the lowest. A merged root stays
   in use as a label while stored hits that carry it can still be read, and is
   then freed by its age. Each extra root costs one stall cycle.
 
-The hit is then stored in the current row's hit list with its root label. The
-hit extractor passes at most 512 hits of a row to the clusterer, so every hit
-that is not dropped is stored.
+The unit's hits are then stored in the current row's hit list with its root
+label, in hit order. A pair is stored as two consecutive hits in one cycle, with
+one write to each of the slot's two ROW SRAMs (even and odd hits). The hit
+extractor passes at most 512 hits of a row to the clusterer, so every hit that
+is not dropped is stored.
 
 Cluster table. Each root has an entry with the lowest and highest DM, time and
-width of its hits, the peak hit and the hit count. A hit widens the box, may
-become the peak and adds one to the count. A merge combines the entries.
+width of its hits, the peak hit and the hit count. A unit widens the box, may
+become the peak and adds its one or two hits to the count, which saturates at
+65535. For a pair the peak rule is applied to its two hits in hit order, so at
+equal S/N the lower width is the peak. A merge combines the entries.
 
-Ages and closure. Each label in use has an age from 0 to 7. A hit that joins or
+Ages and closure. Each label in use has an age from 0 to 7. A unit that joins or
 forms a cluster sets the root's age to 0. A merge sets the age of the surviving
 root and of each root that it merges to 0, because hits stored earlier in the
 same row carry the merged label. A label that already pointed at a merged root
 keeps its age, since no hit has carried it since its own merge. At every header,
-before any hit of the new row is taken:
+before any unit of the new row is taken:
 
 1. If the header is the first after reset, a beam change or the end of a time
    block, every root is closed (cause 1 or 2), every label is freed, every
@@ -202,52 +228,56 @@ freed with it.
 
 A flush does step 1 with cause 3 at its place between rows. A closed root gives
 one record. Roots close in ascending label order, and all closures of a header
-or flush are done before the next hit is taken.
+or flush are done before the next unit is taken.
 
 Record order. Records reach the output in the order of closure: header by
 header and flush by flush as they were taken, and within one of them in
 ascending root label. This order follows from the data and the settings alone.
 
-Window. The clusterer keeps the hits near the current one as runs rather than
+Window. The clusterer keeps the hits near the current unit as runs rather than
 single hits. For each of the five rows and each width it holds up to two runs
 (first time, last time, label). Hits of one width in one row that lie within
 LINK_TIME of each other are friends, so a run belongs to one cluster, and a hit
 at time t has a friend in a run exactly when t lies within [first - LINK_TIME,
 last + LINK_TIME]. Two runs per width cover every span of 2 x LINK_TIME + 1
-samples, so the window is exact. A merge renames every copy of the merged roots
-in the same cycle: window entries, map entries and every entry being written
-into the window, so that in the next cycle no copy of a merged root is left.
+samples, so the window is exact. The window tests a unit as one entry, with its
+time and the union of its hits' width tests. A stored pair extends or opens the
+current row's run of each of its two widths in the same cycle. A merge renames
+every copy of the merged roots in the same cycle: window entries, map entries
+and every entry being written into the window, so that in the next cycle no
+copy of a merged root is left.
 
 Stored rows. Each stored row within LINK_DM has a reader, which inserts the
-row's hits into the window in hit order ahead of the hits being compared. Below,
-t is the time of the next hit to compare: the hit at the clusterer's input, or
-else the last hit compared. A stored hit below t - LINK_TIME is out of reach. No
-hit still to come can be its friend, and a hit in the compare or merge stage
-already has every stored friend in the window.
+row's hits into the window in hit order ahead of the units being compared.
+Below, t is the time of the next unit to compare: the unit at the clusterer's
+input, or else the last unit compared. A stored hit below t - LINK_TIME is out
+of reach. No unit still to come can reach it, and a unit in the compare or merge
+stage already has every stored friend in the window.
 
-- A reader reads one pair per cycle, the even and the odd hit at one address of
-  its two ROW SRAMs, into a queue of eight hits. It reads only while at most six
-  hits are queued or in flight, and a pair reaches the queue three cycles after
-  its read.
+- A reader reads one address per cycle, the even and the odd hit at one address
+  of its two ROW SRAMs, into a queue of eight hits. It reads only while at most
+  six hits are queued or in flight, and an address read reaches the queue three
+  cycles after the read.
 - Each cycle the window takes the first queued hit and may take the second. A
   first hit out of reach is dropped without a write, together with the second
   when that is out of reach too. Otherwise the first hit enters unless it would
   open a third run of its width while the older run still reaches the earliest
-  unfinished hit, and the second enters with it when it extends a run, or opens
+  unfinished unit, and the second enters with it when it extends a run, or opens
   one with the first hit's stored label where a run entry is free.
 - While a row is written, the time of every 64th hit (hits 64, 128 and so on to
   448) is kept in an index of seven entries per row slot, which turns over with
-  the hit lists. In each cycle a reader finds the last entry of its row below
-  t - LINK_TIME. When that entry's pair (its hit number divided by two) lies
-  beyond the next pair the reader would read, the reader drops its queue and the
-  pairs in flight and goes on from that pair. The entry is found in one cycle
-  and the jump is made in the next.
-- A hit waits at the clusterer's input until the first queued hit of every
+  the hit lists. A pair that holds one of these hits gives the entry its time.
+  In each cycle a reader finds the last entry of its row below t - LINK_TIME.
+  When that entry's address (its hit number divided by two) lies beyond the next
+  address the reader would read, the reader drops its queue and the reads in
+  flight and goes on from that address. The entry is found in one cycle and the
+  jump is made in the next.
+- A unit waits at the clusterer's input until the first queued hit of every
   reader lies beyond t + LINK_TIME, or the reader has nothing left.
 
 Dropping and skipping hits out of reach keeps the window exact. Where the
 earlier hits of a run were dropped, the run starts at its first kept hit, which
-lies within LINK_TIME of a dropped hit and so at or before t. For every hit
+lies within LINK_TIME of a dropped hit and so at or before t. For every unit
 still to come it gives the same friend test as the whole run. The index entries
 have no reset, because a reader uses an entry only once the row's hit count has
 passed it, and the counts are reset.
@@ -258,50 +288,76 @@ Pipeline and cycle costs
 The DSP chain advances all its stages on one signal. A beat passes the input
 skid buffer, the ingress output register, two prefix-sum stages and the boxcar
 register, where the median loop runs, and the MAD stage, where the MAD loop runs
-and the flags wait for the hit extractor. The extractor takes two flags per
-cycle into a 24-entry hit queue and stops the chain while a beat still has
-flags to pass or the queue lacks room for two. A beat with no flags, or past the
-limit below, goes through even when the queue is full. While the queue has room
-a beat therefore holds the chain for half its flags, rounded up, and at least
-one cycle. The beat that reaches the limit holds it for half the flags that it
-passes, rounded up, plus one cycle. It passes the first 512
-hits of a row in hit order, counted from the row's token. After the 512th it
-adds the flags left in a beat to HITS and UNSTORED in one cycle and discards
-them, so the rest of a flooded row costs one cycle per beat. The S/N divider takes
-one hit per cycle in 8 stages of two quotient bits, behind an input stage and
-ahead of a two-entry output buffer. From a beat taken at the input to its first
-hit at the clusterer is 17 cycles. While the input is held, seven beats lie
-between the input and the extractor.
+and the flags wait for the hit extractor.
+
+The extractor takes up to two flags per cycle, as one group, into a hit queue of
+12 entries. The queue holds one entry per hit or token in two banks of six, so
+the two hits of a group lie in different banks, and the first entry of a group
+of two is marked. The extractor stops the chain while a beat still has flags to
+pass or the queue lacks room for two, which is when more than 10 entries were in
+use at the start of the cycle. A beat with no flags, or past the limit below,
+goes through even when the queue is full. While the queue has room a beat
+therefore holds the chain for half its flags, rounded up, and at least one
+cycle. The beat that reaches the limit holds it for half the flags that it
+passes, rounded up, plus one cycle. It passes the first 512 hits of a row in
+hit order, counted from the row's token. When the 512th hit is the first flag of
+a group, it is pushed alone. After the 512th it adds the flags left in a beat to
+HITS and UNSTORED in one cycle and discards them, so the rest of a flooded row
+costs one cycle per beat.
+
+The S/N divider has two lanes of 8 stages of two quotient bits, behind an input
+stage and ahead of a two-entry output buffer. Each stage and each buffer entry
+holds one group: the first lane divides the group's first hit and the second
+lane its second hit, and both share the stage's valid, kind and beat fields. In
+every cycle in which it runs, the divider takes the queue's first group whole,
+one or two entries, so a group pushed in one cycle can enter it in the next. It
+runs while its output buffer held fewer than two groups at the end of the
+previous cycle. From a beat taken at the input to its first hit at the
+clusterer is 17 cycles. While the input is held, seven beats lie between the
+input and the extractor.
 
 A beam change holds the input for 3 x WIDTH_COUNT + 5 cycles when the new beam
 has been seen before (a STATS write per width, then a read per width, each
 followed by its idle cycle), WIDTH_COUNT + 3 when it has not, and 3 for the
 first header after reset. At 4 widths that is 17, 7 and 3 cycles.
 
+The clusterer's input holds two items and takes the buffer's first item in every
+cycle in which it holds at most one. Its first group gives the next unit: the
+pair, or else the group's first hit and, once that has entered, its second. The
+pair test is made at the input with the clusterer's LINK copy. A unit enters the
+compare stage when no token is in progress, every reader has passed it, and
+the compare stage is empty or its unit moves on in the same cycle. A group
+leaves the input in the cycle in which its last unit enters. The compare stage
+takes one cycle and the merge stage one cycle plus one for each extra root. In
+the merge stage's last cycle the unit is stored. Its hits are written to the ROW
+SRAMs in the next cycle, both in that cycle for a pair, and the cluster table
+takes one operation for the unit after one for each merged root.
+
 The clusterer's cycles of a row start (or flush) are the cycles in which its
-input holds that token or one of the row's hits without taking it. With the
+input holds that token or one of the row's units without taking it. With the
 output ready they come as follows.
 
-- The token waits until the previous row's last hit has left the merge stage,
-  which is at most 2 cycles plus that hit's extra roots, and is then held 4
+- The token waits until the previous row's last unit has left the merge stage,
+  which is at most 2 cycles plus that unit's extra roots, and is then held 4
   cycles and one more per closure.
-- Each hit is held one cycle, plus one cycle for each extra root of a merge
-  ahead of it, plus the cycles in which it waits for the readers. Hits past the
-  512th never reach the clusterer.
+- Each unit is held one cycle, plus one cycle for each extra root of a merge
+  ahead of it, plus the cycles in which it waits for the readers. A group of two
+  that is not a pair is therefore held at least two cycles, a pair one. Hits
+  past the 512th never reach the clusterer.
 
-A hit's wait follows from the rules of the window and depends only on the
-stored hits near it: up to 2 cycles for a jump, 3 for the read, one per pair
+A unit's wait follows from the rules of the window and depends only on the
+stored hits near it: up to 2 cycles for a jump, 3 for the read, one per address
 read from the index entry up to t - LINK_TIME (32 at most), and about one per
 stored hit within LINK_TIME of t that the slowest reader has not yet inserted.
-A reader that holds a third run of one width, which still reaches the last hit
-compared, reads and drops the stored hits before the next hit only once that
-hit is at the clusterer's input, so that hit can also wait for up to 32 pairs
-of stored hits that lie between it and the previous hit. So a row costs its own
-hits, merges and closures, the stored hits in reach of its own hits, and at
-most 32 pairs for each hit that follows a held reader, however many hits the
-stored rows hold elsewhere. A row of sparse hits after a stored row of
-interleaved lone hits can therefore take more than 332 cycles (design review,
-DR20).
+A reader that holds a third run of one width, which still reaches the last unit
+compared, reads and drops the stored hits before the next unit only once that
+unit is at the clusterer's input, so that unit can also wait for up to 32
+address reads of stored hits that lie between it and the previous unit. So a row
+costs its own units, merges and closures, the stored hits in reach of its own
+hits, and at most 32 address reads for each unit that follows a held reader,
+however many hits the stored rows hold elsewhere. A reader reads one address
+per cycle, so a row of sparse hits after a stored row of interleaved lone hits
+can take more than 332 cycles (design review, DR20).
 
 The cycle model in ``model/`` follows these rules cycle by cycle from the hit
 extractor to the window. For each row start and flush of a stimulus it gives the
@@ -317,17 +373,53 @@ by the testbench.
 The output FIFO sends at most one record every two cycles, which is far above
 the rate at which clusters close.
 
-Known limit. The clusterer takes one hit per cycle behind a hit queue of 24
-entries, so a burst of hits over all widths holds the input for about its hit
-count less the queue, and a row that reaches the 512 limit costs about 720
-cycles itself. The workload measures row_cycles 336 against the bar of 332
-(testbench, ``+case=workload``). Its three rows at the 512 limit take 2,207 of
-its 11,413 cycles, and its other 31 rows average 297. With the workload's other
-rows, the block keeps up while rows at the 512 limit are rarer than about one
-in twelve. A row whose own hits lie among dense stored hits of mixed labels still
+Hit queue depth. The queue covers the stretches in which the clusterer takes
+units more slowly than the extractor passes groups: groups that are not pairs,
+merges and waits for the readers. Over a burst at every width the pairs keep
+the clusterer at the extractor's pace, so the queue can be shorter than the 24
+entries that one hit per cycle needed. The cycle model gives for the workload
+(``python3 tests/cases/generate.py`` prints the figure for the chosen depth):
+
+=====  ==========  ==================================
+depth  row_cycles  cycles, first header to last beat
+=====  ==========  ==================================
+8      316         10,721
+12     313         10,641
+16     312         10,583
+24     309         10,491
+=====  ==========  ==================================
+
+We chose 12 entries. An entry holds 78 bits (kind, time, width, X - m and d), so
+the 12 entries given up free 936 flops. The second divider lane needs about 650
+(an input stage of 62 bits, seven stages of 62 bits of remainder and divisor,
+the quotient and the second hit's lane and width), and the second hit's fields
+in the output buffer, the clusterer's input and stages and the cluster table's
+pipeline about 200 more. These are estimates until synthesis. The design keeps
+its 19 SRAMs.
+
+Known limit. The clusterer takes one unit per cycle. A burst at every width
+gives pairs of widths 0 and 1 and of widths 2 and 3 whenever LINK_WIDTH is 1 or
+more, so the extractor's two flags per cycle set the pace, and a row at the 512
+limit costs about 510 cycles from header to header. With LINK_WIDTH 0 nothing
+pairs, and such a row costs about 740 cycles, as with one hit per cycle. For
+the workload the cycle model gives row_cycles 313, in which its three rows at
+the 512 limit take 1,529 of 10,641 cycles and its other 31 rows average 294.
+The RTL of commit b16d7d2, which takes one hit per cycle behind a 24-entry
+queue, measured 336 with 2,207 cycles for those three rows (testbench,
+``+case=workload``). Until the RTL follows this section, 313 is the model's
+figure. A row whose own hits lie among dense stored hits of mixed labels still
 waits about one cycle per stored hit in reach, since such hits enter the window
-one per cycle. A clusterer that takes two hits per cycle, or a deeper hit queue,
-would be a change of the clusterer's core and is left open.
+one per cycle.
+
+The wait of DR20 is kept. In rows 118 and 128 of the case ``index`` the cycle
+model gives 334 and 368 cycles from header to header, against 265 and 300 for
+the same rows after an empty trial (rows 123 and 133). Their wait comes from the
+reader's one address read per cycle while their hits queue at the clusterer's
+input. Taking t from the oldest hit in the S/N divider while that input is
+empty, for the readers and the window, was tried in a scratch copy of the cycle
+model, which is not kept. It left both rows as they were and gave the workload
+10,589 cycles against 10,641 (row_cycles 312 against 313), too little for a
+priority select across the divider's stages in front of the readers.
 
 Detailed rules
 ~~~~~~~~~~~~~~
@@ -344,6 +436,20 @@ follow them.
   clusterer then drops. A dropped hit is not stored, is never linked and updates
   no cluster. A hit past the 512th of its row is counted in HITS and UNSTORED
   and has no other effect.
+- A group never spans two beats, so tokens lie only between the groups of two
+  rows. When the 512th hit of a row is the first flag of its group, it is a unit
+  of its own, and its partner is counted in HITS and UNSTORED like every later
+  flag of the row.
+- The pair test uses the LINK copy that the friend test uses, taken at the last
+  close-all, whatever LINK holds at the time.
+- DROPPED counts hits, so a pair without a free label adds two. A pair that
+  forms a cluster takes one label, HITS counts both its hits, and its cluster's
+  count grows by two.
+- A core reset empties the hit queue, both lanes of the S/N divider, the
+  clusterer's input (a group whose first hit has entered included) and every
+  stage of the clusterer. A pair is written to the hit list and to the cluster
+  table in one cycle each, so no reset leaves one hit of a pair stored without
+  the other.
 - D' is the DM trial of the stored row's header. Rows must come in ascending DM
   order within a beam and time block, and other orders (a repeated DM included)
   give undefined links.

@@ -86,6 +86,7 @@ class Cluster:
         self.width_min = self.width_max = width
         self.peak = (snr, dm, time, width)
         self.hits = 1
+        self.members = [(dm, time, width)]
 
     def better_peak(self, peak):
         # Highest S/N, then lowest (DM, time, width).
@@ -102,6 +103,7 @@ class Cluster:
         if self.better_peak((snr, dm, time, width)):
             self.peak = (snr, dm, time, width)
         self.hits = min(self.hits + 1, 0xFFFF)
+        self.members.append((dm, time, width))
 
     def absorb(self, other):
         self.dm_first = min(self.dm_first, other.dm_first)
@@ -113,6 +115,7 @@ class Cluster:
         if self.better_peak(other.peak):
             self.peak = other.peak
         self.hits = min(self.hits + other.hits, 0xFFFF)
+        self.members += other.members
 
     def record(self, cause):
         snr, dm, time, width = self.peak
@@ -144,7 +147,7 @@ def unpack_record(value):
 
 class TokenCost:
     # What a row start or flush costs in the cycle model: its closures, the flags of each beat,
-    # the hits that the clusterer takes with their extra roots, and the stored rows in reach.
+    # the groups of hits that the clusterer takes with their extra roots, and the stored rows in reach.
     def __init__(self, kind, dm, closures, link_time, stored, hold, paused):
         self.kind = kind
         self.dm = dm
@@ -154,11 +157,14 @@ class TokenCost:
         self.hold = hold  # beam change at this header: "first", "seen", "new" or None
         self.paused = paused  # other traffic since the last token
         self.interrupted = False  # other traffic before the next token
-        self.beats = []  # (flags, flags passed to the clusterer) of each beat
-        self.hits = []  # (time, extra roots) of each hit the clusterer takes
+        self.beats = []  # (flags, hits passed to the clusterer, groups) of each beat
+        self.groups = []  # (hits, [(time, extra roots) of each unit]) of each group the extractor passes
+
+    def units(self):
+        return [unit for _, units in self.groups for unit in units]
 
     def merges(self):
-        return sum(extra for _, extra in self.hits)
+        return sum(extra for _, extra in self.units())
 
 
 class SpsModel:
@@ -166,6 +172,7 @@ class SpsModel:
         self.widths = WIDTH_TABLE[width_count]
         self.records = []
         self.trace = None  # set to a list to log every hit the clusterer takes
+        self.membership = None  # set to a list to keep the hits of every closed cluster
         self.row_hits = []  # hits per header, for statistics
         self.costs = []  # one per row start and flush, kept through resets
         self.paused = True
@@ -379,9 +386,10 @@ class SpsModel:
             self.prefix.append((self.prefix[-1] + sample) % SUM_MODULUS)
         flags = 0
         passed = self.row_passed
+        groups = len(self.costs[-1].groups)
         if self.beat_index >= LEAD_IN_BEATS:
             flags = self.normalize(self.beat_index - LEAD_IN_BEATS)
-        self.costs[-1].beats.append((flags, self.row_passed - passed))
+        self.costs[-1].beats.append((flags, self.row_passed - passed, len(self.costs[-1].groups) - groups))
         self.beat_index += 1
         if self.flush_beats_left:
             self.flush_beats_left -= 1
@@ -438,22 +446,27 @@ class SpsModel:
             self.mad[index] = clamp(d + wide * (1 << self.mad_step), ONE, MAX_FIXED)
         self.mad_history = self.mad_history[1:] + [self.mad[:]]
 
-        for lane in range(LANES):
-            for index, snr in flags[lane]:
-                self.find_hit(8 * j + lane, index, snr)
+        self.extract([(8 * j + lane, index, snr) for lane in range(LANES) for index, snr in flags[lane]])
         return sum(map(len, flags))
 
     # HIT EXTRACTOR
 
-    def find_hit(self, time, width, snr):
-        self.count[HITS] += 1
-        self.row_hits[-1] += 1
-        if self.row_passed == ROW_HIT_LIMIT:
-            self.count[UNSTORED] += 1
-            self.log(time, width, snr, "unstored", None, ())
-            return
-        self.row_passed += 1
-        self.take_hit(time, width, snr)
+    def extract(self, hits):
+        # The hits of one beat in hit order. The extractor passes them two at a time, as hits 0
+        # and 1 of the beat, then 2 and 3, and so on, up to the row's 512th hit.
+        for start in range(0, len(hits), 2):
+            group = []
+            for time, width, snr in hits[start:start + 2]:
+                self.count[HITS] += 1
+                self.row_hits[-1] += 1
+                if self.row_passed == ROW_HIT_LIMIT:
+                    self.count[UNSTORED] += 1
+                    self.log(time, width, snr, "unstored", None, ())
+                else:
+                    self.row_passed += 1
+                    group.append((time, width, snr))
+            if group:
+                self.take_group(group)
 
     # CLUSTERER
 
@@ -474,19 +487,42 @@ class SpsModel:
                         roots.add(root)
         return sorted(roots)
 
-    def take_hit(self, time, width, snr):
-        roots = self.friend_roots(time, width)
+    def take_group(self, group):
+        # Two hits of one time whose widths lie within LINK_WIDTH are a pair, which the
+        # clusterer takes as one unit. Otherwise it takes the hits of a group one by one.
+        first, second = group[0], group[-1]
+        if len(group) == 2 and first[0] == second[0] and second[1] - first[1] <= self.link[1]:
+            units = [group]
+        else:
+            units = [[hit] for hit in group]
+        taken = [self.take_unit(unit) for unit in units]
         if self.costs:
-            self.costs[-1].hits.append((time, max(len(roots) - 1, 0)))
+            self.costs[-1].groups.append((len(group), taken))
+
+    def take_hit(self, time, width, snr):
+        return self.take_unit([(time, width, snr)])
+
+    def unit_roots(self, time, hits):
+        # Both widths of a pair lie within LINK_WIDTH, so the union of their width tests is
+        # the one interval from the lower width - LINK_WIDTH to the higher + LINK_WIDTH.
+        return sorted(set(root for _, width, _ in hits for root in self.friend_roots(time, width)))
+
+    def take_unit(self, hits):
+        time = hits[0][0]
+        roots = self.unit_roots(time, hits)
         if not roots:
             if None not in self.root_of:
-                self.count[DROPPED] += 1
-                self.log(time, width, snr, "drop", None, roots)
-                return
+                self.count[DROPPED] += len(hits)
+                for _, width, snr in hits:
+                    self.log(time, width, snr, "drop", None, roots)
+                return time, 0
             root = self.root_of.index(None)
             self.root_of[root] = root
             self.generation[root] += 1
+            _, width, snr = hits[0]
             self.clusters[root] = Cluster(self.beam, self.block, self.dm, time, width, snr)
+            for _, width, snr in hits[1:]:
+                self.clusters[root].add(self.dm, time, width, snr)
             action = "new"
         else:
             root = roots[0]
@@ -496,12 +532,15 @@ class SpsModel:
                         self.root_of[label] = root
                 self.age[other] = 0
                 self.clusters[root].absorb(self.clusters.pop(other))
-            self.clusters[root].add(self.dm, time, width, snr)
+            for _, width, snr in hits:
+                self.clusters[root].add(self.dm, time, width, snr)
             action = "merge" if len(roots) > 1 else "join"
         self.age[root] = 0
 
-        self.current[time].append((width, root, self.generation[root]))
-        self.log(time, width, snr, action, root, roots)
+        for number, (_, width, snr) in enumerate(hits):
+            self.current[time].append((width, root, self.generation[root]))
+            self.log(time, width, snr, "pair" if number else action, root, roots if not number else ())
+        return time, max(len(roots) - 1, 0)
 
     def pause(self):
         # Register traffic and waits leave gaps in the input that the cycle model cannot see.
@@ -549,8 +588,11 @@ class SpsModel:
         return [label for label in range(LABEL_COUNT) if self.root_of[label] == label]
 
     def close(self, root, cause):
-        self.records.append(self.clusters.pop(root).record(cause))
+        cluster = self.clusters.pop(root)
+        self.records.append(cluster.record(cause))
         self.count[RECORDS] += 1
+        if self.membership is not None:
+            self.membership.append((cluster.beam, cluster.block, sorted(cluster.members)))
 
 
 # CYCLE MODEL
@@ -559,7 +601,7 @@ class SpsModel:
 # clusterer holds that token or one of its hits without taking it, and the cycles from the
 # row's header to the next one at the input.
 
-HIT_QUEUE = 24
+HIT_QUEUE = 12
 DIVIDER_STAGES = 9
 INDEX_STRIDE = 64  # hits of a stored row per index entry
 INDEX_ENTRIES = 7
@@ -693,30 +735,36 @@ class Reader:
         self.skip = skip
 
 
-def predict_cycles(costs, width_count=4):
-    # For each entry of SpsModel.costs: the clusterer's cycles and the cycles from its header
-    # to the next at the input, each None where other traffic leaves gaps the model cannot see.
+def simulate(costs, width_count=4, hit_queue=None):
+    # Runs the pipeline over SpsModel.costs. Gives the cycles in which the clusterer's input held
+    # each token or its hits, the place of each token among the items that the extractor takes,
+    # and the cycle in which the extractor took each item.
+    hit_queue = hit_queue or HIT_QUEUE
+
     # A beam change holds the normalizer while it saves the old beam and loads the new one
     hold_cycles = {"first": 3, "new": width_count + 3, "seen": 3 * width_count + 5}
 
     held = [0] * len(costs)
-    started = [None] * len(costs)  # place of each token among the items that the extractor takes
-    taken = []  # cycle in which the extractor takes each item
+    started = [None] * len(costs)
+    taken = []
 
-    # Hit extractor, hit queue, S/N divider and the clusterer's two-entry input
+    # Hit extractor, hit queue, S/N divider and the clusterer's two-entry input. A group is the
+    # one or two hits that the extractor takes in one cycle, and moves through the divider and
+    # the input as one item.
     items = []
     for number, cost in enumerate(costs):
         items.append(("token", number))
         if cost.kind == "row" and cost.hold:
             items.append(("hold", hold_cycles[cost.hold]))
-        hit = 0
-        for flags, passed in cost.beats:
-            items.append(("beat", number, hit, passed, flags > passed))
-            hit += passed
+        group = 0
+        for flags, passed, groups in cost.beats:
+            items.append(("beat", number, group, groups, flags > passed))
+            group += groups
     item = 0
-    left = None  # flags of the current beat still to push
+    left = None  # next group, groups left and discard cycle of the current beat
     hold = 0
     queue = collections.deque()
+    queued = 0  # hit queue entries in use, one per hit or token
     divider = [None] * DIVIDER_STAGES
     buffer = collections.deque()
     run = True
@@ -736,9 +784,9 @@ def predict_cycles(costs, width_count=4):
         return queue or any(divider) or buffer or inbox or compare or merge or state != "run"
 
     while item < len(items) or in_flight():
-        # Extractor: one item per cycle, two flags per cycle, only while the queue has room for two
-        room = len(queue) <= HIT_QUEUE - 2
-        pushes = []
+        # Extractor: one group of up to two hits per cycle, only while the queue has room for two
+        room = queued <= hit_queue - 2
+        push = None
         if hold:
             hold -= 1
         elif item < len(items):
@@ -748,7 +796,7 @@ def predict_cycles(costs, width_count=4):
                 if costs[number].paused and in_flight():
                     pass  # traffic paused here, so the pipeline drains first
                 elif room:
-                    pushes.append(("token", number))
+                    push = ["token", number, None, 0, 1]
                     started[number] = len(taken)
                     taken.append(cycle)
                     item += 1
@@ -756,18 +804,17 @@ def predict_cycles(costs, width_count=4):
                 hold = items[item][1] - 1
                 item += 1
             else:
-                _, number, first, passed, over = items[item]
+                _, number, first, groups, over = items[item]
                 if left is None:
-                    left = [first, passed, over]
+                    left = [first, groups, over]
                 if left[1] == 0:
                     item += 1
                     left = None
                     taken.append(cycle)
                 elif room:
-                    count = min(2, left[1])
-                    pushes += [("hit", number, left[0] + k) for k in range(count)]
-                    left[0] += count
-                    left[1] -= count
+                    push = ["group", number, left[0], 0, costs[number].groups[left[0]][0]]
+                    left[0] += 1
+                    left[1] -= 1
                     if left[1] == 0 and not left[2]:
                         item += 1
                         left = None
@@ -775,24 +822,33 @@ def predict_cycles(costs, width_count=4):
                     elif left[1] == 0:
                         left[2] = False
 
-        # S/N divider and its output buffer
+        # S/N divider and its output buffer, one group per cycle
         pop_buffer = bool(buffer) and len(inbox) < 2
         push_buffer = run and divider[-1] is not None
         if run:
             leaving = divider[-1]
-            divider = [queue.popleft() if queue else None] + divider[:-1]
+            entering = queue.popleft() if queue else None
+            if entering is not None:
+                queued -= entering[4]
+            divider = [entering] + divider[:-1]
         else:
             leaving = None
-        queue.extend(pushes)
+        if push is not None:
+            queue.append(push)
+            queued += push[4]
         moved = buffer.popleft() if pop_buffer else None
         if push_buffer:
             buffer.append(leaving)
         run = len(buffer) != 2
 
-        # Clusterer: floors and the stored-row readers
+        # Clusterer: the next unit at the input, floors and the stored-row readers
         head = inbox[0] if inbox else None
-        head_hit = head is not None and head[0] == "hit"
-        head_time = costs[head[1]].hits[head[2]][0] if head_hit else 0
+        head_hit = head is not None and head[0] == "group"
+        if head_hit:
+            head_units = costs[head[1]].groups[head[2]][1]
+            head_time, head_extra = head_units[head[3]]
+        else:
+            head_time = 0
         if head is not None:
             held[head[1]] += 1
         merge_done = merge is not None and merge[1] == 0
@@ -815,7 +871,7 @@ def predict_cycles(costs, width_count=4):
                 reader.cycle(skip_floor, floor_low, floor_above, link_time)
 
         # Clusterer: token sequence, compare and merge
-        pop = enter
+        pop = False
         if state == "run":
             if head is not None and head[0] == "token" and compare is None and merge is None:
                 state = "step"
@@ -846,25 +902,48 @@ def predict_cycles(costs, width_count=4):
             compare = None
         if enter:
             compare = head_time
-            compare_extra = costs[head[1]].hits[head[2]][1]
+            compare_extra = head_extra
             time_floor = head_time
+            head[3] += 1
+            pop = head[3] == len(head_units)
         if pop:
             inbox.popleft()
         if moved is not None:
             inbox.append(moved)
         cycle += 1
+    return held, started, taken
 
-    # A header is taken at the input once the chain ahead of the extractor has room for it,
-    # which is when the extractor takes the item INPUT_CHAIN places before it.
-    def header_cycle(number):
-        place = started[number] - INPUT_CHAIN
-        return taken[place] if place >= 0 else 0
 
+def input_cycle(taken, place):
+    # An item is taken at the input once the chain ahead of the extractor has room for it,
+    # which is when the extractor takes the item INPUT_CHAIN places before it. The first
+    # INPUT_CHAIN items enter back to back ahead of the first item that the extractor takes.
+    place -= INPUT_CHAIN
+    return taken[place] if place >= 0 else taken[0] + place
+
+
+def predict_cycles(costs, width_count=4, hit_queue=None):
+    # For each entry of SpsModel.costs: the clusterer's cycles and the cycles from its header
+    # to the next at the input, each None where other traffic leaves gaps the model cannot see.
+    held, started, taken = simulate(costs, width_count, hit_queue)
     entries = []
     for number, cost in enumerate(costs):
         if number + 1 < len(costs) and not cost.paused and not cost.interrupted:
-            rows = header_cycle(number + 1) - header_cycle(number)
+            rows = input_cycle(taken, started[number + 1]) - input_cycle(taken, started[number])
         else:
             rows = None
         entries.append((None if cost.paused else held[number], rows))
     return entries
+
+
+def row_cycles(costs, width_count=4, hit_queue=None):
+    # The testbench's figure for rows sent back to back: cycles from the first header taken
+    # to the last beat taken, divided by the rows and rounded up. Also gives that span and the
+    # last row's cycles from its header to its last beat.
+    held, started, taken = simulate(costs, width_count, hit_queue)
+    rows = [number for number, cost in enumerate(costs) if cost.kind == "row"]
+    end = started[rows[-1] + 1] if rows[-1] + 1 < len(costs) else len(taken)
+    first = input_cycle(taken, started[rows[0]])
+    last = input_cycle(taken, end - 1)
+    span = last - first + 1
+    return -(-span // len(rows)), span, last - input_cycle(taken, started[rows[-1]]) + 1

@@ -1,4 +1,6 @@
+import collections
 import os
+import random
 import sys
 import unittest
 
@@ -32,8 +34,12 @@ def feed(model, hits):
 
 
 def find(model, hits):
+    # Hits in hit order, passed to the extractor beat by beat
+    beats = collections.defaultdict(list)
     for time, width in hits:
-        model.find_hit(time, width, 256)
+        beats[time // 8].append((time, width, 256))
+    for beat in sorted(beats):
+        model.extract(beats[beat])
 
 
 class Normalizer(unittest.TestCase):
@@ -242,6 +248,270 @@ class HitLimit(unittest.TestCase):
         self.assertEqual(sum(unpack_record(value)["hits"] for value in model.records), 512)
 
 
+class Pairs(unittest.TestCase):
+    def setUp(self):
+        self.model = SpsModel()
+        self.model.trace = []
+
+    def header(self, dm, beam=0):
+        self.model.header(header_data(beam, dm, 0))
+        self.model.row_open = False
+
+    def beat(self, hits, snr=256):
+        self.model.extract([(time, width, snr) for time, width in hits])
+
+    def labels(self):
+        self.model.apply(("WAIT_IDLE",))
+        return self.model.read(sps.LABELS)
+
+    def group_sizes(self):
+        return [(size, len(units)) for size, units in self.model.costs[-1].groups]
+
+    def test_two_flags_of_one_cycle(self):
+        # Lane 0 flags widths 1 to 3 and lane 1 widths 0 and 1. The extractor's groups are
+        # (8, 1) and (8, 2), then (8, 3) and (9, 0), then (9, 1) alone.
+        self.header(0)
+        self.beat([(8, 1), (8, 2), (8, 3), (9, 0), (9, 1)])
+        self.assertEqual(self.group_sizes(), [(2, 1), (2, 2), (1, 1)])
+        self.assertEqual([entry[5] for entry in self.model.trace], ["new", "pair", "join", "join", "join"])
+        self.assertEqual(self.labels(), 1)
+
+    def test_widths_beyond_link_width(self):
+        self.model.write(sps.LINK, 0x20204)
+        self.header(0)
+        self.beat([(8, 0), (8, 3)])
+        self.beat([(16, 0), (16, 2)])
+        self.assertEqual(self.group_sizes(), [(2, 2), (2, 1)])
+        self.assertEqual(self.labels(), 3)
+
+    def test_link_width_zero_pairs_nothing(self):
+        self.model.write(sps.LINK, 0x20004)
+        self.header(0)
+        self.beat([(8, 0), (8, 1), (8, 2), (8, 3)])
+        self.assertEqual(self.group_sizes(), [(2, 2), (2, 2)])
+        self.assertEqual(self.labels(), 4)
+
+    def test_pair_rule_follows_the_link_copy(self):
+        # A LINK write between rows of one beam changes neither the friend test nor the pairs
+        self.header(0)
+        self.model.write(sps.LINK, 0x20004)
+        self.header(1)
+        self.beat([(8, 0), (8, 1)])
+        self.assertEqual(self.group_sizes(), [(2, 1)])
+        self.model.apply(("FLUSH",))
+        self.model.apply(("WAIT_IDLE",))
+        self.header(2)
+        self.beat([(8, 0), (8, 1)])
+        self.assertEqual(self.group_sizes(), [(2, 2)])
+
+    def test_pair_joins_through_its_second_width(self):
+        # Width 0 alone has no friend in the stored row, width 1 has. One hit at a time, the
+        # first would take label 2 and then merge, so the pair keeps a label free.
+        self.model.write(sps.LINK, 0x10100)
+        self.header(5)
+        self.beat([(100, 2)])
+        self.beat([(200, 0)])
+        self.header(6)
+        self.beat([(100, 0), (100, 1)])
+        self.assertEqual(self.model.root_of[:3], [0, 1, None])
+        self.assertEqual(self.labels(), 2)
+        self.model.apply(("FLUSH",))
+        self.assertEqual([unpack_record(value)["hits"] for value in self.model.records], [3, 1])
+
+    def test_pair_merges_roots_of_both_widths(self):
+        # Widths 0 and 3 of one time are two clusters. The pair of widths 1 and 2 in the
+        # next row reaches each through one of its hits and merges them in one unit.
+        self.model.write(sps.LINK, 0x10100)
+        self.header(5)
+        self.beat([(100, 0), (100, 3)])
+        self.assertEqual(self.group_sizes(), [(2, 2)])
+        self.header(6)
+        self.beat([(100, 1), (100, 2)])
+        self.assertEqual([entry[5] for entry in self.model.trace[2:]], ["merge", "pair"])
+        self.assertEqual(self.model.costs[-1].merges(), 1)
+        self.assertEqual(self.model.root_of[:2], [0, 0])
+        self.model.apply(("FLUSH",))
+        self.assertEqual(unpack_record(self.model.records[0])["hits"], 4)
+
+    def test_pair_without_a_label_is_dropped_whole(self):
+        # 256 lone hits of width 0 use every label. A pair next to the last joins it, a pair
+        # with no friend drops both hits, and a lone hit drops one.
+        self.model.write(sps.LINK, 0x10100)
+        self.header(0)
+        for start in range(0, 248, 8):
+            self.beat([(time, 0) for time in range(start, start + 8)])
+        self.beat([(248 + step, 0) for step in range(8)] + [(255, 1), (255, 2)])
+        self.assertEqual(self.group_sizes()[-1], (2, 1))
+        self.assertEqual(self.model.count[sps.DROPPED], 0)
+        self.beat([(300, 0), (300, 1)])
+        self.beat([(400, 0)])
+        self.assertEqual(self.model.count[sps.DROPPED], 3)
+        self.assertEqual(self.labels(), 256)
+        self.assertEqual(self.model.count[sps.HITS], 261)
+
+    def test_limit_on_the_first_hit_of_a_pair(self):
+        # 480 hits before beat 15, 31 in it, so the 512th hit opens beat 16 and goes alone
+        self.header(0)
+        hits = [(time, width) for time in range(120) for width in range(4)]
+        hits += [(120, width) for width in range(3)] + [(time, width) for time in range(121, 128) for width in range(4)]
+        find(self.model, hits + [(128, 0), (128, 1)])
+        self.assertEqual(self.group_sizes()[-1], (1, 1))
+        actions = {(entry[2], entry[3]): entry[5] for entry in self.model.trace}
+        self.assertEqual((actions[(128, 0)], actions[(128, 1)]), ("join", "unstored"))
+        self.assertEqual((self.model.count[sps.HITS], self.model.count[sps.UNSTORED]), (513, 1))
+
+    def test_limit_on_the_second_hit_of_a_pair(self):
+        self.header(0)
+        find(self.model, [(time, width) for time in range(130) for width in range(4)])
+        self.assertEqual(self.model.costs[-1].groups[255][0], 2)
+        self.assertEqual(len(self.model.costs[-1].groups), 256)
+        self.assertEqual(self.model.count[sps.UNSTORED], 8)
+
+    def test_pair_updates_the_cluster_table(self):
+        # Count +2 with saturation, and the peak by S/N, then the lower width
+        self.header(0)
+        self.model.extract([(50, 1, 700), (50, 2, 700)])
+        self.model.extract([(51, 0, 600), (51, 1, 800)])
+        cluster = self.model.clusters[0]
+        self.assertEqual(cluster.peak, (800, 0, 51, 1))
+        self.assertEqual((cluster.width_min, cluster.width_max, cluster.hits), (0, 2, 4))
+        self.model.extract([(52, 0, 900), (52, 1, 900)])
+        self.assertEqual(cluster.peak, (900, 0, 52, 0))
+        cluster.hits = 0xFFFE
+        self.model.extract([(53, 0, 100), (53, 1, 100)])
+        self.assertEqual(cluster.hits, 0xFFFF)
+
+
+def stored_clusters(model, rows):
+    # The hit sets of the closed clusters, and friends-of-friends worked out again from every
+    # stored hit by brute force. rows gives the beam and close-all span of each row number.
+    link_time, link_width, link_dm = model.link
+    stored = collections.defaultdict(list)
+    for row, dm, time, width, _, action, _, _ in model.trace:
+        if action in ("new", "join", "merge", "pair"):
+            beam, span = rows[row]
+            stored[span].append((row, beam, dm, time, width))
+
+    found = []
+    for hits in stored.values():
+        parent = list(range(len(hits)))
+
+        def root(index):
+            while parent[index] != index:
+                parent[index] = parent[parent[index]]
+                index = parent[index]
+            return index
+
+        by_time = collections.defaultdict(list)
+        for index, (row, _, dm, time, width) in enumerate(hits):
+            for other_time in range(time - link_time, time + link_time + 1):
+                for other in by_time[other_time]:
+                    other_row, _, other_dm, _, other_width = hits[other]
+                    reach = other_row == row or 1 <= (dm - other_dm) % sps.DM_MODULUS <= link_dm
+                    if reach and abs(width - other_width) <= link_width:
+                        parent[root(other)] = root(index)
+            by_time[time].append(index)
+        groups = collections.defaultdict(set)
+        for index, (_, beam, dm, time, width) in enumerate(hits):
+            groups[root(index)].add((beam, dm, time, width))
+        found += [frozenset(group) for group in groups.values()]
+
+    closed = [frozenset((beam, dm, time, width) for dm, time, width in members)
+              for beam, _, members in model.membership]
+    return closed, found
+
+
+def random_hits(rng):
+    hits = set()
+    for _ in range(rng.randrange(12)):
+        start = rng.randrange(2040)
+        low = rng.randrange(4)
+        high = rng.randrange(low, 4)
+        for time in range(start, min(start + rng.randrange(1, 12), 2048)):
+            hits.update((time, width) for width in range(low, high + 1) if rng.random() < 0.7)
+    hits.update((rng.randrange(2048), rng.randrange(4)) for _ in range(rng.randrange(60)))
+    if rng.random() < 0.08:
+        start = rng.randrange(1800)
+        hits.update((time, width) for time in range(start, start + 180) for width in range(4))
+    if rng.random() < 0.08:
+        hits.update((time, 0) for time in range(rng.randrange(2), 2048, 7))
+    return sorted(hits)
+
+
+def run_random_rows(model, seed, count=30):
+    rng = random.Random(seed)
+    model.trace = []
+    model.membership = []
+    model.write(sps.LINK, rng.randrange(5) | rng.randrange(4) << 8 | rng.randrange(1, 5) << 16)
+    rows = {}
+    beam = 0
+    dm = 0
+    span = 0
+    for _ in range(count):
+        event = rng.random()
+        if event < 0.08:
+            model.apply(("FLUSH",))
+            model.apply(("WAIT_IDLE",))
+            span += 1
+        elif event < 0.12:
+            beam += 1
+            span += 1
+        dm += rng.choice((1, 1, 2))
+        model.header(header_data(beam, dm, 0))
+        model.row_open = False
+        rows[model.count[sps.ROWS]] = (beam, span)
+        find(model, random_hits(rng))
+    model.apply(("FLUSH",))
+    model.apply(("WAIT_IDLE",))
+    return rows
+
+
+class AnyWidthPairs(SpsModel):
+    # Broken on purpose: two hits of one time pair whatever their widths
+    def take_group(self, group):
+        if len(group) == 2 and group[0][0] == group[1][0]:
+            self.costs[-1].groups.append((2, [self.take_unit(group)]))
+        else:
+            SpsModel.take_group(self, group)
+
+
+class FirstWidthOnly(SpsModel):
+    # Broken on purpose: a pair is tested with its first hit's width only
+    def unit_roots(self, time, hits):
+        return SpsModel.unit_roots(self, time, hits[:1])
+
+
+class FriendsOfFriends(unittest.TestCase):
+    SEEDS = range(12)
+
+    def mismatches(self, model_class):
+        counts = []
+        for seed in self.SEEDS:
+            model = model_class()
+            rows = run_random_rows(model, seed)
+            closed, found = stored_clusters(model, rows)
+            counts.append(len(set(closed) ^ set(found)) + len(closed) - len(set(closed)))
+        return counts
+
+    def test_clusters_equal_brute_force(self):
+        self.assertEqual(self.mismatches(SpsModel), [0] * len(self.SEEDS))
+
+    def test_random_rows_cover_pairs_drops_and_the_limit(self):
+        actions = collections.Counter()
+        for seed in self.SEEDS:
+            model = SpsModel()
+            run_random_rows(model, seed)
+            actions.update(entry[5] for entry in model.trace)
+        self.assertGreater(actions["pair"], 1000)
+        self.assertGreater(actions["merge"], 100)
+        self.assertGreater(actions["drop"], 0)
+        self.assertGreater(actions["unstored"], 0)
+
+    def test_check_fails_on_broken_pair_rules(self):
+        for broken in (AnyWidthPairs, FirstWidthOnly):
+            self.assertGreater(sum(self.mismatches(broken)), 0, broken.__name__)
+
+
 class Cycles(unittest.TestCase):
     # Rows sent back to back after the settings, so every row but the first has a prediction.
     def run_rows(self, rows, beams=None):
@@ -262,10 +532,31 @@ class Cycles(unittest.TestCase):
         samples = flat_row()
         samples[64 + 1000] += 20
         model, cycles = self.run_rows([flat_row(), samples, flat_row()])
-        flags = max(count for count, _ in model.costs[1].beats)
+        flags = max(count for count, _, _ in model.costs[1].beats)
         self.assertGreater(flags, 2)
         self.assertEqual(cycles[1][1], 265 + (flags + 1) // 2 - 1)
-        self.assertEqual(cycles[1][0], 4 + len(model.costs[1].hits))
+        self.assertEqual(cycles[1][0], 4 + len(model.costs[1].units()))
+
+    def test_pairs_keep_pace_with_the_extractor(self):
+        # Every sample flags at every width. With LINK_WIDTH 1 each lane gives two pairs, so
+        # the clusterer takes a group per cycle and the row costs only the extractor's 16
+        # cycles for each of the 16 beats up to the 512th hit, and a cycle for every other beat.
+        model, cycles = self.run_rows([flat_row(), flat_row(1100), flat_row()])
+        self.assertEqual(len(model.costs[1].units()), 256)
+        self.assertEqual(cycles[1], (4 + 256, 265 + 16 * 15))
+
+    def test_unpaired_groups_take_two_cycles(self):
+        model = quiet_model()
+        model.apply(("WRITE", sps.LINK, 0x20004))
+        for number, samples in enumerate([flat_row(), flat_row(1100), flat_row()]):
+            send_row(model, 0, number, samples)
+        model.apply(("FLUSH",))
+        cycles = sps.predict_cycles(model.costs)
+        self.assertEqual(len(model.costs[1].units()), 512)
+        self.assertEqual(cycles[1][0], 4 + 512)
+        # 256 more clusterer cycles than with pairs, less what the queue, the divider and
+        # the clusterer's input hold
+        self.assertGreater(cycles[1][1], 265 + 16 * 15 + 200)
 
     def test_skip_over_a_flooded_stored_row(self):
         # 512 stored hits between 400 and about 530, then one spike soon after them
@@ -277,7 +568,7 @@ class Cycles(unittest.TestCase):
         model, cycles = self.run_rows([flat_row(), flooded, late, flat_row()])
         stored = model.costs[2].stored
         self.assertEqual(max(map(len, stored)), 512)
-        own = 4 + model.costs[2].closures + len(model.costs[2].hits) + model.costs[2].merges()
+        own = 4 + model.costs[2].closures + len(model.costs[2].units()) + model.costs[2].merges()
         waits = cycles[2][0] - own
         # 2 to jump, 3 to read, 32 pairs from hit 448 on and the hit after them
         self.assertLessEqual(waits, 40)

@@ -277,6 +277,9 @@ def workload(width_count):
     print("workload  hits per row: mean %.1f  min %d  max %d  dense row %d  interference row %d  flagged row %d"
           % (total / len(row_counts), min(row_counts), max(row_counts), dense_count, interference_count,
              row_counts[-1]))
+    figure, span, _ = sps.row_cycles(case.model.costs, width_count)
+    print("workload  row_cycles %d from the cycle model, %d cycles from the first header to the last beat"
+          % (figure, span))
     expect(total >= 64 * len(row_counts), "workload averages under 64 hits per row")
     expect(dense_count >= 512, "workload has no dense row")
     expect(interference_count >= 1000, "the interference row gives only %d hits" % interference_count)
@@ -464,6 +467,29 @@ def directed(width_count):
     after = [(r["cause"], r["dm_first"], r["dm_last"]) for r in case.records_since(first)]
     expect(after == [(3, 104, 104)] * 2, "flush after the last beat let row 103 reach row 104: %s" % after)
 
+    # Flushes and a beam change around bursts of pairs
+    # A burst that flags every width runs through beat 70, where a flush is written, so the
+    # flush waits for the row's end behind the burst's pairs. A burst in the last beats of a
+    # row is still in the pipeline when the next flush is written and when a header of another
+    # beam arrives.
+    case.settings(link_value=link(4, 1, 2), **QUIET)
+    first = len(case.model.records)
+    burst = quiet()
+    add(burst, 470, 3000, 30)
+    case.row(23, 0, burst, during={70: [("FLUSH",)]})
+    case.row(23, 1, spike_row([480, 1500]))
+    ending = quiet()
+    add(ending, 2030, 3000, 18)
+    case.row(23, 2, ending)
+    case.op("FLUSH")
+    case.wait()
+    case.row(23, 3, ending)
+    case.row(24, 0, spike_row([2040]))
+    case.flush()
+    paired = [(r["cause"], r["dm_first"], r["dm_last"]) for r in case.records_since(first)]
+    expect(paired == [(3, 0, 0), (3, 1, 1), (3, 1, 1), (3, 2, 2), (1, 3, 3), (3, 0, 0)],
+           "records around bursts of pairs %s" % paired)
+
     # DR4 stored run inserted in the cycle of its label's merge
     for beam, link_time in ((21, 2), (22, 4)):
         merge_rename_rows(case, beam, link_time)
@@ -625,6 +651,25 @@ def limits(width_count):
     expect(windows == [(147, 263, 0), (147, 263, 1), (147, 263, 1)],
            "quiet-stretch rows give stall windows %s" % windows)
 
+    # The 512th hit on either hit of a pair
+    # A bright spike at 1200 opens its beat with widths 0 and 1, a pair. With 511 hits before
+    # it, the 512th hit is its width 0, which goes alone, and width 1 is discarded. With 510
+    # before it, the pair holds the 511th and 512th hits and is stored whole.
+    for dm, early in ((3, [700]), (4, [])):
+        samples = quiet()
+        for index in range(6):
+            spike(samples, 100 + 80 * index)
+        for time in early:
+            lone(samples, time)
+        spike(samples, 1200)
+        trace = len(case.model.trace)
+        case.row(6, dm, samples)
+        case.flush()
+        actions = {(entry[2], entry[3]): entry[5] for entry in case.model.trace[trace:]}
+        expected = ("new", "unstored") if early else ("new", "pair")
+        expect((actions[(1200, 0)], actions[(1200, 1)]) == expected,
+               "the 512th hit at a pair gives %s" % ((actions[(1200, 0)], actions[(1200, 1)]),))
+
     case.op("FLUSH")
     case.read_all()
     return case
@@ -664,6 +709,21 @@ def resets(width_count):
     case.op("CORE_RESET")
     case.read(sps.CMD)
     case.read(sps.ROWS)
+
+    # Core reset with pairs in flight
+    # A burst flags every width from sample 400 to past 440, which the extractor passes as
+    # pairs. The reset comes at beat 75, while the burst fills the hit queue, the S/N divider
+    # and the clusterer. The next row has hits at the same times and must start afresh.
+    case.settings(**QUIET)
+    samples = quiet()
+    add(samples, 400, 3000, 40)
+    case.row(2, 0, samples, beats=75)
+    case.op("CORE_RESET")
+    case.settings(**QUIET)
+    case.row(2, 1, spike_row([410, 1000]))
+    first = len(case.model.records)
+    case.flush()
+    expect([r["hits"] for r in case.records_since(first)] == [85, 85], "the row after a reset with pairs in flight")
 
     # Core reset at every cycle of a drain
     # A spike of 800 counts flags every width but the widest, so the 19 spikes stay
@@ -721,7 +781,7 @@ def sweeps(width_count):
     merges = sum(entry[5] == "merge" for entry in window)
     print("sweeps    window rows: hits %d  merges %d  most hits in a row %d"
           % (len(window), merges, max(case.model.row_hits[first_row - 1:])))
-    expect(merges >= 150, "too few merges in the window rows: %d" % merges)
+    expect(merges >= 140, "too few merges in the window rows: %d" % merges)
 
     # Merges among high labels
     # Each hit of row 1 falls between two of the 250 single-hit clusters of row 0 and
