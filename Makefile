@@ -44,6 +44,9 @@ MACRO_CHANNEL := 100
 FIFO_CHANNEL := 110
 EAST_CORRIDOR := 120
 CLUSTER_STRIP := 630
+OUTPUT_REGISTER_WIDTH := 300
+OUTPUT_REGISTER_HEIGHT := 200
+STUB_STRIP := 50
 CHANNEL_MOUTH := 60
 PLACE_DENSITY := 0.60
 CAPTURE_BAND := 30
@@ -67,13 +70,15 @@ GROUTE_SETUP_MARGIN := 0.0
 # FINAL REPAIR SETTINGS
 # The repair extracts nominal wires, so it is told of the slow corner's 12% of extra wire
 # capacitance, and aims at the 0.1 ns by which sign-off may read below the stage report.
+# Hold on extracted wires read within 1 ps of sign-off in v1.0's closing run, so the routed
+# hold repair keeps only the 0.05 ns for the SRAMs' hold times.
 FINAL_CAP_SHARE := 0.012
 FINAL_SETUP_MARGIN := 0.1
-FINAL_HOLD_MARGIN := 0.1
+FINAL_HOLD_MARGIN := 0.05
 
 export WIDTH_COUNT DESIGN_NAME DESIGN_TOP BUILD_DIR RTL_LIST SDC_FILE THREADS SDC_HELPER_DIR SYNTH_EFFORT
 export TECH_LEF CELL_LEF MACRO_LEFS SLOW_LIBS FAST_LIBS RC_FILE RCX_RULES DONT_USE_CELLS PNR_DONT_USE
-export CORE_UTILIZATION CORE_MARGIN PIN_SPACING MACRO_HALO MACRO_CHANNEL FIFO_CHANNEL EAST_CORRIDOR CLUSTER_STRIP CHANNEL_MOUTH PLACE_DENSITY CAPTURE_BAND FANOUT_TREE_BUFFER FANOUT_LEAF_BUFFER ROUTABILITY_MAX_DENSITY ROUTABILITY_TARGET SETUP_MARGIN
+export CORE_UTILIZATION CORE_MARGIN PIN_SPACING MACRO_HALO MACRO_CHANNEL FIFO_CHANNEL EAST_CORRIDOR CLUSTER_STRIP OUTPUT_REGISTER_WIDTH OUTPUT_REGISTER_HEIGHT STUB_STRIP CHANNEL_MOUTH PLACE_DENSITY CAPTURE_BAND FANOUT_TREE_BUFFER FANOUT_LEAF_BUFFER ROUTABILITY_MAX_DENSITY ROUTABILITY_TARGET SETUP_MARGIN
 export CTS_CLUSTER_SIZE CLOCK_SKEW_LIMIT DESIGN_MARGIN CTS_SETUP_MARGIN SRAM_PIN_BUFFER SRAM_PIN_OFFSET HOLD_MARGIN CTS_TOOL_ARGS ROUTE_ITERATIONS
 export GROUTE_SETUP_MARGIN FINAL_CAP_SHARE FINAL_SETUP_MARGIN FINAL_HOLD_MARGIN ROUTE_REPAIR_HOOK
 export SYNTH_NETLIST := $(BUILD_DIR)/1_synth.v
@@ -114,7 +119,7 @@ RTL_FILES = $(shell sed -e 's|//.*||' -e 's|#.*||' -e '/^+/d' $(RTL_LIST) 2>/dev
 SYNTH_INPUTS = $(RTL_LIST) $(RTL_FILES) $(SDC_FILE) tools/synth.tcl $(SLOW_LIBS) $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)
 SYNTH_VALUES = $(SYNTH_CMD) $(WIDTH_COUNT) $(DESIGN_TOP) $(DONT_USE_CELLS) $(SYNTH_EFFORT) $(THREADS)
 FLOORPLAN_INPUTS = $(SYNTH_NETLIST) $(SDC_FILE) flow/setup.tcl flow/floorplan.tcl flow/scan.tcl flow/pdn.tcl $(SLOW_LIBS) $(FAST_LIBS) $(MACRO_LEFS) $(RC_FILE)
-FLOORPLAN_VALUES = $(PNR_CMD) $(PNR_DONT_USE) $(CORE_UTILIZATION) $(CORE_MARGIN) $(PIN_SPACING) $(MACRO_HALO) $(MACRO_CHANNEL) $(FIFO_CHANNEL) $(EAST_CORRIDOR) $(CLUSTER_STRIP) $(CHANNEL_MOUTH)
+FLOORPLAN_VALUES = $(PNR_CMD) $(PNR_DONT_USE) $(CORE_UTILIZATION) $(CORE_MARGIN) $(PIN_SPACING) $(MACRO_HALO) $(MACRO_CHANNEL) $(FIFO_CHANNEL) $(EAST_CORRIDOR) $(CLUSTER_STRIP) $(OUTPUT_REGISTER_WIDTH) $(OUTPUT_REGISTER_HEIGHT) $(STUB_STRIP) $(CHANNEL_MOUTH)
 PLACE_INPUTS = $(FLOORPLAN_DB) $(SDC_FILE) flow/setup.tcl flow/place.tcl flow/layers.tcl flow/stitch.tcl flow/tie_pins.tcl flow/capture.tcl flow/fanout_tree.tcl
 PLACE_VALUES = $(PNR_CMD) $(PNR_DONT_USE) $(PLACE_DENSITY) $(CAPTURE_BAND) $(FANOUT_TREE_BUFFER) $(FANOUT_LEAF_BUFFER) $(ROUTABILITY_MAX_DENSITY) $(ROUTABILITY_TARGET) $(SETUP_MARGIN)
 GROUTE_INPUTS = $(PLACE_DB) $(SDC_FILE) flow/setup.tcl flow/groute.tcl flow/layers.tcl
@@ -135,7 +140,7 @@ endef
 MAKEFLAGS += --no-builtin-rules
 .SUFFIXES:
 
-.PHONY: all synth floorplan place groute cts route final gds pictures final-picture equiv early check-layout check-layout-selftest flow-check clean versions FORCE
+.PHONY: all synth floorplan place groute cts route final gds pictures final-picture floorplan-picture equiv early check-layout check-layout-selftest flow-check clean versions FORCE
 all: place
 
 synth: $(SYNTH_NETLIST)
@@ -248,6 +253,11 @@ final-picture: $(FINAL_DB)
 		|| { tail -20 $(BUILD_DIR)/picture_final.log; exit 1; }
 	@grep -h '^PICTURE' $(BUILD_DIR)/picture_final.log
 
+# Floorplan with the cells coloured by unit, for the README
+floorplan-picture: $(PLACE_DB)
+	python3 scripts/floorplan_picture.py --def $(PLACE_DEF) $(foreach lef,$(CELL_LEF) $(MACRO_LEFS),--lef $(lef)) \
+		--out $(REPORT_DIR)/floorplan.png
+
 # The router's crowded gcells are drawn over the macros, from its congestion report.
 $(REPORT_DIR)/4_groute_congestion.png: $(GROUTE_DB) scripts/congestion_picture.py
 	python3 scripts/congestion_picture.py --def $(PLACE_DEF) $(foreach lef,$(MACRO_LEFS),--lef $(lef)) \
@@ -264,16 +274,17 @@ CHECK_LAYOUT = python3 scripts/check_layout.py --settings $(FLOORPLAN_SETTINGS) 
 check-layout: $(PLACE_FIGURES)
 	$(CHECK_LAYOUT) $(PLACE_DEF)
 
-# Two broken copies of the placed DEF, one with STATS turned upside down and one with
-# cand_valid moved to the west edge, must each fail the layout check on a point that the
-# placed DEF itself passes.
+# Three broken copies of the placed DEF, with STATS turned upside down, with cand_valid
+# moved to the west edge and with the output register's valid flop moved to the south-west,
+# must each fail the layout check on a point that the placed DEF itself passes.
 SELFTEST_DIR := $(BUILD_DIR)/selftest
 check-layout-selftest: $(PLACE_FIGURES)
 	@mkdir -p $(SELFTEST_DIR)
 	sed -E 's/^( *- u_dsp\.u_normalizer\.u_stats\.u_macro RM_[^ ]+ .*\) )N ;/\1S ;/' $(PLACE_DEF) > $(SELFTEST_DIR)/turned_macro.def
 	sed -E '/^ *- cand_valid \+ NET/,/PLACED/ s/PLACED \( [0-9]+ /PLACED ( 0 /' $(PLACE_DEF) > $(SELFTEST_DIR)/moved_pin.def
+	sed -E 's/^( *- u_output_fifo\.out_valid\S* \S+ \+ PLACED \( )[0-9]+ [0-9]+ /\1100000 100000 /' $(PLACE_DEF) > $(SELFTEST_DIR)/moved_register.def
 	-@$(CHECK_LAYOUT) $(PLACE_DEF) | grep '^FAIL' > $(SELFTEST_DIR)/placed.fail
-	@for broken in turned_macro moved_pin; do \
+	@for broken in turned_macro moved_pin moved_register; do \
 		if $(CHECK_LAYOUT) $(SELFTEST_DIR)/$$broken.def | grep '^FAIL' | grep -vxF -f $(SELFTEST_DIR)/placed.fail > $(SELFTEST_DIR)/$$broken.fail; then \
 			echo "PASS the layout check refused $$broken.def: $$(head -1 $(SELFTEST_DIR)/$$broken.fail)"; \
 		else \

@@ -15,6 +15,28 @@ set cells_before [llength [$block getInsts]]
 clock_tree_synthesis -sink_clustering_size $::env(CTS_CLUSTER_SIZE) {*}$::env(CTS_TOOL_ARGS)
 set cells_tree [llength [$block getInsts]]
 
+# CLOCK SPACING
+# Revision B's ECO adds wires from the output register to the north edge, so the register's
+# clock nets are routed at twice the spacing, and a new neighbour moves their arrival by
+# little. The label map's clock nets keep the default rule: with them at double spacing
+# too, the routed repair put in 2,900 more hold buffers (runs/area-congestion.rst), and the
+# strip along the north edge keeps revision B's wires away from the label map instead.
+create_ndr -name clock_space -spacing *2
+set spaced_nets 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+        continue
+    }
+    foreach iterm [$net getITerms] {
+        if {[regexp {^u_output_fifo\.(out_data|out_valid|skid_data|skid_valid|sent)} [[$iterm getInst] getName]]} {
+            assign_ndr -ndr clock_space -net [$net getName]
+            incr spaced_nets
+            break
+        }
+    }
+}
+puts "CTS $spaced_nets clock nets of the output register at double spacing"
+
 # PORT BUDGETS
 # The SDC is read again with the tree in place, so that port delays count from the mean
 # clock arrival at the registers rather than from the clock ports.

@@ -231,6 +231,14 @@ set corridor [odb::dbBlockage_create $block [expr {round(($east_inner + $row_wid
     [expr {round($column_bottom * $dbu)}] [expr {round($core_right * $dbu)}] [expr {round($column_top * $dbu)}]]
 $corridor setSoft
 
+# STUB STRIP
+# A strip along the north edge, from the middle third's west end to the output register,
+# holds no cells, so that revision B's wires from the register to its pins there pass no
+# cell and no clock leaf.
+set strip [odb::dbBlockage_create $block [expr {round($die_width / 3 * $dbu)}] \
+    [expr {round(($core_top - $::env(STUB_STRIP)) * $dbu)}] [expr {round((2 * $die_width / 3 + $::env(OUTPUT_REGISTER_WIDTH) / 2) * $dbu)}] \
+    [expr {round($core_top * $dbu)}]]
+
 # PINS
 # Dedisperser input over the middle of the west edge, candidates over the north band's
 # stretch of the east edge, and register port, clock, reset and test through the gap at
@@ -270,6 +278,32 @@ place_pins -hor_layers Metal3 -ver_layers Metal2 -corner_avoidance $margin_x -mi
 
 # SCAN AND POWER
 source [file join [file dirname [info script]] scan.tcl]
+
+# OUTPUT REGISTER
+# The output stage of the candidate FIFO (output register, skid buffer and the flop that
+# takes cand_ready) is kept in the north band at the east end of the north edge's middle
+# third. Revision A reaches its east pins through the band from there, and revision B's
+# pins on the middle third lie right above it. The FIFO's read data comes up the east
+# corridor in one cycle. The group is made after the scan swap, which makes each flop anew.
+set third_east [expr {2 * $die_width / 3}]
+set register_box [list [expr {$third_east - $::env(OUTPUT_REGISTER_WIDTH) / 2}] \
+    [expr {$core_top - $::env(STUB_STRIP) - $::env(OUTPUT_REGISTER_HEIGHT)}] \
+    [expr {$third_east + $::env(OUTPUT_REGISTER_WIDTH) / 2}] [expr {$core_top - $::env(STUB_STRIP)}]]
+set register_region [odb::dbRegion_create $block output_register]
+odb::dbBox_create $register_region {*}[lmap value $register_box { expr {round($value * $dbu)} }]
+set register_group [odb::dbGroup_create $register_region output_register]
+set register_flops 0
+foreach inst [$block getInsts] {
+    if {[regexp {^u_output_fifo\.(out_data|out_valid|skid_data|skid_valid|sent)\\?[\[$]} [$inst getName]]} {
+        $register_group addInst $inst
+        incr register_flops
+    }
+}
+if {$register_flops != 259} {
+    error "floorplan: found $register_flops flops of the output stage, expected 259"
+}
+puts [format "FLOORPLAN output register: %d flops in (%.0f, %.0f) to (%.0f, %.0f) um" $register_flops {*}$register_box]
+
 source [file join [file dirname [info script]] pdn.tcl]
 
 write_db $::env(FLOORPLAN_DB)

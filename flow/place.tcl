@@ -4,6 +4,11 @@ read_db $::env(FLOORPLAN_DB)
 read_sdc $::env(SDC_FILE)
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 
+# SYNTHESIZED BUFFERS
+# Synthesis chose its buffers before the cells had places. Without them the placer sees the
+# real nets, and the repairs below buffer them by place.
+remove_buffers
+
 # FIRST PLACEMENT AND SCAN CHAINS
 global_placement -density $::env(PLACE_DENSITY)
 source [file join [file dirname [info script]] stitch.tcl]

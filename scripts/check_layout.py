@@ -14,6 +14,7 @@ MACRO_COUNTS = {
     "RM_IHPSG13_2P_256x32_c2_bm_bist": 8,
     "RM_IHPSG13_1P_512x64_c2_bm_bist": 1,
 }
+OUTPUT_STAGE = re.compile(r"^u_output_fifo\.(out_data|out_valid|skid_data|skid_valid|sent)\\?[\[$]")
 SIGNAL_LAYERS = {"Metal1", "Metal2", "Metal3", "Metal4", "Metal5"}
 PIN_SIDES = [
     (re.compile(r"^dd_"), "west"),
@@ -39,11 +40,23 @@ def read_def(path):
         match = re.search(r"-\s+(\S+).*?\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", entry, re.S)
         if match and "+ USE POWER" not in entry and "+ USE GROUND" not in entry:
             pins.append((match.group(1), int(match.group(2)), int(match.group(3))))
+    regions = {}
+    section = re.search(r"^REGIONS \d+ ;(.*?)^END REGIONS", text, re.S | re.M)
+    for entry in (section.group(1).split(";") if section else []):
+        match = re.search(r"-\s+(\S+)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", entry)
+        if match:
+            regions[match.group(1)] = [int(v) for v in match.groups()[1:]]
+    hard_blockages = []
+    section = re.search(r"^BLOCKAGES \d+ ;(.*?)^END BLOCKAGES", text, re.S | re.M)
+    for entry in (section.group(1).split(";") if section else []):
+        match = re.search(r"-\s+PLACEMENT\s+RECT\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", entry)
+        if match:
+            hard_blockages.append([int(v) for v in match.groups()])
     wire_layers = set()
     section = re.search(r"^NETS \d+ ;(.*?)^END NETS", text, re.S | re.M)
     if section:
         wire_layers = set(re.findall(r"(?:ROUTED|NEW)\s+(\S+)", section.group(1)))
-    return units, die, components, pins, wire_layers
+    return units, die, components, pins, wire_layers, regions, hard_blockages
 
 
 def main():
@@ -74,7 +87,7 @@ def main():
         if not condition:
             (open_items if key in pending else failures).append(f"{key}: {message}")
 
-    units, die, components, pins, wire_layers = read_def(args.def_file)
+    units, die, components, pins, wire_layers, regions, hard_blockages = read_def(args.def_file)
     x0, y0, x1, y1 = (v / units for v in die)
     width = x1 - x0
     height = y1 - y0
@@ -135,6 +148,28 @@ def main():
                 distance = {"west": px - x0, "east": x1 - px, "south": py - y0, "north": y1 - py}
                 check(min(distance, key=distance.get) == side, f"pin {name} is not on the {side} edge")
     check(sides_seen >= 300, f"only {sides_seen} signal pins found in the DEF")
+
+    # OUTPUT REGISTER AND STUB STRIP
+    # The output stage stands in its region in the north band, under the middle third's
+    # east end, and the strip along the north edge from the middle third's west end to it
+    # holds no cell.
+    region = regions.get("output_register")
+    check(region is not None, "no output_register region in the DEF")
+    if region is not None:
+        left, bottom, right, top = (v / units for v in region)
+        check(bottom > y1 - margin - 440.0 and left < x0 + 2 * width / 3 < right,
+              f"the output register region ({left:.0f}, {bottom:.0f}) to ({right:.0f}, {top:.0f}) um is not at the east end of the north edge's middle third")
+        stage = [c for c in components if OUTPUT_STAGE.search(c[0])]
+        check(len(stage) == 259, f"{len(stage)} flops of the output stage found, expected 259")
+        outside = [c[0] for c in stage if not (region[0] <= c[2] <= region[2] and region[1] <= c[3] <= region[3])]
+        check(not outside, f"{len(outside)} flops of the output stage lie outside its region, such as {outside[:1]}")
+    strips = [b for b in hard_blockages if b[3] / units >= y1 - margin - 2.0 and b[0] / units <= x0 + width / 3 + 0.01
+              and b[2] / units >= x0 + 2 * width / 3]
+    check(len(strips) == 1, "no placement blockage along the north edge's middle third")
+    for strip in strips:
+        inside = [c[0] for c in components if c[1] not in MACRO_SIZES and not c[1].startswith("sg13g2_fill")
+                  and strip[0] <= c[2] < strip[2] and strip[1] <= c[3] < strip[3]]
+        check(not inside, f"{len(inside)} cells stand in the strip along the north edge, such as {inside[:1]}")
 
     # ROUTING LAYERS
     extra = {layer for layer in wire_layers if layer.startswith(("Metal", "TopMetal")) and layer not in SIGNAL_LAYERS}
