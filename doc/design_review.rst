@@ -287,3 +287,145 @@ by their record in ``runs/``.
      - None needed.
      - ``+case=index``, its label rows with LINK_DM 1 and 2. The rows with
        LINK_DM 3 and 4 were run from a generated stimulus that is not kept.
+
+Pair intake
+-----------
+
+The pair intake of commit 4d17a8d, in which the clusterer takes two hits of one
+sample as one unit, was reviewed by concrete cases before its RTL was written.
+We worked the cases through the specification step by step, ran them through
+the reference model and its cycle model, and recomputed the figures that the
+change states. DR26 to DR29 are the faults found, and DR30 lists the cases that
+showed none. No RTL run covers these rows yet, so the last column names the
+cases that are to be added or, where one exists, the committed case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 7 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR26
+     - LINK 0x10004 (LINK_TIME 4, LINK_WIDTH 0). Row 10 of beam 9 ends with
+       a plateau of 40 counts over samples 1980 to 2039 (226 single units).
+       The header of row 11, which ends the time block, is taken, and LINK
+       is written to 0x10000 before the row's first beat. Row 11 holds lone
+       hits at 500 and 502. The clusterer takes its LINK copy in step 1 of
+       the header, which the cycle model places 212 cycles after the header
+       is taken at the input, long after the write has landed. Row 11 then
+       links with LINK_TIME 0 and gives two records, where the interface
+       note (a write never changes a row in progress) and the model give one
+       record of two hits. A LINK write behind a flush, or behind the first
+       header after reset, does the same. The copy's timing predates the
+       pair intake, but the pair test now reads the copy too.
+     - medium
+     - Take the LINK copy when the header or flush leaves the input skid
+       buffer, as THRESH and STEPS are taken, and carry it with the token
+       (10 bits of its hit queue entry) to the clusterer, which loads it in
+       step 1. The specification and the interface note should name that
+       point.
+     - ``+case=directed``, a LINK write in the first beat of an end-of-block
+       row and of a beam-change row behind a backlog of single units, and
+       one after a flush taken behind such a backlog (to be added)
+   * - DR27
+     - LINK 0x10100 (LINK_TIME 0, LINK_WIDTH 1, LINK_DM 1), then LINK
+       written to 0x10000 after row 0, so the copy changes at the next
+       close-all. In beam 9 and block 0, row 1 holds 512 hits that end by
+       sample 470 (the stored row of DR21) and row 2 one lone hit at 2000,
+       which waits at the clusterer's input for row 1's reader. Row 3 starts
+       block 1 with a spike at sample 0, whose first group is widths 0 and 1
+       of time 0. In the cycle model that group reaches the clusterer's
+       input at cycle 1160, behind the token, whose step 1 takes the new
+       copy at cycle 1163. A pair test made as the group enters the input,
+       with the copy held then, pairs the two hits, and the flush gives 84
+       records for block 1, the first with widths 0 to 1 and 2 hits. The
+       detailed rule (the copy of the last close-all) gives 85 records, with
+       four single hits at time 0. The specification says only that the test
+       is made at the input with the clusterer's copy.
+     - medium
+     - The specification should say that the pair test of a group is made
+       when its first unit enters the compare stage, after any token ahead
+       of it has taken its copy. With the fix of DR26 the hit extractor can
+       instead make the test with the copy carried by the row's token and
+       mark the pair in the queue entry.
+     - ``+case=pairs``, close-alls that change LINK_WIDTH from 1 to 0 and
+       from 0 to 1 while the new row's first group waits at the input behind
+       its token (to be added)
+   * - DR28
+     - A row has 504 hits by data beat 60, then 40 data beats without flags,
+       then a beat of exactly 8 flags (hits 505 to 512), and more flags in
+       later beats. The specification says that the beat which reaches the
+       limit holds the chain for half the flags that it passes, rounded up,
+       plus one cycle, which is 5 cycles here. The model, its cycle model and
+       the case generator add the cycle only when flags are left in the beat
+       after the 512th hit, which gives 4. The row's STALLS window starts 11
+       beats before this beat, so the two readings expect different stall
+       counts. The sentence predates the pair intake, which kept it.
+     - low
+     - The specification adds the cycle only when the beat has flags left
+       after the 512th hit, as the model does.
+     - ``+case=limits``, a row whose 512th hit is the last flag of its beat
+       after 40 beats without flags (to be added)
+   * - DR29
+     - WIDTH_COUNT 5, LINK_WIDTH 1, a row flagged at every sample and width.
+       Each beat has 40 flags, and the groups of flags 4 and 5, 14 and 15,
+       24 and 25, and 34 and 35 join the last width of one lane to width 0
+       of the next, so they are not pairs. The row's 512 hits give 307 units
+       for 256 groups, and the cycle model gives 552 cycles from header to
+       header against 505 at four widths (542 at seven widths, 511 and 513
+       at six and eight). The known limit says that a burst at every width
+       pairs whenever LINK_WIDTH is 1 or more and costs about 510 cycles.
+       The workload generated for 7 and 8 widths gives row_cycles 345 and
+       354 in the cycle model, above the bar of 332 (328 at five widths, 331
+       at six). With one hit per cycle, the earlier cycle model gave the
+       rows at eight widths 385 cycles from header to header on average,
+       against 351 now.
+     - low
+     - None in the design, since the block is built at WIDTH_COUNT 4, and
+       groups that restart at each lane would cost the extractor as many
+       cycles as the unpaired groups cost the clusterer. The known limit
+       should say that its figures hold at four widths, that an odd width
+       count leaves every second lane boundary unpaired, and that the
+       workload misses the bar at seven and eight widths.
+     - model self-check of a flooded row at five and seven widths, and the
+       case generator's row_cycles with ``--width-count`` 5 to 8 (to be
+       added)
+   * - DR30
+     - No fault found in the pair rules at their limits. A pair at widths w
+       and w + LINK_WIDTH links to current-row and stored hits at
+       w - LINK_WIDTH and w + 2 x LINK_WIDTH and at times plus and minus
+       LINK_TIME, and not at w - LINK_WIDTH - 1, w + 2 x LINK_WIDTH + 1 or
+       LINK_TIME + 1. LINK_WIDTH 0 pairs nothing, LINK_WIDTH 3 to 7 at four
+       widths pairs every group of one time, and lane 7 never groups with
+       lane 0 of the next beat. A pair that reaches two to four roots merges
+       them with one extra cycle for each root after the first, and the
+       merge's rename covers the two runs that the pair writes in the same
+       cycle. A pair whose first hit alone has no friend joins through its
+       second without a free label, and one with no friend adds two to
+       DROPPED. The 512th hit as either hit of a group, an index
+       entry written by a pair across hits 64m - 1 and 64m, the peak at equal
+       S/N, the count at 65534 plus a pair, and HITS, DROPPED, UNSTORED,
+       LABELS and RECORDS follow the specification. A core reset in a burst
+       of pairs leaves nothing that the first header after it does not
+       clear, reg_rst_n alone touches no pair, and the minimum lengths of
+       both resets are unchanged.
+       These figures were recomputed and agree: 332.8 cycles a row, room for
+       two at 10 of 12 entries, 936 flops freed, at least 256 cycles for 512
+       hits, row_cycles 316, 313, 312 and 309 at depths 8 to 24, 1,529 of
+       10,641 cycles for the rows at the limit, 505 and 738 cycles for a
+       flooded row at LINK_WIDTH 1 and 0, and 334 and 368 cycles for rows
+       118 and 128 of the case ``index``.
+     - none
+     - None needed. The cases were worked through the specification and the
+       model only.
+     - ``+case=limits``, the 512th hit on either hit of a pair;
+       ``+case=resets``, the core reset with pairs in flight;
+       ``+case=directed``, the bursts of pairs around flushes;
+       ``+case=sweeps``, pairs through their second width and to two roots.
+       A pair across an index entry with LINK_WIDTH 1, a pair that reaches
+       three or four roots, the count at 65534 plus a pair, and resets of
+       minimum length in a burst of pairs with a register read in the first
+       cycle after, are to be added (``+case=pairs`` and ``+test=resets``).
