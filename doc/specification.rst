@@ -314,7 +314,8 @@ one or two entries, so a group pushed in one cycle can enter it in the next. It
 runs while its output buffer held fewer than two groups at the end of the
 previous cycle. From a beat taken at the input to its first hit at the
 clusterer is 17 cycles. While the input is held, seven beats lie between the
-input and the extractor.
+input and the extractor. A flush token enters the chain at the ingress and not
+at the input, so it is not counted among them.
 
 A beam change holds the input for 3 x WIDTH_COUNT + 5 cycles when the new beam
 has been seen before (a STATS write per width, then a read per width, each
@@ -390,12 +391,14 @@ depth  row_cycles  cycles, first header to last beat
 =====  ==========  ==================================
 
 We chose 12 entries. An entry holds 78 bits (kind, time, width, X - m and d), so
-the 12 entries given up free 936 flops. The second divider lane needs about 650
-(an input stage of 62 bits, seven stages of 62 bits of remainder and divisor,
-the quotient and the second hit's lane and width), and the second hit's fields
-in the output buffer, the clusterer's input and stages and the cluster table's
-pipeline about 200 more. These are estimates until synthesis. The design keeps
-its 19 SRAMs.
+the 12 entries given up free 936 flops. The second divider lane takes 697 (an
+input stage of 62 bits, seven stages of 62 bits of remainder and divisor, the
+quotient and the second hit's lane and width, and its half of the output
+buffer), and the second hit's fields in the clusterer and the cluster table's
+pipeline 87 more. Synthesis of that RTL (``make synth``, WIDTH_COUNT 4) gives
+16,719 registers against 16,874 for commit b16d7d2, but 143,724 cells against
+141,472 and 1.989 mm2 of cells against 1.973 mm2, because every stage of the
+second lane adds two 32-bit subtractions. The design keeps its 19 SRAMs.
 
 Known limit. The clusterer takes one unit per cycle. A burst at every width
 gives pairs of widths 0 and 1 and of widths 2 and 3 whenever LINK_WIDTH is 1 or
@@ -406,8 +409,8 @@ the workload the cycle model gives row_cycles 313, in which its three rows at
 the 512 limit take 1,529 of 10,641 cycles and its other 31 rows average 294.
 The RTL of commit b16d7d2, which takes one hit per cycle behind a 24-entry
 queue, measured 336 with 2,207 cycles for those three rows (testbench,
-``+case=workload``). Until the RTL follows this section, 313 is the model's
-figure. A row whose own hits lie among dense stored hits of mixed labels still
+``+case=workload``). The RTL that follows this section measures 313 in the same
+run. A row whose own hits lie among dense stored hits of mixed labels still
 waits about one cycle per stored hit in reach, since such hits enter the window
 one per cycle.
 

@@ -914,11 +914,20 @@ def simulate(costs, width_count=4, hit_queue=None):
     return held, started, taken
 
 
-def input_cycle(taken, place):
+def flush_places(costs, started):
+    # A flush token enters the chain at the ingress and takes no place at the input.
+    return set(started[number] for number, cost in enumerate(costs) if cost.kind == "flush")
+
+
+def input_cycle(taken, place, inserted=()):
     # An item is taken at the input once the chain ahead of the extractor has room for it,
-    # which is when the extractor takes the item INPUT_CHAIN places before it. The first
-    # INPUT_CHAIN items enter back to back ahead of the first item that the extractor takes.
-    place -= INPUT_CHAIN
+    # which is when the extractor takes the item INPUT_CHAIN places before it, counting only
+    # the items that came from the input. The first INPUT_CHAIN items enter back to back ahead
+    # of the first item that the extractor takes.
+    for _ in range(INPUT_CHAIN):
+        place -= 1
+        while place in inserted:
+            place -= 1
     return taken[place] if place >= 0 else taken[0] + place
 
 
@@ -926,10 +935,11 @@ def predict_cycles(costs, width_count=4, hit_queue=None):
     # For each entry of SpsModel.costs: the clusterer's cycles and the cycles from its header
     # to the next at the input, each None where other traffic leaves gaps the model cannot see.
     held, started, taken = simulate(costs, width_count, hit_queue)
+    inserted = flush_places(costs, started)
     entries = []
     for number, cost in enumerate(costs):
         if number + 1 < len(costs) and not cost.paused and not cost.interrupted:
-            rows = input_cycle(taken, started[number + 1]) - input_cycle(taken, started[number])
+            rows = input_cycle(taken, started[number + 1], inserted) - input_cycle(taken, started[number], inserted)
         else:
             rows = None
         entries.append((None if cost.paused else held[number], rows))
@@ -941,9 +951,10 @@ def row_cycles(costs, width_count=4, hit_queue=None):
     # to the last beat taken, divided by the rows and rounded up. Also gives that span and the
     # last row's cycles from its header to its last beat.
     held, started, taken = simulate(costs, width_count, hit_queue)
+    inserted = flush_places(costs, started)
     rows = [number for number, cost in enumerate(costs) if cost.kind == "row"]
     end = started[rows[-1] + 1] if rows[-1] + 1 < len(costs) else len(taken)
-    first = input_cycle(taken, started[rows[0]])
-    last = input_cycle(taken, end - 1)
+    first = input_cycle(taken, started[rows[0]], inserted)
+    last = input_cycle(taken, end - 1, inserted)
     span = last - first + 1
-    return -(-span // len(rows)), span, last - input_cycle(taken, started[rows[-1]]) + 1
+    return -(-span // len(rows)), span, last - input_cycle(taken, started[rows[-1]], inserted) + 1

@@ -8,10 +8,13 @@ module sps_cluster_table (
   input  [1:0]     op_kind,
   input  [7:0]     op_label,
   input            op_first,
+  input            op_pair,
   input  [11:0]    op_dm,
   input  [10:0]    op_time,
   input  [2:0]     op_width,
   input  [15:0]    op_snr,
+  input  [2:0]     op_second_width,
+  input  [15:0]    op_second_snr,
   input  [15:0]    op_header,
   output           close_ready,
 
@@ -41,21 +44,21 @@ module sps_cluster_table (
   reg [1:0]   read_kind;
   reg [7:0]   read_label;
   reg         read_first;
-  reg [41:0]  read_hit;          // DM, time, width and S/N
+  reg [48:0]  read_hit;          // pair, DM, time, widths, peak width and S/N
   reg [15:0]  read_header;
 
   reg         access_valid;
   reg [1:0]   access_kind;
   reg [7:0]   access_label;
   reg         access_first;
-  reg [41:0]  access_hit;
+  reg [48:0]  access_hit;
   reg [15:0]  access_header;
 
   reg         update_valid;
   reg [1:0]   update_kind;
   reg [7:0]   update_label;
   reg         update_first;
-  reg [41:0]  update_hit;
+  reg [48:0]  update_hit;
   reg [15:0]  update_header;
   reg [109:0] captured;
 
@@ -74,6 +77,10 @@ module sps_cluster_table (
   reg [4*126-1:0] records;
   reg [2:0]   record_count;
 
+  wire         second_peak;
+  wire [2:0]   high_width;
+  wire [2:0]   peak_width;
+  wire [15:0]  peak_snr;
   wire [109:0] hit_entry;
   wire [109:0] entry;
   wire [109:0] base;
@@ -85,13 +92,17 @@ module sps_cluster_table (
 
   // ENTRY FORMAT
   // Bits 109:0 of an entry are bits 109:0 of its record.
-  function [109:0] single_hit;
+  function [109:0] unit_entry;
+    input        pair;
     input [11:0] dm;
     input [10:0] hit_time;
-    input [2:0]  width;
+    input [2:0]  width_low;
+    input [2:0]  width_high;
+    input [2:0]  width_peak;
     input [15:0] snr;
     begin
-      single_hit = {dm, dm, hit_time, hit_time, width, width, snr, dm, hit_time, width, 16'd1};
+      unit_entry = {dm, dm, hit_time, hit_time, width_low, width_high, snr, dm, hit_time, width_peak,
+                    14'd0, pair, ~pair};
     end
   endfunction
 
@@ -130,11 +141,18 @@ module sps_cluster_table (
     end
   end
 
+  // The second hit of a pair is the peak only with the higher S/N, so at equal S/N the
+  // lower width wins, as it would when the hits were added in hit order.
+  assign second_peak = op_pair & (op_second_snr > op_snr);
+  assign high_width = op_pair ? op_second_width : op_width;
+  assign peak_width = second_peak ? op_second_width : op_width;
+  assign peak_snr = second_peak ? op_second_snr : op_snr;
+
   always @(posedge clk) begin
     read_kind <= op_kind;
     read_label <= op_label;
     read_first <= op_first;
-    read_hit <= {op_dm, op_time, op_width, op_snr};
+    read_hit <= {op_pair, op_dm, op_time, op_width, high_width, peak_width, peak_snr};
     read_header <= op_header;
     access_kind <= read_kind;
     access_label <= read_label;
@@ -158,7 +176,8 @@ module sps_cluster_table (
                  captured;
 
   // COMBINE
-  assign hit_entry = single_hit(update_hit[41:30], update_hit[29:19], update_hit[18:16], update_hit[15:0]);
+  assign hit_entry = unit_entry(update_hit[48], update_hit[47:36], update_hit[35:25], update_hit[24:22],
+                                update_hit[21:19], update_hit[18:16], update_hit[15:0]);
   assign base = update_first ? hit_entry : accumulator;
   assign combined = (update_kind == KIND_INIT) ? hit_entry : merge_entries(base, entry);
 

@@ -28,10 +28,10 @@ module sps_cluster_window #(
   output [3:0]                 take_head,
   output [3:0]                 take_next,
 
-  // hits of the current row
+  // units of the current row, one or two widths at one time
   input                        current_insert,
   input  [10:0]                current_time,
-  input  [2:0]                 current_width,
+  input  [WIDTH_COUNT-1:0]     current_widths,
   input  [7:0]                 current_label,
 
   // friend test
@@ -144,7 +144,7 @@ module sps_cluster_window #(
       wire extend;
       wire [7:0] renamed;
 
-      assign here = current_insert & (current_width == g_width);
+      assign here = current_insert & current_widths[g_width];
       assign extend = current_valid[g_width] &
                       ({1'b0, current_time} <= {1'b0, current_last[g_width*11 +: 11]} + {8'd0, link_time});
       assign renamed = (rename && (current_label_run[g_width*8 +: 8] == rename_pick ||

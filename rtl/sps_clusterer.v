@@ -13,6 +13,10 @@ module sps_clusterer #(
   input  [10:0]  hs_time,
   input  [2:0]   hs_width,
   input  [15:0]  hs_snr,
+  input          hs_second,
+  input  [10:0]  hs_second_time,
+  input  [2:0]   hs_second_width,
+  input  [15:0]  hs_second_snr,
   input  [5:0]   hs_beam,
   input  [11:0]  hs_dm,
   input  [15:0]  hs_block,
@@ -29,13 +33,13 @@ module sps_clusterer #(
   output [127:0] rec_data,
 
   // status
-  output         dropped,
+  output [1:0]   dropped,
   output [8:0]   labels_used,
   output         busy
 );
 
   localparam ENTRIES = 9 * WIDTH_COUNT;
-  localparam INDEX_SHIFT = 5;    // log2 of the pairs per index entry
+  localparam INDEX_SHIFT = 5;    // log2 of the addresses per index entry
   localparam INDEX_ENTRIES = (256 >> INDEX_SHIFT) - 1;
   localparam INDEX_BITS = INDEX_ENTRIES * 11;
   localparam KIND_HIT = 2'd0;
@@ -54,21 +58,28 @@ module sps_clusterer #(
 
   // input queue
   reg  [1:0]  input_valid;
-  reg  [59:0] input_first;
-  reg  [59:0] input_second;
-  wire [59:0] item;
+  reg  [54:0] input_first;
+  reg  [54:0] input_second;
+  wire [54:0] item;
   wire        item_push;
   wire        item_pop;
   wire [1:0]  head_kind;
   wire [10:0] head_time;
   wire [2:0]  head_width;
   wire [15:0] head_snr;
+  wire        head_second;
+  wire [2:0]  head_second_lane;
+  wire [2:0]  head_second_width;
+  wire [15:0] head_second_snr;
   wire [5:0]  head_beam;
   wire [11:0] head_dm;
   wire [7:0]  head_block;
   wire [1:0]  head_close;
   wire        head_hit;
   wire        head_token;
+  wire [2:0]  pair_distance;
+  wire        head_pair;
+  wire        unit_last;
   // token sequence and row state
   reg  [1:0]  state;
   reg  [3:0]  copy_time;
@@ -98,9 +109,13 @@ module sps_clusterer #(
   wire        step;
   // compare stage
   reg                   compare_valid;
+  reg                   compare_pair;
   reg  [10:0]           compare_time;
   reg  [2:0]            compare_width;
   reg  [15:0]           compare_snr;
+  reg  [2:0]            compare_second_width;
+  reg  [15:0]           compare_second_snr;
+  reg  [WIDTH_COUNT-1:0] compare_widths;       // widths of the unit's hits
   reg  [11:0]           compare_high;
   reg  [10:0]           compare_low;
   reg  [WIDTH_COUNT-1:0] compare_width_ok;
@@ -113,8 +128,12 @@ module sps_clusterer #(
   wire [ENTRIES:0]      compare_match;
   wire [(ENTRIES+1)*8-1:0] compare_labels;
   wire [7:0]            first_label;
+  wire [WIDTH_COUNT-1:0] first_width_ok;
+  wire [WIDTH_COUNT-1:0] second_width_ok;
   wire [WIDTH_COUNT-1:0] width_ok_next;
-  wire [3:0]            width_distance;
+  wire [WIDTH_COUNT-1:0] first_here;
+  wire [WIDTH_COUNT-1:0] second_here;
+  wire [WIDTH_COUNT-1:0] widths_next;
   // merge stage
   reg                   merge_valid;
   reg                   merge_first;
@@ -123,9 +142,13 @@ module sps_clusterer #(
   reg  [ENTRIES:0]      merge_same;    // label equals merge_low
   reg  [7:0]            merge_low;
   reg  [7:0]            merge_forward_label;
+  reg                   merge_pair;
   reg  [10:0]           merge_time;
   reg  [2:0]            merge_width;
   reg  [15:0]           merge_snr;
+  reg  [2:0]            merge_second_width;
+  reg  [15:0]           merge_second_snr;
+  reg  [WIDTH_COUNT-1:0] merge_widths;
   wire [ENTRIES:0]      other;
   wire [ENTRIES:0]      same_first;
   wire [ENTRIES:0]      same_pick;
@@ -143,14 +166,19 @@ module sps_clusterer #(
   wire [7:0]            free_label;
   wire                  store;
   // status and labels
-  reg         dropped_pulse;
+  reg  [1:0]  dropped_hits;
   wire [31:0] lookup_raw;
   wire [31:0] lookup_root;
   // hit lists
-  reg         store_enable;
+  reg         store_even;
   reg         store_odd;
-  reg  [7:0]  store_addr;
-  reg  [37:0] store_data;
+  reg  [7:0]  store_even_addr;
+  reg  [7:0]  store_odd_addr;
+  reg  [18:0] store_even_hit;    // S/N and width
+  reg  [18:0] store_odd_hit;
+  reg  [7:0]  store_label;
+  reg  [10:0] store_time;
+  wire        store_shift;       // pair starting at an odd hit number
   wire [3:0]  reader_active;
   wire [3:0]  read_enable;
   wire [31:0] read_addr;
@@ -173,7 +201,8 @@ module sps_clusterer #(
   reg  [9:0]  row_enable;
   reg  [9:0]  row_write;
   reg  [79:0] row_addr;
-  wire [63:0] row_wdata;
+  wire [63:0] even_wdata;
+  wire [63:0] odd_wdata;
   // window and cluster table
   wire [10:0] window_floor;
   wire         table_close_ready;
@@ -190,22 +219,41 @@ module sps_clusterer #(
   wire        clock_enable;
 
   // INPUT QUEUE
-  // Item fields: kind, time, width, S/N, beam, DM, block, close.
+  // A group's item holds its kind, time, width and S/N, and the second hit's valid, lane,
+  // width and S/N. Both hits of a group come from one beat, so the second hit's time differs
+  // from the first only in its lane. A token's beam, DM, block and close take the upper bits
+  // of the same fields.
 
-  assign item = {hs_kind, hs_time, hs_width, hs_snr, hs_beam, hs_dm, hs_block[7:0], hs_close};
+  assign item = (hs_kind == KIND_HIT) ? {hs_kind, hs_time, hs_width, hs_snr, hs_second, hs_second_time[2:0],
+                                         hs_second_width, hs_second_snr} :
+                                        {hs_kind, hs_beam, hs_dm, hs_block[7:0], hs_close, 25'd0};
   assign hs_ready = ~input_valid[1];
   assign item_push = hs_valid & ~input_valid[1];
 
-  assign head_kind = input_first[59:58];
-  assign head_time = input_first[57:47];
-  assign head_width = input_first[46:44];
-  assign head_snr = input_first[43:28];
-  assign head_beam = input_first[27:22];
-  assign head_dm = input_first[21:10];
-  assign head_block = input_first[9:2];
-  assign head_close = input_first[1:0];
+  assign head_kind = input_first[54:53];
+  assign head_time = input_first[52:42];
+  assign head_width = input_first[41:39];
+  assign head_snr = input_first[38:23];
+  assign head_second = input_first[22];
+  assign head_second_lane = input_first[21:19];
+  assign head_second_width = input_first[18:16];
+  assign head_second_snr = input_first[15:0];
+  assign head_beam = input_first[52:47];
+  assign head_dm = input_first[46:35];
+  assign head_block = input_first[34:27];
+  assign head_close = input_first[26:25];
   assign head_hit = input_valid[0] & (head_kind == KIND_HIT);
   assign head_token = input_valid[0] & (head_kind != KIND_HIT);
+
+  // UNITS
+  // Two hits of one time whose widths lie within the LINK copy are a pair and enter as one
+  // unit. The test is made here and not when the item is loaded, because a token ahead of
+  // the item can still change the copy. Any other group enters hit by hit: once its first
+  // hit has entered, the second takes the first's fields, so the unit at the head always
+  // comes straight from flops.
+  assign pair_distance = head_second_width - head_width;
+  assign head_pair = head_second & (head_second_lane == head_time[2:0]) & (pair_distance <= copy_width);
+  assign unit_last = ~head_second | head_pair;
 
   always @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -221,11 +269,19 @@ module sps_clusterer #(
     if (item_pop) begin
       input_first <= input_valid[1] ? input_second : item;
       input_second <= item;
-    end else if (item_push) begin
-      if (input_valid[0])
-        input_second <= item;
-      else
-        input_first <= item;
+    end else begin
+      if (item_push) begin
+        if (input_valid[0])
+          input_second <= item;
+        else
+          input_first <= item;
+      end
+      if (enter_compare) begin
+        input_first[44:42] <= head_second_lane;
+        input_first[41:39] <= head_second_width;
+        input_first[38:23] <= head_second_snr;
+        input_first[22] <= 1'b0;
+      end
     end
   end
 
@@ -234,7 +290,7 @@ module sps_clusterer #(
   assign link_dm_used = (link_dm == 3'd0) ? 3'd1 : (link_dm > 3'd4) ? 3'd4 : link_dm;
   assign close_all = (head_kind == KIND_FLUSH) | (head_close != 2'd0);
   assign rotate = state == STATE_ROTATE;
-  assign item_pop = (rotate & head_token) | (head_hit & enter_compare);
+  assign item_pop = (rotate & head_token) | (enter_compare & unit_last);
 
   genvar g_slot;
   generate
@@ -315,34 +371,45 @@ module sps_clusterer #(
         row_dm <= head_dm;
       end
     end else if (store) begin
-      slot_count[9:0] <= slot_count[9:0] + 10'd1;
+      slot_count[9:0] <= slot_count[9:0] + {8'd0, merge_pair, ~merge_pair};
     end
   end
 
   // HIT LIST INDEX
-  // The time of the first hit of every 32nd pair of a row, from pair 32 on, so that readers can
-  // skip hits that no hit still to come can reach. Entries have no reset: a reader uses an entry
-  // only once the row's hit count has passed it, and the counts are reset and turn over with
-  // the entries.
+  // The time of the first hit of every 32nd address of a row, from address 32 on, so that
+  // readers can skip hits that no hit still to come can reach. A pair that ends on that hit
+  // gives it too. Entries have no reset: a reader uses an entry only once the row's hit count
+  // has passed it, and the counts are reset and turn over with the entries.
   integer entry;
   always @(posedge gated_clk) begin
     if (step && head_kind == KIND_ROW)
       index_time[5*INDEX_BITS-1:INDEX_BITS] <= index_time[4*INDEX_BITS-1:0];
     for (entry = 1; entry <= INDEX_ENTRIES; entry = entry + 1) begin
-      if (store && {22'd0, slot_count[9:0]} == (entry << (INDEX_SHIFT + 1)))
+      if (store && ({22'd0, slot_count[9:0]} == (entry << (INDEX_SHIFT + 1)) ||
+                    merge_pair && {22'd0, slot_count[9:0]} == (entry << (INDEX_SHIFT + 1)) - 1))
         index_time[(entry-1)*11 +: 11] <= merge_time;
     end
   end
 
   // COMPARE STAGE
 
+  // A pair is tested over the union of its two width tests.
   generate
     for (g_slot = 0; g_slot < WIDTH_COUNT; g_slot = g_slot + 1) begin : g_width_ok
-      wire [3:0] distance;
-      assign distance = (head_width > g_slot) ? {1'b0, head_width} - g_slot : g_slot - {1'b0, head_width};
-      assign width_ok_next[g_slot] = distance <= {1'b0, copy_width};
+      wire [3:0] first_distance;
+      wire [3:0] second_distance;
+      assign first_distance = (head_width > g_slot) ? {1'b0, head_width} - g_slot : g_slot - {1'b0, head_width};
+      assign second_distance = (head_second_width > g_slot) ? {1'b0, head_second_width} - g_slot :
+                                                              g_slot - {1'b0, head_second_width};
+      assign first_width_ok[g_slot] = first_distance <= {1'b0, copy_width};
+      assign second_width_ok[g_slot] = second_distance <= {1'b0, copy_width};
+      assign first_here[g_slot] = head_width == g_slot;
+      assign second_here[g_slot] = head_second_width == g_slot;
     end
   endgenerate
+
+  assign width_ok_next = first_width_ok | (second_width_ok & {WIDTH_COUNT{head_pair}});
+  assign widths_next = first_here | (second_here & {WIDTH_COUNT{head_pair}});
 
   assign enter_compare = (state == STATE_RUN) & head_hit & passed & (~compare_valid | leave_compare);
   assign leave_compare = compare_valid & (~merge_valid | merge_done);
@@ -358,9 +425,13 @@ module sps_clusterer #(
 
   always @(posedge gated_clk) begin
     if (enter_compare) begin
+      compare_pair <= head_pair;
       compare_time <= head_time;
       compare_width <= head_width;
       compare_snr <= head_snr;
+      compare_second_width <= head_second_width;
+      compare_second_snr <= head_second_snr;
+      compare_widths <= widths_next;
       compare_high <= {1'b0, head_time} + {8'd0, copy_time};
       compare_low <= (head_time > {7'd0, copy_time}) ? head_time - {7'd0, copy_time} : 11'd0;
       compare_width_ok <= width_ok_next;
@@ -376,13 +447,11 @@ module sps_clusterer #(
       time_floor <= head_time;
   end
 
-  // The hit finishing in the merge stage reaches the current row runs only at the end of
-  // this cycle, so the hit moving up is linked to it here.
-  assign width_distance = (compare_width > merge_width) ? {1'b0, compare_width} - {1'b0, merge_width} :
-                                                          {1'b0, merge_width} - {1'b0, compare_width};
+  // The unit finishing in the merge stage reaches the current row runs only at the end of
+  // this cycle, so the unit moving up is linked to it here.
   assign forward = merge_done & ~merge_dropped &
                    ((compare_time - merge_time) <= {7'd0, copy_time}) &
-                   (width_distance <= {1'b0, copy_width});
+                   (|(compare_width_ok & merge_widths));
   assign compare_match = {forward, window_match};
   assign compare_labels = {merge_root, window_labels};
 
@@ -427,7 +496,7 @@ module sps_clusterer #(
   assign rename_from = other_lower ? merge_low : other_label;
   assign rename_to = other_lower ? other_label : merge_low;
   assign merge_done = merge_valid & ~other_found;
-  // A hit without friends has no match bits, so it always finishes in its first merge cycle.
+  // A unit without friends has no match bits, so it always finishes in its first merge cycle.
   assign merge_dropped = merge_valid & ~merge_has & ~free_valid;
   assign merge_root = merge_has ? merge_low : free_label;
   assign store = merge_done & ~merge_dropped;
@@ -449,9 +518,13 @@ module sps_clusterer #(
       merge_same <= same_first;
       merge_low <= first_label;
       merge_forward_label <= merge_root;
+      merge_pair <= compare_pair;
       merge_time <= compare_time;
       merge_width <= compare_width;
       merge_snr <= compare_snr;
+      merge_second_width <= compare_second_width;
+      merge_second_snr <= compare_second_snr;
+      merge_widths <= compare_widths;
     end else if (merge_step) begin
       merge_first <= 1'b0;
       merge_same <= merge_same | same_pick;
@@ -461,16 +534,16 @@ module sps_clusterer #(
     end
   end
 
-  // DROP PULSE
+  // DROPPED HITS
 
   always @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n)
-      dropped_pulse <= 1'b0;
+      dropped_hits <= 2'd0;
     else
-      dropped_pulse <= merge_dropped;
+      dropped_hits <= merge_dropped ? {merge_pair, ~merge_pair} : 2'd0;
   end
 
-  assign dropped = dropped_pulse;
+  assign dropped = dropped_hits;
 
   // LABELS
 
@@ -501,19 +574,29 @@ module sps_clusterer #(
   );
 
   // HIT LIST WRITE
+  // Even hits go to the slot's first ROW SRAM and odd hits to its second, so a pair takes
+  // one write in each. A pair from an odd hit number ends at the next address.
+
+  assign store_shift = slot_count[0];
 
   always @(posedge gated_clk or negedge rst_n) begin
-    if (!rst_n)
-      store_enable <= 1'b0;
-    else
-      store_enable <= store;
+    if (!rst_n) begin
+      store_even <= 1'b0;
+      store_odd <= 1'b0;
+    end else begin
+      store_even <= store & (~store_shift | merge_pair);
+      store_odd <= store & (store_shift | merge_pair);
+    end
   end
 
   always @(posedge gated_clk) begin
     if (store) begin
-      store_odd <= slot_count[0];
-      store_addr <= slot_count[8:1];
-      store_data <= {merge_root, merge_snr, merge_width, merge_time};
+      store_even_addr <= slot_count[8:1] + {7'd0, store_shift};
+      store_odd_addr <= slot_count[8:1];
+      store_even_hit <= store_shift ? {merge_second_snr, merge_second_width} : {merge_snr, merge_width};
+      store_odd_hit <= store_shift ? {merge_snr, merge_width} : {merge_second_snr, merge_second_width};
+      store_label <= merge_root;
+      store_time <= merge_time;
     end
   end
 
@@ -521,9 +604,9 @@ module sps_clusterer #(
 
   assign head_reach = {1'b0, head_time} + {8'd0, copy_time};
 
-  // A hit in the compare or merge stage has every stored hit it can reach in the window
-  // already, so a stored hit not yet inserted and more than LINK_TIME below the next hit to
-  // compare is out of reach of every hit still to come.
+  // A unit in the compare or merge stage has every stored hit it can reach in the window
+  // already, so a stored hit not yet inserted and more than LINK_TIME below the next unit to
+  // compare is out of reach of every unit still to come.
   assign reach_floor = head_hit ? head_time : time_floor;
   assign skip_floor = (reach_floor > {7'd0, copy_time}) ? reach_floor - {7'd0, copy_time} : 11'd0;
 
@@ -576,7 +659,8 @@ module sps_clusterer #(
   integer     physical;
   integer     reader;
 
-  assign row_wdata = {26'd0, store_data};
+  assign even_wdata = {26'd0, store_label, store_even_hit, store_time};
+  assign odd_wdata = {26'd0, store_label, store_odd_hit, store_time};
 
   always @* begin
     row_enable = 10'd0;
@@ -584,12 +668,12 @@ module sps_clusterer #(
     row_addr = 80'd0;
     for (physical = 0; physical < 5; physical = physical + 1) begin
       if (current_slot == physical[2:0]) begin
-        row_enable[2*physical] = store_enable & ~store_odd;
-        row_enable[2*physical+1] = store_enable & store_odd;
+        row_enable[2*physical] = store_even;
+        row_enable[2*physical+1] = store_odd;
         row_write[2*physical] = 1'b1;
         row_write[2*physical+1] = 1'b1;
-        row_addr[2*physical*8 +: 8] = store_addr;
-        row_addr[(2*physical+1)*8 +: 8] = store_addr;
+        row_addr[2*physical*8 +: 8] = store_even_addr;
+        row_addr[(2*physical+1)*8 +: 8] = store_odd_addr;
       end
       for (reader = 0; reader < 4; reader = reader + 1) begin
         if (reader_slot[reader*3 +: 3] == physical[2:0]) begin
@@ -617,7 +701,7 @@ module sps_clusterer #(
     .enable(row_enable[0]),
     .write (row_write[0]),
     .addr  (row_addr[7:0]),
-    .wdata (row_wdata),
+    .wdata (even_wdata),
     .rdata (row_rdata[63:0])
   );
 
@@ -626,7 +710,7 @@ module sps_clusterer #(
     .enable(row_enable[1]),
     .write (row_write[1]),
     .addr  (row_addr[15:8]),
-    .wdata (row_wdata),
+    .wdata (odd_wdata),
     .rdata (row_rdata[127:64])
   );
 
@@ -635,7 +719,7 @@ module sps_clusterer #(
     .enable(row_enable[2]),
     .write (row_write[2]),
     .addr  (row_addr[23:16]),
-    .wdata (row_wdata),
+    .wdata (even_wdata),
     .rdata (row_rdata[191:128])
   );
 
@@ -644,7 +728,7 @@ module sps_clusterer #(
     .enable(row_enable[3]),
     .write (row_write[3]),
     .addr  (row_addr[31:24]),
-    .wdata (row_wdata),
+    .wdata (odd_wdata),
     .rdata (row_rdata[255:192])
   );
 
@@ -653,7 +737,7 @@ module sps_clusterer #(
     .enable(row_enable[4]),
     .write (row_write[4]),
     .addr  (row_addr[39:32]),
-    .wdata (row_wdata),
+    .wdata (even_wdata),
     .rdata (row_rdata[319:256])
   );
 
@@ -662,7 +746,7 @@ module sps_clusterer #(
     .enable(row_enable[5]),
     .write (row_write[5]),
     .addr  (row_addr[47:40]),
-    .wdata (row_wdata),
+    .wdata (odd_wdata),
     .rdata (row_rdata[383:320])
   );
 
@@ -671,7 +755,7 @@ module sps_clusterer #(
     .enable(row_enable[6]),
     .write (row_write[6]),
     .addr  (row_addr[55:48]),
-    .wdata (row_wdata),
+    .wdata (even_wdata),
     .rdata (row_rdata[447:384])
   );
 
@@ -680,7 +764,7 @@ module sps_clusterer #(
     .enable(row_enable[7]),
     .write (row_write[7]),
     .addr  (row_addr[63:56]),
-    .wdata (row_wdata),
+    .wdata (odd_wdata),
     .rdata (row_rdata[511:448])
   );
 
@@ -689,7 +773,7 @@ module sps_clusterer #(
     .enable(row_enable[8]),
     .write (row_write[8]),
     .addr  (row_addr[71:64]),
-    .wdata (row_wdata),
+    .wdata (even_wdata),
     .rdata (row_rdata[575:512])
   );
 
@@ -698,7 +782,7 @@ module sps_clusterer #(
     .enable(row_enable[9]),
     .write (row_write[9]),
     .addr  (row_addr[79:72]),
-    .wdata (row_wdata),
+    .wdata (odd_wdata),
     .rdata (row_rdata[639:576])
   );
 
@@ -735,7 +819,7 @@ module sps_clusterer #(
     .take_next      (take_next),
     .current_insert (merge_done & ~merge_dropped),
     .current_time   (merge_time),
-    .current_width  (merge_width),
+    .current_widths (merge_widths),
     .current_label  (merge_root),
     .reach          (reach),
     .width_ok       (compare_width_ok),
@@ -758,28 +842,31 @@ module sps_clusterer #(
                     merge_root;
 
   sps_cluster_table u_cluster_table (
-    .clk          (gated_clk),
-    .rst_n        (rst_n),
-    .op_valid     (op_valid),
-    .op_kind      (op_kind),
-    .op_label     (op_label),
-    .op_first     (merge_first),
-    .op_dm        (row_dm),
-    .op_time      (merge_time),
-    .op_width     (merge_width),
-    .op_snr       (merge_snr),
-    .op_header    ({row_beam, row_block, close_cause}),
-    .close_ready  (table_close_ready),
-    .read_enable  (table_read_enable),
-    .read_addr    (table_read_addr),
-    .read_data    (table_read_data),
-    .write_enable (table_write_enable),
-    .write_addr   (table_write_addr),
-    .write_data   (table_write_data),
-    .rec_valid    (rec_valid),
-    .rec_ready    (rec_ready),
-    .rec_data     (rec_data),
-    .busy         (table_busy)
+    .clk             (gated_clk),
+    .rst_n           (rst_n),
+    .op_valid        (op_valid),
+    .op_kind         (op_kind),
+    .op_label        (op_label),
+    .op_first        (merge_first),
+    .op_pair         (merge_pair),
+    .op_dm           (row_dm),
+    .op_time         (merge_time),
+    .op_width        (merge_width),
+    .op_snr          (merge_snr),
+    .op_second_width (merge_second_width),
+    .op_second_snr   (merge_second_snr),
+    .op_header       ({row_beam, row_block, close_cause}),
+    .close_ready     (table_close_ready),
+    .read_enable     (table_read_enable),
+    .read_addr       (table_read_addr),
+    .read_data       (table_read_data),
+    .write_enable    (table_write_enable),
+    .write_addr      (table_write_addr),
+    .write_data      (table_write_data),
+    .rec_valid       (rec_valid),
+    .rec_ready       (rec_ready),
+    .rec_data        (rec_data),
+    .busy            (table_busy)
   );
 
   sps_sram_2p256x32 u_ct0 (
@@ -825,8 +912,8 @@ module sps_clusterer #(
   // BUSY AND CLOCK GATE
 
   assign busy = input_valid[0] | compare_valid | merge_valid | (state != STATE_RUN) |
-                table_busy | store_enable;
-  assign clock_enable = hs_valid | busy | (|progress) | dropped_pulse;
+                table_busy | store_even | store_odd;
+  assign clock_enable = hs_valid | busy | (|progress) | (|dropped_hits);
 
   sps_clock_gate u_clock_gate (
     .clk         (clk),

@@ -46,6 +46,10 @@ module sps_dsp #(
   output [10:0]  hs_time,
   output [2:0]   hs_width,
   output [15:0]  hs_snr,
+  output         hs_second,
+  output [10:0]  hs_second_time,
+  output [2:0]   hs_second_width,
+  output [15:0]  hs_second_snr,
   output [5:0]   hs_beam,
   output [11:0]  hs_dm,
   output [15:0]  hs_block,
@@ -99,6 +103,7 @@ module sps_dsp #(
   wire                           entry_valid;
   wire [1:0]                     entry_kind;
   wire [75:0]                    entry_word;
+  wire [75:0]                    entry_second;
   wire                           entry_pop;
 
   assign downstream_valid = prefix_occupied | boxcar_valid | normalizer_occupied;
@@ -223,6 +228,7 @@ module sps_dsp #(
     .entry_valid   (entry_valid),
     .entry_kind    (entry_kind),
     .entry_word    (entry_word),
+    .entry_second  (entry_second),
     .entry_pop     (entry_pop),
     .hits_found    (hits_found),
     .hits_unstored (hits_unstored),
@@ -230,23 +236,28 @@ module sps_dsp #(
   );
 
   sps_snr_divide u_snr_divide (
-    .clk         (clk),
-    .rst_n       (rst_n),
-    .entry_valid (entry_valid),
-    .entry_kind  (entry_kind),
-    .entry_word  (entry_word),
-    .entry_pop   (entry_pop),
-    .hs_valid    (hs_valid),
-    .hs_ready    (hs_ready),
-    .hs_kind     (hs_kind),
-    .hs_time     (hs_time),
-    .hs_width    (hs_width),
-    .hs_snr      (hs_snr),
-    .hs_beam     (hs_beam),
-    .hs_dm       (hs_dm),
-    .hs_block    (hs_block),
-    .hs_close    (hs_close),
-    .busy        (divide_busy)
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .entry_valid     (entry_valid),
+    .entry_kind      (entry_kind),
+    .entry_word      (entry_word),
+    .entry_second    (entry_second),
+    .entry_pop       (entry_pop),
+    .hs_valid        (hs_valid),
+    .hs_ready        (hs_ready),
+    .hs_kind         (hs_kind),
+    .hs_time         (hs_time),
+    .hs_width        (hs_width),
+    .hs_snr          (hs_snr),
+    .hs_second       (hs_second),
+    .hs_second_time  (hs_second_time),
+    .hs_second_width (hs_second_width),
+    .hs_second_snr   (hs_second_snr),
+    .hs_beam         (hs_beam),
+    .hs_dm           (hs_dm),
+    .hs_block        (hs_block),
+    .hs_close        (hs_close),
+    .busy            (divide_busy)
   );
 
 endmodule

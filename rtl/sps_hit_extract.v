@@ -16,10 +16,11 @@ module sps_hit_extract #(
   input  [WIDTH_COUNT*31-1:0]    in_mad,
   output                         ready,
 
-  // queue head
+  // queue head, one group
   output                         entry_valid,
   output [1:0]                   entry_kind,
   output [75:0]                  entry_word,
+  output [75:0]                  entry_second,
   input                          entry_pop,
 
   output [1:0]                   hits_found,
@@ -30,11 +31,12 @@ module sps_hit_extract #(
   localparam FLAGS = 8 * WIDTH_COUNT;
   localparam [31:0] COUNT_WORD = WIDTH_COUNT;
   localparam [3:0] WIDTH_LIMIT = COUNT_WORD[3:0];
-  localparam SLOTS = 12;             // entries in each of the two banks
+  localparam SLOTS = 6;              // entries in each of the two banks
   localparam DEPTH = 2 * SLOTS;
   localparam [9:0] ROW_LIMIT = 10'd512;
 
   localparam [1:0] KIND_DATA = 2'd0;
+  localparam [1:0] KIND_GROUP = 2'd3;  // first hit of a group of two
 
   // PICK THE FIRST TWO FLAGS
   // One doubling network counts, for every flag, whether one or at least two
@@ -144,10 +146,10 @@ module sps_hit_extract #(
 
   // QUEUE CONTROL
 
-  reg  [4:0]  count;
-  reg  [3:0]  write_slot;
+  reg  [3:0]  count;
+  reg  [2:0]  write_slot;
   reg         write_odd;
-  reg  [3:0]  read_slot;
+  reg  [2:0]  read_slot;
   reg         read_odd;
   reg         token_sent;
 
@@ -160,6 +162,8 @@ module sps_hit_extract #(
   wire        push_second;
   wire        push_any;
   wire [1:0]  pushes;
+  wire [1:0]  pops;
+  wire [1:0]  first_kind;
   wire [10:0] first_time;
   wire [10:0] second_time;
   wire [77:0] first_entry;
@@ -183,7 +187,8 @@ module sps_hit_extract #(
 
   assign first_time = {in_count, first_lane};
   assign second_time = {in_count, second_lane};
-  assign first_entry = is_token ? {in_kind, 40'd0, in_info} : {KIND_DATA, first_time, first_width, first_value, first_mad};
+  assign first_kind = push_second ? KIND_GROUP : KIND_DATA;
+  assign first_entry = is_token ? {in_kind, 40'd0, in_info} : {first_kind, first_time, first_width, first_value, first_mad};
   assign second_entry = {KIND_DATA, second_time, second_width, second_value, second_mad};
 
   always @(posedge clk or negedge rst_n) begin
@@ -213,30 +218,35 @@ module sps_hit_extract #(
     end
   end
 
-  // Each pointer is a slot and a bank, even first
-  function [3:0] next_slot;
-    input [3:0] slot;
+  // Each pointer is a slot and a bank, even first. The divider takes a group whole, so a
+  // pop moves the read pointer by one entry or two.
+  function [2:0] next_slot;
+    input [2:0] slot;
     begin
-      next_slot = (slot == SLOTS - 1) ? 4'd0 : slot + 4'd1;
+      next_slot = (slot == SLOTS - 1) ? 3'd0 : slot + 3'd1;
     end
   endfunction
 
+  assign pops = entry_pop ? ((entry_kind == KIND_GROUP) ? 2'd2 : 2'd1) : 2'd0;
+
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      count <= 5'd0;
-      write_slot <= 4'd0;
+      count <= 4'd0;
+      write_slot <= 3'd0;
       write_odd <= 1'b0;
-      read_slot <= 4'd0;
+      read_slot <= 3'd0;
       read_odd <= 1'b0;
     end else begin
-      count <= count + {3'd0, pushes} - {4'd0, entry_pop};
+      count <= count + {2'd0, pushes} - {2'd0, pops};
       if (pushes == 2'd2) begin
         write_slot <= next_slot(write_slot);
       end else if (pushes == 2'd1) begin
         write_slot <= write_odd ? next_slot(write_slot) : write_slot;
         write_odd <= ~write_odd;
       end
-      if (entry_pop) begin
+      if (pops == 2'd2) begin
+        read_slot <= next_slot(read_slot);
+      end else if (pops == 2'd1) begin
         read_slot <= read_odd ? next_slot(read_slot) : read_slot;
         read_odd <= ~read_odd;
       end
@@ -245,12 +255,13 @@ module sps_hit_extract #(
 
   // QUEUE
   // Entries alternate between an even and an odd bank, so the two hits of a
-  // cycle always land in different banks and each entry has a single source.
+  // group always land in different banks and each entry has a single source.
+  // The first entry of a group of two carries KIND_GROUP.
 
   reg  [78*SLOTS-1:0] even_bank;
   reg  [78*SLOTS-1:0] odd_bank;
 
-  wire [3:0]          even_slot;
+  wire [2:0]          even_slot;
   wire                even_write;
   wire                odd_write;
   wire [77:0]         even_entry;
@@ -266,25 +277,35 @@ module sps_hit_extract #(
 
   always @(posedge clk) begin
     for (slot = 0; slot < SLOTS; slot = slot + 1) begin
-      if (even_write & (even_slot == slot[3:0])) begin
+      if (even_write & (even_slot == slot[2:0])) begin
         even_bank[78*slot +: 78] <= even_entry;
       end
-      if (odd_write & (write_slot == slot[3:0])) begin
+      if (odd_write & (write_slot == slot[2:0])) begin
         odd_bank[78*slot +: 78] <= odd_entry;
       end
     end
   end
 
-  // Slots 12 to 15 never occur, but the 4-bit index can name them, so each bank is
-  // padded with zeros to 16 slots to keep every read inside the vector.
-  wire [78*16-1:0] even_read;
-  wire [78*16-1:0] odd_read;
+  // Slots 6 and 7 never occur, but the 3-bit index can name them, so each bank is
+  // padded with zeros to 8 slots to keep every read inside the vector. Each bank
+  // is read at one slot, which holds the head or the entry after it.
+  wire [78*8-1:0] even_read;
+  wire [78*8-1:0] odd_read;
+  wire [2:0]      even_read_slot;
+  wire [77:0]     even_head;
+  wire [77:0]     odd_head;
+  wire [77:0]     queued_second;
 
-  assign even_read = {{78*(16-SLOTS){1'b0}}, even_bank};
-  assign odd_read = {{78*(16-SLOTS){1'b0}}, odd_bank};
+  assign even_read = {{78*(8-SLOTS){1'b0}}, even_bank};
+  assign odd_read = {{78*(8-SLOTS){1'b0}}, odd_bank};
+  assign even_read_slot = read_odd ? next_slot(read_slot) : read_slot;
+  assign even_head = even_read[78*even_read_slot +: 78];
+  assign odd_head = odd_read[78*read_slot +: 78];
 
-  assign entry_valid = (count != 5'd0);
-  assign {entry_kind, entry_word} = read_odd ? odd_read[78*read_slot +: 78] : even_read[78*read_slot +: 78];
+  assign entry_valid = (count != 4'd0);
+  assign {entry_kind, entry_word} = read_odd ? odd_head : even_head;
+  assign queued_second = read_odd ? even_head : odd_head;
+  assign entry_second = queued_second[75:0];
 
   assign hits_found = {1'b0, push_first} + {1'b0, push_second};
   assign hits_unstored = discarded;

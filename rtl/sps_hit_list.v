@@ -1,4 +1,4 @@
-// Reader of one stored row: pair reads from its two ROW SRAMs into a queue of eight hits.
+// Reader of one stored row: address reads from its two ROW SRAMs into a queue of eight hits.
 module sps_hit_list #(
   parameter INDEX_SHIFT   = 5,
   parameter INDEX_ENTRIES = (256 >> INDEX_SHIFT) - 1
@@ -13,7 +13,7 @@ module sps_hit_list #(
   input  [10:0] skip_floor,
   input  [INDEX_ENTRIES*11-1:0] index_time,
 
-  // SRAM pair
+  // SRAMs of the row slot, even and odd hits
   output        read_enable,
   output [7:0]  read_addr,
   input  [21:0] even_data,
@@ -32,9 +32,9 @@ module sps_hit_list #(
 );
 
   reg [8:0]    read_pointer;
-  reg          access_valid;     // pair in the SRAM access cycle
+  reg          access_valid;     // address in the SRAM access cycle
   reg          access_odd;
-  reg          capture_valid;    // pair in the capture flops
+  reg          capture_valid;    // address in the capture flops
   reg          capture_odd;
   reg [8*22-1:0] queue;
   reg [2:0]    queue_read;
@@ -43,7 +43,7 @@ module sps_hit_list #(
   reg [7-INDEX_SHIFT:0] skip_entry;
   reg [7-INDEX_SHIFT:0] skip_next;
 
-  wire [8:0]   pair_count;
+  wire [8:0]   address_count;
   wire [8:0]   odd_count;
   wire [4:0]   committed;
   wire         room;
@@ -51,16 +51,16 @@ module sps_hit_list #(
   wire [1:0]   popped;
   wire [2:0]   next_read;
   wire [2:0]   second_write;
-  wire [8:0]   skip_pair;
+  wire [8:0]   skip_address;
   wire         jump;
 
-  assign pair_count = hit_count[9:1] + {8'd0, hit_count[0]};
+  assign address_count = hit_count[9:1] + {8'd0, hit_count[0]};
   assign odd_count = hit_count[9:1];
 
   // SKIP
-  // Entry i holds the time of the first hit of pair i << INDEX_SHIFT. Every hit ahead of the
+  // Entry i holds the time of the first hit of address i << INDEX_SHIFT. Every hit ahead of the
   // last entry below skip_floor is out of reach of the hits still to come, so the reader drops
-  // its queue and the pairs in flight and goes on from that entry's pair.
+  // its queue and the reads in flight and goes on from that entry's address.
   integer mark;
   always @* begin
     skip_next = {(8-INDEX_SHIFT){1'b0}};
@@ -79,14 +79,14 @@ module sps_hit_list #(
       skip_entry <= skip_next;
   end
 
-  assign skip_pair = {1'b0, skip_entry, {INDEX_SHIFT{1'b0}}};
-  assign jump = active & (skip_pair > read_pointer);
+  assign skip_address = {1'b0, skip_entry, {INDEX_SHIFT{1'b0}}};
+  assign jump = active & (skip_address > read_pointer);
 
   // CREDIT
-  // A read is issued only when the queue can hold it and every pair still in flight.
+  // A read is issued only when the queue can hold it and every read still in flight.
   assign committed = {1'b0, queue_count} + {2'd0, access_valid, 1'b0} + {2'd0, capture_valid, 1'b0};
   assign room = committed <= 5'd6;
-  assign read_enable = active & ~jump & (read_pointer < pair_count) & room;
+  assign read_enable = active & ~jump & (read_pointer < address_count) & room;
   assign read_addr = read_pointer[7:0];
 
   // QUEUE
@@ -100,7 +100,7 @@ module sps_hit_list #(
   assign pushed = capture_valid ? (capture_odd ? 2'd2 : 2'd1) : 2'd0;
   assign popped = {1'b0, take_head} + {1'b0, take_next};
 
-  assign exhausted = (read_pointer >= pair_count) & ~access_valid & ~capture_valid & (queue_count == 4'd0);
+  assign exhausted = (read_pointer >= address_count) & ~access_valid & ~capture_valid & (queue_count == 4'd0);
   assign progress = read_enable | access_valid | capture_valid | take_head | jump;
 
   always @(posedge clk or negedge rst_n) begin
@@ -114,7 +114,7 @@ module sps_hit_list #(
       queue_write <= 3'd0;
       queue_count <= 4'd0;
     end else if (clear || jump) begin
-      read_pointer <= clear ? 9'd0 : skip_pair;
+      read_pointer <= clear ? 9'd0 : skip_address;
       access_valid <= 1'b0;
       access_odd <= 1'b0;
       capture_valid <= 1'b0;

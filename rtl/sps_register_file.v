@@ -38,7 +38,7 @@ module sps_register_file (
   input         row_taken,
   input  [1:0]  hits_found,
   input  [6:0]  hits_unstored,
-  input         dropped,
+  input  [1:0]  dropped,             // hits dropped in this cycle
   input         record_written,
   input         short_row,
   input         extra_beat
@@ -186,8 +186,8 @@ module sps_register_file (
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       dropped_count <= 32'd0;
-    end else if (dropped) begin
-      dropped_count <= dropped_count + 32'd1;
+    end else begin
+      dropped_count <= dropped_count + {30'd0, dropped};
     end
   end
 

@@ -125,7 +125,7 @@ module sps_top #(
   wire         extra_beat;
   wire [1:0]   hits_found;
   wire [6:0]   hits_unstored;
-  wire         dropped;
+  wire [1:0]   dropped;
   wire [8:0]   labels_used;
   wire         clusterer_busy;
   wire [8:0]   fifo_count;
@@ -139,6 +139,10 @@ module sps_top #(
   wire [10:0]  hs_time;
   wire [2:0]   hs_width;
   wire [15:0]  hs_snr;
+  wire         hs_second;
+  wire [10:0]  hs_second_time;
+  wire [2:0]   hs_second_width;
+  wire [15:0]  hs_second_snr;
   wire [5:0]   hs_beam;
   wire [11:0]  hs_dm;
   wire [15:0]  hs_block;
@@ -160,42 +164,46 @@ module sps_top #(
   sps_dsp #(
     .WIDTH_COUNT (WIDTH_COUNT)
   ) u_dsp (
-    .clk           (clk),
-    .rst_n         (dsp_rst_n),
-    .scan_en       (scan_en),
-    .dd_valid      (dd_valid),
-    .dd_header     (dd_header),
-    .dd_data       (dd_data),
-    .dd_ready      (dd_ready),
-    .thresh_k      (thresh_k),
-    .median_step   (median_step),
-    .mad_step      (mad_step),
-    .init_m        (init_m),
-    .init_d        (init_d),
-    .flush_request (flush_request),
-    .flush_taken   (flush_taken),
-    .stat_sel      (stat_sel),
-    .stat_m        (stat_m),
-    .stat_d        (stat_d),
-    .row_open      (row_open),
-    .busy          (dsp_busy),
-    .beam_valid    (beam_valid),
-    .beam          (beam),
-    .row_taken     (row_taken),
-    .short_row     (short_row),
-    .extra_beat    (extra_beat),
-    .hits_found    (hits_found),
-    .hits_unstored (hits_unstored),
-    .hs_valid      (hs_valid),
-    .hs_ready      (hs_ready),
-    .hs_kind       (hs_kind),
-    .hs_time       (hs_time),
-    .hs_width      (hs_width),
-    .hs_snr        (hs_snr),
-    .hs_beam       (hs_beam),
-    .hs_dm         (hs_dm),
-    .hs_block      (hs_block),
-    .hs_close      (hs_close)
+    .clk             (clk),
+    .rst_n           (dsp_rst_n),
+    .scan_en         (scan_en),
+    .dd_valid        (dd_valid),
+    .dd_header       (dd_header),
+    .dd_data         (dd_data),
+    .dd_ready        (dd_ready),
+    .thresh_k        (thresh_k),
+    .median_step     (median_step),
+    .mad_step        (mad_step),
+    .init_m          (init_m),
+    .init_d          (init_d),
+    .flush_request   (flush_request),
+    .flush_taken     (flush_taken),
+    .stat_sel        (stat_sel),
+    .stat_m          (stat_m),
+    .stat_d          (stat_d),
+    .row_open        (row_open),
+    .busy            (dsp_busy),
+    .beam_valid      (beam_valid),
+    .beam            (beam),
+    .row_taken       (row_taken),
+    .short_row       (short_row),
+    .extra_beat      (extra_beat),
+    .hits_found      (hits_found),
+    .hits_unstored   (hits_unstored),
+    .hs_valid        (hs_valid),
+    .hs_ready        (hs_ready),
+    .hs_kind         (hs_kind),
+    .hs_time         (hs_time),
+    .hs_width        (hs_width),
+    .hs_snr          (hs_snr),
+    .hs_second       (hs_second),
+    .hs_second_time  (hs_second_time),
+    .hs_second_width (hs_second_width),
+    .hs_second_snr   (hs_second_snr),
+    .hs_beam         (hs_beam),
+    .hs_dm           (hs_dm),
+    .hs_block        (hs_block),
+    .hs_close        (hs_close)
   );
 
   // CLUSTERER
@@ -203,28 +211,32 @@ module sps_top #(
   sps_clusterer #(
     .WIDTH_COUNT (WIDTH_COUNT)
   ) u_clusterer (
-    .clk         (clk),
-    .rst_n       (clusterer_rst_n),
-    .scan_en     (scan_en),
-    .hs_valid    (hs_valid),
-    .hs_ready    (hs_ready),
-    .hs_kind     (hs_kind),
-    .hs_time     (hs_time),
-    .hs_width    (hs_width),
-    .hs_snr      (hs_snr),
-    .hs_beam     (hs_beam),
-    .hs_dm       (hs_dm),
-    .hs_block    (hs_block),
-    .hs_close    (hs_close),
-    .link_time   (link_time),
-    .link_width  (link_width),
-    .link_dm     (link_dm),
-    .rec_valid   (rec_valid),
-    .rec_ready   (rec_ready),
-    .rec_data    (rec_data),
-    .dropped     (dropped),
-    .labels_used (labels_used),
-    .busy        (clusterer_busy)
+    .clk             (clk),
+    .rst_n           (clusterer_rst_n),
+    .scan_en         (scan_en),
+    .hs_valid        (hs_valid),
+    .hs_ready        (hs_ready),
+    .hs_kind         (hs_kind),
+    .hs_time         (hs_time),
+    .hs_width        (hs_width),
+    .hs_snr          (hs_snr),
+    .hs_second       (hs_second),
+    .hs_second_time  (hs_second_time),
+    .hs_second_width (hs_second_width),
+    .hs_second_snr   (hs_second_snr),
+    .hs_beam         (hs_beam),
+    .hs_dm           (hs_dm),
+    .hs_block        (hs_block),
+    .hs_close        (hs_close),
+    .link_time       (link_time),
+    .link_width      (link_width),
+    .link_dm         (link_dm),
+    .rec_valid       (rec_valid),
+    .rec_ready       (rec_ready),
+    .rec_data        (rec_data),
+    .dropped         (dropped),
+    .labels_used     (labels_used),
+    .busy            (clusterer_busy)
   );
 
   // OUTPUT FIFO
