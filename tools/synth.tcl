@@ -24,7 +24,7 @@ set_register_policy keep
 set_keep_registers
 
 # Every SRAM enters through its wrapper, so each array of the RTL is built of flip-flops;
-# the hit queue alone holds 1,872 bits.
+# the hit queue alone holds 936 bits.
 set_memory_limit 8192
 
 # SOURCES
