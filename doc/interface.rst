@@ -178,22 +178,31 @@ never changes a row in progress:
 - INIT_M and INIT_D are used when a beam that has not been seen since reset
   becomes current. Width k starts from INIT_M x W_k and INIT_D x W_k (W_k its
   width in samples), so both registers are given per sample.
-- LINK is copied when every cluster has been closed: at the first header after
-  reset, at a beam change, at the end of a time block and at a flush.
+- LINK is copied by every header in the cycle in which the header is taken on
+  ``dd_*``, and by every flush at its place in the input stream (see Flush).
+  The clusterer works with the copy of the last header or flush that closed
+  every cluster: the first header after reset, a beam change, the end of a time
+  block or a flush.
 
 So a LINK_DM write between rows of one beam has no effect until the next beam
-change or flush, and a THRESH write during a row applies from the next row.
+change or flush, and a THRESH write during a row applies from the next row. A
+LINK write that lands after a close-all header has been taken, or after a flush
+has taken its place, applies from the next close-all, however long that header
+or flush then waits behind the rows ahead of it.
 
 Flush
 ~~~~~
 
-A write of 1 to ``CMD[0]`` requests a flush. The flush is taken at the first row
-boundary at the input: at once if no row is open, else after the last beat of
-the open row (or its early end by a header). It closes every open cluster with
-cause 3, marks every stored row empty and takes the LINK copy. ``CMD[0]`` reads
-1 until the flush has been taken at the input, and ``busy`` stays high until
-its records are in the output FIFO. A second request while one is pending is
-merged with it. A flush does not touch the normalizer.
+A write of 1 to ``CMD[0]`` requests a flush. The flush takes its place in the
+input stream at the first row boundary on ``dd_*``: at once if the last row
+taken there is complete (or no header has been taken since reset), else with
+the last beat of the open row, or ahead of the header that ends it early. It
+takes the LINK copy at that place, closes every open cluster with cause 3 and
+marks every stored row empty. ``CMD[0]`` reads 1 until the flush has left the
+input buffer, which can be some cycles after its place while the input is held,
+and ``busy`` stays high until its records are in the output FIFO. A second
+request while one is pending is merged with it. A flush does not touch the
+normalizer.
 
 Where requests meet
 ~~~~~~~~~~~~~~~~~~~
@@ -202,7 +211,11 @@ Where requests meet
 case                                       outcome
 =========================================  =================================================
 register write during a row                the row keeps its copies, see above
+LINK write after a close-all is taken      the close-all header or flush keeps its copy,
+                                           the write applies from the next close-all
 flush requested during a row               taken after that row's last beat
+flush request as a header is taken         either order: the flush goes ahead of the header
+                                           or after the header's row
 header with a new beam during a flush      the flush closes first (cause 3), then the beam
                                            change finds nothing open
 beam change and end of block together      one closure pass, cause 1

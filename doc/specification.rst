@@ -213,10 +213,11 @@ before any unit of the new row is taken:
 
 1. If the header is the first after reset, a beam change or the end of a time
    block, every root is closed (cause 1 or 2), every label is freed, every
-   stored row is marked empty and the LINK copy is taken. Otherwise every
-   label's age goes up by one (held at 7), each root whose age is then above
-   LINK_DM is closed (cause 0), and every label whose age is then above LINK_DM
-   is freed.
+   stored row is marked empty and the LINK copy that the header's token
+   carries is loaded (see Detailed rules for where it is taken). Otherwise
+   every label's age goes up by one (held at 7), each root whose age is then
+   above LINK_DM is closed (cause 0), and every label whose age is then above
+   LINK_DM is freed.
 2. The current row's hit list becomes the first previous row, and so on, and the
    oldest is dropped.
 
@@ -299,11 +300,12 @@ use at the start of the cycle. A beat with no flags, or past the limit below,
 goes through even when the queue is full. While the queue has room a beat
 therefore holds the chain for half its flags, rounded up, and at least one
 cycle. The beat that reaches the limit holds it for half the flags that it
-passes, rounded up, plus one cycle. It passes the first 512 hits of a row in
-hit order, counted from the row's token. When the 512th hit is the first flag of
-a group, it is pushed alone. After the 512th it adds the flags left in a beat to
-HITS and UNSTORED in one cycle and discards them, so the rest of a flooded row
-costs one cycle per beat.
+passes, rounded up, and for one cycle more only when flags are left in it after
+the 512th hit. It passes the first 512 hits of a row in hit order, counted from
+the row's token. When the 512th hit is the first flag of a group, it is pushed
+alone. After the 512th it adds the flags left in a beat to HITS and UNSTORED in
+one cycle and discards them, so the rest of a flooded row costs one cycle per
+beat.
 
 The S/N divider has two lanes of 8 stages of two quotient bits, behind an input
 stage and ahead of a two-entry output buffer. Each stage and each buffer entry
@@ -400,19 +402,29 @@ pipeline 87 more. Synthesis of that RTL (``make synth``, WIDTH_COUNT 4) gives
 141,472 and 1.989 mm2 of cells against 1.973 mm2, because every stage of the
 second lane adds two 32-bit subtractions. The design keeps its 19 SRAMs.
 
-Known limit. The clusterer takes one unit per cycle. A burst at every width
-gives pairs of widths 0 and 1 and of widths 2 and 3 whenever LINK_WIDTH is 1 or
-more, so the extractor's two flags per cycle set the pace, and a row at the 512
-limit costs about 510 cycles from header to header. With LINK_WIDTH 0 nothing
-pairs, and such a row costs about 740 cycles, as with one hit per cycle. For
-the workload the cycle model gives row_cycles 313, in which its three rows at
-the 512 limit take 1,529 of 10,641 cycles and its other 31 rows average 294.
+Known limit. The clusterer takes one unit per cycle. At the four widths that
+the block is built with, a burst at every width gives pairs of widths 0 and 1
+and of widths 2 and 3 whenever LINK_WIDTH is 1 or more, so the extractor's two
+flags per cycle set the pace, and a row at the 512 limit costs about 510 cycles
+from header to header. With LINK_WIDTH 0 nothing pairs, and such a row costs
+about 740 cycles, as with one hit per cycle. For the workload the cycle model
+gives row_cycles 313, in which its three rows at the 512 limit take 1,529 of
+10,641 cycles and its other 31 rows average 294.
 The RTL of commit b16d7d2, which takes one hit per cycle behind a 24-entry
 queue, measured 336 with 2,207 cycles for those three rows (testbench,
 ``+case=workload``). The RTL that follows this section measures 313 in the same
 run. A row whose own hits lie among dense stored hits of mixed labels still
 waits about one cycle per stored hit in reach, since such hits enter the window
 one per cycle.
+
+Every group of one time can pair only at an even WIDTH_COUNT. At five and seven
+widths every second lane boundary falls inside a group, whose two hits then
+differ in time and give two units. In the cycle model a row flagged at every
+sample and width costs 552 cycles from header to header at five widths and 542
+at seven (511 and 513 at six and eight), and the workload generated with
+``--width-count`` 7 and 8 gives row_cycles 345 and 354, above the bar (328 and
+331 at five and six). The figures above therefore hold at four widths, with
+which the block is built (design review, DR29).
 
 The wait of DR20 is kept. In rows 118 and 128 of the case ``index`` the cycle
 model gives 334 and 368 cycles from header to header, against 265 and 300 for
@@ -434,7 +446,7 @@ follow them.
   ended included, before the lists shift. A flush does step 1 only, so the next
   header of the same beam is an ordinary age step with nothing open.
 - The first header after reset counts as a beam change. It closes nothing,
-  loads the start values and takes the LINK copy.
+  loads the start values and loads the LINK copy that it carries.
 - The 512 hits that the extractor passes in a row include those that the
   clusterer then drops. A dropped hit is not stored, is never linked and updates
   no cluster. A hit past the 512th of its row is counted in HITS and UNSTORED
@@ -470,6 +482,16 @@ follow them.
 - When a flush is pending at a header that ends an open row early, the flush is
   taken first and the short row is counted once.
 - THRESH and STEPS are copied when the header leaves the input skid buffer.
+- Every header takes a LINK copy in the cycle in which it is taken at the input
+  (``dd_valid`` and ``dd_ready`` high), before the input skid buffer, where it
+  can wait while the hit extractor holds the chain. A flush takes its copy where
+  it takes its place in the input stream: in the cycle in which the request
+  reaches the ingress when the last row taken at the input is complete, else
+  with the last beat of the open row or the header that ends it early. The flush
+  then goes ahead of every beat taken after that point. The copy travels in the
+  token's fields through the DSP chain, the hit queue and the S/N divider, and
+  the clusterer loads it in step 1 of a close-all, so a LINK write that lands
+  after the copy was taken never changes the rows before the next close-all.
 - A beam's bit in the valid vector is set when its values are saved. The STATS
   word is {2'b00, m[30:0], d[30:0]} at address beam x 8 + width.
 - The hit test is done as 8 x (X - m) > K x d, which equals the test against

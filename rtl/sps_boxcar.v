@@ -10,14 +10,14 @@ module sps_boxcar #(
   input  [1:0]                      in_kind,
   input                             in_lead,
   input  [7:0]                      in_count,
-  input  [51:0]                     in_info,
+  input  [53:0]                     in_info,
   input  [183:0]                    in_sum,
 
   output                            out_valid,
   output [1:0]                      out_kind,
   output                            out_lead,
   output [7:0]                      out_count,
-  output [51:0]                     out_info,
+  output [53:0]                     out_info,
   output [WIDTH_COUNT*184-1:0]      out_boxcar
 );
 
@@ -97,7 +97,7 @@ module sps_boxcar #(
   reg [1:0]                 kind_q;
   reg                       lead_q;
   reg [7:0]                 count_q;
-  reg [51:0]                info_q;
+  reg [53:0]                info_q;
   reg [WIDTH_COUNT*184-1:0] boxcar_q;
 
   always @(posedge clk or negedge rst_n) begin

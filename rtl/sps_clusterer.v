@@ -19,13 +19,11 @@ module sps_clusterer #(
   input  [15:0]  hs_second_snr,
   input  [5:0]   hs_beam,
   input  [11:0]  hs_dm,
-  input  [15:0]  hs_block,
+  input  [7:0]   hs_block,
   input  [1:0]   hs_close,
-
-  // link settings
-  input  [3:0]   link_time,
-  input  [2:0]   link_width,
-  input  [2:0]   link_dm,
+  input  [3:0]   hs_link_time,
+  input  [2:0]   hs_link_width,
+  input  [2:0]   hs_link_dm,
 
   // records
   output         rec_valid,
@@ -75,6 +73,9 @@ module sps_clusterer #(
   wire [11:0] head_dm;
   wire [7:0]  head_block;
   wire [1:0]  head_close;
+  wire [3:0]  head_link_time;
+  wire [2:0]  head_link_width;
+  wire [2:0]  head_link_dm;
   wire        head_hit;
   wire        head_token;
   wire [2:0]  pair_distance;
@@ -98,7 +99,6 @@ module sps_clusterer #(
   reg  [5*INDEX_BITS-1:0] index_time;   // logical slot 0 is the current row
   wire [10:0] reach_floor;
   wire [10:0] skip_floor;
-  wire [2:0]  link_dm_used;
   wire        close_all;
   wire        rotate;
   wire [3:0]  reach_next;
@@ -221,12 +221,13 @@ module sps_clusterer #(
   // INPUT QUEUE
   // A group's item holds its kind, time, width and S/N, and the second hit's valid, lane,
   // width and S/N. Both hits of a group come from one beat, so the second hit's time differs
-  // from the first only in its lane. A token's beam, DM, block and close take the upper bits
-  // of the same fields.
+  // from the first only in its lane. A token's beam, DM, block, close and LINK copy take the
+  // upper bits of the same fields.
 
   assign item = (hs_kind == KIND_HIT) ? {hs_kind, hs_time, hs_width, hs_snr, hs_second, hs_second_time[2:0],
                                          hs_second_width, hs_second_snr} :
-                                        {hs_kind, hs_beam, hs_dm, hs_block[7:0], hs_close, 25'd0};
+                                        {hs_kind, hs_beam, hs_dm, hs_block, hs_close, hs_link_time, hs_link_width,
+                                         hs_link_dm, 15'd0};
   assign hs_ready = ~input_valid[1];
   assign item_push = hs_valid & ~input_valid[1];
 
@@ -242,6 +243,9 @@ module sps_clusterer #(
   assign head_dm = input_first[46:35];
   assign head_block = input_first[34:27];
   assign head_close = input_first[26:25];
+  assign head_link_time = input_first[24:21];
+  assign head_link_width = input_first[20:18];
+  assign head_link_dm = input_first[17:15];
   assign head_hit = input_valid[0] & (head_kind == KIND_HIT);
   assign head_token = input_valid[0] & (head_kind != KIND_HIT);
 
@@ -287,7 +291,6 @@ module sps_clusterer #(
 
   // SETTINGS AND ROW STATE
 
-  assign link_dm_used = (link_dm == 3'd0) ? 3'd1 : (link_dm > 3'd4) ? 3'd4 : link_dm;
   assign close_all = (head_kind == KIND_FLUSH) | (head_close != 2'd0);
   assign rotate = state == STATE_ROTATE;
   assign item_pop = (rotate & head_token) | (enter_compare & unit_last);
@@ -350,9 +353,9 @@ module sps_clusterer #(
       current_slot <= 3'd0;
     end else if (step) begin
       if (close_all) begin
-        copy_time <= link_time;
-        copy_width <= link_width;
-        copy_dm <= link_dm_used;
+        copy_time <= head_link_time;
+        copy_width <= head_link_width;
+        copy_dm <= head_link_dm;
       end
       if (head_kind == KIND_ROW) begin
         slot_valid <= {slot_valid[2:0] & {3{~close_all}}, 1'b1};

@@ -16,6 +16,9 @@ module sps_dsp #(
   input  [7:0]   thresh_k,
   input  [3:0]   median_step,
   input  [3:0]   mad_step,
+  input  [3:0]   link_time,
+  input  [2:0]   link_width,
+  input  [2:0]   link_dm,
   input  [30:0]  init_m,
   input  [30:0]  init_d,
 
@@ -52,8 +55,11 @@ module sps_dsp #(
   output [15:0]  hs_second_snr,
   output [5:0]   hs_beam,
   output [11:0]  hs_dm,
-  output [15:0]  hs_block,
-  output [1:0]   hs_close
+  output [7:0]   hs_block,
+  output [1:0]   hs_close,
+  output [3:0]   hs_link_time,
+  output [2:0]   hs_link_width,
+  output [2:0]   hs_link_dm
 );
 
   // PIPELINE CONTROL
@@ -75,27 +81,27 @@ module sps_dsp #(
   wire [1:0]                     beat_kind;
   wire                           beat_lead;
   wire [7:0]                     beat_count;
-  wire [51:0]                    beat_info;
+  wire [53:0]                    beat_info;
   wire [127:0]                   beat_data;
 
   wire                           sum_valid;
   wire [1:0]                     sum_kind;
   wire                           sum_lead;
   wire [7:0]                     sum_count;
-  wire [51:0]                    sum_info;
+  wire [53:0]                    sum_info;
   wire [183:0]                   sum_data;
 
   wire                           boxcar_valid;
   wire [1:0]                     boxcar_kind;
   wire                           boxcar_lead;
   wire [7:0]                     boxcar_count;
-  wire [51:0]                    boxcar_info;
+  wire [53:0]                    boxcar_info;
   wire [WIDTH_COUNT*184-1:0]     boxcar_data;
 
   wire                           flag_valid;
   wire [1:0]                     flag_kind;
   wire [7:0]                     flag_count;
-  wire [35:0]                    flag_info;
+  wire [37:0]                    flag_info;
   wire [8*WIDTH_COUNT-1:0]       flag_bits;
   wire [8*WIDTH_COUNT*31-1:0]    flag_value;
   wire [WIDTH_COUNT*31-1:0]      flag_mad;
@@ -121,6 +127,9 @@ module sps_dsp #(
     .thresh_k         (thresh_k),
     .median_step      (median_step),
     .mad_step         (mad_step),
+    .link_time        (link_time),
+    .link_width       (link_width),
+    .link_dm          (link_dm),
     .flush_request    (flush_request),
     .flush_taken      (flush_taken),
     .extract_ready    (extract_ready),
@@ -257,6 +266,9 @@ module sps_dsp #(
     .hs_dm           (hs_dm),
     .hs_block        (hs_block),
     .hs_close        (hs_close),
+    .hs_link_time    (hs_link_time),
+    .hs_link_width   (hs_link_width),
+    .hs_link_dm      (hs_link_dm),
     .busy            (divide_busy)
   );
 

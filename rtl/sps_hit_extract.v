@@ -10,7 +10,7 @@ module sps_hit_extract #(
   input                          in_valid,
   input  [1:0]                   in_kind,
   input  [7:0]                   in_count,
-  input  [35:0]                  in_info,
+  input  [37:0]                  in_info,
   input  [8*WIDTH_COUNT-1:0]     in_flag,
   input  [8*WIDTH_COUNT*31-1:0]  in_value,
   input  [WIDTH_COUNT*31-1:0]    in_mad,
@@ -188,7 +188,7 @@ module sps_hit_extract #(
   assign first_time = {in_count, first_lane};
   assign second_time = {in_count, second_lane};
   assign first_kind = push_second ? KIND_GROUP : KIND_DATA;
-  assign first_entry = is_token ? {in_kind, 40'd0, in_info} : {first_kind, first_time, first_width, first_value, first_mad};
+  assign first_entry = is_token ? {in_kind, 38'd0, in_info} : {first_kind, first_time, first_width, first_value, first_mad};
   assign second_entry = {KIND_DATA, second_time, second_width, second_value, second_mad};
 
   always @(posedge clk or negedge rst_n) begin

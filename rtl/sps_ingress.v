@@ -13,6 +13,9 @@ module sps_ingress (
   input  [7:0]   thresh_k,
   input  [3:0]   median_step,
   input  [3:0]   mad_step,
+  input  [3:0]   link_time,
+  input  [2:0]   link_width,
+  input  [2:0]   link_dm,
 
   // flush
   input          flush_request,
@@ -29,7 +32,7 @@ module sps_ingress (
   output [1:0]   beat_kind,
   output         beat_lead,
   output [7:0]   beat_count,
-  output [51:0]  beat_info,
+  output [53:0]  beat_info,
   output [127:0] beat_data,
 
   // status
@@ -56,6 +59,7 @@ module sps_ingress (
   reg         input_ready;           // dd_ready in the same cycle
   reg         input_header;
   reg [127:0] input_data;
+  reg   [9:0] input_link;            // LINK in the cycle the beat was taken
   reg         ready;
 
   wire        arrived;
@@ -73,6 +77,7 @@ module sps_ingress (
   always @(posedge clk) begin
     input_header <= dd_header;
     input_data <= dd_data;
+    input_link <= {link_dm, link_width, link_time};
   end
 
   assign arrived = input_valid & input_ready;
@@ -84,11 +89,14 @@ module sps_ingress (
   reg          skid_header_1;
   reg  [127:0] skid_data_0;
   reg  [127:0] skid_data_1;
+  reg  [9:0]   skid_link_0;
+  reg  [9:0]   skid_link_1;
 
   wire         skid_any;
   wire         head_valid;
   wire         head_header;
   wire [127:0] head_data;
+  wire [9:0]   head_link;
   wire         pop;
   wire         bypass;
   wire         store;
@@ -99,6 +107,7 @@ module sps_ingress (
   assign head_valid = skid_any | arrived;
   assign head_header = skid_any ? skid_header_0 : input_header;
   assign head_data = skid_any ? skid_data_0 : input_data;
+  assign head_link = skid_any ? skid_link_0 : input_link;
 
   assign bypass = pop & ~skid_any;
   assign store = arrived & ~bypass;
@@ -117,10 +126,12 @@ module sps_ingress (
     if (unload | (store & ~skid_any)) begin
       skid_header_0 <= (skid_count == 2'd2) ? skid_header_1 : input_header;
       skid_data_0 <= (skid_count == 2'd2) ? skid_data_1 : input_data;
+      skid_link_0 <= (skid_count == 2'd2) ? skid_link_1 : input_link;
     end
     if (store & ((skid_count == 2'd2) | ((skid_count == 2'd1) & ~unload))) begin
       skid_header_1 <= input_header;
       skid_data_1 <= input_data;
+      skid_link_1 <= input_link;
     end
   end
 
@@ -136,6 +147,71 @@ module sps_ingress (
 
   assign dd_ready = ready;
 
+  // FLUSH PLACE
+  // A flush takes its place in the stream as the beats are taken at the input,
+  // which can be long before they leave the skid buffer: at once when no row is
+  // open there, else with the last beat of the open row or the header that ends
+  // it early. It takes its LINK copy at that point, as a header takes its copy
+  // when it is taken, so a LINK write that lands later never changes either.
+  // The flush is offered once the beats held ahead of its place have left.
+
+  reg         arrival_open;          // row open as seen at the input flops
+  reg  [8:0]  arrival_number;
+  reg         flush_placed;
+  reg  [1:0]  flush_ahead;           // held beats still ahead of the placed flush
+  reg  [9:0]  flush_link;
+  reg         flush_taken_pulse;
+
+  wire        arrival_ends;
+  wire        place_flush;
+  wire [1:0]  held_ahead;
+  wire        offer_flush;
+  wire [9:0]  flush_copy;
+
+  assign arrival_ends = arrived & (input_header | (arrival_number == LAST_BEAT));
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      arrival_open <= 1'b0;
+      arrival_number <= 9'd0;
+    end else if (arrived & input_header) begin
+      arrival_open <= 1'b1;
+      arrival_number <= 9'd0;
+    end else if (arrived & arrival_open) begin
+      arrival_open <= (arrival_number != LAST_BEAT);
+      arrival_number <= arrival_number + 9'd1;
+    end
+  end
+
+  // The flush register clears one cycle after flush_taken, so the request is
+  // ignored in that cycle to avoid placing it twice.
+  assign place_flush = flush_request & ~flush_taken_pulse & ~flush_placed & (~arrival_open | arrival_ends);
+
+  // Of the beat arriving now, only a row's last data beat lies ahead of the place
+  assign held_ahead = skid_count + {1'b0, arrived & arrival_open & ~input_header};
+  assign offer_flush = place_flush ? (held_ahead == 2'd0) : flush_placed & (flush_ahead == 2'd0);
+  assign flush_copy = flush_placed ? flush_link : arrived ? input_link : {link_dm, link_width, link_time};
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      flush_placed <= 1'b0;
+      flush_ahead <= 2'd0;
+    end else if (advance & offer_flush) begin
+      flush_placed <= 1'b0;
+    end else if (place_flush) begin
+      flush_placed <= 1'b1;
+      flush_ahead <= held_ahead - {1'b0, pop};
+    end else if (flush_placed & pop) begin
+      flush_ahead <= flush_ahead - 2'd1;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (place_flush) begin
+      flush_link <= flush_copy;
+    end
+  end
+
   // ROW FRAMING
 
   reg         open;
@@ -143,11 +219,8 @@ module sps_ingress (
   reg         first_header;          // no header taken since reset
   reg  [5:0]  last_beam;
   reg  [15:0] last_block;
-  reg         flush_taken_pulse;
   reg         beat_valid_q;
 
-  wire        at_boundary;
-  wire        offer_flush;
   wire        offer_header;
   wire        offer_data;
   wire        discard;
@@ -158,10 +231,6 @@ module sps_ingress (
   wire [15:0] head_block;
   wire [1:0]  close_cause;
 
-  // The flush register clears one cycle after flush_taken, so the request is
-  // ignored in that cycle to avoid taking it twice.
-  assign at_boundary = ~open | (head_valid & head_header);
-  assign offer_flush = flush_request & ~flush_taken_pulse & at_boundary;
   assign offer_header = ~offer_flush & head_valid & head_header;
   assign offer_data = ~offer_flush & head_valid & ~head_header & open;
   assign discard = ~offer_flush & head_valid & ~head_header & ~open;
@@ -210,7 +279,7 @@ module sps_ingress (
   reg  [1:0]  beat_kind_q;
   reg         beat_lead_q;
   reg  [7:0]  beat_count_q;
-  reg  [51:0] beat_info_q;
+  reg  [53:0] beat_info_q;
   reg [127:0] beat_data_q;
 
   wire [7:0]  data_number;
@@ -230,7 +299,8 @@ module sps_ingress (
       beat_kind_q <= offer_flush ? KIND_FLUSH : offer_header ? KIND_HEADER : KIND_DATA;
       beat_lead_q <= (beat_number < 9'd8);
       beat_count_q <= (beat_number < 9'd8) ? beat_number[7:0] : data_number;
-      beat_info_q <= {mad_step, median_step, thresh_k, close_cause, head_block, head_dm, head_beam};
+      beat_info_q <= {mad_step, median_step, thresh_k, offer_flush ? flush_copy : head_link, close_cause,
+                      head_block[7:0], head_dm, head_beam};
       beat_data_q <= head_data;
     end
   end

@@ -12,7 +12,7 @@ module sps_normalizer #(
   input  [1:0]                     in_kind,
   input                            in_lead,
   input  [7:0]                     in_count,
-  input  [51:0]                    in_info,
+  input  [53:0]                    in_info,
   input  [WIDTH_COUNT*184-1:0]     in_boxcar,
 
   // settings and readback
@@ -33,7 +33,7 @@ module sps_normalizer #(
   output                           out_valid,
   output [1:0]                     out_kind,
   output [7:0]                     out_count,
-  output [35:0]                    out_info,
+  output [37:0]                    out_info,
   output [8*WIDTH_COUNT-1:0]       out_flag,
   output [8*WIDTH_COUNT*31-1:0]    out_value,
   output [WIDTH_COUNT*31-1:0]      out_mad
@@ -88,7 +88,7 @@ module sps_normalizer #(
   reg [1:0]  mad_kind;
   reg        mad_lead;
   reg [7:0]  mad_count;
-  reg [35:0] mad_info;
+  reg [37:0] mad_info;
 
   wire       gated_clk;
   wire       clock_enable;
@@ -103,7 +103,7 @@ module sps_normalizer #(
   // A header that changes the beam holds the pipeline at the MAD stage. By
   // then the last beat of the old row has updated m and d, and the new row's
   // first data beat is still eight beats away.
-  assign stats_hold = mad_valid & (mad_kind == KIND_HEADER) & (mad_info[35:34] == CLOSE_BEAM) & ~done;
+  assign stats_hold = mad_valid & (mad_kind == KIND_HEADER) & (mad_info[27:26] == CLOSE_BEAM) & ~done;
   assign clock_enable = advance | stats_hold | (state != STATE_IDLE);
 
   sps_clock_gate u_clock_gate (
@@ -125,10 +125,10 @@ module sps_normalizer #(
 
   always @(posedge gated_clk) begin
     if (advance & in_valid & (in_kind == KIND_HEADER)) begin
-      row_k <= in_info[43:36];
+      row_k <= in_info[45:38];
       for (step = 0; step < 16; step = step + 1) begin
-        row_median_select[step] <= (in_info[47:44] == step[3:0]);
-        row_mad_select[step] <= (in_info[51:48] == step[3:0]);
+        row_median_select[step] <= (in_info[49:46] == step[3:0]);
+        row_mad_select[step] <= (in_info[53:50] == step[3:0]);
       end
     end
   end
@@ -154,7 +154,7 @@ module sps_normalizer #(
       mad_kind <= in_kind;
       mad_lead <= in_lead;
       mad_count <= in_count;
-      mad_info <= in_info[35:0];
+      mad_info <= in_info[37:0];
     end
   end
 

@@ -8,14 +8,14 @@ module sps_prefix_sum (
   input  [1:0]   in_kind,
   input          in_lead,
   input  [7:0]   in_count,
-  input  [51:0]  in_info,
+  input  [53:0]  in_info,
   input  [127:0] in_data,
 
   output         out_valid,
   output [1:0]   out_kind,
   output         out_lead,
   output [7:0]   out_count,
-  output [51:0]  out_info,
+  output [53:0]  out_info,
   output [183:0] out_sum,
   output         occupied
 );
@@ -59,7 +59,7 @@ module sps_prefix_sum (
   reg [1:0]   stage_1_kind;
   reg         stage_1_lead;
   reg [7:0]   stage_1_count;
-  reg [51:0]  stage_1_info;
+  reg [53:0]  stage_1_info;
   reg [151:0] stage_1_prefix;
 
   always @(posedge clk or negedge rst_n) begin
@@ -114,7 +114,7 @@ module sps_prefix_sum (
   reg [1:0]   stage_2_kind;
   reg         stage_2_lead;
   reg [7:0]   stage_2_count;
-  reg [51:0]  stage_2_info;
+  reg [53:0]  stage_2_info;
   reg [183:0] stage_2_sum;
 
   always @(posedge clk or negedge rst_n) begin

@@ -143,7 +143,7 @@ module sps_register_file (
   assign link_width = link_width_reg;
   assign stat_sel = stat_sel_reg;
 
-  // LINK_DM reads back as written, the clusterer gets it limited to 1 to 4
+  // LINK_DM reads back as written, and its copies are limited to 1 to 4
   assign link_dm = (link_dm_reg == 3'd0) ? 3'd1 : (link_dm_reg > 3'd4) ? 3'd4 : link_dm_reg;
 
   // FLUSH

@@ -23,8 +23,11 @@ module sps_snr_divide (
   output [15:0] hs_second_snr,
   output [5:0]  hs_beam,
   output [11:0] hs_dm,
-  output [15:0] hs_block,
+  output [7:0]  hs_block,
   output [1:0]  hs_close,
+  output [3:0]  hs_link_time,
+  output [2:0]  hs_link_width,
+  output [2:0]  hs_link_dm,
 
   output        busy
 );
@@ -49,7 +52,7 @@ module sps_snr_divide (
 
   reg        input_valid;
   reg [1:0]  input_kind;
-  reg [35:0] input_payload;
+  reg [37:0] input_payload;
   reg        input_second;
   reg [5:0]  input_second_hit;       // lane and width
   reg [61:0] input_value;            // lane 1 in the upper half
@@ -66,7 +69,7 @@ module sps_snr_divide (
   always @(posedge clk) begin
     if (run) begin
       input_kind <= entry_hit ? KIND_DATA : entry_kind;
-      input_payload <= entry_hit ? {22'd0, entry_word[75:62]} : entry_word[35:0];
+      input_payload <= entry_hit ? {24'd0, entry_word[75:62]} : entry_word[37:0];
       input_second <= entry_kind == KIND_GROUP;
       input_second_hit <= entry_second[67:62];
       input_value <= {entry_second[61:31], entry_word[61:31]};
@@ -88,12 +91,12 @@ module sps_snr_divide (
     for (stage = 0; stage < STAGES; stage = stage + 1) begin : g_stage
       wire                from_valid;
       wire [1:0]          from_kind;
-      wire [35:0]         from_payload;
+      wire [37:0]         from_payload;
       wire                from_second;
       wire [5:0]          from_second_hit;
       reg                 valid;
       reg  [1:0]          kind;
-      reg  [35:0]         payload;
+      reg  [37:0]         payload;
       reg                 second;
       reg  [5:0]          second_hit;
 
@@ -234,17 +237,17 @@ module sps_snr_divide (
   // divider stages. An entry holds one group.
 
   reg  [1:0]  buffer_count;
-  reg  [76:0] head;
-  reg  [76:0] spare;
+  reg  [78:0] head;
+  reg  [78:0] spare;
 
   wire        push;
   wire        pop;
-  wire [76:0] result;
+  wire [78:0] result;
   wire [1:0]  buffer_count_next;
   wire [15:0] quotient;
   wire [15:0] second_quotient;
   wire [1:0]  head_kind;
-  wire [35:0] head_payload;
+  wire [37:0] head_payload;
   wire [15:0] head_quotient;
   wire        head_second;
   wire [5:0]  head_second_hit;
@@ -292,8 +295,11 @@ module sps_snr_divide (
   assign hs_second_snr = head_second_quotient;
   assign hs_beam = head_payload[5:0];
   assign hs_dm = head_payload[17:6];
-  assign hs_block = head_payload[33:18];
-  assign hs_close = head_payload[35:34];
+  assign hs_block = head_payload[25:18];
+  assign hs_close = head_payload[27:26];
+  assign hs_link_time = head_payload[31:28];
+  assign hs_link_width = head_payload[34:32];
+  assign hs_link_dm = head_payload[37:35];
 
   assign busy = (|stage_valid) | hs_valid;
 

@@ -145,8 +145,11 @@ module sps_top #(
   wire [15:0]  hs_second_snr;
   wire [5:0]   hs_beam;
   wire [11:0]  hs_dm;
-  wire [15:0]  hs_block;
+  wire [7:0]   hs_block;
   wire [1:0]   hs_close;
+  wire [3:0]   hs_link_time;
+  wire [2:0]   hs_link_width;
+  wire [2:0]   hs_link_dm;
   wire         rec_valid;
   wire         rec_ready;
   wire [127:0] rec_data;
@@ -174,6 +177,9 @@ module sps_top #(
     .thresh_k        (thresh_k),
     .median_step     (median_step),
     .mad_step        (mad_step),
+    .link_time       (link_time),
+    .link_width      (link_width),
+    .link_dm         (link_dm),
     .init_m          (init_m),
     .init_d          (init_d),
     .flush_request   (flush_request),
@@ -203,7 +209,10 @@ module sps_top #(
     .hs_beam         (hs_beam),
     .hs_dm           (hs_dm),
     .hs_block        (hs_block),
-    .hs_close        (hs_close)
+    .hs_close        (hs_close),
+    .hs_link_time    (hs_link_time),
+    .hs_link_width   (hs_link_width),
+    .hs_link_dm      (hs_link_dm)
   );
 
   // CLUSTERER
@@ -228,9 +237,9 @@ module sps_top #(
     .hs_dm           (hs_dm),
     .hs_block        (hs_block),
     .hs_close        (hs_close),
-    .link_time       (link_time),
-    .link_width      (link_width),
-    .link_dm         (link_dm),
+    .hs_link_time    (hs_link_time),
+    .hs_link_width   (hs_link_width),
+    .hs_link_dm      (hs_link_dm),
     .rec_valid       (rec_valid),
     .rec_ready       (rec_ready),
     .rec_data        (rec_data),
