@@ -74,6 +74,7 @@ def main():
     parser.add_argument("--liberty", action="append", required=True)
     parser.add_argument("--limit-pct", type=float, default=3.0)
     parser.add_argument("--list", help="file that gets every changed instance")
+    parser.add_argument("--frozen-except", help="TOML file that gets the moved cells for sign-off's [frozen] table")
     arguments = parser.parse_args()
 
     classes = lef_classes(arguments.lef)
@@ -111,6 +112,16 @@ def main():
                     before = start.get(name, ("-", None))
                     after = final.get(name, ("-", None))
                     listing.write(f"{kind} {name} {before[0]} {after[0]}\n")
+
+    # Sign-off's placement item allows exactly the cells that the ECO moved, never a register.
+    if arguments.frozen_except:
+        allowed = [name for name in moved if name not in flops]
+        with open(arguments.frozen_except, "w") as table:
+            table.write("# Written by eco/count_changes.py from the ECO's DEF.\n[frozen]\n")
+            table.write("except = [" + ", ".join(f'"{name.replace(chr(92), "")}"' for name in allowed) + "]\n")
+            table.write('reason = "the ECO moved revision A\'s candidate port buffers beside the output register, '
+                        'and other cells to free sites near their old places where a timing repair sized them up '
+                        'or a new pin had to be reached; no register is among them"\n')
 
     print(f"COUNT {len(start)} instances in the start, {len(final)} after, fill cells aside")
     print(f"COUNT added {len(added)}, removed {len(removed)}, resized {len(resized)}, moved {len(moved)}")

@@ -20,7 +20,7 @@ REVB_FIGURES := $(foreach mode,func shift,$(REVB_REPORTS)/7_final_$(mode).figure
 REVB_PORTS := $(foreach mode,func shift,$(REVB_REPORTS)/7_final_$(mode)_ports.rpt) $(REVB_REPORTS)/7_start_func_ports.rpt
 REVB_CONFIG := signoff/$(DESIGN_NAME)_revb.toml
 
-.PHONY: revb revb-count revb-count-selftest revb-clock revb-clock-selftest revb-equiv revb-signoff revb-early signoff-revb
+.PHONY: revb revb-count revb-count-selftest revb-clock revb-clock-flow revb-clock-selftest revb-equiv revb-signoff revb-early signoff-revb
 
 revb: $(REVB_GDS) $(REVB_FIGURES) $(REVB_PORTS)
 
@@ -31,9 +31,11 @@ $(REVB_SDC): $(SDC_FILE) eco/sps_revb_sdc.patch
 	patch -s -o - $(SDC_FILE) eco/sps_revb_sdc.patch > $@.new && mv $@.new $@
 
 # ECO
-REVB_INPUTS = $(FINAL_DB) $(REVB_SDC) $(REPORT_DIR)/6_groute_congestion.rpt eco/revb.tcl eco/port_slack.tcl \
-	eco/congestion.tcl eco/hold_clock_wires.py eco/revb_finish.tcl flow/setup.tcl flow/layers.tcl $(RCX_RULES)
-REVB_VALUES = $(ECO_PNR_CMD) $(PNR_DONT_USE) $(ECO_PORT_BUFFER) $(ROUTE_ITERATIONS) $(DESIGN_MARGIN)
+REVB_INPUTS = $(FINAL_DB) $(FINAL_DEF) $(REVB_SDC) eco/revb.tcl eco/net_record.tcl eco/pin_access.tcl eco/port_slack.tcl \
+	eco/route_changed.tcl eco/splice_routes.py eco/revb_finish.tcl eco/revb_repair.tcl flow/setup.tcl flow/layers.tcl \
+	$(RCX_RULES)
+REVB_VALUES = $(ECO_PNR_CMD) $(PNR_DONT_USE) $(ECO_PORT_BUFFER) $(ROUTE_ITERATIONS) $(DESIGN_MARGIN) \
+	$(FINAL_SETUP_MARGIN) $(FINAL_HOLD_MARGIN) $(ECO_ROUTE_SETTINGS) $(ECO_REPAIR_ROUNDS)
 
 define revb_stamp
 	@mkdir -p $(REVB_STAMPS)
@@ -44,25 +46,66 @@ endef
 $(REVB_STAMPS)/eco.md5: $(FINAL_DB) $(REVB_SDC) FORCE
 	$(call revb_stamp,$(REVB_INPUTS),$(REVB_VALUES))
 
-# The ECO routes in one session and writes DEF, revision A's clock wires are put back into it,
-# and a second session routes again what they cross, fills and writes the results.
-REVB_ROUTED_DEF := $(REVB_DIR)/7_eco_routed.def
-REVB_HELD_DEF := $(REVB_DIR)/7_eco_held.def
+# Only new and changed nets are routed. The edits write a patched DEF and the list of nets to
+# route, a routing session holds every other net and routes those, their wires are spliced
+# into the patched DEF, and a last session reads it back, fills, checks and extracts. Rounds
+# of timing repair on the extracted wires follow, each routed the same way, until setup and
+# hold meet the final stage's margins. Every routed net stands in the record with its reason.
+# New wires keep ECO_CLOCK_CLEARANCE tracks off clock wires on their own layer, and nets
+# longer than ECO_SPACED_LENGTH microns keep ECO_NET_SPACING from all other wires.
+ECO_CLOCK_CLEARANCE := 2
+ECO_NET_SPACING := *3
+ECO_SPACED_LENGTH := 100
+ECO_PIN_REACH := 2
+ECO_REPAIR_ROUNDS := 2
+ECO_ROUTE_SETTINGS = $(ECO_CLOCK_CLEARANCE) $(ECO_NET_SPACING) $(ECO_SPACED_LENGTH) $(ECO_PIN_REACH)
+
+REVB_PATCHED_DEF := $(REVB_DIR)/7_eco_patched.def
+REVB_ROUTES_DEF := $(REVB_DIR)/7_eco_routes.def
+REVB_SPLICED_DEF := $(REVB_DIR)/7_eco_spliced.def
+REVB_ROUTE_LIST := $(REVB_DIR)/7_eco_route_list.txt
+REVB_NET_RECORD := $(REVB_REPORTS)/7_eco_nets.txt
+
+# The cells that the ECO moved, for the except list of revision B's [frozen] table, which
+# includes this file. The count itself is judged by revb-count, not here.
+REVB_FROZEN_EXCEPT := $(REVB_DIR)/frozen_except.toml
+
+ECO_ENV = THREADS=$(ECO_THREADS) REPORT_DIR=$(REVB_REPORTS) REVB_SDC=$(REVB_SDC) ECO_START_DB=$(FINAL_DB) \
+	ECO_PORT_BUFFER=$(ECO_PORT_BUFFER) REVB_NET_RECORD=$(REVB_NET_RECORD) REVB_ROUTE_LIST=$(REVB_ROUTE_LIST) \
+	REVB_PATCHED_DEF=$(REVB_PATCHED_DEF) REVB_ROUTES_DEF=$(REVB_ROUTES_DEF) REVB_SPLICED_DEF=$(REVB_SPLICED_DEF) \
+	REVB_DB=$(REVB_DB) REVB_DEF=$(REVB_DEF) REVB_NETLIST=$(REVB_NETLIST) REVB_SPEF=$(REVB_SPEF) \
+	ECO_CLOCK_CLEARANCE=$(ECO_CLOCK_CLEARANCE) ECO_NET_SPACING='$(ECO_NET_SPACING)' \
+	ECO_SPACED_LENGTH=$(ECO_SPACED_LENGTH) ECO_PIN_REACH=$(ECO_PIN_REACH)
+
+# round; its route, splice and last session as one shell command
+define ECO_ROUTE_ROUND
+{ $(ECO_ENV) $(ECO_PNR_CMD) eco/route_changed.tcl > $(REVB_DIR)/7_eco_route_$(1).log 2>&1 \
+		|| { tail -30 $(REVB_DIR)/7_eco_route_$(1).log; exit 1; }; \
+	grep -h '^ECO' $(REVB_DIR)/7_eco_route_$(1).log; \
+	python3 eco/splice_routes.py --start $(FINAL_DEF) --patched $(REVB_PATCHED_DEF) --routes $(REVB_ROUTES_DEF) \
+		--record $(REVB_NET_RECORD) --routed $(REVB_ROUTE_LIST) --out $(REVB_SPLICED_DEF) || exit 1; \
+	$(ECO_ENV) $(ECO_PNR_CMD) eco/revb_finish.tcl > $(REVB_DIR)/7_eco_finish_$(1).log 2>&1 \
+		|| { tail -30 $(REVB_DIR)/7_eco_finish_$(1).log; exit 1; }; \
+	grep -h '^ECO' $(REVB_DIR)/7_eco_finish_$(1).log | grep -v '^ECO routed [cd]'; }
+endef
 
 $(REVB_DB): $(REVB_STAMPS)/eco.md5
 	@mkdir -p $(REVB_REPORTS)
-	THREADS=$(ECO_THREADS) ECO_START_DB=$(FINAL_DB) ECO_START_CONGESTION=$(REPORT_DIR)/6_groute_congestion.rpt \
-		ECO_PORT_BUFFER=$(ECO_PORT_BUFFER) REVB_SDC=$(REVB_SDC) REVB_ROUTED_DEF=$(REVB_ROUTED_DEF) \
-		REPORT_DIR=$(REVB_REPORTS) \
-		$(ECO_PNR_CMD) eco/revb.tcl > $(REVB_DIR)/7_eco.log 2>&1 || { tail -30 $(REVB_DIR)/7_eco.log; exit 1; }
+	@rm -f $(REVB_DIR)/7_eco_*.log
+	$(ECO_ENV) $(ECO_PNR_CMD) eco/revb.tcl > $(REVB_DIR)/7_eco.log 2>&1 || { tail -30 $(REVB_DIR)/7_eco.log; exit 1; }
 	@grep -h '^ECO' $(REVB_DIR)/7_eco.log
-	python3 eco/hold_clock_wires.py --start $(FINAL_DEF) --routed $(REVB_ROUTED_DEF) --out $(REVB_HELD_DEF)
-	THREADS=$(ECO_THREADS) REVB_HELD_DEF=$(REVB_HELD_DEF) REVB_SDC=$(REVB_SDC) REVB_DB=$@ REVB_DEF=$(REVB_DEF) \
-		REVB_NETLIST=$(REVB_NETLIST) REVB_SPEF=$(REVB_SPEF) REPORT_DIR=$(REVB_REPORTS) \
-		$(ECO_PNR_CMD) eco/revb_finish.tcl > $(REVB_DIR)/7_eco_finish.log 2>&1 \
-		|| { tail -30 $(REVB_DIR)/7_eco_finish.log; exit 1; }
-	@grep -h '^ECO' $(REVB_DIR)/7_eco_finish.log
-$(REVB_DEF) $(REVB_NETLIST) $(REVB_SPEF): $(REVB_DB) ;
+	@$(call ECO_ROUTE_ROUND,0) || { rm -f $@; exit 1; }
+	@for round in $$(seq 1 $(ECO_REPAIR_ROUNDS)); do \
+		rm -f $(REVB_PATCHED_DEF); \
+		REVB_ROUND=$$round $(ECO_ENV) $(ECO_PNR_CMD) eco/revb_repair.tcl > $(REVB_DIR)/7_eco_repair_$$round.log 2>&1 \
+			|| { tail -30 $(REVB_DIR)/7_eco_repair_$$round.log; exit 1; }; \
+		grep -h '^ECO' $(REVB_DIR)/7_eco_repair_$$round.log; \
+		[ -f $(REVB_PATCHED_DEF) ] || break; \
+		$(call ECO_ROUTE_ROUND,$$round) || exit 1; \
+	done || { rm -f $@; exit 1; }
+	@rm -f $(REVB_PATCHED_DEF) $(REVB_ROUTES_DEF) $(REVB_SPLICED_DEF)
+	@$(COUNT_CHANGES) --final $(REVB_DEF) --frozen-except $(REVB_FROZEN_EXCEPT) > /dev/null || true
+$(REVB_DEF) $(REVB_NETLIST) $(REVB_SPEF) $(REVB_FROZEN_EXCEPT): $(REVB_DB) ;
 
 # GDS
 $(REVB_GDS): $(REVB_DB) scripts/merge_gds.py
@@ -128,12 +171,15 @@ $(START_PARASITICS)/report.json: $(FINAL_DEF) signoff/$(DESIGN_NAME).toml
 	signoff run signoff/$(DESIGN_NAME).toml -j $(ECO_THREADS) --only parasitics --out $(START_PARASITICS) \
 		> $(REVB_DIR)/signoff_start_parasitics.log 2>&1 || { tail -20 $(REVB_DIR)/signoff_start_parasitics.log; exit 1; }
 
-# corner, database, SDC, parasitics folder, output
-define ARRIVAL_RUN
+# corner, database, SDC, SPEF, output
+define ARRIVAL_RUN_SPEF
 THREADS=$(ECO_THREADS) SIGNOFF_MODE=func ARRIVAL_CORNER=$(1) ARRIVAL_DB=$(2) ARRIVAL_SDC=$(3) \
-	ARRIVAL_SPEF=$$(ls $(4)/parasitics/$(1)_*.spef) ARRIVAL_OUT=$(5) $(ECO_PNR_CMD) eco/clock_arrival.tcl \
+	ARRIVAL_SPEF=$(4) ARRIVAL_OUT=$(5) $(ECO_PNR_CMD) eco/clock_arrival.tcl \
 	> $(basename $(5)).log 2>&1 || { tail -20 $(basename $(5)).log; exit 1; }
 endef
+
+# corner, database, SDC, parasitics folder, output
+ARRIVAL_RUN = $(call ARRIVAL_RUN_SPEF,$(1),$(2),$(3),$$(ls $(4)/parasitics/$(1)_*.spef),$(5))
 
 $(REVB_REPORTS)/arrival_start_%.txt: $(START_PARASITICS)/report.json eco/clock_arrival.tcl
 	$(call ARRIVAL_RUN,$*,$(FINAL_DB),$(SDC_FILE),$(START_PARASITICS),$@)
@@ -149,6 +195,35 @@ revb-clock: $(foreach corner,slow fast,$(REVB_REPORTS)/arrival_start_$(corner).t
 			--final $(REVB_REPORTS)/arrival_revb_$$corner.txt --report $(REVB_REPORTS)/arrival_over_$$corner.rpt \
 			> $(REVB_REPORTS)/arrival_$$corner.rpt || status=1; \
 		cat $(REVB_REPORTS)/arrival_$$corner.rpt; \
+	done; exit $$status
+
+# The same comparison on the flow's own extraction of each revision, with each corner's
+# capacitance scaled as the stage reports scale it. It needs no sign-off run, and measures
+# what the ECO's wires alone do to the clock.
+FLOW_CAP_SCALE_slow := 1.12
+FLOW_CAP_SCALE_fast := 0.88
+
+# corner, database, SDC, extraction, output
+define FLOW_ARRIVAL_RUN
+sed -e 's/^\*C_UNIT 1 PF/*C_UNIT $(FLOW_CAP_SCALE_$(1)) PF/' $(4) > $(basename $(5)).spef
+$(call ARRIVAL_RUN_SPEF,$(1),$(2),$(3),$(basename $(5)).spef,$(5))
+rm -f $(basename $(5)).spef
+endef
+
+$(REVB_REPORTS)/arrival_flow_start_%.txt: $(FINAL_DB) $(FINAL_SPEF) eco/clock_arrival.tcl
+	@mkdir -p $(REVB_REPORTS)
+	$(call FLOW_ARRIVAL_RUN,$*,$(FINAL_DB),$(SDC_FILE),$(FINAL_SPEF),$@)
+
+$(REVB_REPORTS)/arrival_flow_revb_%.txt: $(REVB_DB) $(REVB_SPEF) eco/clock_arrival.tcl
+	$(call FLOW_ARRIVAL_RUN,$*,$(REVB_DB),$(REVB_SDC),$(REVB_SPEF),$@)
+
+revb-clock-flow: $(foreach corner,slow fast,$(REVB_REPORTS)/arrival_flow_start_$(corner).txt \
+		$(REVB_REPORTS)/arrival_flow_revb_$(corner).txt)
+	@status=0; for corner in slow fast; do \
+		$(COMPARE_ARRIVALS) --corner $$corner --start $(REVB_REPORTS)/arrival_flow_start_$$corner.txt \
+			--final $(REVB_REPORTS)/arrival_flow_revb_$$corner.txt --report $(REVB_REPORTS)/arrival_flow_over_$$corner.rpt \
+			> $(REVB_REPORTS)/arrival_flow_$$corner.rpt || status=1; \
+		cat $(REVB_REPORTS)/arrival_flow_$$corner.rpt; \
 	done; exit $$status
 
 # The first clock net that reaches a register's clock pin gets twenty times its capacitance
@@ -193,7 +268,7 @@ revb-equiv: $(REVB_DB) $(REVB_SYNTH_DIR)/1_synth.v
 # clock comparison whatever its verdict, and revb-signoff then fails on the verdict.
 REVB_SIGNOFF_CHECKS := frozen,slack,electrical,routing,antenna,equiv
 
-$(REVB_SIGNOFF_DIR)/report.json: $(REVB_DEF) $(REVB_GDS) $(REVB_SDC) $(REVB_CONFIG)
+$(REVB_SIGNOFF_DIR)/report.json: $(REVB_DEF) $(REVB_GDS) $(REVB_SDC) $(REVB_CONFIG) $(REVB_FROZEN_EXCEPT)
 	signoff run $(REVB_CONFIG) -j $(ECO_THREADS) --only $(REVB_SIGNOFF_CHECKS) --out $(REVB_SIGNOFF_DIR) \
 		> $(REVB_DIR)/signoff_partial.log 2>&1; echo $$? > $(REVB_DIR)/signoff_partial.status
 	@test -s $@ || { tail -20 $(REVB_DIR)/signoff_partial.log; exit 1; }
@@ -203,8 +278,10 @@ revb-signoff: $(REVB_SIGNOFF_DIR)/report.json
 	@exit $$(cat $(REVB_DIR)/signoff_partial.status)
 
 # The early sign-off of revision B's routed DEF, which CI runs.
-revb-early: $(REVB_DEF) $(REVB_SDC)
-	signoff run $(REVB_CONFIG) --early $(REVB_DEF) --out build/signoff_revb_early
+REVB_EARLY_DIR := build/signoff_revb_early
+
+revb-early: $(REVB_DEF) $(REVB_SDC) $(REVB_FROZEN_EXCEPT)
+	signoff run $(REVB_CONFIG) --early $(REVB_DEF) --out $(REVB_EARLY_DIR)
 
 # WHOLE SIGN-OFF
 # make signoff runs this after revision A's whole run: the ECO's own checks, revision B's

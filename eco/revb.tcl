@@ -1,6 +1,7 @@
 source [file join [file dirname [info script]] .. flow setup.tcl]
 source [file join [file dirname [info script]] port_slack.tcl]
-source [file join [file dirname [info script]] congestion.tcl]
+source [file join [file dirname [info script]] net_record.tcl]
+source [file join [file dirname [info script]] pin_access.tcl]
 
 read_db $::env(ECO_START_DB)
 set ::clock_tree_built 1
@@ -10,23 +11,11 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set start [clock seconds]
 
-# Each instance's master, place and orientation, to find what the ECO changed.
-proc instance_states {} {
-    set states [dict create]
-    foreach inst [[ord::get_db_block] getInsts] {
-        if {![[$inst getMaster] isFiller]} {
-            dict set states [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-        }
-    }
-    return $states
-}
 set states_before [instance_states]
+set nets_before [net_states]
 
 # FILL
 remove_fillers
-
-# LAYER ADJUSTMENTS
-source [file join [file dirname [info script]] .. flow layers.tcl]
 
 # PINS
 # The candidate port moves to the middle third of the north edge, on the layer that the
@@ -56,7 +45,6 @@ set candidate_ports [lsort -dictionary [lmap port [get_ports cand_*] { get_full_
 set pitch [expr {$third / [llength $candidate_ports]}]
 set pin_y [expr {double([$die yMax]) / $dbu - $pin_height / 2}]
 
-global_route -start_incremental
 set slot 0
 foreach name $candidate_ports {
     set x [expr {[$die xMin] + $third + ($slot + 0.5) * $pitch}]
@@ -65,20 +53,16 @@ foreach name $candidate_ports {
         -pin_size $pin_size -placed_status
     incr slot
 }
-global_route -end_incremental -congestion_iterations 0
 puts [format "ECO %d candidate pins on %s from x = %.2f to %.2f um, %.2f um apart" [llength $candidate_ports] \
     [$pin_layer getName] [expr {($third + 0.5 * $pitch) / $dbu}] [expr {($third + ($slot - 0.5) * $pitch) / $dbu}] \
     [expr {$pitch / $dbu}]]
 
-estimate_parasitics -global_routing
-foreach line [port_slack_lines "ECO moved"] {
-    puts $line
-}
-
 # PORT BUFFERS
-# Each moved output gets a buffer of its own beside the cell that drove the pin. That cell
-# keeps its pins, so the net behind it keeps its wires, and only the pin's net is routed
-# anew. A moved input keeps the cell that takes it.
+# Revision A's buffer of each candidate port stands by the old pin on the east edge. It
+# moves into the strip along the north edge above the output register's flop that feeds it,
+# and an output's buffer takes the size of ECO_PORT_BUFFER to drive the wire to its pin,
+# which runs in the strip. The nets on both sides are routed anew. A port without such a
+# buffer gets a new one beside the cell that drove the pin.
 set buffer_master [[ord::get_db] findMaster $::env(ECO_PORT_BUFFER)]
 if {$buffer_master eq "NULL"} {
     error "eco: no cell $::env(ECO_PORT_BUFFER)"
@@ -90,13 +74,70 @@ foreach mterm [$buffer_master getMTerms] {
     }
 }
 
-global_route -start_incremental
+# The one other cell on a buffer's far net, the flop or gate that feeds or takes it.
+proc far_cell {buffer side} {
+    foreach iterm [$buffer getITerms] {
+        if {[$iterm getSigType] ne "SIGNAL" || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        if {($side eq "input" && [$iterm isInputSignal]) || ($side eq "output" && [$iterm isOutputSignal])} {
+            foreach other [[$iterm getNet] getITerms] {
+                if {[$other getInst] ne $buffer} {
+                    return [$other getInst]
+                }
+            }
+        }
+    }
+    return NULL
+}
+
+# The floorplan keeps a strip along the north edge free of cells for these buffers. Its
+# blockage is taken away, and each buffer goes into the strip above its flop.
+set strip NULL
+set core [$block getCoreArea]
+foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    if {![$blockage isSoft] && [$box yMax] == [$core yMax] && [$box dx] > [$die dx] / 3} {
+        set strip [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        odb::dbBlockage_destroy $blockage
+        break
+    }
+}
+if {$strip eq "NULL"} {
+    error "eco: revision A has no cell-free strip along the north edge"
+}
+set ::eco_relocated [dict create]
+
 set port_buffers [dict create]
 set port_nets [dict create]
+set moved_buffers 0
 foreach name $candidate_ports {
     set bterm [$block findBTerm $name]
     set pin_net [$bterm getNet]
     dict set port_nets [$pin_net getName] $pin_net
+    set cells [lmap iterm [$pin_net getITerms] { $iterm getInst }]
+    set buffer [lindex $cells 0]
+    if {[llength $cells] == 1 && [string match sg13g2_buf_* [[$buffer getMaster] getName]]} {
+        set side [expr {[$bterm getIoType] eq "OUTPUT" ? "input" : "output"}]
+        set far [far_cell $buffer $side]
+        if {$far ne "NULL"} {
+            lassign [$far getLocation] far_x
+            set x [expr {max([lindex $strip 0], min([lindex $strip 2] - [$buffer_master getWidth], $far_x))}]
+            $buffer setLocation $x [expr {([lindex $strip 1] + [lindex $strip 3]) / 2}]
+            dict set ::eco_relocated [$buffer getName] 1
+            if {$side eq "input"} {
+                $buffer swapMaster $buffer_master
+            }
+            foreach iterm [$buffer getITerms] {
+                if {[$iterm getNet] ne "NULL"} {
+                    dict set port_nets [[$iterm getNet] getName] [$iterm getNet]
+                }
+            }
+            dict set port_buffers [$buffer getName] $buffer
+            incr moved_buffers
+            continue
+        }
+    }
     if {[$bterm getIoType] ne "OUTPUT"} {
         continue
     }
@@ -114,94 +155,62 @@ foreach name $candidate_ports {
     dict set port_nets [$inner_net getName] $inner_net
 }
 global_connect
+puts "ECO [dict size $port_buffers] port buffers, $moved_buffers of them revision A's moved beside the output register"
 
 # PORT NET REPAIR
 # Only the port buffers and the nets of the moved pins may change. Every other cell and net
-# is dont_touch and locked in place, and with them every register and the clock tree.
+# is dont_touch, and with them every register and the clock tree.
 set frozen_cells {}
-set locked {}
 foreach inst [$block getInsts] {
-    if {[dict exists $port_buffers [$inst getName]]} {
-        continue
-    }
-    lappend frozen_cells [$inst getName]
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
+    if {![dict exists $port_buffers [$inst getName]]} {
+        $inst setDoNotTouch 1
+        lappend frozen_cells $inst
     }
 }
 set frozen_nets {}
 foreach net [$block getNets] {
     if {![dict exists $port_nets [$net getName]]} {
-        lappend frozen_nets [$net getName]
+        $net setDoNotTouch 1
+        lappend frozen_nets $net
     }
 }
-set_dont_touch [get_cells $frozen_cells]
-set_dont_touch [get_nets $frozen_nets]
-
 estimate_parasitics -placement
 repair_design -slew_margin $::env(DESIGN_MARGIN) -cap_margin $::env(DESIGN_MARGIN)
-detailed_placement
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
+foreach object [concat $frozen_cells $frozen_nets] {
+    $object setDoNotTouch 0
 }
 
-# TOUCHED NETS
-# Every net on a cell that was added, resized or moved, and the net of every moved pin,
-# loses its wires before the session ends, which routes it again from its pins.
-set touched $port_nets
-dict for {name state} [instance_states] {
-    if {[dict exists $states_before $name] && [dict get $states_before $name] eq $state} {
-        continue
-    }
-    foreach iterm [[$block findInst $name] getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
-            dict set touched [$net getName] $net
-        }
-    }
-}
-set destroyed 0
-dict for {name net} $touched {
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        incr destroyed
-    }
-}
-puts "ECO [dict size $port_buffers] port buffers ($::env(ECO_PORT_BUFFER)), [dict size $touched] touched nets,\
-    $destroyed of them with wires"
+legalize [changed_instances $states_before]
+set giving_way [open_closed_pins $states_before $nets_before]
 
-set congestion_report [file join $::env(REPORT_DIR) 7_eco_congestion.rpt]
-global_route -end_incremental -congestion_iterations 0 -congestion_report_file $congestion_report
-
-estimate_parasitics -global_routing
-foreach line [port_slack_lines "ECO buffered"] {
+estimate_parasitics -placement
+foreach line [port_slack_lines "ECO placed"] {
     puts $line
 }
 
-# Overflow of the start's global route and of this session, in the regions that the moved
-# pins' nets cross.
-set regions [eco_regions]
-dict for {report label} [list $::env(ECO_START_CONGESTION) start $congestion_report eco] {
-    dict for {name figures} [region_overflow $report $regions [dict keys $touched]] {
-        lassign $figures edges tracks with_nets
-        puts [format "ECO congestion %s %s: %d gcell edges over by %d tracks, %d of them with a touched net" \
-            $label $name $edges $tracks $with_nets]
+# CHANGED NETS
+# Every net that is new, or whose pins changed or moved, loses its wires and is listed with
+# the reason. A net that gives way to a pin keeps its wires as the start of its route. The
+# other nets keep theirs, and the routing session holds them.
+set changed [changed_nets $states_before $nets_before "changed pins"]
+foreach name $giving_way {
+    if {![dict exists $changed $name]} {
+        dict set changed $name "pin access"
     }
 }
+write_net_record $::env(REVB_NET_RECORD) $changed
+write_net_record $::env(REVB_ROUTE_LIST) $changed
+dict for {name reason} $changed {
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL" && $reason ne "pin access"} {
+        odb::dbWire_destroy $wire
+    }
+}
+set reasons [dict create]
+dict for {name reason} $changed {
+    dict incr reasons $reason
+}
+puts "ECO [dict size $changed] nets to route: [join [lmap {reason count} $reasons { string cat $count " " $reason }] {, }]"
 
-# DETAILED ROUTE
-set route_start [clock seconds]
-detailed_route -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1 \
-    -output_drc [file join $::env(REPORT_DIR) 7_eco_route_drc.rpt]
-puts [format "ECO detailed routing %.1f min" [expr {([clock seconds] - $route_start) / 60.0}]]
-
-# The marks come off before the layout is written, so that they bind no later step.
-unset_dont_touch [get_cells $frozen_cells]
-unset_dont_touch [get_nets $frozen_nets]
-
-# The router also moved wires of the clock tree, which shifted clock arrivals by up to 18 ps.
-# The routed layout goes out as DEF, the clock wires of revision A are put back into it, and
-# eco/revb_finish.tcl routes again what they cross.
-write_def $::env(REVB_ROUTED_DEF)
-puts [format "ECO routed in %.1f min" [expr {([clock seconds] - $start) / 60.0}]]
+write_def $::env(REVB_PATCHED_DEF)
+puts [format "ECO edits done in %.1f min" [expr {([clock seconds] - $start) / 60.0}]]

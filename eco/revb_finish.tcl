@@ -1,77 +1,13 @@
 source [file join [file dirname [info script]] .. flow setup.tcl]
 source [file join [file dirname [info script]] port_slack.tcl]
 
-read_def $::env(REVB_HELD_DEF)
+read_def $::env(REVB_SPLICED_DEF)
 set ::clock_tree_built 1
 read_sdc $::env(REVB_SDC)
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 source [file join [file dirname [info script]] .. flow layers.tcl]
 set block [ord::get_db_block]
 set start [clock seconds]
-
-proc clock_wires {} {
-    set wires {}
-    foreach net [[ord::get_db_block] getNets] {
-        if {[$net getSigType] eq "CLOCK"} {
-            set wire [$net getWire]
-            dict set wires [$net getName] [expr {$wire eq "NULL" ? 0 : [$wire count]}]
-        }
-    }
-    return $wires
-}
-
-# Signal nets that touch a clock wire, from a check of the routed layout
-proc crossing_nets {report} {
-    drt::check_drc -output_file $report
-    set file [open $report]
-    set text [read $file]
-    close $file
-    set nets {}
-    foreach {all sources} [regexp -all -inline -line {^\s*srcs: (.*)$} $text] {
-        foreach source $sources {
-            if {![regexp {^net:(.*)$} $source -> name]} {
-                continue
-            }
-            set net [[ord::get_db_block] findNet $name]
-            if {$net ne "NULL" && [$net getSigType] ne "CLOCK" && [lsearch -exact $nets $name] < 0} {
-                lappend nets $name
-            }
-        }
-    }
-    return $nets
-}
-
-# ROUTE WHAT THE CLOCK WIRES CROSS
-set held [clock_wires]
-global_route -allow_congestion
-for {set round 1} {$round <= 3} {incr round} {
-    set nets [crossing_nets [file join $::env(REPORT_DIR) 7_eco_held_drc_$round.rpt]]
-    puts "ECO round $round: [llength $nets] signal nets cross the clock wires"
-    if {![llength $nets]} {
-        break
-    }
-    foreach name $nets {
-        set wire [[$block findNet $name] getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-        }
-    }
-    detailed_route -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 0 \
-        -output_drc [file join $::env(REPORT_DIR) 7_eco_reroute_drc_$round.rpt]
-}
-
-# The clock wires must be those of revision A.
-set moved 0
-dict for {name count} [clock_wires] {
-    if {![dict exists $held $name] || [dict get $held $name] != $count} {
-        incr moved
-        puts "ECO clock net $name was routed again"
-    }
-}
-if {$moved} {
-    error "eco: $moved clock nets were routed again"
-}
-puts "ECO clock wires kept as in revision A"
 
 # FILL
 # A layout read from DEF carries no rules of global connection, and without them the fill
@@ -118,4 +54,11 @@ read_extracted $::env(REVB_SPEF)
 foreach line [port_slack_lines "ECO routed"] {
     puts $line
 }
-puts [format "ECO done in %.1f min" [expr {([clock seconds] - $start) / 60.0}]]
+foreach corner {slow fast} {
+    foreach {side check} {max setup min hold} {
+        set path [lindex [find_timing_paths -path_delay $side -corner $corner -sort_by_slack] 0]
+        puts [format "ECO routed %s %s worst %+.3f ns at %s" $corner $check [get_property $path slack] \
+            [get_full_name [get_property $path endpoint]]]
+    }
+}
+puts [format "ECO finished in %.1f min" [expr {([clock seconds] - $start) / 60.0}]]

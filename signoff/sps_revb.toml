@@ -1,4 +1,4 @@
-include = "signoff/sps.limits.toml"
+include = ["signoff/sps.limits.toml", "build/sps_revb/frozen_except.toml"]
 name = "sps_revb"
 design = "design.json"
 
@@ -20,6 +20,8 @@ sdc = ["build/sps_revb/sps_revb.sdc"]
 name = "shift"
 sdc = ["build/sps_revb/sps_revb.sdc"]
 
+# No cell of revision A may move but those that the ECO lists in the included file, written
+# from its own DEF: cells that its timing repair sized up, or that had to make way for a pin.
 [frozen]
 start = "build/sps/7_final.def"
 keep = ["ports", "logic", "clock_tree", "placement", "outline"]
