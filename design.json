@@ -72,8 +72,8 @@
       "+case=directed,stored,index",
       "+case=directed,stored,index +gaps=1 +seed=5",
       "+case=limits,output",
-      "+case=limits,output +gaps=1 +seed=9",
-      "+case=resets",
+      "+case=limits,output,pairs +gaps=1 +seed=9",
+      "+case=resets,pairs",
       "+case=sweeps,drift",
       "+case=sweeps,drift +gaps=1 +seed=13"
     ]

@@ -296,8 +296,8 @@ sample as one unit, was reviewed by concrete cases before its RTL was written.
 We worked the cases through the specification step by step, ran them through
 the reference model and its cycle model, and recomputed the figures that the
 change states. DR26 to DR29 are the faults found, and DR30 lists the cases that
-showed none. No RTL run covers these rows yet, so the last column names the
-cases that are to be added or, where one exists, the committed case.
+showed none. The RTL followed (commits b01aeef and 86e3a39, the latter for DR26),
+and the last column names the bench runs that now cover each row.
 
 .. list-table::
    :header-rows: 1
@@ -327,9 +327,10 @@ cases that are to be added or, where one exists, the committed case.
        (10 bits of its hit queue entry) to the clusterer, which loads it in
        step 1. The specification and the interface note should name that
        point.
-     - ``+case=directed``, a LINK write in the first beat of an end-of-block
-       row and of a beam-change row behind a backlog of single units, and
-       one after a flush taken behind such a backlog (to be added)
+     - ``+case=pairs``, a LINK write after the header of an end-of-block
+       row and of a beam-change row behind a backlog of single units, after
+       a flush taken behind such a backlog, and after the first header that
+       follows a core reset
    * - DR27
      - LINK 0x10100 (LINK_TIME 0, LINK_WIDTH 1, LINK_DM 1), then LINK
        written to 0x10000 after row 0, so the copy changes at the next
@@ -353,7 +354,7 @@ cases that are to be added or, where one exists, the committed case.
        mark the pair in the queue entry.
      - ``+case=pairs``, close-alls that change LINK_WIDTH from 1 to 0 and
        from 0 to 1 while the new row's first group waits at the input behind
-       its token (to be added)
+       its token
    * - DR28
      - A row has 504 hits by data beat 60, then 40 data beats without flags,
        then a beat of exactly 8 flags (hits 505 to 512), and more flags in
@@ -367,8 +368,8 @@ cases that are to be added or, where one exists, the committed case.
      - low
      - The specification adds the cycle only when the beat has flags left
        after the 512th hit, as the model does.
-     - ``+case=limits``, a row whose 512th hit is the last flag of its beat
-       after 40 beats without flags (to be added)
+     - ``+case=pairs``, a row whose 512th hit is the last of exactly eight
+       flags in its beat after 54 beats without flags, with its STALLS entry
    * - DR29
      - WIDTH_COUNT 5, LINK_WIDTH 1, a row flagged at every sample and width.
        Each beat has 40 flags, and the groups of flags 4 and 5, 14 and 15,
@@ -390,9 +391,10 @@ cases that are to be added or, where one exists, the committed case.
        should say that its figures hold at four widths, that an odd width
        count leaves every second lane boundary unpaired, and that the
        workload misses the bar at seven and eight widths.
-     - model self-check of a flooded row at five and seven widths, and the
-       case generator's row_cycles with ``--width-count`` 5 to 8 (to be
-       added)
+     - ``test_odd_width_counts_leave_lane_boundaries_unpaired`` in
+       ``model/test_model.py``, a flooded row at five and seven widths. The
+       generator's row_cycles with ``--width-count`` 5 to 8 are given in
+       the note on the test cases
    * - DR30
      - No fault found in the pair rules at their limits. A pair at widths w
        and w + LINK_WIDTH links to current-row and stored hits at
@@ -425,7 +427,8 @@ cases that are to be added or, where one exists, the committed case.
        ``+case=resets``, the core reset with pairs in flight;
        ``+case=directed``, the bursts of pairs around flushes;
        ``+case=sweeps``, pairs through their second width and to two roots.
-       A pair across an index entry with LINK_WIDTH 1, a pair that reaches
-       three or four roots, the count at 65534 plus a pair, and resets of
-       minimum length in a burst of pairs with a register read in the first
-       cycle after, are to be added (``+case=pairs`` and ``+test=resets``).
+       ``+case=pairs``, a pair across each index entry with LINK_WIDTH 1,
+       pairs over three and four roots, and a cluster count of 65534 plus a
+       pair and of 65535 plus pairs; ``+test=resets``, each reset of minimum
+       length alone and both together in a burst of pairs, with reads of
+       HITS, LABELS and DROPPED from the first reg_clk cycle after.

@@ -545,6 +545,27 @@ class Cycles(unittest.TestCase):
         self.assertEqual(len(model.costs[1].units()), 256)
         self.assertEqual(cycles[1], (4 + 256, 265 + 16 * 15))
 
+    def test_odd_width_counts_leave_lane_boundaries_unpaired(self):
+        # A flooded row at five and seven widths. Flags 2i and 2i + 1 of a beat pair unless
+        # they lie in two lanes, which an odd width count gives at every second lane boundary.
+        for count, expected in ((5, 307), (7, 293)):
+            model = quiet_model(width_count=count)
+            for number, samples in enumerate([flat_row(), flat_row(1100), flat_row()]):
+                send_row(model, 0, number, samples)
+            model.apply(("FLUSH",))
+            units = 0
+            left = sps.ROW_HIT_LIMIT
+            while left > 0:
+                flags = min(left, 8 * count)
+                for first in range(0, flags, 2):
+                    paired = first + 1 < flags and first // count == (first + 1) // count
+                    units += 1 if paired or first + 1 == flags else 2
+                left -= flags
+            self.assertEqual(units, expected)
+            self.assertEqual(len(model.costs[1].units()), units)
+            cycles = sps.predict_cycles(model.costs, count)
+            self.assertGreater(cycles[1][1], 265 + 16 * 15)
+
     def test_unpaired_groups_take_two_cycles(self):
         model = quiet_model()
         model.apply(("WRITE", sps.LINK, 0x20004))

@@ -1320,6 +1320,181 @@ module sps_tb;
     $display("records sent before the reset, cycles 1 to 8 of the drain:%s", sent);
   endtask
 
+  // RESETS TEST, BURST OF PAIRS
+  // Every width flags from sample 400 to 499, so the extractor passes the burst as pairs of
+  // widths 0 and 1 and of widths 2 and 3. A reset of minimum length lands at data beat 62,
+  // while pairs fill the hit queue, the divider and the clusterer, and a read of HITS starts
+  // in the first reg_clk cycle after it ends. With the reset settings the reference model
+  // gives 481 hits in one cluster.
+  localparam int BURST_HITS = 481;
+
+  logic [127:0] burst_record;
+  logic [31:0] burst_counters [0:6];
+
+  function automatic logic [127:0] burst_beat(input int beat);
+    logic [127:0] word;
+    int t;
+    word = '0;
+    for (int lane = 0; lane < 8; lane++) begin
+      t = 8 * beat + lane - 64;
+      if (t >= 400 && t < 500)
+        word[16 * lane +: 16] = 16'd3000;
+    end
+    return word;
+  endfunction
+
+  task automatic send_burst_row;
+    send_beat(1'b1, header_word(20, 0, 0));
+    for (int beat = 0; beat < ROW_BEATS && !dd_abort; beat++)
+      send_beat(1'b0, burst_beat(beat));
+  endtask
+
+  task automatic burst_and_flush;
+    send_burst_row();
+    host_write(CMD, 32'h1);
+    wait_idle_poll();
+    drain_output();
+  endtask
+
+  task automatic wait_for_burst(input int rows_mark);
+    int waited;
+    waited = 0;
+    while (!(rows_taken > rows_mark && row_beats >= 70) && waited < idle_timeout) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (waited >= idle_timeout)
+      `BENCH_ERROR(("the burst row did not reach data beat 62 within %0d cycles", idle_timeout))
+    #1.7;
+  endtask
+
+  task automatic compare_with_burst(input string where);
+    capture_on = 1'b0;
+    if (captured_count != 1 || captured[0] !== burst_record)
+      `BENCH_ERROR(("%s: %0d records, the first %h, expected only %h", where, captured_count, captured[0], burst_record))
+    read_counters();
+    for (int i = 0; i < 7; i++)
+      if (counters[i] !== burst_counters[i])
+        `BENCH_ERROR(("%s: counter at 0x%h reads %h, the reference burst gave %h",
+                      where, ROWS + 6'(i), counters[i], burst_counters[i]))
+  endtask
+
+  // Reads in the first reg_clk cycle after the reset, with the input idle, so every counter
+  // holds still. A core reset must have cleared them.
+  task automatic expect_cleared(input string where);
+    host_start_now = 1'b1;
+    host_expect(HITS, 32'h0, where);
+    host_expect(LABELS, 32'h0, where);
+    host_expect(DROPPED, 32'h0, where);
+  endtask
+
+  task automatic resets_in_pairs;
+    int rows_mark;
+    logic [31:0] value;
+
+    stage("reference burst of pairs after both resets");
+    @(negedge clk);
+    rst_n = 1'b0;
+    reg_rst_n = 1'b0;
+    #(core_reset_length);
+    rst_n = 1'b1;
+    reg_rst_n = 1'b1;
+    cand_mode = 1;
+    capture_start();
+    burst_and_flush();
+    capture_on = 1'b0;
+    burst_record = captured[0];
+    read_counters();
+    for (int i = 0; i < 7; i++)
+      burst_counters[i] = counters[i];
+    if (captured_count != 1 || burst_record[15:0] !== 16'(BURST_HITS) || burst_counters[1] !== BURST_HITS
+        || burst_counters[2] !== 32'h0 || burst_counters[3] !== 32'h0)
+      `BENCH_ERROR(("the reference burst gave %0d records and HITS %0d, DROPPED %0d, UNSTORED %0d, expected one record of %0d hits",
+                    captured_count, burst_counters[1], burst_counters[2], burst_counters[3], BURST_HITS))
+
+    stage("core reset in a burst of pairs");
+    rows_mark = rows_taken;
+    fork
+      send_burst_row();
+      begin
+        wait_for_burst(rows_mark);
+        rst_n = 1'b0;
+        dd_abort = 1'b1;
+        #(core_reset_length);
+        dd_valid = 1'b0;
+        dd_abort = 1'b0;
+        rst_n = 1'b1;
+      end
+    join
+    expect_cleared("first reads after a core reset in a burst of pairs");
+    capture_start();
+    burst_and_flush();
+    compare_with_burst("after a core reset in a burst of pairs");
+
+    // The core carries on through a register port reset, so HITS may read any count
+    // of the burst so far, and the row must end as the reference did.
+    stage("register port reset in a burst of pairs");
+    @(negedge clk);
+    rst_n = 1'b0;
+    reg_rst_n = 1'b0;
+    #(core_reset_length);
+    rst_n = 1'b1;
+    reg_rst_n = 1'b1;
+    capture_start();
+    rows_mark = rows_taken;
+    fork
+      send_burst_row();
+      begin
+        wait_for_burst(rows_mark);
+        reg_rst_n = 1'b0;
+        #(port_reset_length);
+        reg_rst_n = 1'b1;
+        host_start_now = 1'b1;
+        host_read(HITS, value);
+        $display("HITS reads %0d in the first read after the register port reset", value);
+        if (value == 32'h0 || value > BURST_HITS)
+          `BENCH_ERROR(("first read after a register port reset in a burst of pairs: HITS reads %0d, expected 1 to %0d",
+                        value, BURST_HITS))
+        host_read(LABELS, value);
+        if (value > 32'h1)
+          `BENCH_ERROR(("first reads after a register port reset in a burst of pairs: LABELS reads %0d, expected 0 or 1", value))
+        host_expect(DROPPED, 32'h0, "first reads after a register port reset in a burst of pairs");
+      end
+    join
+    host_write(CMD, 32'h1);
+    wait_idle_poll();
+    drain_output();
+    compare_with_burst("after a register port reset in a burst of pairs");
+
+    // The request starts as reg_rst_n rises, while rst_n still holds the core, so it
+    // completes against the reset state.
+    stage("both resets together in a burst of pairs");
+    rows_mark = rows_taken;
+    fork
+      send_burst_row();
+      begin
+        wait_for_burst(rows_mark);
+        rst_n = 1'b0;
+        reg_rst_n = 1'b0;
+        dd_abort = 1'b1;
+        #(port_reset_length);
+        reg_rst_n = 1'b1;
+        fork
+          expect_cleared("first reads after both resets in a burst of pairs");
+          begin
+            #(core_reset_length - port_reset_length);
+            dd_valid = 1'b0;
+            dd_abort = 1'b0;
+            rst_n = 1'b1;
+          end
+        join
+      end
+    join
+    capture_start();
+    burst_and_flush();
+    compare_with_burst("after both resets in a burst of pairs");
+  endtask
+
   // RESETS TEST, REGISTER TRANSFERS
   localparam logic [31:0] OLD_M = 32'h2AAA_AAAA;
   localparam logic [31:0] NEW_M = 32'h5555_5555;
@@ -1505,6 +1680,8 @@ module sps_tb;
   task automatic test_resets;
     if (part == "all" || part == "traffic")
       resets_in_traffic();
+    if (part == "all" || part == "pairs")
+      resets_in_pairs();
     if (part == "all" || part == "transfers")
       resets_in_transfers();
   endtask

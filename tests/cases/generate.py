@@ -1046,7 +1046,243 @@ def index(width_count):
     return case
 
 
-CASES = (workload, directed, limits, resets, sweeps, output, drift, stored, index)
+# PAIRS
+
+# Every width starts from a MAD of 1.0, the floor, and K = 31.875 sets the same threshold
+# of about 32 counts over the baseline at every width. A shape then flags one width alone.
+FLAT = dict(k=0xFF, steps=0x000, init_m=1000 * 512, init_d=1)
+
+
+def width_only(samples, time, width, widths):
+    # A boxcar of 64 counts over the baseline at one width and time, with dips either side
+    # that keep every other width and time below the threshold.
+    length = widths[width]
+    add(samples, time - length + 1, 64 // length, length)
+    add(samples, time - length, -100)
+    add(samples, time + 1, -100)
+
+
+def backlog_row():
+    # 226 hits of single units at LINK_WIDTH 0 in the last 60 samples, so the clusterer is
+    # still about 200 cycles behind when the next header is taken.
+    samples = quiet()
+    add(samples, 1980, 40, 60)
+    return samples
+
+
+def flags_by_row(case, row):
+    return [(entry[2], entry[3], entry[5]) for entry in case.model.trace if entry[0] == row]
+
+
+def pairs(width_count):
+    case = Case("pairs", ["LINK copies taken behind a backlog, pair tests around a close-all, the 512th",
+                          "hit as the last of exactly eight flags, pairs across an index entry and over",
+                          "three and four roots, a cluster count passing 65534, divisors above 2^29"],
+                width_count)
+    widths = case.model.widths
+
+    # Pair test of a row's first group around a close-all
+    # Row 1 holds 512 hits that end by sample 470, and row 2 one hit at 2000 that waits at the
+    # clusterer's input for row 1's reader. Row 3 ends the time block with a spike at sample 0,
+    # whose first group (widths 0 and 1 of time 0) reaches the clusterer's input before the
+    # header's copy of LINK does. The copy changes LINK_WIDTH from 1 to 0, so the group is
+    # two units and every hit of the spike is a record. Then from 0 to 1, so the group is a
+    # pair, and each time of the spike is one record.
+    case.settings(**QUIET)
+    dense = quiet()
+    for number in range(6):
+        spike(dense, 20 + 70 * number)
+    lone(dense, 460)
+    lone(dense, 470)
+    outcomes = []
+    for beam, (old, new) in ((11, (1, 0)), (12, (0, 1))):
+        case.write(sps.LINK, link(0, old, 1))
+        case.row(beam, 0, quiet())
+        case.write(sps.LINK, link(0, new, 1))
+        case.row(beam, 1, dense)
+        case.row(beam, 2, lone_row([2000]))
+        row = case.model.count[sps.ROWS] + 1
+        first = len(case.model.records)
+        case.row(beam, 3, spike_row([0]), block=1)
+        case.row(beam, 4, quiet(), block=1)
+        case.flush()
+        records = [r for r in case.records_since(first) if r["block"] == 1]
+        outcomes.append((len(records), flags_by_row(case, row)[1][2],
+                         [(r["time_first"], r["width_min"], r["width_max"], r["hits"]) for r in records[:4]]))
+    expect(outcomes == [(85, "new", [(0, w, w, 1) for w in range(4)]), (64, "pair", [(0, 0, 3, 4)] + [
+        (t, 1, 3, 3) for t in (1, 2, 3)])], "first groups after a close-all give %s" % outcomes)
+
+    # The 512th hit as the last of exactly eight flags
+    # Five bright spikes and 79 lone hits give 504 hits by sample 526. After them come more
+    # than 50 beats without flags, then a beat with a lone hit in lane 2 and a bright spike in
+    # lane 6, which holds exactly eight flags. The spike's later hits are discarded. The beat
+    # takes four cycles and the stall window starts ahead of it.
+    case.write(sps.LINK, link(4, 1, 1))
+    samples = quiet()
+    for number in range(5):
+        spike(samples, 20 + 70 * number)
+    for number in range(79):
+        lone(samples, 370 + 2 * number)
+    lone(samples, 962)
+    spike(samples, 966)
+    row = case.model.count[sps.ROWS] + 1
+    case.row(14, 0, samples)
+    case.flush()
+    hits = flags_by_row(case, row)
+    beat = sps.LEAD_IN_BEATS + 962 // 8
+    expect(len([hit for hit in hits if hit[0] < 962]) == 504 and hits[511][:2] == (967, 3)
+           and case.windows[-1][0] == row and case.windows[-1][1] < beat and case.windows[-1][3] == 3,
+           "the beat of eight flags at the limit gives the stall window %s" % (case.windows[-1],))
+
+    # Pairs across an index entry
+    # The stored row has 64 x m - 2 hits, then width 3 alone at edge - 9, then a pair of
+    # widths 0 and 1 at the edge. The pair holds hits 64 x m - 1 and 64 x m, so it writes both
+    # ROW SRAMs at two addresses and gives entry m its time. The next row's only hit, at width 3
+    # and edge - 7, is a friend of hit 64 x m - 2 alone. Each stored row follows a row of 512
+    # early hits, whose entries are all below that hit's reach, so a stored row that left
+    # entry m unwritten would send the reader past hit 64 x m - 2.
+    case.settings(link_value=link(2, 1, 1), **FLAT)
+    case.flush()
+    for entry in range(1, 8):
+        samples = quiet()
+        count = 0
+        time = 600
+        while count + 85 <= 64 * entry - 2 and count < 425:
+            spike(samples, time)
+            time += 80
+            count += 85
+        while count < 64 * entry - 2:
+            lone(samples, time)
+            time += 4
+            count += 1
+        edge = (time + 80) // 8 * 8
+        add(samples, edge - 73, -100)
+        add(samples, edge - 72, 1, 64)
+        add(samples, edge - 8, -100)
+        add(samples, edge, 48)
+        add(samples, edge - 3, 8, 3)
+        add(samples, edge + 1, -100)
+        case.row(15, 3 * entry, dense)
+        row = case.model.count[sps.ROWS] + 1
+        case.row(15, 3 * entry + 1, samples)
+        hits = flags_by_row(case, row)
+        expect(len(hits) == 64 * entry + 1 and hits[-3][:2] == (edge - 9, 3)
+               and hits[-2:] == [(edge, 0, "new"), (edge, 1, "pair")], "entry %d does not end on a pair" % entry)
+        own = quiet()
+        width_only(own, edge - 7, 3, widths)
+        case.row(15, 3 * entry + 2, own)
+        expect(flags_by_row(case, row + 1) == [(edge - 7, 3, "join")], "entry %d: the next row does not join" % entry)
+    case.flush()
+
+    # Pairs over three and four roots
+    # With LINK 0x10101 row 0 holds hits at widths 0 and 3 of times 1000 and 1002, which are
+    # four clusters, or three without width 3 of time 1002. Row 1 holds widths 1 and 2 of
+    # time 1001, a pair whose width test covers all four widths, so it merges every root.
+    case.write(sps.LINK, link(1, 1, 1))
+    roots = []
+    for beam, plateau in ((16, 62), (17, 64)):
+        samples = quiet()
+        add(samples, 936, -100)
+        add(samples, 937, 1, plateau)
+        if plateau == 64:
+            add(samples, 1001, -100)
+        for time in (1000, 1002):
+            add(samples, time, 48)
+        for time in (999, 1001, 1003):
+            add(samples, time, -48)
+        bridge = quiet()
+        add(bridge, 986, 4, 16)
+        add(bridge, 998, 10, 4)
+        add(bridge, 997, -40)
+        add(bridge, 985, -100)
+        add(bridge, 1002, -100)
+        row = case.model.count[sps.ROWS] + 1
+        first = len(case.model.records)
+        case.row(beam, 0, samples)
+        case.row(beam, 1, bridge)
+        case.row(beam, 2, quiet())
+        case.flush()
+        merges = [entry[7] for entry in case.model.trace if entry[0] == row + 1 and entry[5] == "merge"]
+        roots.append((len(flags_by_row(case, row)), [len(merged) for merged in merges],
+                      [r["hits"] for r in case.records_since(first)]))
+    expect(roots == [(4, [4], [6]), (3, [3], [5])], "pairs over several roots give %s" % roots)
+
+    # A cluster count passing 65534
+    # Every sample flags at every width, so each row passes 512 hits to the clusterer as 256
+    # pairs, all in one cluster. After 127 rows and 255 pairs of the next the count is 65534,
+    # and its last pair takes it to 65535, where the pairs of one more row leave it.
+    case.settings(link_value=link(1, 1, 1), **QUIET)
+    first = len(case.model.records)
+    for dm in range(129):
+        case.row(18, dm, quiet(4000))
+    case.flush()
+    counted = [(r["hits"], r["dm_first"], r["dm_last"]) for r in case.records_since(first)]
+    expect(counted == [(65535, 0, 128)] and 128 * sps.ROW_HIT_LIMIT == 65536,
+           "the long cluster gives %s" % counted)
+
+    # Divisors above 2^29
+    # Full-scale samples for 100 samples with INIT_D 1.5 x 2^24, so the widest width divides
+    # by 1.5 x 2^30 and its X - m comes near 2^31. Every group is a pair of widths 0 and 1 or
+    # 2 and 3, so the second lane of the divider takes widths 1 and 3.
+    case.settings(k=8, steps=0x000, init_m=1000 * 512, init_d=3 << 23, link_value=link(0, 0, 1))
+    samples = quiet()
+    add(samples, 1000, 0xFFFF - BACKGROUND, 100)
+    row = case.model.count[sps.ROWS] + 1
+    case.row(19, 0, samples)
+    case.flush()
+    wide = [hit for hit in flags_by_row(case, row) if hit[1] == 3]
+    expect(len(wide) > 40 and (3 << 23) * widths[3] > 1 << 30, "the widest width gives %d hits" % len(wide))
+
+    # LINK written after a close-all header is taken
+    # Each header below closes every cluster and takes the LINK copy, with LINK_TIME 4, while
+    # the clusterer still works through the backlog of the row before. The write of
+    # LINK_TIME 0 lands before the clusterer reaches the header, and must not change the row:
+    # its lone hits at 500 and 502 give one record. The same after a flush with no row open,
+    # and after the first header that follows a core reset.
+    case.settings(link_value=link(4, 0, 1), **QUIET)
+    joined = []
+    case.row(9, 10, backlog_row())
+    first = len(case.model.records)
+    case.row(9, 11, lone_row([500, 502]), block=1, during={0: [("WRITE", sps.LINK, link(0, 0, 1))]})
+    case.row(9, 12, quiet(), block=1)
+    case.flush()
+    joined.append([r for r in case.records_since(first) if r["block"] == 1])
+
+    case.write(sps.LINK, link(4, 0, 1))
+    case.row(9, 13, backlog_row(), block=1)
+    first = len(case.model.records)
+    case.row(10, 0, lone_row([500, 502]), during={0: [("WRITE", sps.LINK, link(0, 0, 1))]})
+    case.row(10, 1, quiet())
+    case.flush()
+    joined.append([r for r in case.records_since(first) if r["beam"] == 10])
+
+    case.write(sps.LINK, link(4, 0, 1))
+    case.row(10, 2, backlog_row())
+    case.op("FLUSH")
+    case.write(sps.LINK, link(0, 0, 1))
+    case.wait()
+    first = len(case.model.records)
+    case.row(10, 3, lone_row([500, 502]))
+    case.row(10, 4, quiet())
+    case.flush()
+    joined.append(case.records_since(first))
+
+    case.op("CORE_RESET")
+    case.settings(link_value=link(4, 0, 1), **QUIET)
+    first = len(case.model.records)
+    case.row(9, 0, lone_row([500, 502]), during={0: [("WRITE", sps.LINK, link(0, 0, 1))]})
+    case.row(9, 1, quiet())
+    case.flush()
+    joined.append(case.records_since(first))
+    shapes = [[(r["time_first"], r["time_last"], r["hits"]) for r in records] for records in joined]
+    expect(shapes == [[(500, 502, 2)]] * 4, "LINK copies behind a backlog give %s" % shapes)
+
+    case.op("FLUSH")
+    case.read_all()
+    return case
+
+
+CASES = (workload, directed, limits, resets, sweeps, output, drift, stored, index, pairs)
 
 
 def main():
@@ -1055,6 +1291,10 @@ def main():
     parser.add_argument("--out", default=HERE)
     arguments = parser.parse_args()
     for build in CASES:
+        # The shapes of the pairs case flag chosen widths of the four-width table
+        if build is pairs and arguments.width_count != 4:
+            print("pairs     not generated, its shapes need four widths")
+            continue
         build(arguments.width_count).save(arguments.out)
 
 
