@@ -59,13 +59,16 @@ SETUP_MARGIN := 0.0
 # CLOCK TREE AND ROUTING SETTINGS
 CTS_CLUSTER_SIZE := 8
 CLOCK_SKEW_LIMIT := 0.15
-CTS_SETUP_MARGIN := 0.2
+# The repairs after the tree and on global routes keep 0.4 and 0.2 ns: on the RTL of v1.1 the
+# detailed routes read up to 1.7 ns below the global routes on the clusterer's paths, and
+# with 0.2 and 0.0 ns the routed repair could not close them (runs/area-congestion.rst).
+CTS_SETUP_MARGIN := 0.4
 DESIGN_MARGIN := 20
 SRAM_PIN_BUFFER := sg13g2_buf_4
 SRAM_PIN_OFFSET := 15
 HOLD_MARGIN := 0.1
 ROUTE_ITERATIONS := 64
-GROUTE_SETUP_MARGIN := 0.0
+GROUTE_SETUP_MARGIN := 0.2
 
 # FINAL REPAIR SETTINGS
 # The repair extracts nominal wires, so it is told of the slow corner's 12% of extra wire

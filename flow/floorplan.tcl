@@ -235,9 +235,9 @@ $corridor setSoft
 # A strip along the north edge, from the middle third's west end to the output register,
 # holds no cells, so that revision B's wires from the register to its pins there pass no
 # cell and no clock leaf.
-set strip [odb::dbBlockage_create $block [expr {round($die_width / 3 * $dbu)}] \
-    [expr {round(($core_top - $::env(STUB_STRIP)) * $dbu)}] [expr {round((2 * $die_width / 3 + $::env(OUTPUT_REGISTER_WIDTH) / 2) * $dbu)}] \
-    [expr {round($core_top * $dbu)}]]
+set strip_box [list [expr {round($die_width / 3 * $dbu)}] [expr {round(($core_top - $::env(STUB_STRIP)) * $dbu)}] \
+    [expr {round((2 * $die_width / 3 + $::env(OUTPUT_REGISTER_WIDTH) / 2) * $dbu)}] [expr {round($core_top * $dbu)}]]
+odb::dbBlockage_create $block {*}$strip_box
 
 # PINS
 # Dedisperser input over the middle of the west edge, candidates over the north band's
