@@ -30,6 +30,28 @@ close $drc
 puts [format "FINAL %d repair cells, %d DRC violations, %s antenna violations" \
     [expr {$cells_repair - $cells_before}] $violations $antennas]
 
+# PORT NETS
+# A port whose net has another name comes out of the netlist as an assign, which sign-off
+# reads as a second driver. Such a net, with no other port on it, takes the port's name.
+# Synthesis can have given that name to a constant net that the scan stitching left behind
+# on a tie cell, and that net is renamed first.
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    set name [$bterm getName]
+    if {$net eq "NULL" || [$net getName] eq $name || [llength [$net getBTerms]] != 1} {
+        continue
+    }
+    set other [$block findNet $name]
+    if {$other ne "NULL" && [llength [$other getBTerms]] == 0} {
+        $other rename "[regsub -all {[][]} $name _]constant"
+        set other NULL
+    }
+    if {$other eq "NULL"} {
+        puts "FINAL net [$net getName] renamed after its port $name"
+        $net rename $name
+    }
+}
+
 # The database and DEF are written before extraction, which drops the router's patches.
 write_db $::env(FINAL_DB)
 write_def $::env(FINAL_DEF)
