@@ -650,10 +650,12 @@ cand_ready in      A         1386 / 1580 / 2615  4.36    2.390          +1.486
 cand_ready in      B         2060 / 2772 / 2979  4.36    2.884 (3.063)  +1.004 (+0.700)
 =================  ========  ==================  ======  =============  ==============
 
-The output register was placed in the south-east corner beside FIFO3, not in
-the north band that the floorplan keeps for it, and the ingress register beside
-FIFO0, up to 1.6 mm from the dd_* pins. Both ports still meet revision A's
-budgets, but revision B's outputs meet theirs only after the port-path repair.
+In those runs the output register was placed in the south-east corner beside
+FIFO3, not in the north band that the floorplan keeps for it (design review,
+DR13), and the ingress register beside FIFO0, up to 1.6 mm from the dd_* pins.
+Both ports still met revision A's budgets, but revision B's outputs met theirs
+only after the port-path repair. From v1.1 a placement region keeps the output
+register in the north band (see Floorplan).
 
 On the closing layouts, revision A's run r8 (runs/closure.rst) and revision B
 made from it by the ECO (runs/revb-eco.rst), the flow's report on extracted
@@ -713,18 +715,24 @@ sign-off's maximum and minimum RC. In the first full pass it read setup 0.074 ns
 below sign-off (+0.008 against +0.082 ns) and hold 0.047 ns above it (+0.136
 against +0.089 ns). The margins are set from those figures:
 
-- Hold is repaired to 0.1 ns after the tree, on global routes and on the
-  extracted wires: the 0.047 ns by which the flow reads hold too high, and
-  0.05 ns for the SRAMs' hold times at the fast corner, the least sure part of
-  their models.
+- Hold is repaired to 0.1 ns after the tree and on global routes: the 0.047 ns
+  by which the flow read hold too high, and 0.05 ns for the SRAMs' hold times
+  at the fast corner, the least sure part of their models. On the extracted
+  wires the stage report now takes the fast corner's capacitance 12% below
+  nominal, and in v1.0's closing run it read hold within 1 ps of sign-off
+  (+0.087 against +0.088 ns). The repair on extracted wires therefore keeps the
+  0.05 ns for the SRAMs alone. At 0.1 ns it had put in up to 4,300 hold buffers
+  (runs/area-congestion.rst).
 - The repair on extracted wires works on nominal capacitance. On the label
   map's paths, which are driven by small cells over long wires, nominal and the
   slow corner's capacitance differed by up to 0.5 ns, more than any fixed margin
   would cover. That repair therefore puts the slow corner's 12% on the wire
   capacitance of the paths near its target, and aims at 0.1 ns of setup slack,
   a little above the 0.074 ns by which the stage report read below sign-off.
-- The repair after the tree keeps 0.2 ns, which routing took from the first
-  trial tree.
+- The repair after the tree keeps 0.4 ns and the repair on global routes
+  0.2 ns. With 0.2 and 0.0 ns, on the RTL of v1.1, the detailed routes read up
+  to 1.7 ns below the global routes on the clusterer's paths and the repair on
+  extracted wires ended 0.29 to 0.41 ns short (runs/area-congestion.rst).
 
 Layer adjustments. Global routing and the placer's congestion estimate both
 take Metal2 at 35% of its tracks, Metal3 at 50% and Metal4 and Metal5 at 85%.
@@ -759,7 +767,16 @@ The macros are arranged as follows.
   onto the core. STATS lies on the north-west edge over the normalizer, and
   FIFO0 to FIFO3 lie along the south edge with a 110 um channel above them.
 - A 120 um placeable corridor between the east column and the core's east edge
-  carries the traffic from the output FIFO to the cand output register.
+  carries revision A's cand_* wires from the output register to the east pins.
+- The output stage of the FIFO (output register, skid buffer and the cand_ready
+  flop, 259 flops) is held by a placement region of 300 x 200 um at the east
+  end of the north edge's middle third, 50 um below the core's top. The FIFO's
+  read data reaches it in one cycle from the capture flops beside FIFO0 to
+  FIFO3. Its clock nets are routed at double spacing.
+- A strip 50 um deep along the north edge, from the middle third's west end to
+  the region's east end, is blocked for placement. Revision B's wires from the
+  output register to its pins on the middle third run there, past no cell and
+  no clock leaf.
 - Channel areas and their mouths carry soft placement blockages, so that the
   placer leaves them to the SRAMs' pin escapes. Only the capture flops, the
   tie cells of constant SRAM pins and buffers of SRAM pins are placed there,
@@ -773,22 +790,28 @@ The macros are arranged as follows.
 Size
 ----
 
-The plan gave the block about 105,000 cells. Synthesis gives 141,472 cells
-(1.973 mm2) at WIDTH_COUNT 4, the bottom of its range, for the RTL of commit
-b16d7d2 (``make synth``), and 138,142 for the RTL of the first freeze. The
-planned size is corrected to the synthesized count at four widths, neither
-padded nor cut. The locked limit of cells is a ceiling on size, which the
-sign-off's size check holds the synthesized count to, and the design is well
-inside it.
+The plan gave the block about 105,000 cells. Synthesis gives 144,597 cells
+(2.003 mm2) at WIDTH_COUNT 4, the bottom of its range, for the RTL of commit
+86e3a39 (``make synth``), 141,472 for the RTL of b16d7d2 and 138,142 for the RTL
+of the first freeze. The planned size is corrected to the synthesized count at
+four widths, neither padded nor cut. The locked limit of cells is a ceiling on
+size, which the sign-off's size check holds the synthesized count to, and the
+design is well inside it.
 
 RTL freeze
 ----------
 
 The RTL was first frozen at commit 696f596 and went through the first full pass
 to a routed GDS and a whole sign-off run (runs/first-full-pass.rst). It changed
-once since, at commit b16d7d2, for a failing test: the workload's row_cycles
-of 349 against the bar of 332, and the case ``stored``, whose rows after a dense
-stored row waited for every stored hit to be read. That change was reviewed by
-concrete cases (doc/design_review.rst, DR20 onwards). The RTL is frozen again at
-commit b16d7d2. From here on an RTL change needs a reason from a report, a
-review or a failing test, named in its commit message.
+three times since, each for a failing test or a review finding:
+
+- b16d7d2: the workload's row_cycles of 349 against the bar of 332, and the case
+  ``stored``, whose rows after a dense stored row waited for every stored hit
+  to be read (design review, DR20 onwards).
+- b01aeef: the pair intake, for the workload's row_cycles of 336 against 332.
+  Its specification (4d17a8d) was reviewed by concrete cases before the RTL
+  (DR26 to DR30), and the workload now measures 313.
+- 86e3a39: the LINK copy taken with the header (DR26).
+
+The RTL is frozen again at commit 86e3a39. From here on an RTL change needs a
+reason from a report, a review or a failing test, named in its commit message.
