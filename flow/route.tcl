@@ -13,6 +13,36 @@ source [file join [file dirname [info script]] layers.tcl]
 # track. Overflow against the reduced capacities above alone lets it go on.
 global_route -verbose -congestion_report_file [file join $::env(REPORT_DIR) 6_groute_congestion.rpt]
 
+# Sign-off wants a buffer between every input port and the logic. A load that a repair has
+# put on an input port's net beside that port's buffer moves behind the buffer.
+proc keep_input_buffers {} {
+    set block [ord::get_db_block]
+    foreach bterm [$block getBTerms] {
+        set net [$bterm getNet]
+        if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] eq "CLOCK"} {
+            continue
+        }
+        set buffer NULL
+        set others {}
+        foreach iterm [$net getITerms] {
+            if {[string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+                set buffer [$iterm getInst]
+            } else {
+                lappend others $iterm
+            }
+        }
+        if {$buffer eq "NULL" || ![llength $others]} {
+            continue
+        }
+        set behind [[$buffer findITerm X] getNet]
+        foreach iterm $others {
+            $iterm disconnect
+            $iterm connect $behind
+        }
+        puts "PORT [llength $others] loads of [$bterm getName] moved behind [$buffer getName]"
+    }
+}
+
 # REPAIR ON GLOBAL ROUTES
 # Routes round crowded gcells put up to four times the placed estimate on some nets of the
 # label map, which the repair after the tree could not see. They are repaired here, and the
@@ -27,6 +57,7 @@ write_report 6_groute_timing.rpt {
 repair_design -slew_margin $::env(DESIGN_MARGIN) -cap_margin $::env(DESIGN_MARGIN)
 repair_timing -setup -setup_margin $::env(GROUTE_SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+keep_input_buffers
 detailed_placement
 check_placement -verbose
 global_route -verbose -guide_file $::env(ROUTE_GUIDES) \
