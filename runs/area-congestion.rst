@@ -38,7 +38,9 @@ a1     as n1, RTL 86e3a39, candidate port nets at three   2.517       716       
        times the spacing
 v1     as a1 without the port spacing                     2.518       1,198     -0.407   +0.029  1,128
 a2     as a1, repairs after the tree and on global        2.517       1,120     +0.153   +0.034  1,243
-       routes keep 0.4 and 0.2 ns (closing run)
+       routes keep 0.4 and 0.2 ns
+a3     as a2, rst_n's flop moved behind its port buffer   2.538       1,120     +0.147   +0.052  1,244
+       after the route-stage repair (closing run)
 =====  =================================================  ==========  ========  =======  ======  ==========
 
 What each run showed
@@ -78,7 +80,9 @@ What each run showed
   repair ended at -0.288 ns (a1) and -0.407 ns (v1, so the port spacing was not
   the cause). With the repairs after the tree and on global routes keeping 0.4
   and 0.2 ns, the routed design read -0.208 ns before its repair and +0.153 ns
-  after (a2, build/sps at commit 01a6d26).
+  after (a2, build/sps at commit 01a6d26). In a3 (commit 8ee0a2c) the routed
+  design changed by one connection ahead of detailed routing, and the routed
+  repair added 2,333 cells where a2's had added 173.
 - On the RTL of b01aeef (n1) the overflow moved into the DSP region, where the
   normalizer's deviation buses (248 bits a width) cross the region's east edge
   beside ROW0 and ROW1: 2,033 of the overflowing gcell edges' net entries are
@@ -90,21 +94,21 @@ Cells by class
 Classes are by instance name in the final DEF, as in runs/area-growth.rst.
 
 ================================  ==================  ==================
-class                             r8 (v1.0), um2      a2 (v1.1), um2
+class                             r8 (v1.0), um2      a3 (v1.1), um2
 ================================  ==================  ==================
-logic and flops                   1,945,641           1,963,642
-setup repair buffers (rebuffer)   209,503             202,502
-synthesized buffers, inverters    105,311             104,090
-logic rebuilt by repair           85,090              95,035
+logic and flops                   1,945,641           1,963,952
+setup repair buffers (rebuffer)   209,503             223,683
+synthesized buffers, inverters    105,311             104,246
+logic rebuilt by repair           85,090              94,968
 clock tree                        45,188              49,800
-design repair buffers             36,036              34,145
+design repair buffers             36,036              34,308
 scan enable and reset trees       31,502              31,567
 constant-net tie cells            13,869              13,877
-hold buffers                      18,418              13,503
+hold buffers                      18,418              13,517
 SRAM tie cells (8 pins a cell)    4,304               4,304
 port buffers                      3,689               4,095
-antenna diodes                    245                 169
-total                             2,498,795           2,516,727
+antenna diodes                    245                 174
+total                             2,498,795           2,538,491
 ================================  ==================  ==================
 
 The logic grew by 0.030 mm2 synthesized (1.973 to 2.003 mm2, the pair intake and
@@ -120,7 +124,7 @@ against the pair intake in the RTL change: the queue went from 24 to 12 entries
 What is open
 ------------
 
-Neither target is met on the layouts tried. The closing run a2 holds 2.517 mm2
-(67.7%), 0.075 mm2 above the window's top, and leaves 1,120 tracks of overflow;
+Neither target is met on the layouts tried. The closing run a3 holds 2.538 mm2
+(68.0%), 0.096 mm2 above the window's top, and leaves 1,120 tracks of overflow;
 detailed routing still closes with no violation in every run. Both are listed in signoff/pending with the closing
 run's figures.

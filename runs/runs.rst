@@ -167,3 +167,23 @@ mode, in ns. Area is standard-cell area without the SRAMs.
      - 0
      - 2.505
      - revb-eco.rst, signoff-excerpts.rst
+   * - a3, revision A of v1.1 (closing run)
+     - 8ee0a2c
+     - GDS, sign-off (stopped after power)
+     - +0.147 (flow), +0.180 (sign-off)
+     - 0.0
+     - +0.052 (flow), +0.047 (sign-off)
+     - 1,120
+     - 0
+     - 2.538
+     - area-congestion.rst, signoff-excerpts.rst
+   * - revision B by ECO on a3
+     - 8ee0a2c
+     - GDS, partial sign-off
+     - +0.137 (flow), +0.186 (sign-off)
+     - 0.0
+     - +0.052 (flow), +0.047 (sign-off)
+     - n/a (ECO routes)
+     - 0
+     - 2.538
+     - revb-eco.rst, signoff-excerpts.rst

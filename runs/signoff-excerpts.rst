@@ -111,3 +111,55 @@ goals``, since a release allows no open item and the throughput goal is open.
 14 minutes, when the build machine's disk filled, and gave no verdict. Up to
 then it had failed ``slack`` (the same -0.008 ns) and passed the other checks it
 had reached. With revision B's open items it cannot pass either.
+
+
+v1.1 runs
+---------
+
+Revision A, ``signoff run signoff/sps.toml --record`` on the database of commit
+8ee0a2c. The run was stopped by the machine's memory limit after the power
+check, while revision B's partial run and a CI run shared the machine, so IR
+drop, DRC, LVS, goals and the record were not reached and it gave no verdict::
+
+    N/A   frozen       the configuration freezes nothing
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  design       14 of 14 items passed, 2 s
+    PASS  bench        16 of 16 items passed, 28 s
+    PASS  size         2 of 2 items passed, 30 s
+    PASS  coverage     3 of 3 items passed, 35 s
+    PASS  placement    3 of 3 items passed, 58 s
+    PASS  structure    7 of 7 items passed, 125 s
+    PASS  grid         7 of 7 items passed, 151 s
+    PASS  antenna      1 of 1 items passed, 200 s
+    PASS  crossings    8 of 8 items passed, 346 s
+    PASS  equiv        6 of 6 items passed, 460 s
+    PASS  macros       15 of 15 items passed, 591 s
+    PASS  mutants      2 of 2 items passed, 658 s
+    PASS  gatesim      24 of 24 items passed, 731 s
+    PASS  parasitics   3 of 3 items passed, 788 s
+    PASS  electrical   19 of 19 items passed, 789 s
+    PASS  slack        39 of 39 items passed, 795 s
+    PASS  corners      12 of 12 items passed, 797 s
+    PASS  power        4 of 4 items passed, 1074 s
+
+Worst slack in its timing reports: setup +0.180 ns (func, slow), hold +0.047 ns
+(fast, both modes).
+
+Revision B, ``signoff run signoff/sps_revb.toml --only
+lock,design,bench,goals,frozen,equiv,slack,electrical,corners,parasitics,routing,antenna,placement``
+on the ECO of that database::
+
+    PASS  lock         1 of 1 items passed, 0 s
+    PASS  design       14 of 14 items passed, 1 s
+    PASS  bench        16 of 16 items passed, 23 s
+    PASS  placement    3 of 3 items passed, 51 s
+    PASS  antenna      1 of 1 items passed, 179 s
+    PASS  equiv        6 of 6 items passed, 182 s
+    PASS  frozen       6 of 6 items passed, 396 s
+    PASS  electrical   19 of 19 items passed, 577 s
+    PASS  parasitics   3 of 3 items passed, 582 s
+    PASS  slack        39 of 39 items passed, 586 s
+    PASS  corners      12 of 12 items passed, 586 s
+
+Worst slack: setup +0.186 ns (func, slow), hold +0.047 ns (fast).

@@ -10,67 +10,74 @@ SG13G2 at 130 MHz, with 19 SRAM macros. It comes in two revisions: A, and B,
 which moves the candidate port to the north edge by a scripted ECO on A's
 routed database (`eco/`).
 
-![routed layout of revision A](runs/final.png)
+![placed floorplan of revision A, cells coloured by unit](runs/floorplan.png)
 
-Neither revision is signed off. Revision A's whole sign-off run reads `SIGNOFF OPEN`: every
-check passes but the throughput goal (row_cycles 336 against 332), which is
-listed in `signoff/pending`. Revision B's whole run failed on that goal and on
-a setup miss of 0.008 ns at two label-map endpoints, both now listed, and its
-clock arrivals move by more than the 5 ps that the frozen tree allows. The
-RTL is frozen at commit b16d7d2.
+Neither revision is signed off. Revision A's whole sign-off run of commit
+8ee0a2c passed every check that it reached (27, slack and electrical among
+them) and was then stopped by the machine's memory limit while three runs shared
+it, before IR drop, DRC, LVS, goals and the record; the throughput goal, which
+failed in v1.0, now measures 313 against 332. Revision B passed every check of
+its partial run. The project's own items still open are utilization, global-route
+overflow and revision B's clock arrivals.
+
+The RTL is frozen at commit 86e3a39. Since v1.0 the clusterer takes two hits of
+one sample per cycle (pair intake), the LINK copy travels with the header, the
+output register stands in the north band, and revision B's ECO routes only the
+nets it changes. See runs/area-congestion.rst, runs/revb-eco.rst and
+runs/throughput.rst.
 
 ## Targets
 
-Figures come from the whole sign-off runs of commit 129a817 (A) and a771adb (B) (revision A:
-`signoff run signoff/sps.toml`; revision B: `signoff run signoff/sps_revb.toml`),
+Revision A's figures come from the whole sign-off run of commit 8ee0a2c
+(`signoff run signoff/sps.toml --record`, stopped before its end, so runs/signoff.csv still holds v1.0's figures), revision B's from `make revb` on
+that database and the partial run `signoff run signoff/sps_revb.toml --only
+lock,design,bench,goals,frozen,equiv,slack,electrical,corners,parasitics,routing,antenna,placement`,
 unless the run column names another. Timing is at the slow corner (1.08 V,
 125 C, 5% OCV, 0.23 ns setup uncertainty, extracted wires at maximum RC) for
 setup and at the fast corner for hold, in both modes.
 
 | target | specification | revision A | revision B | run |
 |---|---|---|---|---|
-| core clock | 130 MHz (7.692 ns) | setup +0.184 ns, hold +0.088 ns | setup -0.008 ns (2 endpoints), hold +0.088 ns | sign-off `slack` |
-| port budgets | A: in 3.1 ns, out 3.5 ns; B: `dd_*` in 3.85 ns, `cand_*` out 4.2 ns | all met | met; `cand_*` out +0.435 ns, `cand_ready` in +0.286 ns in `make revb` (a771adb) | sign-off `slack`, `make revb` |
-| throughput | row_cycles <= 332 | 336 | same RTL | bench `+case=workload` |
-| cells | about 105,000 planned, corrected to the count at WIDTH_COUNT 4 | 141,453 synthesized, 174,062 placed | 129 buffers added | sign-off `size`, `placement` |
-| utilization | 66% (65.5% to 66.5%) | 67.4% (2.499 mm2 of cells) | 67.5% | sign-off `placement` |
+| core clock | 130 MHz (7.692 ns) | setup +0.180 ns, hold +0.047 ns | setup +0.186 ns, hold +0.047 ns | sign-off `slack` |
+| port budgets | A: in 3.1 ns, out 3.5 ns; B: `dd_*` in 3.85 ns, `cand_*` out 4.2 ns | met | met in the partial run | sign-off `slack`, `make revb` |
+| throughput | row_cycles <= 332 | 313 (336 in v1.0) | same RTL | bench `+case=workload`, sign-off `goals` |
+| cells | about 105,000 planned, corrected to the count at WIDTH_COUNT 4 | 144,597 synthesized | no cell added | sign-off `size`, `make revb-count` |
+| utilization | 66% (65.5% to 66.5%) | 68.0% (2.538 mm2 of cells), open | same cells, 139 resized | final stage report |
 | outline | 3:2, die at most 6.9 mm2 | 3215.04 x 2143.26 um, 6.891 mm2 | same | sign-off `goals`, `placement` |
-| global route | no overflow at the flow's capacities | 879 tracks | n/a | routing stage of run r8 (flow of 033c199), `6_groute_overflow.rpt` |
+| global route | no overflow at the flow's capacities | 1,120 tracks, open | n/a | `6_groute_overflow.rpt` of 8ee0a2c |
 | routing | no DRC, Metal1 to Metal5 | 0 router violations, 0 antenna | 0 router violations, 0 antenna | sign-off `routing`, `antenna` |
-| DRC, LVS | clean | pass (the kit's extra rules and density not run) | pass | sign-off `drc`, `lvs` |
-| static IR drop | at most 3% per rail | 0.16%, fed over every TopMetal1 strap | 0.16% | sign-off `ir` |
-| power | reported | 117.5 mW on the workload | 117.5 mW | sign-off `power` |
-| clock tree | built, skew bounded | clk 2.38 to 2.65 ns slow, flop skew 0.277 ns | frozen | final stage report of run r8 |
-| ECO | at most 3% of instances, no register, clock arrival within 5 ps | n/a | 129 cells added (0.07%), no register; 5,490 clock pins over 5 ps (worst 22.5 ps) | `make revb-count`, `make revb-clock` on both whole runs |
-| function | lock, design, bench, coverage, mutants | all pass; 99.6% of lines, 99.0% of branches; mutants 93% and 95% | same RTL | sign-off |
-| logic | equivalence, structure, crossings, gate-level runs | all pass | all pass; `frozen` passes | sign-off, `make revb-equiv` |
-| scan | 17 chains shift | 16 chains of 1,049 to 1,050 flops and one of 79 pass | same chains | `make scan-shift` on run r8 |
-| four-state | no control output unknown after reset | pass | same RTL | `make known` at 129a817 |
+| DRC, LVS | clean | not reached (run stopped) | not run | sign-off `drc`, `lvs` |
+| static IR drop | at most 3% per rail | not reached (run stopped) | not run | sign-off `ir` |
+| power | reported | check passed; 119.5 mW on the workload in the run of 01a6d26 | not run | sign-off `power` |
+| clock tree | built, skew bounded | clk 2.38 to 2.65 ns slow, flop skew 0.27 ns | frozen | final stage report of 8ee0a2c |
+| ECO | at most 3% of instances, no register, clock arrival within 5 ps | n/a | 139 instances (0.08%), no register; arrival 17.4 ps slow, 7.1 ps fast (flow's RC), open | `make revb-count`, `make revb-clock-flow` |
+| function | lock, design, bench, coverage, mutants | all pass; mutants 27 of 30 and 19 of 20 | same RTL | sign-off |
+| logic | equivalence, structure, crossings, gate-level runs | all pass | `frozen` and `equiv` pass | sign-off |
+| scan | 17 chains shift | pass | same chains | `make scan-shift` on 8ee0a2c |
+| four-state | no control output unknown after reset | pass | same RTL | `make known` |
 
 ## Open items
 
-They stand in `signoff/pending` with their figures, and each has had three
-attempts (runs/throughput.rst, runs/closure.rst, runs/revb-eco.rst):
+They stand in `signoff/pending` with their figures and attempts:
 
-- throughput: row_cycles 336 against 332. The clusterer takes one hit per cycle
-  behind its hit queue, and the workload's three rows at the 512-hit limit take
-  2,207 of its 11,413 cycles (specification, Known limit);
-- utilization: 67.4% against 66%, with the die fixed at 6.891 mm2;
-- global-route overflow: 879 tracks at the top of the clusterer's strip
-  (19,566 in the first full pass); detailed routing closes with no violation;
-- revision B's setup: -0.008 ns at two label-map endpoints, which the
-  ECO's new `cand_*` wires run beside; the ECO may repair only the port paths;
-- revision B's clock arrivals: 5,490 register clock pins moved by more than
-  5 ps at the slow corner (worst 22.5 ps), 2,041 at the fast corner;
-- DR13 (design review): the output register stands beside FIFO3, not in the
-  north band, which is the cause of both of revision B's items above.
+- utilization: 68.0% against 66%, with the die fixed at 6.891 mm2
+  (runs/area-congestion.rst);
+- global-route overflow: 1,120 tracks; detailed routing closes with no
+  violation;
+- revision B's clock arrivals: 1,440 register clock pins earlier by more than
+  5 ps at the slow corner (worst 17.4 ps), 436 at the fast corner, because A's
+  candidate wires to its east pins cross the label map's clock leaves
+  (runs/revb-eco.rst).
 
-Weaknesses not covered by a sign-off check: mutant survivor `read_pending`
-of the output FIFO is not argued in full (tb/README.rst); a row of sparse hits after a stored
-row of interleaved lone hits can take more than 332 cycles (design review,
-DR20); no antenna diodes guard the SRAM inputs, whose abstracts carry no antenna
-values; crosstalk is not timed; the kit's extra and density DRC rules were not
-run.
+Not run in this round: revision B's whole sign-off (so its DRC, LVS, IR drop
+and power, and the clock comparison on sign-off's extraction), the `--release`
+runs of both revisions, and `make views` for the v1.1 databases (the views and
+doc/integration.rst still describe v1.0). Weaknesses not covered by a sign-off
+check: a row of sparse hits after a stored row of interleaved lone hits can
+take more than 332 cycles (design review, DR20); pairing at odd width counts
+(DR29); no antenna diodes guard the SRAM inputs, whose abstracts carry no
+antenna values; crosstalk is not timed; the kit's extra and density DRC rules
+were not run.
 
 ## Layout of the repository
 
@@ -113,9 +120,8 @@ runs, in order:
   the count's self-test, the early sign-off on its routed DEF and the
   equivalence check of its netlist.
 
-A clean run of `.ci/run` took 25 minutes on the 15-core build machine
-(commit 129a817, with a whole sign-off run beside it), and reproduced the
-routed figures of both revisions.
+A clean run of `.ci/run` of commit 7a62856 passed in 30 minutes on the 15-core
+build machine, beside a whole sign-off run and revision B's ECO.
 
 `make signoff` builds everything from a clean checkout to the GDS, runs the
 four-state check and the scan shift, and then the whole `signoff run
