@@ -135,8 +135,11 @@ by their record in ``runs/``.
        budget with +0.435 ns in the flow's report, and the ECO's routes add 4
        tracks of overflow in the north band. The output register stands beside
        FIFO3, so the 130 new wires cross the north band above the label map,
-       and clock arrivals move by more than 5 ps at thousands of registers
-       (open)
+       and clock arrivals move by more than 5 ps at thousands of registers.
+       From v1.1 a region holds the output register in the north band and the
+       layout check holds it there (check-layout); B's wires run in a
+       cell-free strip. Clock arrivals still move by up to 17.4 ps, now from
+       A's own candidate wires to its east pins (open, runs/revb-eco.rst)
    * - DR14
      - With 40 um from die to core, 2.5 mm2 of cells gives a 7.02 mm2 die.
      - medium
