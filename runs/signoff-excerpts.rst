@@ -164,6 +164,5 @@ on the ECO of that database::
     PASS  routing      6 of 6 items passed, 1185 s
     PASS  goals        2 of 2 items passed, 0 s
     SIGNOFF PARTIAL sps_revb (not signed off): 13 passed; not run: coverage, mutants, gatesim, size, rtl, structure, crossings, macros, grid, power, ir, drc, lvs, clocks, sdc, constrained, exceptions, rebuilt, levels, faults, record
-    SIGNOFF B exit 0
 
 Worst slack: setup +0.186 ns (func, slow), hold +0.047 ns (fast).
