@@ -120,8 +120,9 @@ runs, in order:
   the count's self-test, the early sign-off on its routed DEF and the
   equivalence check of its netlist.
 
-A clean run of `.ci/run` of commit 7a62856 passed in 30 minutes on the 15-core
-build machine, beside a whole sign-off run and revision B's ECO.
+A clean run of `.ci/run` of commit 8ee0a2c passed in 36 minutes on the 15-core
+build machine, beside two sign-off runs and revision B's ECO (7a62856: 30
+minutes). Alone it takes about 20 minutes.
 
 `make signoff` builds everything from a clean checkout to the GDS, runs the
 four-state check and the scan shift, and then the whole `signoff run
