@@ -122,7 +122,7 @@ runs, in order:
 
 A clean run of `.ci/run` of commit 8ee0a2c passed in 36 minutes on the 15-core
 build machine, beside two sign-off runs and revision B's ECO (7a62856: 30
-minutes). Alone it takes about 20 minutes.
+minutes); v1.0's ran alone in 20 minutes.
 
 `make signoff` builds everything from a clean checkout to the GDS, runs the
 four-state check and the scan shift, and then the whole `signoff run
