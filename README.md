@@ -39,22 +39,22 @@ setup and at the fast corner for hold, in both modes.
 | target | specification | revision A | revision B | run |
 |---|---|---|---|---|
 | core clock | 130 MHz (7.692 ns) | setup +0.180 ns, hold +0.047 ns | setup +0.186 ns, hold +0.047 ns | sign-off `slack` |
-| port budgets | A: in 3.1 ns, out 3.5 ns; B: `dd_*` in 3.85 ns, `cand_*` out 4.2 ns | met | met in the partial run | sign-off `slack`, `make revb` |
-| throughput | row_cycles <= 332 | 313 (336 in v1.0) | same RTL | bench `+case=workload`, sign-off `goals` |
-| cells | about 105,000 planned, corrected to the count at WIDTH_COUNT 4 | 144,597 synthesized | no cell added | sign-off `size`, `make revb-count` |
-| utilization | 66% (65.5% to 66.5%) | 68.0% (2.538 mm2 of cells), open | same cells, 139 resized | final stage report |
+| port budgets | A: in 3.1 ns, out 3.5 ns; B: `dd_*` in 3.85 ns, `cand_*` out 4.2 ns | met (8ee0a2c) | met in the partial run of 8ee0a2c | sign-off `slack` |
+| throughput | row_cycles <= 332 | 313 (336 in v1.0) | 313, `goals` passes | bench `+case=workload` in A's run of eba71d5 and B's partial run of 8ee0a2c |
+| cells | about 105,000 planned, corrected to the count at WIDTH_COUNT 4 | 144,597 synthesized, `size` passes | no cell added | `make synth` and sign-off `size` of 8ee0a2c, `make revb-count` |
+| utilization | 66% (65.5% to 66.5%) | 68.0% (2.538 mm2 of cells), open | same cells, 139 resized | final stage report of 8ee0a2c |
 | outline | 3:2, die at most 6.9 mm2 | 3215.04 x 2143.26 um, 6.891 mm2 | same | sign-off `goals`, `placement` |
 | global route | no overflow at the flow's capacities | 1,120 tracks, open | n/a | `6_groute_overflow.rpt` of 8ee0a2c |
 | routing | no DRC, Metal1 to Metal5 | 0 router violations, 0 antenna | 0 router violations, 0 antenna | sign-off `routing`, `antenna` |
 | DRC, LVS | clean | not reached (run stopped) | not run | sign-off `drc`, `lvs` |
 | static IR drop | at most 3% per rail | not reached (run stopped) | not run | sign-off `ir` |
-| power | reported | check passed; 119.5 mW on the workload in the run of 01a6d26 | not run | sign-off `power` |
+| power | reported | check passed (8ee0a2c); 119.5 mW on the workload in the run of eba71d5 | not run | sign-off `power` |
 | clock tree | built, skew bounded | clk 2.38 to 2.65 ns slow, flop skew 0.27 ns | frozen | final stage report of 8ee0a2c |
 | ECO | at most 3% of instances, no register, clock arrival within 5 ps | n/a | 139 instances (0.08%), no register; arrival 17.4 ps slow, 7.1 ps fast (flow's RC), open | `make revb-count`, `make revb-clock-flow` |
-| function | lock, design, bench, coverage, mutants | all pass; mutants 27 of 30 and 19 of 20 | same RTL | sign-off |
-| logic | equivalence, structure, crossings, gate-level runs | all pass | `frozen` and `equiv` pass | sign-off |
+| function | lock, design, bench, coverage, mutants | all pass (8ee0a2c); mutants 27 of 30 and 19 of 20 (`--only mutants` on 86e3a39) | same RTL | sign-off |
+| logic | equivalence, structure, crossings, gate-level runs | all pass (8ee0a2c) | `frozen` and `equiv` pass (8ee0a2c) | sign-off |
 | scan | 17 chains shift | pass | same chains | `make scan-shift` on 8ee0a2c |
-| four-state | no control output unknown after reset | pass | same RTL | `make known` |
+| four-state | no control output unknown after reset | pass | same RTL | `make known` on 86e3a39 |
 
 ## Open items
 
@@ -64,6 +64,8 @@ They stand in `signoff/pending` with their figures and attempts:
   (runs/area-congestion.rst);
 - global-route overflow: 1,120 tracks; detailed routing closes with no
   violation;
+- the record: runs/signoff.csv still holds v1.0's figures, since no whole run
+  of v1.1 recorded its own;
 - revision B's clock arrivals: 1,440 register clock pins earlier by more than
   5 ps at the slow corner (worst 17.4 ps), 436 at the fast corner, because A's
   candidate wires to its east pins cross the label map's clock leaves
