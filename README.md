@@ -122,9 +122,8 @@ runs, in order:
   the count's self-test, the early sign-off on its routed DEF and the
   equivalence check of its netlist.
 
-A clean run of `.ci/run` of commit 8ee0a2c passed in 36 minutes on the 15-core
-build machine, beside two sign-off runs and revision B's ECO (7a62856: 30
-minutes); v1.0's ran alone in 20 minutes.
+A clean run of `.ci/run` of commit ecd1782 passed in 29 minutes (1,737 s) on
+the 15-core build machine with nothing else running.
 
 `make signoff` builds everything from a clean checkout to the GDS, runs the
 four-state check and the scan shift, and then the whole `signoff run
