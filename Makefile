@@ -47,6 +47,11 @@ CLUSTER_STRIP := 630
 OUTPUT_REGISTER_WIDTH := 300
 OUTPUT_REGISTER_HEIGHT := 200
 STUB_STRIP := 50
+# East of the output register the strip runs on to the east edge, deeper, and holds the
+# candidate pins: 130 pins on Metal3 and Metal5 by turns, each layer at two tracks.
+STUB_STRIP_EAST := 60
+CAND_PORT_BUFFER := sg13g2_buf_16
+CAND_INPUT_BUFFER := sg13g2_buf_4
 CHANNEL_MOUTH := 60
 PLACE_DENSITY := 0.60
 CAPTURE_BAND := 30
@@ -81,7 +86,7 @@ FINAL_HOLD_MARGIN := 0.05
 
 export WIDTH_COUNT DESIGN_NAME DESIGN_TOP BUILD_DIR RTL_LIST SDC_FILE THREADS SDC_HELPER_DIR SYNTH_EFFORT
 export TECH_LEF CELL_LEF MACRO_LEFS SLOW_LIBS FAST_LIBS RC_FILE RCX_RULES DONT_USE_CELLS PNR_DONT_USE
-export CORE_UTILIZATION CORE_MARGIN PIN_SPACING MACRO_HALO MACRO_CHANNEL FIFO_CHANNEL EAST_CORRIDOR CLUSTER_STRIP OUTPUT_REGISTER_WIDTH OUTPUT_REGISTER_HEIGHT STUB_STRIP CHANNEL_MOUTH PLACE_DENSITY CAPTURE_BAND FANOUT_TREE_BUFFER FANOUT_LEAF_BUFFER ROUTABILITY_MAX_DENSITY ROUTABILITY_TARGET SETUP_MARGIN
+export CORE_UTILIZATION CORE_MARGIN PIN_SPACING MACRO_HALO MACRO_CHANNEL FIFO_CHANNEL EAST_CORRIDOR CLUSTER_STRIP OUTPUT_REGISTER_WIDTH OUTPUT_REGISTER_HEIGHT STUB_STRIP STUB_STRIP_EAST CAND_PORT_BUFFER CAND_INPUT_BUFFER CHANNEL_MOUTH PLACE_DENSITY CAPTURE_BAND FANOUT_TREE_BUFFER FANOUT_LEAF_BUFFER ROUTABILITY_MAX_DENSITY ROUTABILITY_TARGET SETUP_MARGIN
 export CTS_CLUSTER_SIZE CLOCK_SKEW_LIMIT DESIGN_MARGIN CTS_SETUP_MARGIN SRAM_PIN_BUFFER SRAM_PIN_OFFSET HOLD_MARGIN CTS_TOOL_ARGS ROUTE_ITERATIONS
 export GROUTE_SETUP_MARGIN FINAL_CAP_SHARE FINAL_SETUP_MARGIN FINAL_HOLD_MARGIN ROUTE_REPAIR_HOOK
 export SYNTH_NETLIST := $(BUILD_DIR)/1_synth.v
@@ -122,9 +127,9 @@ RTL_FILES = $(shell sed -e 's|//.*||' -e 's|#.*||' -e '/^+/d' $(RTL_LIST) 2>/dev
 SYNTH_INPUTS = $(RTL_LIST) $(RTL_FILES) $(SDC_FILE) tools/synth.tcl $(SLOW_LIBS) $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)
 SYNTH_VALUES = $(SYNTH_CMD) $(WIDTH_COUNT) $(DESIGN_TOP) $(DONT_USE_CELLS) $(SYNTH_EFFORT) $(THREADS)
 FLOORPLAN_INPUTS = $(SYNTH_NETLIST) $(SDC_FILE) flow/setup.tcl flow/floorplan.tcl flow/scan.tcl flow/pdn.tcl $(SLOW_LIBS) $(FAST_LIBS) $(MACRO_LEFS) $(RC_FILE)
-FLOORPLAN_VALUES = $(PNR_CMD) $(PNR_DONT_USE) $(CORE_UTILIZATION) $(CORE_MARGIN) $(PIN_SPACING) $(MACRO_HALO) $(MACRO_CHANNEL) $(FIFO_CHANNEL) $(EAST_CORRIDOR) $(CLUSTER_STRIP) $(OUTPUT_REGISTER_WIDTH) $(OUTPUT_REGISTER_HEIGHT) $(STUB_STRIP) $(CHANNEL_MOUTH)
+FLOORPLAN_VALUES = $(PNR_CMD) $(PNR_DONT_USE) $(CORE_UTILIZATION) $(CORE_MARGIN) $(PIN_SPACING) $(MACRO_HALO) $(MACRO_CHANNEL) $(FIFO_CHANNEL) $(EAST_CORRIDOR) $(CLUSTER_STRIP) $(OUTPUT_REGISTER_WIDTH) $(OUTPUT_REGISTER_HEIGHT) $(STUB_STRIP) $(STUB_STRIP_EAST) $(CHANNEL_MOUTH)
 PLACE_INPUTS = $(FLOORPLAN_DB) $(SDC_FILE) flow/setup.tcl flow/place.tcl flow/layers.tcl flow/stitch.tcl flow/tie_pins.tcl flow/capture.tcl flow/fanout_tree.tcl
-PLACE_VALUES = $(PNR_CMD) $(PNR_DONT_USE) $(PLACE_DENSITY) $(CAPTURE_BAND) $(FANOUT_TREE_BUFFER) $(FANOUT_LEAF_BUFFER) $(ROUTABILITY_MAX_DENSITY) $(ROUTABILITY_TARGET) $(SETUP_MARGIN)
+PLACE_VALUES = $(PNR_CMD) $(PNR_DONT_USE) $(CAND_PORT_BUFFER) $(CAND_INPUT_BUFFER) $(PLACE_DENSITY) $(CAPTURE_BAND) $(FANOUT_TREE_BUFFER) $(FANOUT_LEAF_BUFFER) $(ROUTABILITY_MAX_DENSITY) $(ROUTABILITY_TARGET) $(SETUP_MARGIN)
 GROUTE_INPUTS = $(PLACE_DB) $(SDC_FILE) flow/setup.tcl flow/groute.tcl flow/layers.tcl
 GROUTE_VALUES = $(PNR_CMD) $(PNR_DONT_USE)
 CTS_INPUTS = $(PLACE_DB) $(SDC_FILE) flow/setup.tcl flow/cts.tcl flow/sram_pins.tcl
@@ -277,17 +282,19 @@ CHECK_LAYOUT = python3 scripts/check_layout.py --settings $(FLOORPLAN_SETTINGS) 
 check-layout: $(PLACE_FIGURES)
 	$(CHECK_LAYOUT) $(PLACE_DEF)
 
-# Three broken copies of the placed DEF, with STATS turned upside down, with cand_valid
-# moved to the west edge and with the output register's valid flop moved to the south-west,
-# must each fail the layout check on a point that the placed DEF itself passes.
+# Four broken copies of the placed DEF, with STATS turned upside down, with cand_valid
+# moved to the west edge, with the output register's valid flop moved to the south-west and
+# with a label map cell moved into the stub strip east of the register, must each fail the
+# layout check on a point that the placed DEF itself passes.
 SELFTEST_DIR := $(BUILD_DIR)/selftest
 check-layout-selftest: $(PLACE_FIGURES)
 	@mkdir -p $(SELFTEST_DIR)
 	sed -E 's/^( *- u_dsp\.u_normalizer\.u_stats\.u_macro RM_[^ ]+ .*\) )N ;/\1S ;/' $(PLACE_DEF) > $(SELFTEST_DIR)/turned_macro.def
-	sed -E '/^ *- cand_valid \+ NET/,/PLACED/ s/PLACED \( [0-9]+ /PLACED ( 0 /' $(PLACE_DEF) > $(SELFTEST_DIR)/moved_pin.def
+	sed -E '/^ *- cand_valid \+ NET/,/(PLACED|FIXED)/ s/(PLACED|FIXED) \( [0-9]+ /\1 ( 0 /' $(PLACE_DEF) > $(SELFTEST_DIR)/moved_pin.def
 	sed -E 's/^( *- u_output_fifo\.out_valid\S* \S+ \+ PLACED \( )[0-9]+ [0-9]+ /\1100000 100000 /' $(PLACE_DEF) > $(SELFTEST_DIR)/moved_register.def
+	sed -E '0,/^( *- u_clusterer\.u_label_map\.\S+ \S+ \+ PLACED \( )[0-9]+ [0-9]+ /s//\13000000 2080000 /' $(PLACE_DEF) > $(SELFTEST_DIR)/cell_in_strip.def
 	-@$(CHECK_LAYOUT) $(PLACE_DEF) | grep '^FAIL' > $(SELFTEST_DIR)/placed.fail
-	@for broken in turned_macro moved_pin moved_register; do \
+	@for broken in turned_macro moved_pin moved_register cell_in_strip; do \
 		if $(CHECK_LAYOUT) $(SELFTEST_DIR)/$$broken.def | grep '^FAIL' | grep -vxF -f $(SELFTEST_DIR)/placed.fail > $(SELFTEST_DIR)/$$broken.fail; then \
 			echo "PASS the layout check refused $$broken.def: $$(head -1 $(SELFTEST_DIR)/$$broken.fail)"; \
 		else \

@@ -3,7 +3,7 @@
 # that revision A's stamps, which hold THREADS, stay as they are.
 ECO_THREADS ?= 4
 ECO_PNR_CMD = $(let THREADS,$(ECO_THREADS),$(PNR_CMD))
-ECO_PORT_BUFFER := sg13g2_buf_16
+ECO_PORT_BUFFER := $(CAND_PORT_BUFFER)
 ECO_CHANGE_LIMIT := 3
 ARRIVAL_LIMIT_PS := 5
 

@@ -58,11 +58,11 @@ puts [format "ECO %d candidate pins on %s from x = %.2f to %.2f um, %.2f um apar
     [expr {$pitch / $dbu}]]
 
 # PORT BUFFERS
-# Revision A's buffer of each candidate port stands by the old pin on the east edge. It
-# moves into the strip along the north edge above the output register's flop that feeds it,
-# and an output's buffer takes the size of ECO_PORT_BUFFER to drive the wire to its pin,
-# which runs in the strip. The nets on both sides are routed anew. A port without such a
-# buffer gets a new one beside the cell that drove the pin.
+# Revision A's buffer of each candidate port stands in the strip along the north edge above
+# the output register's flop that feeds it (flow/place.tcl), and stays. A buffer found
+# elsewhere moves there. An output's buffer takes the size of ECO_PORT_BUFFER to drive the
+# wire to its pin, which runs in the strip. Nets whose pins moved are routed anew. A port
+# without such a buffer gets a new one beside the cell that drove the pin.
 set buffer_master [[ord::get_db] findMaster $::env(ECO_PORT_BUFFER)]
 if {$buffer_master eq "NULL"} {
     error "eco: no cell $::env(ECO_PORT_BUFFER)"
@@ -91,21 +91,15 @@ proc far_cell {buffer side} {
     return NULL
 }
 
-# The floorplan keeps a strip along the north edge free of cells for these buffers. Its
-# blockage is taken away, and each buffer goes into the strip above its flop.
-set strip NULL
-set core [$block getCoreArea]
-foreach blockage [$block getBlockages] {
-    set box [$blockage getBBox]
-    if {![$blockage isSoft] && [$box yMax] == [$core yMax] && [$box dx] > [$die dx] / 3} {
-        set strip [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-        odb::dbBlockage_destroy $blockage
-        break
-    }
+# Revision A keeps a strip along the north edge free of cells but these buffers: an
+# exclusive region named stub_strip, whose group they are. A buffer moved there joins it.
+set strip_region [$block findRegion stub_strip]
+if {$strip_region eq "NULL"} {
+    error "eco: revision A has no stub_strip region along the north edge"
 }
-if {$strip eq "NULL"} {
-    error "eco: revision A has no cell-free strip along the north edge"
-}
+set strip_box [lindex [$strip_region getBoundaries] 0]
+set strip [list [$strip_box xMin] [$strip_box yMin] [$strip_box xMax] [$strip_box yMax]]
+set strip_group [$block findGroup stub_strip]
 set ::eco_relocated [dict create]
 
 set port_buffers [dict create]
@@ -121,11 +115,20 @@ foreach name $candidate_ports {
         set side [expr {[$bterm getIoType] eq "OUTPUT" ? "input" : "output"}]
         set far [far_cell $buffer $side]
         if {$far ne "NULL"} {
-            lassign [$far getLocation] far_x
-            set x [expr {max([lindex $strip 0], min([lindex $strip 2] - [$buffer_master getWidth], $far_x))}]
-            $buffer setLocation $x [expr {([lindex $strip 1] + [lindex $strip 3]) / 2}]
-            dict set ::eco_relocated [$buffer getName] 1
-            if {$side eq "input"} {
+            set box [$buffer getBBox]
+            set in_strip [expr {[$box xMin] >= [lindex $strip 0] && [$box xMax] <= [lindex $strip 2] \
+                && [$box yMin] >= [lindex $strip 1] && [$box yMax] <= [lindex $strip 3]}]
+            if {!$in_strip} {
+                lassign [$far getLocation] far_x
+                set x [expr {max([lindex $strip 0], min([lindex $strip 2] - [$buffer_master getWidth], $far_x))}]
+                $buffer setLocation $x [expr {([lindex $strip 1] + [lindex $strip 3]) / 2}]
+                dict set ::eco_relocated [$buffer getName] 1
+                if {[$buffer getGroup] eq "NULL"} {
+                    $strip_group addInst $buffer
+                }
+                incr moved_buffers
+            }
+            if {$side eq "input" && [$buffer getMaster] ne $buffer_master} {
                 $buffer swapMaster $buffer_master
             }
             foreach iterm [$buffer getITerms] {
@@ -134,7 +137,6 @@ foreach name $candidate_ports {
                 }
             }
             dict set port_buffers [$buffer getName] $buffer
-            incr moved_buffers
             continue
         }
     }
@@ -155,7 +157,7 @@ foreach name $candidate_ports {
     dict set port_nets [$inner_net getName] $inner_net
 }
 global_connect
-puts "ECO [dict size $port_buffers] port buffers, $moved_buffers of them revision A's moved beside the output register"
+puts "ECO [dict size $port_buffers] port buffers, $moved_buffers of them revision A's moved into the strip"
 
 # PORT NET REPAIR
 # Only the port buffers and the nets of the moved pins may change. Every other cell and net

@@ -37,31 +37,10 @@ foreach net [$block getNets] {
 }
 puts "CTS $spaced_nets clock nets of the output register at double spacing"
 
-# PORT SPACING
-# The candidate wires from the output register to the east pins cross the north band among
-# the label map's clock leaves. Revision B takes them away, and the arrival of those leaves
-# then moved by up to 19 ps in a trial, against 5 ps allowed. At three times the spacing
-# their coupling to any neighbour is small, so taking them away moves little.
-create_ndr -name port_space -spacing *3
-set port_nets {}
-foreach port [get_ports cand_*] {
-    set net [$block findNet [get_full_name [get_nets -of_objects $port]]]
-    lappend port_nets $net
-    foreach iterm [$net getITerms] {
-        set cell [$iterm getInst]
-        if {[string match sg13g2_buf_* [[$cell getMaster] getName]]} {
-            foreach other [$cell getITerms] {
-                if {[$other isInputSignal] && [$other getNet] ne "NULL"} {
-                    lappend port_nets [$other getNet]
-                }
-            }
-        }
-    }
-}
-foreach net [lsort -unique $port_nets] {
-    assign_ndr -ndr port_space -net [$net getName]
-}
-puts "CTS [llength [lsort -unique $port_nets]] candidate port nets at three times the spacing"
+# The candidate port nets keep the default rule: their wires run in the stub strip, where no
+# clock net lies (flow/place.tcl). At three times the spacing in the north band, among the
+# label map's clock nets, they moved those clocks' arrival by about 2 ps less when revision B
+# took them away (runs/revb-eco.rst).
 
 # PORT BUDGETS
 # The SDC is read again with the tree in place, so that port delays count from the mean

@@ -233,11 +233,20 @@ $corridor setSoft
 
 # STUB STRIP
 # A strip along the north edge, from the middle third's west end to the output register,
-# holds no cells, so that revision B's wires from the register to its pins there pass no
-# cell and no clock leaf.
+# holds no cells but the candidate port buffers (placement), so that revision B's wires from
+# the register to its pins there pass no cell and no clock leaf. East of the register the
+# strip runs on to the core's east edge, deeper, and holds revision A's candidate pins, so
+# that A's wires from the port buffers to its pins run in it too. Revision A's candidate
+# wires crossed the label map's clock nets in the north band before: each trunk net lost up
+# to 8 fF of crossing capacitance when revision B took them away, and the label map's
+# clocks arrived up to 17 ps earlier.
+set register_east [expr {2 * $die_width / 3 + $::env(OUTPUT_REGISTER_WIDTH) / 2}]
 set strip_box [list [expr {round($die_width / 3 * $dbu)}] [expr {round(($core_top - $::env(STUB_STRIP)) * $dbu)}] \
-    [expr {round((2 * $die_width / 3 + $::env(OUTPUT_REGISTER_WIDTH) / 2) * $dbu)}] [expr {round($core_top * $dbu)}]]
+    [expr {round($register_east * $dbu)}] [expr {round($core_top * $dbu)}]]
 odb::dbBlockage_create $block {*}$strip_box
+set strip_east_box [list [expr {round($register_east * $dbu)}] [expr {round(($core_top - $::env(STUB_STRIP_EAST)) * $dbu)}] \
+    [expr {round($core_right * $dbu)}] [expr {round($core_top * $dbu)}]]
+odb::dbBlockage_create $block {*}$strip_east_box
 
 # PINS
 # Dedisperser input over the middle of the west edge, candidates over the north band's
@@ -275,6 +284,41 @@ set_io_pin_constraint -pin_names $east_pins -region right:$east_low-$east_high
 set_io_pin_constraint -pin_names $south_pins -region bottom:$south_low-$south_high
 # Packed at two tracks, the candidate pins overflowed the Metal3 tracks in front of them.
 place_pins -hor_layers Metal3 -ver_layers Metal2 -corner_avoidance $margin_x -min_distance $::env(PIN_SPACING)
+
+# The candidate pins then move into the east part of the stub strip: from its top down in
+# name order, on Metal3 and Metal5 by turns, one track apart, so that each layer has a pin
+# every second track, in front of a strip that no cell uses. Each pin takes the size of the
+# Metal3 pins that the pin placer made.
+set pin_size {}
+set metal3 [[ord::get_db_tech] findLayer Metal3]
+foreach bterm [$block getBTerms] {
+    foreach pin [$bterm getBPins] {
+        foreach box [$pin getBoxes] {
+            if {[$box getTechLayer] eq $metal3 && ![llength $pin_size]} {
+                set pin_size [list [expr {double([$box getDX]) / $dbu}] [expr {double([$box getDY]) / $dbu}]]
+            }
+        }
+    }
+}
+if {![llength $pin_size]} {
+    error "floorplan: no pin on Metal3 to take the candidate pins' size from"
+}
+lassign [[$block findTrackGrid $metal3] getGridPatternY 0] track_origin track_count track_step
+set pin_x [expr {$die_width - [lindex $pin_size 0] / 2}]
+set first_track [expr {int(floor((($core_top - 2.0) * $dbu - $track_origin) / $track_step))}]
+set slot 0
+foreach name $east_pins {
+    set y [expr {double($track_origin + ($first_track - $slot) * $track_step) / $dbu}]
+    set layer [expr {$slot % 2 ? "Metal5" : "Metal3"}]
+    place_pin -pin_name $name -layer $layer -location [list $pin_x $y] -pin_size $pin_size
+    incr slot
+}
+set lowest_pin [expr {double($track_origin + ($first_track - $slot + 1) * $track_step) / $dbu}]
+if {$lowest_pin < $core_top - $::env(STUB_STRIP_EAST) + 2.0} {
+    error "floorplan: the candidate pins reach down to $lowest_pin um, below the stub strip"
+}
+puts [format "FLOORPLAN %d candidate pins on the east edge from y = %.2f to %.2f um" $slot $lowest_pin \
+    [expr {double($track_origin + $first_track * $track_step) / $dbu}]]
 
 # SCAN AND POWER
 source [file join [file dirname [info script]] scan.tcl]

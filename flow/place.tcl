@@ -104,6 +104,126 @@ foreach tree $::reset_tree_drivers {
     puts [format "PLACE reset driver %s and %d flops moved to (%.0f, %.0f) um" [$driver getName] \
         [expr {[llength $moved] - 1}] [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
 }
+
+# CANDIDATE PORT BUFFERS
+# The buffer of each candidate port stands in the stub strip along the north edge, above the
+# cell on its far side (the output register's flop that feeds it, or the first cell that
+# cand_ready reaches), so that the wire between buffer and pin runs in the strip: east to
+# revision A's pins, and, after revision B's ECO, west to B's pins. The output buffers take
+# CAND_PORT_BUFFER to drive that wire, and the buffer of cand_ready CAND_INPUT_BUFFER to drive
+# its few loads under the strip. They are packed into the strip's rows by this script, and
+# their nets are kept out of the repairs' reach, whose buffers would join the strip's group.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set strip NULL
+foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    if {![$blockage isSoft] && [$box yMax] == [$core yMax] && [$box dx] > [$die dx] / 3} {
+        set strip [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        set strip_blockage $blockage
+    }
+}
+if {$strip eq "NULL"} {
+    error "place: no stub strip along the north edge"
+}
+lassign $strip strip_x0 strip_y0 strip_x1 strip_y1
+set strip_rows {}
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] >= $strip_y0 && [$box yMax] <= $strip_y1} {
+        lappend strip_rows [list [$box yMin] [$row getOrient] [$row getSpacing] [$box xMin]]
+    }
+}
+set strip_rows [lsort -integer -decreasing -index 0 $strip_rows]
+if {[llength $strip_rows] < 4} {
+    error "place: only [llength $strip_rows] rows in the stub strip"
+}
+set port_master [[ord::get_db] findMaster $::env(CAND_PORT_BUFFER)]
+set input_master [[ord::get_db] findMaster $::env(CAND_INPUT_BUFFER)]
+if {$port_master eq "NULL" || $input_master eq "NULL"} {
+    error "place: no cell $::env(CAND_PORT_BUFFER) or $::env(CAND_INPUT_BUFFER)"
+}
+set wanted {}
+set kept_nets {}
+foreach bterm [$block getBTerms] {
+    if {![string match cand_* [$bterm getName]]} {
+        continue
+    }
+    set pin_net [$bterm getNet]
+    set buffer NULL
+    foreach iterm [$pin_net getITerms] {
+        set buffer [$iterm getInst]
+    }
+    if {[llength [$pin_net getITerms]] != 1 || ![string match sg13g2_buf_* [[$buffer getMaster] getName]]} {
+        error "place: candidate port [$bterm getName] has no port buffer of its own"
+    }
+    set output [expr {[$bterm getIoType] eq "OUTPUT"}]
+    set far_x NULL
+    foreach iterm [$buffer getITerms] {
+        if {[$iterm getSigType] ne "SIGNAL" || [$iterm getNet] eq "NULL" || [$iterm getNet] eq $pin_net} {
+            continue
+        }
+        foreach other [[$iterm getNet] getITerms] {
+            if {[$other getInst] ne $buffer && $far_x eq "NULL"} {
+                set far_x [lindex [[$other getInst] getLocation] 0]
+            }
+        }
+        lappend kept_nets [[$iterm getNet] getName]
+    }
+    if {$far_x eq "NULL"} {
+        error "place: the buffer of [$bterm getName] reaches no other cell"
+    }
+    set master [expr {$output ? $port_master : $input_master}]
+    if {[$buffer getMaster] ne $master} {
+        $buffer swapMaster $master
+    }
+    lappend kept_nets [$pin_net getName]
+    lappend wanted [list $buffer $far_x]
+}
+# From the east end, since the register stands under the strip's east end: each buffer goes
+# to the row where it lands nearest to its far cell, at or west of it.
+set next_free [lrepeat [llength $strip_rows] $strip_x1]
+foreach entry [lsort -integer -decreasing -index 1 $wanted] {
+    lassign $entry buffer far_x
+    set width [[$buffer getMaster] getWidth]
+    set best NULL
+    set index 0
+    foreach row $strip_rows free $next_free {
+        lassign $row row_y orient site row_x
+        set x [expr {min($far_x, $free - $width)}]
+        set x [expr {$row_x + int(floor(double($x - $row_x) / $site)) * $site}]
+        if {$x >= $strip_x0 && ($best eq "NULL" || $far_x - $x < $far_x - [lindex $best 1])} {
+            set best [list $index $x]
+        }
+        incr index
+    }
+    if {$best eq "NULL"} {
+        error "place: no room in the stub strip for [$buffer getName]"
+    }
+    lassign $best index x
+    lassign [lindex $strip_rows $index] row_y orient
+    $buffer setOrient $orient
+    $buffer setLocation $x $row_y
+    lset next_free $index $x
+}
+# The legalizer refuses cells under a placement blockage, so the strip's blockage gives way
+# to an exclusive region of the same box, whose group is the port buffers: no other cell may
+# stand in it.
+odb::dbBlockage_destroy $strip_blockage
+set strip_region [odb::dbRegion_create $block stub_strip]
+$strip_region setRegionType EXCLUSIVE
+odb::dbBox_create $strip_region {*}$strip
+set strip_group [odb::dbGroup_create $strip_region stub_strip]
+foreach entry $wanted {
+    $strip_group addInst [lindex $entry 0]
+}
+set_dont_touch [get_cells [lmap entry $wanted { [lindex $entry 0] getName }]]
+set_dont_touch [get_nets [lsort -unique $kept_nets]]
+puts [format "PLACE %d candidate port buffers in the stub strip's %d rows, %d nets kept" \
+    [llength $wanted] [llength $strip_rows] [llength [lsort -unique $kept_nets]]]
+
 detailed_placement
 
 # REPAIR

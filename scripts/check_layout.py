@@ -53,10 +53,15 @@ def read_def(path):
         if match:
             hard_blockages.append([int(v) for v in match.groups()])
     wire_layers = set()
+    port_cells = set()
     section = re.search(r"^NETS \d+ ;(.*?)^END NETS", text, re.S | re.M)
     if section:
         wire_layers = set(re.findall(r"(?:ROUTED|NEW)\s+(\S+)", section.group(1)))
-    return units, die, components, pins, wire_layers, regions, hard_blockages
+        # The cells on the candidate port's pin nets: its port buffers.
+        for entry in re.findall(r"^\s*-\s+\S+\s+(\([^;]*?)(?:\+|;)", section.group(1), re.M):
+            if re.search(r"\(\s*PIN\s+cand_", entry):
+                port_cells.update(name for name, _ in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", entry) if name != "PIN")
+    return units, die, components, pins, wire_layers, regions, hard_blockages, port_cells
 
 
 def main():
@@ -87,7 +92,7 @@ def main():
         if not condition:
             (open_items if key in pending else failures).append(f"{key}: {message}")
 
-    units, die, components, pins, wire_layers, regions, hard_blockages = read_def(args.def_file)
+    units, die, components, pins, wire_layers, regions, hard_blockages, port_cells = read_def(args.def_file)
     x0, y0, x1, y1 = (v / units for v in die)
     width = x1 - x0
     height = y1 - y0
@@ -163,13 +168,31 @@ def main():
         check(len(stage) == 259, f"{len(stage)} flops of the output stage found, expected 259")
         outside = [c[0] for c in stage if not (region[0] <= c[2] <= region[2] and region[1] <= c[3] <= region[3])]
         check(not outside, f"{len(outside)} flops of the output stage lie outside its region, such as {outside[:1]}")
-    strips = [b for b in hard_blockages if b[3] / units >= y1 - margin - 2.0 and b[0] / units <= x0 + width / 3 + 0.01
+    # The strip holds only the candidate port's buffers, and each of them; east of the
+    # register a deeper part of it runs on to the core's east edge and holds no cell.
+    # Up to placement the strip is a placement blockage; from placement on, an exclusive
+    # region named stub_strip whose group is the port buffers.
+    strips = [b for b in hard_blockages + ([regions["stub_strip"]] if "stub_strip" in regions else [])
+              if b[3] / units >= y1 - margin - 2.0 and b[0] / units <= x0 + width / 3 + 0.01
               and b[2] / units >= x0 + 2 * width / 3]
-    check(len(strips) == 1, "no placement blockage along the north edge's middle third")
+    check(len(strips) == 1, "no placement blockage or stub_strip region along the north edge's middle third")
+    east_strips = [b for b in hard_blockages if b[3] / units >= y1 - margin - 2.0 and b[2] / units >= x1 - margin - 2.0
+                   and b[0] / units >= x0 + 2 * width / 3 and b[1] / units <= y1 - margin - 50.0]
+    check(len(east_strips) == 1, "no placement blockage along the north edge east of the output register")
+    buffers = [c for c in components if c[0] in port_cells]
+    check(len(buffers) == 130, f"{len(buffers)} candidate port buffers found, expected 130")
     for strip in strips:
         inside = [c[0] for c in components if c[1] not in MACRO_SIZES and not c[1].startswith("sg13g2_fill")
-                  and strip[0] <= c[2] < strip[2] and strip[1] <= c[3] < strip[3]]
+                  and strip[0] <= c[2] < strip[2] and strip[1] <= c[3] < strip[3] and c[0] not in port_cells]
         check(not inside, f"{len(inside)} cells stand in the strip along the north edge, such as {inside[:1]}")
+        outside = [c[0] for c in buffers if not (strip[0] <= c[2] < strip[2] and strip[1] <= c[3] < strip[3])]
+        check(not outside, f"{len(outside)} candidate port buffers stand outside the strip, such as {outside[:1]}")
+    for strip in east_strips:
+        inside = [c[0] for c in components if c[1] not in MACRO_SIZES and not c[1].startswith("sg13g2_fill")
+                  and strip[0] <= c[2] < strip[2] and strip[1] <= c[3] < strip[3]]
+        check(not inside, f"{len(inside)} cells stand in the strip east of the output register, such as {inside[:1]}")
+        low = [name for name, x, y in pins if name.startswith("cand_") and not strip[1] <= y <= strip[3]]
+        check(not low, f"{len(low)} candidate pins lie outside the strip's height on the east edge, such as {low[:1]}")
 
     # ROUTING LAYERS
     extra = {layer for layer in wire_layers if layer.startswith(("Metal", "TopMetal")) and layer not in SIGNAL_LAYERS}
