@@ -138,8 +138,10 @@ by their record in ``runs/``.
        and clock arrivals move by more than 5 ps at thousands of registers.
        From v1.1 a region holds the output register in the north band and the
        layout check holds it there (check-layout); B's wires run in a
-       cell-free strip. Clock arrivals still move by up to 17.4 ps, now from
-       A's own candidate wires to its east pins (open, runs/revb-eco.rst)
+       cell-free strip. Clock arrivals then still moved by up to 17.4 ps,
+       from A's own candidate wires to its east pins. Since f32601b A's
+       pins and wires lie in the strip too, and the flow's extraction gives
+       2.3 ps slow and 0.9 ps fast (runs/revb-eco.rst)
    * - DR14
      - With 40 um from die to core, 2.5 mm2 of cells gives a 7.02 mm2 die.
      - medium

@@ -767,16 +767,22 @@ The macros are arranged as follows.
   onto the core. STATS lies on the north-west edge over the normalizer, and
   FIFO0 to FIFO3 lie along the south edge with a 110 um channel above them.
 - A 120 um placeable corridor between the east column and the core's east edge
-  carries revision A's cand_* wires from the output register to the east pins.
+  carries the FIFO's read data north to the output register.
 - The output stage of the FIFO (output register, skid buffer and the cand_ready
   flop, 259 flops) is held by a placement region of 300 x 200 um at the east
   end of the north edge's middle third, 50 um below the core's top. The FIFO's
   read data reaches it in one cycle from the capture flops beside FIFO0 to
   FIFO3. Its clock nets are routed at double spacing.
 - A strip 50 um deep along the north edge, from the middle third's west end to
-  the region's east end, is blocked for placement. Revision B's wires from the
-  output register to its pins on the middle third run there, past no cell and
-  no clock leaf.
+  the region's east end, holds no cell but the 130 buffers of the candidate
+  port, each above the flop or gate on its far side (an exclusive placement
+  region). East of the region the strip runs on to the core's east edge, 60 um
+  deep, and holds no cell. Revision A's candidate pins stand on the east edge
+  within that strip, so A's wires from the port buffers to its pins run in the
+  strip, and revision B's wires from the same buffers to its pins on the middle
+  third run there too, past no cell and no clock net. A's wires once crossed
+  the label map's clock trunks in the north band, and B's ECO, by taking them
+  away, moved those clocks' arrival by up to 17.4 ps.
 - Channel areas and their mouths carry soft placement blockages, so that the
   placer leaves them to the SRAMs' pin escapes. Only the capture flops, the
   tie cells of constant SRAM pins and buffers of SRAM pins are placed there,
@@ -784,8 +790,8 @@ The macros are arranged as follows.
   carries no macro, so revision B's ``cand_*`` pins there reach the output
   register through placeable rows.
 - ``dd_*`` pins are spread over the middle of the west edge, ``cand_*`` pins over
-  the north part of the east edge, and the register port, clock, reset and test
-  pins over the south edge.
+  the top 55 um of the east edge (Metal3 and Metal5 by turns, one track apart),
+  and the register port, clock, reset and test pins over the south edge.
 
 Size
 ----

@@ -40,7 +40,12 @@ v1     as a1 without the port spacing                     2.518       1,198     
 a2     as a1, repairs after the tree and on global        2.517       1,120     +0.153   +0.034  1,243
        routes keep 0.4 and 0.2 ns
 a3     as a2, rst_n's flop moved behind its port buffer   2.538       1,120     +0.147   +0.052  1,244
-       after the route-stage repair (closing run)
+       after the route-stage repair (run of 8ee0a2c)
+s1     as a3, candidate pins and wires in the stub        2.537       n/a       -0.040   +0.074  715
+       strip, port buffers fixed in it
+a4     as s1, port buffers in an exclusive region, the    2.518       1,586     +0.141   +0.074  754
+       nets of cand_ready's buffer kept (closing run of
+       f32601b)
 =====  =================================================  ==========  ========  =======  ======  ==========
 
 What each run showed
@@ -87,6 +92,15 @@ What each run showed
   normalizer's deviation buses (248 bits a width) cross the region's east edge
   beside ROW0 and ROW1: 2,033 of the overflowing gcell edges' net entries are
   normalizer nets. Swelling cells earlier (n2) made it worse.
+
+- Revision A's candidate pins moved to the top of the east edge, and their
+  wires into a strip along the north edge (s1, a4; runs/revb-eco.rst). The
+  routed cells fell by 0.020 mm2 and the overflow rose by 466 tracks. The rise
+  is not at the strip: by ninths of the die (congestion report of the routing
+  stage), the north-east rose from 331 to 417 tracks, the north middle fell
+  from 504 to 490, and the west third rose from 181 to 466, mostly in its
+  centre and north, where the placement differs from run to run. In s1 repair put two inverters on cand_ready's path into the strip;
+  from a4 that path's nets are kept from the repairs too.
 
 Cells by class
 --------------

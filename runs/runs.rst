@@ -167,9 +167,9 @@ mode, in ns. Area is standard-cell area without the SRAMs.
      - 0
      - 2.505
      - revb-eco.rst, signoff-excerpts.rst
-   * - a3, revision A of v1.1 (closing run)
+   * - a3, revision A of v1.1
      - 8ee0a2c
-     - GDS, sign-off (stopped after power)
+     - GDS, sign-off (all checks pass, record open)
      - +0.147 (flow), +0.180 (sign-off)
      - 0.0
      - +0.052 (flow), +0.047 (sign-off)
@@ -186,4 +186,24 @@ mode, in ns. Area is standard-cell area without the SRAMs.
      - n/a (ECO routes)
      - 0
      - 2.538
+     - revb-eco.rst, signoff-excerpts.rst
+   * - a4, revision A of v1.1 (closing run), whole sign-off
+     - f32601b
+     - GDS, sign-off (SIGNOFF PASS)
+     - +0.141 (flow), +0.192 (sign-off)
+     - 0.0
+     - +0.074 (flow), +0.069 (sign-off)
+     - 1,586
+     - 0
+     - 2.518
+     - area-congestion.rst, signoff-excerpts.rst
+   * - revision B by ECO on a4, whole sign-off
+     - f32601b
+     - GDS, sign-off
+     - +0.141 (flow), +0.186 (sign-off)
+     - 0.0
+     - +0.074 (flow), +0.069 (sign-off)
+     - n/a (ECO routes)
+     - 0
+     - 2.518
      - revb-eco.rst, signoff-excerpts.rst

@@ -35,11 +35,11 @@ Worst paths, slack in ns (``slack`` check):
 ======  ======  ==========================================================  ========
 mode    corner  worst setup path                                            slack
 ======  ======  ==========================================================  ========
-func    slow    ``u_clusterer.g_reader[0].u_hit_list.queue_read[0]`` to      +0.184
-                the window
+func    slow    ``u_clusterer.g_reader[0].u_hit_list.queue_read[0]``        +0.184
+                to the window
 func    typ     ``cand_ready`` to ``u_output_fifo.out_data[85]``            +2.276
 func    fast    ``cand_ready`` to ``u_output_fifo.out_data[85]``            +2.999
-shift   slow    ``u_register_port.request_address[5]`` to                  +1.807
+shift   slow    ``u_register_port.request_address[5]`` to                   +1.807
                 ``core_read_data[21]``
 ======  ======  ==========================================================  ========
 
@@ -116,53 +116,67 @@ had reached. With revision B's open items it cannot pass either.
 v1.1 runs
 ---------
 
-Revision A, ``signoff run signoff/sps.toml --record`` on the database of commit
-8ee0a2c. The run was stopped by the machine's memory limit after the power
-check, while revision B's partial run and a CI run shared the machine, so IR
-drop, DRC, LVS, goals and the record were not reached and it gave no verdict::
+Revision A of v1.1, ``signoff run signoff/sps.toml --record`` on the database
+built by ``make final gds`` with the flow of commit f32601b (RTL of 86e3a39).
+The run took 33 minutes and 15.6 GB of memory on 8 threads, with nothing else
+of its size on the machine::
 
-    N/A   frozen       the configuration freezes nothing
-    N/A   rebuilt      no [[rebuilt]] view is listed
-    PASS  lock         2 of 2 items passed, 0 s
-    PASS  design       14 of 14 items passed, 2 s
-    PASS  bench        16 of 16 items passed, 28 s
-    PASS  size         2 of 2 items passed, 30 s
-    PASS  coverage     3 of 3 items passed, 35 s
-    PASS  placement    3 of 3 items passed, 58 s
-    PASS  structure    7 of 7 items passed, 125 s
-    PASS  grid         7 of 7 items passed, 151 s
-    PASS  antenna      1 of 1 items passed, 200 s
-    PASS  crossings    8 of 8 items passed, 346 s
-    PASS  equiv        6 of 6 items passed, 460 s
-    PASS  macros       15 of 15 items passed, 591 s
-    PASS  mutants      2 of 2 items passed, 658 s
-    PASS  gatesim      24 of 24 items passed, 731 s
-    PASS  parasitics   3 of 3 items passed, 788 s
-    PASS  electrical   19 of 19 items passed, 789 s
-    PASS  slack        39 of 39 items passed, 795 s
-    PASS  corners      12 of 12 items passed, 797 s
-    PASS  power        4 of 4 items passed, 1074 s
-
-Worst slack in its timing reports: setup +0.180 ns (func, slow), hold +0.047 ns
-(fast, both modes).
-
-Revision B, ``signoff run signoff/sps_revb.toml --only
-lock,design,bench,goals,frozen,equiv,slack,electrical,corners,parasitics,routing,antenna,placement``
-on the ECO of that database::
-
-    PASS  lock         1 of 1 items passed, 0 s
-    PASS  design       14 of 14 items passed, 1 s
-    PASS  bench        16 of 16 items passed, 23 s
-    PASS  placement    3 of 3 items passed, 51 s
-    PASS  antenna      1 of 1 items passed, 179 s
-    PASS  equiv        6 of 6 items passed, 182 s
-    PASS  frozen       6 of 6 items passed, 396 s
-    PASS  electrical   19 of 19 items passed, 577 s
-    PASS  parasitics   3 of 3 items passed, 582 s
-    PASS  slack        39 of 39 items passed, 586 s
-    PASS  corners      12 of 12 items passed, 586 s
-    PASS  routing      6 of 6 items passed, 1185 s
+    PASS  bench        16 of 16 items passed, 31 s
+    PASS  equiv        6 of 6 items passed
+    PASS  slack        39 of 39 items passed, 634 s
+    PASS  ir           2 of 2 items passed, 1412 s
+    PASS  drc          3 of 3 items passed, 1998 s
+    PASS  lvs          12 of 12 items passed, 2012 s
     PASS  goals        2 of 2 items passed, 0 s
-    SIGNOFF PARTIAL sps_revb (not signed off): 13 passed; not run: coverage, mutants, gatesim, size, rtl, structure, crossings, macros, grid, power, ir, drc, lvs, clocks, sdc, constrained, exceptions, rebuilt, levels, faults, record
+    N/A   record       15 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS sps: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
-Worst slack: setup +0.186 ns (func, slow), hold +0.047 ns (fast).
+Every check of the configuration passed. Its main figures:
+
+==========================  ==========================================
+figure                      value
+==========================  ==========================================
+setup, func, slow           +0.192 ns, ``u_clusterer.g_reader[0].u_hit_list.queue_read[0]``
+                            to the window's ``label[12]``
+hold, func, fast            +0.069 ns, ``u_output_fifo.write_data[68]`` into
+                            FIFO2's ``B_DIN[4]``
+setup, shift, slow          +0.970 ns
+throughput                  313 row cycles (goal at most 332)
+synthesized cells           144,578 (sign-off's count)
+placed cells                174,382
+standard-cell area          2.518 mm2, 67.7% of the core
+static IR drop              0.201% on VDD (2.41 mV), 0.169% on VSS
+power, workload             118.9 mW (clock tree 28.5 mW)
+clock latency, skew         2.530 ns mean arrival, 0.313 ns skew (slow)
+port register skew          0.130 ns
+coverage                    99.7% of lines, 99.4% of branches
+mutants                     90% caught (27 of 30), 95% in control logic
+wire length                 13.1 m, 1,504,519 vias, 0 router violations
+==========================  ==========================================
+
+Revision B of v1.1, ``signoff run signoff/sps_revb.toml --record`` on the
+database that ``make revb`` built from the one above with the ECO scripts of
+the same commit::
+
+    PASS  frozen       5 of 5 items passed, 856 s
+    PASS  slack        39 of 39 items passed, 660 s
+    PASS  ir           2 of 2 items passed, 1246 s
+    PASS  drc          3 of 3 items passed, 1839 s
+    PASS  lvs          12 of 12 items passed, 1832 s
+    PASS  goals        2 of 2 items passed, 0 s
+    SIGNOFF PASS sps_revb: 30 passed; not applicable: rebuilt, levels, faults, record
+
+``frozen`` found no change to ports, logic, clock tree, placement or outline.
+Setup is +0.186 ns (same path as A), hold +0.069 ns, the IR drop 0.201% and
+power 118.9 mW. The clock comparison on the parasitics of both runs (``make
+revb-clock``) passed::
+
+    ARRIVAL PASS slow: every clock pin within 5 ps
+    ARRIVAL fast: 16892 flop pins, 27 sram pins compared, worst shift 1.13 ps at u_output_fifo.out_data[0]$_DFFE_PN0P_/CLK
+    ARRIVAL PASS fast: every clock pin within 5 ps
+
+with a worst shift of 3.08 ps at the slow corner (``u_output_fifo.out_data[63]``).
+
+The whole run of commit 8ee0a2c's layout before it, with ``--record``, passed
+every check but ``record``, which failed on the pending row that listed the
+record as open; the row was then taken out.
