@@ -10,15 +10,16 @@ clock and time the block, and what it must still check itself.
 
 Unless a line says otherwise, figures come from the views that
 ``make views VIEW_THREADS=4`` built from both routed databases. Revision A's
-database is that of the closing run r8 (``make final gds``, flow of commit
-033c199), and revision B's is the one that ``make revb`` built from it with the
-ECO scripts of commit dc15eff. Their records are the run records Hand-off
-views of revisions A and B, Closure of revision A: area, congestion and timing,
-and Revision B by ECO. Revision A's whole sign-off ran on the same layout and
-passed every check that applied, with one goal open (the cycles per row). Its
-IR drop, power, slack and clock figures are quoted from it. Revision B's whole
-sign-off has not finished, so its figures here are those of the flow's reports
-and of the views alone.
+database (``build/sps/7_final.odb``) was built with the flow scripts of commit
+f32601b on the RTL frozen at 86e3a39, and revision B's
+(``build/sps_revb/7_final.odb``) is the one that ``make revb`` built from it
+with the ECO scripts of the same commit. Their records are the run records
+Hand-off views of revisions A and B, Area and congestion on the fixed outline
+(v1.1), and Revision B by ECO. The whole sign-off of each revision ran on the
+same layout and passed every check that applied
+(``signoff run signoff/sps.toml --record``, 29 checks, and
+``signoff run signoff/sps_revb.toml --record``, 30 checks). Their IR drop,
+power, slack and clock figures are quoted from them.
 
 Views
 -----
@@ -46,39 +47,46 @@ readback.txt                      results of the read-back checks
 The abstract, both netlists and the timing models of each revision were read
 back once. Each abstract was read into a fresh router session and matched its
 routed block's 376 pins and 315 supply shapes. Both netlists linked, with the
-routed block's instance and port counts (369,248 instances in A and 368,985 in
+routed block's instance and port counts (358,554 instances in A and 358,555 in
 B, 374 ports each). Each timing model was placed alone in a wrapper and timed
 under the block's own functional constraints. The setup and hold slack of every
-port but the two resets then came within 8.9 ps of the routed block's own,
+port but the two resets then came within 9.0 ps of the routed block's own,
 timed from the database and the parasitics of that corner. The largest
 difference at each corner was:
 
 =======  ========================  =========================
 corner   revision A                revision B
 =======  ========================  =========================
-slow     8.9 ps, scan_out[10]      8.9 ps, scan_out[10]
-typical  2.4 ps, scan_out[14]      5.4 ps, cand_data[125]
-fast     1.8 ps, cand_data[14]     4.4 ps, cand_data[121]
+slow     9.0 ps, cand_data[55]     5.7 ps, scan_out[12]
+typical  3.1 ps, cand_data[106]    3.4 ps, cand_data[127]
+fast     2.2 ps, cand_data[106]    2.3 ps, cand_data[21]
 =======  ========================  =========================
 
 Outline and pins
 ----------------
 
 The block is 3215.04 x 2143.26 um. Signal pins are 0.2 x 0.72 um shapes at the
-die edge, on Metal3 along the west and east edges and on Metal2 along the
-south and north edges.
+die edge, on Metal3 along the west edge, on Metal3 and Metal5 along the east
+edge and on Metal2 along the south and north edges.
 
-==============================================  ======  ======  =====================
-ports (revision A)                              edge    layer   span
-==============================================  ======  ======  =====================
-dd_valid, dd_header, dd_data, dd_ready          west    Metal3  y = 714.74 to 1151.74
-cand_valid, cand_data, cand_ready               east    Metal3  y = 1514.84 to 1785.94
-clk, rst_n, reg_*, test_mode, scan_en, scan_*   south   Metal2  x = 40.70 to 302.02
-==============================================  ======  ======  =====================
+==============================================  ======  ==============  ======================
+ports (revision A)                              edge    layer           span
+==============================================  ======  ==============  ======================
+dd_valid, dd_header, dd_data, dd_ready          west    Metal3          y = 714.74 to 1428.94
+cand_valid, cand_data, cand_ready               east    Metal3, Metal5  y = 2045.30 to 2099.68
+clk, rst_n, reg_*, test_mode, scan_en, scan_*   south   Metal2          x = 40.70 to 302.02
+==============================================  ======  ==============  ======================
 
 Spans are in um from the block's lower left corner, from the lower edge of the
 first pin shape to the upper edge of the last. The 130 candidate pins of
-revision A lie 2.1 um apart.
+revision A stand at the top of the east edge, one 0.42 um track apart and on
+Metal3 and Metal5 by turns, in name order from ``cand_data[0]`` at the top
+(Metal3) down to ``cand_valid`` (Metal5). They face the east end of a strip
+along the north edge that holds no cell but A's candidate port buffers. The
+output register (259 flops) is held in a 300 x 200 um region at the east end of
+the north edge's middle third, and its port buffers stand in the strip right
+above it, so A's candidate wires run in the strip from the buffers to the pins,
+past no cell and no clock net.
 
 In revision B, ``cand_valid``, ``cand_data[127:0]`` and ``cand_ready`` lie on
 the middle third of the north edge (x = 1071.7 to 2143.4 um), on Metal2 like
@@ -103,55 +111,60 @@ shapes in all. The straps feed the Metal1 rails directly and the SRAMs through
 Metal5 macro grids. TopMetal2 is left to the chip.
 
 The chip must connect every strap of both nets from TopMetal2. The whole
-sign-off of revision A reports 117.5 mW at the typical corner with the
-testbench's activity, and a static IR drop of 0.161% on ``VDD`` (1.94 mV) and
-0.140% on ``VSS`` (1.68 mV). Those figures assume an ideal supply at every
+sign-off of revision A reports 118.9 mW at the typical corner with the
+testbench's activity, and a static IR drop of 0.201% on ``VDD`` (2.41 mV) and
+0.169% on ``VSS`` (2.03 mV). B's grid and cells are A's but for one hold
+buffer, and its whole sign-off reports 118.9 mW, 0.201% on ``VDD`` (2.42 mV)
+and 0.169% on ``VSS`` (2.03 mV). Those figures assume an ideal supply at every
 TopMetal1 pin shape. The chip's own drop down to the straps adds to them, and
-the two together must stay within the specification's 3% on each rail. B's
-grid and cells are A's but for 129 port buffers, and its IR drop was not run.
+the two together must stay within the specification's 3% on each rail.
 
 Clocks
 ------
 
-``clk`` and ``reg_clk`` each drive a clock tree inside the block, with 16,795
+``clk`` and ``reg_clk`` each drive a clock tree inside the block, with 16,813
 flops and 27 SRAM clock pins on ``clk`` and 79 flops on ``reg_clk``. The
 insertion delay from the pin to the register clock pins is as follows, taken
 midway between early and late arrival with the 5% OCV of the block's
-constraints.
+constraints. Both revisions give the same figures to the picosecond.
 
-========  =======  ======  ========================  ====================
-revision  clock    corner  flops, min / mean / max   SRAM clock pins
-========  =======  ======  ========================  ====================
-A         clk      slow    2.375 / 2.487 / 2.652 ns  2.371 to 2.538 ns
-A         clk      fast    1.071 / 1.116 / 1.188 ns  1.052 to 1.168 ns
-B         clk      slow    2.376 / 2.491 / 2.669 ns  2.376 to 2.545 ns
-B         clk      fast    1.071 / 1.118 / 1.195 ns  1.054 to 1.171 ns
-A and B   reg_clk  slow    0.881 / 0.885 / 0.895 ns
-A and B   reg_clk  fast    0.387 / 0.394 / 0.397 ns
-========  =======  ======  ========================  ====================
+=======  ======  ========================  ====================
+clock    corner  flops, min / mean / max   SRAM clock pins
+=======  ======  ========================  ====================
+clk      slow    2.390 / 2.534 / 2.698 ns  2.381 to 2.585 ns
+clk      fast    1.051 / 1.115 / 1.176 ns  1.064 to 1.132 ns
+reg_clk  slow    0.706 / 0.718 / 0.726 ns
+reg_clk  fast    0.301 / 0.305 / 0.309 ns
+=======  ======  ========================  ====================
 
 Revision B keeps A's clock tree frozen: no clock buffer or flop is added, moved
-or resized, and A's clock wires are put back after the ECO's route. The new
-candidate wires still load the wires beside them, so B's arrivals are not
-exactly A's, and the chip must balance against the revision that it places.
+or resized. The ECO routes only the 130 nets from the port buffers to the pins
+and the two nets of its hold buffer, and it holds the wires of every other net,
+every clock net among them. B's register clock arrivals are within 5 ps of
+A's at every clock pin (16,892 flops and 27 SRAM pins). The comparison on the
+two sign-off extractions (``make revb-clock``) gives a worst shift of 3.08 ps
+at the slow corner and 1.13 ps at the fast corner, so the tables here serve
+both revisions.
 
 The models carry the insertion as their minimum and maximum clock tree paths,
-given here for the rising edge at zero input slew:
+given here for the rising edge at zero input slew. The two revisions' models
+agree to the picosecond here too.
 
-========  =======  ===============  ===============  ===============
-revision  clock    slow (ns)        typical (ns)     fast (ns)
-========  =======  ===============  ===============  ===============
-A         clk      2.313 to 2.594   1.496 to 1.688   1.032 to 1.168
-B         clk      2.317 to 2.611   1.499 to 1.698   1.034 to 1.175
-A and B   reg_clk  0.819 to 0.832   0.529 to 0.536   0.366 to 0.376
-========  =======  ===============  ===============  ===============
+=======  ===============  ===============  ===============
+clock    slow (ns)        typical (ns)     fast (ns)
+=======  ===============  ===============  ===============
+clk      2.337 to 2.654   1.521 to 1.708   1.036 to 1.162
+reg_clk  0.643 to 0.663   0.409 to 0.421   0.282 to 0.289
+=======  ===============  ===============  ===============
 
 The chip's tree should balance the block's ``clk`` pin against its own
 registers with that insertion, since the port budgets below count from the
 block's mean clock arrival. The whole sign-off of revision A puts that mean at
-2.484 ns at the slow corner, 1.616 ns typical and 1.115 ns fast, and finds the
-294 port registers of ``clk`` within 0.085 ns of it (0.053 ns typical, 0.037 ns
-fast) and the 74 of ``reg_clk`` within 0.008 ns.
+2.530 ns at the slow corner, 1.632 ns typical and 1.114 ns fast, and finds the
+294 port registers of ``clk`` within 0.130 ns of it (0.063 ns typical, 0.053 ns
+fast) and the 73 of ``reg_clk`` within 0.010 ns. Revision B's sign-off gives
+the same means, with the port registers of ``clk`` within 0.132 ns (0.063 ns
+typical, 0.052 ns fast) and those of ``reg_clk`` within 0.010 ns.
 
 Port timing
 -----------
@@ -167,59 +180,62 @@ with this slack in functional mode:
 ==========================================  =======  ===============  ==============
 ports (revision A)                          budget   setup slow (ns)  hold fast (ns)
 ==========================================  =======  ===============  ==============
-dd_valid, dd_header, dd_data                3.1 in   +2.738           +0.129
-cand_ready                                  3.1 in   +0.871           +0.190
-dd_ready                                    3.5 out  +2.714           +0.225
-cand_valid, cand_data                       3.5 out  +1.542           +0.200
-reg_req, reg_write, reg_addr, reg_wdata     9 in     +7.610           +0.251
-reg_ack, reg_rdata                          9 out    +8.253           +0.463
+dd_valid, dd_header, dd_data                3.1 in   +2.917           +0.162
+cand_ready                                  3.1 in   +0.572           +0.229
+dd_ready                                    3.5 out  +2.539           +0.285
+cand_valid, cand_data                       3.5 out  +0.762           +0.184
+reg_req, reg_write, reg_addr, reg_wdata     9 in     +8.470           +0.119
+reg_ack, reg_rdata                          9 out    +9.339           +0.208
 ==========================================  =======  ===============  ==============
 
-Revision B meets its own budgets with this slack, in the views' reports and in
-the port report of ``make revb`` alike:
+Revision B meets its own budgets with this slack, in the views' reports and,
+for the ``dd_*`` and ``cand_*`` ports, in the port report of ``make revb``
+alike:
 
 ==========================================  =======  ===============  ==============
 ports (revision B)                          budget   setup slow (ns)  hold fast (ns)
 ==========================================  =======  ===============  ==============
-dd_valid, dd_header, dd_data                3.85 in  +1.974           +0.134
-cand_ready                                  3.1 in   +0.286           +0.374
-dd_ready                                    3.5 out  +2.727           +0.219
-cand_valid, cand_data                       4.2 out  +0.435           +0.320
-reg_req, reg_write, reg_addr, reg_wdata     9 in     +7.610           +0.251
-reg_ack, reg_rdata                          9 out    +8.253           +0.463
+dd_valid, dd_header, dd_data                3.85 in  +2.167           +0.162
+cand_ready                                  3.1 in   +1.060           +0.096
+dd_ready                                    3.5 out  +2.539           +0.285
+cand_valid, cand_data                       4.2 out  +0.167           +0.163
+reg_req, reg_write, reg_addr, reg_wdata     9 in     +8.470           +0.119
+reg_ack, reg_rdata                          9 out    +9.339           +0.208
 ==========================================  =======  ===============  ==============
 
-Inside the block, revision A has +0.147 ns of setup slack at the slow corner
-and +0.087 ns of hold slack at the fast corner in the flow's report, and
-+0.184 and +0.088 ns at sign-off. Revision B's flow report misses setup by
-0.057 ns at the slow corner on two endpoints of the label map (TNS -0.10 ns),
-with hold at +0.087 ns.
+``reg_wdata[31]`` has no slack and no arc in the models, because no register
+has a field in bit 31 and the block never reads it.
+
+Inside the block, revision A has +0.141 ns of setup slack at the slow corner
+and +0.074 ns of hold slack at the fast corner in the flow's report, and
++0.192 and +0.069 ns at sign-off. Revision B's flow report gives the same
++0.141 and +0.074 ns, and its sign-off +0.186 and +0.069 ns.
 
 For timing at the chip the models give each port's arcs at the block's pins,
 from the clock edge at ``clk`` (or ``reg_clk`` for the register port and
 ``scan_in[16]``, ``scan_out[16]``), so the insertion delay is inside them.
 The figures below are the worst of each group, at zero input slew and a 25 fF
 load, for revision A and, on the candidate port, for revision B. B's other arcs
-are within 4 ps of A's.
+are within 0.5 ps of A's.
 
 =======================================  ===============  ===============  ===============
 inputs, setup / hold (ns)                slow             typical          fast
 =======================================  ===============  ===============  ===============
-dd_valid, dd_header, dd_data             -1.145 / 1.992   -0.802 / 1.320   -0.599 / 0.940
-cand_ready                               0.722 / 1.885    0.370 / 1.229    0.183 / 0.856
-cand_ready (revision B)                  0.902 / 1.720    0.517 / 1.094    0.302 / 0.749
-reg_req, reg_write, reg_addr, reg_wdata  1.965 / 0.278    1.205 / 0.162    0.760 / 0.115
-scan_in                                  0.298 / 1.930    0.066 / 1.234    -0.063 / 0.851
+dd_valid, dd_header, dd_data             -1.113 / 1.863   -0.770 / 1.203   -0.558 / 0.812
+cand_ready                               0.957 / 1.937    0.548 / 1.208    0.340 / 0.794
+cand_ready (revision B)                  0.722 / 2.010    0.364 / 1.299    0.192 / 0.881
+reg_req, reg_write, reg_addr, reg_wdata  1.535 / 0.243    0.941 / 0.153    0.590 / 0.114
+scan_in                                  0.464 / 1.953    0.185 / 1.256    0.031 / 0.855
 =======================================  ===============  ===============  ===============
 
 =======================================  ===============  ===============  ===============
 outputs, clock to output max / min (ns)  slow             typical          fast
 =======================================  ===============  ===============  ===============
-dd_ready                                 3.523 / 3.489    2.245 / 2.221    1.512 / 1.500
-cand_valid, cand_data                    4.639 / 3.494    2.882 / 2.196    1.874 / 1.474
-cand_valid, cand_data (revision B)       5.047 / 3.515    3.337 / 2.302    2.328 / 1.604
-reg_ack, reg_rdata                       3.199 / 2.243    1.927 / 1.384    1.207 / 0.926
-scan_out                                 5.874 / 1.519    3.588 / 0.962    2.304 / 0.654
+dd_ready                                 3.613 / 3.515    2.289 / 2.215    1.531 / 1.494
+cand_valid, cand_data                    5.312 / 3.277    3.257 / 2.078    2.076 / 1.389
+cand_valid, cand_data (revision B)       5.208 / 3.233    3.273 / 2.049    2.151 / 1.367
+reg_ack, reg_rdata                       2.010 / 1.389    1.221 / 0.861    0.778 / 0.575
+scan_out                                 5.525 / 1.414    3.369 / 0.878    2.159 / 0.587
 =======================================  ===============  ===============  ===============
 
 The models were written from the functional constraints without the input
@@ -272,9 +288,9 @@ The block has full scan with 17 chains that never cross a clock domain. The
 ECO moves no flop, so revision B keeps A's chains.
 
 =================================  ========  ==================================
-chains                             clock     flops (placement of run r8)
+chains                             clock     flops (placement of f32601b)
 =================================  ========  ==================================
-scan_in[15:0] to scan_out[15:0]    clk       1,049 or 1,050 each
+scan_in[15:0] to scan_out[15:0]    clk       1,050 or 1,051 each
 scan_in[16] to scan_out[16]        reg_clk   79
 =================================  ========  ==================================
 
@@ -297,16 +313,15 @@ What integration must still check
   that counts the SRAMs' gate areas.
 - Crosstalk. The parasitics hold coupling capacitance, but every timing figure
   here counts it as grounded, and no crosstalk delay or noise was analyzed.
-  The long ``cand_*`` wires of revision B are the first to look at.
+  The long ``cand_*`` wires, which run side by side in the north strip in
+  both revisions, are the first to look at.
 - Density. The block's GDS has no metal fill, and the kit's density rules and
   extra rules were not run on it. The chip's fill must cover the block's
   outline on every layer.
 - Supply. The chip's grid must reach every TopMetal1 strap, and the chip's own
   share of the IR drop must be added to the block's.
 - Resets. Both resets must be timed as asynchronous inputs at the chip.
-- Revision B's clock arrivals. They differ from A's by more than 5 ps at
-  thousands of registers (run record Revision B by ECO), so the chip's clock
-  balancing must take B's insertion from B's own views and never from A's.
-- Revision B's sign-off. Its whole sign-off has not finished, and its flow
-  report misses setup inside the block by 0.057 ns. Until it has run, B's
-  figures here are the flow's and the views' only.
+
+Revision B adds no item of its own. Its whole sign-off passed, and its clock
+arrivals are within 3.08 ps of A's (see Clocks), so one clock balance at the
+chip serves either revision.
