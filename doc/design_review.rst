@@ -298,8 +298,9 @@ Pair intake
 
 The pair intake of commit 4d17a8d, in which the clusterer takes two hits of one
 sample as one unit, was reviewed by concrete cases before its RTL was written.
-We worked the cases through the specification step by step, ran them through
-the reference model and its cycle model, and recomputed the figures that the
+The cases were worked through the specification step by step, run through
+the reference model and its cycle model, and the figures that the change
+states were recomputed the figures that the
 change states. DR26 to DR29 are the faults found, and DR30 lists the cases that
 showed none. The RTL followed (commits b01aeef and 86e3a39, the latter for DR26),
 and the last column names the bench runs that now cover each row.

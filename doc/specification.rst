@@ -15,7 +15,7 @@ document to the bit.
 Throughput
 ----------
 
-A row is one header beat and 264 data beats. We need 64 beams by 4,096 DM
+A row is one header beat and 264 data beats. The block serves 64 beams by 4,096 DM
 trials every 2,048 x 327.68 us = 671.09 ms, which is 390,625 rows/s, or 332.8
 core cycles per row at 130 MHz. A row costs 265 cycles without stalls, so 67
 cycles per row (20%) are left for merge stalls and backpressure.
@@ -392,7 +392,7 @@ depth  row_cycles  cycles, first header to last beat
 24     309         10,491
 =====  ==========  ==================================
 
-We chose 12 entries. An entry holds 78 bits (kind, time, width, X - m and d), so
+The queue has 12 entries. An entry holds 78 bits (kind, time, width, X - m and d), so
 the 12 entries given up free 936 flops. The second divider lane takes 697 (an
 input stage of 62 bits, seven stages of 62 bits of remainder and divisor, the
 quotient and the second hit's lane and width, and its half of the output
@@ -697,7 +697,7 @@ starts on the site and row grid. A design change must fit the routed cells into
 
 Cell growth. In the first full pass the routed cells came to 1.16 times the
 synthesized area with its scan flops, 2.505 mm2 and 67.5%. The run record of
-the cell area growth gives the growth by class and stage. We recovered it at
+the cell area growth gives the growth by class and stage. It was recovered at
 its causes:
 
 - The scan enable tree was timed at the core clock. Functional mode holds

@@ -46,6 +46,9 @@ s1     as a3, candidate pins and wires in the stub        2.537       n/a       
 a4     as s1, port buffers in an exclusive region, the    2.518       1,586     +0.141   +0.074  754
        nets of cand_ready's buffer kept (closing run of
        f32601b)
+g1     a4's clock tree database, the routing stage's      2.516       1,586     n/a      n/a     n/a
+       global routes with up to 200 rounds against        (routing
+       overflow (default 50), commit 787e5e9              stage)
 =====  =================================================  ==========  ========  =======  ======  ==========
 
 What each run showed
@@ -101,33 +104,60 @@ What each run showed
   from 504 to 490, and the west third rose from 181 to 466, mostly in its
   centre and north, where the placement differs from run to run. In s1 repair put two inverters on cand_ready's path into the strip;
   from a4 that path's nets are kept from the repairs too.
+- More rounds against overflow (g1) change nothing. In a4 the first global
+  route ends after 42 of its 50 rounds, and the one after the repair on global
+  routes after 9 rounds, a new start (GRT-9037) and 26 more, each at the round in which no gcell edge is short of real
+  tracks any more (GRT-9010: 967 and 1,415 edges exceed the reduced capacity by
+  1,049 and 1,586 tracks, and all have free tracks). With a limit of 200 both
+  ended at the same round with the same figures, and the routed database and
+  guides came out byte for byte equal to a4's (its area is the routing stage's,
+  before the final repair). The router stops at the real capacity, so the
+  overflow against the reduced one is set by what the placement leaves, not by
+  the router's effort. The setting was not kept.
+- Clock gates inferred by synthesis (c1, synthesis alone on the RTL of
+  86e3a39, with ``sg13g2_slgcp_1`` allowed as the gate and sets from two bits
+  up) would replace enable logic in front of the flops: 14,770 of the 16,892
+  flops of the final netlist have an enable. Synthesis took 962 register bits
+  as candidates and gated none of them, 924 for an enable that is late or
+  untimed and 38 for sets too small, and the synthesized area stayed at 3.855
+  mm2 with the SRAMs. Why the other enables are no candidates was not found:
+  without the setting that keeps registers for equivalence the result was the
+  same. Not kept; the flow ran no further on it.
 
 Cells by class
 --------------
 
-Classes are by instance name in the final DEF, as in runs/area-growth.rst.
+Classes are by instance name in the final DEF, as in runs/area-growth.rst. The a4
+column was written by ``scripts/cell_classes.py`` from the final DEF of the
+clean build of commit 787e5e9 (the same layout as a4); its total equals the
+flow's own figure of cell area.
 
-================================  ==================  ==================
-class                             r8 (v1.0), um2      a3 (v1.1), um2
-================================  ==================  ==================
-logic and flops                   1,945,641           1,963,952
-setup repair buffers (rebuffer)   209,503             223,683
-synthesized buffers, inverters    105,311             104,246
-logic rebuilt by repair           85,090              94,968
-clock tree                        45,188              49,800
-design repair buffers             36,036              34,308
-scan enable and reset trees       31,502              31,567
-constant-net tie cells            13,869              13,877
-hold buffers                      18,418              13,517
-SRAM tie cells (8 pins a cell)    4,304               4,304
-port buffers                      3,689               4,095
-antenna diodes                    245                 174
-total                             2,498,795           2,538,491
-================================  ==================  ==================
+================================  ==================  ==================  ==================
+class                             r8 (v1.0), um2      a3 (v1.1), um2      a4 (v1.1), um2
+================================  ==================  ==================  ==================
+logic and flops                   1,945,641           1,963,952           1,975,424
+setup repair buffers (rebuffer)   209,503             223,683             206,301
+synthesized buffers, inverters    105,311             104,246             106,445
+logic rebuilt by repair           85,090              94,968              87,044
+clock tree                        45,188              49,800              48,773
+design repair buffers             36,036              34,308              27,229
+scan enable and reset trees       31,502              31,567              31,567
+constant-net tie cells            13,869              13,877              13,877
+hold buffers                      18,418              13,517              7,874
+SRAM tie cells (8 pins a cell)    4,304               4,304               4,304
+port buffers                      3,689               4,095               8,823
+antenna diodes                    245                 174                 109
+total                             2,498,795           2,538,491           2,517,770
+================================  ==================  ==================  ==================
 
 The logic grew by 0.030 mm2 synthesized (1.973 to 2.003 mm2, the pair intake and
 the LINK copy's path), and the layout gave back part of it in buffers and hold
 cells.
+
+From a3 to a4 (the closing run) the setup repair buffers fell by 17,382 um2,
+the design repair buffers by 7,079 and the hold cells by 5,643, while the
+candidate port buffers (``sg13g2_buf_16`` in the stub strip) added 4,728 and
+the logic and flops 11,472.
 
 The SRAM tie cells were already shared within the fanout limit of 8 in v1.0 (593
 cells for 4,579 pins). The hit queue and the stored-row index were weighed

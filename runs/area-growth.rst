@@ -4,7 +4,7 @@ Cell area growth from synthesis to the routed design
 The routed design of run 11 of the first full pass (flow of commit aac3823, ``make
 final`` at 8 threads) holds 2.505 mm2 of standard cells, against 1.927 mm2 synthesized.
 The floorplan of that commit allowed the synthesized cells with their scan flops 11% of
-growth, which would give 2.404 mm2 and 66% utilization. We measured where the 0.578 mm2 sits, so that
+growth, which would give 2.404 mm2 and 66% utilization. This record measures where the 0.578 mm2 sits, so that
 about 0.1 mm2 can be won back.
 
 Each database of that run (``2_floorplan.odb`` to ``7_final.odb``) was read in the
@@ -335,7 +335,7 @@ Four classes make most of the growth: the scan swap (239,167 um2), the buffers o
 timing-driven placement and the setup repair (217,545 um2, less the 93,990 um2 of
 synthesized buffers that they replaced), the scan-enable network and the clock tree. The
 scan swap is fixed by full scan, and the clock tree's leaves already drive the eight pins
-that the fanout limit allows. We see three classes that can give back area, none of them
+that the fanout limit allows. Three classes can give back area, none of them
 tried yet, so the figures below are estimates:
 
 - **Scan-enable network, 76,695 um2 in 4,251 cells.** The tree is 2,356
@@ -354,7 +354,7 @@ tried yet, so the figures below are estimates:
   of up to eight loads, which no fanout limit asks for, and the setup repair of the
   tree stage removed 2,615 of these cells again. A placement whose timing-driven repair
   is not kept (``-keep_resize_below_overflow``) is the trial to run. With the routed
-  func setup slack at +0.008 ns, we can't say how much of it would return at the tree
+  func setup slack at +0.008 ns, it is not known how much of it would return at the tree
   stage.
 
 The hold margin is a smaller source. The 0.15 ns margin was set for the SRAM inputs,
@@ -369,11 +369,11 @@ Not checked
   database schema than it reads).
 - The placement reports of ``reports/`` and the clock-tree stage's timing reports were
   older than the databases they sit beside (the placement figures give 2,455,939 um2 and
-  166,293 cells, where the database holds 2,432,787 um2 and 165,908). We used the
-  databases and the stage logs only. The checksums in the stage stamps tie each database
+  166,293 cells, where the database holds 2,432,787 um2 and 165,908). Only the
+  databases and the stage logs were used. The checksums in the stage stamps tie each database
   to the one before it and to the flow scripts of commit aac3823.
 - Path classes come from the final netlist, so a hold buffer of an early stage is placed
   by the connections that it ended with.
 - The design repair on global routes found 1,651 fanout violations in a design that the
-  tree stage had left clean. We did not find out why.
+  tree stage had left clean. The cause was not found.
 - Antenna diodes are counted as cells, as the flow's own area figure counts them.

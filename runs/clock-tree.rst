@@ -17,7 +17,7 @@ tree, on a leaf buffer of its own inside its unit's branch. From the log::
     Latency 2420.0 - 2746.1 ps, skew 326.2 ps, largest slew at a register 393.2 ps
     Clock net "reg_clk" has 78 sinks.   Created 13 clock buffers.     Path depth 2 - 2
 
-The builder's 0.33 ns includes the SRAM pins. At the flops alone we measure 0.17 ns.
+The builder's 0.33 ns includes the SRAM pins. At the flops alone it is 0.17 ns.
 
 Clock latency
 -------------

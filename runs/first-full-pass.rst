@@ -1,5 +1,5 @@
 First full pass: clock tree, routing, GDS and sign-off
-=====================================================
+======================================================
 
 This pass took the RTL of commit 696f596 (the RTL freeze) from synthesis to a
 routed, filled GDS, and made one whole sign-off run in both modes at all three
@@ -13,7 +13,7 @@ Runs and what each decided
 --------------------------
 
 ==  ========================================  ==========  ===========  ============  ============================
-run change                                    overflow    setup slow   hold fast     outcome
+no  change                                    overflow    setup slow   hold fast     outcome
 ==  ========================================  ==========  ===========  ============  ============================
 1   design repair after the tree, 0.2 ns      n/a         -1.094       +0.101        ROW capture flops up to 1 mm
     setup margin, 0.15 ns hold margin         (tree)      (tree)                     from their SRAM, reset chains
@@ -78,18 +78,18 @@ Causes and fixes
 Before and after
 ----------------
 
-=========================  ===========================  ===========================
+=========================  ============================  ===========================
 item                       first trial (clock-tree.rst)  this pass, run 11
-=========================  ===========================  ===========================
-func setup, slow           -0.550 (413 endpoints)        +0.008
-func setup, fast           +2.636                        +2.712
-hold, slow / fast          +0.051 / -0.000               +0.396 / +0.136
-shift setup, slow          +0.513                        +0.549
-SRAM pins over limits      72                            0
-router DRC, antenna        0, 0                          0, 0
-global route overflow      20,582                        19,566
-cell area, utilization     2.408 mm2, 65.7%              2.505 mm2, 67.5%
-=========================  ===========================  ===========================
+=========================  ============================  ===========================
+func setup, slow           -0.550 (413 endpoints)         +0.008
+func setup, fast           +2.636                         +2.712
+hold, slow / fast          +0.051 / -0.000                +0.396 / +0.136
+shift setup, slow          +0.513                         +0.549
+SRAM pins over limits      72                             0
+router DRC, antenna        0, 0                           0, 0
+global route overflow      20,582                         19,566
+cell area, utilization     2.408 mm2, 65.7%               2.505 mm2, 67.5%
+=========================  ============================  ===========================
 
 In run 10 the one late endpoint was in the label map's free-label loop, which
 the repair brought to -0.009 ns::

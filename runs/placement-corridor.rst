@@ -7,8 +7,8 @@ and ``make groute``, at 8 threads. Slack is at the slow corner with 5% OCV and
 0.23 ns uncertainty, clocks ideal, in ns.
 
 The first placement (placement-first.rst) missed the 7 mm2 ceiling and left
-the FIFO-to-output traffic in a 12 um strip beside the east memory column. We
-changed three things, each from the congestion map and the placed area:
+the FIFO-to-output traffic in a 12 um strip beside the east memory column. Three
+things changed, each from the congestion map and the placed area:
 
 - A 120 um placeable corridor between the east memory column and the core's
   east edge takes the traffic from the output FIFO to the cand output register.
@@ -55,8 +55,8 @@ the FIFO band (FIFO write data, cluster table records, the lowest ROW capture
 logic), across the strip between the two CT channels (window and cluster table
 nets), and along a vertical line in the north band (the label map). Overflow
 moves by up to a factor of two with small changes and even with the thread
-count (21,376 tracks at 4 threads, 16,522 at 8 on the same placement), so we
-kept only the changes whose gain exceeded that noise. A 150 um FIFO channel,
+count (21,376 tracks at 4 threads, 16,522 at 8 on the same placement), so only
+the changes whose gain exceeded that noise were kept. A 150 um FIFO channel,
 a 160 um corridor, placement density 0.62, a lower routability target, a
 density limit over the FIFO band and a 600 um clusterer strip did not. A 25%
 channel density gave 16,600 tracks but -1.25 ns in func, since the ROW capture

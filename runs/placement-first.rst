@@ -33,7 +33,7 @@ an earlier version and is no longer among the worst paths.
 
 The shift misses run from rst_n through the reset synchronizers' test bypass
 to the output FIFO's reset pins. Leaving test_mode free in the flow, so that
-repair saw the bypass, cost func -1.48 ns, so we reverted that.
+repair saw the bypass, cost func -1.48 ns, so it was reverted.
 
 The outline misses the 7 mm2 ceiling by 1.2%. The core was sized for 15%
 growth over the synthesized and scan area, and placement used only 63.5%, so

@@ -3,9 +3,9 @@ Revision B pin trial on the first full pass
 
 This repeats the revision B pin trial (DR13) on the layout of the first full
 pass, as commit 2ae9a24 placed it (run 10 in first-full-pass.rst; the final run
-11 differs only in the tie cells of the constant reset net). We took its placed
-and clock tree databases, moved the ``cand_*`` pins where
-revision B puts them and timed the port paths at global route with revision
+11 differs only in the tie cells of the constant reset net). Its placed
+and clock tree databases were taken, the ``cand_*`` pins moved where
+revision B puts them, and the port paths timed at global route with revision
 B's budgets. Nothing in the repository changed for it. The scripts, the
 changed SDC and the databases stayed in the build folder.
 
@@ -185,7 +185,7 @@ revision B run. In the other three it is inside the clusterer
 (``u_label_map.free_label``, ROW8's address and ``u_label_map.close_set``),
 where no cell or net was touched. The two runs with revision A's pins share
 the placement and differ only in budgets, yet their worst moved from -1.710 to
--0.990 ns, so we take these figures for the router's run-to-run variation,
+-0.990 ns, so these figures are taken for the router's run-to-run variation,
 not for an effect of the pins.
 
 What the ECO will need

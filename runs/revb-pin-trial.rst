@@ -1,9 +1,9 @@
 Revision B pin trial
 ====================
 
-This trial covers DR13. We took revision A's placed database from the
+This trial covers DR13. It took revision A's placed database from the
 corridor placement (commit 560a536, placement-corridor.rst) and moved the
-``cand_*`` pins where revision B puts them. We then timed the port paths at
+``cand_*`` pins where revision B puts them, and then timed the port paths at
 global route with revision B's budgets. Nothing in the repository changed for
 it. The scripts, the copied database and the changed SDC stayed in the build
 folder.
@@ -116,8 +116,8 @@ The design worst of -1.853 ns in the repaired run is not on a port path. It is
 the write enable of ROW6 (``u_clusterer.u_row6.u_macro/A_WEN``). Two of its
 nets took routes 0.5 and 1.05 mm longer, through the overflowing corner of the
 FIFO band (x = 1750 to 2540 um, y = 150 to 890 um). No gcell there
-carries a ``cand_*`` net, and no cell or net of that path was touched, so we
-take it for the run-to-run variation of the router noted in
+carries a ``cand_*`` net, and no cell or net of that path was touched, so it is
+taken for the run-to-run variation of the router noted in
 placement-corridor.rst.
 
 What the ECO will need
@@ -138,7 +138,7 @@ What the ECO will need
 - A pin order that follows the register's rows would shorten the crossing a
   little but cannot bring it under 2.4 mm.
 
-We also tried a repair of the whole design. It reached +0.783 ns with 141
+A repair of the whole design was also tried. It reached +0.783 ns with 141
 overflowing band edges that carry a ``cand_*`` net, but it resized or moved 64%
 of the instances, so it is no model for the ECO.
 

@@ -207,3 +207,23 @@ mode, in ns. Area is standard-cell area without the SRAMs.
      - 0
      - 2.518
      - revb-eco.rst, signoff-excerpts.rst
+   * - g1, a4 routed with up to 200 rounds against overflow
+     - 787e5e9+
+     - global and detailed route
+     - n/a
+     - n/a
+     - n/a
+     - 1,586 (same database as a4)
+     - 0
+     - 2.516 (routing stage)
+     - area-congestion.rst
+   * - both revisions of v1.1, ``make signoff`` on a clean checkout, and release runs
+     - 787e5e9
+     - GDS, sign-off (SIGNOFF PASS for both, and at release)
+     - +0.141 (flow), +0.192 and +0.186 (sign-off)
+     - 0.0
+     - +0.074 (flow), +0.069 (sign-off)
+     - 1,586
+     - 0
+     - 2.518
+     - signoff-excerpts.rst, views.rst

@@ -180,3 +180,63 @@ with a worst shift of 3.08 ps at the slow corner (``u_output_fifo.out_data[63]``
 The whole run of commit 8ee0a2c's layout before it, with ``--record``, passed
 every check but ``record``, which failed on the pending row that listed the
 record as open; the row was then taken out.
+
+v1.1 from a clean checkout
+--------------------------
+
+``make signoff`` on a clean checkout of commit 787e5e9 (flow and ECO scripts of
+f32601b), on another build machine of 15 cores with an empty build folder,
+rebuilt both revisions and ran both whole sign-offs, without ``--record``. It
+ended with exit status 0 after 46 minutes, at a peak of 17.9 GB of memory::
+
+    SCAN PASS
+    PASS  drc          3 of 3 items passed, 1172 s
+    PASS  goals        2 of 2 items passed, 0 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS sps: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    COUNT 1 instances added, resized or moved, 0.00% against 3%
+    COUNT PASS
+    EQUIV exit 0
+    PASS  frozen       5 of 5 items passed, 514 s
+    PASS  drc          3 of 3 items passed, 1175 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS sps_revb: 31 passed; not applicable: rebuilt, levels, faults
+    ARRIVAL PASS slow: every clock pin within 5 ps
+    ARRIVAL PASS fast: every clock pin within 5 ps
+
+The ``record`` check compared each run's 17 figures with ``runs/signoff.csv``
+(the ``--record`` runs of f32601b's build above) and found them equal: setup
++0.192 and +0.186 ns, hold +0.069 ns, 2.518 mm2 of cells, 118.9 mW, 313 row
+cycles. The clock arrivals moved by at most 3.08 ps (slow) and 1.13 ps (fast),
+as before.
+
+Release runs (v1.1)
+-------------------
+
+On the same databases, each release run with its own ``--out`` folder, one at a
+time:
+
+``signoff run signoff/sps.toml --release --out build/signoff_release/sps``
+(1,314 s, 15.4 GB)::
+
+    PASS  slack        39 of 39 items passed, 321 s
+    PASS  lvs          12 of 12 items passed, 1187 s
+    PASS  drc          3 of 3 items passed, 1299 s
+    PASS  goals        2 of 2 items passed, 0 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS sps: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+``signoff run signoff/sps_revb.toml --release --out build/signoff_release/sps_revb``
+(1,532 s, 18.9 GB)::
+
+    PASS  slack        39 of 39 items passed, 410 s
+    PASS  frozen       5 of 5 items passed, 661 s
+    PASS  lvs          12 of 12 items passed, 1382 s
+    PASS  drc          3 of 3 items passed, 1511 s
+    PASS  goals        2 of 2 items passed, 0 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS sps_revb: 31 passed; not applicable: rebuilt, levels, faults
+
+In all four runs of this section the sign-off left out the kit's extra DRC
+rules (``decks.extra_rules`` is false in a design of over 10,000 cells) and
+checked no density; each says so in a note under ``drc``.

@@ -21,8 +21,8 @@ twice the plan's estimate. Units synthesized alone at 8 widths gave the
 normalizer 54k cells, the hit extractor 26.5k (a 64-entry queue of 78-bit hits
 alone holds 4,992 flops), the rest of the DSP chain 31k and the clusterer 82k.
 
-We set WIDTH_COUNT to 4, the bottom of its range, since even there the count is
-above 105,000, and started trimming logic that does not serve the function
+WIDTH_COUNT was set to 4, the bottom of its range, since even there the count is
+above 105,000, and trimming began on logic that does not serve the function
 (the hit queue first). At 4 widths the cell area before scan (2.33 mm2) already
 nearly fills the 2.45 mm2 budget, so the 7 mm2 outline is at risk (DR14): scan
 adds about 0.3 mm2 and repair 10 to 15%. This stays open until the trimmed RTL

@@ -1,13 +1,16 @@
 Hand-off views of revisions A and B
 ===================================
 
-We built the hand-off views of both revisions with
-``make views VIEW_THREADS=4`` and read each of them back. Revision A's come
+The hand-off views of both revisions were built with
+``make views VIEW_THREADS=4`` and each of them read back. Revision A's come
 from the routed database that the flow scripts of commit f32601b built on the
 RTL frozen at 86e3a39 (``build/sps/7_final.odb``), and revision B's from the
 database that ``make revb`` built on it with the ECO scripts of the same commit
 (``build/sps_revb/7_final.odb``). No stage of the flow or of the ECO ran again.
 The views of both revisions took under three minutes on four threads.
+On another build machine, ``make views VIEW_THREADS=4`` after ``make signoff``
+on a clean checkout of commit 787e5e9, whose flow and ECO scripts are those of
+f32601b, printed the same read-back lines below, in 104 s.
 
 The views are in ``build/views/reva/`` and ``build/views/revb/``: the GDS, the
 routed database and its DEF, the abstract, the netlists with and without
@@ -46,8 +49,8 @@ every corner, up to 9.0 ps on the setup side of ``cand_data[55]`` at the slow
 corner, and every other port is within 5.7 ps (``scan_out[12]`` setup, slow).
 In B the largest is that same 5.7 ps on ``scan_out[12]``, the candidate
 outputs reach 5.5 ps at the slow corner (``cand_data[30]`` hold), and they give
-the largest differences at the typical and fast corners. We did not trace
-their cause.
+the largest differences at the typical and fast corners. Their cause was not
+traced.
 
 ``make views-selftest`` ran on revision A's views. It fed the checks an
 abstract without ``cand_valid`` and a slow model with every number of
@@ -60,7 +63,7 @@ abstract without ``cand_valid`` and a slow model with every number of
 The resets
 ----------
 
-With the two resets left in, the comparison fails on them alone. We ran it
+With the two resets left in, the comparison fails on them alone. It ran
 that way once, on the slow views of v1.0 (revision A of the closing run r8 and
 revision B made from it), with the check's own scripts outside ``make`` and
 ``rst_n`` and ``reg_rst_n`` added to the port list. It was not repeated on the
@@ -79,12 +82,12 @@ period that ignores clock latency. The model cannot carry that bound, so it
 shows a plain setup arc that counts the clock insertion, which the block's own
 timing leaves out (2.2 ns for ``rst_n``). On the layout of commit 3390eaa,
 timing the block with the bound taken out did not reproduce the model either.
-We therefore leave both resets out of the comparison, and the integration note
+Both resets are therefore left out of the comparison, and the integration note
 asks the chip to time them as asynchronous inputs. On the v1.1 views the other
 367 ports differ by at most 9.0 ps.
 
-We also checked what the models contain, on ``cand_ready`` and ``cand_valid``
-of v1.0's revision A at the slow corner, in sessions of our own on the same
+What the models contain was also checked, on ``cand_ready`` and ``cand_valid``
+of v1.0's revision A at the slow corner, in separate timing sessions on the same
 files. Their setup and hold checks include the 5% OCV and leave out the clock
 uncertainty (0.722 ns setup in the model, 0.952 ns less 0.23 ns in the block).
 Their clock-to-output arcs leave out the OCV. Timed without derates on either

@@ -12,74 +12,83 @@ routed database (`eco/`).
 
 ![placed floorplan of revision A, cells coloured by unit](runs/floorplan.png)
 
-Neither revision is signed off. Revision A's whole sign-off run of commit
-8ee0a2c passed every check that it reached (27, slack and electrical among
-them) and was then stopped by the machine's memory limit while three runs shared
-it, before IR drop, DRC, LVS, goals and the record; the throughput goal, which
-failed in v1.0, now measures 313 against 332. Revision B passed every check of
-its partial run. The project's own items still open are utilization, global-route
-overflow and revision B's clock arrivals.
+Both revisions are signed off: `make signoff` on a clean checkout of commit
+787e5e9, on an empty build folder, read `SIGNOFF PASS sps` and `SIGNOFF PASS
+sps_revb`, and the project's own checks that it runs passed (four-state, scan
+shift, revision B's instance count, equivalence and clock arrivals). The flow
+and ECO scripts of that commit are those of commit f32601b, whose build gave the
+same figures. On the same build `make flow-check` (slack in both modes and
+corners, utilization, unconstrained endpoints, overflow and router violations
+against `signoff/pending`), `make check-layout` (624 items) and the self-tests
+of the layout check, the scan shift, the four-state run and the clock
+comparison passed.
+Two of the project's own targets stay open: utilization (67.7% against 66%)
+and global-route overflow (1,586 tracks, against none).
+Release 1.1 is tag `v1.1`; it adds records and documents to commit 787e5e9 and
+changes no input of the flow, the ECO or the sign-off configurations.
 
 The RTL is frozen at commit 86e3a39. Since v1.0 the clusterer takes two hits of
 one sample per cycle (pair intake), the LINK copy travels with the header, the
-output register stands in the north band, and revision B's ECO routes only the
-nets it changes. See runs/area-congestion.rst, runs/revb-eco.rst and
+output register stands in the north band, revision A's candidate pins and wires
+lie in a cell-free strip along the north edge, and revision B's ECO routes only
+the nets it changes. See runs/area-congestion.rst, runs/revb-eco.rst and
 runs/throughput.rst.
 
 ## Targets
 
-Revision A's figures come from the whole sign-off run of commit 8ee0a2c
-(`signoff run signoff/sps.toml --record`, stopped before its end, so runs/signoff.csv still holds v1.0's figures), revision B's from `make revb` on
-that database and the partial run `signoff run signoff/sps_revb.toml --only
-lock,design,bench,goals,frozen,equiv,slack,electrical,corners,parasitics,routing,antenna,placement`,
-unless the run column names another. Timing is at the slow corner (1.08 V,
-125 C, 5% OCV, 0.23 ns setup uncertainty, extracted wires at maximum RC) for
-setup and at the fast corner for hold, in both modes.
+The figures come from the whole sign-off runs that `make signoff` made on a
+clean checkout of commit 787e5e9 (flow and ECO scripts of commit f32601b;
+excerpts in runs/signoff-excerpts.rst), unless the run column names another.
+They equal those of the runs `signoff run signoff/sps.toml --record` and
+`signoff run signoff/sps_revb.toml --record` on the build of f32601b, and
+sign-off's `record` check, which compares them with `runs/signoff.csv`, passed
+17 of 17 items in both.
+Timing is at the slow corner (1.08 V, 125 C, 5% OCV, 0.23 ns setup
+uncertainty, extracted wires at maximum RC) for setup and at the fast corner
+for hold, in both modes.
 
 | target | specification | revision A | revision B | run |
 |---|---|---|---|---|
-| core clock | 130 MHz (7.692 ns) | setup +0.180 ns, hold +0.047 ns | setup +0.186 ns, hold +0.047 ns | sign-off `slack` |
-| port budgets | A: in 3.1 ns, out 3.5 ns; B: `dd_*` in 3.85 ns, `cand_*` out 4.2 ns | met (8ee0a2c) | met in the partial run of 8ee0a2c | sign-off `slack` |
-| throughput | row_cycles <= 332 | 313 (336 in v1.0) | 313, `goals` passes | bench `+case=workload` in A's run of eba71d5 and B's partial run of 8ee0a2c |
-| cells | about 105,000 planned, corrected to the count at WIDTH_COUNT 4 | 144,597 synthesized, `size` passes | no cell added | `make synth` and sign-off `size` of 8ee0a2c, `make revb-count` |
-| utilization | 66% (65.5% to 66.5%) | 68.0% (2.538 mm2 of cells), open | same cells, 139 resized | final stage report of 8ee0a2c |
+| core clock | 130 MHz (7.692 ns) | setup +0.192 ns, hold +0.069 ns | setup +0.186 ns, hold +0.069 ns | sign-off `slack` |
+| port budgets | A: in 3.1 ns, out 3.5 ns; B: `dd_*` in 3.85 ns, `cand_*` out 4.2 ns | met | met | sign-off `slack`, `sdc` |
+| throughput | row_cycles <= 332 | 313 (336 in v1.0) | 313 | sign-off `bench`, `goals` |
+| cells | about 105,000 planned, corrected to the count at WIDTH_COUNT 4 | 144,578 synthesized, `size` passes | 1 cell added | sign-off `size`, `make revb-count` |
+| utilization | 66% (65.5% to 66.5%) | 67.7% (2.518 mm2 of cells), open | same, 1 hold buffer added | sign-off `placement` |
 | outline | 3:2, die at most 6.9 mm2 | 3215.04 x 2143.26 um, 6.891 mm2 | same | sign-off `goals`, `placement` |
-| global route | no overflow at the flow's capacities | 1,120 tracks, open | n/a | `6_groute_overflow.rpt` of 8ee0a2c |
-| routing | no DRC, Metal1 to Metal5 | 0 router violations, 0 antenna | 0 router violations, 0 antenna | sign-off `routing`, `antenna` |
-| DRC, LVS | clean | not reached (run stopped) | not run | sign-off `drc`, `lvs` |
-| static IR drop | at most 3% per rail | not reached (run stopped) | not run | sign-off `ir` |
-| power | reported | check passed (8ee0a2c); 119.5 mW on the workload in the run of eba71d5 | not run | sign-off `power` |
-| clock tree | built, skew bounded | clk 2.38 to 2.65 ns slow, flop skew 0.27 ns | frozen | final stage report of 8ee0a2c |
-| ECO | at most 3% of instances, no register, clock arrival within 5 ps | n/a | 139 instances (0.08%), no register; arrival 17.4 ps slow, 7.1 ps fast (flow's RC), open | `make revb-count`, `make revb-clock-flow` |
-| function | lock, design, bench, coverage, mutants | all pass (8ee0a2c); mutants 27 of 30 and 19 of 20 (`--only mutants` on 86e3a39) | same RTL | sign-off |
-| logic | equivalence, structure, crossings, gate-level runs | all pass (8ee0a2c) | `frozen` and `equiv` pass (8ee0a2c) | sign-off |
-| scan | 17 chains shift | pass | same chains | `make scan-shift` on 8ee0a2c |
-| four-state | no control output unknown after reset | pass | same RTL | `make known` on 86e3a39 |
+| global route | no overflow at the flow's capacities | 1,586 tracks, open | n/a (ECO routes) | `6_groute_overflow.rpt` of 787e5e9's build |
+| routing | no DRC, Metal1 to Metal5 | 0 violations, 0 antenna | 0 violations, 0 antenna | sign-off `routing`, `antenna` |
+| DRC, LVS | clean | clean | clean | sign-off `drc`, `lvs` |
+| static IR drop | at most 3% per rail | 0.201% (VDD), 0.169% (VSS) | 0.201%, 0.169% | sign-off `ir` |
+| power | reported | 118.9 mW on the workload (clock tree 28.5 mW) | 118.9 mW | sign-off `power` |
+| clock tree | built, skew bounded | clk mean arrival 2.530 ns, skew 0.313 ns (slow) | frozen | sign-off `clocks` |
+| ECO | at most 3% of instances, no register, clock arrival within 5 ps | n/a | 1 instance (0.00%), no register; arrival within 3.08 ps slow, 1.13 ps fast | `make revb-count`, `make revb-clock` on both runs' parasitics |
+| function | lock, design, bench, coverage, mutants | all pass; coverage 99.7% of lines, mutants 27 of 30 and 19 of 20 | same RTL, all pass | sign-off |
+| logic | equivalence, structure, crossings, gate-level runs | all pass | all pass, `frozen` too | sign-off, `make revb-equiv` |
+| scan | 17 chains shift | pass | same chains | `make scan-shift` in `make signoff` of 787e5e9 |
+| four-state | no control output unknown after reset | pass | same RTL | `make known` in `make signoff` of 787e5e9 |
 
 ## Open items
 
 They stand in `signoff/pending` with their figures and attempts:
 
-- utilization: 68.0% against 66%, with the die fixed at 6.891 mm2
+- utilization: 67.7% against 66%, with the die fixed at 6.891 mm2
   (runs/area-congestion.rst);
-- global-route overflow: 1,120 tracks; detailed routing closes with no
-  violation;
-- the record: runs/signoff.csv still holds v1.0's figures, since no whole run
-  of v1.1 recorded its own;
-- revision B's clock arrivals: 1,440 register clock pins earlier by more than
-  5 ps at the slow corner (worst 17.4 ps), 436 at the fast corner, because A's
-  candidate wires to its east pins cross the label map's clock leaves
-  (runs/revb-eco.rst).
+- global-route overflow: 1,586 tracks; detailed routing closes with no
+  violation.
 
-Not run in this round: revision B's whole sign-off (so its DRC, LVS, IR drop
-and power, and the clock comparison on sign-off's extraction), the `--release`
-runs of both revisions, and `make views` for the v1.1 databases (the views and
-doc/integration.rst still describe v1.0). Weaknesses not covered by a sign-off
-check: a row of sparse hits after a stored row of interleaved lone hits can
-take more than 332 cycles (design review, DR20); pairing at odd width counts
-(DR29); no antenna diodes guard the SRAM inputs, whose abstracts carry no
-antenna values; crosstalk is not timed; the kit's extra and density DRC rules
-were not run.
+The release runs `signoff run signoff/sps.toml --release` and `signoff run
+signoff/sps_revb.toml --release` on the same databases, each with its own
+`--out` folder, read `SIGNOFF PASS sps: 30 passed` (1,314 s) and `SIGNOFF PASS
+sps_revb: 31 passed` (1,532 s). In every run the sign-off leaves out the kit's
+extra DRC rules (a design of over 10,000 cells) and checks no density.
+
+Weaknesses not covered by a sign-off check: a row of sparse hits after a
+stored row of interleaved lone hits can take more than 332 cycles (design
+review, DR20); pairing at odd width counts (DR29); THRESH and STEPS are copied
+when a header leaves the skid buffer, not when it is taken, so a register write
+that lands while a header waits there differs from the model; no antenna diodes
+guard the SRAM inputs, whose abstracts carry no antenna values; crosstalk is
+not timed; the kit's extra and density DRC rules were not run.
 
 ## Layout of the repository
 
@@ -88,7 +97,7 @@ were not run.
 | `rtl/` | the RTL, one module per file, listed in `rtl/files.f` |
 | `tb/` | the self-checking top-level testbench, the four-state bench and the scan shift bench |
 | `model/` | the bit-exact reference model and its self-checks |
-| `tests/cases/` | test cases written by `tests/cases/generate.py` from the model |
+| `tests/cases/` | test cases written by `tests/cases/generate.py` from the model; `row_cycles.py` prints the workload's cycles per row |
 | `constraints/` | the SDC for both modes (`func`, `shift`) |
 | `flow/` | the layout scripts, stage by stage |
 | `tools/` | the tool-specific parts: synthesis script, make include, hooks, versions |
@@ -96,7 +105,7 @@ were not run.
 | `signoff/` | the sign-off configurations of both revisions, the locked limits and the open items |
 | `doc/` | specification, interface note, integration note, design review |
 | `runs/` | the table of runs, their records and the sign-off record |
-| `scripts/` | GDS merge, layout target check, the flow's slack check, congestion picture |
+| `scripts/` | GDS merge, layout target check, the flow's slack check, congestion picture, cell area by class |
 
 ## Running
 
@@ -122,8 +131,7 @@ runs, in order:
   the count's self-test, the early sign-off on its routed DEF and the
   equivalence check of its netlist.
 
-A clean run of `.ci/run` of commit ecd1782 passed in 29 minutes (1,737 s) on
-the 15-core build machine with nothing else running.
+CI on a clean checkout of commit 787e5e9 passed in 1,379 s (23 minutes).
 
 `make signoff` builds everything from a clean checkout to the GDS, runs the
 four-state check and the scan shift, and then the whole `signoff run
@@ -136,6 +144,17 @@ views` builds the hand-off views of both revisions into `build/views/`, and
 under `build/sps/` and runs again only when the content of its inputs changes;
 the thread count (`THREADS`, 8) is one of them, since results repeat only at a
 fixed count.
+
+On the 15-core build machine, `make signoff` of commit 787e5e9 from an empty
+build folder took 46 minutes, with a peak of 17.9 GB of memory: the flow from
+synthesis to the GDS 2.2 minutes, revision B's ECO 2.5, and each whole sign-off
+run about 20 (A 1,172 s, B 1,175 s); on the build machine of earlier sessions
+the flow took 17 minutes and a sign-off run 33. The sign-off runs run one at a
+time. `make signoff` leaves 13 GB under `build/` (the flow's databases 2.7 GB,
+revision B's 1.9 GB, the sign-off folders of A and B 3.6 and 4.1 GB), and
+`make views` adds 3.6 GB. A `--release` run needs the same room as the whole run
+of its revision, in the folder that `--out` names, or in the whole run's folder,
+which it empties and refills.
 
 The project needs the sign-off command `signoff`, Verilator, Yosys, OpenROAD,
 OpenSTA, KLayout with its Python module, Python 3 and the IHP SG13G2 kit in
