@@ -131,7 +131,9 @@ runs, in order:
   the count's self-test, the early sign-off on its routed DEF and the
   equivalence check of its netlist.
 
-CI on a clean checkout of commit 787e5e9 passed in 1,379 s (23 minutes).
+`.ci/run` on a clean checkout of commit 396ed36, with an empty HOME and
+nothing else running on the build machine, passed in 1,292 s (22 minutes);
+CI of commit 787e5e9 passed in 1,379 s.
 
 `make signoff` builds everything from a clean checkout to the GDS, runs the
 four-state check and the scan shift, and then the whole `signoff run
