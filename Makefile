@@ -368,6 +368,12 @@ clean:
 
 FORCE:
 
+# LOGIC SPLIT
+# Flops, hold logic and the rest of the synthesized logic by unit (runs/hold-logic.rst).
+.PHONY: logic-split
+logic-split: $(FINAL_DB)
+	python3 scripts/logic_split.py --lef $(CELL_LEF) --liberty $(firstword $(SLOW_LIBS)) --banks 40 $(FINAL_NETLIST)
+
 # CONTINUOUS INTEGRATION
 # The test command of the README. Every step must pass; a step that cannot run fails.
 .PHONY: ci model-test cases-check function logic known known-selftest
