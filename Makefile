@@ -368,6 +368,14 @@ clean:
 
 FORCE:
 
+# SRAM INPUT ANTENNAS
+# Every net into an SRAM input, checked alone, with its worst ratio at an SRAM pin.
+.PHONY: sram-antenna
+sram-antenna: $(FINAL_DB)
+	ANTENNA_DB=$(FINAL_DB) ANTENNA_DIR=$(REPORT_DIR)/sram_antenna $(PNR_CMD) flow/report_sram_antenna.tcl \
+		> $(REPORT_DIR)/sram_antenna.log 2>&1 || { tail -20 $(REPORT_DIR)/sram_antenna.log; exit 1; }
+	grep '^SRAM ANTENNA' $(REPORT_DIR)/sram_antenna.log
+
 # LOGIC SPLIT
 # Flops, hold logic and the rest of the synthesized logic by unit (runs/hold-logic.rst).
 .PHONY: logic-split

@@ -307,10 +307,13 @@ scan_in[16] to scan_out[16]        reg_clk   79
 What integration must still check
 ---------------------------------
 
-- SRAM input antennas. The SRAM abstracts carry no antenna values, so the
-  router's antenna check passes the nets into the SRAMs unseen, and the block
-  puts no diode on them. The merged GDS must be checked with an antenna deck
-  that counts the SRAMs' gate areas.
+- SRAM input antennas. The SRAM LEF files give every input pin its gate area
+  and the metal inside the macro, and the router's antenna check and repair
+  judge the nets into the SRAMs at those pins. No net breaks the rule, so no
+  diode sits on them, but some come close: ``make sram-antenna`` on the build
+  of commit 787e5e9 reads 194.86 of 200 on Metal3 for ``B_DIN[16]`` of
+  ``u_clusterer.u_ct1``. The kit's stricter antenna deck was not run on the
+  merged GDS.
 - Crosstalk. The parasitics hold coupling capacitance, but every timing figure
   here counts it as grounded, and no crosstalk delay or noise was analyzed.
   The long ``cand_*`` wires, which run side by side in the north strip in

@@ -20,7 +20,7 @@ REVB_FIGURES := $(foreach mode,func shift,$(REVB_REPORTS)/7_final_$(mode).figure
 REVB_PORTS := $(foreach mode,func shift,$(REVB_REPORTS)/7_final_$(mode)_ports.rpt) $(REVB_REPORTS)/7_start_func_ports.rpt
 REVB_CONFIG := signoff/$(DESIGN_NAME)_revb.toml
 
-.PHONY: revb revb-count revb-count-selftest revb-clock revb-clock-flow revb-clock-selftest revb-equiv revb-signoff revb-early signoff-revb
+.PHONY: clock-spread revb revb-count revb-count-selftest revb-clock revb-clock-flow revb-clock-selftest revb-equiv revb-signoff revb-early signoff-revb
 
 revb: $(REVB_GDS) $(REVB_FIGURES) $(REVB_PORTS)
 
@@ -186,6 +186,10 @@ $(REVB_REPORTS)/arrival_start_%.txt: $(START_PARASITICS)/report.json eco/clock_a
 
 $(REVB_REPORTS)/arrival_revb_%.txt: $(REVB_SIGNOFF_DIR)/report.json eco/clock_arrival.tcl
 	$(call ARRIVAL_RUN,$*,$(REVB_DB),$(REVB_SDC),$(REVB_SIGNOFF_DIR),$@)
+
+# Mean arrival and skew of revision A's registers at the slow corner, from the same list.
+clock-spread: $(REVB_REPORTS)/arrival_start_slow.txt
+	python3 scripts/clock_spread.py $<
 
 COMPARE_ARRIVALS = python3 eco/compare_arrivals.py --limit-ps $(ARRIVAL_LIMIT_PS)
 

@@ -64,8 +64,8 @@ global_route -verbose -guide_file $::env(ROUTE_GUIDES) \
     -congestion_report_file [file join $::env(REPORT_DIR) 6_groute_congestion.rpt]
 
 # ANTENNAS
-# The SRAM inputs have no antenna values in their LEF, so their nets are judged by the driver
-# side alone.
+# The SRAM LEF gives every input pin its gate area and the metal inside the macro, so the nets
+# into the SRAMs are judged at the macro pins like any other gate.
 repair_antennas sg13g2_antennanp
 check_placement -verbose
 

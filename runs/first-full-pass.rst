@@ -130,7 +130,9 @@ Trials not kept
 Not checked
 -----------
 
-- Antenna diodes beside the SRAM inputs. The SRAM abstracts carry no antenna
-  values, so the router's antenna check sees only the driver side; the kit's
-  stricter antenna deck was not run on the GDS.
+- The kit's stricter antenna deck was not run on the GDS. This record first
+  said that the SRAM abstracts carry no antenna values. That was wrong: every
+  SRAM input pin has its gate area and inner metal in the LEF, and the router's
+  check judges those nets at the SRAM pins (``make sram-antenna``, v1.2 notes in
+  the README).
 - Crosstalk, which neither the flow nor sign-off times.

@@ -86,9 +86,16 @@ Weaknesses not covered by a sign-off check: a row of sparse hits after a
 stored row of interleaved lone hits can take more than 332 cycles (design
 review, DR20); pairing at odd width counts (DR29); THRESH and STEPS are copied
 when a header leaves the skid buffer, not when it is taken, so a register write
-that lands while a header waits there differs from the model; no antenna diodes
-guard the SRAM inputs, whose abstracts carry no antenna values; crosstalk is
-not timed; the kit's extra and density DRC rules were not run.
+that lands while a header waits there differs from the model; crosstalk is not
+timed; the kit's extra and density DRC rules were not run.
+
+The SRAM inputs' antennas are checked. The SRAM LEF files give every input pin
+its gate area and the metal inside the macro, and the router's antenna check and
+repair judge the nets into the SRAMs at those pins. `make sram-antenna` checks
+each of those nets alone: on the build of commit 787e5e9 all 1,454 nets and
+5,568 SRAM input pins were checked, none breaks the rule, so no diode sits on
+them, and the tightest is `B_DIN[16]` of `u_clusterer.u_ct1` at 194.86 of 200
+on Metal3 (97.4%).
 
 ## Layout of the repository
 
