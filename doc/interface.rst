@@ -45,7 +45,10 @@ scan_out          out   17     scan       scan chain outputs, tied low in the RT
 
 Scan is inserted after synthesis, so the RTL declares the scan ports, ties
 ``scan_out`` low and leaves ``scan_in`` unread. ``test_mode`` and ``scan_en``
-must be held low in functional operation.
+must be held low in functional operation. ``scan_en`` also opens every clock
+gate, so that all flops shift. After a scan test the flops hold the scanned-in
+state, and both resets must be asserted, for their minimum lengths, before
+functional use.
 
 Dedisperser input
 -----------------

@@ -542,11 +542,102 @@ reg    reg_clk    20 ns, asynchronous to clk  40 ns
 - The address, write and data flops of the register port front end have no
   reset, so a request cut by reg_rst_n after the core has seen it still lands
   whole.
-- Clock gates stop the normalizer and the clusterer between rows. Their test
-  enable is scan_en.
+- Clock gates stop the normalizer and the clusterer between rows, and further
+  gates clock the register banks (see Clock gating of register banks). Every
+  gate's test enable is scan_en.
 - Full scan uses 16 chains on clk and one on reg_clk, balanced within 10%,
   never crossing a clock domain and never ending on a synchronizer's first
   stage. test_mode bypasses the reset synchronizers.
+
+Clock gating of register banks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Registers that load together on one enable take their clock through an
+``sps_clock_gate`` of their own, so that no multiplexer holds their value.
+In v1.1, 15,057 of the 16,892 flops held their value through such logic, 0.200
+mm2 of routed cells (runs/hold-logic.rst). A gate (sg13g2_slgcp_1, 30.8 um2)
+costs about as much as the hold logic of three flops, so banks of fewer than
+eight flops keep their enable logic.
+
+The gates form up to three levels of the core clock tree:
+
+- clk drives the unit gates of the normalizer and the clusterer, and the bank
+  gates of every other core unit.
+- Each unit gate drives its unit's free flops and its unit's bank gates, so a
+  bank in the normalizer or the clusterer is stopped between rows as before.
+- reg_clk drives the two bank gates of the register port's front end.
+
+==============  =====  ======  ==================================================
+unit            gates  flops   banks and their enables
+==============  =====  ======  ==================================================
+ingress         6      501     input beat and skid entries on their loads, beat
+                               number, arrival state and flush LINK copy
+prefix sum      4      491     both stages on ``advance``, carry on a data or
+                               header beat that advances
+boxcar          13     2,274   sum history one lane a gate, output register one
+                               width a gate, tags, all on ``advance``
+normalizer      27     1,816   row settings on a header, tags and STATS capture;
+                               per width: median, MAD (load, restore or counted
+                               beat), history, threshold, and deviations and
+                               flags in two halves of four lanes
+hit extractor   12     936     each of the 12 queue entries on its write
+S/N divider     11     1,766   input stage and eight stages on ``run``, head and
+                               spare entries on push and pop
+clusterer       59     2,095   read queue entries on their writes, cluster table
+                               records and accumulator, stored-trial index,
+                               slot state, header copy, compare and merge
+                               stages, store stage, current runs' last times
+output FIFO     4      128     write word per FIFO memory on ``accept``
+register file   5      88      settings registers on their writes
+register port   3      102     read data in clk, request and read data in
+                               reg_clk
+total           144    10,197
+==============  =====  ======  ==================================================
+
+Flop counts are those on the gates' outputs in the synthesized netlist of the
+RTL freeze; the 164 and 5,645 flops that the normalizer's and the clusterer's
+unit gates drive directly are not counted. Banks left on enable logic, and
+why:
+
+- The output register, whose load takes cand_ready from its pin.
+- The skid register of the output stage. Revision B's ECO must keep the
+  output stage's clock arrival within 5 ps of revision A's, and a gate drives
+  its flops' clock more weakly than the tree's buffers.
+- The label map's entries and ages, the window's stored runs and the
+  clusterer's input and compare registers. Their loads depend on the merge
+  rename, the stored-hit insertion or the window compare, which are the
+  longest paths of the design, and a gate's enable must settle before its
+  clock, which comes ahead of its flops'.
+- Counters and set-clear registers (event counters, FIFO counts and pointers,
+  label free and close sets, the normalizer's seen vector), whose hold logic
+  is part of their increment or update.
+- The ingress header registers (first header, last beam and block), 23 flops.
+  With a gate of their own the testbench failed in two runs (``+case=limits,output``
+  and ``+case=resets,pairs``), also with a plain ``advance`` as enable, and
+  the cause was not found, so they keep their enable logic.
+
+Rules for every gate:
+
+- A gate latches its enable while its clock is low, so the enable must settle
+  before the clock's rising edge at the gate, less the gate's setup. The gate
+  stands ahead of its flops in the tree, so its clock edge comes earlier than
+  theirs by the delay of its own branch. The layout places each gate beside its
+  bank and times every enable as a clock gating check at the slow corner.
+- An enable is formed from registers of its own clock domain, except the
+  register file's writes, which take the port's held address and write bit
+  after the synchronized request has qualified them, as the flops behind them
+  did before.
+- Banks with an asynchronous reset keep it, and a reset acts on them without
+  a clock edge. The gate of every such bank, and both unit gates, also open
+  while that reset is asserted, so that the reset value is also taken at a
+  clock edge. A two-state simulation can start with the synchronized reset
+  already low, and then it never falls.
+- In shift mode scan_en opens every gate, so every flop shifts on each clock
+  edge. When scan_en falls with the clock high, a gate's latch is closed and
+  holds the open state until the clock falls, so no edge is cut short or
+  added, and from the next rising edge the gate follows its enable. The state
+  after a scan test is the scanned-in state, and the block must be reset
+  before functional use.
 
 Resets
 ~~~~~~
