@@ -6,7 +6,9 @@ ordinary operation, once at limits, errors and mode changes, and once against
 the budgets. A second reading of the plan found DR15 to DR19. Each finding up to DR19 was shown with a failing case and changed the
 plan. A reading of the stored-row read and its index (specification, Clusterer)
 found DR20, which is open, and DR21, which corrected the specification, and DR22 to DR25 record the parts of that
-reading that showed no fault, with the cases that were run. Severity is high
+reading that showed no fault, with the cases that were run. The pair intake
+(DR26 to DR30) and the clock-gated register banks (DR31 to DR35) were each
+read in the same way before their RTL was committed. Severity is high
 where the block would fail a requirement or could not be built as planned,
 medium where it would work only with a change the plan did not allow for, and
 low where only a figure of the plan is wrong. The last column names the testbench run or the layout run that
@@ -300,8 +302,7 @@ The pair intake of commit 4d17a8d, in which the clusterer takes two hits of one
 sample as one unit, was reviewed by concrete cases before its RTL was written.
 The cases were worked through the specification step by step, run through
 the reference model and its cycle model, and the figures that the change
-states were recomputed the figures that the
-change states. DR26 to DR29 are the faults found, and DR30 lists the cases that
+states were recomputed. DR26 to DR29 are the faults found, and DR30 lists the cases that
 showed none. The RTL followed (commits b01aeef and 86e3a39, the latter for DR26),
 and the last column names the bench runs that now cover each row.
 
@@ -438,3 +439,94 @@ and the last column names the bench runs that now cover each row.
        pair and of 65535 plus pairs; ``+test=resets``, each reset of minimum
        length alone and both together in a burst of pairs, with reads of
        HITS, LABELS and DROPPED from the first reg_clk cycle after.
+
+Clock-gated register banks
+--------------------------
+
+The clock gates of the register banks (specification, Clock gating of
+register banks) were read against the requirements, the specification and the
+RTL change before the change was committed. The cases were worked through the
+RTL cycle by cycle, and the testbench was run on the released and the changed
+RTL side by side, also from random start states. DR31 to DR34 are the faults
+found and DR35 lists the cases that showed none.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 7 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR31
+     - Both resets low from time zero in the testbench's two-state simulator,
+       with flops started at random (``+verilator+rand+reset+2``). A reset
+       synchronizer's output can start at 0 and never fall, so a flop with an
+       asynchronous reset behind a gate whose enable is low in reset
+       (``advance``, ``run``, the clusterer's row step) never takes its reset
+       value: seed 1 leaves the ingress's arrival state open and the S/N
+       divider's input valid, seed 11 leaves the beat valid and every stage
+       valid set. The flush is then never placed, and ``+test=registers``
+       fails on seeds 1, 7 and 11, which pass on the released RTL. Silicon is
+       not affected, because the asynchronous clear acts by level.
+     - medium
+     - Every gate whose bank holds a flop with an asynchronous reset is open
+       while that reset is asserted, so the reset value is also taken at a
+       clock edge.
+     - ``make reset-seeds``: ``+test=registers`` and ``+test=resets`` from
+       random start states, seeds 1 to 16
+   * - DR32
+     - The output register and the skid register of the candidate FIFO on
+       clock gates. The gate cell drives its 128 flops' clock about four times
+       more weakly per fF than a tree buffer, and revision B's ECO lays new
+       wires beside the output register, whose clock arrival may move by at
+       most 5 ps (v1.1: 3.08 ps). The output register's enable also takes
+       cand_ready from its pin, and the gate's clock comes ahead of the
+       register's, so the port budget would be spent on a clock gating check.
+       The first layout of the change missed that check by 1.03 ns.
+     - medium
+     - Both registers keep their enable logic (256 flops). The specification
+       lists them among the banks left on enable logic.
+     - ``make revb-clock``; sign-off ``slack`` of both revisions
+   * - DR33
+     - The specification's table gave the normalizer 1,980 gated flops, its
+       whole flop count. 164 of them (the seen vector, the STATS write data and
+       address, state and read pipeline) sit behind no bank gate.
+     - low
+     - The table takes its flop counts from the gates' outputs in the
+       synthesized netlist.
+     - ``make synth``; the table of the specification
+   * - DR34
+     - Statements left behind by the change: the specification said every
+       enable is formed in its own domain with one exception, while the output
+       register's took cand_ready from the pin; the need for a core reset
+       after a scan test stood in the specification only, not in the interface
+       note; and the ingress header registers were said to be left ungated for
+       a bench failure whose cause was not found.
+     - low
+     - The output register keeps its enable logic (DR32). The interface note
+       states the reset after scan. The header registers are listed with the
+       banks left on enable logic, 23 flops, and the reason given is the one
+       that was seen.
+     - reading of the specification and the interface note
+   * - DR35
+     - No fault in these cases. The first load after each reset (rst_n alone,
+       reg_rst_n alone, both) happens at the same edge as before, for a gate on
+       clk, a gate under a unit gate and a gate on reg_clk, and no register
+       without a reset is read before its first load. scan_en falling with the
+       clock high, at one and two gate levels: the latches hold the open state
+       until the clock falls, so no edge is gained or cut. Merges in
+       consecutive cycles: the label map, the stored runs and the forwarded
+       label are not gated, merge_low and merge_same load on the same
+       conditions as before, and a store and a merge step never coincide. A
+       cand_ready stall that starts in the load cycle and one of a single
+       cycle hold the output exactly. No path between a gated and an ungated
+       flop is both setup and hold critical by the RTL. Every converted bank
+       loads in exactly the cycles of its old load conditions, also where a
+       synchronous clear was folded into the enable.
+     - none
+     - None needed.
+     - ``+case=directed,stored,index`` and ``+case=limits,output,pairs`` with
+       gaps (merges, stalls); ``+test=resets``; ``make scan-shift``;
+       sign-off ``slack`` (hold at the fast corner)
