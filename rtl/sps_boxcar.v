@@ -4,6 +4,7 @@ module sps_boxcar #(
 ) (
   input                             clk,
   input                             rst_n,
+  input                             scan_en,
   input                             advance,
 
   input                             in_valid,
@@ -58,24 +59,34 @@ module sps_boxcar #(
   endfunction
 
   // SUM HISTORY
-  // Entry k holds the sums of the beat k beats back. Rows reach back at most
-  // eight beats and every row starts with eight lead-in beats, so the history
-  // never needs clearing between rows.
+  // Entry k of a lane holds its sum of the beat k beats back. Rows reach back
+  // at most eight beats and every row starts with eight lead-in beats, so the
+  // history never needs clearing between rows.
 
-  reg [8*184-1:0] history;
+  genvar width;
+  genvar lane;
+  generate
+    for (lane = 0; lane < 8; lane = lane + 1) begin : g_history
+      reg  [8*23-1:0] history;
+      wire            history_clk;
 
-  always @(posedge clk) begin
-    if (advance) begin
-      history <= {history[7*184-1:0], in_sum};
+      sps_clock_gate u_clock_gate (
+        .clk         (clk),
+        .enable      (advance),
+        .test_enable (scan_en),
+        .gated_clk   (history_clk)
+      );
+
+      always @(posedge history_clk) begin
+        history <= {history[7*23-1:0], in_sum[23*lane +: 23]};
+      end
     end
-  end
+  endgenerate
 
   // DIFFERENCES
 
   wire [WIDTH_COUNT*184-1:0] boxcar_next;
 
-  genvar width;
-  genvar lane;
   generate
     for (width = 0; width < WIDTH_COUNT; width = width + 1) begin : g_width
       for (lane = 0; lane < 8; lane = lane + 1) begin : g_lane
@@ -85,7 +96,7 @@ module sps_boxcar #(
         if (BACK == 0) begin : g_same_beat
           assign boxcar_next[(8*width+lane)*23 +: 23] = in_sum[23*lane +: 23] - in_sum[23*SOURCE +: 23];
         end else begin : g_earlier_beat
-          assign boxcar_next[(8*width+lane)*23 +: 23] = in_sum[23*lane +: 23] - history[(BACK-1)*184 + 23*SOURCE +: 23];
+          assign boxcar_next[(8*width+lane)*23 +: 23] = in_sum[23*lane +: 23] - g_history[SOURCE].history[23*(BACK-1) +: 23];
         end
       end
     end
@@ -98,31 +109,57 @@ module sps_boxcar #(
   reg                       lead_q;
   reg [7:0]                 count_q;
   reg [53:0]                info_q;
-  reg [WIDTH_COUNT*184-1:0] boxcar_q;
 
-  always @(posedge clk or negedge rst_n) begin
+  wire                      tag_clk;
+
+  // The gate also opens in reset, so that the reset value is taken at a clock edge too.
+  sps_clock_gate u_tag_gate (
+    .clk         (clk),
+    .enable      (advance | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (tag_clk)
+  );
+
+  always @(posedge tag_clk or negedge rst_n) begin
     if (!rst_n) begin
       valid_q <= 1'b0;
-    end else if (advance) begin
+    end else begin
       valid_q <= in_valid;
     end
   end
 
-  always @(posedge clk) begin
-    if (advance) begin
-      kind_q <= in_kind;
-      lead_q <= in_lead;
-      count_q <= in_count;
-      info_q <= in_info;
-      boxcar_q <= boxcar_next;
-    end
+  always @(posedge tag_clk) begin
+    kind_q <= in_kind;
+    lead_q <= in_lead;
+    count_q <= in_count;
+    info_q <= in_info;
   end
+
+  // Each width's boxcars go to its own statistics, so each has its own gate
+  generate
+    for (width = 0; width < WIDTH_COUNT; width = width + 1) begin : g_output
+      reg  [183:0] boxcar_q;
+      wire         boxcar_clk;
+
+      sps_clock_gate u_clock_gate (
+        .clk         (clk),
+        .enable      (advance),
+        .test_enable (scan_en),
+        .gated_clk   (boxcar_clk)
+      );
+
+      always @(posedge boxcar_clk) begin
+        boxcar_q <= boxcar_next[184*width +: 184];
+      end
+
+      assign out_boxcar[184*width +: 184] = boxcar_q;
+    end
+  endgenerate
 
   assign out_valid = valid_q;
   assign out_kind = kind_q;
   assign out_lead = lead_q;
   assign out_count = count_q;
   assign out_info = info_q;
-  assign out_boxcar = boxcar_q;
 
 endmodule

@@ -2,6 +2,7 @@
 module sps_cluster_table (
   input            clk,
   input            rst_n,
+  input            scan_en,
 
   // operation from the merge stage or the closure sequencer
   input            op_valid,
@@ -87,6 +88,8 @@ module sps_cluster_table (
   wire [109:0] combined;
   wire         push;
   wire         pop;
+  wire [2:0]   fill_slot;
+  wire         accumulator_clk;
   wire [2:0]   closes_in_flight;
   wire [3:0]   record_demand;
 
@@ -181,10 +184,15 @@ module sps_cluster_table (
   assign base = update_first ? hit_entry : accumulator;
   assign combined = (update_kind == KIND_INIT) ? hit_entry : merge_entries(base, entry);
 
-  always @(posedge clk) begin
-    if (update_valid && update_kind == KIND_MERGE)
-      accumulator <= combined;
-  end
+  sps_clock_gate u_accumulator_gate (
+    .clk         (clk),
+    .enable      (update_valid & (update_kind == KIND_MERGE)),
+    .test_enable (scan_en),
+    .gated_clk   (accumulator_clk)
+  );
+
+  always @(posedge accumulator_clk)
+    accumulator <= combined;
 
   // WRITE BACK
   always @(posedge clk or negedge rst_n) begin
@@ -225,19 +233,40 @@ module sps_cluster_table (
       record_count <= record_count + {2'd0, push} - {2'd0, pop};
   end
 
-  integer slot;
-  always @(posedge clk) begin
-    for (slot = 0; slot < 4; slot = slot + 1) begin
-      if (pop) begin
-        if (push && slot[2:0] == record_count - 3'd1)
-          records[slot*126 +: 126] <= {update_header, entry};
-        else if (slot < 3)
-          records[slot*126 +: 126] <= records[(slot+1)*126 +: 126];
-      end else if (push && slot[2:0] == record_count) begin
-        records[slot*126 +: 126] <= {update_header, entry};
+  // A pop shifts every record down one place, and a push fills the first free place after it.
+  assign fill_slot = pop ? record_count - 3'd1 : record_count;
+
+  genvar g_record;
+  generate
+    for (g_record = 0; g_record < 4; g_record = g_record + 1) begin : g_record_slot
+      wire fill;
+      wire record_clk;
+
+      assign fill = push & (fill_slot == g_record);
+
+      if (g_record < 3) begin : g_shift
+        sps_clock_gate u_record_gate (
+          .clk         (clk),
+          .enable      (fill | pop),
+          .test_enable (scan_en),
+          .gated_clk   (record_clk)
+        );
+
+        always @(posedge record_clk)
+          records[g_record*126 +: 126] <= fill ? {update_header, entry} : records[(g_record+1)*126 +: 126];
+      end else begin : g_last
+        sps_clock_gate u_record_gate (
+          .clk         (clk),
+          .enable      (fill),
+          .test_enable (scan_en),
+          .gated_clk   (record_clk)
+        );
+
+        always @(posedge record_clk)
+          records[g_record*126 +: 126] <= {update_header, entry};
       end
     end
-  end
+  endgenerate
 
   // CLOSURE CREDIT
   // A closure is issued only when the record queue has room for it and for every closure ahead.

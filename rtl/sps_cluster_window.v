@@ -4,6 +4,7 @@ module sps_cluster_window #(
 ) (
   input                        clk,
   input                        rst_n,
+  input                        scan_en,
   input                        clear,
   input  [3:0]                 link_time,
   input  [10:0]                time_floor,
@@ -142,6 +143,7 @@ module sps_cluster_window #(
     for (g_width = 0; g_width < WIDTH_COUNT; g_width = g_width + 1) begin : g_current
       wire here;
       wire extend;
+      wire last_clk;
       wire [7:0] renamed;
 
       assign here = current_insert & current_widths[g_width];
@@ -160,9 +162,17 @@ module sps_cluster_window #(
           current_valid[g_width] <= 1'b1;
       end
 
+      sps_clock_gate u_last_gate (
+        .clk         (clk),
+        .enable      (here),
+        .test_enable (scan_en),
+        .gated_clk   (last_clk)
+      );
+
+      always @(posedge last_clk)
+        current_last[g_width*11 +: 11] <= current_time;
+
       always @(posedge clk) begin
-        if (here)
-          current_last[g_width*11 +: 11] <= current_time;
         if (here && !extend)
           current_label_run[g_width*8 +: 8] <= current_label;
         else

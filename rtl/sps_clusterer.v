@@ -102,6 +102,14 @@ module sps_clusterer #(
   wire        close_all;
   wire        rotate;
   wire [3:0]  reach_next;
+  wire        row_step;
+  wire        copy_load;
+  wire        header_load;
+  wire        count_load;
+  wire        slot_clk;
+  wire        count_clk;
+  wire        copy_clk;
+  wire        header_clk;
   wire        close_any;
   wire [7:0]  close_label;
   wire        close_ready;
@@ -157,6 +165,8 @@ module sps_clusterer #(
   wire [7:0]            other_label;
   wire                  other_lower;
   wire                  merge_step;
+  wire                  merge_clk;
+  wire                  lowest_clk;
   wire                  merge_done;
   wire                  merge_dropped;
   wire [7:0]            merge_root;
@@ -179,6 +189,7 @@ module sps_clusterer #(
   reg  [7:0]  store_label;
   reg  [10:0] store_time;
   wire        store_shift;       // pair starting at an odd hit number
+  wire        store_clk;
   wire [3:0]  reader_active;
   wire [3:0]  read_enable;
   wire [31:0] read_addr;
@@ -338,43 +349,101 @@ module sps_clusterer #(
   // SLOTS AND COPIES
   // Slots turn over in the step cycle, so the stored rows of the new row are read while the
   // closures run. The record header keeps the old row until the closures are issued.
+  assign row_step = step & (head_kind == KIND_ROW);
+  assign copy_load = step & close_all;
+  assign header_load = rotate & (head_kind == KIND_ROW);
+  assign count_load = row_step | store;
+
   always @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
-      copy_time <= 4'd4;
-      copy_width <= 3'd1;
-      copy_dm <= 3'd2;
-      row_beam <= 6'd0;
-      row_block <= 8'd0;
-      row_dm <= 12'd0;
       slot_valid <= 4'd0;
-      slot_dm <= 48'd0;
-      slot_count <= 50'd0;
       reach <= 4'd0;
-      current_slot <= 3'd0;
     end else if (step) begin
-      if (close_all) begin
-        copy_time <= head_link_time;
-        copy_width <= head_link_width;
-        copy_dm <= head_link_dm;
-      end
       if (head_kind == KIND_ROW) begin
         slot_valid <= {slot_valid[2:0] & {3{~close_all}}, 1'b1};
-        slot_dm <= {slot_dm[35:0], head_dm};
-        slot_count <= {slot_count[39:0], 10'd0};
         reach <= reach_next;
-        current_slot <= (current_slot == 3'd4) ? 3'd0 : current_slot + 3'd1;
       end else begin
         slot_valid <= 4'd0;
         reach <= 4'd0;
       end
-    end else if (rotate) begin
-      if (head_kind == KIND_ROW) begin
-        row_beam <= head_beam;
-        row_block <= head_block;
-        row_dm <= head_dm;
-      end
-    end else if (store) begin
+    end
+  end
+
+  // Gates of flops with a reset also open in reset, so that the reset value is
+  // taken at a clock edge too. The unit's own gate does as well.
+  sps_clock_gate u_slot_gate (
+    .clk         (gated_clk),
+    .enable      (row_step | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (slot_clk)
+  );
+
+  always @(posedge slot_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      slot_dm <= 48'd0;
+      slot_count[49:10] <= 40'd0;
+      current_slot <= 3'd0;
+    end else begin
+      slot_dm <= {slot_dm[35:0], head_dm};
+      slot_count[49:10] <= slot_count[39:0];
+      current_slot <= (current_slot == 3'd4) ? 3'd0 : current_slot + 3'd1;
+    end
+  end
+
+  // Hit count of the current row
+  sps_clock_gate u_count_gate (
+    .clk         (gated_clk),
+    .enable      (count_load | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (count_clk)
+  );
+
+  always @(posedge count_clk or negedge rst_n) begin
+    if (!rst_n)
+      slot_count[9:0] <= 10'd0;
+    else if (step)
+      slot_count[9:0] <= 10'd0;
+    else
       slot_count[9:0] <= slot_count[9:0] + {8'd0, merge_pair, ~merge_pair};
+  end
+
+  // LINK copies
+  sps_clock_gate u_copy_gate (
+    .clk         (gated_clk),
+    .enable      (copy_load | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (copy_clk)
+  );
+
+  always @(posedge copy_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      copy_time <= 4'd4;
+      copy_width <= 3'd1;
+      copy_dm <= 3'd2;
+    end else begin
+      copy_time <= head_link_time;
+      copy_width <= head_link_width;
+      copy_dm <= head_link_dm;
+    end
+  end
+
+  // Record header
+  sps_clock_gate u_header_gate (
+    .clk         (gated_clk),
+    .enable      (header_load | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (header_clk)
+  );
+
+  always @(posedge header_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      row_beam <= 6'd0;
+      row_block <= 8'd0;
+      row_dm <= 12'd0;
+    end else begin
+      row_beam <= head_beam;
+      row_block <= head_block;
+      row_dm <= head_dm;
     end
   end
 
@@ -383,16 +452,40 @@ module sps_clusterer #(
   // readers can skip hits that no hit still to come can reach. A pair that ends on that hit
   // gives it too. Entries have no reset: a reader uses an entry only once the row's hit count
   // has passed it, and the counts are reset and turn over with the entries.
-  integer entry;
-  always @(posedge gated_clk) begin
-    if (step && head_kind == KIND_ROW)
-      index_time[5*INDEX_BITS-1:INDEX_BITS] <= index_time[4*INDEX_BITS-1:0];
-    for (entry = 1; entry <= INDEX_ENTRIES; entry = entry + 1) begin
-      if (store && ({22'd0, slot_count[9:0]} == (entry << (INDEX_SHIFT + 1)) ||
-                    merge_pair && {22'd0, slot_count[9:0]} == (entry << (INDEX_SHIFT + 1)) - 1))
-        index_time[(entry-1)*11 +: 11] <= merge_time;
+  genvar g_entry;
+  generate
+    for (g_slot = 1; g_slot < 5; g_slot = g_slot + 1) begin : g_index_slot
+      wire index_clk;
+
+      sps_clock_gate u_index_gate (
+        .clk         (gated_clk),
+        .enable      (row_step),
+        .test_enable (scan_en),
+        .gated_clk   (index_clk)
+      );
+
+      always @(posedge index_clk)
+        index_time[g_slot*INDEX_BITS +: INDEX_BITS] <= index_time[(g_slot-1)*INDEX_BITS +: INDEX_BITS];
     end
-  end
+
+    for (g_entry = 1; g_entry <= INDEX_ENTRIES; g_entry = g_entry + 1) begin : g_index_entry
+      wire index_load;
+      wire entry_clk;
+
+      assign index_load = store && {22'd0, slot_count[9:0]} == (g_entry << (INDEX_SHIFT + 1)) ||
+                          merge_pair && {22'd0, slot_count[9:0]} == (g_entry << (INDEX_SHIFT + 1)) - 1;
+
+      sps_clock_gate u_entry_gate (
+        .clk         (gated_clk),
+        .enable      (index_load),
+        .test_enable (scan_en),
+        .gated_clk   (entry_clk)
+      );
+
+      always @(posedge entry_clk)
+        index_time[(g_entry-1)*11 +: 11] <= merge_time;
+    end
+  endgenerate
 
   // COMPARE STAGE
 
@@ -513,28 +606,52 @@ module sps_clusterer #(
       merge_valid <= 1'b0;
   end
 
-  always @(posedge gated_clk) begin
+  // Unit fields
+  sps_clock_gate u_merge_gate (
+    .clk         (gated_clk),
+    .enable      (leave_compare),
+    .test_enable (scan_en),
+    .gated_clk   (merge_clk)
+  );
+
+  always @(posedge merge_clk) begin
+    merge_has <= |compare_match;
+    merge_match <= compare_match;
+    merge_pair <= compare_pair;
+    merge_time <= compare_time;
+    merge_width <= compare_width;
+    merge_snr <= compare_snr;
+    merge_second_width <= compare_second_width;
+    merge_second_snr <= compare_second_snr;
+    merge_widths <= compare_widths;
+  end
+
+  // Running lowest root
+  sps_clock_gate u_lowest_gate (
+    .clk         (gated_clk),
+    .enable      (leave_compare | merge_step),
+    .test_enable (scan_en),
+    .gated_clk   (lowest_clk)
+  );
+
+  always @(posedge lowest_clk) begin
     if (leave_compare) begin
       merge_first <= 1'b1;
-      merge_has <= |compare_match;
-      merge_match <= compare_match;
       merge_same <= same_first;
       merge_low <= first_label;
-      merge_forward_label <= merge_root;
-      merge_pair <= compare_pair;
-      merge_time <= compare_time;
-      merge_width <= compare_width;
-      merge_snr <= compare_snr;
-      merge_second_width <= compare_second_width;
-      merge_second_snr <= compare_second_snr;
-      merge_widths <= compare_widths;
-    end else if (merge_step) begin
+    end else begin
       merge_first <= 1'b0;
       merge_same <= merge_same | same_pick;
       merge_low <= rename_to;
-      if (merge_forward_label == other_label || merge_forward_label == merge_low)
-        merge_forward_label <= rename_to;
     end
+  end
+
+  // The forward label keeps its enable logic, because its load follows the rename compare.
+  always @(posedge gated_clk) begin
+    if (leave_compare)
+      merge_forward_label <= merge_root;
+    else if (merge_step && (merge_forward_label == other_label || merge_forward_label == merge_low))
+      merge_forward_label <= rename_to;
   end
 
   // DROPPED HITS
@@ -592,15 +709,20 @@ module sps_clusterer #(
     end
   end
 
-  always @(posedge gated_clk) begin
-    if (store) begin
-      store_even_addr <= slot_count[8:1] + {7'd0, store_shift};
-      store_odd_addr <= slot_count[8:1];
-      store_even_hit <= store_shift ? {merge_second_snr, merge_second_width} : {merge_snr, merge_width};
-      store_odd_hit <= store_shift ? {merge_snr, merge_width} : {merge_second_snr, merge_second_width};
-      store_label <= merge_root;
-      store_time <= merge_time;
-    end
+  sps_clock_gate u_store_gate (
+    .clk         (gated_clk),
+    .enable      (store),
+    .test_enable (scan_en),
+    .gated_clk   (store_clk)
+  );
+
+  always @(posedge store_clk) begin
+    store_even_addr <= slot_count[8:1] + {7'd0, store_shift};
+    store_odd_addr <= slot_count[8:1];
+    store_even_hit <= store_shift ? {merge_second_snr, merge_second_width} : {merge_snr, merge_width};
+    store_odd_hit <= store_shift ? {merge_snr, merge_width} : {merge_second_snr, merge_second_width};
+    store_label <= merge_root;
+    store_time <= merge_time;
   end
 
   // STORED ROW READERS
@@ -635,6 +757,7 @@ module sps_clusterer #(
       ) u_hit_list (
         .clk         (gated_clk),
         .rst_n       (rst_n),
+        .scan_en     (scan_en),
         .clear       (step),
         .active      (reader_active[g_slot]),
         .hit_count   (slot_count[(g_slot+1)*10 +: 10]),
@@ -801,6 +924,7 @@ module sps_clusterer #(
   ) u_window (
     .clk            (gated_clk),
     .rst_n          (rst_n),
+    .scan_en        (scan_en),
     .clear          (step),
     .link_time      (copy_time),
     .time_floor     (window_floor),
@@ -847,6 +971,7 @@ module sps_clusterer #(
   sps_cluster_table u_cluster_table (
     .clk             (gated_clk),
     .rst_n           (rst_n),
+    .scan_en         (scan_en),
     .op_valid        (op_valid),
     .op_kind         (op_kind),
     .op_label        (op_label),
@@ -920,7 +1045,7 @@ module sps_clusterer #(
 
   sps_clock_gate u_clock_gate (
     .clk         (clk),
-    .enable      (clock_enable),
+    .enable      (clock_enable | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (gated_clk)
   );

@@ -120,6 +120,7 @@ module sps_dsp #(
   sps_ingress u_ingress (
     .clk              (clk),
     .rst_n            (rst_n),
+    .scan_en          (scan_en),
     .dd_valid         (dd_valid),
     .dd_header        (dd_header),
     .dd_data          (dd_data),
@@ -152,6 +153,7 @@ module sps_dsp #(
   sps_prefix_sum u_prefix_sum (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .advance   (advance),
     .in_valid  (beat_valid),
     .in_kind   (beat_kind),
@@ -173,6 +175,7 @@ module sps_dsp #(
   ) u_boxcar (
     .clk        (clk),
     .rst_n      (rst_n),
+    .scan_en    (scan_en),
     .advance    (advance),
     .in_valid   (sum_valid),
     .in_kind    (sum_kind),
@@ -225,6 +228,7 @@ module sps_dsp #(
   ) u_hit_extract (
     .clk           (clk),
     .rst_n         (rst_n),
+    .scan_en       (scan_en),
     .advance       (advance),
     .in_valid      (flag_valid),
     .in_kind       (flag_kind),
@@ -247,6 +251,7 @@ module sps_dsp #(
   sps_snr_divide u_snr_divide (
     .clk             (clk),
     .rst_n           (rst_n),
+    .scan_en         (scan_en),
     .entry_valid     (entry_valid),
     .entry_kind      (entry_kind),
     .entry_word      (entry_word),

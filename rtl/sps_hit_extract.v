@@ -4,6 +4,7 @@ module sps_hit_extract #(
 ) (
   input                          clk,
   input                          rst_n,
+  input                          scan_en,
   input                          advance,
 
   // beat in the MAD stage with its flags
@@ -258,9 +259,6 @@ module sps_hit_extract #(
   // group always land in different banks and each entry has a single source.
   // The first entry of a group of two carries KIND_GROUP.
 
-  reg  [78*SLOTS-1:0] even_bank;
-  reg  [78*SLOTS-1:0] odd_bank;
-
   wire [2:0]          even_slot;
   wire                even_write;
   wire                odd_write;
@@ -273,19 +271,6 @@ module sps_hit_extract #(
   assign even_entry = write_odd ? second_entry : first_entry;
   assign odd_entry = write_odd ? first_entry : second_entry;
 
-  integer slot;
-
-  always @(posedge clk) begin
-    for (slot = 0; slot < SLOTS; slot = slot + 1) begin
-      if (even_write & (even_slot == slot[2:0])) begin
-        even_bank[78*slot +: 78] <= even_entry;
-      end
-      if (odd_write & (write_slot == slot[2:0])) begin
-        odd_bank[78*slot +: 78] <= odd_entry;
-      end
-    end
-  end
-
   // Slots 6 and 7 never occur, but the 3-bit index can name them, so each bank is
   // padded with zeros to 8 slots to keep every read inside the vector. Each bank
   // is read at one slot, which holds the head or the entry after it.
@@ -296,8 +281,49 @@ module sps_hit_extract #(
   wire [77:0]     odd_head;
   wire [77:0]     queued_second;
 
-  assign even_read = {{78*(8-SLOTS){1'b0}}, even_bank};
-  assign odd_read = {{78*(8-SLOTS){1'b0}}, odd_bank};
+  // Each entry of each bank has its own clock gate
+  genvar slot;
+  generate
+    for (slot = 0; slot < SLOTS; slot = slot + 1) begin : g_slot
+      reg  [77:0] even_bank;
+      reg  [77:0] odd_bank;
+      wire        even_load;
+      wire        odd_load;
+      wire        even_clk;
+      wire        odd_clk;
+
+      assign even_load = even_write & (even_slot == slot);
+      assign odd_load = odd_write & (write_slot == slot);
+
+      sps_clock_gate u_even_gate (
+        .clk         (clk),
+        .enable      (even_load),
+        .test_enable (scan_en),
+        .gated_clk   (even_clk)
+      );
+
+      sps_clock_gate u_odd_gate (
+        .clk         (clk),
+        .enable      (odd_load),
+        .test_enable (scan_en),
+        .gated_clk   (odd_clk)
+      );
+
+      always @(posedge even_clk) begin
+        even_bank <= even_entry;
+      end
+
+      always @(posedge odd_clk) begin
+        odd_bank <= odd_entry;
+      end
+
+      assign even_read[78*slot +: 78] = even_bank;
+      assign odd_read[78*slot +: 78] = odd_bank;
+    end
+  endgenerate
+
+  assign even_read[78*8-1:78*SLOTS] = {78*(8-SLOTS){1'b0}};
+  assign odd_read[78*8-1:78*SLOTS] = {78*(8-SLOTS){1'b0}};
   assign even_read_slot = read_odd ? next_slot(read_slot) : read_slot;
   assign even_head = even_read[78*even_read_slot +: 78];
   assign odd_head = odd_read[78*read_slot +: 78];

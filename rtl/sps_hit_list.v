@@ -5,6 +5,7 @@ module sps_hit_list #(
 ) (
   input         clk,
   input         rst_n,
+  input         scan_en,
   input         clear,
   input         active,
   input  [9:0]  hit_count,
@@ -135,16 +136,29 @@ module sps_hit_list #(
     end
   end
 
-  // The queue is written entry by entry, because a variable part-select on the left
-  // becomes a shift with a negative offset that the simulator gets wrong in the netlist.
-  integer entry;
-  always @(posedge clk) begin
-    for (entry = 0; entry < 8; entry = entry + 1) begin
-      if (capture_valid && queue_write == entry[2:0])
-        queue[entry*22 +: 22] <= even_data;
-      if (capture_valid && capture_odd && second_write == entry[2:0])
-        queue[entry*22 +: 22] <= odd_data;
+  // QUEUE ENTRIES
+  // Each entry has its own clock gate, opened by the capture that writes it, so an entry
+  // holds without a mux in front of its flops.
+  genvar g_entry;
+  generate
+    for (g_entry = 0; g_entry < 8; g_entry = g_entry + 1) begin : g_queue_entry
+      wire write_even;
+      wire write_odd;
+      wire entry_clk;
+
+      assign write_even = capture_valid & (queue_write == g_entry);
+      assign write_odd = capture_valid & capture_odd & (second_write == g_entry);
+
+      sps_clock_gate u_entry_gate (
+        .clk         (clk),
+        .enable      (write_even | write_odd),
+        .test_enable (scan_en),
+        .gated_clk   (entry_clk)
+      );
+
+      always @(posedge entry_clk)
+        queue[g_entry*22 +: 22] <= write_odd ? odd_data : even_data;
     end
-  end
+  endgenerate
 
 endmodule

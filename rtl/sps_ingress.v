@@ -2,6 +2,7 @@
 module sps_ingress (
   input          clk,
   input          rst_n,
+  input          scan_en,
 
   // dedisperser
   input          dd_valid,
@@ -102,6 +103,10 @@ module sps_ingress (
   wire         store;
   wire         unload;
   wire [1:0]   skid_count_next;
+  wire         skid_load_0;
+  wire         skid_load_1;
+  wire         skid_clk_0;
+  wire         skid_clk_1;
 
   assign skid_any = (skid_count != 2'd0);
   assign head_valid = skid_any | arrived;
@@ -122,17 +127,33 @@ module sps_ingress (
     end
   end
 
-  always @(posedge clk) begin
-    if (unload | (store & ~skid_any)) begin
-      skid_header_0 <= (skid_count == 2'd2) ? skid_header_1 : input_header;
-      skid_data_0 <= (skid_count == 2'd2) ? skid_data_1 : input_data;
-      skid_link_0 <= (skid_count == 2'd2) ? skid_link_1 : input_link;
-    end
-    if (store & ((skid_count == 2'd2) | ((skid_count == 2'd1) & ~unload))) begin
-      skid_header_1 <= input_header;
-      skid_data_1 <= input_data;
-      skid_link_1 <= input_link;
-    end
+  assign skid_load_0 = unload | (store & ~skid_any);
+  assign skid_load_1 = store & ((skid_count == 2'd2) | ((skid_count == 2'd1) & ~unload));
+
+  sps_clock_gate u_skid_gate_0 (
+    .clk         (clk),
+    .enable      (skid_load_0),
+    .test_enable (scan_en),
+    .gated_clk   (skid_clk_0)
+  );
+
+  sps_clock_gate u_skid_gate_1 (
+    .clk         (clk),
+    .enable      (skid_load_1),
+    .test_enable (scan_en),
+    .gated_clk   (skid_clk_1)
+  );
+
+  always @(posedge skid_clk_0) begin
+    skid_header_0 <= (skid_count == 2'd2) ? skid_header_1 : input_header;
+    skid_data_0 <= (skid_count == 2'd2) ? skid_data_1 : input_data;
+    skid_link_0 <= (skid_count == 2'd2) ? skid_link_1 : input_link;
+  end
+
+  always @(posedge skid_clk_1) begin
+    skid_header_1 <= input_header;
+    skid_data_1 <= input_data;
+    skid_link_1 <= input_link;
   end
 
   // A beat taken in this cycle may still land in the skid buffer two cycles
@@ -163,21 +184,34 @@ module sps_ingress (
   reg         flush_taken_pulse;
 
   wire        arrival_ends;
+  wire        arrival_step;
+  wire        arrival_clk;
   wire        place_flush;
   wire [1:0]  held_ahead;
   wire        offer_flush;
   wire [9:0]  flush_copy;
+  wire        flush_link_clk;
 
   assign arrival_ends = arrived & (input_header | (arrival_number == LAST_BEAT));
+  assign arrival_step = arrived & (input_header | arrival_open);
 
-  always @(posedge clk or negedge rst_n) begin
+  // Gates of flops with a reset also open in reset, so that the reset value is
+  // taken at a clock edge too.
+  sps_clock_gate u_arrival_gate (
+    .clk         (clk),
+    .enable      (arrival_step | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (arrival_clk)
+  );
+
+  always @(posedge arrival_clk or negedge rst_n) begin
     if (!rst_n) begin
       arrival_open <= 1'b0;
       arrival_number <= 9'd0;
-    end else if (arrived & input_header) begin
+    end else if (input_header) begin
       arrival_open <= 1'b1;
       arrival_number <= 9'd0;
-    end else if (arrived & arrival_open) begin
+    end else begin
       arrival_open <= (arrival_number != LAST_BEAT);
       arrival_number <= arrival_number + 9'd1;
     end
@@ -206,10 +240,16 @@ module sps_ingress (
     end
   end
 
-  always @(posedge clk) begin
-    if (place_flush) begin
-      flush_link <= flush_copy;
-    end
+  sps_clock_gate u_flush_link_gate (
+    .clk         (clk),
+    .enable      (place_flush),
+    .test_enable (scan_en),
+    .gated_clk   (flush_link_clk)
+  );
+
+  // A flush is placed only while none is placed, so the copy is the LINK of now
+  always @(posedge flush_link_clk) begin
+    flush_link <= arrived ? input_link : {link_dm, link_width, link_time};
   end
 
   // ROW FRAMING
@@ -230,6 +270,8 @@ module sps_ingress (
   wire [11:0] head_dm;
   wire [15:0] head_block;
   wire [1:0]  close_cause;
+  wire        beat_step;
+  wire        beat_number_clk;
 
   assign offer_header = ~offer_flush & head_valid & head_header;
   assign offer_data = ~offer_flush & head_valid & ~head_header & open;
@@ -250,14 +292,31 @@ module sps_ingress (
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       open <= 1'b0;
-      beat_number <= 9'd0;
     end else if (advance & offer_flush) begin
       open <= 1'b0;
     end else if (advance & offer_header) begin
       open <= 1'b1;
-      beat_number <= 9'd0;
     end else if (advance & offer_data) begin
       open <= (beat_number != LAST_BEAT);
+    end
+  end
+
+  // A flush leaves the beat number as it is
+  assign beat_step = advance & (offer_header | offer_data);
+
+  sps_clock_gate u_beat_number_gate (
+    .clk         (clk),
+    .enable      (beat_step | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (beat_number_clk)
+  );
+
+  always @(posedge beat_number_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      beat_number <= 9'd0;
+    end else if (offer_header) begin
+      beat_number <= 9'd0;
+    end else begin
       beat_number <= beat_number + 9'd1;
     end
   end
@@ -283,26 +342,32 @@ module sps_ingress (
   reg [127:0] beat_data_q;
 
   wire [7:0]  data_number;
+  wire        beat_clk;
 
   assign data_number = beat_number[7:0] - 8'd8;
 
-  always @(posedge clk or negedge rst_n) begin
+  sps_clock_gate u_beat_gate (
+    .clk         (clk),
+    .enable      (advance | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (beat_clk)
+  );
+
+  always @(posedge beat_clk or negedge rst_n) begin
     if (!rst_n) begin
       beat_valid_q <= 1'b0;
-    end else if (advance) begin
+    end else begin
       beat_valid_q <= offer;
     end
   end
 
-  always @(posedge clk) begin
-    if (advance) begin
-      beat_kind_q <= offer_flush ? KIND_FLUSH : offer_header ? KIND_HEADER : KIND_DATA;
-      beat_lead_q <= (beat_number < 9'd8);
-      beat_count_q <= (beat_number < 9'd8) ? beat_number[7:0] : data_number;
-      beat_info_q <= {mad_step, median_step, thresh_k, offer_flush ? flush_copy : head_link, close_cause,
-                      head_block[7:0], head_dm, head_beam};
-      beat_data_q <= head_data;
-    end
+  always @(posedge beat_clk) begin
+    beat_kind_q <= offer_flush ? KIND_FLUSH : offer_header ? KIND_HEADER : KIND_DATA;
+    beat_lead_q <= (beat_number < 9'd8);
+    beat_count_q <= (beat_number < 9'd8) ? beat_number[7:0] : data_number;
+    beat_info_q <= {mad_step, median_step, thresh_k, offer_flush ? flush_copy : head_link, close_cause,
+                    head_block[7:0], head_dm, head_beam};
+    beat_data_q <= head_data;
   end
 
   assign beat_valid = beat_valid_q;

@@ -106,9 +106,11 @@ module sps_normalizer #(
   assign stats_hold = mad_valid & (mad_kind == KIND_HEADER) & (mad_info[27:26] == CLOSE_BEAM) & ~done;
   assign clock_enable = advance | stats_hold | (state != STATE_IDLE);
 
+  // This gate and the tag gate also open in reset, so that the reset value is taken
+  // at a clock edge too.
   sps_clock_gate u_clock_gate (
     .clk         (clk),
-    .enable      (clock_enable),
+    .enable      (clock_enable | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (gated_clk)
   );
@@ -121,15 +123,25 @@ module sps_normalizer #(
   reg [15:0] row_median_select;      // median step, one-hot
   reg [15:0] row_mad_select;         // MAD step, one-hot
 
+  wire       row_load;
+  wire       row_clk;
+
   integer step;
 
-  always @(posedge gated_clk) begin
-    if (advance & in_valid & (in_kind == KIND_HEADER)) begin
-      row_k <= in_info[45:38];
-      for (step = 0; step < 16; step = step + 1) begin
-        row_median_select[step] <= (in_info[49:46] == step[3:0]);
-        row_mad_select[step] <= (in_info[53:50] == step[3:0]);
-      end
+  assign row_load = advance & in_valid & (in_kind == KIND_HEADER);
+
+  sps_clock_gate u_row_gate (
+    .clk         (gated_clk),
+    .enable      (row_load),
+    .test_enable (scan_en),
+    .gated_clk   (row_clk)
+  );
+
+  always @(posedge row_clk) begin
+    row_k <= in_info[45:38];
+    for (step = 0; step < 16; step = step + 1) begin
+      row_median_select[step] <= (in_info[49:46] == step[3:0]);
+      row_mad_select[step] <= (in_info[53:50] == step[3:0]);
     end
   end
 
@@ -137,25 +149,31 @@ module sps_normalizer #(
 
   wire       median_beat;
   wire       mad_beat;
+  wire       tag_clk;
 
   assign median_beat = in_valid & (in_kind == KIND_DATA) & ~in_lead;
   assign mad_beat = mad_valid & (mad_kind == KIND_DATA) & ~mad_lead;
 
-  always @(posedge gated_clk or negedge rst_n) begin
+  sps_clock_gate u_tag_gate (
+    .clk         (gated_clk),
+    .enable      (advance | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (tag_clk)
+  );
+
+  always @(posedge tag_clk or negedge rst_n) begin
     if (!rst_n) begin
       mad_valid <= 1'b0;
-    end else if (advance) begin
+    end else begin
       mad_valid <= in_valid;
     end
   end
 
-  always @(posedge gated_clk) begin
-    if (advance) begin
-      mad_kind <= in_kind;
-      mad_lead <= in_lead;
-      mad_count <= in_count;
-      mad_info <= in_info[37:0];
-    end
+  always @(posedge tag_clk) begin
+    mad_kind <= in_kind;
+    mad_lead <= in_lead;
+    mad_count <= in_count;
+    mad_info <= in_info[37:0];
   end
 
   // WIDTHS
@@ -180,6 +198,7 @@ module sps_normalizer #(
         .SAMPLES (width_samples(WIDTH_COUNT, width))
       ) u_width_stats (
         .clk           (gated_clk),
+        .scan_en       (scan_en),
         .advance       (advance),
         .median_beat   (median_beat),
         .mad_beat      (mad_beat),
@@ -347,10 +366,17 @@ module sps_normalizer #(
     else $error("STATS accessed or read data used in the cycle after a read");
 
   // Capture flops sit beside the macro
-  always @(posedge gated_clk) begin
-    if (read_capture) begin
-      capture <= memory_rdata[61:0];
-    end
+  wire capture_clk;
+
+  sps_clock_gate u_capture_gate (
+    .clk         (gated_clk),
+    .enable      (read_capture),
+    .test_enable (scan_en),
+    .gated_clk   (capture_clk)
+  );
+
+  always @(posedge capture_clk) begin
+    capture <= memory_rdata[61:0];
   end
 
   // READBACK

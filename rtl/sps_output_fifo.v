@@ -2,6 +2,7 @@
 module sps_output_fifo (
   input          clk,
   input          rst_n,
+  input          scan_en,
   input          rec_valid,
   output         rec_ready,
   input  [127:0] rec_data,
@@ -18,6 +19,7 @@ module sps_output_fifo (
   wire         issue;
   wire         out_load;
   wire [127:0] memory_rdata;
+  wire [3:0]   write_clk;            // one branch per FIFO memory
 
   reg  [8:0]   record_count;         // accepted and not yet sent
   reg          write_valid;
@@ -47,11 +49,24 @@ module sps_output_fifo (
     end
   end
 
-  always @(posedge clk) begin
-    if (accept) begin
-      write_data <= rec_data;
+  // Each memory's quarter of the write register has a gate of its own, so that
+  // the gate can sit beside that memory on the south edge.
+  genvar word;
+
+  generate
+    for (word = 0; word < 4; word = word + 1) begin : g_write_word
+      sps_clock_gate u_write_gate (
+        .clk         (clk),
+        .enable      (accept),
+        .test_enable (scan_en),
+        .gated_clk   (write_clk[word])
+      );
+
+      always @(posedge write_clk[word]) begin
+        write_data[32 * word +: 32] <= rec_data[32 * word +: 32];
+      end
     end
-  end
+  endgenerate
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -181,6 +196,8 @@ module sps_output_fifo (
     end
   end
 
+  // The output register keeps its enable logic: its load takes cand_ready from the pin, too
+  // late for a clock gate, whose clock comes ahead of the register's.
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       out_data <= 128'd0;
@@ -199,6 +216,9 @@ module sps_output_fifo (
     end
   end
 
+  // The skid register keeps its enable logic too. Revision B's ECO may move the output
+  // stage's clock arrival by a few ps at most, and a gate drives its flops' clock more
+  // weakly than the tree's buffers do.
   always @(posedge clk) begin
     if (!skid_valid) begin
       skid_data <= capture_data;

@@ -2,6 +2,7 @@
 module sps_prefix_sum (
   input          clk,
   input          rst_n,
+  input          scan_en,
   input          advance,
 
   input          in_valid,
@@ -53,6 +54,36 @@ module sps_prefix_sum (
     end
   end
 
+  // STAGE CLOCKS
+  // The tags of both stages share one gate and each stage's sums have their own.
+
+  wire        tag_clk;
+  wire        stage_1_clk;
+  wire        stage_2_clk;
+
+  // Gates of flops with a reset also open in reset, so that the reset value is
+  // taken at a clock edge too.
+  sps_clock_gate u_tag_gate (
+    .clk         (clk),
+    .enable      (advance | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (tag_clk)
+  );
+
+  sps_clock_gate u_stage_1_gate (
+    .clk         (clk),
+    .enable      (advance),
+    .test_enable (scan_en),
+    .gated_clk   (stage_1_clk)
+  );
+
+  sps_clock_gate u_stage_2_gate (
+    .clk         (clk),
+    .enable      (advance),
+    .test_enable (scan_en),
+    .gated_clk   (stage_2_clk)
+  );
+
   // STAGE 1
 
   reg         stage_1_valid;
@@ -62,22 +93,23 @@ module sps_prefix_sum (
   reg [53:0]  stage_1_info;
   reg [151:0] stage_1_prefix;
 
-  always @(posedge clk or negedge rst_n) begin
+  always @(posedge tag_clk or negedge rst_n) begin
     if (!rst_n) begin
       stage_1_valid <= 1'b0;
-    end else if (advance) begin
+    end else begin
       stage_1_valid <= in_valid;
     end
   end
 
-  always @(posedge clk) begin
-    if (advance) begin
-      stage_1_kind <= in_kind;
-      stage_1_lead <= in_lead;
-      stage_1_count <= in_count;
-      stage_1_info <= in_info;
-      stage_1_prefix <= prefix_next;
-    end
+  always @(posedge tag_clk) begin
+    stage_1_kind <= in_kind;
+    stage_1_lead <= in_lead;
+    stage_1_count <= in_count;
+    stage_1_info <= in_info;
+  end
+
+  always @(posedge stage_1_clk) begin
+    stage_1_prefix <= prefix_next;
   end
 
   // CARRY FROM THE PREVIOUS BEAT
@@ -87,9 +119,19 @@ module sps_prefix_sum (
 
   wire         stage_1_data;
   wire         stage_1_header;
+  wire         carry_load;
+  wire         carry_clk;
 
   assign stage_1_data = stage_1_valid & (stage_1_kind == KIND_DATA);
   assign stage_1_header = stage_1_valid & (stage_1_kind == KIND_HEADER);
+  assign carry_load = advance & (stage_1_header | stage_1_data);
+
+  sps_clock_gate u_carry_gate (
+    .clk         (clk),
+    .enable      (carry_load | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (carry_clk)
+  );
 
   always @* begin
     for (lane = 0; lane < 8; lane = lane + 1) begin
@@ -98,12 +140,12 @@ module sps_prefix_sum (
   end
 
   // The sum restarts at every header
-  always @(posedge clk or negedge rst_n) begin
+  always @(posedge carry_clk or negedge rst_n) begin
     if (!rst_n) begin
       carry <= 23'd0;
-    end else if (advance & stage_1_header) begin
+    end else if (stage_1_header) begin
       carry <= 23'd0;
-    end else if (advance & stage_1_data) begin
+    end else begin
       carry <= sum_next[183:161];
     end
   end
@@ -117,22 +159,23 @@ module sps_prefix_sum (
   reg [53:0]  stage_2_info;
   reg [183:0] stage_2_sum;
 
-  always @(posedge clk or negedge rst_n) begin
+  always @(posedge tag_clk or negedge rst_n) begin
     if (!rst_n) begin
       stage_2_valid <= 1'b0;
-    end else if (advance) begin
+    end else begin
       stage_2_valid <= stage_1_valid;
     end
   end
 
-  always @(posedge clk) begin
-    if (advance) begin
-      stage_2_kind <= stage_1_kind;
-      stage_2_lead <= stage_1_lead;
-      stage_2_count <= stage_1_count;
-      stage_2_info <= stage_1_info;
-      stage_2_sum <= sum_next;
-    end
+  always @(posedge tag_clk) begin
+    stage_2_kind <= stage_1_kind;
+    stage_2_lead <= stage_1_lead;
+    stage_2_count <= stage_1_count;
+    stage_2_info <= stage_1_info;
+  end
+
+  always @(posedge stage_2_clk) begin
+    stage_2_sum <= sum_next;
   end
 
   assign out_valid = stage_2_valid;

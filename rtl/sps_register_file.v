@@ -2,6 +2,7 @@
 module sps_register_file (
   input         clk,
   input         rst_n,
+  input         scan_en,
 
   // access from the register port
   input         access,
@@ -70,6 +71,17 @@ module sps_register_file (
   wire        write;
   wire        busy;
   wire        flush_write;
+  wire        reset_active;
+  wire        thresh_load;
+  wire        steps_load;
+  wire        init_m_load;
+  wire        init_d_load;
+  wire        link_load;
+  wire        thresh_clk;
+  wire        steps_clk;
+  wire        init_m_clk;
+  wire        init_d_clk;
+  wire        link_clk;
 
   reg         flush_pending;
   reg  [7:0]  thresh_k_reg;
@@ -94,43 +106,105 @@ module sps_register_file (
 
   // SETTINGS
 
-  always @(posedge clk or negedge rst_n) begin
+  // Each register that a write loads takes its clock through a gate. The
+  // enables decode the port's held address, stable since two clk edges before
+  // the access, with its access flops. Every gate also opens in reset, so that
+  // the reset value is loaded at a clock edge even when the reset starts low
+  // without an edge, as in a simulation that starts from zero.
+  assign reset_active = ~rst_n;
+  assign thresh_load = reset_active | write & (access_address == ADDRESS_THRESH);
+  assign steps_load = reset_active | write & (access_address == ADDRESS_STEPS);
+  assign init_m_load = reset_active | write & (access_address == ADDRESS_INIT_M);
+  assign init_d_load = reset_active | write & (access_address == ADDRESS_INIT_D);
+  assign link_load = reset_active | write & (access_address == ADDRESS_LINK);
+
+  sps_clock_gate u_thresh_gate (
+    .clk         (clk),
+    .enable      (thresh_load),
+    .test_enable (scan_en),
+    .gated_clk   (thresh_clk)
+  );
+
+  always @(posedge thresh_clk or negedge rst_n) begin
     if (!rst_n) begin
       thresh_k_reg <= 8'h30;
+    end else begin
+      thresh_k_reg <= access_wdata[7:0];
+    end
+  end
+
+  sps_clock_gate u_steps_gate (
+    .clk         (clk),
+    .enable      (steps_load),
+    .test_enable (scan_en),
+    .gated_clk   (steps_clk)
+  );
+
+  always @(posedge steps_clk or negedge rst_n) begin
+    if (!rst_n) begin
       median_step_reg <= 4'd9;
       mad_step_reg <= 4'd8;
+    end else begin
+      median_step_reg <= access_wdata[3:0];
+      mad_step_reg <= access_wdata[11:8];
+    end
+  end
+
+  sps_clock_gate u_init_m_gate (
+    .clk         (clk),
+    .enable      (init_m_load),
+    .test_enable (scan_en),
+    .gated_clk   (init_m_clk)
+  );
+
+  always @(posedge init_m_clk or negedge rst_n) begin
+    if (!rst_n) begin
       init_m_reg <= 31'd0;
+    end else begin
+      init_m_reg <= access_wdata[30:0];
+    end
+  end
+
+  sps_clock_gate u_init_d_gate (
+    .clk         (clk),
+    .enable      (init_d_load),
+    .test_enable (scan_en),
+    .gated_clk   (init_d_clk)
+  );
+
+  always @(posedge init_d_clk or negedge rst_n) begin
+    if (!rst_n) begin
       init_d_reg <= 31'h200;
+    end else begin
+      init_d_reg <= access_wdata[30:0];
+    end
+  end
+
+  sps_clock_gate u_link_gate (
+    .clk         (clk),
+    .enable      (link_load),
+    .test_enable (scan_en),
+    .gated_clk   (link_clk)
+  );
+
+  always @(posedge link_clk or negedge rst_n) begin
+    if (!rst_n) begin
       link_time_reg <= 4'd4;
       link_width_reg <= 3'd1;
       link_dm_reg <= 3'd2;
+    end else begin
+      link_time_reg <= access_wdata[3:0];
+      link_width_reg <= access_wdata[10:8];
+      link_dm_reg <= access_wdata[18:16];
+    end
+  end
+
+  // Three flops do not pay for a gate
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       stat_sel_reg <= 3'd0;
-    end else if (write) begin
-      case (access_address)
-        ADDRESS_THRESH: begin
-          thresh_k_reg <= access_wdata[7:0];
-        end
-        ADDRESS_STEPS: begin
-          median_step_reg <= access_wdata[3:0];
-          mad_step_reg <= access_wdata[11:8];
-        end
-        ADDRESS_INIT_M: begin
-          init_m_reg <= access_wdata[30:0];
-        end
-        ADDRESS_INIT_D: begin
-          init_d_reg <= access_wdata[30:0];
-        end
-        ADDRESS_LINK: begin
-          link_time_reg <= access_wdata[3:0];
-          link_width_reg <= access_wdata[10:8];
-          link_dm_reg <= access_wdata[18:16];
-        end
-        ADDRESS_STAT_SEL: begin
-          stat_sel_reg <= access_wdata[2:0];
-        end
-        default: begin
-        end
-      endcase
+    end else if (write & (access_address == ADDRESS_STAT_SEL)) begin
+      stat_sel_reg <= access_wdata[2:0];
     end
   end
 

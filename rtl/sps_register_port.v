@@ -2,6 +2,7 @@
 module sps_register_port (
   input         reg_clk,
   input         reg_rst_n,          // reg_rst_n released in reg_clk
+  input         scan_en,
   input         rst_n_pin,          // rst_n as it arrives, not yet synchronized
   input         reg_req,
   input         reg_write,
@@ -24,6 +25,9 @@ module sps_register_port (
   wire        launch;
   wire        complete;
   wire        core_acknowledge_sync;
+  wire        read_data_load;
+  wire        read_data_clk;
+  wire        request_clk;
 
   reg         port_open;
   reg         request;
@@ -35,6 +39,7 @@ module sps_register_port (
 
   wire        port_open_sync;
   wire        request_sync;
+  wire        core_read_clk;
   reg         core_acknowledge;
   reg  [31:0] core_read_data;
 
@@ -88,22 +93,38 @@ module sps_register_port (
     end
   end
 
-  always @(posedge reg_clk or negedge reg_rst_n) begin
+  // The gate opens in reset, so that the reset value is loaded at a clock edge
+  // even when the reset starts low without an edge.
+  assign read_data_load = ~reg_rst_n | complete;
+
+  sps_clock_gate u_read_data_gate (
+    .clk         (reg_clk),
+    .enable      (read_data_load),
+    .test_enable (scan_en),
+    .gated_clk   (read_data_clk)
+  );
+
+  always @(posedge read_data_clk or negedge reg_rst_n) begin
     if (!reg_rst_n) begin
       read_data <= 32'd0;
-    end else if (complete) begin
+    end else begin
       read_data <= core_read_data;
     end
   end
 
   // Held request fields have no reset. A reg_rst_n that cuts a request the
   // core has already seen must leave them whole for the core's access.
-  always @(posedge reg_clk) begin
-    if (launch) begin
-      request_write <= reg_write;
-      request_address <= reg_addr;
-      request_wdata <= reg_wdata;
-    end
+  sps_clock_gate u_request_gate (
+    .clk         (reg_clk),
+    .enable      (launch),
+    .test_enable (scan_en),
+    .gated_clk   (request_clk)
+  );
+
+  always @(posedge request_clk) begin
+    request_write <= reg_write;
+    request_address <= reg_addr;
+    request_wdata <= reg_wdata;
   end
 
   // The synchronizer has no reset and follows the core through both resets,
@@ -151,10 +172,15 @@ module sps_register_port (
     end
   end
 
-  always @(posedge clk) begin
-    if (access) begin
-      core_read_data <= access_rdata;
-    end
+  sps_clock_gate u_core_read_gate (
+    .clk         (clk),
+    .enable      (access),
+    .test_enable (scan_en),
+    .gated_clk   (core_read_clk)
+  );
+
+  always @(posedge core_read_clk) begin
+    core_read_data <= access_rdata;
   end
 
   // Qualified by request_sync, stable since the request was launched

@@ -2,6 +2,7 @@
 module sps_snr_divide (
   input         clk,
   input         rst_n,
+  input         scan_en,
 
   // queue head, one group
   input         entry_valid,
@@ -58,23 +59,32 @@ module sps_snr_divide (
   reg [61:0] input_value;            // lane 1 in the upper half
   reg [61:0] input_divisor;
 
-  always @(posedge clk or negedge rst_n) begin
+  wire       input_clk;
+
+  // The input and stage gates also open in reset, so that the reset value is taken
+  // at a clock edge too.
+  sps_clock_gate u_input_gate (
+    .clk         (clk),
+    .enable      (run | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (input_clk)
+  );
+
+  always @(posedge input_clk or negedge rst_n) begin
     if (!rst_n) begin
       input_valid <= 1'b0;
-    end else if (run) begin
+    end else begin
       input_valid <= entry_valid;
     end
   end
 
-  always @(posedge clk) begin
-    if (run) begin
-      input_kind <= entry_hit ? KIND_DATA : entry_kind;
-      input_payload <= entry_hit ? {24'd0, entry_word[75:62]} : entry_word[37:0];
-      input_second <= entry_kind == KIND_GROUP;
-      input_second_hit <= entry_second[67:62];
-      input_value <= {entry_second[61:31], entry_word[61:31]};
-      input_divisor <= {entry_second[30:0], entry_word[30:0]};
-    end
+  always @(posedge input_clk) begin
+    input_kind <= entry_hit ? KIND_DATA : entry_kind;
+    input_payload <= entry_hit ? {24'd0, entry_word[75:62]} : entry_word[37:0];
+    input_second <= entry_kind == KIND_GROUP;
+    input_second_hit <= entry_second[67:62];
+    input_value <= {entry_second[61:31], entry_word[61:31]};
+    input_divisor <= {entry_second[30:0], entry_word[30:0]};
   end
 
   // LONG DIVISION
@@ -99,6 +109,14 @@ module sps_snr_divide (
       reg  [37:0]         payload;
       reg                 second;
       reg  [5:0]          second_hit;
+      wire                stage_clk;
+
+      sps_clock_gate u_stage_gate (
+        .clk         (clk),
+        .enable      (run | ~rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (stage_clk)
+      );
 
       if (stage == 0) begin : g_source
         assign from_valid = input_valid;
@@ -114,21 +132,19 @@ module sps_snr_divide (
         assign from_second_hit = g_stage[stage-1].second_hit;
       end
 
-      always @(posedge clk or negedge rst_n) begin
+      always @(posedge stage_clk or negedge rst_n) begin
         if (!rst_n) begin
           valid <= 1'b0;
-        end else if (run) begin
+        end else begin
           valid <= from_valid;
         end
       end
 
-      always @(posedge clk) begin
-        if (run) begin
-          kind <= from_kind;
-          payload <= from_payload;
-          second <= from_second;
-          second_hit <= from_second_hit;
-        end
+      always @(posedge stage_clk) begin
+        kind <= from_kind;
+        payload <= from_payload;
+        second <= from_second;
+        second_hit <= from_second_hit;
       end
 
       assign stage_valid[stage] = valid;
@@ -153,10 +169,8 @@ module sps_snr_divide (
           assign from_bits = input_value[31*lane+6 +: 2];
           assign from_saturate = ({8'd0, input_value[31*lane+8 +: 23]} >= input_divisor[31*lane +: 31]);
 
-          always @(posedge clk) begin
-            if (run) begin
-              quotient <= {bit_1, bit_2};
-            end
+          always @(posedge stage_clk) begin
+            quotient <= {bit_1, bit_2};
           end
         end else begin : g_source
           assign from_remainder = g_stage[stage-1].g_lane[lane].g_carry.remainder;
@@ -169,10 +183,8 @@ module sps_snr_divide (
             assign from_bits = 2'd0;
           end
 
-          always @(posedge clk) begin
-            if (run) begin
-              quotient <= {g_stage[stage-1].g_lane[lane].quotient, bit_1, bit_2};
-            end
+          always @(posedge stage_clk) begin
+            quotient <= {g_stage[stage-1].g_lane[lane].quotient, bit_1, bit_2};
           end
         end
 
@@ -185,10 +197,8 @@ module sps_snr_divide (
         assign remainder_1 = bit_1 ? less_1[30:0] : trial_1[30:0];
         assign trial_2 = {remainder_1, from_bits[0]};
 
-        always @(posedge clk) begin
-          if (run) begin
-            saturate <= from_saturate;
-          end
+        always @(posedge stage_clk) begin
+          saturate <= from_saturate;
         end
 
         // The last stage needs neither remainder nor divisor, only its last bit
@@ -200,11 +210,9 @@ module sps_snr_divide (
           assign less_2 = trial_2 - {1'b0, from_divisor};
           assign bit_2 = ~less_2[31];
 
-          always @(posedge clk) begin
-            if (run) begin
-              remainder <= bit_2 ? less_2[30:0] : trial_2[30:0];
-              divisor <= from_divisor;
-            end
+          always @(posedge stage_clk) begin
+            remainder <= bit_2 ? less_2[30:0] : trial_2[30:0];
+            divisor <= from_divisor;
           end
         end else begin : g_last
           assign bit_2 = (trial_2 >= {1'b0, from_divisor});
@@ -221,10 +229,8 @@ module sps_snr_divide (
             assign low_next = g_stage[stage-1].g_lane[lane].g_low.low[5-2*stage:0];
           end
 
-          always @(posedge clk) begin
-            if (run) begin
-              low <= low_next;
-            end
+          always @(posedge stage_clk) begin
+            low <= low_next;
           end
         end
       end
@@ -242,6 +248,10 @@ module sps_snr_divide (
 
   wire        push;
   wire        pop;
+  wire        head_load;
+  wire        spare_load;
+  wire        head_clk;
+  wire        spare_clk;
   wire [78:0] result;
   wire [1:0]  buffer_count_next;
   wire [15:0] quotient;
@@ -271,15 +281,30 @@ module sps_snr_divide (
     end
   end
 
-  always @(posedge clk) begin
-    if (pop) begin
-      head <= (buffer_count == 2'd2) ? spare : result;
-    end else if (push & (buffer_count == 2'd0)) begin
-      head <= result;
-    end
-    if (push & (buffer_count == 2'd1) & ~pop) begin
-      spare <= result;
-    end
+  // The head takes the spare only when a pop leaves it behind, else the divider's result
+  assign head_load = pop | (push & (buffer_count == 2'd0));
+  assign spare_load = push & (buffer_count == 2'd1) & ~pop;
+
+  sps_clock_gate u_head_gate (
+    .clk         (clk),
+    .enable      (head_load),
+    .test_enable (scan_en),
+    .gated_clk   (head_clk)
+  );
+
+  sps_clock_gate u_spare_gate (
+    .clk         (clk),
+    .enable      (spare_load),
+    .test_enable (scan_en),
+    .gated_clk   (spare_clk)
+  );
+
+  always @(posedge head_clk) begin
+    head <= (buffer_count == 2'd2) ? spare : result;
+  end
+
+  always @(posedge spare_clk) begin
+    spare <= result;
   end
 
   assign {head_kind, head_payload, head_quotient, head_second, head_second_hit, head_second_quotient} = head;

@@ -253,6 +253,7 @@ module sps_top #(
   sps_output_fifo u_output_fifo (
     .clk            (clk),
     .rst_n          (fifo_rst_n),
+    .scan_en        (scan_en),
     .rec_valid      (rec_valid),
     .rec_ready      (rec_ready),
     .rec_data       (rec_data),
@@ -268,6 +269,7 @@ module sps_top #(
   sps_register_port u_register_port (
     .reg_clk        (reg_clk),
     .reg_rst_n      (register_rst_n),
+    .scan_en        (scan_en),
     .rst_n_pin      (rst_n),
     .reg_req        (reg_req),
     .reg_write      (reg_write),
@@ -288,6 +290,7 @@ module sps_top #(
   sps_register_file u_register_file (
     .clk            (clk),
     .rst_n          (register_file_rst_n),
+    .scan_en        (scan_en),
     .access         (access),
     .access_write   (access_write),
     .access_address (access_address),

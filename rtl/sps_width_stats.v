@@ -2,7 +2,8 @@
 module sps_width_stats #(
   parameter SAMPLES = 1
 ) (
-  input          clk,
+  input          clk,                // the normalizer's gated clock
+  input          scan_en,
   input          advance,
   input          median_beat,        // a data beat is in the median stage
   input          mad_beat,           // a data beat is in the MAD stage
@@ -112,8 +113,6 @@ module sps_width_stats #(
   // The floor is tested on a second sum that is 512 lower, so both clamps
   // come from sign bits.
 
-  reg  [247:0] deviation;
-  reg  [7:0]   flag_q;
   reg  [7:0]   mad_above;
   reg  [7:0]   mad_equal;
   reg  [4:0]   mad_vote;
@@ -132,8 +131,8 @@ module sps_width_stats #(
     mad_above = 8'd0;
     mad_equal = 8'd0;
     for (lane = 0; lane < 8; lane = lane + 1) begin
-      mad_above[lane] = deviation[31*lane +: 31] > d;
-      mad_equal[lane] = deviation[31*lane +: 31] == d;
+      mad_above[lane] = value[31*lane +: 31] > d;
+      mad_equal[lane] = value[31*lane +: 31] == d;
     end
   end
 
@@ -173,33 +172,84 @@ module sps_width_stats #(
   assign initial_d = (initial_d_product > {6'd0, MAXIMUM[30:0]}) ? MAXIMUM[30:0] :
                      (initial_d_product < {4'd0, MINIMUM_MAD}) ? MINIMUM_MAD[30:0] : initial_d_product[30:0];
 
+  // CLOCK GATES
+  // Every enable comes from flops of the normalizer and from advance, never
+  // from the loops themselves, and a start value loads while advance is low.
+
+  wire load;
+  wire median_load;
+  wire mad_load;
+  wire history_load;
+  wire median_clk;
+  wire mad_clk;
+  wire history_clk;
+  wire threshold_clk;
+
+  assign load = load_initial | load_saved;
+  assign median_load = load | (advance & median_beat);
+  assign mad_load = load | (advance & mad_beat);
+  assign history_load = load | advance;
+
+  sps_clock_gate u_median_gate (
+    .clk         (clk),
+    .enable      (median_load),
+    .test_enable (scan_en),
+    .gated_clk   (median_clk)
+  );
+
+  sps_clock_gate u_mad_gate (
+    .clk         (clk),
+    .enable      (mad_load),
+    .test_enable (scan_en),
+    .gated_clk   (mad_clk)
+  );
+
+  sps_clock_gate u_history_gate (
+    .clk         (clk),
+    .enable      (history_load),
+    .test_enable (scan_en),
+    .gated_clk   (history_clk)
+  );
+
+  sps_clock_gate u_threshold_gate (
+    .clk         (clk),
+    .enable      (advance),
+    .test_enable (scan_en),
+    .gated_clk   (threshold_clk)
+  );
+
   // LOOP REGISTERS
   // The median and MAD loops are compare, count, add and register with nothing
   // else in the path, so each holds one cycle at 130 MHz.
 
-  always @(posedge clk) begin
+  always @(posedge median_clk) begin
     if (load_initial) begin
       m <= initial_m;
     end else if (load_saved) begin
       m <= saved_m;
-    end else if (advance & median_beat) begin
+    end else begin
       m <= median_next;
     end
   end
 
-  always @(posedge clk) begin
+  always @(posedge mad_clk) begin
     if (load_initial) begin
       d <= initial_d;
+    end else if (load_saved) begin
+      d <= saved_d;
+    end else begin
+      d <= mad_next;
+    end
+  end
+
+  always @(posedge history_clk) begin
+    if (load_initial) begin
       history_1 <= initial_d;
       history_2 <= initial_d;
     end else if (load_saved) begin
-      d <= saved_d;
       history_1 <= saved_d;
       history_2 <= saved_d;
-    end else if (advance) begin
-      if (mad_beat) begin
-        d <= mad_next;
-      end
+    end else begin
       history_1 <= d;
       history_2 <= history_1;
     end
@@ -211,27 +261,40 @@ module sps_width_stats #(
   // For an integer deviation e, 8e > K x d is the same test as
   // e > floor(K x d / 8).
 
-  always @(posedge clk) begin
-    if (advance) begin
-      threshold <= {31'd0, k} * {8'd0, d};
-    end
+  always @(posedge threshold_clk) begin
+    threshold <= {31'd0, k} * {8'd0, d};
   end
 
   // STAGE REGISTERS
+  // Each half of the lanes has its own gate. A flagged deviation is positive,
+  // so it is the value itself.
 
-  always @(posedge clk) begin
-    if (advance) begin
-      deviation <= deviation_next;
-      flag_q <= flag_next;
+  genvar half;
+  generate
+    for (half = 0; half < 2; half = half + 1) begin : g_half
+      reg  [123:0] deviation;
+      reg  [3:0]   flag_q;
+      wire         stage_clk;
+
+      sps_clock_gate u_stage_gate (
+        .clk         (clk),
+        .enable      (advance),
+        .test_enable (scan_en),
+        .gated_clk   (stage_clk)
+      );
+
+      always @(posedge stage_clk) begin
+        deviation <= deviation_next[124*half +: 124];
+        flag_q <= flag_next[4*half +: 4];
+      end
+
+      assign value[124*half +: 124] = deviation;
+      assign flag[4*half +: 4] = flag_q;
     end
-  end
-
-  // A flagged deviation is positive, so it is the value itself
-  assign value = deviation;
+  endgenerate
 
   assign median = m;
   assign mad = d;
-  assign flag = flag_q;
   assign flag_mad = history_2;
 
 endmodule
