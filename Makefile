@@ -63,7 +63,9 @@ SETUP_MARGIN := 0.0
 
 # CLOCK TREE AND ROUTING SETTINGS
 CTS_CLUSTER_SIZE := 8
-CLOCK_SKEW_LIMIT := 0.15
+# With the register banks' clock gates the tree came out with 0.35 ns of skew after routing at
+# a limit of 0.15 ns; at 0.10 ns it came out with 0.25 ns, against 0.31 ns in v1.1.
+CLOCK_SKEW_LIMIT := 0.10
 # The repairs after the tree and on global routes keep 0.4 and 0.2 ns: on the RTL of v1.1 the
 # detailed routes read up to 1.7 ns below the global routes on the clusterer's paths, and
 # with 0.2 and 0.0 ns the routed repair could not close them (runs/area-congestion.rst).

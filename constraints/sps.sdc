@@ -34,6 +34,13 @@ set_timing_derate -late -cell_delay 1.05
 set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
+# Synthesis times late paths 5% slower than the layout does, so that it keeps room for the
+# wires and repairs that its estimate of the layout leaves out.
+if {[info exists ::env(FLOW_STAGE)] && $::env(FLOW_STAGE) eq "synthesis"} {
+    set_timing_derate -late -cell_delay 1.10
+    set_timing_derate -late -net_delay 1.10
+}
+
 # MODES
 # test_mode is static in both modes, so the flow leaves it free and cuts its own paths. Both
 # legs of each reset synchronizer's bypass mux are then repaired under the bound on rst_n

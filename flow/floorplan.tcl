@@ -231,6 +231,17 @@ set corridor [odb::dbBlockage_create $block [expr {round(($east_inner + $row_wid
     [expr {round($column_bottom * $dbu)}] [expr {round($core_right * $dbu)}] [expr {round($column_top * $dbu)}]]
 $corridor setSoft
 
+# NORTH BAND EAST OF THE REGISTER
+# Spread over the whole north band, the label map put some hundreds of wires from its east
+# part west over the east column's inner corner into the strip, the worst overflow of global
+# routing in the first layouts of v1.2. A soft blockage keeps the global placer out of the
+# band east of the output register, so the label map stands west of it, over the strip and
+# the west column, and the band there carries the FIFO's read data and the candidate wires.
+set band_east [expr {2 * $die_width / 3 + $::env(OUTPUT_REGISTER_WIDTH) / 2}]
+set band_blockage [odb::dbBlockage_create $block [expr {round($band_east * $dbu)}] [expr {round($column_top * $dbu)}] \
+    [expr {round($core_right * $dbu)}] [expr {round(($core_top - $::env(STUB_STRIP_EAST)) * $dbu)}]]
+$band_blockage setSoft
+
 # STUB STRIP
 # A strip along the north edge, from the middle third's west end to the output register,
 # holds no cells but the candidate port buffers (placement), so that revision B's wires from

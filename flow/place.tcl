@@ -105,6 +105,60 @@ foreach tree $::reset_tree_drivers {
         [expr {[llength $moved] - 1}] [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
 }
 
+# CLOCK GATES
+# The placer takes no pull from clock nets, so a clock gate landed up to 1 mm from its
+# registers, and its branch of the tree grew to match. Each gate is moved to the median of
+# its clock pins' places and legalized there. Gates that drive other gates come last, so they
+# follow their banks' gates.
+proc gate_sinks {gate} {
+    set sinks {}
+    foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+        if {![$iterm isOutputSignal]} {
+            lappend sinks [$iterm getInst]
+        }
+    }
+    return $sinks
+}
+proc median {values} {
+    set sorted [lsort -integer $values]
+    lindex $sorted [expr {[llength $sorted] / 2}]
+}
+set bank_gates {}
+set unit_gates {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} {
+        continue
+    }
+    set drives_gate 0
+    foreach sink [gate_sinks $inst] {
+        if {[[$sink getMaster] getName] eq "sg13g2_slgcp_1"} {
+            set drives_gate 1
+        }
+    }
+    if {$drives_gate} {
+        lappend unit_gates $inst
+    } else {
+        lappend bank_gates $inst
+    }
+}
+set moved_distance 0.0
+foreach gate [concat $bank_gates $unit_gates] {
+    set xs {}
+    set ys {}
+    foreach sink [gate_sinks $gate] {
+        set box [$sink getBBox]
+        lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+        lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    lassign [$gate getLocation] x y
+    set x_new [median $xs]
+    set y_new [median $ys]
+    set moved_distance [expr {$moved_distance + hypot($x_new - $x, $y_new - $y) / 1000.0}]
+    $gate setLocation $x_new $y_new
+}
+puts [format "PLACE %d bank gates and %d unit gates moved to their registers, %.0f um in all" \
+    [llength $bank_gates] [llength $unit_gates] $moved_distance]
+
 # CANDIDATE PORT BUFFERS
 # The buffer of each candidate port stands in the stub strip along the north edge, above the
 # cell on its far side (the output register's flop that feeds it, or the first cell that
