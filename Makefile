@@ -358,7 +358,7 @@ scan-shift-selftest: $(SCAN_NETLIST) $(SCAN_LENGTHS) tb/sps_scan_tb.sv
 # A whole sign-off run on the routed design and its GDS, after the project's own checks, and
 # then revision B's (eco/eco.mk).
 .PHONY: signoff
-signoff: $(FINAL_GDS) $(FINAL_FIGURES) known scan-shift
+signoff: $(FINAL_GDS) $(FINAL_FIGURES) known scan-shift reset-seeds
 	signoff run signoff/$(DESIGN_NAME).toml
 	$(MAKE) signoff-revb
 
@@ -419,6 +419,33 @@ known-selftest:
 	python3 -c "import sys; text = sys.stdin.read(); old = \"if (!rst_n) begin\n      skid_count <= 2'd0;\"; assert old in text; sys.stdout.write(text.replace(old, \"if (1'b0) begin\n      skid_count <= 2'd0;\"))" < rtl/sps_ingress.v > $(CI_OUT)/known_bad/sps_ingress.v
 	$(FOURSTATE_CMD) $(subst rtl/sps_ingress.v,$(CI_OUT)/known_bad/sps_ingress.v,$(RTL_FILES)) tb/sps_known_tb.sv > $(CI_OUT)/known_bad.log 2>&1; true
 	@if grep -q '^KNOWN FAIL' $(CI_OUT)/known_bad.log; then echo "PASS the four-state run refused a skid count without reset"; else echo "FAIL the four-state run missed a skid count without reset"; exit 1; fi
+
+# Both resets from random start states in the two-state simulator, the register and reset tests
+# with seeds 1 to 16. The runs listed under reset_seeds in signoff/pending must fail and every
+# other run must pass. Sign-off's SRAM models are the kit's, and its clock gate cell behaves as
+# the bench's own model.
+.PHONY: reset-seeds reset-seeds-selftest
+RESET_SEEDS = python3 scripts/reset_seeds.py --models $(SRAM_MODELS) tb/models/sg13g2_slgcp_1.v
+
+reset-seeds:
+	$(RESET_SEEDS) --out build/reset_seeds
+
+# The ingress's arrival gate without its reset term must fail the check, since the arrival
+# state then starts open from seeds 1 and 7 of the register test and the flush is never placed.
+RESET_SEEDS_BAD := build/reset_seeds_selftest
+reset-seeds-selftest:
+	rm -rf $(RESET_SEEDS_BAD) && mkdir -p $(RESET_SEEDS_BAD)
+	cp -r rtl $(RESET_SEEDS_BAD)/rtl
+	python3 -c "import sys; text = sys.stdin.read(); old = 'u_arrival_gate (\n    .clk         (clk),\n    .enable      (arrival_step | ~rst_n),'; assert text.count(old) == 1; sys.stdout.write(text.replace(old, old.replace(' | ~rst_n', '')))" \
+		< rtl/sps_ingress.v > $(RESET_SEEDS_BAD)/rtl/sps_ingress.v
+	$(RESET_SEEDS) --out $(RESET_SEEDS_BAD)/run --rtl $(RESET_SEEDS_BAD)/rtl > $(RESET_SEEDS_BAD)/check.log; true
+	@cat $(RESET_SEEDS_BAD)/check.log
+	@if grep -q '^RESET SEEDS FAIL' $(RESET_SEEDS_BAD)/check.log \
+		&& grep -qE '^\+test=registers seed +(1|7|11) +FAIL' $(RESET_SEEDS_BAD)/check.log; then \
+		echo "PASS the random start check refused an arrival gate that is shut in reset"; \
+	else \
+		echo "FAIL the random start check missed an arrival gate that is shut in reset"; exit 1; \
+	fi
 
 ci: model-test cases-check function known known-selftest
 	$(MAKE) final
