@@ -887,10 +887,10 @@ The macros are arranged as follows.
 Size
 ----
 
-The plan gave the block about 105,000 cells. Synthesis gives 144,597 cells
-(2.003 mm2) at WIDTH_COUNT 4, the bottom of its range, for the RTL of commit
-86e3a39 (``make synth``), 141,472 for the RTL of b16d7d2 and 138,142 for the RTL
-of the first freeze. The planned size is corrected to the synthesized count at
+The plan gave the block about 105,000 cells. Synthesis gives 122,142 cells
+(1.812 mm2) at WIDTH_COUNT 4, the bottom of its range, for the RTL of commit
+3af0e6c (sign-off's count), 144,597 for the RTL of 86e3a39, 141,472 for the RTL
+of b16d7d2 and 138,142 for the RTL of the first freeze. The planned size is corrected to the synthesized count at
 four widths, neither padded nor cut. The locked limit of cells is a ceiling on
 size, which the sign-off's size check holds the synthesized count to, and the
 design is well inside it.
@@ -900,7 +900,8 @@ RTL freeze
 
 The RTL was first frozen at commit 696f596 and went through the first full pass
 to a routed GDS and a whole sign-off run (runs/first-full-pass.rst). It changed
-three times since, each for a failing test or a review finding:
+four times since, each for a failing test, a review finding or an open
+item:
 
 - b16d7d2: the workload's row_cycles of 349 against the bar of 332, and the case
   ``stored``, whose rows after a dense stored row waited for every stored hit
@@ -910,5 +911,10 @@ three times since, each for a failing test or a review finding:
   (DR26 to DR30), and the workload now measures 313.
 - 86e3a39: the LINK copy taken with the header (DR26).
 
-The RTL is frozen again at commit 86e3a39. From here on an RTL change needs a
+- 3af0e6c: the clock-gated register banks, for the utilization of 67.7%
+  against 66% (the cell area row of the open items) and the split of the
+  logic in runs/hold-logic.rst. Its specification (485550c) was reviewed by
+  concrete cases before the RTL was committed (DR31 to DR35, 42ccf3e).
+
+The RTL is frozen again at commit 3af0e6c. From here on an RTL change needs a
 reason from a report, a review or a failing test, named in its commit message.

@@ -227,3 +227,23 @@ mode, in ns. Area is standard-cell area without the SRAMs.
      - 0
      - 2.518
      - signoff-excerpts.rst, views.rst
+   * - k1 to k8, layouts of the clock-gated register banks (trials)
+     - 3af0e6c and earlier drafts
+     - GDS
+     - -1.633 to +0.189 (flow)
+     - n/a
+     - +0.020 to +0.080 (flow)
+     - 1,204 to 3,289
+     - 0
+     - 2.340 to 2.371
+     - gated-banks.rst
+   * - k9, revision A of v1.2, ``make signoff`` on a clean checkout and ``--record``
+     - 954bca9
+     - GDS, sign-off (SIGNOFF PASS with ``--record``)
+     - +0.150 (flow), +0.174 (sign-off)
+     - 0.0
+     - +0.029 (flow), +0.022 (sign-off)
+     - 1,795
+     - 0
+     - 2.353
+     - gated-banks.rst, signoff-excerpts.rst
