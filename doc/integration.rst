@@ -9,14 +9,14 @@ and both are delivered. This note gives what the chip needs to place, power,
 clock and time the block, and what it must still check itself.
 
 Unless a line says otherwise, figures come from the views that
-``make views VIEW_THREADS=4`` built from both routed databases. Revision A's
-database (``build/sps/7_final.odb``) was built with the flow scripts of commit
-f32601b on the RTL frozen at 86e3a39, and revision B's
-(``build/sps_revb/7_final.odb``) is the one that ``make revb`` built from it
-with the ECO scripts of the same commit. Their records are the run records
-Hand-off views of revisions A and B, Area and congestion on the fixed outline
-(v1.1), and Revision B by ECO. The whole sign-off of each revision ran on the
-same layout and passed every check that applied
+``make views`` built from both routed databases of release 1.2, in a clean
+clone of commit 39076d2, whose flow inputs equal those of 954bca9. Revision A's
+database (``build/sps/7_final.odb``) was built there by ``make final`` on the
+RTL frozen at 3af0e6c, and revision B's (``build/sps_revb/7_final.odb``) is
+the one that ``make revb`` built from it. Their records are the run records
+Hand-off views of revisions A and B, Clock-gated register banks (v1.2) and
+Revision B by ECO. The whole sign-off of each revision ran on the build of
+954bca9 and passed every check that applied
 (``signoff run signoff/sps.toml --record``, 29 checks, and
 ``signoff run signoff/sps_revb.toml --record``, 30 checks). Their IR drop,
 power, slack and clock figures are quoted from them.
@@ -47,19 +47,19 @@ readback.txt                      results of the read-back checks
 The abstract, both netlists and the timing models of each revision were read
 back once. Each abstract was read into a fresh router session and matched its
 routed block's 376 pins and 315 supply shapes. Both netlists linked, with the
-routed block's instance and port counts (358,554 instances in A and 358,555 in
+routed block's instance and port counts (337,421 instances in A and 337,420 in
 B, 374 ports each). Each timing model was placed alone in a wrapper and timed
 under the block's own functional constraints. The setup and hold slack of every
-port but the two resets then came within 9.0 ps of the routed block's own,
+port but the two resets then came within 7.2 ps of the routed block's own,
 timed from the database and the parasitics of that corner. The largest
 difference at each corner was:
 
 =======  ========================  =========================
 corner   revision A                revision B
 =======  ========================  =========================
-slow     9.0 ps, cand_data[55]     5.7 ps, scan_out[12]
-typical  3.1 ps, cand_data[106]    3.4 ps, cand_data[127]
-fast     2.2 ps, cand_data[106]    2.3 ps, cand_data[21]
+slow     7.2 ps, cand_data[50]     5.4 ps, cand_data[55]
+typical  3.2 ps, cand_data[80]     2.8 ps, cand_data[125]
+fast     2.4 ps, cand_data[55]     2.1 ps, cand_data[125]
 =======  ========================  =========================
 
 Outline and pins
@@ -111,11 +111,11 @@ shapes in all. The straps feed the Metal1 rails directly and the SRAMs through
 Metal5 macro grids. TopMetal2 is left to the chip.
 
 The chip must connect every strap of both nets from TopMetal2. The whole
-sign-off of revision A reports 118.9 mW at the typical corner with the
-testbench's activity, and a static IR drop of 0.201% on ``VDD`` (2.41 mV) and
-0.169% on ``VSS`` (2.03 mV). B's grid and cells are A's but for one hold
-buffer, and its whole sign-off reports 118.9 mW, 0.201% on ``VDD`` (2.42 mV)
-and 0.169% on ``VSS`` (2.03 mV). Those figures assume an ideal supply at every
+sign-off of revision A reports 98.2 mW on the workload at the typical corner
+(27.5 mW of it in the clock tree), and a static IR drop of 0.288% on ``VDD``
+(3.45 mV) and 0.223% on ``VSS``. B's grid and cells are A's but for one hold
+buffer made a delay cell, and its whole sign-off reports the same 98.2 mW and
+0.288% on ``VDD``. Those figures assume an ideal supply at every
 TopMetal1 pin shape. The chip's own drop down to the straps adds to them, and
 the two together must stay within the specification's 3% on each rail.
 
@@ -131,19 +131,20 @@ constraints. Both revisions give the same figures to the picosecond.
 =======  ======  ========================  ====================
 clock    corner  flops, min / mean / max   SRAM clock pins
 =======  ======  ========================  ====================
-clk      slow    2.390 / 2.534 / 2.698 ns  2.381 to 2.585 ns
-clk      fast    1.051 / 1.115 / 1.176 ns  1.064 to 1.132 ns
-reg_clk  slow    0.706 / 0.718 / 0.726 ns
-reg_clk  fast    0.301 / 0.305 / 0.309 ns
+clk      slow    2.454 / 2.542 / 2.706 ns  2.494 to 2.670 ns
+clk      fast    1.121 / 1.177 / 1.238 ns  1.130 to 1.227 ns
+reg_clk  slow    0.677 / 0.693 / 0.699 ns
+reg_clk  fast    0.282 / 0.290 / 0.295 ns
 =======  ======  ========================  ====================
 
 Revision B keeps A's clock tree frozen: no clock buffer or flop is added, moved
 or resized. The ECO routes only the 130 nets from the port buffers to the pins
-and the two nets of its hold buffer, and it holds the wires of every other net,
-every clock net among them. B's register clock arrivals are within 5 ps of
+and four nets around the hold buffer it resized and moved, and it holds the
+wires of every other net, every clock net among them. B's register clock arrivals are within 5 ps of
 A's at every clock pin (16,892 flops and 27 SRAM pins). The comparison on the
-two sign-off extractions (``make revb-clock``) gives a worst shift of 3.08 ps
-at the slow corner and 1.13 ps at the fast corner, so the tables here serve
+two sign-off extractions (``make revb-clock``, rerun in the same clone) gives a
+worst shift of 2.50 ps at the slow corner and 0.83 ps at the fast corner (v1.1:
+3.08 and 1.13 ps), so the tables here serve
 both revisions.
 
 The models carry the insertion as their minimum and maximum clock tree paths,
@@ -153,18 +154,18 @@ agree to the picosecond here too.
 =======  ===============  ===============  ===============
 clock    slow (ns)        typical (ns)     fast (ns)
 =======  ===============  ===============  ===============
-clk      2.337 to 2.654   1.521 to 1.708   1.036 to 1.162
-reg_clk  0.643 to 0.663   0.409 to 0.421   0.282 to 0.289
+clk      2.383 to 2.635   1.563 to 1.718   1.098 to 1.214
+reg_clk  0.539 to 0.573   0.349 to 0.372   0.242 to 0.259
 =======  ===============  ===============  ===============
 
 The chip's tree should balance the block's ``clk`` pin against its own
 registers with that insertion, since the port budgets below count from the
 block's mean clock arrival. The whole sign-off of revision A puts that mean at
-2.530 ns at the slow corner, 1.632 ns typical and 1.114 ns fast, and finds the
-294 port registers of ``clk`` within 0.130 ns of it (0.063 ns typical, 0.053 ns
-fast) and the 73 of ``reg_clk`` within 0.010 ns. Revision B's sign-off gives
-the same means, with the port registers of ``clk`` within 0.132 ns (0.063 ns
-typical, 0.052 ns fast) and those of ``reg_clk`` within 0.010 ns.
+2.544 ns at the slow corner (skew 0.240 ns), 1.674 ns typical and 1.177 ns
+fast, and finds the port registers of ``clk`` within 0.142 ns of it at the slow
+corner, 0.069 ns typical and 0.049 ns fast. The port registers of ``reg_clk``
+lie within 0.016, 0.012 and 0.008 ns of theirs. Revision B's sign-off gives the
+same mean, skew and 0.142 ns.
 
 Port timing
 -----------
@@ -180,12 +181,12 @@ with this slack in functional mode:
 ==========================================  =======  ===============  ==============
 ports (revision A)                          budget   setup slow (ns)  hold fast (ns)
 ==========================================  =======  ===============  ==============
-dd_valid, dd_header, dd_data                3.1 in   +2.917           +0.162
-cand_ready                                  3.1 in   +0.572           +0.229
-dd_ready                                    3.5 out  +2.539           +0.285
-cand_valid, cand_data                       3.5 out  +0.762           +0.184
-reg_req, reg_write, reg_addr, reg_wdata     9 in     +8.470           +0.119
-reg_ack, reg_rdata                          9 out    +9.339           +0.208
+dd_valid, dd_header, dd_data                3.1 in   +2.886           +0.092
+cand_ready                                  3.1 in   +0.889           +0.241
+dd_ready                                    3.5 out  +2.778           +0.228
+cand_valid, cand_data                       3.5 out  +0.430           +0.120
+reg_req, reg_write, reg_addr, reg_wdata     9 in     +8.885           +0.078
+reg_ack, reg_rdata                          9 out    +9.582           +0.204
 ==========================================  =======  ===============  ==============
 
 Revision B meets its own budgets with this slack, in the views' reports and,
@@ -195,47 +196,47 @@ alike:
 ==========================================  =======  ===============  ==============
 ports (revision B)                          budget   setup slow (ns)  hold fast (ns)
 ==========================================  =======  ===============  ==============
-dd_valid, dd_header, dd_data                3.85 in  +2.167           +0.162
-cand_ready                                  3.1 in   +1.060           +0.096
-dd_ready                                    3.5 out  +2.539           +0.285
-cand_valid, cand_data                       4.2 out  +0.167           +0.163
-reg_req, reg_write, reg_addr, reg_wdata     9 in     +8.470           +0.119
-reg_ack, reg_rdata                          9 out    +9.339           +0.208
+dd_valid, dd_header, dd_data                3.85 in  +2.136           +0.092
+cand_ready                                  3.1 in   +1.209           +0.150
+dd_ready                                    3.5 out  +2.778           +0.228
+cand_valid, cand_data                       4.2 out  +0.452           +0.102
+reg_req, reg_write, reg_addr, reg_wdata     9 in     +8.885           +0.078
+reg_ack, reg_rdata                          9 out    +9.582           +0.204
 ==========================================  =======  ===============  ==============
 
 ``reg_wdata[31]`` has no slack and no arc in the models, because no register
 has a field in bit 31 and the block never reads it.
 
-Inside the block, revision A has +0.141 ns of setup slack at the slow corner
-and +0.074 ns of hold slack at the fast corner in the flow's report, and
-+0.192 and +0.069 ns at sign-off. Revision B's flow report gives the same
-+0.141 and +0.074 ns, and its sign-off +0.186 and +0.069 ns.
+Inside the block, revision A has +0.150 ns of setup slack at the slow corner
+and +0.029 ns of hold slack at the fast corner in the flow's report, and
++0.174 and +0.022 ns at sign-off. Revision B's flow report gives +0.150 and
++0.058 ns, and its sign-off +0.174 and +0.059 ns.
 
 For timing at the chip the models give each port's arcs at the block's pins,
 from the clock edge at ``clk`` (or ``reg_clk`` for the register port and
 ``scan_in[16]``, ``scan_out[16]``), so the insertion delay is inside them.
 The figures below are the worst of each group, at zero input slew and a 25 fF
-load, for revision A and, on the candidate port, for revision B. B's other arcs
-are within 0.5 ps of A's.
+load, for revision A and, on the candidate port, for revision B. The worst arcs
+of B's other groups equal A's to the picosecond.
 
 =======================================  ===============  ===============  ===============
 inputs, setup / hold (ns)                slow             typical          fast
 =======================================  ===============  ===============  ===============
-dd_valid, dd_header, dd_data             -1.113 / 1.863   -0.770 / 1.203   -0.558 / 0.812
-cand_ready                               0.957 / 1.937    0.548 / 1.208    0.340 / 0.794
-cand_ready (revision B)                  0.722 / 2.010    0.364 / 1.299    0.192 / 0.881
-reg_req, reg_write, reg_addr, reg_wdata  1.535 / 0.243    0.941 / 0.153    0.590 / 0.114
-scan_in                                  0.464 / 1.953    0.185 / 1.256    0.031 / 0.855
+dd_valid, dd_header, dd_data             -1.135 / 2.110   -0.810 / 1.400   -0.618 / 1.003
+cand_ready                               0.594 / 1.821    0.248 / 1.197    0.031 / 0.863
+cand_ready (revision B)                  0.517 / 1.892    0.181 / 1.258    -0.021 / 0.909
+reg_req, reg_write, reg_addr, reg_wdata  1.197 / 0.235    0.688 / 0.161    0.406 / 0.123
+scan_in                                  0.111 / 2.081    0.045 / 1.362    0.008 / 0.954
 =======================================  ===============  ===============  ===============
 
 =======================================  ===============  ===============  ===============
 outputs, clock to output max / min (ns)  slow             typical          fast
 =======================================  ===============  ===============  ===============
-dd_ready                                 3.613 / 3.515    2.289 / 2.215    1.531 / 1.494
-cand_valid, cand_data                    5.312 / 3.277    3.257 / 2.078    2.076 / 1.389
-cand_valid, cand_data (revision B)       5.208 / 3.233    3.273 / 2.049    2.151 / 1.367
-reg_ack, reg_rdata                       2.010 / 1.389    1.221 / 0.861    0.778 / 0.575
-scan_out                                 5.525 / 1.414    3.369 / 0.878    2.159 / 0.587
+dd_ready                                 3.465 / 3.392    2.233 / 2.180    1.536 / 1.509
+cand_valid, cand_data                    5.637 / 3.165    3.462 / 2.046    2.243 / 1.426
+cand_valid, cand_data (revision B)       4.946 / 3.123    3.098 / 2.019    2.059 / 1.407
+reg_ack, reg_rdata                       1.629 / 1.347    1.000 / 0.834    0.644 / 0.552
+scan_out                                 5.511 / 1.357    3.365 / 0.840    2.179 / 0.555
 =======================================  ===============  ===============  ===============
 
 The models were written from the functional constraints without the input
@@ -288,7 +289,7 @@ The block has full scan with 17 chains that never cross a clock domain. The
 ECO moves no flop, so revision B keeps A's chains.
 
 =================================  ========  ==================================
-chains                             clock     flops (placement of f32601b)
+chains                             clock     flops (placement of v1.2)
 =================================  ========  ==================================
 scan_in[15:0] to scan_out[15:0]    clk       1,050 or 1,051 each
 scan_in[16] to scan_out[16]        reg_clk   79
@@ -310,9 +311,10 @@ What integration must still check
 - SRAM input antennas. The SRAM LEF files give every input pin its gate area
   and the metal inside the macro, and the router's antenna check and repair
   judge the nets into the SRAMs at those pins. No net breaks the rule, so no
-  diode sits on them, but some come close: ``make sram-antenna`` on the build
-  of commit 787e5e9 reads 194.86 of 200 on Metal3 for ``B_DIN[16]`` of
-  ``u_clusterer.u_ct1``. The kit's stricter antenna deck was not run on the
+  diode sits on them, but some come close: ``make sram-antenna`` on the v1.2
+  build (clean clone of commit 39076d2) reads 193.26 of 200 on Metal4 for
+  ``A_DIN[27]`` of ``u_dsp.u_normalizer.u_stats.u_macro`` (v1.1: 194.86 on
+  Metal3 for ``B_DIN[16]`` of ``u_clusterer.u_ct1``). The kit's stricter antenna deck was not run on the
   merged GDS.
 - Crosstalk. The parasitics hold coupling capacitance, but every timing figure
   here counts it as grounded, and no crosstalk delay or noise was analyzed.
@@ -326,5 +328,5 @@ What integration must still check
 - Resets. Both resets must be timed as asynchronous inputs at the chip.
 
 Revision B adds no item of its own. Its whole sign-off passed, and its clock
-arrivals are within 3.08 ps of A's (see Clocks), so one clock balance at the
+arrivals are within 2.50 ps of A's (see Clocks), so one clock balance at the
 chip serves either revision.

@@ -142,5 +142,6 @@ What is open
   took out 0.165 mm2, more than the 0.108 mm2 that 66% needed, on an outline
   that stays as frozen for revision B. No cell was added to reach the range.
 - Global routing leaves 1,795 tracks of overflow against the reduced
-  capacities (signoff/pending). Detailed routing closes with 0 violations.
+  capacities (signoff/pending), drawn in runs/congestion-v1.2.png. Detailed
+  routing closes with 0 violations.
 - Hold at the fast corner is +0.022 ns at sign-off, where v1.1 had +0.069 ns.

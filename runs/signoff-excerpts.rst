@@ -240,3 +240,58 @@ time:
 In all four runs of this section the sign-off left out the kit's extra DRC
 rules (``decks.extra_rules`` is false in a design of over 10,000 cells) and
 checked no density; each says so in a note under ``drc``.
+
+v1.2: clock-gated register banks
+--------------------------------
+
+``make signoff`` on a clean checkout of commit 954bca9 (RTL of 3af0e6c, flow
+with the gates placed at their registers) rebuilt revision A from an empty
+build folder and ran the four-state and scan shift checks and the whole
+sign-off. Every check passed but ``record``, which still compared with v1.1's
+figures, so the run stopped before revision B::
+
+    KNOWN PASS: 1165 core cycles and 1 records judged, no control output unknown
+    SCAN PASS
+    PASS  slack        39 of 39 items passed, 350 s
+    PASS  clocks       16 of 16 items passed, 620 s
+    PASS  drc          3 of 3 items passed, 1255 s
+    FAIL  record       12 of 17 items passed, 0 s
+    SIGNOFF FAIL sps (not signed off): 29 passed; failed: record
+
+On the same build, ``signoff run signoff/sps.toml --record`` and, after ``make
+revb``, ``signoff run signoff/sps_revb.toml --record`` wrote ``runs/signoff.csv``::
+
+    PASS  equiv        6 of 6 items passed, 266 s
+    PASS  ir           2 of 2 items passed, 840 s
+    SIGNOFF PASS sps: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    COUNT 1 instances added, resized or moved, 0.00% against 3%
+    COUNT PASS
+    EQUIV exit 0
+    PASS  frozen       6 of 6 items passed, 513 s
+    SIGNOFF PASS sps_revb: 30 passed; not applicable: rebuilt, levels, faults, record
+
+Main figures of both runs, against v1.1's:
+
+==========================  ==================  ==================  ==================
+figure                      v1.1 (A)            v1.2 A              v1.2 B
+==========================  ==================  ==================  ==================
+setup, func, slow           +0.192 ns           +0.174 ns           +0.174 ns
+hold, func, fast            +0.069 ns           +0.022 ns           +0.059 ns
+synthesized cells           144,578             122,142             122,142
+standard-cell area          2.518 mm2, 67.7%    2.353 mm2, 65.1%    2.353 mm2, 65.1%
+static IR drop, VDD / VSS   0.201% / 0.169%     0.288% / 0.223%     0.288%
+power, workload             118.9 mW            98.2 mW             98.2 mW
+clock tree power            28.5 mW             27.5 mW             27.5 mW
+clock mean arrival, skew    2.530 / 0.313 ns    2.544 / 0.240 ns    2.544 / 0.240 ns
+port register skew          0.130 ns            0.142 ns            0.142 ns
+coverage, lines             99.7%               99.7%               99.7%
+mutants caught              27 of 30            29 of 30            29 of 30
+wire length                 13.1 m              11.9 m              11.9 m
+==========================  ==================  ==================  ==================
+
+The worst setup path of A is still the hit-list reader into the window
+(``g_reader[2]`` ``queue_read[1]`` to a stored run's ``label[0]``). The worst hold
+path is ``u_clusterer.store_time[5]`` into ROW5's ``A_DIN[5]`` at +0.022 ns.
+Revision B's ECO added no cell: its hold repair made one hold buffer
+(``hold84236``) a delay cell (sg13g2_buf_1 to sg13g2_dlygate4sd2_1) and moved
+it, and B's worst hold is +0.059 ns into STATS.
