@@ -295,3 +295,45 @@ path is ``u_clusterer.store_time[5]`` into ROW5's ``A_DIN[5]`` at +0.022 ns.
 Revision B's ECO added no cell: its hold repair made one hold buffer
 (``hold84236``) a delay cell (sg13g2_buf_1 to sg13g2_dlygate4sd2_1) and moved
 it, and B's worst hold is +0.059 ns into STATS.
+
+v1.2 from a clean checkout, and release runs
+--------------------------------------------
+
+``make signoff`` on a clean checkout of commit 6043dd8 (tag ``v1.2``), on an
+empty build folder, ended with exit status 0 after 52 minutes, and the
+largest process peaked at 17.4 GB::
+
+    RESET SEEDS PASS 28 of 32 runs passed, 4 listed misses
+    PASS  drc          3 of 3 items passed, 1303 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS sps: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    COUNT 1 instances added, resized or moved, 0.00% against 3%
+    COUNT PASS
+    EQUIV exit 0
+    PASS  frozen       6 of 6 items passed, 565 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS sps_revb: 31 passed; not applicable: rebuilt, levels, faults
+    ARRIVAL PASS slow: every clock pin within 5 ps
+    ARRIVAL PASS fast: every clock pin within 5 ps
+
+The worst shift of a clock arrival from A to B is 2.50 ps at the slow corner
+and 0.83 ps at the fast corner, both at ``u_clusterer.u_label_map.age[390]``.
+
+On the same databases, one at a time, each with its own ``--out`` folder:
+
+``signoff run signoff/sps.toml --release --out build/signoff_release/sps``
+(1,274 s)::
+
+    PASS  slack        39 of 39 items passed, 261 s
+    PASS  lvs          12 of 12 items passed, 1114 s
+    PASS  drc          3 of 3 items passed, 1243 s
+    SIGNOFF PASS sps: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+``signoff run signoff/sps_revb.toml --release --out build/signoff_release/sps_revb``
+(1,608 s)::
+
+    PASS  slack        39 of 39 items passed, 576 s
+    PASS  frozen       6 of 6 items passed, 993 s
+    PASS  lvs          12 of 12 items passed, 1532 s
+    PASS  drc          3 of 3 items passed, 1588 s
+    SIGNOFF PASS sps_revb: 31 passed; not applicable: rebuilt, levels, faults

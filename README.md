@@ -20,6 +20,13 @@ the utilization of 67.7% that v1.1 left open (runs/hold-logic.rst,
 runs/gated-banks.rst). Revision B is made again by ECO on the new revision A.
 
 Both revisions are signed off. `make signoff` on a clean checkout of commit
+6043dd8 (tag `v1.2`), on an empty build folder, read `SIGNOFF PASS sps` (30
+passed, `record` 17 of 17) and `SIGNOFF PASS sps_revb` (31 passed), and every
+own check that it runs passed: four-state, scan shift, random start resets,
+revision B's instance count, equivalence and clock arrivals (2.50 ps slow,
+0.83 ps fast). It took 52 minutes. Its figures equal those of the table below.
+
+Before that, `make signoff` on a clean checkout of commit
 954bca9, on an empty build folder, ran every check of revision A and failed
 only sign-off's `record`, because `runs/signoff.csv` still held v1.1's
 figures. `signoff run signoff/sps.toml --record` and `signoff run
@@ -89,6 +96,11 @@ They stand in `signoff/pending` with their figures and attempts:
   tests) stop on the STATS read assertion at the first clock edge, before the
   reset takes effect in the two-state simulator, as on v1.1's RTL.
 
+The release runs `signoff run signoff/sps.toml --release` and `signoff run
+signoff/sps_revb.toml --release` on the databases of that `make signoff`, each
+with its own `--out` folder, read `SIGNOFF PASS sps: 30 passed` (1,274 s) and
+`SIGNOFF PASS sps_revb: 31 passed` (1,608 s).
+
 In every sign-off run the kit's extra DRC rules are left out (a design of over
 10,000 cells) and no density is checked.
 
@@ -151,9 +163,10 @@ runs, in order:
   the count's self-test, the early sign-off on its routed DEF and the
   equivalence check of its netlist.
 
-`.ci/run` on a clean checkout of commit 396ed36 (v1.1), with an empty HOME
-and nothing else running on the build machine, passed in 1,292 s (22
-minutes). v1.2's CI time is in the release note.
+`.ci/run` on a clean checkout of commit 6043dd8 (v1.2), with an empty HOME,
+passed in 1,273 s (21 minutes), while `make signoff` of the same commit ran
+beside it on the build machine. v1.1's (commit 396ed36) passed in 1,292 s
+alone.
 
 `make signoff` builds everything from a clean checkout to the GDS, runs the
 four-state check, the scan shift and the random start reset check, and then
