@@ -766,25 +766,29 @@ Floorplan
 
 The outline is a 3:2 rectangle at 66% utilization, where utilization is standard
 cells (without fill and decap) plus macros over the core area. The macros total
-1.852 mm2 by their LEF sizes. The outline was derived once, at the RTL freeze,
-from the first full pass, and the floorplan script now holds it as constants:
+1.852 mm2 by their LEF sizes. The floorplan script derives the outline from the
+routed cell area of the closing run, which the Makefile holds as
+``ROUTED_CELL_AREA``, so that the die follows the routed cells:
 
-==================================  ==============================
+==================================  ===========================================
 item                                value
-==================================  ==============================
-synthesized cells, WIDTH_COUNT 4    138,142, 1.927 mm2 (first full pass)
-scan flops swapped in               16,477, +0.239 mm2
-growth for placement and the tree   x 1.11, 2.405 mm2
-macros                              1.852 mm2
-core at 66%                         4.257 / 0.66 = 6.45 mm2
-core                                3134.40 x 2060.10 um (6.457 mm2)
-die (40 um margin on the grid)      3215.04 x 2143.26 um (6.891 mm2)
-routed cells at 65.5% to 66.5%      2.377 to 2.442 mm2
-==================================  ==============================
+==================================  ===========================================
+routed cells, sign-off of v1.2      2,353,014 um2
+macros                              1,852,041 um2
+core at 66%                         4,205,055 / 0.66 = 6,371,295 um2
+margin                              40.32 um across (84 sites), 41.58 um up (11 rows)
+core                                3115.68 x 2044.98 um (6,491 sites, 541 rows), 6.372 mm2
+die                                 3196.32 x 2128.14 um, 6.802 mm2
+routed cells at 65.5% to 66.5%      2.321 to 2.385 mm2
+==================================  ===========================================
 
-The margin is 40.32 um across (84 sites) and 41.58 um up (11 rows), so the core
-starts on the site and row grid. A design change must fit the routed cells into
-2.377 to 2.442 mm2; the outline does not follow synthesis any more.
+The script solves (1.5 h - 2 mx) (h - 2 my) = core area for the die height h,
+with the margins mx and my, rounds the core height to whole rows and takes the
+core width in whole sites that gives the core area at that height. The outline
+of v1.0 to v1.2 (3215.04 x 2143.26 um, 6.891 mm2) came from the cells of the
+first freeze, before the clock-gated register banks took 0.165 mm2 out of the
+routed cells. A new closing run whose routed cells fall outside 2.321 to
+2.385 mm2 gets its own figure in ``ROUTED_CELL_AREA`` and a new outline.
 
 Cell growth. In the first full pass the routed cells came to 1.16 times the
 synthesized area with its scan flops, 2.505 mm2 and 67.5%. The run record of
@@ -842,10 +846,18 @@ overflow were fixed:
 - The placer did not know the reduced capacities, so it packed the clusterer's
   strip to the placement density. It now swells cells where global routes would
   pass 70% of those capacities, up to a density of 0.9.
-- The 128 candidate wires cross the east corridor, which the placer had filled
-  with label map logic. A soft blockage keeps the global placer out of it, and
-  the clusterer's strip is 630 um wide instead of 500, at the cost of the DSP
-  region (815 um).
+- The 128 candidate wires crossed the east corridor of that floorplan, which
+  the placer had filled with label map logic. A soft blockage kept the global
+  placer out of it, and the clusterer's strip became 630 um wide instead of
+  500. The FIFO now stands beside the output register and the corridor is
+  gone.
+
+The overflow of v1.2 (1,795 tracks) lay in four places, each traced to the nets
+that pass there in the run record of the new floorplan: the strip's west mouth
+above ROW8, the normalizer's side of ROW1 and CT0, the channel above FIFO1 and
+FIFO2, and the label map north of ROW8. The floorplan above takes away the
+FIFO row, its channel and the corridor, and gives the north band the room of
+the FIFO row and of the channels' outer mouths.
 
 The macros are arranged as follows.
 
@@ -853,17 +865,37 @@ The macros are arranged as follows.
   stripes and macro grids on Metal5 across the SRAMs' Metal4 pins. Block supply
   pins are on TopMetal1, and TopMetal2 is left to the chip.
 - All SRAMs lie horizontal (R0 or MX) with their pin edge facing logic.
-- ROW and CT macros form two memory columns of facing pairs either side of a
-  compact clusterer core 630 um wide, with 100 um channels whose mouths open
-  onto the core. STATS lies on the north-west edge over the normalizer, and
-  FIFO0 to FIFO3 lie along the south edge with a 110 um channel above them.
-- A 120 um placeable corridor between the east column and the core's east edge
-  carries the FIFO's read data north to the output register.
+- Two memory columns stand either side of the clusterer's strip, 630 um wide.
+  Each column is a stack of pairs, one macro in MX under one in R0, whose pins
+  face each other across a channel that opens onto the strip. The west column
+  stands on the south edge and holds, from the south up, ROW3 and ROW2, CT1 and
+  CT0, ROW1 and ROW0, ROW8 and ROW9. West of it the DSP region is 917 um wide.
+- The east column stands flush with the core's east edge and hangs from the
+  strip along the north edge. From the south up it holds ROW7 and ROW6, CT3 and
+  CT2, ROW5 and ROW4, and the output FIFO as FIFO3 and FIFO2, FIFO1 and FIFO0.
+  The FIFO and CT macros align on the east edge, so their 81 um of shorter
+  width opens onto the strip. The 120 um of the south edge under ROW7 belong to
+  the strip's south end, where the clusterer's own logic stands.
+- STATS lies in the north-west corner, pins down over the normalizer.
+- The output FIFO, its capture flops and the output register are one data path
+  in the north-east. The FIFO's channels open west towards the output
+  register's region, the capture flops stand in the channels in front of the
+  read pins, and the read data reaches the output register in one cycle over
+  0.1 to 1.3 mm. In v1.2 the FIFO lay along the south edge and its read data
+  went up to 3.3 mm, along the FIFO's channel and north through a corridor
+  beside the east column. The write data (128 bits) comes from the cluster
+  table, beside the CT macros, into the write register of each FIFO macro, 0.6
+  to 1.9 mm away. The RTL's comment that these write
+  registers sit by their memories on the south edge dates from v1.2, and the
+  RTL stays frozen at 3af0e6c.
+- The label map stands in the north band, between STATS and the FIFO, over the
+  west column and the strip's north end. The FIFO and the strip along the north
+  edge leave no placeable rows east of the output register, where v1.2 kept the
+  label map out by a soft blockage of 0.473 mm2.
 - The output stage of the FIFO (output register, skid buffer and the cand_ready
   flop, 259 flops) is held by a placement region of 300 x 200 um at the east
-  end of the north edge's middle third, 50 um below the core's top. The FIFO's
-  read data reaches it in one cycle from the capture flops beside FIFO0 to
-  FIFO3. Its clock nets are routed at double spacing.
+  end of the north edge's middle third, 50 um below the core's top. Its clock
+  nets are routed at double spacing.
 - A strip 50 um deep along the north edge, from the middle third's west end to
   the region's east end, holds no cell but the 130 buffers of the candidate
   port, each above the flop or gate on its far side (an exclusive placement
@@ -874,15 +906,58 @@ The macros are arranged as follows.
   third run there too, past no cell and no clock net. A's wires once crossed
   the label map's clock trunks in the north band, and B's ECO, by taking them
   away, moved those clocks' arrival by up to 17.4 ps.
-- Channel areas and their mouths carry soft placement blockages, so that the
-  placer leaves them to the SRAMs' pin escapes. Only the capture flops, the
-  tie cells of constant SRAM pins and buffers of SRAM pins are placed there,
-  each in front of its pin. The north edge's middle third
-  carries no macro, so revision B's ``cand_*`` pins there reach the output
-  register through placeable rows.
-- ``dd_*`` pins are spread over the middle of the west edge, ``cand_*`` pins over
-  the top 55 um of the east edge (Metal3 and Metal5 by turns, one track apart),
-  and the register port, clock, reset and test pins over the south edge.
+- Channels and their mouths carry soft placement blockages, so that the placer
+  leaves them to the SRAMs' pin escapes. Only the capture flops, the tie cells
+  of constant SRAM pins and buffers of SRAM pins are placed there, each in
+  front of its pin. The outer end of a channel opens onto no logic of its
+  SRAMs and has no mouth. The north edge's middle third carries no macro, so
+  revision B's ``cand_*`` pins there reach the output register through
+  placeable rows.
+- ``dd_*`` pins are spread over the middle third of the west edge, ``cand_*``
+  pins over the top 55 um of the east edge (Metal3 and Metal5 by turns, one
+  track apart), and the register port, clock, reset and test pins over the
+  west 263 um of the south edge, under the register port's logic.
+
+Blockages. Each placement blockage is sized from the wires that it carries.
+Along a channel the wires run east-west on Metal3 and Metal5, which global
+routing takes at 50% and 85% of their tracks, 3.21 tracks per um of height.
+At a mouth they turn north or south onto Metal2 and Metal4, at 35% and 85%,
+2.50 tracks per um of width. The wire counts are the nets on the macros' pins
+in the routed netlist of v1.2, without the pins that tie cells hold and the
+outputs that nothing reads.
+
+=====================  =====  ==============  ===========================================  ============  ======
+blockage               count  size (um)       what it carries                              needs (um)    margin
+=====================  =====  ==============  ===========================================  ============  ======
+ROW pair channel       5      784 x 64        144 wires: a macro's 38 data in, 22 data     45            43%
+                                              out, 8 address, 3 controls and the clock
+two-port pair channel  4      703 x 80        172 wires: a macro's 32 data in, 32 data     54            50%
+(CT, FIFO)                                    out, 16 address, 4 controls, 2 clocks
+channel mouth          9      70 beyond the   the pair's wires turning onto Metal2 and     58 (ROW),     0%
+                              inner end       Metal4                                       69 (CT)
+stub strip, middle     1      1216 x 50       B's 130 candidate wires east-west, and the   40            24%
+third                                         130 port buffers in its 13 rows
+stub strip, east       1      875 x 60        A's 130 pins on Metal3 and Metal5 by         55            10%
+                                              turns, one track apart, and their wires
+=====================  =====  ==============  ===========================================  ============  ======
+
+The margins leave tracks for the pins' access from Metal2, the capture flops'
+and tie cells' own wiring and the clock nets, and the channels come out up to
+two rows taller, since each macro's corner goes up to the next row. CT3 uses 14
+bits of its word, so its pair carries 134 wires. The blockages total 0.651 mm2,
+10.2% of the core. In v1.2 they held 1.263 mm2, 19.6%: the band east of the
+output register (0.473 mm2), six channels of 100 um with mouths at both ends
+(0.530 mm2), the east corridor (0.146 mm2) and the stub strip (0.114 mm2).
+
+Power grid. The grid keeps its structure on the new outline: Metal1 rails,
+TopMetal1 straps 2.2 um wide at a 60 um pitch over the whole core, which are
+also the block's supply pins, and a Metal5 macro grid at a 12 um pitch over
+each SRAM, the moved FIFO macros included. Since every TopMetal1 strap is a
+supply pin, the static drop is set by the current between neighbouring straps,
+the strap pitch and the rails, not by the outline. The workload's power of
+98.2 mW in v1.2 over a core 1.3% smaller raises the current density by 1.3%,
+so the drop of 0.288% (VDD) and 0.223% (VSS) in v1.2 should stay near 0.3%,
+against the limit of 3% per rail, which leaves the chip its share of the drop.
 
 Size
 ----
