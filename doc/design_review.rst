@@ -8,7 +8,8 @@ plan. A reading of the stored-row read and its index (specification, Clusterer)
 found DR20, which is open, and DR21, which corrected the specification, and DR22 to DR25 record the parts of that
 reading that showed no fault, with the cases that were run. The pair intake
 (DR26 to DR30) and the clock-gated register banks (DR31 to DR35) were each
-read in the same way before their RTL was committed. Severity is high
+read in the same way before their RTL was committed, and the floorplan of
+release 1.3 (DR36 to DR41) before its scripts were. Severity is high
 where the block would fail a requirement or could not be built as planned,
 medium where it would work only with a change the plan did not allow for, and
 low where only a figure of the plan is wrong. The last column names the testbench run or the layout run that
@@ -530,3 +531,97 @@ found and DR35 lists the cases that showed none.
      - ``+case=directed,stored,index`` and ``+case=limits,output,pairs`` with
        gaps (merges, stalls); ``+test=resets``; ``make scan-shift``;
        sign-off ``slack`` (hold at the fast corner)
+
+Floorplan of release 1.3
+------------------------
+
+The floorplan that moves the output FIFO beside the output register and
+derives the outline from the routed cells (specification, Floorplan) was read
+against the requirements and the specification, with the floorplan script and
+a trial placement on it. The read buses of the row SRAMs, the FIFO's read path
+to the output register and both revisions' output budgets, revision B's
+corridor, and the supply straps and static drop were worked through with
+numbers, with a global route of the trial placement and a timing run at the
+slow corner with ideal clocks. The reading saw 80 um CT channels and a 60 um
+strap pitch, which the layout runs then changed to 90 um and 120 um
+(runs/outline-66.rst). DR36 to DR40 are the faults found and DR41 lists the
+cases that showed none.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 7 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR36
+     - Six rows (y 2003.40 to 2026.08 um, x 2281 to 3156 um) lay between
+       FIFO0's halo and the strip east of the output register, where the
+       specification said none lay. The column's height counted two rows of
+       rounding a pair that the stack did not use, so it ended 33.6 um under
+       the strip. The trial put 623 cells there, 36 label map flops among
+       them, whose clock leaves stood 4.2 um under revision A's lowest
+       candidate wire, which revision B's ECO takes away.
+     - medium
+     - After stacking, the east column moves up by the whole rows between
+       FIFO0's halo and the strip. The layout check holds that no cell
+       stands over the macros east of the output register, above the highest
+       of them.
+     - ``make check-layout``; ``make revb-clock`` (every flop within 5 ps)
+   * - DR37
+     - The stub strips keep out cells, not wires. In the trial's global
+       route 21 other signal nets passed the strip over the middle third and
+       59 the strip east of the register, and no rule keeps clock nets out.
+     - low
+     - None in the plan. Revision B's rule is on each flop's clock arrival,
+       which is measured after the ECO, as in v1.1 and v1.2.
+     - ``make revb-clock``
+   * - DR38
+     - The specification gave the FIFO's read data 0.1 to 1.3 mm to the
+       output register and the write data 0.6 to 1.9 mm. The trial placement
+       gave 0.36 to 1.62 mm from capture flop to output register, up to
+       1.44 mm from the cluster table to the write registers and up to
+       1.14 mm from there to the FIFO's data pins. Slack was +4.375 ns,
+       +5.039 ns and +6.263 ns on these paths.
+     - low
+     - The specification gives the trial's figures.
+     - sign-off ``slack``
+   * - DR39
+     - The blockage table gave the channel mouths no margin. A 70 um mouth
+       takes 175 tracks, 21% over a ROW pair's 144 wires and 2% over a
+       two-port pair's 172. CT3 has 50 signal nets, so its pair carries 136
+       wires, not 134.
+     - low
+     - The table gives the margins and the count.
+     - reading of the specification
+   * - DR40
+     - The specification said that the static drop does not follow the
+       outline. A rail between two straps 60 um apart drops about 9.5 uV, so
+       the drop lies along the TopMetal1 straps, which scales with the core's
+       height squared and the current density (0.998 of v1.2's here).
+     - low
+     - The specification derives the drop from the straps, also for the
+       strap pitch of 120 um that the layout runs chose.
+     - sign-off ``ir``
+   * - DR41
+     - No fault in these cases. Outline: the quadratic gives a height of
+       2129.5 um, 541 rows and 6,491 sites, a die of 3196.32 x 2128.14 um
+       (6.802 mm2), as in the DEF. Blockages: 0.651 mm2, 10.2% of the core,
+       and every need and margin of the table recomputes. Row read buses:
+       a ROW pair's 144 wires use 110 (ROW8 and ROW9) to 175 (ROW7 and ROW6)
+       of the channel's 213 tracks at its inner end and the CT1 and CT0 pair
+       232 of 264, and the trial's global route had no overflow. FIFO read:
+       the SRAM's read takes 5.537 ns, +1.59 ns with ideal clocks and about
+       +1.33 ns with 2.5 to 2.6 ns of latency and 5% OCV. Outputs: revision
+       A's worst candidate output has +1.050 ns before repair, revision B's
+       about +0.3 ns on 1.26 mm of wire, and cand_ready into the output
+       register +0.898 ns. Corridor: the strip covers the middle third and
+       holds only the 130 port buffers, and B's wires need 40.5 of its 50 um.
+       Supply: the FIFO macros lie under 11 VDD and 12 VSS straps and their
+       macro grid stays clear of the strip east of the register.
+     - none
+     - None needed.
+     - sign-off ``slack``, ``routing``, ``ir``; the global-route report of
+       each layout run

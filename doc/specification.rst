@@ -871,21 +871,27 @@ The macros are arranged as follows.
   stands on the south edge and holds, from the south up, ROW3 and ROW2, CT1 and
   CT0, ROW1 and ROW0, ROW8 and ROW9. West of it the DSP region is 917 um wide.
 - The east column stands flush with the core's east edge and hangs from the
-  strip along the north edge. From the south up it holds ROW7 and ROW6, CT3 and
-  CT2, ROW5 and ROW4, and the output FIFO as FIFO3 and FIFO2, FIFO1 and FIFO0.
-  The FIFO and CT macros align on the east edge, so their 81 um of shorter
-  width opens onto the strip. The 120 um of the south edge under ROW7 belong to
+  strip along the north edge, with FIFO0's halo on the strip's edge, so that no
+  placeable row is left east of the output register. From the south up it
+  holds ROW7 and ROW6, CT3 and CT2, ROW5 and ROW4, and the output FIFO as FIFO3
+  and FIFO2, FIFO1 and FIFO0. The 200 um of the south edge under ROW7 belong to
   the strip's south end, where the clusterer's own logic stands.
+- Both columns align their pairs on the outer edge, so the CT and FIFO macros'
+  81 um of shorter width opens onto the strip. The wires out of their channels
+  turn there, before they meet the strip's own north-south wires, which
+  overflowed at the west CT pair's mouth while the pair stood on the inner
+  edge.
 - STATS lies in the north-west corner, pins down over the normalizer.
 - The output FIFO, its capture flops and the output register are one data path
   in the north-east. The FIFO's channels open west towards the output
   register's region, the capture flops stand in the channels in front of the
   read pins, and the read data reaches the output register in one cycle over
-  0.1 to 1.3 mm. In v1.2 the FIFO lay along the south edge and its read data
+  0.36 to 1.62 mm. In v1.2 the FIFO lay along the south edge and its read data
   went up to 3.3 mm, along the FIFO's channel and north through a corridor
   beside the east column. The write data (128 bits) comes from the cluster
-  table, beside the CT macros, into the write register of each FIFO macro, 0.6
-  to 1.9 mm away. The RTL's comment that these write
+  table, beside the CT macros, into the write register of each FIFO macro
+  (up to 1.44 mm), and from there to the FIFO's data pins (up to 1.14 mm). The
+  RTL's comment that these write
   registers sit by their memories on the south edge dates from v1.2, and the
   RTL stays frozen at 3af0e6c.
 - The label map stands in the north band, between STATS and the FIFO, over the
@@ -931,10 +937,12 @@ blockage               count  size (um)       what it carries                   
 =====================  =====  ==============  ===========================================  ============  ======
 ROW pair channel       5      784 x 64        144 wires: a macro's 38 data in, 22 data     45            43%
                                               out, 8 address, 3 controls and the clock
-two-port pair channel  4      703 x 80        172 wires: a macro's 32 data in, 32 data     54            50%
-(CT, FIFO)                                    out, 16 address, 4 controls, 2 clocks
-channel mouth          9      70 beyond the   the pair's wires turning onto Metal2 and     58 (ROW),     0%
-                              inner end       Metal4                                       69 (CT)
+CT pair channel        2      703 x 90        172 wires: a macro's 32 data in, 32 data     54            67%
+                                              out, 16 address, 4 controls, 2 clocks
+FIFO pair channel      2      703 x 80        172 wires, as a CT pair                      54            50%
+channel mouth          9      70 beyond the   the pair's wires turning onto Metal2 and     58 (ROW),     21% (ROW),
+                              inner end       Metal4                                       69 (CT,       2% (CT,
+                                                                                           FIFO)         FIFO)
 stub strip, middle     1      1216 x 50       B's 130 candidate wires east-west, and the   40            24%
 third                                         130 port buffers in its 13 rows
 stub strip, east       1      875 x 60        A's 130 pins on Metal3 and Metal5 by         55            10%
@@ -943,21 +951,31 @@ stub strip, east       1      875 x 60        A's 130 pins on Metal3 and Metal5 
 
 The margins leave tracks for the pins' access from Metal2, the capture flops'
 and tie cells' own wiring and the clock nets, and the channels come out up to
-two rows taller, since each macro's corner goes up to the next row. CT3 uses 14
-bits of its word, so its pair carries 134 wires. The blockages total 0.651 mm2,
-10.2% of the core. In v1.2 they held 1.263 mm2, 19.6%: the band east of the
+two rows taller, since each macro's corner goes up to the next row. The CT
+pairs carry the clusterer's own wires between the strip and the capture flops
+too. At 80 um the west CT pair's channel read 393 tracks of demand against 374
+at its inner end, 5% short, in two layouts of this floorplan, so the CT
+channels are 90 um. CT3 uses 14 bits of its word, so its pair carries 136
+wires. The blockages total 0.669 mm2, 10.5% of the core. In v1.2 they held 1.263 mm2, 19.6%: the band east of the
 output register (0.473 mm2), six channels of 100 um with mouths at both ends
 (0.530 mm2), the east corridor (0.146 mm2) and the stub strip (0.114 mm2).
 
 Power grid. The grid keeps its structure on the new outline: Metal1 rails,
-TopMetal1 straps 2.2 um wide at a 60 um pitch over the whole core, which are
-also the block's supply pins, and a Metal5 macro grid at a 12 um pitch over
-each SRAM, the moved FIFO macros included. Since every TopMetal1 strap is a
-supply pin, the static drop is set by the current between neighbouring straps,
-the strap pitch and the rails, not by the outline. The workload's power of
-98.2 mW in v1.2 over a core 1.3% smaller raises the current density by 1.3%,
-so the drop of 0.288% (VDD) and 0.223% (VSS) in v1.2 should stay near 0.3%,
-against the limit of 3% per rail, which leaves the chip its share of the drop.
+TopMetal1 straps 2.2 um wide over the whole core, which are also the block's
+supply pins, and a Metal5 macro grid at a 12 um pitch over each SRAM, the moved
+FIFO macros included. Every TopMetal1 strap pair costs the signal layers
+below it tracks, since each rail meets each strap through a via stack with a
+pad on every layer. The stripes of v1.2's overflow over the label map and the
+FIFO channel each lay on a strap pair, where global routing had 19 tracks a
+gcell in place of 22. The straps are therefore 120 um apart instead of 60.
+
+Every strap is a supply pin, and the drop lies mostly along the straps, from
+their ends to the middle of the core's height, since the rails between two
+straps carry little current (about 10 uV across a span of 60 um). At twice the
+pitch each strap carries twice the current over the same height, so the drop
+of 0.288% (VDD) and 0.223% (VSS) in v1.2, at 98.2 mW, doubles to about 0.6%
+and 0.45%, and the rails' part grows four times, to some 40 uV. That is under
+a quarter of the limit of 3% per rail and leaves the chip its share.
 
 Size
 ----
