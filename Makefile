@@ -38,12 +38,18 @@ PNR_DONT_USE := sg13g2_sighold sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g
 # FLOORPLAN AND PLACEMENT SETTINGS
 CORE_UTILIZATION := 66
 CORE_MARGIN := 40
+# Routed standard cells of the closing run (sign-off of v1.2, runs/gated-banks.rst), which
+# size the core with the SRAMs at CORE_UTILIZATION.
+ROUTED_CELL_AREA := 2353014
 PIN_SPACING := 1.9
 MACRO_HALO := 10
-MACRO_CHANNEL := 100
-FIFO_CHANNEL := 110
-EAST_CORRIDOR := 120
+# Channels of the ROW, CT and FIFO pairs, from the wires that each carries (specification,
+# Floorplan).
+MACRO_CHANNEL := 64
+TABLE_CHANNEL := 90
+FIFO_CHANNEL := 80
 CLUSTER_STRIP := 630
+SOUTH_PIN_STRETCH := 263
 OUTPUT_REGISTER_WIDTH := 300
 OUTPUT_REGISTER_HEIGHT := 200
 STUB_STRIP := 50
@@ -52,7 +58,7 @@ STUB_STRIP := 50
 STUB_STRIP_EAST := 60
 CAND_PORT_BUFFER := sg13g2_buf_16
 CAND_INPUT_BUFFER := sg13g2_buf_4
-CHANNEL_MOUTH := 60
+CHANNEL_MOUTH := 70
 PLACE_DENSITY := 0.60
 CAPTURE_BAND := 30
 FANOUT_TREE_BUFFER := sg13g2_buf_8
@@ -79,16 +85,18 @@ GROUTE_SETUP_MARGIN := 0.2
 
 # FINAL REPAIR SETTINGS
 # The repair extracts nominal wires, so it is told of the slow corner's 12% of extra wire
-# capacitance, and aims at the 0.1 ns by which sign-off may read below the stage report.
+# capacitance, and aims at 0.15 ns of setup slack. At 0.1 ns, the margin by which sign-off
+# may read below the stage report, the first layouts of release 1.3 left the clusterer's
+# unit clock gate at +0.115 ns, under v1.2's sign-off slack of +0.174 ns (runs/outline-66.rst).
 # Hold on extracted wires read within 1 ps of sign-off in v1.0's closing run, so the routed
 # hold repair keeps only the 0.05 ns for the SRAMs' hold times.
 FINAL_CAP_SHARE := 0.012
-FINAL_SETUP_MARGIN := 0.1
+FINAL_SETUP_MARGIN := 0.15
 FINAL_HOLD_MARGIN := 0.05
 
 export WIDTH_COUNT DESIGN_NAME DESIGN_TOP BUILD_DIR RTL_LIST SDC_FILE THREADS SDC_HELPER_DIR SYNTH_EFFORT
 export TECH_LEF CELL_LEF MACRO_LEFS SLOW_LIBS FAST_LIBS RC_FILE RCX_RULES DONT_USE_CELLS PNR_DONT_USE
-export CORE_UTILIZATION CORE_MARGIN PIN_SPACING MACRO_HALO MACRO_CHANNEL FIFO_CHANNEL EAST_CORRIDOR CLUSTER_STRIP OUTPUT_REGISTER_WIDTH OUTPUT_REGISTER_HEIGHT STUB_STRIP STUB_STRIP_EAST CAND_PORT_BUFFER CAND_INPUT_BUFFER CHANNEL_MOUTH PLACE_DENSITY CAPTURE_BAND FANOUT_TREE_BUFFER FANOUT_LEAF_BUFFER ROUTABILITY_MAX_DENSITY ROUTABILITY_TARGET SETUP_MARGIN
+export CORE_UTILIZATION CORE_MARGIN PIN_SPACING MACRO_HALO ROUTED_CELL_AREA MACRO_CHANNEL TABLE_CHANNEL FIFO_CHANNEL SOUTH_PIN_STRETCH CLUSTER_STRIP OUTPUT_REGISTER_WIDTH OUTPUT_REGISTER_HEIGHT STUB_STRIP STUB_STRIP_EAST CAND_PORT_BUFFER CAND_INPUT_BUFFER CHANNEL_MOUTH PLACE_DENSITY CAPTURE_BAND FANOUT_TREE_BUFFER FANOUT_LEAF_BUFFER ROUTABILITY_MAX_DENSITY ROUTABILITY_TARGET SETUP_MARGIN
 export CTS_CLUSTER_SIZE CLOCK_SKEW_LIMIT DESIGN_MARGIN CTS_SETUP_MARGIN SRAM_PIN_BUFFER SRAM_PIN_OFFSET HOLD_MARGIN CTS_TOOL_ARGS ROUTE_ITERATIONS
 export GROUTE_SETUP_MARGIN FINAL_CAP_SHARE FINAL_SETUP_MARGIN FINAL_HOLD_MARGIN ROUTE_REPAIR_HOOK
 export SYNTH_NETLIST := $(BUILD_DIR)/1_synth.v
@@ -129,7 +137,7 @@ RTL_FILES = $(shell sed -e 's|//.*||' -e 's|#.*||' -e '/^+/d' $(RTL_LIST) 2>/dev
 SYNTH_INPUTS = $(RTL_LIST) $(RTL_FILES) $(SDC_FILE) tools/synth.tcl $(SLOW_LIBS) $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)
 SYNTH_VALUES = $(SYNTH_CMD) $(WIDTH_COUNT) $(DESIGN_TOP) $(DONT_USE_CELLS) $(SYNTH_EFFORT) $(THREADS)
 FLOORPLAN_INPUTS = $(SYNTH_NETLIST) $(SDC_FILE) flow/setup.tcl flow/floorplan.tcl flow/scan.tcl flow/pdn.tcl $(SLOW_LIBS) $(FAST_LIBS) $(MACRO_LEFS) $(RC_FILE)
-FLOORPLAN_VALUES = $(PNR_CMD) $(PNR_DONT_USE) $(CORE_UTILIZATION) $(CORE_MARGIN) $(PIN_SPACING) $(MACRO_HALO) $(MACRO_CHANNEL) $(FIFO_CHANNEL) $(EAST_CORRIDOR) $(CLUSTER_STRIP) $(OUTPUT_REGISTER_WIDTH) $(OUTPUT_REGISTER_HEIGHT) $(STUB_STRIP) $(STUB_STRIP_EAST) $(CHANNEL_MOUTH)
+FLOORPLAN_VALUES = $(PNR_CMD) $(PNR_DONT_USE) $(CORE_UTILIZATION) $(CORE_MARGIN) $(ROUTED_CELL_AREA) $(PIN_SPACING) $(MACRO_HALO) $(MACRO_CHANNEL) $(TABLE_CHANNEL) $(FIFO_CHANNEL) $(SOUTH_PIN_STRETCH) $(CLUSTER_STRIP) $(OUTPUT_REGISTER_WIDTH) $(OUTPUT_REGISTER_HEIGHT) $(STUB_STRIP) $(STUB_STRIP_EAST) $(CHANNEL_MOUTH)
 PLACE_INPUTS = $(FLOORPLAN_DB) $(SDC_FILE) flow/setup.tcl flow/place.tcl flow/layers.tcl flow/stitch.tcl flow/tie_pins.tcl flow/capture.tcl flow/fanout_tree.tcl
 PLACE_VALUES = $(PNR_CMD) $(PNR_DONT_USE) $(CAND_PORT_BUFFER) $(CAND_INPUT_BUFFER) $(PLACE_DENSITY) $(CAPTURE_BAND) $(FANOUT_TREE_BUFFER) $(FANOUT_LEAF_BUFFER) $(ROUTABILITY_MAX_DENSITY) $(ROUTABILITY_TARGET) $(SETUP_MARGIN)
 GROUTE_INPUTS = $(PLACE_DB) $(SDC_FILE) flow/setup.tcl flow/groute.tcl flow/layers.tcl
@@ -284,10 +292,11 @@ CHECK_LAYOUT = python3 scripts/check_layout.py --settings $(FLOORPLAN_SETTINGS) 
 check-layout: $(PLACE_FIGURES)
 	$(CHECK_LAYOUT) $(PLACE_DEF)
 
-# Four broken copies of the placed DEF, with STATS turned upside down, with cand_valid
-# moved to the west edge, with the output register's valid flop moved to the south-west and
-# with a label map cell moved into the stub strip east of the register, must each fail the
-# layout check on a point that the placed DEF itself passes.
+# Five broken copies of the placed DEF, with STATS turned upside down, with cand_valid
+# moved to the west edge, with the output register's valid flop moved to the south-west,
+# with a label map cell moved into the stub strip east of the register and with one moved
+# over FIFO0, under that strip, must each fail the layout check on a point that the placed
+# DEF itself passes.
 SELFTEST_DIR := $(BUILD_DIR)/selftest
 check-layout-selftest: $(PLACE_FIGURES)
 	@mkdir -p $(SELFTEST_DIR)
@@ -295,8 +304,9 @@ check-layout-selftest: $(PLACE_FIGURES)
 	sed -E '/^ *- cand_valid \+ NET/,/(PLACED|FIXED)/ s/(PLACED|FIXED) \( [0-9]+ /\1 ( 0 /' $(PLACE_DEF) > $(SELFTEST_DIR)/moved_pin.def
 	sed -E 's/^( *- u_output_fifo\.out_valid\S* \S+ \+ PLACED \( )[0-9]+ [0-9]+ /\1100000 100000 /' $(PLACE_DEF) > $(SELFTEST_DIR)/moved_register.def
 	sed -E '0,/^( *- u_clusterer\.u_label_map\.\S+ \S+ \+ PLACED \( )[0-9]+ [0-9]+ /s//\13000000 2080000 /' $(PLACE_DEF) > $(SELFTEST_DIR)/cell_in_strip.def
+	sed -E '0,/^( *- u_clusterer\.u_label_map\.\S+ \S+ \+ PLACED \( )[0-9]+ [0-9]+ /s//\13000000 2018520 /' $(PLACE_DEF) > $(SELFTEST_DIR)/cell_over_fifo.def
 	-@$(CHECK_LAYOUT) $(PLACE_DEF) | grep '^FAIL' > $(SELFTEST_DIR)/placed.fail
-	@for broken in turned_macro moved_pin moved_register cell_in_strip; do \
+	@for broken in turned_macro moved_pin moved_register cell_in_strip cell_over_fifo; do \
 		if $(CHECK_LAYOUT) $(SELFTEST_DIR)/$$broken.def | grep '^FAIL' | grep -vxF -f $(SELFTEST_DIR)/placed.fail > $(SELFTEST_DIR)/$$broken.fail; then \
 			echo "PASS the layout check refused $$broken.def: $$(head -1 $(SELFTEST_DIR)/$$broken.fail)"; \
 		else \

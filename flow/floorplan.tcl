@@ -43,15 +43,9 @@ foreach inst [$block getInsts] {
 }
 
 # OUTLINE
-# The outline is fixed at the die that 66% utilization gives for the frozen design, with the
-# core 40 um in from the die's edge on the site and row grid (specification, Floorplan).
-set die_width 3215.04
-set die_height 2143.26
-set margin_x 40.32
-set margin_y 41.58
-set core_width [expr {$die_width - 2 * $margin_x}]
-set core_height [expr {$die_height - 2 * $margin_y}]
-
+# The core holds the routed cells of the closing run and the SRAMs at 66%, the die is 3:2
+# and the core stands 40 um in from its edge (specification, Floorplan). Core width and
+# height are whole sites and rows, and the margins too.
 foreach lib [[ord::get_db] getLibs] {
     set site [$lib findSite CoreSite]
     if {$site ne "NULL"} {
@@ -60,6 +54,24 @@ foreach lib [[ord::get_db] getLibs] {
 }
 set site_width [expr {double([$site getWidth]) / $dbu}]
 set row_height [expr {double([$site getHeight]) / $dbu}]
+
+set margin_x [expr {ceil($::env(CORE_MARGIN) / $site_width) * $site_width}]
+set margin_y [expr {ceil($::env(CORE_MARGIN) / $row_height) * $row_height}]
+set core_goal [expr {($::env(ROUTED_CELL_AREA) + $macro_area) / ($::env(CORE_UTILIZATION) / 100.0)}]
+
+# (1.5 h - 2 margin_x) (h - 2 margin_y) = core area, for the die's height h
+set quad_b [expr {-(1.5 * 2 * $margin_y + 2 * $margin_x)}]
+set quad_c [expr {4 * $margin_x * $margin_y - $core_goal}]
+set die_goal_height [expr {(-$quad_b + sqrt($quad_b * $quad_b - 4 * 1.5 * $quad_c)) / (2 * 1.5)}]
+set core_rows [expr {round(($die_goal_height - 2 * $margin_y) / $row_height)}]
+set core_height [expr {$core_rows * $row_height}]
+set core_sites [expr {round($core_goal / $core_height / $site_width)}]
+set core_width [expr {$core_sites * $site_width}]
+set die_width [expr {$core_width + 2 * $margin_x}]
+set die_height [expr {$core_height + 2 * $margin_y}]
+if {abs($die_width / $die_height - 1.5) > 0.01} {
+    error "floorplan: the die of $die_width x $die_height um is not 3:2"
+}
 
 initialize_floorplan -site CoreSite \
     -die_area [list 0 0 $die_width $die_height] \
@@ -133,54 +145,86 @@ proc put_macro {inst x y orient {x_side east} {y_side up}} {
 }
 
 set halo $::env(MACRO_HALO)
-set channel $::env(MACRO_CHANNEL)
 set apart [expr {2 * $halo}]
 
-# The output FIFO lies along the south edge, pins up, flush with the east end. The
-# register port's pins come in through the gap left at the west end.
-set fifo_width [width_of [lindex $fifos 0]]
-set fifo_height [height_of [lindex $fifos 0]]
-set fifo_x $core_right
-foreach fifo [lreverse $fifos] {
-    set fifo_x [lindex [put_macro $fifo [expr {$fifo_x - $fifo_width}] $core_y MX west up] 0]
-    set fifo_x [expr {$fifo_x - $apart}]
-}
-set port_gap [expr {$fifo_x + $apart - $core_x}]
-
-# Two memory columns stand either side of the clusterer's strip. From the bottom up each
-# holds a ROW pair, a CT pair, a ROW pair and one ROW facing the north band. A pair is R0
-# over MX, pins facing across a channel, and every channel opens onto the strip at the
-# column's inner edge. The east column stands off the core's east edge by a corridor of
-# placeable rows, which carries the FIFO's read data north to the output register and
-# takes the east ends of that column's channels.
+# Two memory columns stand either side of the clusterer's strip, from the core's south edge
+# up. A pair is one macro MX under one R0, pins facing across a channel that opens onto the
+# strip at the column's inner edge. The west column holds the ROW pairs 3 and 2, the CT pair
+# 1 and 0, and the ROW pairs 1 and 0, 8 and 9. The east column stands flush with the core's
+# east edge and holds the ROW pairs 7 and 6, the CT pair 3 and 2 and the ROW pair 5 and 4,
+# and above them the output FIFO in two pairs, 3 and 2, 1 and 0, east-aligned, whose
+# channels open west towards the output register at the east end of the north edge's
+# middle third.
 set row_width [width_of [lindex $rows 0]]
-set column_bottom [expr {$core_y + $fifo_height + $::env(FIFO_CHANNEL)}]
-set east_inner [expr {$core_right - $::env(EAST_CORRIDOR) - $row_width}]
+set east_inner [expr {$core_right - $row_width}]
 set west_inner [expr {$east_inner - $::env(CLUSTER_STRIP)}]
 
 set channels {}
-proc stack_column {macros inner side} {
-    global column_bottom channel apart
-    set y $column_bottom
+# Each pair stands on its column's outer edge, so that the two-port macros' 81 um of shorter
+# width opens onto the strip in both columns, and the wires out of their channels turn there
+# before they meet the strip's own north-south wires.
+proc stack_pairs {macros inner side y channel} {
+    global apart core_right row_width
     foreach {lower upper} $macros {
-        set x [expr {$side eq "west" ? $inner - [width_of $lower] : $inner}]
-        set y [expr {[lindex [put_macro $lower $x $y MX west] 1] + [height_of $lower]}]
-        if {$upper eq ""} {
-            break
-        }
-        set x [expr {$side eq "west" ? $inner - [width_of $upper] : $inner}]
-        set channel_bottom $y
-        set y [lindex [put_macro $upper $x [expr {$y + $channel}] R0 west] 1]
-        lappend ::channels [list $inner $channel_bottom $y $side [expr {max([width_of $lower], [width_of $upper])}]]
-        set y [expr {$y + [height_of $upper] + $apart}]
+        set width [expr {max([width_of $lower], [width_of $upper])}]
+        set x [expr {$side eq "west" ? $inner - $row_width : $core_right - $width}]
+        set channel_bottom [expr {[lindex [put_macro $lower $x $y MX west] 1] + [height_of $lower]}]
+        set channel_top [lindex [put_macro $upper $x [expr {$channel_bottom + $channel}] R0 west] 1]
+        lappend ::channels [list [expr {$side eq "west" ? $x + $width : $x}] $channel_bottom $channel_top $side $width]
+        set y [expr {$channel_top + [height_of $upper] + $apart}]
     }
     return $y
 }
-set west_top [stack_column [list [lindex $rows 3] [lindex $rows 2] [lindex $tables 1] [lindex $tables 0] \
-    [lindex $rows 1] [lindex $rows 0] [lindex $rows 8]] $west_inner west]
-set east_top [stack_column [list [lindex $rows 7] [lindex $rows 6] [lindex $tables 3] [lindex $tables 2] \
-    [lindex $rows 5] [lindex $rows 4] [lindex $rows 9]] $east_inner east]
-set column_top [expr {max($west_top, $east_top) - $apart}]
+proc pair_height {macro channel} {
+    global row_height
+    # the upper macro's corner goes up to the next row, and the next pair's too
+    expr {2 * [height_of $macro] + $channel + 2 * $row_height}
+}
+set row_channel $::env(MACRO_CHANNEL)
+set table_channel $::env(TABLE_CHANNEL)
+set fifo_channel $::env(FIFO_CHANNEL)
+
+set y [stack_pairs [list [lindex $rows 3] [lindex $rows 2]] $west_inner west $core_y $row_channel]
+set y [stack_pairs [list [lindex $tables 1] [lindex $tables 0]] $west_inner west $y $table_channel]
+set west_top [stack_pairs [list [lindex $rows 1] [lindex $rows 0] [lindex $rows 8] [lindex $rows 9]] $west_inner west $y $row_channel]
+
+# The east column hangs from the strip along the north edge, so that no placeable rows lie
+# east of the output register above the FIFO, and the room that the column leaves lies on
+# the south edge, at the strip's south end.
+set east_height [expr {2 * [pair_height [lindex $rows 0] $row_channel] + [pair_height [lindex $tables 0] $table_channel] \
+    + 2 * [pair_height [lindex $fifos 0] $fifo_channel] + 4 * $apart}]
+set east_bottom [expr {$core_top - $::env(STUB_STRIP_EAST) - $halo - $east_height}]
+set east_bottom [expr {$core_y + floor(($east_bottom - $core_y) / $row_height) * $row_height}]
+if {$east_bottom < $core_y} {
+    error "floorplan: the east column is taller than the core"
+}
+set y [stack_pairs [list [lindex $rows 7] [lindex $rows 6]] $east_inner east $east_bottom $row_channel]
+set y [stack_pairs [list [lindex $tables 3] [lindex $tables 2]] $east_inner east $y $table_channel]
+set y [stack_pairs [list [lindex $rows 5] [lindex $rows 4]] $east_inner east $y $row_channel]
+set east_top [stack_pairs [list [lindex $fifos 3] [lindex $fifos 2] [lindex $fifos 1] [lindex $fifos 0]] $east_inner east $y $fifo_channel]
+
+# The rounding left the column short of the strip. It moves up by the whole rows between
+# FIFO0's halo and the strip, so that no row is left east of the output register.
+set lift [expr {floor(($core_top - $::env(STUB_STRIP_EAST) - $halo - ($east_top - $apart)) / $row_height + 1e-6) * $row_height}]
+set lift_dbu [expr {round($lift * $dbu)}]
+foreach inst [concat [lrange $rows 4 7] [lrange $tables 2 3] $fifos] {
+    lassign [$inst getLocation] x y
+    $inst setPlacementStatus PLACED
+    $inst setLocation $x [expr {$y + $lift_dbu}]
+    $inst setPlacementStatus FIRM
+}
+set east_top [expr {$east_top + $lift}]
+set channels [lmap channel $channels {
+    lassign $channel inner bottom top side width
+    if {$side eq "east"} {
+        list $inner [expr {$bottom + $lift}] [expr {$top + $lift}] $side $width
+    } else {
+        set channel
+    }
+}]
+set fifo_inner [expr {$core_right - [width_of [lindex $fifos 0]]}]
+set west_top [expr {$west_top - $apart}]
+set east_top [expr {$east_top - $apart}]
 
 # STATS sits in the north-west corner, pins down towards the normalizer.
 set stats [lindex $stats 0]
@@ -188,14 +232,20 @@ put_macro $stats $core_x [expr {$core_top - [height_of $stats]}] R0 east down
 
 set west_left [expr {$west_inner - $row_width}]
 set stats_right [expr {$core_x + [width_of $stats]}]
-puts [format "FLOORPLAN DSP region %.0f um wide, north band %.0f um, register port gap %.0f um" \
-    [expr {$west_left - $core_x}] [expr {$core_top - $column_top}] $port_gap]
+puts [format "FLOORPLAN DSP region %.0f um wide, north band %.0f um over the west column, %.0f um over the east column" \
+    [expr {$west_left - $core_x}] [expr {$core_top - $west_top}] [expr {$core_top - $east_top}]]
 if {$stats_right + $apart > $west_left} {
     error "floorplan: the core is too narrow to keep STATS clear of the west memory column"
 }
 # The north band keeps room for the output register and revision B's corridor.
-if {$core_top - $column_top < 440} {
-    error "floorplan: the north band is [expr {round($core_top - $column_top)}] um, under 440 um"
+if {$core_top - $west_top < 440} {
+    error "floorplan: the north band is [expr {round($core_top - $west_top)}] um, under 440 um"
+}
+if {$core_top - $east_top < $::env(STUB_STRIP_EAST) + $halo} {
+    error "floorplan: the output FIFO reaches into the strip along the north edge"
+}
+if {$fifo_inner < 2 * $die_width / 3 + $::env(OUTPUT_REGISTER_WIDTH) / 2} {
+    error "floorplan: the output FIFO reaches west of the output register's east end"
 }
 
 # HALOS
@@ -203,44 +253,29 @@ if {$core_top - $column_top < 440} {
 cut_rows -halo_width_x $halo -halo_width_y $halo
 
 # CHANNEL MOUTHS
-# The SRAM channels carry every pin's wire out to the clusterer's strip, so the global routes
-# overflow at their mouths once cells crowd in. A soft blockage over each channel and a
-# stretch of the core beyond both ends keeps the global placer out, while the capture flops,
-# tie cells and pin buffers are placed there by hand and legalized. A partial blockage kept
-# every cell out, capture flops too, which then stood on the far side of their SRAM.
+# The SRAM channels carry every pin's wire out to the strip between the columns, so the
+# global routes overflow at their mouths once cells crowd in. A soft blockage over each
+# channel and CHANNEL_MOUTH of the core beyond its inner end keeps the global placer out,
+# while the capture flops, tie cells and pin buffers are placed there by hand and legalized.
+# The outer ends open onto no logic of the SRAMs, so they get no mouth. A partial blockage
+# kept every cell out, capture flops too, which then stood on the far side of their SRAM.
 set mouth $::env(CHANNEL_MOUTH)
+set blocked_area 0.0
 foreach channel $channels {
     lassign $channel inner bottom top side width
     if {$side eq "west"} {
-        set x0 [expr {max($core_x, $inner - $width - $mouth)}]
+        set x0 [expr {$inner - $width}]
         set x1 [expr {$inner + $mouth}]
     } else {
         set x0 [expr {$inner - $mouth}]
-        set x1 [expr {min($core_right, $inner + $width + $mouth)}]
+        set x1 [expr {min($core_right, $inner + $width)}]
     }
     set blockage [odb::dbBlockage_create $block [expr {round($x0 * $dbu)}] [expr {round($bottom * $dbu)}] \
         [expr {round($x1 * $dbu)}] [expr {round($top * $dbu)}]]
     $blockage setSoft
+    set blocked_area [expr {$blocked_area + ($x1 - $x0) * ($top - $bottom)}]
+    puts [format "FLOORPLAN channel (%.0f, %.0f) to (%.0f, %.0f) um, %.0f um high" $x0 $bottom $x1 $top [expr {$top - $bottom}]]
 }
-
-# EAST CORRIDOR
-# The corridor carries the output FIFO's 128 data wires north to the cand_* pins. Cells that
-# the placer spread into it left those wires too few tracks, so a soft blockage keeps the
-# global placer out, while the legalizer may still put port buffers and capture flops there.
-set corridor [odb::dbBlockage_create $block [expr {round(($east_inner + $row_width) * $dbu)}] \
-    [expr {round($column_bottom * $dbu)}] [expr {round($core_right * $dbu)}] [expr {round($column_top * $dbu)}]]
-$corridor setSoft
-
-# NORTH BAND EAST OF THE REGISTER
-# Spread over the whole north band, the label map put some hundreds of wires from its east
-# part west over the east column's inner corner into the strip, the worst overflow of global
-# routing in the first layouts of v1.2. A soft blockage keeps the global placer out of the
-# band east of the output register, so the label map stands west of it, over the strip and
-# the west column, and the band there carries the FIFO's read data and the candidate wires.
-set band_east [expr {2 * $die_width / 3 + $::env(OUTPUT_REGISTER_WIDTH) / 2}]
-set band_blockage [odb::dbBlockage_create $block [expr {round($band_east * $dbu)}] [expr {round($column_top * $dbu)}] \
-    [expr {round($core_right * $dbu)}] [expr {round(($core_top - $::env(STUB_STRIP_EAST)) * $dbu)}]]
-$band_blockage setSoft
 
 # STUB STRIP
 # A strip along the north edge, from the middle third's west end to the output register,
@@ -255,14 +290,17 @@ set register_east [expr {2 * $die_width / 3 + $::env(OUTPUT_REGISTER_WIDTH) / 2}
 set strip_box [list [expr {round($die_width / 3 * $dbu)}] [expr {round(($core_top - $::env(STUB_STRIP)) * $dbu)}] \
     [expr {round($register_east * $dbu)}] [expr {round($core_top * $dbu)}]]
 odb::dbBlockage_create $block {*}$strip_box
+set blocked_area [expr {$blocked_area + double([lindex $strip_box 2] - [lindex $strip_box 0]) * ([lindex $strip_box 3] - [lindex $strip_box 1]) / $dbu / $dbu}]
 set strip_east_box [list [expr {round($register_east * $dbu)}] [expr {round(($core_top - $::env(STUB_STRIP_EAST)) * $dbu)}] \
     [expr {round($core_right * $dbu)}] [expr {round($core_top * $dbu)}]]
 odb::dbBlockage_create $block {*}$strip_east_box
+set blocked_area [expr {$blocked_area + double([lindex $strip_east_box 2] - [lindex $strip_east_box 0]) * ([lindex $strip_east_box 3] - [lindex $strip_east_box 1]) / $dbu / $dbu}]
+puts [format "FLOORPLAN placement blockages %.0f um2, %.1f%% of the core" $blocked_area [expr {100 * $blocked_area / ($core_width * $core_height)}]]
 
 # PINS
 # Dedisperser input over the middle of the west edge, candidates over the north band's
-# stretch of the east edge, and register port, clock, reset and test through the gap at
-# the west end of the south edge.
+# stretch of the east edge, and register port, clock, reset and test over the west end of
+# the south edge, under the register port's logic.
 proc ports_like {patterns} {
     set names {}
     foreach bterm [[ord::get_db_block] getBTerms] {
@@ -282,12 +320,13 @@ set south_pins [ports_like {reg_* clk rst_n test_mode scan_en scan_in* scan_out*
 
 set west_low [expr {$die_height / 3}]
 set west_high [expr {2 * $die_height / 3}]
-set east_low [expr {$column_top + $halo}]
+# The candidate pins take this stretch only until they move into the stub strip below.
+set east_low [expr {$core_top - 440}]
 set east_high [expr {$die_height - $margin_y}]
 set south_low $margin_x
-set south_high [expr {$margin_x + $port_gap}]
+set south_high [expr {$margin_x + $::env(SOUTH_PIN_STRETCH)}]
 if {$south_high - $south_low < [llength $south_pins] * 1.0} {
-    error "floorplan: the register port gap of $port_gap um is too narrow for [llength $south_pins] pins"
+    error "floorplan: the south pin stretch of $::env(SOUTH_PIN_STRETCH) um is too narrow for [llength $south_pins] pins"
 }
 
 set_io_pin_constraint -pin_names $west_pins -region left:$west_low-$west_high
@@ -338,8 +377,9 @@ source [file join [file dirname [info script]] scan.tcl]
 # The output stage of the candidate FIFO (output register, skid buffer and the flop that
 # takes cand_ready) is kept in the north band at the east end of the north edge's middle
 # third. Revision A reaches its east pins through the band from there, and revision B's
-# pins on the middle third lie right above it. The FIFO's read data comes up the east
-# corridor in one cycle. The group is made after the scan swap, which makes each flop anew.
+# pins on the middle third lie right above it. The FIFO's read data comes west from the
+# capture flops in its channels in one cycle. The group is made after the scan swap, which
+# makes each flop anew.
 set third_east [expr {2 * $die_width / 3}]
 set register_box [list [expr {$third_east - $::env(OUTPUT_REGISTER_WIDTH) / 2}] \
     [expr {$core_top - $::env(STUB_STRIP) - $::env(OUTPUT_REGISTER_HEIGHT)}] \
@@ -370,5 +410,5 @@ puts $settings "set core_utilization $::env(CORE_UTILIZATION)"
 puts $settings "set core_margin $::env(CORE_MARGIN)"
 puts $settings "set max_signal_layer Metal5"
 puts $settings "set macro_halo $halo"
-puts $settings "set macro_channel $channel"
+puts $settings "set macro_channel $row_channel"
 close $settings

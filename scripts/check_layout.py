@@ -168,6 +168,15 @@ def main():
         check(len(stage) == 259, f"{len(stage)} flops of the output stage found, expected 259")
         outside = [c[0] for c in stage if not (region[0] <= c[2] <= region[2] and region[1] <= c[3] <= region[3])]
         check(not outside, f"{len(outside)} flops of the output stage lie outside its region, such as {outside[:1]}")
+        # Over the macros east of the region, between the highest of them and the strip along
+        # the north edge, no cell may stand whose clock leaf revision B's ECO could move.
+        east_macros = [b for b in boxes if b[1] >= right]
+        if east_macros:
+            highest = max(east_macros, key=lambda b: b[4])
+            ceiling, west_end = highest[4], highest[1]
+            above = [c[0] for c in components if c[1] not in MACRO_SIZES and not c[1].startswith("sg13g2_fill")
+                     and c[2] / units >= west_end and ceiling <= c[3] / units < y1 - margin - 50.0]
+            check(not above, f"{len(above)} cells stand over the macros east of the output register, such as {above[:1]}")
     # The strip holds only the candidate port's buffers, and each of them; east of the
     # register a deeper part of it runs on to the core's east edge and holds no cell.
     # Up to placement the strip is a placement blockage; from placement on, an exclusive
