@@ -394,6 +394,23 @@ sram-antenna: $(FINAL_DB)
 logic-split: $(FINAL_DB)
 	python3 scripts/logic_split.py --lef $(CELL_LEF) --liberty $(firstword $(SLOW_LIBS)) --banks 40 $(FINAL_NETLIST)
 
+# OVERFLOW PLACES
+# The global route's overflowing gcells grouped into places, each with the nets that pass
+# there by unit and bus and the layer that runs short (runs/outline-66.rst). PLACES adds
+# named boxes (NAME:x0,y0,x1,y1 in um). The self-test cuts the congestion report short.
+.PHONY: overflow-places overflow-places-selftest repair-by-unit
+OVERFLOW_PLACES = python3 scripts/overflow_places.py $(BUILD_DIR) --lef-dir $(SRAM_DIR)/lef
+
+overflow-places: $(ROUTE_DB)
+	$(OVERFLOW_PLACES) --min-overflow 1 $(foreach place,$(PLACES),--place $(place))
+
+overflow-places-selftest: $(ROUTE_DB)
+	$(OVERFLOW_PLACES) --selftest
+
+# Area of each cell class by unit, setup repair among them, on the routed design.
+repair-by-unit: $(FINAL_DB)
+	python3 scripts/repair_by_unit.py --lef $(CELL_LEF) $(foreach lef,$(MACRO_LEFS),--lef $(lef)) --longest 5 $(FINAL_DEF)
+
 # CONTINUOUS INTEGRATION
 # The test command of the README. Every step must pass; a step that cannot run fails.
 .PHONY: ci model-test cases-check function logic known known-selftest
