@@ -60,4 +60,4 @@ max = 332
 
 [[goal]]
 figure = "die_area_um2"
-max = 6900000
+max = 6850000
