@@ -337,3 +337,50 @@ On the same databases, one at a time, each with its own ``--out`` folder:
     PASS  lvs          12 of 12 items passed, 1532 s
     PASS  drc          3 of 3 items passed, 1588 s
     SIGNOFF PASS sps_revb: 31 passed; not applicable: rebuilt, levels, faults
+
+v1.3: outline at 66%, FIFO beside the output register
+------------------------------------------------------
+
+On the build of commit 8837f20 (run t10 of runs/outline-66.rst),
+``signoff run signoff/sps.toml --record`` (1,122 s) and, after ``make revb``,
+``signoff run signoff/sps_revb.toml --record`` (1,465 s) wrote
+``runs/signoff.csv``::
+
+    PASS  slack        39 of 39 items passed, 327 s
+    PASS  ir           2 of 2 items passed, 859 s
+    PASS  drc          3 of 3 items passed, 1107 s
+    PASS  goals        2 of 2 items passed, 0 s
+    SIGNOFF PASS sps: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    COUNT 0 instances added, resized or moved, 0.00% against 3%
+    COUNT PASS
+    EQUIV exit 0
+    SIGNOFF PASS sps_revb: 30 passed; not applicable: rebuilt, levels, faults, record
+    ARRIVAL slow: 16892 flop pins, 27 sram pins compared, worst shift 2.76 ps at u_output_fifo.out_data[10]$_DFFE_PN0P_/CLK
+    ARRIVAL PASS slow: every clock pin within 5 ps
+    ARRIVAL fast: 16892 flop pins, 27 sram pins compared, worst shift 1.01 ps at u_output_fifo.skid_data[5]$_DFFE_PP_/CLK
+    ARRIVAL PASS fast: every clock pin within 5 ps
+
+The die-area goal reads 6,802,216 um2 (at most 6,850,000). Main figures of
+both runs, against v1.2's:
+
+==========================  ==================  ==================  ==================
+figure                      v1.2 (A)            v1.3 A              v1.3 B
+==========================  ==================  ==================  ==================
+die                         6.891 mm2           6.802 mm2           6.802 mm2
+setup, func, slow           +0.174 ns           +0.306 ns           +0.306 ns
+hold, func, fast            +0.022 ns           +0.060 ns           +0.060 ns
+standard-cell area          2.353 mm2, 65.1%    2.378 mm2, 66.4%    2.378 mm2, 66.4%
+static IR drop, VDD / VSS   0.288% / 0.223%     0.388% / 0.350%     0.389% / 0.352%
+power, workload             98.2 mW             101.4 mW            101.4 mW
+clock tree power            27.5 mW             30.6 mW             30.6 mW
+clock mean arrival, skew    2.544 / 0.240 ns    2.420 / 0.162 ns    2.420 / 0.162 ns
+port register skew          0.142 ns            0.070 ns            0.070 ns
+wire length                 11.9 m              11.4 m              11.4 m
+==========================  ==================  ==================  ==================
+
+The worst setup path of A runs from ``u_clusterer.input_first[53]`` into
+``g_reader[3]``'s ``skip_entry[2]`` (+0.306 ns), and the worst hold path from
+``u_clusterer.store_even_hit[12]`` into ROW4's ``A_DIN[23]`` (+0.060 ns). The
+worst drop is 4.66 mV on ``VDD``, next to the output register. Revision B's
+ECO changed no instance on this layout, since its repair found nothing to
+repair after the pins moved (``frozen``: 0 changes in each of its five items).
