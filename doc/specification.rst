@@ -975,7 +975,9 @@ straps carry little current (about 10 uV across a span of 60 um). At twice the
 pitch each strap carries twice the current over the same height, so the drop
 of 0.288% (VDD) and 0.223% (VSS) in v1.2, at 98.2 mW, doubles to about 0.6%
 and 0.45%, and the rails' part grows four times, to some 40 uV. That is under
-a quarter of the limit of 3% per rail and leaves the chip its share.
+a quarter of the limit of 3% per rail and leaves the chip its share. The
+sign-off run of the release layout read 0.388% (VDD) and 0.350% (VSS) at
+101.4 mW.
 
 Size
 ----

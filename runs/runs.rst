@@ -247,3 +247,53 @@ mode, in ns. Area is standard-cell area without the SRAMs.
      - 0
      - 2.353
      - gated-banks.rst, signoff-excerpts.rst
+   * - a1 to a3, outline of 66%, FIFO beside the output register
+     - 8837f20+
+     - global route
+     - n/a
+     - n/a
+     - n/a
+     - 1,518, 977, 122
+     - n/a
+     - n/a
+     - outline-66.rst
+   * - t2, channels sized from their wires
+     - 8837f20+
+     - GDS
+     - +0.115 (flow)
+     - 0.0
+     - +0.093 (flow)
+     - 33
+     - 0
+     - 2.362
+     - outline-66.rst
+   * - t3, routed repair aiming at 0.15 ns
+     - 8837f20+
+     - GDS
+     - +0.201 (flow)
+     - 0.0
+     - +0.077 (flow)
+     - 33
+     - 0
+     - 2.351
+     - outline-66.rst
+   * - t4 to t9, CT and FIFO channels, pairs on outer edges, column lifted, straps 120 um
+     - 8837f20+
+     - GDS
+     - +0.200 to +0.297 (flow)
+     - 0.0
+     - +0.054 to +0.088 (flow)
+     - 39 to 166
+     - 0
+     - 2.344 to 2.372
+     - outline-66.rst
+   * - t10, revision A of v1.3
+     - 8837f20
+     - GDS
+     - +0.214 (flow)
+     - 0.0
+     - +0.057 (flow)
+     - 11
+     - 0
+     - 2.378
+     - outline-66.rst

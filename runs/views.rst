@@ -1,15 +1,15 @@
 Hand-off views of revisions A and B
 ===================================
 
-The hand-off views of v1.2 were built with ``make views`` in a clean clone of
-commit 39076d2, whose flow inputs equal those of 954bca9, after ``make final``
-and ``make revb`` there. Revision A's views come from the routed database of
-that build (``build/sps/7_final.odb``), on the RTL frozen at 3af0e6c with the
-clock-gated register banks, and revision B's from the database that
-``make revb`` built from it (``build/sps_revb/7_final.odb``). The three make
-runs took 7 minutes in all, on the default eight threads, and the views of both
-revisions about a minute of that. The v1.1 views came from the build of
-f32601b on the RTL frozen at 86e3a39.
+The hand-off views of v1.3 were built with ``make views`` on the build of the
+release's layout (run t10 of runs/outline-66.rst, the flow of commit 8837f20),
+after ``make final`` and ``make revb`` there, at four threads for the views
+(``VIEW_THREADS=4``), in 111 s for both revisions. Revision A's views come from
+the routed database of that build (``build/sps/7_final.odb``), on the RTL
+frozen at 3af0e6c, and revision B's from the database that ``make revb`` built
+from it (``build/sps_revb/7_final.odb``). Each corner's timing model is written
+in a session of its own. The v1.2 views came from the build of 39076d2 on the
+same RTL and the outline of 3215.04 x 2143.26 um.
 
 The views are in ``build/views/reva/`` and ``build/views/revb/``: the GDS, the
 routed database and its DEF, the abstract, the netlists with and without
@@ -21,47 +21,42 @@ Read-back
 
 Revision A::
 
-    VIEWS PASS lef: sps_top is 3215.040 x 2143.260 um with 376 pins (315 supply shapes), obstructions on Metal1, Metal2, Metal3, Metal4, Metal5, TopMetal1, TopMetal2 free
-    VIEWS PASS physical netlist: sps_top.v linked, 337421 instances (185225 physical), 374 ports, 0 logic cell pins on no net
-    VIEWS PASS logic netlist: sps_top_logic.v linked, 152196 instances (0 physical), 374 ports, 0 logic cell pins on no net
-    VIEWS PASS liberty slow: 367 ports compared, largest difference -0.0072 ns (cand_data[50] setup), tolerance 0.0100 ns
-    VIEWS PASS liberty typ: 367 ports compared, largest difference -0.0032 ns (cand_data[80] hold), tolerance 0.0100 ns
-    VIEWS PASS liberty fast: 367 ports compared, largest difference -0.0024 ns (cand_data[55] hold), tolerance 0.0100 ns
+    VIEWS PASS lef: sps_top is 3196.320 x 2128.140 um with 376 pins (156 supply shapes), obstructions on Metal1, Metal2, Metal3, Metal4, Metal5, TopMetal1, TopMetal2 free
+    VIEWS PASS physical netlist: sps_top.v linked, 349313 instances (195100 physical), 374 ports, 0 logic cell pins on no net
+    VIEWS PASS logic netlist: sps_top_logic.v linked, 154213 instances (0 physical), 374 ports, 0 logic cell pins on no net
+    VIEWS PASS liberty slow: 367 ports compared, largest difference -0.0064 ns (cand_data[67] setup), tolerance 0.0100 ns
+    VIEWS PASS liberty typ: 367 ports compared, largest difference -0.0031 ns (cand_data[66] hold), tolerance 0.0100 ns
+    VIEWS PASS liberty fast: 367 ports compared, largest difference -0.0022 ns (cand_data[28] hold), tolerance 0.0100 ns
 
 Revision B::
 
-    VIEWS PASS lef: sps_top is 3215.040 x 2143.260 um with 376 pins (315 supply shapes), obstructions on Metal1, Metal2, Metal3, Metal4, Metal5, TopMetal1, TopMetal2 free
-    VIEWS PASS physical netlist: sps_top.v linked, 337420 instances (185224 physical), 374 ports, 0 logic cell pins on no net
-    VIEWS PASS logic netlist: sps_top_logic.v linked, 152196 instances (0 physical), 374 ports, 0 logic cell pins on no net
-    VIEWS PASS liberty slow: 367 ports compared, largest difference -0.0054 ns (cand_data[55] setup), tolerance 0.0100 ns
-    VIEWS PASS liberty typ: 367 ports compared, largest difference -0.0028 ns (cand_data[125] hold), tolerance 0.0100 ns
-    VIEWS PASS liberty fast: 367 ports compared, largest difference -0.0021 ns (cand_data[125] hold), tolerance 0.0100 ns
+    VIEWS PASS lef: sps_top is 3196.320 x 2128.140 um with 376 pins (156 supply shapes), obstructions on Metal1, Metal2, Metal3, Metal4, Metal5, TopMetal1, TopMetal2 free
+    VIEWS PASS physical netlist: sps_top.v linked, 349313 instances (195100 physical), 374 ports, 0 logic cell pins on no net
+    VIEWS PASS logic netlist: sps_top_logic.v linked, 154213 instances (0 physical), 374 ports, 0 logic cell pins on no net
+    VIEWS PASS liberty slow: 367 ports compared, largest difference -0.0056 ns (scan_out[14] setup), tolerance 0.0100 ns
+    VIEWS PASS liberty typ: 367 ports compared, largest difference -0.0028 ns (cand_data[112] hold), tolerance 0.0100 ns
+    VIEWS PASS liberty fast: 367 ports compared, largest difference -0.0022 ns (cand_valid hold), tolerance 0.0100 ns
 
-The logic netlists of both revisions hold the same 152,196 instances, because
-the ECO added no cell and made one hold buffer (``hold84236``) a delay cell. B
-has one physical cell less than A, a 4-site fill cell that gave way to the
-larger cell. In v1.1, A had 358,554 instances (184,173 physical) and B one
-logic instance more, the ECO's hold buffer.
+Both revisions hold the same instances, since revision B's ECO changed no
+cell on this layout. The abstract has 156 supply shapes, against 315 in v1.2,
+because the TopMetal1 straps stand 120 um apart instead of 60.
 
 The Liberty check places each model alone in a wrapper with the block's port
 names, reads the functional constraints without the input driver, sets every
 port's delay to zero at its clock's edge and compares each port's setup and
 hold slack with the routed block's, timed the same way in the session that
-wrote the model. In both revisions the candidate outputs give the largest
-difference at every corner. In A it is up to 7.2 ps, on the setup side of
-``cand_data[50]`` at the slow corner, and every other port is within 5.3 ps
-(``scan_out[9]`` setup, slow). In B the largest is 5.4 ps (``cand_data[55]``
-setup, slow), and ``scan_out[9]`` again gives the largest of the other ports,
-at 5.3 ps. The cause of the candidate outputs' differences was not traced. In
-v1.1 the largest was 9.0 ps (A, ``cand_data[55]`` setup, slow).
+wrote the model. The largest difference is 6.4 ps in A (``cand_data[67]``
+setup, slow) and 5.6 ps in B (``scan_out[14]`` setup, slow), against 7.2 and
+5.4 ps in v1.2. The cause of the candidate outputs' differences was not
+traced.
 
-``make views-selftest`` ran on revision A's v1.2 views. It fed the checks an
+``make views-selftest`` ran on revision A's v1.3 views. It fed the checks an
 abstract without ``cand_valid`` and a slow model with every number of
 ``dd_valid``'s check tables raised by 0.5 ns, and both were refused::
 
     VIEWS FAIL lef: pin cand_valid is missing
-    VIEWS FAIL liberty slow: dd_valid setup slack 8.2804 ns in the model against 8.7804 ns in the block
-    VIEWS FAIL liberty slow: dd_valid hold slack -2.2916 ns in the model against -1.7916 ns in the block
+    VIEWS FAIL liberty slow: dd_valid setup slack 8.4140 ns in the model against 8.9140 ns in the block
+    VIEWS FAIL liberty slow: dd_valid hold slack -2.3848 ns in the model against -1.8848 ns in the block
 
 The resets
 ----------
@@ -70,7 +65,7 @@ With the two resets left in, the comparison fails on them alone. It ran
 that way once, on the slow views of v1.0 (revision A of the closing run r8 and
 revision B made from it), with the check's own scripts outside ``make`` and
 ``rst_n`` and ``reg_rst_n`` added to the port list. It was not repeated on the
-v1.1 or v1.2 views, which the same scripts wrote and checked. Revision A of v1.0 gave:
+v1.1, v1.2 or v1.3 views, which the same scripts wrote and checked. Revision A of v1.0 gave:
 
 =========  ================  ================  ==========
 port       block slack (ns)  model slack (ns)  difference
