@@ -6,20 +6,32 @@ IHP SG13G2, with a 130 MHz core clock, a 50 MHz register port clock and 19
 SRAMs inside. Revision A keeps today's floorplan. Revision B is made from A's
 routed database by an ECO that moves the formatter's port to the north edge,
 and both are delivered. This note gives what the chip needs to place, power,
-clock and time the block, and what it must still check itself.
+clock and time the block, and what it must still check itself. All its
+figures are those of release 1.3, taken from one build of both revisions and
+the checks run on it, as below. A few of release 1.2's stand beside them in
+parentheses for comparison.
 
-Unless a line says otherwise, figures come from the views that
-``make views`` built from both routed databases of release 1.2, in a clean
-clone of commit 39076d2, whose flow inputs equal those of 954bca9. Revision A's
-database (``build/sps/7_final.odb``) was built there by ``make final`` on the
-RTL frozen at 3af0e6c, and revision B's (``build/sps_revb/7_final.odb``) is
-the one that ``make revb`` built from it. Their records are the run records
-Hand-off views of revisions A and B, Clock-gated register banks (v1.2) and
-Revision B by ECO. The whole sign-off of each revision ran on the build of
-954bca9 and passed every check that applied
-(``signoff run signoff/sps.toml --record``, 29 checks, and
-``signoff run signoff/sps_revb.toml --record``, 30 checks). Their IR drop,
-power, slack and clock figures are quoted from them.
+That build is run t10 of the run record Outline at 66% and the floorplan of
+release 1.3, made by the flow of commit 8837f20 on the outline of
+3196.32 x 2128.14 um. Revision A's database (``build/sps/7_final.odb``) was
+built there by ``make final`` on the RTL frozen at 3af0e6c, and revision B's
+(``build/sps_revb/7_final.odb``) is the one that ``make revb`` built from it.
+The whole sign-off of each revision ran on that build and passed every check
+that applied (``signoff run signoff/sps.toml --record``, 29 checks, and
+``signoff run signoff/sps_revb.toml --record``, 30 checks). The figures come
+from:
+
+- the views that ``make views`` built from both routed databases, unless a
+  line says otherwise;
+- the whole sign-off runs, for IR drop, power, slack inside the block, the
+  mean clock arrival and the skew;
+- the final stage's report of each revision, for the flow's own slack, and the
+  placement log, for the chain lengths;
+- ``make revb-clock`` and ``make sram-antenna`` on that build, for B's clock
+  shift and the SRAM antennas.
+
+The runs are recorded in Hand-off views of revisions A and B and in Sign-off
+of the closing runs (section v1.3).
 
 Views
 -----
@@ -46,34 +58,34 @@ readback.txt                      results of the read-back checks
 
 The abstract, both netlists and the timing models of each revision were read
 back once. Each abstract was read into a fresh router session and matched its
-routed block's 376 pins and 315 supply shapes. Both netlists linked, with the
-routed block's instance and port counts (337,421 instances in A and 337,420 in
-B, 374 ports each). Each timing model was placed alone in a wrapper and timed
-under the block's own functional constraints. The setup and hold slack of every
-port but the two resets then came within 7.2 ps of the routed block's own,
-timed from the database and the parasitics of that corner. The largest
-difference at each corner was:
+routed block's 376 pins and 156 supply shapes. Both netlists linked, with the
+routed block's instance and port counts (349,313 instances, 195,100 of them
+physical, and 374 ports in each revision). Each timing model was placed alone
+in a wrapper and timed under the block's own functional constraints. The setup
+and hold slack of every port but the two resets then came within 6.4 ps of the
+routed block's own, timed from the database and the parasitics of that
+corner. The largest difference at each corner was:
 
 =======  ========================  =========================
 corner   revision A                revision B
 =======  ========================  =========================
-slow     7.2 ps, cand_data[50]     5.4 ps, cand_data[55]
-typical  3.2 ps, cand_data[80]     2.8 ps, cand_data[125]
-fast     2.4 ps, cand_data[55]     2.1 ps, cand_data[125]
+slow     6.4 ps, cand_data[67]     5.6 ps, scan_out[14]
+typical  3.1 ps, cand_data[66]     2.8 ps, cand_data[112]
+fast     2.2 ps, cand_data[28]     2.2 ps, cand_valid
 =======  ========================  =========================
 
 Outline and pins
 ----------------
 
-The block is 3215.04 x 2143.26 um. Signal pins are 0.2 x 0.72 um shapes at the
+The block is 3196.32 x 2128.14 um. Signal pins are 0.2 x 0.72 um shapes at the
 die edge, on Metal3 along the west edge, on Metal3 and Metal5 along the east
 edge and on Metal2 along the south and north edges.
 
 ==============================================  ======  ==============  ======================
 ports (revision A)                              edge    layer           span
 ==============================================  ======  ==============  ======================
-dd_valid, dd_header, dd_data, dd_ready          west    Metal3          y = 714.74 to 1428.94
-cand_valid, cand_data, cand_ready               east    Metal3, Metal5  y = 2045.30 to 2099.68
+dd_valid, dd_header, dd_data, dd_ready          west    Metal3          y = 710.54 to 1359.64
+cand_valid, cand_data, cand_ready               east    Metal3, Metal5  y = 2030.18 to 2084.56
 clk, rst_n, reg_*, test_mode, scan_en, scan_*   south   Metal2          x = 40.70 to 302.02
 ==============================================  ======  ==============  ======================
 
@@ -81,18 +93,23 @@ Spans are in um from the block's lower left corner, from the lower edge of the
 first pin shape to the upper edge of the last. The 130 candidate pins of
 revision A stand at the top of the east edge, one 0.42 um track apart and on
 Metal3 and Metal5 by turns, in name order from ``cand_data[0]`` at the top
-(Metal3) down to ``cand_valid`` (Metal5). They face the east end of a strip
-along the north edge that holds no cell but A's candidate port buffers. The
-output register (259 flops) is held in a 300 x 200 um region at the east end of
-the north edge's middle third, and its port buffers stand in the strip right
-above it, so A's candidate wires run in the strip from the buffers to the pins,
-past no cell and no clock net.
+(Metal3) down to ``cand_valid`` (Metal5). They lie at the east end of a strip
+along the north edge. Over the middle third the strip holds no cell but the
+130 candidate port buffers, and east of the output register it holds no cell
+at all. The output register (259 flops) is held in a 300 x 200 um region at
+the east end of the north edge's middle third, and its port buffers stand in
+the strip right above it, so A's candidate wires run in the strip from the
+buffers to the pins, past no cell and no clock net. The output FIFO that feeds
+the register stands beside it in the north-east corner, at the top of the east
+column and just south of the strip.
 
 In revision B, ``cand_valid``, ``cand_data[127:0]`` and ``cand_ready`` lie on
-the middle third of the north edge (x = 1071.7 to 2143.4 um), on Metal2 like
-every north and south pin, from x = 1075.58 to 2139.46 um at a pitch of 8.16 or
-8.64 um. The two pin lists differ in those 130 pins alone, so every other pin
-and every supply pin is where it is in A.
+the middle third of the north edge (x = 1065.44 to 2130.88 um), on Metal2 like
+the south edge's pins, from x = 1069.34 to 2126.98 um at a pitch of 8.16 or
+8.64 um. They run from ``cand_data[0]`` at the west end through
+``cand_data[127]`` and ``cand_ready`` to ``cand_valid`` at the east end. The
+two pin lists differ in those 130 pins alone, so every other pin and every
+supply pin is where it is in A.
 
 The abstract closes Metal1 to TopMetal1 over the whole outline, so the chip may
 route over the block on TopMetal2 only. Its pins carry antenna areas for the
@@ -103,19 +120,20 @@ Supply
 
 ``VDD`` and ``VSS`` are pins on TopMetal1 straps, 2.2 um wide, running the full
 height of the block, the same in both revisions. They come in pairs every
-60 um. ``VSS`` lies at x = 49.22 to 51.42 um plus a multiple of 60 um (53
-straps, the last at 3169.22 um) and ``VDD`` 6.2 um east of it, at x = 55.42 to
-57.62 um plus a multiple of 60 um (52 straps, the last at 3115.42 um). Each
-strap is one pin shape of its full height and two short shapes at its ends, 315
+120 um. ``VSS`` lies at x = 49.22 to 51.42 um plus a multiple of 120 um (26
+straps, the last at 3049.22 um) and ``VDD`` 6.2 um east of it, at x = 55.42 to
+57.62 um plus a multiple of 120 um (26 straps, the last at 3055.42 um). Each
+strap is one pin shape of its full height and two short shapes at its ends, 156
 shapes in all. The straps feed the Metal1 rails directly and the SRAMs through
 Metal5 macro grids. TopMetal2 is left to the chip.
 
 The chip must connect every strap of both nets from TopMetal2. The whole
-sign-off of revision A reports 98.2 mW on the workload at the typical corner
-(27.5 mW of it in the clock tree), and a static IR drop of 0.288% on ``VDD``
-(3.45 mV) and 0.223% on ``VSS``. B's grid and cells are A's but for one hold
-buffer made a delay cell, and its whole sign-off reports the same 98.2 mW and
-0.288% on ``VDD``. Those figures assume an ideal supply at every
+sign-off of revision A reports 101.4 mW on the workload at the typical corner
+(v1.2: 98.2 mW), 30.6 mW of it in the clock tree (v1.2: 27.5 mW), and a static
+IR drop of 0.388% on ``VDD`` (4.66 mV) and 0.350% on ``VSS`` (v1.2: 0.288% and
+0.223%). B's grid and cells are exactly A's, since its ECO changed no
+instance, and its whole sign-off reports the same 101.4 mW, with 0.389% on
+``VDD`` and 0.352% on ``VSS``. Those figures assume an ideal supply at every
 TopMetal1 pin shape. The chip's own drop down to the straps adds to them, and
 the two together must stay within the specification's 3% on each rail.
 
@@ -131,21 +149,21 @@ constraints. Both revisions give the same figures to the picosecond.
 =======  ======  ========================  ====================
 clock    corner  flops, min / mean / max   SRAM clock pins
 =======  ======  ========================  ====================
-clk      slow    2.454 / 2.542 / 2.706 ns  2.494 to 2.670 ns
-clk      fast    1.121 / 1.177 / 1.238 ns  1.130 to 1.227 ns
-reg_clk  slow    0.677 / 0.693 / 0.699 ns
-reg_clk  fast    0.282 / 0.290 / 0.295 ns
+clk      slow    2.339 / 2.422 / 2.502 ns  2.375 to 2.466 ns
+clk      fast    1.064 / 1.111 / 1.183 ns  1.091 to 1.142 ns
+reg_clk  slow    0.631 / 0.641 / 0.646 ns
+reg_clk  fast    0.252 / 0.263 / 0.270 ns
 =======  ======  ========================  ====================
 
 Revision B keeps A's clock tree frozen: no clock buffer or flop is added, moved
-or resized. The ECO routes only the 130 nets from the port buffers to the pins
-and four nets around the hold buffer it resized and moved, and it holds the
-wires of every other net, every clock net among them. B's register clock arrivals are within 5 ps of
-A's at every clock pin (16,892 flops and 27 SRAM pins). The comparison on the
-two sign-off extractions (``make revb-clock``, rerun in the same clone) gives a
-worst shift of 2.50 ps at the slow corner and 0.83 ps at the fast corner (v1.1:
-3.08 and 1.13 ps), so the tables here serve
-both revisions.
+or resized. On this layout the ECO changed no instance at all. It routes only
+the 130 nets from the port buffers to the pins, and it holds the wires of every
+other net, every clock net among them. B's register clock arrivals are within
+5 ps of A's at every clock pin (16,892 flops and 27 SRAM pins). The comparison
+on the two sign-off extractions (``make revb-clock``) gives a worst shift of
+2.76 ps at the slow corner (``u_output_fifo.out_data[10]``) and 1.01 ps at the
+fast corner (``u_output_fifo.skid_data[5]``), so the tables here serve both
+revisions.
 
 The models carry the insertion as their minimum and maximum clock tree paths,
 given here for the rising edge at zero input slew. The two revisions' models
@@ -154,18 +172,19 @@ agree to the picosecond here too.
 =======  ===============  ===============  ===============
 clock    slow (ns)        typical (ns)     fast (ns)
 =======  ===============  ===============  ===============
-clk      2.383 to 2.635   1.563 to 1.718   1.098 to 1.214
-reg_clk  0.539 to 0.573   0.349 to 0.372   0.242 to 0.259
+clk      2.271 to 2.435   1.492 to 1.627   1.042 to 1.160
+reg_clk  0.473 to 0.506   0.301 to 0.331   0.205 to 0.230
 =======  ===============  ===============  ===============
 
 The chip's tree should balance the block's ``clk`` pin against its own
 registers with that insertion, since the port budgets below count from the
 block's mean clock arrival. The whole sign-off of revision A puts that mean at
-2.544 ns at the slow corner (skew 0.240 ns), 1.674 ns typical and 1.177 ns
-fast, and finds the port registers of ``clk`` within 0.142 ns of it at the slow
-corner, 0.069 ns typical and 0.049 ns fast. The port registers of ``reg_clk``
-lie within 0.016, 0.012 and 0.008 ns of theirs. Revision B's sign-off gives the
-same mean, skew and 0.142 ns.
+2.420 ns at the slow corner (skew 0.162 ns), 1.584 ns typical and 1.111 ns
+fast (v1.2: 2.544, 1.674 and 1.177 ns, skew 0.240 ns), and finds the port
+registers of ``clk`` within 0.070 ns of it at the slow corner, 0.058 ns typical
+and 0.048 ns fast. The port registers of ``reg_clk`` lie within 0.009, 0.011
+and 0.010 ns of theirs. Revision B's sign-off gives the same means, skew and
+port skews within 0.1 ps.
 
 Port timing
 -----------
@@ -181,12 +200,12 @@ with this slack in functional mode:
 ==========================================  =======  ===============  ==============
 ports (revision A)                          budget   setup slow (ns)  hold fast (ns)
 ==========================================  =======  ===============  ==============
-dd_valid, dd_header, dd_data                3.1 in   +2.886           +0.092
-cand_ready                                  3.1 in   +0.889           +0.241
-dd_ready                                    3.5 out  +2.778           +0.228
-cand_valid, cand_data                       3.5 out  +0.430           +0.120
-reg_req, reg_write, reg_addr, reg_wdata     9 in     +8.885           +0.078
-reg_ack, reg_rdata                          9 out    +9.582           +0.204
+dd_valid, dd_header, dd_data                3.1 in   +2.768           +0.148
+cand_ready                                  3.1 in   +0.848           +0.226
+dd_ready                                    3.5 out  +1.961           +0.404
+cand_valid, cand_data                       3.5 out  +1.970           +0.210
+reg_req, reg_write, reg_addr, reg_wdata     9 in     +8.379           +0.102
+reg_ack, reg_rdata                          9 out    +9.758           +0.197
 ==========================================  =======  ===============  ==============
 
 Revision B meets its own budgets with this slack, in the views' reports and,
@@ -196,21 +215,21 @@ alike:
 ==========================================  =======  ===============  ==============
 ports (revision B)                          budget   setup slow (ns)  hold fast (ns)
 ==========================================  =======  ===============  ==============
-dd_valid, dd_header, dd_data                3.85 in  +2.136           +0.092
-cand_ready                                  3.1 in   +1.209           +0.150
-dd_ready                                    3.5 out  +2.778           +0.228
-cand_valid, cand_data                       4.2 out  +0.452           +0.102
-reg_req, reg_write, reg_addr, reg_wdata     9 in     +8.885           +0.078
-reg_ack, reg_rdata                          9 out    +9.582           +0.204
+dd_valid, dd_header, dd_data                3.85 in  +2.018           +0.148
+cand_ready                                  3.1 in   +1.002           +0.174
+dd_ready                                    3.5 out  +1.961           +0.404
+cand_valid, cand_data                       4.2 out  +1.468           +0.167
+reg_req, reg_write, reg_addr, reg_wdata     9 in     +8.379           +0.102
+reg_ack, reg_rdata                          9 out    +9.758           +0.197
 ==========================================  =======  ===============  ==============
 
 ``reg_wdata[31]`` has no slack and no arc in the models, because no register
 has a field in bit 31 and the block never reads it.
 
-Inside the block, revision A has +0.150 ns of setup slack at the slow corner
-and +0.029 ns of hold slack at the fast corner in the flow's report, and
-+0.174 and +0.022 ns at sign-off. Revision B's flow report gives +0.150 and
-+0.058 ns, and its sign-off +0.174 and +0.059 ns.
+Inside the block, revision A has +0.214 ns of setup slack at the slow corner
+and +0.057 ns of hold slack at the fast corner in the flow's report, and
++0.306 and +0.060 ns at sign-off. Revision B's flow report and sign-off give
+the same figures.
 
 For timing at the chip the models give each port's arcs at the block's pins,
 from the clock edge at ``clk`` (or ``reg_clk`` for the register port and
@@ -222,21 +241,21 @@ of B's other groups equal A's to the picosecond.
 =======================================  ===============  ===============  ===============
 inputs, setup / hold (ns)                slow             typical          fast
 =======================================  ===============  ===============  ===============
-dd_valid, dd_header, dd_data             -1.135 / 2.110   -0.810 / 1.400   -0.618 / 1.003
-cand_ready                               0.594 / 1.821    0.248 / 1.197    0.031 / 0.863
-cand_ready (revision B)                  0.517 / 1.892    0.181 / 1.258    -0.021 / 0.909
-reg_req, reg_write, reg_addr, reg_wdata  1.197 / 0.235    0.688 / 0.161    0.406 / 0.123
-scan_in                                  0.111 / 2.081    0.045 / 1.362    0.008 / 0.954
+dd_valid, dd_header, dd_data             -0.955 / 1.877   -0.709 / 1.236   -0.576 / 0.884
+cand_ready                               0.806 / 1.512    0.386 / 1.061    0.145 / 0.809
+cand_ready (revision B)                  0.756 / 1.568    0.344 / 1.097    0.112 / 0.838
+reg_req, reg_write, reg_addr, reg_wdata  1.720 / 0.141    0.992 / 0.101    0.576 / 0.081
+scan_in                                  0.170 / 1.819    0.064 / 1.236    0.022 / 0.895
 =======================================  ===============  ===============  ===============
 
 =======================================  ===============  ===============  ===============
 outputs, clock to output max / min (ns)  slow             typical          fast
 =======================================  ===============  ===============  ===============
-dd_ready                                 3.465 / 3.392    2.233 / 2.180    1.536 / 1.509
-cand_valid, cand_data                    5.637 / 3.165    3.462 / 2.046    2.243 / 1.426
-cand_valid, cand_data (revision B)       4.946 / 3.123    3.098 / 2.019    2.059 / 1.407
-reg_ack, reg_rdata                       1.629 / 1.347    1.000 / 0.834    0.644 / 0.552
-scan_out                                 5.511 / 1.357    3.365 / 0.840    2.179 / 0.555
+dd_ready                                 4.108 / 3.941    2.576 / 2.458    1.719 / 1.663
+cand_valid, cand_data                    4.108 / 3.143    2.608 / 2.061    1.770 / 1.454
+cand_valid, cand_data (revision B)       3.918 / 3.076    2.531 / 2.002    1.753 / 1.408
+reg_ack, reg_rdata                       1.453 / 1.176    0.894 / 0.731    0.577 / 0.484
+scan_out                                 4.484 / 1.327    2.822 / 0.811    1.872 / 0.532
 =======================================  ===============  ===============  ===============
 
 The models were written from the functional constraints without the input
@@ -289,7 +308,7 @@ The block has full scan with 17 chains that never cross a clock domain. The
 ECO moves no flop, so revision B keeps A's chains.
 
 =================================  ========  ==================================
-chains                             clock     flops (placement of v1.2)
+chains                             clock     flops (placement of v1.3)
 =================================  ========  ==================================
 scan_in[15:0] to scan_out[15:0]    clk       1,050 or 1,051 each
 scan_in[16] to scan_out[16]        reg_clk   79
@@ -311,11 +330,11 @@ What integration must still check
 - SRAM input antennas. The SRAM LEF files give every input pin its gate area
   and the metal inside the macro, and the router's antenna check and repair
   judge the nets into the SRAMs at those pins. No net breaks the rule, so no
-  diode sits on them, but some come close: ``make sram-antenna`` on the v1.2
-  build (clean clone of commit 39076d2) reads 193.26 of 200 on Metal4 for
-  ``A_DIN[27]`` of ``u_dsp.u_normalizer.u_stats.u_macro`` (v1.1: 194.86 on
-  Metal3 for ``B_DIN[16]`` of ``u_clusterer.u_ct1``). The kit's stricter antenna deck was not run on the
-  merged GDS.
+  diode sits on them, but some come close. ``make sram-antenna`` on the v1.3
+  build checks 1,384 nets into 5,568 SRAM input pins and reads 193.64 of 200
+  (96.8%) on Metal4 for ``A_DIN[6]`` of ``u_clusterer.u_row5.u_macro`` (v1.2:
+  193.26 on Metal4 for ``A_DIN[27]`` of ``u_dsp.u_normalizer.u_stats.u_macro``).
+  The kit's stricter antenna deck was not run on the merged GDS.
 - Crosstalk. The parasitics hold coupling capacitance, but every timing figure
   here counts it as grounded, and no crosstalk delay or noise was analyzed.
   The long ``cand_*`` wires, which run side by side in the north strip in
@@ -328,5 +347,5 @@ What integration must still check
 - Resets. Both resets must be timed as asynchronous inputs at the chip.
 
 Revision B adds no item of its own. Its whole sign-off passed, and its clock
-arrivals are within 2.50 ps of A's (see Clocks), so one clock balance at the
+arrivals are within 2.76 ps of A's (see Clocks), so one clock balance at the
 chip serves either revision.

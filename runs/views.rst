@@ -106,33 +106,33 @@ Timing of the views
 The reports come from the constraints of each mode with both corners loaded,
 as the flow's stage reports time them. Revision A::
 
-    REPORT func slow setup 0.150 ns, TNS 0.00 ns over 0 endpoints
-    REPORT func fast hold 0.029 ns, TNS 0.00 ns over 0 endpoints
-    REPORT func clk slow latency 2.454 / 2.542 / 2.706 ns over 16813 flops, skew 0.252 ns
-    REPORT shift slow setup 0.597 ns, TNS 0.00 ns over 0 endpoints
-    REPORT shift fast hold 0.029 ns, TNS 0.00 ns over 0 endpoints
+    REPORT func slow setup 0.214 ns, TNS 0.00 ns over 0 endpoints
+    REPORT func fast hold 0.057 ns, TNS 0.00 ns over 0 endpoints
+    REPORT func clk slow latency 2.339 / 2.422 / 2.502 ns over 16813 flops, skew 0.163 ns
+    REPORT shift slow setup 0.808 ns, TNS 0.00 ns over 0 endpoints
+    REPORT shift fast hold 0.057 ns, TNS 0.00 ns over 0 endpoints
 
-Revision B gives the same lines but for hold, 0.058 ns at the fast corner in
-both modes. Its worst setup at the fast corner is 2.228 ns, on
-``cand_data[34]`` under B's 4.2 ns budget, against 2.735 ns on
-``cand_data[30]`` in A.
+Revision B gives the same lines, since its ECO changed no instance. Its worst
+setup at the fast corner among the candidate outputs is +2.491 ns, on
+``cand_data[15]`` under B's 4.2 ns budget, where A's whole fast setup is
++3.012 ns.
 
 These equal the final stage reports of that build and the routed figures of
 ``make revb``. Both revisions have the same worst setup path inside the block,
-+0.150 ns in the normalizer's width statistics (``deviation[117]`` to
-``d[27]`` of ``g_width[1]``). A's worst hold is +0.029 ns from
-``u_clusterer.store_time[5]`` into ROW5's ``A_DIN[5]``, the path whose hold
-buffer the ECO made a delay cell, and B's is +0.058 ns into ``A_DIN[13]`` of
-the normalizer's STATS SRAM. Every port meets its revision's budgets:
++0.214 ns from ``u_clusterer.input_first[53]`` into ``g_reader[3]``'s
+``skip_entry[2]``, and the same worst hold path, +0.057 ns from
+``u_clusterer.store_even_hit[12]`` into ROW4's ``A_DIN[23]``. Every port meets
+its revision's budgets:
 
 ========  ========================  =======================  ========================================
-revision  closest setup, slow (ns)  closest hold, fast (ns)  v1.1 setup / hold (ns)
+revision  closest setup, slow (ns)  closest hold, fast (ns)  v1.2 setup / hold (ns)
 ========  ========================  =======================  ========================================
-A         cand_data[30] +0.430      reg_wdata[28] +0.078     cand_ready +0.572 / reg_req +0.119
-B         cand_data[30] +0.452      reg_wdata[28] +0.078     cand_data[55] +0.167 / cand_ready +0.096
+A         cand_ready +0.848         reg_wdata[9] +0.102      cand_data[30] +0.430 / reg_wdata[28] +0.078
+B         cand_ready +1.002         reg_wdata[9] +0.102      cand_data[30] +0.452 / reg_wdata[28] +0.078
 ========  ========================  =======================  ========================================
 
-In v1.1 both revisions' reports gave +0.141 ns setup and +0.074 ns hold.
+In v1.2 both revisions' reports gave +0.150 ns setup, and +0.029 ns (A) and
++0.058 ns (B) hold.
 
 Not run or not checked
 ----------------------

@@ -12,94 +12,90 @@ routed database (`eco/`).
 
 ![placed floorplan of revision A, cells coloured by unit](runs/floorplan.png)
 
-Release 1.2 puts 10,197 of the 16,892 flops behind 144 clock gates of their
-register banks, in place of the multiplexers that held their values (RTL of
-commit 3af0e6c; specification, Clock gating of register banks). That took
-0.165 mm2 out of the routed cells and 21 mW out of the workload's power, for
-the utilization of 67.7% that v1.1 left open (runs/hold-logic.rst,
-runs/gated-banks.rst). Revision B is made again by ECO on the new revision A.
+Release 1.3 lays revision A out on the outline that 66% gives for the routed
+cells of v1.2: a 3:2 die of 3196.32 x 2128.14 um (6.802 mm2, against 6.891).
+The output FIFO moved from the south edge to the top of the east column,
+beside the output register that it feeds, which took away the FIFO row, its
+channel, the corridor that carried its read data north and the blockage of
+the north band east of the register. Each remaining blockage is sized from the
+wires it carries, and the TopMetal1 straps stand 120 um apart instead of 60
+(specification, Floorplan; design review, DR36 to DR41; runs/outline-66.rst).
+The RTL stays frozen at commit 3af0e6c, and revision B is made again by ECO on
+the new revision A.
 
-Both revisions are signed off. `make signoff` on a clean checkout of commit
-6043dd8 (tag `v1.2`), on an empty build folder, read `SIGNOFF PASS sps` (30
-passed, `record` 17 of 17) and `SIGNOFF PASS sps_revb` (31 passed), and every
-own check that it runs passed: four-state, scan shift, random start resets,
-revision B's instance count, equivalence and clock arrivals (2.50 ps slow,
-0.83 ps fast). It took 52 minutes. Its figures equal those of the table below.
-
-Before that, `make signoff` on a clean checkout of commit
-954bca9, on an empty build folder, ran every check of revision A and failed
-only sign-off's `record`, because `runs/signoff.csv` still held v1.1's
-figures. `signoff run signoff/sps.toml --record` and `signoff run
-signoff/sps_revb.toml --record` on that build, with revision B made by `make
-revb`, then read `SIGNOFF PASS sps` and `SIGNOFF PASS sps_revb` and wrote the
-csv that this commit holds. The project's own checks passed: four-state and scan
-shift in that `make signoff`; random start resets on this
-checkout; revision B's instance count and equivalence on that build; and
-`make flow-check`, `make check-layout` (624 items), clock arrivals, clock
-spread, SRAM antennas and the self-tests of the layout check, the scan shift,
-the four-state run, the instance count and the clock comparison on the build of a clean clone of commit
-39076d2, whose flow and ECO inputs equal those of 954bca9 and whose layout came
-out the same (2,353,014 um2, 1,795 tracks). Two of the project's own targets stay open:
-utilization, now 65.1%, under the range of 65.5% to 66.5%, and global-route
-overflow (1,795 tracks, against none).
-
-The RTL is frozen at commit 3af0e6c. The README of release 1.1 (tag `v1.1`)
-describes the pair intake, the output register in the north band and the stub
-strip, which stay as they were.
+Both revisions are signed off on the build of commit 8837f20, whose flow
+inputs are those of this commit: `signoff run signoff/sps.toml --record` read
+`SIGNOFF PASS sps` (29 passed) and, after `make revb`, `signoff run
+signoff/sps_revb.toml --record` read `SIGNOFF PASS sps_revb` (30 passed), and
+together they wrote `runs/signoff.csv`. On that build the project's own checks
+passed: revision B's instance count (no change) and equivalence, the clock
+arrivals of B against A (2.76 ps slow, 1.01 ps fast), clock spread, SRAM
+antennas, the layout check (625 items) and its self-test, the flow check, the
+overflow places' self-test and the views of both revisions with their
+self-test. The utilization target, open in v1.2, is met at 66.4%; global-route
+overflow stays open at 11 tracks against none.
 
 ## Targets
 
 The figures come from the runs `signoff run signoff/sps.toml --record` and
-`signoff run signoff/sps_revb.toml --record` on the build that `make signoff`
-made on a clean checkout of commit 954bca9 (excerpts in
-runs/signoff-excerpts.rst), unless the run column names another. v1.1's
-figures, from the make signoff of commit 787e5e9, stand beside them where the
+`signoff run signoff/sps_revb.toml --record` on the build of commit 8837f20
+(run t10 of runs/outline-66.rst; revision B by `make revb` on it; excerpts in
+runs/signoff-excerpts.rst), unless the run column names another. v1.2's
+figures, from the make signoff of commit 6043dd8, stand beside them where the
 release changed them. Timing is at the slow corner (1.08 V, 125 C, 5% OCV,
 0.23 ns setup uncertainty, extracted wires at maximum RC) for setup and at the
 fast corner for hold, in both modes.
 
 | target | specification | revision A | revision B | run |
 |---|---|---|---|---|
-| core clock | 130 MHz (7.692 ns) | setup +0.174 ns, hold +0.022 ns (v1.1: +0.192, +0.069) | setup +0.174 ns, hold +0.059 ns | sign-off `slack` |
+| core clock | 130 MHz (7.692 ns) | setup +0.306 ns, hold +0.060 ns (v1.2: +0.174, +0.022) | setup +0.306 ns, hold +0.060 ns (v1.2: +0.174, +0.059) | sign-off `slack` |
 | port budgets | A: in 3.1 ns, out 3.5 ns; B: `dd_*` in 3.85 ns, `cand_*` out 4.2 ns | met | met | sign-off `slack`, `sdc` |
 | throughput | row_cycles <= 332 | 313 | 313 | sign-off `bench`, `goals` |
-| cells | about 105,000 planned, corrected to the count at WIDTH_COUNT 4 | 122,142 synthesized (v1.1: 144,578), `size` passes | no cell added | sign-off `size`, `make revb-count` |
-| utilization | 66% (65.5% to 66.5%) | 65.1%, 2.353 mm2 of cells, open (v1.1: 67.7%, 2.518 mm2) | same | sign-off `placement` |
-| outline | 3:2, die at most 6.9 mm2 | 3215.04 x 2143.26 um, 6.891 mm2 | same | sign-off `goals`, `placement` |
-| global route | no overflow at the flow's capacities | 1,795 tracks, open (v1.1: 1,586) | n/a (ECO routes) | `6_groute_overflow.rpt` of 954bca9's build |
+| cells | about 105,000 planned, corrected to the count at WIDTH_COUNT 4 | 122,142 synthesized, `size` passes | no cell added | sign-off `size`, `make revb-count` |
+| utilization | 66% (65.5% to 66.5%) | 66.4%, 2.378 mm2 of cells (v1.2: 65.1%, 2.353 mm2) | same | sign-off `placement`, `make flow-check` |
+| outline | 3:2, die at most 6.85 mm2 | 3196.32 x 2128.14 um, 6.802 mm2 (v1.2: 3215.04 x 2143.26, 6.891) | same | sign-off `goals`, `placement` |
+| placement blockages | sized from what they carry | 0.669 mm2, 10.5% of the core (v1.2: 1.263 mm2, 19.6%) | same | `2_floorplan.log`, runs/outline-66.rst |
+| global route | no overflow at the flow's capacities | 11 tracks, open (v1.2: 1,795) | n/a (ECO routes) | `6_groute_overflow.rpt`, `make overflow-places` |
+| setup repair | reported | 0.170 mm2 (v1.2: 0.166 mm2) | same | `make repair-by-unit` |
 | routing | no DRC, Metal1 to Metal5 | 0 violations, 0 antenna | 0 violations, 0 antenna | sign-off `routing`, `antenna` |
 | DRC, LVS | clean | clean | clean | sign-off `drc`, `lvs` |
-| static IR drop | at most 3% per rail | 0.288% (VDD), 0.223% (VSS) | 0.288% (VDD) | sign-off `ir` |
-| power | reported | 98.2 mW on the workload, clock tree 27.5 mW (v1.1: 118.9 and 28.5 mW) | 98.2 mW | sign-off `power` |
-| clock tree | built, skew bounded | clk mean arrival 2.544 ns, skew 0.240 ns (v1.1: 2.530, 0.313); 146 clock gates | frozen | sign-off `clocks`; `make clock-spread` reads 2.544 and 0.241 ns |
-| ECO | at most 3% of instances, no register, clock arrival within 5 ps | n/a | 1 instance resized and moved (0.00%), no register; arrival within 2.50 ps slow, 0.83 ps fast (v1.1: 3.08, 1.13) | `make revb-count`, `make revb-clock` |
+| static IR drop | at most 3% per rail | 0.388% (VDD), 0.350% (VSS) (v1.2: 0.288%, 0.223%) | 0.389% (VDD), 0.352% (VSS) | sign-off `ir` |
+| power | reported | 101.4 mW on the workload, clock tree 30.6 mW (v1.2: 98.2 and 27.5 mW) | 101.4 mW | sign-off `power` |
+| clock tree | built, skew bounded | clk mean arrival 2.420 ns, skew 0.162 ns (v1.2: 2.544, 0.240); 146 clock gates | frozen | sign-off `clocks`; `make clock-spread` reads 2.420 and 0.162 ns |
+| ECO | at most 3% of instances, no register, clock arrival within 5 ps | n/a | no instance added, resized or moved (0.00%); arrival within 2.76 ps slow, 1.01 ps fast (v1.2: 1 instance, 2.50, 0.83) | `make revb-count`, `make revb-clock` |
 | function | lock, design, bench, coverage, mutants | all pass; coverage 99.7% of lines, mutants 29 of 30 and 19 of 20 | same RTL, all pass | sign-off |
 | logic | equivalence, structure, crossings, gate-level runs | all pass | all pass, `frozen` too | sign-off, `make revb-equiv` |
 | scan | 17 chains shift | pass | same chains | `make scan-shift` |
 | four-state | no control output unknown after reset | pass | same RTL | `make known` |
 | random start resets | register and reset tests from seeds 1 to 16 | pass but 4 listed runs | same RTL | `make reset-seeds` |
 
-The mean clock arrival rose by 14 ps: the gated banks add a gate and its branch
-below the normalizer's and the clusterer's unit gates, and the tree brings
-every branch to the latency of the deepest (runs/gated-banks.rst).
+The worst setup path of A runs from the clusterer's `input_first` into a hit
+list reader's `skip_entry`; the normalizer's deviation loop, v1.2's worst,
+reads +0.330 ns in the flow's report. The worst hold path is
+`u_clusterer.store_even_hit[12]` into ROW4's `A_DIN[23]` at +0.060 ns.
+
+The mean clock arrival fell by 124 ps and the skew by 78 ps, although the FIFO
+and its capture flops now stand at the corner farthest from the clk pin. The
+workload's power rose by 3.2 mW, 3.1 mW of it in the clock tree, which has 204
+buffers more (3,522 against 3,318) to reach the FIFO in the north-east and the
+clusterer's logic under ROW7. The static drop rose with the strap pitch, to
+0.388%, under the 0.6% that the specification estimated.
 
 ## Open items
 
 They stand in `signoff/pending` with their figures and attempts:
 
-- utilization: 65.1%, under the range of 65.5% to 66.5%, with the die fixed at
-  6.891 mm2. The gates took out more than the excess of v1.1, and no cell is
-  added to reach the range (runs/gated-banks.rst);
-- global-route overflow: 1,795 tracks; detailed routing closes with no
+- global-route overflow: 11 tracks, one or two on Metal2 at each of four macro
+  corners where a ROW pair's channel meets the strip, and at one strap pair.
+  v1.2's four places of overflow (1,732 of its 1,795 tracks) read 0, 0, 0 and
+  1 after their fixes (runs/outline-66.rst). Detailed routing closes with no
   violation;
 - random start resets: four runs of `make reset-seeds` (seeds 13 and 14 of both
   tests) stop on the STATS read assertion at the first clock edge, before the
   reset takes effect in the two-state simulator, as on v1.1's RTL.
 
-The release runs `signoff run signoff/sps.toml --release` and `signoff run
-signoff/sps_revb.toml --release` on the databases of that `make signoff`, each
-with its own `--out` folder, read `SIGNOFF PASS sps: 30 passed` (1,274 s) and
-`SIGNOFF PASS sps_revb: 31 passed` (1,608 s).
+The `--release` runs of both revisions and `make signoff` on a clean
+checkout of this release's commit are recorded in runs/signoff-excerpts.rst.
 
 In every sign-off run the kit's extra DRC rules are left out (a design of over
 10,000 cells) and no density is checked.
@@ -110,17 +106,19 @@ review, DR20); pairing at odd width counts (DR29); THRESH and STEPS are copied
 when a header leaves the skid buffer, not when it is taken, so a register write
 that lands while a header waits there differs from the model; the random start
 check does not notice a beat gate of the ingress left shut in reset (its
-self-test uses the arrival gate); hold at the fast corner is +0.022 ns in
-revision A; crosstalk is not timed; the kit's extra and density DRC rules were
-not run.
+self-test uses the arrival gate); the stub strips keep cells out but not other
+wires, and revision B's clock rule rests on the arrival comparison alone
+(DR37); the RTL's comment on the output FIFO's write registers still places
+them on the south edge; crosstalk is not timed; the kit's extra and density
+DRC rules were not run.
 
 The SRAM inputs' antennas are checked. The SRAM LEF files give every input pin
 its gate area and the metal inside the macro, and the router's antenna check and
 repair judge the nets into the SRAMs at those pins. `make sram-antenna` checks
-each of those nets alone: on the build of commit 954bca9 all 1,460 nets and
+each of those nets alone: on the build of commit 8837f20 all 1,384 nets and
 5,568 SRAM input pins were checked, none breaks the rule, so no diode sits on
-them, and the tightest is `A_DIN[27]` of STATS at 193.26 of 200 on Metal4
-(96.6%; v1.1: `B_DIN[16]` of CT1 at 194.86 on Metal3).
+them, and the tightest is `A_DIN[6]` of ROW5 at 193.64 of 200 on Metal4
+(96.8%; v1.2: `A_DIN[27]` of STATS at 193.26 on Metal4).
 
 ## Layout of the repository
 
@@ -137,7 +135,7 @@ them, and the tightest is `A_DIN[27]` of STATS at 193.26 of 200 on Metal4
 | `signoff/` | the sign-off configurations of both revisions, the locked limits and the open items |
 | `doc/` | specification, interface note, integration note, design review |
 | `runs/` | the table of runs, their records and the sign-off record |
-| `scripts/` | GDS merge, layout target check, the flow's slack check, congestion picture, cell area by class, logic split by unit, clock spread, random start reset check |
+| `scripts/` | GDS merge, layout target check, the flow's slack check, congestion picture, overflow places, cell area by class and by unit, logic split by unit, clock spread, random start reset check |
 
 ## Running
 
@@ -176,21 +174,21 @@ revision B, runs its instance count and equivalence check, its whole sign-off
 (`build/signoff/sps_revb/`) and the comparison of clock arrivals between the two
 runs' extractions. Excerpts of both are in `runs/signoff-excerpts.rst`. `make
 views` builds the hand-off views of both revisions into `build/views/`, and
-`doc/integration.rst` describes them. Every stage of the flow keeps its database
+`doc/integration.rst` describes them. `make overflow-places` lists the global
+route's places of overflow with the nets that pass there, and `make
+repair-by-unit` each cell class's area by unit. Every stage of the flow keeps its database
 under `build/sps/` and runs again only when the content of its inputs changes;
 the thread count (`THREADS`, 8) is one of them, since results repeat only at a
 fixed count.
 
-On the 15-core build machine, the flow of commit 954bca9 from an empty build
-folder took 4 minutes from synthesis to the GDS, revision B's ECO about 3 and
-`make views` under 1; a whole sign-off run took about 21 minutes (A 1,255 s, B
-1,258 s). `make signoff` of commit 787e5e9 (v1.1) took 46 minutes in all,
-with a peak of 17.9 GB of memory. The sign-off runs run one at a
-time. `make signoff` leaves 13 GB under `build/` (the flow's databases 2.7 GB,
-revision B's 1.9 GB, the sign-off folders of A and B 3.6 and 4.1 GB), and
-`make views` adds 3.6 GB. A `--release` run needs the same room as the whole run
-of its revision, in the folder that `--out` names, or in the whole run's folder,
-which it empties and refills.
+On the 15-core build machine, the flow of commit 8837f20 from its synthesized
+netlist took under 3 minutes to the GDS, revision B's ECO 2 and `make views`
+2 at four threads; the whole sign-off runs took 1,122 s (A) and 1,465 s (B).
+`make signoff` of commit 6043dd8 (v1.2) took 52 minutes in all, with a peak of
+17.4 GB of memory. The sign-off runs run one at a time. `make signoff` leaves
+about 13 GB under `build/`, and `make views` adds 3.6 GB. A `--release` run
+needs the same room as the whole run of its revision, in the folder that
+`--out` names, or in the whole run's folder, which it empties and refills.
 
 The project needs the sign-off command `signoff`, Verilator, Yosys, OpenROAD,
 OpenSTA, KLayout with its Python module, Python 3 and the IHP SG13G2 kit in
