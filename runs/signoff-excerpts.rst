@@ -384,3 +384,48 @@ The worst setup path of A runs from ``u_clusterer.input_first[53]`` into
 worst drop is 4.66 mV on ``VDD``, next to the output register. Revision B's
 ECO changed no instance on this layout, since its repair found nothing to
 repair after the pins moved (``frozen``: 0 changes in each of its five items).
+
+v1.3 from a clean checkout, and release runs
+--------------------------------------------
+
+``make signoff`` on a clean checkout of commit d7bfb98 (tag ``v1.3``), on an
+empty build folder, ended with exit status 0 after 37 minutes (2,201 s), and
+the largest process peaked at 16.1 GB. Its layout equals that of the
+``--record`` runs (setup +0.214 ns and hold +0.057 ns in the flow's report,
+11 tracks of overflow)::
+
+    KNOWN PASS: 1165 core cycles and 1 records judged, no control output unknown
+    SCAN PASS
+    RESET SEEDS PASS 28 of 32 runs passed, 4 listed misses
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS sps: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    COUNT 0 instances added, resized or moved, 0.00% against 3%
+    COUNT PASS
+    EQUIV exit 0
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS sps_revb: 31 passed; not applicable: rebuilt, levels, faults
+    ARRIVAL PASS slow: every clock pin within 5 ps
+    ARRIVAL PASS fast: every clock pin within 5 ps
+
+The worst shift of a clock arrival from A to B is 2.76 ps at the slow corner
+(``u_output_fifo.out_data[10]``) and 1.01 ps at the fast corner
+(``u_output_fifo.skid_data[5]``).
+
+On the same databases, one at a time, each with its own ``--out`` folder:
+
+``signoff run signoff/sps.toml --release --out build/signoff_release/sps``
+(839 s)::
+
+    PASS  slack        39 of 39 items passed, 213 s
+    PASS  lvs          12 of 12 items passed, 756 s
+    PASS  drc          3 of 3 items passed, 827 s
+    SIGNOFF PASS sps: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+``signoff run signoff/sps_revb.toml --release --out build/signoff_release/sps_revb``
+(960 s)::
+
+    PASS  slack        39 of 39 items passed, 255 s
+    PASS  frozen       5 of 5 items passed, 391 s
+    PASS  lvs          12 of 12 items passed, 886 s
+    PASS  drc          3 of 3 items passed, 945 s
+    SIGNOFF PASS sps_revb: 31 passed; not applicable: rebuilt, levels, faults

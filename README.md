@@ -27,7 +27,12 @@ Both revisions are signed off on the build of commit 8837f20, whose flow
 inputs are those of this commit: `signoff run signoff/sps.toml --record` read
 `SIGNOFF PASS sps` (29 passed) and, after `make revb`, `signoff run
 signoff/sps_revb.toml --record` read `SIGNOFF PASS sps_revb` (30 passed), and
-together they wrote `runs/signoff.csv`. On that build the project's own checks
+together they wrote `runs/signoff.csv`. `make signoff` on a clean checkout of
+commit d7bfb98 (tag `v1.3`), on an empty build folder, then read `SIGNOFF
+PASS sps` (30 passed, `record` 17 of 17) and `SIGNOFF PASS sps_revb` (31
+passed), with the four-state run, the scan shift, the random start resets
+(the four listed misses), revision B's instance count, equivalence and clock
+arrivals passing, in 37 minutes. On that build the project's own checks
 passed: revision B's instance count (no change) and equivalence, the clock
 arrivals of B against A (2.76 ps slow, 1.01 ps fast), clock spread, SRAM
 antennas, the layout check (625 items) and its self-test, the flow check, the
@@ -94,8 +99,11 @@ They stand in `signoff/pending` with their figures and attempts:
   tests) stop on the STATS read assertion at the first clock edge, before the
   reset takes effect in the two-state simulator, as on v1.1's RTL.
 
-The `--release` runs of both revisions and `make signoff` on a clean
-checkout of this release's commit are recorded in runs/signoff-excerpts.rst.
+The release runs `signoff run signoff/sps.toml --release` and `signoff run
+signoff/sps_revb.toml --release` on the databases of that `make signoff`, each
+with its own `--out` folder, read `SIGNOFF PASS sps: 30 passed` (839 s) and
+`SIGNOFF PASS sps_revb: 31 passed` (960 s); excerpts are in
+runs/signoff-excerpts.rst.
 
 In every sign-off run the kit's extra DRC rules are left out (a design of over
 10,000 cells) and no density is checked.
@@ -161,10 +169,9 @@ runs, in order:
   the count's self-test, the early sign-off on its routed DEF and the
   equivalence check of its netlist.
 
-`.ci/run` on a clean checkout of commit 6043dd8 (v1.2), with an empty HOME,
-passed in 1,273 s (21 minutes), while `make signoff` of the same commit ran
-beside it on the build machine. v1.1's (commit 396ed36) passed in 1,292 s
-alone.
+`.ci/run` on a clean checkout of commit d7bfb98 (v1.3), with an empty HOME,
+passed in 865 s (15 minutes), while `make signoff` of the same commit ran
+beside it on the build machine. v1.2's (commit 6043dd8) passed in 1,273 s.
 
 `make signoff` builds everything from a clean checkout to the GDS, runs the
 four-state check, the scan shift and the random start reset check, and then
@@ -184,8 +191,8 @@ fixed count.
 On the 15-core build machine, the flow of commit 8837f20 from its synthesized
 netlist took under 3 minutes to the GDS, revision B's ECO 2 and `make views`
 2 at four threads; the whole sign-off runs took 1,122 s (A) and 1,465 s (B).
-`make signoff` of commit 6043dd8 (v1.2) took 52 minutes in all, with a peak of
-17.4 GB of memory. The sign-off runs run one at a time. `make signoff` leaves
+`make signoff` of commit d7bfb98 (v1.3) took 37 minutes in all, with a peak of
+16.1 GB of memory (v1.2: 52 minutes). The sign-off runs run one at a time. `make signoff` leaves
 about 13 GB under `build/`, and `make views` adds 3.6 GB. A `--release` run
 needs the same room as the whole run of its revision, in the folder that
 `--out` names, or in the whole run's folder, which it empties and refills.
