@@ -1282,7 +1282,96 @@ def pairs(width_count):
     return case
 
 
-CASES = (workload, directed, limits, resets, sweeps, output, drift, stored, index, pairs)
+# SETTINGS
+
+# Writes that land while the headers of each part wait in the input skid buffer
+HELD_WRITES = ([(sps.THRESH, 0x10)], [(sps.STEPS, 0x606), (sps.THRESH, 0x20)], [(sps.STEPS, 0x505)])
+
+
+def held_rows(case, beam, burst, rows, writes, moved):
+    # With cand_ready low, three rows of 120 single-hit clusters close more records than the
+    # output FIFO holds, so the clusterer waits at the closures of the tail row's header. The
+    # burst in the tail row then fills the hit queue, and the chain stops until cand_ready
+    # rises. A burst at 1998 stops it with the tail row's last beat and the next header in the
+    # skid buffer, and one at 2006 with that header first. A row given as None has no beats,
+    # so its header and the next one wait there together. These places follow from the depth
+    # of the chain ahead of the hit extractor. Should a header leave the buffer before the
+    # writes land, the case no longer tells the two copy points apart.
+    case.op("CAND", 2)
+    start = len(case.model.records)
+    for dm in range(3):
+        samples = quiet()
+        for time in range(100 + 4 * (dm % 2), 1060, 8):
+            lone(samples, time, 1000)
+        case.row(beam, dm, samples)
+    case.row(beam, 3, quiet())
+    tail = quiet()
+    add(tail, burst, 3000, 16)
+    case.row(beam, 4, tail)
+    expect(len(case.model.records) - start == 360, "the rows ahead of the held headers close %d records"
+           % (len(case.model.records) - start))
+
+    # Writes in moved go ahead of the held headers, as if the headers took their copies later.
+    for address, value in writes:
+        if (address, value) in moved:
+            case.write(address, value)
+    late = [("WRITE", address, value) for address, value in writes if (address, value) not in moved]
+    first = case.model.count[sps.ROWS]
+    for dm, samples in enumerate(rows, 5):
+        if samples is None:
+            case.row(beam, dm, quiet(), beats=0)
+        else:
+            case.row(beam, dm, samples, during={0: late + [("CAND", 0)]})
+    case.flush()
+    case.stats()
+    return case.model.row_hits[first:]
+
+
+def settings_rows(width_count, moved=()):
+    case = Case("settings", ["THRESH and STEPS written while one or two taken headers wait in the input",
+                             "skid buffer behind a full output FIFO"], width_count)
+    initial = dict(k=0x40, steps=0x000, init_m=1000 * 512, init_d=16 * 512, link_value=link(1, 0, 1))
+    held = []
+
+    # One write, K from 8.0 to 2.0
+    case.settings(**initial)
+    weak = quiet()
+    for number, amplitude in enumerate((2, 3, 4, 5, 6, 7, 9, 12)):
+        lone(weak, 300 + 200 * number, amplitude)
+    held.append(held_rows(case, 30, 1998, [weak], HELD_WRITES[0], moved))
+
+    # Two writes, median and MAD steps of 2^6, then K 4.0
+    case.settings(**initial)
+    raised = quiet()
+    add(raised, 400, 12, 200)
+    for number, amplitude in enumerate((3, 5, 7, 9)):
+        lone(raised, 1000 + 200 * number, amplitude)
+    held.append(held_rows(case, 31, 2006, [raised], HELD_WRITES[1], moved))
+
+    # Two headers held together, the first ending its row at once
+    case.settings(**initial)
+    held.append(held_rows(case, 32, 2006, [None, raised], HELD_WRITES[2], moved))
+
+    case.op("FLUSH")
+    case.read_all()
+    return case, held
+
+
+def settings(width_count):
+    case, held = settings_rows(width_count)
+    print("settings  hits of the held rows %s" % held)
+    expect(case.model.count[sps.DROPPED] == 0, "settings case drops hits")
+
+    # Each write, taken as if it had landed before the headers, must change the hits and records.
+    for part, writes in enumerate(HELD_WRITES):
+        for write in writes:
+            other, other_held = settings_rows(width_count, [write])
+            expect(other_held[part] != held[part] and other.model.records != case.model.records,
+                   "the write of 0x%X to register 0x%02X does not change the held rows" % (write[1], write[0]))
+    return case
+
+
+CASES = (workload, directed, limits, resets, sweeps, output, drift, stored, index, pairs, settings)
 
 
 def main():
