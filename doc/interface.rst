@@ -177,21 +177,30 @@ A write changes the register at once, and the register always reads back the
 last value written. The logic takes a working copy at fixed points, so a write
 never changes a row in progress:
 
-- THRESH and STEPS are copied at every header.
-- INIT_M and INIT_D are used when a beam that has not been seen since reset
-  becomes current. Width k starts from INIT_M x W_k and INIT_D x W_k (W_k its
-  width in samples), so both registers are given per sample.
+- THRESH is copied by every header in the cycle in which the header is taken
+  on ``dd_*``. The row of that header uses the copy.
+- STEPS is copied by every header in the cycle in which the header is taken on
+  ``dd_*``. The row of that header uses the copy.
 - LINK is copied by every header in the cycle in which the header is taken on
   ``dd_*``, and by every flush at its place in the input stream (see Flush).
   The clusterer works with the copy of the last header or flush that closed
   every cluster: the first header after reset, a beam change, the end of a time
   block or a flush.
+- INIT_M and INIT_D are used when a beam that has not been seen since reset
+  becomes current. Width k starts from INIT_M x W_k and INIT_D x W_k (W_k its
+  width in samples), so both registers are given per sample.
 
-So a LINK_DM write between rows of one beam has no effect until the next beam
-change or flush, and a THRESH write during a row applies from the next row. A
-LINK write that lands after a close-all header has been taken, or after a flush
-has taken its place, applies from the next close-all, however long that header
-or flush then waits behind the rows ahead of it.
+A header is taken in the cycle in which ``dd_valid`` and ``dd_ready`` are both
+high, and it can then wait in the input buffer while the rows ahead of it are
+held. A THRESH or STEPS write that lands after a header has been taken applies
+from the next header taken, however long the taken header waits, so a THRESH
+write during a row applies from the next row taken after the write.
+
+A LINK write between two close-alls has no effect until the next close-all (a
+beam change, the end of a time block or a flush). A LINK write that lands after
+a close-all header has been taken, or after a flush has taken its place,
+applies from the next close-all, however long that header or flush then waits
+behind the rows ahead of it.
 
 Flush
 ~~~~~
@@ -214,6 +223,13 @@ Where requests meet
 case                                       outcome
 =========================================  =================================================
 register write during a row                the row keeps its copies, see above
+THRESH or STEPS write while a taken        the header keeps the copies taken with it, the
+header waits in the input buffer           write applies from the next header taken
+THRESH, STEPS or LINK write as a header    either value: the write lands at a core clock
+is taken                                   edge between ``reg_req`` rising and ``reg_ack``
+                                           rising, so a header taken after ``reg_ack`` rose
+                                           has the new value and one taken before
+                                           ``reg_req`` rose the old one
 LINK write after a close-all is taken      the close-all header or flush keeps its copy,
                                            the write applies from the next close-all
 flush requested during a row               taken after that row's last beat

@@ -481,10 +481,16 @@ follow them.
   header after a core reset count as beats outside a row.
 - When a flush is pending at a header that ends an open row early, the flush is
   taken first and the short row is counted once.
-- THRESH and STEPS are copied when the header leaves the input skid buffer.
-- Every header takes a LINK copy in the cycle in which it is taken at the input
-  (``dd_valid`` and ``dd_ready`` high), before the input skid buffer, where it
-  can wait while the hit extractor holds the chain. A flush takes its copy where
+- Every header takes its THRESH, STEPS and LINK copies in the cycle in which it
+  is taken at the input (``dd_valid`` and ``dd_ready`` high), before the input
+  skid buffer, where it can wait while the hit extractor holds the chain. The
+  input flops load the three registers with every beat (``input_settings``
+  beside ``input_link``), each skid entry holds the copies of its beat
+  (``skid_settings_0`` and ``_1`` beside ``skid_link_0`` and ``_1``), and the
+  beat register takes the copies of the beat that it takes, from the first
+  skid entry while the skid buffer holds a beat and from the input flops
+  otherwise. THRESH and STEPS travel in bits 53 to 38 of the beat's info field,
+  and the normalizer loads them as the header leaves its median stage. A flush takes its copy where
   it takes its place in the input stream: in the cycle in which the request
   reaches the ingress when the last row taken at the input is complete, else
   with the last beat of the open row or the header that ends it early. The flush
@@ -595,7 +601,8 @@ total           144    10,197
 ==============  =====  ======  ==================================================
 
 Flop counts are those on the gates' outputs in the synthesized netlist of the
-RTL freeze; the 164 and 5,645 flops that the normalizer's and the clusterer's
+RTL of commit 3af0e6c (release 1.4 adds 32 flops behind the two skid gates, Release
+1.4 ECO); the 164 and 5,645 flops that the normalizer's and the clusterer's
 unit gates drive directly are not counted. Banks left on enable logic, and
 why:
 
@@ -979,6 +986,78 @@ a quarter of the limit of 3% per rail and leaves the chip its share. The
 sign-off run of the release layout read 0.388% (VDD) and 0.350% (VSS) at
 101.4 mW.
 
+Release 1.4 ECO
+---------------
+
+Release 1.4 takes the settings copy of the RTL freeze below into the routed
+layout of release 1.3 by ECO, since the block's views have gone to chip
+integration. The flow rebuilds that layout from ``rtl/``, and
+``eco/settings_copy.tcl`` changes it into revision A, which keeps its ports,
+macros, clock tree and every other cell where they are. Revision B is then made
+on revision A by its own ECO, with its rules unchanged.
+
+The ECO adds the logic of the patch beside the registers that it joins, found
+by name in the routed database:
+
+================================  =====  ===========================================
+cells                             count  joins
+================================  =====  ===========================================
+``input_settings`` flops          16     the input flops, beside ``input_link``
+``skid_settings_1`` flops         16     skid entry 1, beside ``skid_link_1``
+``skid_settings_0`` flops         16     skid entry 0, beside ``skid_link_0``
+skid entry 0 load muxes           16     ``skid_count`` of 2 selects entry 1
+head muxes                        16     the beat register's info bits 53 to 38
+``skid_count`` gates              2      count of 2, and count not 0
+clock gates                       2      the skid entries' enables and test enable
+clock tap                         1      a leaf of the free clock
+clock buffers                     6      eight flops each
+tie cells                         6      the flops' reset pins, eight each
+================================  =====  ===========================================
+
+The old nets of info bits 53 to 38, from the register file's THRESH and STEPS
+registers, now end at the ``input_settings`` flops' D pins.
+
+- The flops are scan flops with reset (``sg13g2_sdfrbpq_1``), as their
+  neighbours. Each takes the scan enable net of the nearest old scan flop, and
+  each group of eight a tie cell of its own for the reset pins.
+- Each bank is clocked as the bank that it sits beside: ``input_settings`` by
+  the free clock, each skid bank by its skid entry's gated clock through a gate
+  of its own, with the same enable and test enable as that entry's gate. The
+  three take their clock from one tap, an ``sg13g2_buf_2`` at the open site
+  nearest to the driver of the free clock's leaf nearest to them with room
+  below the fanout limit of 8 and only flops as loads. That leaf keeps its
+  wires and gains only a branch from its driver to the tap. Each group of eight
+  flops has an ``sg13g2_buf_8`` among them.
+- Each bank joins the scan chain whose link passes nearest to it, ahead of that
+  link's flop, nearest flop first. The chain grows by the bank's 16 flops. A
+  chain that took all three banks would hold 1,098 flops against 1,050 to
+  1,051, within 10%.
+- New cells take the free sites nearest to their start with every other cell
+  locked, and none stands under a clock wire on Metal2 or Metal3. A scan flop
+  needs a free gap of 16.8 um, which is rare in the ingress, so the banks
+  spread over the free sites around their neighbours.
+- Only new nets and nets whose pins changed are routed, with every other wire
+  held. New wires keep four tracks off clock wires on their own layer and one
+  on the layers two above and below.
+  Rounds of repair on extracted wires then pad hold and size cells on the paths
+  that the change touched, with the final stage's margins (0.15 ns setup, 0.05
+  ns hold).
+
+The bounds, each reported by a project script (``make reva-count``,
+``reva-clock``, ``reva-lef``):
+
+- at most 0.5% of the instances of release 1.3 added, resized or moved, and no
+  register or macro of it moved, resized or removed;
+- ports unchanged, and the abstract LEF and pin list equal to release 1.3's;
+- every register of release 1.3 keeps its clock arrival within 5 ps at the slow
+  and the fast corner, on the flow's extraction of both layouts.
+
+Sign-off's ``frozen`` judges revision A against the layout of release 1.3, with
+the ECO's cells listed as its exceptions, and its equivalence judges the final
+netlist against the synthesis of the release RTL. The ingress then has 533 flops
+on 6 gates of the RTL and 8 in the layout, against 501 on 6 in the table of
+clock gating below, which is that of the RTL of commit 3af0e6c.
+
 Size
 ----
 
@@ -1005,11 +1084,21 @@ item:
   Its specification (4d17a8d) was reviewed by concrete cases before the RTL
   (DR26 to DR30), and the workload now measures 313.
 - 86e3a39: the LINK copy taken with the header (DR26).
-
 - 3af0e6c: the clock-gated register banks, for the utilization of 67.7%
   against 66% (the cell area row of the open items) and the split of the
   logic in runs/hold-logic.rst. Its specification (485550c) was reviewed by
   concrete cases before the RTL was committed (DR31 to DR35, 42ccf3e).
 
-The RTL is frozen again at commit 3af0e6c. From here on an RTL change needs a
-reason from a report, a review or a failing test, named in its commit message.
+The RTL was frozen again at commit 3af0e6c, and the layouts of releases 1.0 to
+1.3 are built from it. Release 1.4 changes it once more, for the case
+``settings`` of the testbench, which failed on it: THRESH and STEPS were copied
+when a header left the input skid buffer, so a write that landed while a taken
+header waited there changed that header's row, against the interface note and
+the reference model (DR42 onwards). Since release 1.4 is an ECO on the layout of
+release 1.3, ``rtl/`` stays as frozen at 3af0e6c, so that make rebuilds that
+layout, and the change is the patch ``eco/settings_copy_rtl.patch``, which make
+applies to a copy of the RTL in ``build/sps_reva/rtl/``. That copy is the RTL of
+release 1.4, frozen with the commit of the patch. It also corrects the output
+FIFO's comment that placed the write registers on the south edge. From here on
+an RTL change needs a reason from a report, a review or a failing test, named
+in its commit message.
