@@ -8,8 +8,10 @@ plan. A reading of the stored-row read and its index (specification, Clusterer)
 found DR20, which is open, and DR21, which corrected the specification, and DR22 to DR25 record the parts of that
 reading that showed no fault, with the cases that were run. The pair intake
 (DR26 to DR30) and the clock-gated register banks (DR31 to DR35) were each
-read in the same way before their RTL was committed, and the floorplan of
-release 1.3 (DR36 to DR41) before its scripts were. Severity is high
+read in the same way before their RTL was committed, the floorplan of
+release 1.3 (DR36 to DR41) before its scripts were, and the settings copy of
+release 1.4 with its ECO plan (DR42 to DR52) before the RTL patch and the ECO
+script were committed. Severity is high
 where the block would fail a requirement or could not be built as planned,
 medium where it would work only with a change the plan did not allow for, and
 low where only a figure of the plan is wrong. The last column names the testbench run or the layout run that
@@ -625,3 +627,141 @@ cases that showed none.
      - None needed.
      - sign-off ``slack``, ``routing``, ``ir``; the global-route report of
        each layout run
+   * - DR42
+     - THRESH holds 0x30 (K 6.0) and the host writes 0x40. reg_req rises and
+       a header is taken on ``dd_*`` 5 clk cycles later, while reg_ack is
+       still low. The write lands at a clk edge that no port shows (after the
+       request's synchronizer, before reg_ack), so the row may use K 6.0 or
+       8.0. "Where requests meet" gives the outcome for a write during a row
+       and behind a waiting header, but for this meeting neither the outcome
+       nor that it is free, so a testbench cannot check it from the note.
+       STEPS and LINK are the same, and so is a write made again after rst_n.
+     - medium
+     - The interface note's table of meetings gives either value for a
+       THRESH, STEPS or LINK write as a header is taken, the new one after
+       ``reg_ack`` rose and the old one before ``reg_req`` rose.
+     - reading of the interface note; the bench's cases keep headers away
+       from that window, so it has no test
+   * - DR43
+     - The last row at the input is complete. Header H is taken at edge n
+       (LINK_DM 4), a LINK_DM 1 write lands at edge n and a flush request
+       reaches the ingress in cycle n+1, with H in the input flops.
+       ``arrival_open`` is still 0 and ``input_header`` is 1, so the flush is
+       placed ahead of H and ``flush_copy`` is ``input_link`` (LINK_DM 4, of
+       cycle n). The Detailed rules put a flush requested after H was taken
+       behind H's row, with the LINK of the request's cycle (LINK_DM 1). The
+       interface note allows either order, but the specification, which the
+       model follows, differs from the RTL.
+     - low
+     - Open. The window is the one cycle after a header's take, the change
+       predates release 1.4 and the interface note leaves the order free. No
+       case lands a LINK write and a flush request there, so the README lists
+       it among the weaknesses.
+     - reading of the specification and the RTL; no test
+   * - DR44
+     - Interface note: "So a LINK_DM write between rows of one beam has no
+       effect until the next beam change or flush". Beam 9, rows of DM 0 to
+       16, LINK_DM 4 written to 1 after row 5's header, row 6 starts block 1.
+       Row 6's header is a close-all (end of time block) and loads LINK_DM 1
+       before any beam change or flush. The sentence also does not follow
+       from the THRESH and STEPS rule before it.
+     - low
+     - The interface note says that a LINK write between close-alls has no
+       effect until the next close-all (beam change, end of a time block or
+       flush), in a sentence of its own.
+     - reading of the interface note
+   * - DR45
+     - The ECO's cell table lists 98 cells (48 flops, 32 muxes, 2 decode
+       gates), but its text also adds 2 clock gates (sg13g2_slgcp_1), at
+       least 3 taps (sg13g2_buf_1) and 6 sg13g2_buf_8, so at least 109 cells
+       before repair. The bound holds: 0.5% of 154,000 is 770, and 109 is
+       0.071%.
+     - low
+     - The specification's table lists the clock gates, taps, buffers and tie
+       cells, and the count of the layout.
+     - ``make reva-count``
+   * - DR46
+     - Clock gating table: ingress 6 gates and 501 flops (139 + 139 skid
+       entries, 10 arrival, 10 flush LINK, 9 beat number, 194 beat register)
+       is the RTL of 3af0e6c. Release 1.4's RTL gives 533 flops on 6 gates,
+       its layout 8 gates and 533 flops, and the section names "the RTL
+       freeze", which is now both.
+     - low
+     - The table names 3af0e6c, and the ECO section gives release 1.4's
+       ingress gates and flops.
+     - reading of the specification
+   * - DR47
+     - No fault in these cases. Header H taken at edge n: ``input_settings``
+       loads {mad_step, median_step, thresh_k} at edge n beside
+       ``input_link``. A write that loads THRESH at edge n-1 is in H's copy,
+       one at edge n (the take edge) or n+1 is not. While H waits,
+       ``skid_load_0`` stays low, so entry 0 keeps the copy through THRESH
+       then STEPS or STEPS then THRESH. One write at n-1 and the other at n
+       gives H one new and one old copy, as the per-register rule says.
+       Bypass: ``beat_info_q[53:38]`` takes ``input_settings`` at edge n+1,
+       so a write at edge n no longer reaches H's row. Bits 53:50, 49:46 and
+       45:38 keep the old order and the field keeps 54 bits.
+     - none
+     - None needed.
+     - ``+case=limits,output,settings``
+   * - DR48
+     - No fault in these cases. Chain held, H1 taken at edge 1 (THRESH A),
+       a write landing at edge 1, H2 taken at edge 2 (THRESH B). Entry 0
+       loads A at edge 2, entry 1 loads B at edge 3 (count 1, no unload),
+       dd_ready is low from cycle 3. An unload at count 2 loads entry 0 from
+       entry 1 (H2, B) with its link and data, and a store in that cycle
+       refills entry 1. H1 leaves with A and H2 with B. H1's row has no data
+       beat, so A is never used, H2's row uses B and the short row is counted
+       at H2. A discard shifts the copies with their beats.
+     - none
+     - None needed.
+     - ``+case=limits,output,settings``
+   * - DR49
+     - No fault in these cases. A flush placed ahead of a waiting header H
+       carries its own LINK copy, and H keeps its THRESH, STEPS and LINK
+       from its take cycle. A flush requested while H waits is placed with
+       the last beat of H's row or the header that ends it, and H's copies
+       are untouched. A flush beat's bits 53:38 hold the head's copy (a
+       waiting beat's, or a stale ``input_settings``). The normalizer loads
+       them only from a header and a flush does not touch it, so they do not
+       matter.
+     - none
+     - None needed.
+     - ``+case=limits,output,settings``; ``+case=pairs``
+   * - DR50
+     - No fault in these cases. rst_n with H in entry 0: ``skid_count``
+       clears, and ``skid_settings_0`` and ``_1`` keep stale or scanned-in
+       values. ``skid_any`` is 0, so ``head_settings`` is ``input_settings``,
+       which loads the reset values 0x8930 (MAD step 8, median step 9,
+       K 6.0) at every clk edge in reset. The beat gate opens in reset, so
+       ``beat_info_q[53:38]`` is known one edge later, within the 2 clk
+       cycles in reset. Entry 0 loads at the edge that ``skid_count`` leaves
+       0 and entry 1 only at count 1 or 2, so neither is read before its
+       first load. The first header after reset (edge 5 at the earliest)
+       gets the reset values unless a write landed first. The new flops'
+       reset pins are tied high by tie cells of their own, as the RTL gives
+       them no reset.
+     - none
+     - None needed.
+     - ``+case=resets,pairs``; ``make reset-seeds``; sign-off equiv
+   * - DR51
+     - No fault in these cases. In shift, scan_en opens both new gates as it
+       opens their entries' gates, and ``input_settings`` is on the free
+       clock, so all 48 flops shift. At capture each new gate follows
+       ``skid_load_0`` or ``_1`` from the scanned-in state, so the new banks
+       load exactly when ``skid_link_0`` and ``_1`` do. A chain that took all
+       48 would grow from 1,050 to 1,098 flops, 4.4% above the mean and within
+       10% of the others. Chain ends and clock domains are unchanged.
+     - none
+     - None needed.
+     - ``make scan-shift`` (chain lengths from the ECO's log)
+   * - DR52
+     - No fault in these cases. The interface note's three bullets and the
+       Detailed rules name one point for THRESH, STEPS and LINK (the cycle
+       in which dd_valid and dd_ready are high, before the skid buffer), and
+       the registers they name match the patch. The table's 16-bit counts
+       match the patch. Not computed here: the clock arrival shift on the
+       tapped leaves.
+     - none
+     - None needed.
+     - ``make reva-count``; ``make reva-clock``; sign-off equiv
