@@ -448,30 +448,34 @@ known-selftest:
 	@if grep -q '^KNOWN FAIL' $(CI_OUT)/known_bad.log; then echo "PASS the four-state run refused a skid count without reset"; else echo "FAIL the four-state run missed a skid count without reset"; exit 1; fi
 
 # Both resets from random start states in the two-state simulator, the register and reset tests
-# with seeds 1 to 16. The runs listed under reset_seeds in signoff/pending must fail and every
-# other run must pass. Sign-off's SRAM models are the kit's, and its clock gate cell behaves as
-# the bench's own model.
+# with seeds 1 to 16. The runs listed under reset_seeds in signoff/pending
+# must fail and every other run must pass. Sign-off's SRAM models are the kit's, and its clock
+# gate cell behaves as the bench's own model. The simulator clears a flop only on an edge of
+# its reset, so scripts/reset_seeds_start.sv gives every reset net a fall at time zero, as the
+# clear acts by level in silicon.
 .PHONY: reset-seeds reset-seeds-selftest
 RESET_SEEDS = python3 scripts/reset_seeds.py --models $(SRAM_MODELS) tb/models/sg13g2_slgcp_1.v
 
 reset-seeds:
 	$(RESET_SEEDS) --out build/reset_seeds
 
-# The ingress's arrival gate without its reset term must fail the check, since the arrival
-# state then starts open from seeds 1 and 7 of the register test and the flush is never placed.
+# The ingress's arrival state without its reset, behind a gate that is shut in reset, must
+# fail the check, since it then keeps its start value, starts open from seeds 1, 7 and 11 of
+# the register test, and the flush is never placed. The gate change alone no longer fails,
+# because the reset now clears the arrival state at time zero without a clock edge.
 RESET_SEEDS_BAD := build/reset_seeds_selftest
 reset-seeds-selftest:
 	rm -rf $(RESET_SEEDS_BAD) && mkdir -p $(RESET_SEEDS_BAD)
 	cp -r rtl $(RESET_SEEDS_BAD)/rtl
-	python3 -c "import sys; text = sys.stdin.read(); old = 'u_arrival_gate (\n    .clk         (clk),\n    .enable      (arrival_step | ~rst_n),'; assert text.count(old) == 1; sys.stdout.write(text.replace(old, old.replace(' | ~rst_n', '')))" \
+	python3 -c "import sys; text = sys.stdin.read(); gate = 'u_arrival_gate (\n    .clk         (clk),\n    .enable      (arrival_step | ~rst_n),'; flops = 'always @(posedge arrival_clk or negedge rst_n) begin\n    if (!rst_n) begin'; assert text.count(gate) == 1 and text.count(flops) == 1; sys.stdout.write(text.replace(gate, gate.replace(' | ~rst_n', '')).replace(flops, flops.replace(' or negedge rst_n', '').replace('!rst_n', '1\'b0')))" \
 		< rtl/sps_ingress.v > $(RESET_SEEDS_BAD)/rtl/sps_ingress.v
 	$(RESET_SEEDS) --out $(RESET_SEEDS_BAD)/run --rtl $(RESET_SEEDS_BAD)/rtl > $(RESET_SEEDS_BAD)/check.log; true
 	@cat $(RESET_SEEDS_BAD)/check.log
 	@if grep -q '^RESET SEEDS FAIL' $(RESET_SEEDS_BAD)/check.log \
 		&& grep -qE '^\+test=registers seed +(1|7|11) +FAIL' $(RESET_SEEDS_BAD)/check.log; then \
-		echo "PASS the random start check refused an arrival gate that is shut in reset"; \
+		echo "PASS the random start check refused an arrival state without reset"; \
 	else \
-		echo "FAIL the random start check missed an arrival gate that is shut in reset"; exit 1; \
+		echo "FAIL the random start check missed an arrival state without reset"; exit 1; \
 	fi
 
 ci: model-test cases-check function known known-selftest

@@ -12,6 +12,10 @@ TESTS = ["registers", "resets"]
 SEEDS = range(1, 17)
 RUN_SECONDS = 300
 
+# The simulator clears a flop on the edge of its reset only, and both resets are low
+# from time zero, so this file gives every reset net a fall at the start.
+RESET_START = os.path.join(os.path.dirname(os.path.abspath(__file__)), "reset_seeds_start.sv")
+
 
 def read_list(path):
     names = []
@@ -50,7 +54,7 @@ def build(args, out):
                "--prefix", "Vbench", "--top-module", bench["top"], "-o", "bench",
                "--x-initial", "unique", "--x-assign", "unique",
                "--output-groups", "4", "--output-split-cfuncs", "1000",
-               "-Itb", "-I" + args.rtl] + args.models + rtl + bench["files"]
+               "-Itb", "-I" + args.rtl] + args.models + rtl + bench["files"] + [RESET_START]
     compile_command = ["make", "-s", "-C", obj, "-f", "Vbench.mk", "-j", str(args.jobs),
                        "OPT_FAST=-O1", "OPT_GLOBAL=-O1", "OBJCACHE="]
     with open(os.path.join(out, "build.log"), "w") as log:
@@ -94,7 +98,7 @@ def main():
     args = parser.parse_args()
 
     os.makedirs(args.out, exist_ok=True)
-    missing = [path for path in args.models if not os.path.isfile(path)]
+    missing = [path for path in args.models + [RESET_START] if not os.path.isfile(path)]
     binary = None if missing else build(args, args.out)
     if binary is None:
         print(f"RESET SEEDS FAIL the bench could not be built ({', '.join(missing) or 'see ' + args.out + '/build.log'})")
