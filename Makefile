@@ -282,9 +282,9 @@ $(REPORT_DIR)/4_groute_congestion.png: $(GROUTE_DB) scripts/congestion_picture.p
 		--report $(REPORT_DIR)/4_groute_congestion.rpt --out $@
 
 # CHECKS
-# The early sign-off run takes the placed DEF, with the scan chains stitched.
-early: $(PLACE_DB)
-	signoff run signoff/$(DESIGN_NAME).toml --early $(PLACE_DEF) --out build/signoff_early
+# The early sign-off run takes revision A's routed DEF, with the scan chains stitched.
+early: $(REVA_DEF) $(REVA_FROZEN_EXCEPT)
+	signoff run signoff/$(DESIGN_NAME).toml --early $(REVA_DEF) --out build/signoff_early
 
 CHECK_LAYOUT = python3 scripts/check_layout.py --settings $(FLOORPLAN_SETTINGS) \
 	--cell-area $$(awk '$$1 == "cell_area_um2" { print $$2 }' $(REPORT_DIR)/3_place_func.figures)
@@ -314,35 +314,35 @@ check-layout-selftest: $(PLACE_FIGURES)
 		fi; \
 	done
 
-# The routed design's slack in both modes and corners, its utilization, unconstrained
-# endpoints, global-route overflow and the router's violations, against the open items.
-flow-check: $(FINAL_FIGURES)
-	python3 scripts/flow_check.py $(FINAL_FIGURES) --drc $(REPORT_DIR)/7_final_drc.rpt \
+# Revision A's slack in both modes and corners, its utilization, unconstrained endpoints and
+# the router's violations, and the frozen layout's global-route overflow, against the open
+# items.
+flow-check: $(REVA_FIGURES) $(FINAL_FIGURES)
+	python3 scripts/flow_check.py $(REVA_FIGURES) --drc $(REVA_REPORTS)/7_final_drc.rpt \
 		--overflow $(REPORT_DIR)/6_groute_overflow.rpt --pending signoff/pending
 
 # EQUIVALENCE
-# The routed netlist, scan chains included, against the RTL with scan_en held low.
+# The frozen layout's routed netlist, scan chains included, against the frozen RTL with
+# scan_en held low. Revision A's is reva-equiv (eco/reva.mk).
 equiv: $(FINAL_DB)
 	$(EQUIV_STEPS)
 
 # SCAN SHIFT
-# Every chain of the stitched netlist is shifted in the simulator, and each chain's delay from
-# scan_in to scan_out must equal its flop count in the placement log.
+# Every chain of revision A's netlist is shifted in the simulator, and each chain's delay from
+# scan_in to scan_out must equal its flop count: the placement log's, with the flops that the
+# settings copy ECO added to it.
 .PHONY: scan-shift scan-shift-selftest
-SCAN_NETLIST ?= $(FINAL_NETLIST)
-SCAN_DIR ?= $(BUILD_DIR)/scan
-SCAN_LENGTHS = $(SCAN_DIR)/chain_lengths.txt
+SCAN_NETLIST ?= $(REVA_NETLIST)
+SCAN_DIR ?= $(REVA_DIR)/scan
+SCAN_LENGTHS = $(REVA_CHAINS)
 SCAN_SEED ?= 1
 
 define SCAN_RUN
 $(SCAN_SIM_CMD) $(1) tb/sps_scan_tb.sv +lengths=$(SCAN_LENGTHS) +seed=$(SCAN_SEED) > $(2) 2>&1
 endef
 
-$(SCAN_LENGTHS): $(BUILD_DIR)/3_place.log
-	@mkdir -p $(SCAN_DIR)
-	sed -n 's/^PLACE scan chain \([0-9]*\): \([0-9]*\) flops$$/\1 \2/p' $< > $@
-
 scan-shift: $(SCAN_NETLIST) $(SCAN_LENGTHS) tb/sps_scan_tb.sv
+	@mkdir -p $(SCAN_DIR)
 	@flops=$$(grep -cE '^ *sg13g2_sdf' $(SCAN_NETLIST)); \
 	chained=$$(awk '{ total += $$2 } END { print total + 0 }' $(SCAN_LENGTHS)); \
 	echo "scan flops: $$flops in the netlist, $$chained in chains"; [ "$$flops" -eq "$$chained" ]
@@ -365,10 +365,11 @@ scan-shift-selftest: $(SCAN_NETLIST) $(SCAN_LENGTHS) tb/sps_scan_tb.sv
 	fi
 
 # SIGN-OFF
-# A whole sign-off run on the routed design and its GDS, after the project's own checks, and
-# then revision B's (eco/eco.mk).
+# A whole sign-off run on revision A and its GDS, after the project's own checks and the
+# settings copy ECO's bounds, and then revision B's (eco/eco.mk).
 .PHONY: signoff
-signoff: $(FINAL_GDS) $(FINAL_FIGURES) known scan-shift reset-seeds
+signoff: $(REVA_GDS) $(REVA_FIGURES) known scan-shift reset-seeds
+	$(MAKE) reva-count reva-count-selftest reva-clock reva-lef reva-equiv
 	signoff run signoff/$(DESIGN_NAME).toml
 	$(MAKE) signoff-revb
 
@@ -383,10 +384,10 @@ FORCE:
 # SRAM INPUT ANTENNAS
 # Every net into an SRAM input, checked alone, with its worst ratio at an SRAM pin.
 .PHONY: sram-antenna
-sram-antenna: $(FINAL_DB)
-	ANTENNA_DB=$(FINAL_DB) ANTENNA_DIR=$(REPORT_DIR)/sram_antenna $(PNR_CMD) flow/report_sram_antenna.tcl \
-		> $(REPORT_DIR)/sram_antenna.log 2>&1 || { tail -20 $(REPORT_DIR)/sram_antenna.log; exit 1; }
-	grep '^SRAM ANTENNA' $(REPORT_DIR)/sram_antenna.log
+sram-antenna: $(REVA_DB)
+	ANTENNA_DB=$(REVA_DB) ANTENNA_DIR=$(REVA_REPORTS)/sram_antenna $(ECO_PNR_CMD) flow/report_sram_antenna.tcl \
+		> $(REVA_REPORTS)/sram_antenna.log 2>&1 || { tail -20 $(REVA_REPORTS)/sram_antenna.log; exit 1; }
+	grep '^SRAM ANTENNA' $(REVA_REPORTS)/sram_antenna.log
 
 # LOGIC SPLIT
 # Flops, hold logic and the rest of the synthesized logic by unit (runs/hold-logic.rst).
@@ -427,28 +428,28 @@ cases-check:
 	done
 	@echo "cases: the committed files equal the generator's output"
 
-function:
+function: $(COPY_RTL_LIST) $(REVA_FROZEN_EXCEPT)
 	signoff run signoff/sps.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/function
 
-# Size, structure, crossings and gate-level runs of the routed netlist, scan chains included.
-logic: $(FINAL_DB)
+# Size, structure, crossings and gate-level runs of revision A's netlist, scan chains included.
+logic: $(REVA_DB) $(COPY_SYNTH_NETLIST)
 	signoff run signoff/sps.toml --only size,structure,crossings,gatesim --out $(CI_OUT)/logic
 
 # Four-state run: no control output may be unknown once both resets have acted. The self-test
 # removes the reset of the input skid buffer's count, which must leave dd_ready unknown.
-known:
+known: $(COPY_RTL_LIST)
 	@mkdir -p $(CI_OUT)
-	$(FOURSTATE_CMD) $(RTL_FILES) tb/sps_known_tb.sv > $(CI_OUT)/known.log 2>&1; tail -1 $(CI_OUT)/known.log
+	$(FOURSTATE_CMD) $(COPY_RTL_FILES) tb/sps_known_tb.sv > $(CI_OUT)/known.log 2>&1; tail -1 $(CI_OUT)/known.log
 	@grep -q '^KNOWN PASS' $(CI_OUT)/known.log && ! grep -q '^KNOWN FAIL' $(CI_OUT)/known.log
 
-known-selftest:
+known-selftest: $(COPY_RTL_LIST)
 	@mkdir -p $(CI_OUT)/known_bad
-	python3 -c "import sys; text = sys.stdin.read(); old = \"if (!rst_n) begin\n      skid_count <= 2'd0;\"; assert old in text; sys.stdout.write(text.replace(old, \"if (1'b0) begin\n      skid_count <= 2'd0;\"))" < rtl/sps_ingress.v > $(CI_OUT)/known_bad/sps_ingress.v
-	$(FOURSTATE_CMD) $(subst rtl/sps_ingress.v,$(CI_OUT)/known_bad/sps_ingress.v,$(RTL_FILES)) tb/sps_known_tb.sv > $(CI_OUT)/known_bad.log 2>&1; true
+	python3 -c "import sys; text = sys.stdin.read(); old = \"if (!rst_n) begin\n      skid_count <= 2'd0;\"; assert old in text; sys.stdout.write(text.replace(old, \"if (1'b0) begin\n      skid_count <= 2'd0;\"))" < $(COPY_RTL_DIR)/sps_ingress.v > $(CI_OUT)/known_bad/sps_ingress.v
+	$(FOURSTATE_CMD) $(subst $(COPY_RTL_DIR)/sps_ingress.v,$(CI_OUT)/known_bad/sps_ingress.v,$(COPY_RTL_FILES)) tb/sps_known_tb.sv > $(CI_OUT)/known_bad.log 2>&1; true
 	@if grep -q '^KNOWN FAIL' $(CI_OUT)/known_bad.log; then echo "PASS the four-state run refused a skid count without reset"; else echo "FAIL the four-state run missed a skid count without reset"; exit 1; fi
 
 # Both resets from random start states in the two-state simulator, the register and reset tests
-# with seeds 1 to 16. The runs listed under reset_seeds in signoff/pending
+# with seeds 1 to 16, on the release RTL. The runs listed under reset_seeds in signoff/pending
 # must fail and every other run must pass. Sign-off's SRAM models are the kit's, and its clock
 # gate cell behaves as the bench's own model. The simulator clears a flop only on an edge of
 # its reset, so scripts/reset_seeds_start.sv gives every reset net a fall at time zero, as the
@@ -456,19 +457,19 @@ known-selftest:
 .PHONY: reset-seeds reset-seeds-selftest
 RESET_SEEDS = python3 scripts/reset_seeds.py --models $(SRAM_MODELS) tb/models/sg13g2_slgcp_1.v
 
-reset-seeds:
-	$(RESET_SEEDS) --out build/reset_seeds
+reset-seeds: $(COPY_RTL_LIST)
+	$(RESET_SEEDS) --out build/reset_seeds --rtl $(COPY_RTL_DIR)
 
 # The ingress's arrival state without its reset, behind a gate that is shut in reset, must
 # fail the check, since it then keeps its start value, starts open from seeds 1, 7 and 11 of
 # the register test, and the flush is never placed. The gate change alone no longer fails,
 # because the reset now clears the arrival state at time zero without a clock edge.
 RESET_SEEDS_BAD := build/reset_seeds_selftest
-reset-seeds-selftest:
+reset-seeds-selftest: $(COPY_RTL_LIST)
 	rm -rf $(RESET_SEEDS_BAD) && mkdir -p $(RESET_SEEDS_BAD)
-	cp -r rtl $(RESET_SEEDS_BAD)/rtl
+	cp -r $(COPY_RTL_DIR) $(RESET_SEEDS_BAD)/rtl
 	python3 -c "import sys; text = sys.stdin.read(); gate = 'u_arrival_gate (\n    .clk         (clk),\n    .enable      (arrival_step | ~rst_n),'; flops = 'always @(posedge arrival_clk or negedge rst_n) begin\n    if (!rst_n) begin'; assert text.count(gate) == 1 and text.count(flops) == 1; sys.stdout.write(text.replace(gate, gate.replace(' | ~rst_n', '')).replace(flops, flops.replace(' or negedge rst_n', '').replace('!rst_n', '1\'b0')))" \
-		< rtl/sps_ingress.v > $(RESET_SEEDS_BAD)/rtl/sps_ingress.v
+		< $(COPY_RTL_DIR)/sps_ingress.v > $(RESET_SEEDS_BAD)/rtl/sps_ingress.v
 	$(RESET_SEEDS) --out $(RESET_SEEDS_BAD)/run --rtl $(RESET_SEEDS_BAD)/rtl > $(RESET_SEEDS_BAD)/check.log; true
 	@cat $(RESET_SEEDS_BAD)/check.log
 	@if grep -q '^RESET SEEDS FAIL' $(RESET_SEEDS_BAD)/check.log \
@@ -478,8 +479,10 @@ reset-seeds-selftest:
 		echo "FAIL the random start check missed an arrival state without reset"; exit 1; \
 	fi
 
-ci: model-test cases-check function known known-selftest
+ci: model-test cases-check known known-selftest
 	$(MAKE) final
+	$(MAKE) reva
+	$(MAKE) function
 	$(MAKE) logic
 	$(MAKE) scan-shift
 	$(MAKE) scan-shift-selftest
@@ -487,12 +490,17 @@ ci: model-test cases-check function known known-selftest
 	$(MAKE) check-layout-selftest
 	$(MAKE) check-layout
 	$(MAKE) early
-	$(MAKE) equiv
+	$(MAKE) reva-count
+	$(MAKE) reva-count-selftest
+	$(MAKE) reva-clock
+	$(MAKE) reva-lef
+	$(MAKE) reva-equiv
 	$(MAKE) revb
 	$(MAKE) revb-count
 	$(MAKE) revb-count-selftest
 	$(MAKE) revb-early
 	$(MAKE) revb-equiv
 
+include eco/reva.mk
 include flow/views.mk
 include eco/eco.mk

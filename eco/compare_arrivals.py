@@ -25,6 +25,10 @@ def main():
     parser.add_argument("--final", required=True, help="arrivals after the ECO")
     parser.add_argument("--limit-ps", type=float, default=5.0)
     parser.add_argument("--report", help="file that gets every pin over the limit")
+    parser.add_argument("--new-registers", action="store_true",
+                        help="a functional ECO: clock pins of added registers are counted, not compared")
+    parser.add_argument("--pending", help="open items; a row under --key lists this corner's shifts as a miss")
+    parser.add_argument("--key")
     arguments = parser.parse_args()
 
     start = arrivals(arguments.start)
@@ -52,16 +56,34 @@ def main():
     counted = ", ".join(f"{count} {kind} pins" for kind, count in sorted(kinds.items()))
     print(f"ARRIVAL {arguments.corner}: {counted} compared, worst shift {worst[0]:.2f} ps at {worst[1]}")
     failed = False
+    if arguments.new_registers and extra:
+        print(f"ARRIVAL {arguments.corner}: {len(extra)} clock pins of added registers, not compared")
+        extra = []
     if missing or extra:
         print(f"ARRIVAL FAIL {arguments.corner}: {len(missing)} clock pins lost and {len(extra)} gained, "
               f"such as {(missing + extra)[0]}")
         failed = True
+    listed = False
+    if arguments.pending and arguments.key:
+        try:
+            rows = open(arguments.pending).read().splitlines()
+        except FileNotFoundError:
+            sys.exit(f"arrivals: no open items file {arguments.pending}")
+        listed = any(row.split(None, 1)[:1] == [arguments.key] for row in rows)
     if over:
-        print(f"ARRIVAL FAIL {arguments.corner}: {len(over)} clock pins moved by over {arguments.limit_ps:g} ps "
-              f"or changed clock, the worst {over[0][1]} by {over[0][0]:.2f} ps")
+        verdict = "LISTED" if listed and not failed else "FAIL"
+        print(f"ARRIVAL {verdict} {arguments.corner}: {len(over)} clock pins moved by over {arguments.limit_ps:g} ps "
+              f"or changed clock, the worst {over[0][1]} by {over[0][0]:.2f} ps"
+              + (f", listed under {arguments.key}" if verdict == "LISTED" else ""))
+        failed = failed or not listed
+    elif listed:
+        print(f"ARRIVAL FAIL {arguments.corner}: every clock pin is within {arguments.limit_ps:g} ps, but "
+              f"{arguments.key} still stands in {arguments.pending}")
         failed = True
     if failed:
         return 1
+    if over:
+        return 0
     print(f"ARRIVAL PASS {arguments.corner}: every clock pin within {arguments.limit_ps:g} ps")
     return 0
 

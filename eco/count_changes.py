@@ -75,6 +75,8 @@ def main():
     parser.add_argument("--limit-pct", type=float, default=3.0)
     parser.add_argument("--list", help="file that gets every changed instance")
     parser.add_argument("--frozen-except", help="TOML file that gets the moved cells for sign-off's [frozen] table")
+    parser.add_argument("--new-registers", action="store_true",
+                        help="a functional ECO: registers may be added, and added cells join the except list")
     arguments = parser.parse_args()
 
     classes = lef_classes(arguments.lef)
@@ -104,6 +106,14 @@ def main():
     flops = sorted(name for name in changed | set(removed)
                    if start.get(name, final.get(name))[0] in sequential
                    or final.get(name, start.get(name))[0] in sequential)
+    new_flops = [name for name in added if final[name][0] in sequential]
+    if arguments.new_registers:
+        flops = [name for name in flops if name not in new_flops]
+
+    def is_macro(master):
+        return classes.get(master, "").startswith("BLOCK")
+
+    macros = sorted(name for name in set(resized) | set(moved) | set(removed) if is_macro(start[name][0]))
 
     if arguments.list:
         with open(arguments.list, "w") as listing:
@@ -113,25 +123,39 @@ def main():
                     after = final.get(name, ("-", None))
                     listing.write(f"{kind} {name} {before[0]} {after[0]}\n")
 
-    # Sign-off's placement item allows exactly the cells that the ECO moved, never a register.
+    # Sign-off's placement item allows exactly the cells that the ECO moved, never a register. A
+    # functional ECO also lists the cells that it added, since the clock tree gains registers.
     if arguments.frozen_except:
         allowed = [name for name in moved if name not in flops]
+        if arguments.new_registers:
+            allowed = added + allowed
+            reason = ("the ECO added the settings copy registers, their gates and clock buffers and the cells of its "
+                      "timing repair, and moved cells to free sites near their old places where a repair sized them "
+                      "up or a new pin had to be reached; no register of the start is among the moved ones")
+        else:
+            reason = ("the ECO moved revision A's candidate port buffers beside the output register, and other cells "
+                      "to free sites near their old places where a timing repair sized them up or a new pin had to be "
+                      "reached; no register is among them")
         with open(arguments.frozen_except, "w") as table:
             table.write("# Written by eco/count_changes.py from the ECO's DEF.\n[frozen]\n")
             table.write("except = [" + ", ".join(f'"{name.replace(chr(92), "")}"' for name in allowed) + "]\n")
-            table.write('reason = "the ECO moved revision A\'s candidate port buffers beside the output register, '
-                        'and other cells to free sites near their old places where a timing repair sized them up '
-                        'or a new pin had to be reached; no register is among them"\n')
+            table.write(f'reason = "{reason}"\n')
 
     print(f"COUNT {len(start)} instances in the start, {len(final)} after, fill cells aside")
     print(f"COUNT added {len(added)}, removed {len(removed)}, resized {len(resized)}, moved {len(moved)}")
+    if arguments.new_registers:
+        print(f"COUNT {len(new_flops)} registers added")
     print(f"COUNT {len(changed)} instances added, resized or moved, {percent:.2f}% against {arguments.limit_pct:g}%")
     failed = False
     if percent > arguments.limit_pct:
         print(f"COUNT FAIL {percent:.2f}% of the instances changed, over {arguments.limit_pct:g}%")
         failed = True
     if flops:
-        print(f"COUNT FAIL {len(flops)} registers added, removed, resized or moved, such as {flops[0]}")
+        kinds = "removed, resized or moved" if arguments.new_registers else "added, removed, resized or moved"
+        print(f"COUNT FAIL {len(flops)} registers {kinds}, such as {flops[0]}")
+        failed = True
+    if macros:
+        print(f"COUNT FAIL {len(macros)} macros removed, resized or moved, such as {macros[0]}")
         failed = True
     if failed:
         return 1

@@ -1,6 +1,7 @@
 # REVISION B
-# Revision B is an ECO on revision A's routed database. It runs at its own thread count, so
-# that revision A's stamps, which hold THREADS, stay as they are.
+# Revision B is an ECO on revision A's routed database, which is itself the settings copy ECO
+# on the frozen layout (eco/settings_copy.mk). Both run at their own thread count, so that the
+# frozen layout's stamps, which hold THREADS, stay as they are.
 ECO_THREADS ?= 4
 ECO_PNR_CMD = $(let THREADS,$(ECO_THREADS),$(PNR_CMD))
 ECO_PORT_BUFFER := $(CAND_PORT_BUFFER)
@@ -31,9 +32,9 @@ $(REVB_SDC): $(SDC_FILE) eco/sps_revb_sdc.patch
 	patch -s -o - $(SDC_FILE) eco/sps_revb_sdc.patch > $@.new && mv $@.new $@
 
 # ECO
-REVB_INPUTS = $(FINAL_DB) $(FINAL_DEF) $(REVB_SDC) eco/revb.tcl eco/net_record.tcl eco/pin_access.tcl eco/port_slack.tcl \
-	eco/route_changed.tcl eco/splice_routes.py eco/revb_finish.tcl eco/revb_repair.tcl flow/setup.tcl flow/layers.tcl \
-	$(RCX_RULES)
+ECO_ROUTE_SCRIPTS = eco/net_record.tcl eco/pin_access.tcl eco/port_slack.tcl eco/route_changed.tcl eco/splice_routes.py \
+	eco/eco_finish.tcl eco/eco_repair.tcl flow/setup.tcl flow/layers.tcl $(RCX_RULES)
+REVB_INPUTS = $(REVA_DB) $(REVA_DEF) $(REVB_SDC) eco/revb.tcl $(ECO_ROUTE_SCRIPTS)
 REVB_VALUES = $(ECO_PNR_CMD) $(PNR_DONT_USE) $(ECO_PORT_BUFFER) $(ROUTE_ITERATIONS) $(DESIGN_MARGIN) \
 	$(FINAL_SETUP_MARGIN) $(FINAL_HOLD_MARGIN) $(ECO_ROUTE_SETTINGS) $(ECO_REPAIR_ROUNDS)
 
@@ -43,7 +44,7 @@ define revb_stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-$(REVB_STAMPS)/eco.md5: $(FINAL_DB) $(REVB_SDC) FORCE
+$(REVB_STAMPS)/eco.md5: $(REVA_DB) $(REVB_SDC) FORCE
 	$(call revb_stamp,$(REVB_INPUTS),$(REVB_VALUES))
 
 # Only new and changed nets are routed. The edits write a patched DEF and the list of nets to
@@ -60,50 +61,57 @@ ECO_PIN_REACH := 2
 ECO_REPAIR_ROUNDS := 2
 ECO_ROUTE_SETTINGS = $(ECO_CLOCK_CLEARANCE) $(ECO_NET_SPACING) $(ECO_SPACED_LENGTH) $(ECO_PIN_REACH)
 
-REVB_PATCHED_DEF := $(REVB_DIR)/7_eco_patched.def
-REVB_ROUTES_DEF := $(REVB_DIR)/7_eco_routes.def
-REVB_SPLICED_DEF := $(REVB_DIR)/7_eco_spliced.def
-REVB_ROUTE_LIST := $(REVB_DIR)/7_eco_route_list.txt
 REVB_NET_RECORD := $(REVB_REPORTS)/7_eco_nets.txt
 
 # The cells that the ECO moved, for the except list of revision B's [frozen] table, which
 # includes this file. The count itself is judged by revb-count, not here.
 REVB_FROZEN_EXCEPT := $(REVB_DIR)/frozen_except.toml
 
-ECO_ENV = THREADS=$(ECO_THREADS) REPORT_DIR=$(REVB_REPORTS) REVB_SDC=$(REVB_SDC) ECO_START_DB=$(FINAL_DB) \
-	ECO_PORT_BUFFER=$(ECO_PORT_BUFFER) REVB_NET_RECORD=$(REVB_NET_RECORD) REVB_ROUTE_LIST=$(REVB_ROUTE_LIST) \
-	REVB_PATCHED_DEF=$(REVB_PATCHED_DEF) REVB_ROUTES_DEF=$(REVB_ROUTES_DEF) REVB_SPLICED_DEF=$(REVB_SPLICED_DEF) \
-	REVB_DB=$(REVB_DB) REVB_DEF=$(REVB_DEF) REVB_NETLIST=$(REVB_NETLIST) REVB_SPEF=$(REVB_SPEF) \
-	ECO_CLOCK_CLEARANCE=$(ECO_CLOCK_CLEARANCE) ECO_NET_SPACING='$(ECO_NET_SPACING)' \
-	ECO_SPACED_LENGTH=$(ECO_SPACED_LENGTH) ECO_PIN_REACH=$(ECO_PIN_REACH)
+# An ECO's environment: its folder, start database, SDC and start's scan chain lengths.
+ECO_ENV = THREADS=$(ECO_THREADS) REPORT_DIR=$(1)/reports ECO_START_DB=$(2) ECO_SDC=$(3) \
+	ECO_START_CHAINS=$(4) ECO_CHAINS=$(1)/chain_lengths.txt ECO_BRANCHES=$(1)/7_eco_branches.txt \
+	ECO_NET_RECORD=$(1)/reports/7_eco_nets.txt ECO_ROUTE_LIST=$(1)/7_eco_route_list.txt \
+	ECO_PATCHED_DEF=$(1)/7_eco_patched.def ECO_ROUTES_DEF=$(1)/7_eco_routes.def \
+	ECO_SPLICED_DEF=$(1)/7_eco_spliced.def ECO_DB=$(1)/7_final.odb ECO_DEF=$(1)/7_final.def \
+	ECO_NETLIST=$(1)/7_final.v ECO_SPEF=$(1)/7_final.spef ECO_PORT_BUFFER=$(ECO_PORT_BUFFER) \
+	ECO_CLOCK_TAP=$(ECO_CLOCK_TAP) ECO_CLOCK_BUFFER=$(ECO_CLOCK_BUFFER) ECO_CLOCK_CLEARANCE=$(ECO_CLOCK_CLEARANCE) \
+	ECO_NET_SPACING='$(ECO_NET_SPACING)' ECO_SPACED_LENGTH=$(ECO_SPACED_LENGTH) ECO_PIN_REACH=$(ECO_PIN_REACH)
 
-# round; its route, splice and last session as one shell command
+# A route round and its splice and last session, as one shell command: round, folder, start
+# DEF, environment, splice options.
 define ECO_ROUTE_ROUND
-{ $(ECO_ENV) $(ECO_PNR_CMD) eco/route_changed.tcl > $(REVB_DIR)/7_eco_route_$(1).log 2>&1 \
-		|| { tail -30 $(REVB_DIR)/7_eco_route_$(1).log; exit 1; }; \
-	grep -h '^ECO' $(REVB_DIR)/7_eco_route_$(1).log; \
-	python3 eco/splice_routes.py --start $(FINAL_DEF) --patched $(REVB_PATCHED_DEF) --routes $(REVB_ROUTES_DEF) \
-		--record $(REVB_NET_RECORD) --routed $(REVB_ROUTE_LIST) --out $(REVB_SPLICED_DEF) || exit 1; \
-	$(ECO_ENV) $(ECO_PNR_CMD) eco/revb_finish.tcl > $(REVB_DIR)/7_eco_finish_$(1).log 2>&1 \
-		|| { tail -30 $(REVB_DIR)/7_eco_finish_$(1).log; exit 1; }; \
-	grep -h '^ECO' $(REVB_DIR)/7_eco_finish_$(1).log | grep -v '^ECO routed [cd]'; }
+{ $(4) $(ECO_PNR_CMD) eco/route_changed.tcl > $(2)/7_eco_route_$(1).log 2>&1 \
+		|| { tail -30 $(2)/7_eco_route_$(1).log; exit 1; }; \
+	grep -h '^ECO' $(2)/7_eco_route_$(1).log; \
+	python3 eco/splice_routes.py --start $(3) --patched $(2)/7_eco_patched.def --routes $(2)/7_eco_routes.def \
+		--record $(2)/reports/7_eco_nets.txt --routed $(2)/7_eco_route_list.txt --out $(2)/7_eco_spliced.def $(5) \
+		|| exit 1; \
+	$(4) $(ECO_PNR_CMD) eco/eco_finish.tcl > $(2)/7_eco_finish_$(1).log 2>&1 \
+		|| { tail -30 $(2)/7_eco_finish_$(1).log; exit 1; }; \
+	grep -h '^ECO' $(2)/7_eco_finish_$(1).log | grep -v '^ECO routed [cd]'; }
+endef
+
+# Edits, the first route round and the repair rounds, each routed the same way: folder, edit
+# script, start DEF, environment, splice options.
+define ECO_RUN
+@mkdir -p $(1)/reports
+@rm -f $(1)/7_eco_*.log
+$(4) $(ECO_PNR_CMD) $(2) > $(1)/7_eco.log 2>&1 || { tail -30 $(1)/7_eco.log; exit 1; }
+@grep -h '^ECO' $(1)/7_eco.log
+@$(call ECO_ROUTE_ROUND,0,$(1),$(3),$(4),$(5)) || { rm -f $@; exit 1; }
+@for round in $$(seq 1 $(ECO_REPAIR_ROUNDS)); do \
+	rm -f $(1)/7_eco_patched.def; \
+	ECO_ROUND=$$round $(4) $(ECO_PNR_CMD) eco/eco_repair.tcl > $(1)/7_eco_repair_$$round.log 2>&1 \
+		|| { tail -30 $(1)/7_eco_repair_$$round.log; exit 1; }; \
+	grep -h '^ECO' $(1)/7_eco_repair_$$round.log; \
+	[ -f $(1)/7_eco_patched.def ] || break; \
+	$(call ECO_ROUTE_ROUND,$$round,$(1),$(3),$(4),$(5)) || exit 1; \
+done || { rm -f $@; exit 1; }
+@rm -f $(1)/7_eco_patched.def $(1)/7_eco_routes.def $(1)/7_eco_spliced.def
 endef
 
 $(REVB_DB): $(REVB_STAMPS)/eco.md5
-	@mkdir -p $(REVB_REPORTS)
-	@rm -f $(REVB_DIR)/7_eco_*.log
-	$(ECO_ENV) $(ECO_PNR_CMD) eco/revb.tcl > $(REVB_DIR)/7_eco.log 2>&1 || { tail -30 $(REVB_DIR)/7_eco.log; exit 1; }
-	@grep -h '^ECO' $(REVB_DIR)/7_eco.log
-	@$(call ECO_ROUTE_ROUND,0) || { rm -f $@; exit 1; }
-	@for round in $$(seq 1 $(ECO_REPAIR_ROUNDS)); do \
-		rm -f $(REVB_PATCHED_DEF); \
-		REVB_ROUND=$$round $(ECO_ENV) $(ECO_PNR_CMD) eco/revb_repair.tcl > $(REVB_DIR)/7_eco_repair_$$round.log 2>&1 \
-			|| { tail -30 $(REVB_DIR)/7_eco_repair_$$round.log; exit 1; }; \
-		grep -h '^ECO' $(REVB_DIR)/7_eco_repair_$$round.log; \
-		[ -f $(REVB_PATCHED_DEF) ] || break; \
-		$(call ECO_ROUTE_ROUND,$$round) || exit 1; \
-	done || { rm -f $@; exit 1; }
-	@rm -f $(REVB_PATCHED_DEF) $(REVB_ROUTES_DEF) $(REVB_SPLICED_DEF)
+	$(call ECO_RUN,$(REVB_DIR),eco/revb.tcl,$(REVA_DEF),$(call ECO_ENV,$(REVB_DIR),$(REVA_DB),$(REVB_SDC),$(REVA_CHAINS)),)
 	@$(COUNT_CHANGES) --final $(REVB_DEF) --frozen-except $(REVB_FROZEN_EXCEPT) > /dev/null || true
 $(REVB_DEF) $(REVB_NETLIST) $(REVB_SPEF) $(REVB_FROZEN_EXCEPT): $(REVB_DB) ;
 
@@ -130,18 +138,19 @@ $(REVB_REPORTS)/7_final_%_ports.rpt: $(REVB_DB) $(REVB_SDC) eco/report_ports.tcl
 		> $(REVB_DIR)/7_final_$*_ports.log 2>&1 || { tail -30 $(REVB_DIR)/7_final_$*_ports.log; exit 1; }
 	@grep -h '^PORTS' $(REVB_DIR)/7_final_$*_ports.log
 
-$(REVB_REPORTS)/7_start_func_ports.rpt: $(FINAL_DB) $(SDC_FILE) eco/report_ports.tcl eco/port_slack.tcl
+$(REVB_REPORTS)/7_start_func_ports.rpt: $(REVA_DB) $(SDC_FILE) eco/report_ports.tcl eco/port_slack.tcl
 	@mkdir -p $(REVB_REPORTS)
-	THREADS=$(ECO_THREADS) SDC_FILE=$(SDC_FILE) REPORT_DIR=$(REVB_REPORTS) SIGNOFF_MODE=func PORTS_DB=$(FINAL_DB) \
-		PORTS_SPEF=$(FINAL_SPEF) PORTS_REPORT=$@ $(ECO_PNR_CMD) eco/report_ports.tcl \
+	THREADS=$(ECO_THREADS) SDC_FILE=$(SDC_FILE) REPORT_DIR=$(REVB_REPORTS) SIGNOFF_MODE=func PORTS_DB=$(REVA_DB) \
+		PORTS_SPEF=$(REVA_SPEF) PORTS_REPORT=$@ $(ECO_PNR_CMD) eco/report_ports.tcl \
 		> $(REVB_DIR)/7_start_func_ports.log 2>&1 || { tail -30 $(REVB_DIR)/7_start_func_ports.log; exit 1; }
 	@grep -h '^PORTS' $(REVB_DIR)/7_start_func_ports.log
 
 # INSTANCE COUNT
 # Instances added, resized or moved against revision A, at most ECO_CHANGE_LIMIT percent
 # and never a register.
-COUNT_CHANGES = python3 eco/count_changes.py --start $(FINAL_DEF) $(foreach lef,$(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS),--lef $(lef)) \
-	$(foreach lib,$(SLOW_LIBS),--liberty $(lib)) --limit-pct $(ECO_CHANGE_LIMIT)
+COUNT_CHANGES_FROM = python3 eco/count_changes.py --start $(1) $(foreach lef,$(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS),--lef $(lef)) \
+	$(foreach lib,$(SLOW_LIBS),--liberty $(lib))
+COUNT_CHANGES = $(call COUNT_CHANGES_FROM,$(REVA_DEF)) --limit-pct $(ECO_CHANGE_LIMIT)
 
 revb-count: $(REVB_DEF)
 	@$(COUNT_CHANGES) --final $(REVB_DEF) --list $(REVB_REPORTS)/7_eco_changes.txt > $(REVB_REPORTS)/7_eco_count.rpt; \
@@ -167,7 +176,7 @@ revb-count-selftest: $(REVB_DEF)
 START_PARASITICS := $(REVB_DIR)/signoff_start_parasitics
 REVB_SIGNOFF_DIR := build/signoff_revb_partial
 
-$(START_PARASITICS)/report.json: $(FINAL_DEF) signoff/$(DESIGN_NAME).toml
+$(START_PARASITICS)/report.json: $(REVA_DEF) $(REVA_FROZEN_EXCEPT) signoff/$(DESIGN_NAME).toml
 	signoff run signoff/$(DESIGN_NAME).toml -j $(ECO_THREADS) --only parasitics --out $(START_PARASITICS) \
 		> $(REVB_DIR)/signoff_start_parasitics.log 2>&1 || { tail -20 $(REVB_DIR)/signoff_start_parasitics.log; exit 1; }
 
@@ -182,7 +191,7 @@ endef
 ARRIVAL_RUN = $(call ARRIVAL_RUN_SPEF,$(1),$(2),$(3),$$(ls $(4)/parasitics/$(1)_*.spef),$(5))
 
 $(REVB_REPORTS)/arrival_start_%.txt: $(START_PARASITICS)/report.json eco/clock_arrival.tcl
-	$(call ARRIVAL_RUN,$*,$(FINAL_DB),$(SDC_FILE),$(START_PARASITICS),$@)
+	$(call ARRIVAL_RUN,$*,$(REVA_DB),$(SDC_FILE),$(START_PARASITICS),$@)
 
 $(REVB_REPORTS)/arrival_revb_%.txt: $(REVB_SIGNOFF_DIR)/report.json eco/clock_arrival.tcl
 	$(call ARRIVAL_RUN,$*,$(REVB_DB),$(REVB_SDC),$(REVB_SIGNOFF_DIR),$@)
@@ -214,9 +223,9 @@ $(call ARRIVAL_RUN_SPEF,$(1),$(2),$(3),$(basename $(5)).spef,$(5))
 rm -f $(basename $(5)).spef
 endef
 
-$(REVB_REPORTS)/arrival_flow_start_%.txt: $(FINAL_DB) $(FINAL_SPEF) eco/clock_arrival.tcl
+$(REVB_REPORTS)/arrival_flow_start_%.txt: $(REVA_DB) $(REVA_SPEF) eco/clock_arrival.tcl
 	@mkdir -p $(REVB_REPORTS)
-	$(call FLOW_ARRIVAL_RUN,$*,$(FINAL_DB),$(SDC_FILE),$(FINAL_SPEF),$@)
+	$(call FLOW_ARRIVAL_RUN,$*,$(REVA_DB),$(SDC_FILE),$(REVA_SPEF),$@)
 
 $(REVB_REPORTS)/arrival_flow_revb_%.txt: $(REVB_DB) $(REVB_SPEF) eco/clock_arrival.tcl
 	$(call FLOW_ARRIVAL_RUN,$*,$(REVB_DB),$(REVB_SDC),$(REVB_SPEF),$@)
@@ -240,7 +249,7 @@ revb-clock-selftest: $(REVB_REPORTS)/arrival_start_slow.txt
 		net && section == "conn" && /:CLK I/ { heavy = 1 } \
 		heavy && section == "cap" && NF >= 3 && $$1 ~ /^[0-9]+$$/ { $$NF = $$NF * 20 } { print }' \
 		$$(ls $(START_PARASITICS)/parasitics/slow_*.spef) > $(REVB_DIR)/selftest/parasitics/slow_heavy_clock.spef
-	$(call ARRIVAL_RUN,slow,$(FINAL_DB),$(SDC_FILE),$(REVB_DIR)/selftest,$(REVB_DIR)/selftest/arrival_slow.txt)
+	$(call ARRIVAL_RUN,slow,$(REVA_DB),$(SDC_FILE),$(REVB_DIR)/selftest,$(REVB_DIR)/selftest/arrival_slow.txt)
 	@if $(COMPARE_ARRIVALS) --corner slow --start $(REVB_REPORTS)/arrival_start_slow.txt \
 		--final $(REVB_DIR)/selftest/arrival_slow.txt > $(REVB_DIR)/selftest/arrival_slow.rpt; then \
 		echo "FAIL the clock comparison passed a clock net with twenty times its load"; exit 1; \
@@ -250,22 +259,13 @@ revb-clock-selftest: $(REVB_REPORTS)/arrival_start_slow.txt
 	fi
 
 # EQUIVALENCE
-# Revision B's routed netlist against the RTL, as for revision A. Synthesis is run again into
-# revision B's folder for the inner stages that guide the checker, and its netlist must equal
-# revision A's, so that the stages belong to the netlist that the ECO started from.
-REVB_SYNTH_DIR := $(REVB_DIR)/synth
+# Revision B's routed netlist against the RTL of the release, as for revision A, with the
+# inner stages of that RTL's synthesis to guide the checker.
 REVB_EQUIV_DIR := $(REVB_DIR)/equiv
 
-$(REVB_SYNTH_DIR)/1_synth.v: $(SYNTH_NETLIST)
-	@mkdir -p $(REVB_SYNTH_DIR)
-	THREADS=$(ECO_THREADS) SYNTH_NETLIST=$@ SYNTH_STAGES=$(REVB_SYNTH_DIR)/1_synth_stages \
-		SYNTH_STAT=$(REVB_SYNTH_DIR)/1_synth.stat $(SYNTH_CMD) > $(REVB_SYNTH_DIR)/1_synth.log 2>&1 \
-		|| { tail -30 $(REVB_SYNTH_DIR)/1_synth.log; exit 1; }
-	cmp $@ $(SYNTH_NETLIST)
-
-revb-equiv: $(REVB_DB) $(REVB_SYNTH_DIR)/1_synth.v
-	$(let EQUIV_DIR SYNTH_STAGES THREADS PNR_CMD,$(REVB_EQUIV_DIR) $(REVB_SYNTH_DIR)/1_synth_stages $(ECO_THREADS) \
-		FINAL_DB=$(REVB_DB) $(ECO_PNR_CMD),$(EQUIV_STEPS))
+revb-equiv: $(REVB_DB) $(COPY_SYNTH_NETLIST)
+	$(let RTL_FILES,$(COPY_RTL_FILES),$(let EQUIV_DIR SYNTH_STAGES THREADS PNR_CMD,$(REVB_EQUIV_DIR) \
+		$(COPY_SYNTH_STAGES) $(ECO_THREADS) FINAL_DB=$(REVB_DB) $(ECO_PNR_CMD),$(EQUIV_STEPS)))
 
 # SIGN-OFF
 # The checks that the ECO can change, not the whole sign-off. The run's report stays for the

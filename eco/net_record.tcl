@@ -45,7 +45,7 @@ proc changed_instances {states_before} {
 
 # The nets to route again, each with its reason: new, or the cause of the change (a pin
 # added, taken off or moved, or its cell added, moved or resized). A clock net among them
-# stops the ECO, since the tree is frozen.
+# stops the ECO, since the tree is frozen, unless the ECO names it in ::eco_clock_nets.
 proc changed_nets {states_before nets_before cause} {
     set block [ord::get_db_block]
     set touched [changed_instances $states_before]
@@ -74,7 +74,7 @@ proc changed_nets {states_before nets_before cause} {
                 continue
             }
         }
-        if {[$net getSigType] eq "CLOCK"} {
+        if {[$net getSigType] eq "CLOCK" && !([info exists ::eco_clock_nets] && [dict exists $::eco_clock_nets $name])} {
             error "eco: clock net $name would be routed again ($reason)"
         }
         if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {

@@ -158,16 +158,62 @@ proc pin_boxes {iterm} {
 }
 
 # LEGALIZING
-# Only new and changed cells are legalized; every other cell is locked meanwhile.
+# Only new and changed cells are legalized; every other cell is locked meanwhile. A cell set
+# under or beside a clock wire adds to that wire's capacitance and moves the arrival of every
+# register below, so the shapes of clock nets within ::clock_keepout_reach of a movable cell,
+# where that is set, are placement blockages meanwhile, widened by ::clock_keepout_margin.
 proc legalize {movable} {
+    set block [ord::get_db_block]
     set locked {}
-    foreach inst [[ord::get_db_block] getInsts] {
+    foreach inst [$block getInsts] {
         if {![dict exists $movable [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
             $inst setPlacementStatus LOCKED
             lappend locked $inst
         }
     }
+    set blockages {}
+    if {[info exists ::clock_keepout_reach] && [dict size $movable]} {
+        set reach $::clock_keepout_reach
+        set windows [dict create]
+        dict for {name flag} $movable {
+            set box [[$block findInst $name] getBBox]
+            set window [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
+                [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
+            foreach key [access_buckets {*}$window] {
+                dict lappend windows $key $window
+            }
+        }
+        set shape_iterator [odb::dbWireShapeItr]
+        set shape [odb::dbShape]
+        foreach net [$block getNets] {
+            if {[$net getSigType] ne "CLOCK" || [$net getWire] eq "NULL"} {
+                continue
+            }
+            $shape_iterator begin [$net getWire]
+            while {[$shape_iterator next $shape]} {
+                if {[$shape isVia] || [[$shape getTechLayer] getRoutingLevel] < 2} {
+                    continue
+                }
+                set margin $::clock_keepout_margin
+                set box [list [expr {[$shape xMin] - $margin}] [expr {[$shape yMin] - $margin}] \
+                    [expr {[$shape xMax] + $margin}] [expr {[$shape yMax] + $margin}]]
+                set near 0
+                foreach key [access_buckets {*}$box] {
+                    if {[dict exists $windows $key]} {
+                        set near 1
+                        break
+                    }
+                }
+                if {$near} {
+                    lappend blockages [odb::dbBlockage_create $block {*}$box]
+                }
+            }
+        }
+    }
     detailed_placement
+    foreach blockage $blockages {
+        odb::dbBlockage_destroy $blockage
+    }
     foreach inst $locked {
         $inst setPlacementStatus PLACED
     }
@@ -177,6 +223,8 @@ proc legalize {movable} {
 # placement blockage goes over it and the changed cells are legalized again, and the
 # blockages are taken out afterwards. A resized cell stays, and the fewest held nets that
 # cover its pin give way and are routed again; where only a clock net could, it moves too.
+# From round ::eco_new_cells_stay_from on, where it is set, new cells stay as resized ones do,
+# and so do the cells named in ::eco_fixed_cells in every round.
 # Returns the nets that give way.
 proc open_closed_pins {states_before nets_before} {
     set block [ord::get_db_block]
@@ -195,7 +243,10 @@ proc open_closed_pins {states_before nets_before} {
             set inst [$iterm getInst]
             set pin "[$inst getName]/[[$iterm getMTerm] getName]"
             set relocated [expr {[info exists ::eco_relocated] && [dict exists $::eco_relocated [$inst getName]]}]
-            if {[llength $nets] && [dict exists $states_before [$inst getName]] && !$relocated} {
+            set stays [expr {[dict exists $states_before [$inst getName]] \
+                || ([info exists ::eco_new_cells_stay_from] && $round >= $::eco_new_cells_stay_from)
+                || ([info exists ::eco_fixed_cells] && [dict exists $::eco_fixed_cells [$inst getName]])}]
+            if {[llength $nets] && $stays && !$relocated} {
                 foreach name $nets {
                     dict set giving_way $name 1
                 }

@@ -5,7 +5,7 @@ source [file join [file dirname [info script]] pin_access.tcl]
 
 read_db $::env(ECO_START_DB)
 set ::clock_tree_built 1
-read_sdc $::env(REVB_SDC)
+read_sdc $::env(ECO_SDC)
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -200,8 +200,8 @@ foreach name $giving_way {
         dict set changed $name "pin access"
     }
 }
-write_net_record $::env(REVB_NET_RECORD) $changed
-write_net_record $::env(REVB_ROUTE_LIST) $changed
+write_net_record $::env(ECO_NET_RECORD) $changed
+write_net_record $::env(ECO_ROUTE_LIST) $changed
 dict for {name reason} $changed {
     set wire [[$block findNet $name] getWire]
     if {$wire ne "NULL" && $reason ne "pin access"} {
@@ -214,5 +214,5 @@ dict for {name reason} $changed {
 }
 puts "ECO [dict size $changed] nets to route: [join [lmap {reason count} $reasons { string cat $count " " $reason }] {, }]"
 
-write_def $::env(REVB_PATCHED_DEF)
+write_def $::env(ECO_PATCHED_DEF)
 puts [format "ECO edits done in %.1f min" [expr {([clock seconds] - $start) / 60.0}]]

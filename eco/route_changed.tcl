@@ -6,7 +6,7 @@ source [file join [file dirname [info script]] pin_access.tcl]
 # and marks such as FIXED or dont_touch do not stop it. This session holds them as special
 # wires instead, which it never touches. It reads the DEF, since the same from the database
 # crashes.
-read_def $::env(REVB_PATCHED_DEF)
+read_def $::env(ECO_PATCHED_DEF)
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 source [file join [file dirname [info script]] .. flow layers.tcl]
 set block [ord::get_db_block]
@@ -14,7 +14,7 @@ set start [clock seconds]
 
 # The nets of the round's list are routed, from what is left of their wires. Every other net
 # is held, those that an earlier round routed too.
-set routed [read_net_record $::env(REVB_ROUTE_LIST)]
+set routed [read_net_record $::env(ECO_ROUTE_LIST)]
 foreach name [dict keys $routed] {
     if {[$block findNet $name] eq "NULL"} {
         error "eco: net $name of the list is not in the patched layout"
@@ -59,6 +59,59 @@ foreach net [$block getNets] {
     lappend held $net
 }
 puts "ECO [llength $held] nets held with $shapes shapes, [dict size $routed] nets to route"
+
+# BRANCHES
+# A clock net that gains a load keeps its wires, which are held in the same way, and only a
+# branch from its driver to the new load is routed: its other pins leave the net in this
+# session, and the splice puts the branch beside the start's wires. ECO_BRANCHES names each
+# such net with the driver and the new load, where the ECO has any.
+set branch_nets {}
+set branch_shapes [dict create]
+if {[info exists ::env(ECO_BRANCHES)] && [file exists $::env(ECO_BRANCHES)]} {
+    set file [open $::env(ECO_BRANCHES)]
+    foreach line [split [string trim [read $file]] "\n"] {
+        if {$line eq ""} {
+            continue
+        }
+        set keep [lassign $line name]
+        if {![dict exists $routed $name]} {
+            continue
+        }
+        set net [$block findNet $name]
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            set special [odb::dbSWire_create $net ROUTED]
+            $shape_iterator begin $wire
+            while {[$shape_iterator next $shape]} {
+                dict lappend branch_shapes $name [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+                if {[$shape isVia]} {
+                    set via [$shape getTechVia]
+                    if {$via eq "NULL"} {
+                        set via [$shape getVia]
+                    }
+                    set box [$via getBBox]
+                    odb::dbSBox_create $special $via [expr {[$shape xMin] - [$box xMin]}] \
+                        [expr {[$shape yMin] - [$box yMin]}] NONE
+                } else {
+                    odb::dbSBox_create $special [$shape getTechLayer] [$shape xMin] [$shape yMin] \
+                        [$shape xMax] [$shape yMax] NONE
+                }
+            }
+            odb::dbWire_destroy $wire
+        }
+        foreach iterm [$net getITerms] {
+            if {[[$iterm getInst] getName] ni $keep} {
+                $iterm disconnect
+            }
+        }
+        if {[llength [$net getITerms]] != 2} {
+            error "eco: branch net $name keeps [llength [$net getITerms]] pins, not its driver and one new load"
+        }
+        lappend branch_nets $net
+    }
+    close $file
+}
+puts "ECO [llength $branch_nets] clock nets routed as branches"
 
 # CLOCK CLEARANCE
 # New wires keep ECO_CLOCK_CLEARANCE tracks clear on each side of every clock wire, on its
@@ -114,7 +167,13 @@ proc clear_pieces {x1 y1 x2 y2 windows} {
     }
 }
 
+# With ECO_CLOCK_STACK_CLEARANCE above 0, new wires also keep that many tracks off each clock
+# wire on the layers two above and two below it, which run in its direction, so that no new
+# wire runs along a clock wire over or under it.
 set clearance $::env(ECO_CLOCK_CLEARANCE)
+set stack_clearance [expr {[info exists ::env(ECO_CLOCK_STACK_CLEARANCE)] ? $::env(ECO_CLOCK_STACK_CLEARANCE) : 0}]
+set tech [ord::get_db_tech]
+set top_level [[$tech findLayer Metal5] getRoutingLevel]
 set blockages 0
 foreach net $held {
     if {[$net getSigType] ne "CLOCK" || $clearance <= 0} {
@@ -126,19 +185,30 @@ foreach net $held {
                 continue
             }
             set layer [$box getTechLayer]
-            if {[$layer getRoutingLevel] < 2} {
+            set level [$layer getRoutingLevel]
+            if {$level < 2} {
                 continue
             }
-            set margin [expr {round($clearance * [$layer getPitch])}]
-            foreach piece [clear_pieces [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
-                    [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}] $pin_windows] {
-                odb::dbObstruction_create $block $layer {*}$piece
-                incr blockages
+            set keepouts [list $layer $clearance]
+            if {$stack_clearance > 0} {
+                foreach other [list [expr {$level - 2}] [expr {$level + 2}]] {
+                    if {$other >= 2 && $other <= $top_level} {
+                        lappend keepouts [$tech findRoutingLayer $other] $stack_clearance
+                    }
+                }
+            }
+            foreach {keepout_layer tracks} $keepouts {
+                set margin [expr {round($tracks * [$keepout_layer getPitch])}]
+                foreach piece [clear_pieces [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+                        [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}] $pin_windows] {
+                    odb::dbObstruction_create $block $keepout_layer {*}$piece
+                    incr blockages
+                }
             }
         }
     }
 }
-puts "ECO $blockages clock clearance blockages of $clearance tracks"
+puts "ECO $blockages clock clearance blockages of $clearance tracks, $stack_clearance on the layers two off"
 
 # SPACING OF LONG WIRES
 # Routed nets whose pins span more than ECO_SPACED_LENGTH microns keep ECO_NET_SPACING from
@@ -160,23 +230,53 @@ if {$::env(ECO_NET_SPACING) ne ""} {
 puts "ECO $spaced long nets spaced by $::env(ECO_NET_SPACING)"
 
 # ROUTE
-global_route -allow_congestion -congestion_report_file [file join $::env(REPORT_DIR) 7_eco_congestion.rpt]
-detailed_route -droute_end_iter $::env(ROUTE_ITERATIONS) -bridge_antennas -verbose 1 \
-    -output_drc [file join $::env(REPORT_DIR) 7_eco_route_drc.rpt]
-
 # Violations between held wires and the clearance blockages do not count; the blockages
-# leave with this session.
-set file [open [file join $::env(REPORT_DIR) 7_eco_route_drc.rpt]]
-set violations 0
-foreach {all sources} [regexp -all -inline -line {^\s*srcs: (.*)$} [read $file]] {
-    foreach source $sources {
-        if {[regexp {^net:(.*)$} $source -> name] && [dict exists $routed $name]} {
-            incr violations
-            break
+# leave with this session. Nor do those of a branch net's held wires alone, at the pins that
+# left it for this session. The router may stop before it has parted the routed nets, since
+# it counts those violations too, and a further call goes on from its wires.
+proc on_held_branch {name box} {
+    if {![dict exists $::branch_shapes $name]} {
+        return 0
+    }
+    lassign $box x1 y1 x2 y2
+    foreach shape [dict get $::branch_shapes $name] {
+        lassign $shape left bottom right top
+        if {$x1 <= $right && $x2 >= $left && $y1 <= $top && $y2 >= $bottom} {
+            return 1
         }
     }
+    return 0
 }
-close $file
+
+proc routed_violations {path routed} {
+    set file [open $path]
+    set violations 0
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    foreach {all sources x1 y1 x2 y2} [regexp -all -inline -line \
+            {^\s*srcs: (.*)\n\s*bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)} [read $file]] {
+        set box [lmap value [list $x1 $y1 $x2 $y2] { expr {round($value * $dbu)} }]
+        set counted 0
+        foreach source $sources {
+            if {[regexp {^net:(.*)$} $source -> name] && [dict exists $routed $name] && ![on_held_branch $name $box]} {
+                set counted 1
+            }
+        }
+        incr violations $counted
+    }
+    close $file
+    return $violations
+}
+
+global_route -allow_congestion -congestion_report_file [file join $::env(REPORT_DIR) 7_eco_congestion.rpt]
+set drc_report [file join $::env(REPORT_DIR) 7_eco_route_drc.rpt]
+for {set call 1} {$call <= 8} {incr call} {
+    detailed_route -droute_end_iter $::env(ROUTE_ITERATIONS) -bridge_antennas -verbose 1 -output_drc $drc_report
+    set violations [routed_violations $drc_report $routed]
+    puts "ECO route call $call leaves $violations violations on the routed nets"
+    if {!$violations} {
+        break
+    }
+}
 if {$violations} {
     error "eco: the route leaves $violations violations on the routed nets"
 }
@@ -193,10 +293,10 @@ if {[llength $unrouted]} {
 
 # The held wires are dropped before the DEF is written, since the patched DEF keeps them in
 # their own form, and special wires cannot carry the router's odd-sized patches.
-foreach net $held {
+foreach net [concat $held $branch_nets] {
     foreach special [$net getSWires] {
         odb::dbSWire_destroy $special
     }
 }
-write_def $::env(REVB_ROUTES_DEF)
+write_def $::env(ECO_ROUTES_DEF)
 puts [format "ECO %d nets routed in %.1f min" [dict size $routed] [expr {([clock seconds] - $start) / 60.0}]]

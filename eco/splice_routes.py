@@ -51,14 +51,28 @@ def is_clock(block):
     return "+ USE CLOCK" in "".join(block)
 
 
+# A branch: the net's wires as they stand, and the routing session's wires from the driver to
+# the new load beside them.
+def merge_branch(patched, routed):
+    text = "".join(patched).rstrip()
+    wiring = "".join(routed)
+    start = wiring.find("+ ROUTED")
+    if not text.endswith(";") or start < 0:
+        return None
+    extra = re.sub(r" \+ NONDEFAULTRULE \S+", "", wiring[start:]).rstrip().rstrip(";").rstrip()
+    return [text[:-1].rstrip() + "\n      " + extra.replace("+ ROUTED", "NEW", 1) + " ;\n"]
+
+
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--start", required=True, help="revision A's routed DEF")
+    parser.add_argument("--start", required=True, help="the routed DEF that the ECO started from")
     parser.add_argument("--patched", required=True, help="DEF after the edits of this round")
     parser.add_argument("--routes", required=True, help="DEF of the routing session")
     parser.add_argument("--record", required=True, help="the nets that the ECO routes, with their reasons")
     parser.add_argument("--routed", required=True, help="the nets that this round routed")
     parser.add_argument("--out", required=True)
+    parser.add_argument("--clock-nets", action="store_true",
+                        help="the ECO adds registers, so clock nets on the record may be routed")
     args = parser.parse_args()
 
     record = read_record(args.record)
@@ -71,6 +85,7 @@ def main():
     # The nets of this round take the routing session's wires, the other nets of the record
     # keep those of an earlier round.
     failures = []
+    branches = 0
     for name in routed_now:
         if name not in record:
             failures.append(f"net {name} was routed but is not on the record")
@@ -78,6 +93,18 @@ def main():
             failures.append(f"net {name} of the record is not in the patched DEF")
         elif name not in routed_blocks or "+ ROUTED" not in "".join(routed_blocks[name]):
             failures.append(f"net {name} has no route in the routing session's DEF")
+        elif record[name] == "clock branch":
+            if name not in start_blocks or wiring(blocks[name])[1] != wiring(start_blocks[name])[1]:
+                failures.append(f"branch net {name} has other wires than in the start")
+            elif not set(connections(routed_blocks[name])) <= set(connections(blocks[name])):
+                failures.append(f"branch net {name} has pins in the routing session that it lacks")
+            else:
+                merged = merge_branch(blocks[name], routed_blocks[name])
+                if merged is None:
+                    failures.append(f"branch net {name} cannot be merged")
+                else:
+                    blocks[name] = merged
+                    branches += 1
         elif connections(routed_blocks[name]) != connections(blocks[name]):
             failures.append(f"net {name} has other pins in the routing session's DEF")
         else:
@@ -88,22 +115,22 @@ def main():
         elif "+ ROUTED" not in "".join(blocks[name]):
             failures.append(f"net {name} of the record has no route")
 
-    # Every net off the record must keep revision A's wires exactly.
+    # Every net off the record must keep the start's wires exactly.
     held = 0
     clock_nets = 0
     for name in order:
         if name in record:
             continue
         if name not in start_blocks:
-            failures.append(f"net {name} is not in revision A and not on the record")
+            failures.append(f"net {name} is not in the start and not on the record")
         elif wiring(blocks[name]) != wiring(start_blocks[name]):
-            failures.append(f"net {name} is off the record but its wires or pins differ from revision A")
+            failures.append(f"net {name} is off the record but its wires or pins differ from the start")
         else:
             held += 1
             clock_nets += is_clock(blocks[name])
     removed = sorted(set(start_blocks) - set(blocks))
     routed_clocks = [name for name in record if name in blocks and is_clock(blocks[name])]
-    if routed_clocks:
+    if routed_clocks and not args.clock_nets:
         failures.append(f"clock net {routed_clocks[0]} is on the record")
 
     for failure in failures[:20]:
@@ -121,8 +148,8 @@ def main():
     for reason in record.values():
         reasons[reason] = reasons.get(reason, 0) + 1
     counted = ", ".join(f"{count} {reason}" for reason, count in sorted(reasons.items()))
-    print(f"SPLICE {len(routed_now)} nets routed now, {len(record)} on the record ({counted}), {held} held as in "
-          f"revision A ({clock_nets} clock nets), {len(removed)} of A's nets gone")
+    print(f"SPLICE {len(routed_now)} nets routed now ({branches} as branches), {len(record)} on the record ({counted}, {len(routed_clocks)} "
+          f"clock nets), {held} held as in the start ({clock_nets} clock nets), {len(removed)} of its nets gone")
     return 0
 
 

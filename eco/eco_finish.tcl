@@ -1,9 +1,9 @@
 source [file join [file dirname [info script]] .. flow setup.tcl]
 source [file join [file dirname [info script]] port_slack.tcl]
 
-read_def $::env(REVB_SPLICED_DEF)
+read_def $::env(ECO_SPLICED_DEF)
 set ::clock_tree_built 1
-read_sdc $::env(REVB_SDC)
+read_sdc $::env(ECO_SDC)
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 source [file join [file dirname [info script]] .. flow layers.tcl]
 set block [ord::get_db_block]
@@ -42,15 +42,15 @@ close $drc
 puts [format "ECO %d DRC violations, %s antenna violations" $violations $antennas]
 
 # The database and DEF are written before extraction, which drops the router's patches.
-write_db $::env(REVB_DB)
-write_def $::env(REVB_DEF)
-write_verilog $::env(REVB_NETLIST)
+write_db $::env(ECO_DB)
+write_def $::env(ECO_DEF)
+write_verilog $::env(ECO_NETLIST)
 
 lef_via_resistance
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(REVB_SPEF)
-read_extracted $::env(REVB_SPEF)
+write_spef $::env(ECO_SPEF)
+read_extracted $::env(ECO_SPEF)
 foreach line [port_slack_lines "ECO routed"] {
     puts $line
 }

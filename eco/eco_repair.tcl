@@ -3,14 +3,14 @@ source [file join [file dirname [info script]] port_slack.tcl]
 source [file join [file dirname [info script]] net_record.tcl]
 source [file join [file dirname [info script]] pin_access.tcl]
 
-read_db $::env(REVB_DB)
+read_db $::env(ECO_DB)
 set ::clock_tree_built 1
-read_sdc $::env(REVB_SDC)
+read_sdc $::env(ECO_SDC)
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
-read_extracted $::env(REVB_SPEF)
+read_extracted $::env(ECO_SPEF)
 set block [ord::get_db_block]
 set start [clock seconds]
-set round $::env(REVB_ROUND)
+set round $::env(ECO_ROUND)
 
 # MARGINS
 # Setup and hold are held to the final stage's margins on the extracted wires, in the flow's
@@ -124,7 +124,13 @@ dict for {name wire} $wires {
     }
 }
 
+# No new or sized cell stands under a clock wire within 100 um of it (pin_access.tcl). A new
+# cell whose pin lies under held wires moves in the first two rounds of pin opening, and from
+# the third on the nets over the pin give way.
+set ::clock_keepout_reach [expr {100 * [$block getDbUnitsPerMicron]}]
+set ::clock_keepout_margin 0
 legalize [changed_instances $states_before]
+set ::eco_new_cells_stay_from 3
 set giving_way [open_closed_pins $states_before $nets_before]
 
 # CHANGED NETS
@@ -140,7 +146,7 @@ if {![dict size $changed]} {
     puts "ECO repair round $round: the repair changed nothing"
     exit
 }
-set record [read_net_record $::env(REVB_NET_RECORD)]
+set record [read_net_record $::env(ECO_NET_RECORD)]
 set anew 0
 dict for {name reason} $changed {
     if {![dict exists $record $name]} {
@@ -155,10 +161,10 @@ dict for {name reason} $changed {
         incr anew
     }
 }
-write_net_record $::env(REVB_NET_RECORD) $record
-write_net_record $::env(REVB_ROUTE_LIST) $changed
+write_net_record $::env(ECO_NET_RECORD) $record
+write_net_record $::env(ECO_ROUTE_LIST) $changed
 puts [format "ECO repair round %s: %d cells added, resized or moved, %d nets to route, %d of them anew" $round \
     [dict size [changed_instances $states_before]] [dict size $changed] $anew]
 
-write_def $::env(REVB_PATCHED_DEF)
+write_def $::env(ECO_PATCHED_DEF)
 puts [format "ECO repair done in %.1f min" [expr {([clock seconds] - $start) / 60.0}]]
