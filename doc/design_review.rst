@@ -745,11 +745,11 @@ cases that showed none.
      - None needed.
      - ``+case=resets,pairs``; ``make reset-seeds``; sign-off equiv
    * - DR51
-     - No fault in these cases. In shift, scan_en opens both new gates as it
-       opens their entries' gates, and ``input_settings`` is on the free
-       clock, so all 48 flops shift. At capture each new gate follows
-       ``skid_load_0`` or ``_1`` from the scanned-in state, so the new banks
-       load exactly when ``skid_link_0`` and ``_1`` do. A chain that took all
+     - No fault in these cases. In shift, scan_en opens the skid entries'
+       gates, whose trees clock the skid banks, and ``input_settings`` is on
+       the free clock, so all 48 flops shift. At capture the skid banks load
+       on ``skid_load_0`` or ``_1`` from the scanned-in state, exactly when
+       ``skid_link_0`` and ``_1`` do. A chain that took all
        48 would grow from 1,050 to 1,098 flops, 4.4% above the mean and within
        10% of the others. Chain ends and clock domains are unchanged.
      - none

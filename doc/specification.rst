@@ -1008,10 +1008,10 @@ cells                             count  joins
 skid entry 0 load muxes           16     ``skid_count`` of 2 selects entry 1
 head muxes                        16     the beat register's info bits 53 to 38
 ``skid_count`` gates              2      count of 2, and count not 0
-clock gates                       2      the skid entries' enables and test enable
-clock tap                         1      a leaf of the free clock
-clock buffers                     6      eight flops each
-tie cells                         6      the flops' reset pins, eight each
+select buffers                    4      eight muxes each, for the fanout limit
+clock taps                        3      a leaf of each bank's clock tree
+clock buffers                     12     four flops each
+tie cells                         12     the flops' reset pins, four each
 ================================  =====  ===========================================
 
 The old nets of info bits 53 to 38, from the register file's THRESH and STEPS
@@ -1019,15 +1019,15 @@ registers, now end at the ``input_settings`` flops' D pins.
 
 - The flops are scan flops with reset (``sg13g2_sdfrbpq_1``), as their
   neighbours. Each takes the scan enable net of the nearest old scan flop, and
-  each group of eight a tie cell of its own for the reset pins.
-- Each bank is clocked as the bank that it sits beside: ``input_settings`` by
-  the free clock, each skid bank by its skid entry's gated clock through a gate
-  of its own, with the same enable and test enable as that entry's gate. The
-  three take their clock from one tap, an ``sg13g2_buf_2`` at the open site
-  nearest to the driver of the free clock's leaf nearest to them with room
-  below the fanout limit of 8 and only flops as loads. That leaf keeps its
-  wires and gains only a branch from its driver to the tap. Each group of eight
-  flops has an ``sg13g2_buf_8`` among them.
+  each group of four a tie cell of its own for the reset pins.
+- Each bank is clocked from the tree of the bank that it sits beside:
+  ``input_settings`` from the free clock's, each skid bank from its skid
+  entry's gated tree. A tap, an ``sg13g2_buf_2`` at the open site nearest to
+  the driver, hangs on the leaf of that tree nearest to the bank with room
+  below the fanout limit of 8 and only flops as loads. The leaf keeps its wires
+  and gains only a branch from its driver to the tap. Each group of four flops
+  has an ``sg13g2_buf_8`` among them, since eight over the bank's spread gave
+  590 ps of clock slew at the typical corner.
 - Each bank joins the scan chain whose link passes nearest to it, ahead of that
   link's flop, nearest flop first. The chain grows by the bank's 16 flops. A
   chain that took all three banks would hold 1,098 flops against 1,050 to
@@ -1055,8 +1055,8 @@ The bounds, each reported by a project script (``make reva-count``,
 Sign-off's ``frozen`` judges revision A against the layout of release 1.3, with
 the ECO's cells listed as its exceptions, and its equivalence judges the final
 netlist against the synthesis of the release RTL. The ingress then has 533 flops
-on 6 gates of the RTL and 8 in the layout, against 501 on 6 in the table of
-clock gating below, which is that of the RTL of commit 3af0e6c.
+on its 6 gates, against 501 in the table of clock gating below, which is that
+of the RTL of commit 3af0e6c.
 
 Size
 ----

@@ -66,6 +66,28 @@ def components(path):
     return placed
 
 
+# Components on the nets that the DEF marks USE CLOCK: the clock tree's cells and sinks.
+def clock_components(path):
+    cells = set()
+    inside = False
+    statement = ""
+    with open(path) as def_file:
+        for line in def_file:
+            if not inside:
+                inside = line.startswith("NETS ")
+                continue
+            if line.startswith("END NETS"):
+                break
+            statement += line
+            if ";" not in line:
+                continue
+            head = statement.split("+ ROUTED")[0]
+            if "+ USE CLOCK" in head:
+                cells.update(re.findall(r"\(\s*(\S+)\s+\S+\s*\)", head.split("+ USE")[0]))
+            statement = ""
+    return cells
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--start", required=True, help="DEF of the revision the ECO started from")
@@ -128,10 +150,11 @@ def main():
     if arguments.frozen_except:
         allowed = [name for name in moved if name not in flops]
         if arguments.new_registers:
-            allowed = added + allowed
-            reason = ("the ECO added the settings copy registers, their gates and clock buffers and the cells of its "
-                      "timing repair, and moved cells to free sites near their old places where a repair sized them "
-                      "up or a new pin had to be reached; no register of the start is among the moved ones")
+            on_clock = clock_components(arguments.final)
+            allowed = [name for name in added if name in on_clock] + allowed
+            reason = ("the ECO added the settings copy registers with their clock tap, gates and buffers to the clock "
+                      "tree, and moved cells to free sites near their old places where a repair sized them up or a "
+                      "new pin had to be reached; no register of the start is among the moved ones")
         else:
             reason = ("the ECO moved revision A's candidate port buffers beside the output register, and other cells "
                       "to free sites near their old places where a timing repair sized them up or a new pin had to be "

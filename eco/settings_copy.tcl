@@ -114,14 +114,17 @@ proc distance {a b} {
 }
 
 # CLOCK TREE
-# A new bank takes its clock from the clock of the bank that it sits beside: the free clock,
-# or that bank's gated clock through a gate of its own with the same enable and test enable.
-# The clock of all three comes from one tap, a small buffer beside the driver of the leaf of
-# the free clock's tree nearest to them that has room below the fanout limit. That leaf keeps
-# its wires, and only a branch from its driver to the tap is routed (route_changed.tcl), so
-# that its registers move by the delay of the tap's input and the branch alone, and no other
-# net of the tree gains a pin. Each group of eight registers has a buffer among them.
+# A new bank takes its clock from the tree of the bank that it sits beside, the free clock's
+# or a skid entry's gated one: a tap, a small buffer beside the driver of that tree's leaf
+# nearest to the bank with room below the fanout limit. The leaf keeps its wires, and only a
+# branch from its driver to the tap is routed (route_changed.tcl), so that its registers move
+# by the delay of the tap's input and the branch alone, and no other net of the tree gains a
+# pin. A gate of the bank's own with the same enable would leave the equivalence checker a
+# clock gate with no partner. Each group of four registers has a buffer among them.
+# A bank spreads over some 400 um, and eight flops to a buffer left 590 ps of clock slew at
+# the typical corner, against sign-off's 150 ps, so a buffer drives four.
 set fanout_limit 8
+set group_size 4
 set clock_buffer $::env(ECO_CLOCK_BUFFER)
 set clock_tap $::env(ECO_CLOCK_TAP)
 
@@ -187,11 +190,11 @@ proc in_phase {net} {
     return 0
 }
 
-# Tap places: leaves of the free clock's tree below the fanout limit, whose every load is a
-# flip-flop's clock pin. A net higher in the tree has a stronger driver, but its long wires
-# gather more of the new wires' crossings, which moved its registers by more in the trials.
-set free_root [clock_root [pin_net [flop input_link 0] CLK]]
-set leaves {}
+# Tap places: leaves of each clock's tree below the fanout limit, whose every load is a
+# flip-flop's clock pin, by the net at the top of their tree. A net higher in the tree has a
+# stronger driver, but its long wires gather more of the new wires' crossings, which moved
+# its registers by more in the trials.
+set leaves [dict create]
 foreach inst [$block getInsts] {
     if {![string match clkbuf_* [$inst getName]]} {
         continue
@@ -204,15 +207,18 @@ foreach inst [$block getInsts] {
     set loads [net_loads $net]
     set flop_loads [lmap load $loads { expr {[[$load getMaster] isSequential] && ![is_gate $load] ? $load : [continue]} }]
     if {[llength $loads] && [llength $flop_loads] == [llength $loads] && [llength $loads] < $fanout_limit
-            && [clock_root $net] eq $free_root && [in_phase $net]} {
-        lappend leaves $net
+            && [in_phase $net]} {
+        dict lappend leaves [clock_root $net] $net
     }
 }
 set tapped_leaves [dict create]
 
-proc pick_leaf {place} {
+proc pick_leaf {root place} {
     set best {}
-    foreach net $::leaves {
+    if {![dict exists $::leaves $root]} {
+        error "eco: the tree of $root has no leaf with room below the fanout limit"
+    }
+    foreach net [dict get $::leaves $root] {
         if {[dict exists $::tapped_leaves [$net getName]]} {
             continue
         }
@@ -223,30 +229,27 @@ proc pick_leaf {place} {
         }
     }
     if {![llength $best]} {
-        error "eco: no short leaf of the free clock has room below the fanout limit"
+        error "eco: every leaf of the tree of $root with room has a tap"
     }
     dict set ::tapped_leaves [[lindex $best 0] getName] 1
     return $best
 }
 
-# The bank's registers, already placed, go to buffers in groups of eight along the bank's
+# The bank's registers, already placed, go to buffers in groups of four along the bank's
 # longer side.
-proc clock_bank {bank neighbour tap_net} {
+proc clock_bank {bank neighbour} {
     set block [ord::get_db_block]
     set members [lmap bit [lsort -integer [dict keys [dict get $::new_banks $bank]]] { dict get $::new_banks $bank $bit }]
-    set bank_place [middle $members]
-    set cells {}
-    set source $tap_net
-    set root_driver [net_driver [$block findNet [clock_root [pin_net $neighbour CLK]]]]
-    set gated ""
-    if {$root_driver ne "NULL" && [is_gate $root_driver]} {
-        set source [add_net ${::ingress}.${bank}_clock_gated]
-        $source setSigType CLOCK
-        lappend cells [add_cell [[$root_driver getMaster] getName] ${::ingress}.${bank}_clock_gate $bank_place \
-            [list CLK $tap_net GATE [pin_net $root_driver GATE] SCE [pin_net $root_driver SCE] GCLK $source]]
-        set gated ", gated as [$root_driver getName]"
-    }
-    puts "ECO clock of $bank from the tap$gated"
+    set root [clock_root [pin_net $neighbour CLK]]
+    lassign [pick_leaf $root [middle $members]] leaf distance
+    set source [add_net ${::ingress}.${bank}_clock_tap_net]
+    $source setSigType CLOCK
+    set tap [add_cell $::clock_tap ${::ingress}.${bank}_clock_tap [[net_driver $leaf] getLocation] \
+        [list A $leaf X $source]]
+    dict set ::tap_leaves [$tap getName] $leaf
+    set cells [list $tap]
+    puts [format "ECO clock of %s: %s on leaf %s of %s, whose driver is %.1f um from the bank" $bank $::clock_tap \
+        [$leaf getName] $root [expr {double($distance) / $::dbu}]]
 
     set xs [lmap inst $members { lindex [$inst getLocation] 0 }]
     set ys [lmap inst $members { lindex [$inst getLocation] 1 }]
@@ -255,8 +258,8 @@ proc clock_bank {bank neighbour tap_net} {
     set sorted [lsort -integer -command [list apply {{axis a b} {
         expr {[lindex [$a getLocation] $axis] - [lindex [$b getLocation] $axis]}
     }} $axis] $members]
-    for {set first 0; set index 0} {$first < [llength $sorted]} {incr first $::fanout_limit; incr index} {
-        set group [lrange $sorted $first [expr {$first + $::fanout_limit - 1}]]
+    for {set first 0; set index 0} {$first < [llength $sorted]} {incr first $::group_size; incr index} {
+        set group [lrange $sorted $first [expr {$first + $::group_size - 1}]]
         set net [add_net ${::ingress}.${bank}_clock_$index]
         $net setSigType CLOCK
         lappend cells [add_cell $::clock_buffer ${::ingress}.${bank}_clock_buffer_$index [middle $group] \
@@ -304,17 +307,30 @@ proc add_bank {bank neighbour_register data_nets} {
 set input_copy [add_bank input_settings input_link $setting_nets]
 set skid_copy_1 [add_bank skid_settings_1 skid_link_1 $input_copy]
 
+# A select drives sixteen muxes through two buffers of eight, within the fanout limit.
+proc select_halves {name place} {
+    set nets {}
+    foreach half {0 1} {
+        set net [add_net ${::ingress}.${name}_$half]
+        add_cell sg13g2_buf_2 ${::ingress}.${name}_buffer_$half $place [list A [$::block findNet ${::ingress}.$name] X $net]
+        lappend nets $net
+    }
+    return $nets
+}
+
 # The first skid entry loads from the second when two are held (skid_count of 2).
 set count_0 [pin_net [flop skid_count 0] Q]
 set count_1 [pin_net [flop skid_count 1] Q]
 set skid_place [middle [lmap bit {0 1} { flop skid_count $bit }]]
 set from_second [add_net ${ingress}.settings_from_second]
 add_cell sg13g2_nor2b_1 ${ingress}.settings_from_second_gate $skid_place [list A $count_0 B_N $count_1 Y $from_second]
+set from_second_halves [select_halves settings_from_second $skid_place]
 set skid_loads {}
 for {set bit 0} {$bit < $bits} {incr bit} {
     set load [add_net [bit_name ${ingress}.skid_settings_0_next $bit]]
     add_cell sg13g2_mux2_1 ${ingress}.skid_settings_0_mux_$bit [[flop skid_link_0 [expr {$bit % 10}]] getLocation] \
-        [list A0 [lindex $input_copy $bit] A1 [lindex $skid_copy_1 $bit] S $from_second X $load]
+        [list A0 [lindex $input_copy $bit] A1 [lindex $skid_copy_1 $bit] S [lindex $from_second_halves [expr {$bit / 8}]] \
+            X $load]
     lappend skid_loads $load
 }
 set skid_copy_0 [add_bank skid_settings_0 skid_link_0 $skid_loads]
@@ -322,12 +338,14 @@ set skid_copy_0 [add_bank skid_settings_0 skid_link_0 $skid_loads]
 # The beat register takes the first skid entry's copy while the skid buffer holds a beat,
 # else the input flops' copy (skid_count not 0).
 set held [add_net ${ingress}.settings_held]
-add_cell sg13g2_or2_2 ${ingress}.settings_held_gate $skid_place [list A $count_0 B $count_1 X $held]
+add_cell sg13g2_or2_1 ${ingress}.settings_held_gate $skid_place [list A $count_0 B $count_1 X $held]
+set held_halves [select_halves settings_held $skid_place]
 for {set bit 0} {$bit < $bits} {incr bit} {
     set beat_flop [flop beat_info_q [expr {$info_bit + $bit}]]
     set head [add_net [bit_name ${ingress}.head_settings $bit]]
     add_cell sg13g2_mux2_1 ${ingress}.head_settings_mux_$bit [$beat_flop getLocation] \
-        [list A0 [lindex $input_copy $bit] A1 [lindex $skid_copy_0 $bit] S $held X $head]
+        [list A0 [lindex $input_copy $bit] A1 [lindex $skid_copy_0 $bit] S [lindex $held_halves [expr {$bit / 8}]] \
+            X $head]
     attach [$beat_flop findITerm D] $head
 }
 global_connect
@@ -343,7 +361,7 @@ set ::clock_keepout_margin 0
 legalize [changed_instances $states_before]
 
 # Each new flop takes the scan enable of the nearest scan flop of the start, and each group of
-# eight its own tie cell for the reset pin, so that no old net reaches far for them.
+# four its own tie cell for the reset pins, so that no old net reaches far for them.
 set old_scan_flops [lmap inst [scan_flops] { expr {[dict exists $states_before [$inst getName]] ? $inst : [continue]} }]
 dict for {bank bits_of_bank} $new_banks {
     dict for {bit inst} $bits_of_bank {
@@ -358,19 +376,16 @@ dict for {bank bits_of_bank} $new_banks {
     }
 }
 
-# One tap serves the three banks, on the leaf nearest to their middle.
-set all_new [concat {*}[lmap bank [dict keys $new_banks] { dict values [dict get $new_banks $bank] }]]
-lassign [pick_leaf [middle $all_new]] leaf distance
-set tap_net [add_net ${ingress}.settings_clock_tap_net]
-$tap_net setSigType CLOCK
-set tap [add_cell $clock_tap ${ingress}.settings_clock_tap [[net_driver $leaf] getLocation] [list A $leaf X $tap_net]]
-set taps [dict create [$tap getName] 1]
-puts [format "ECO clock tap: %s on leaf %s, whose driver is %.1f um from the middle of the banks" $clock_tap \
-    [$leaf getName] [expr {double($distance) / $dbu}]]
+set tap_leaves [dict create]
+set taps [dict create]
 set clock_buffers [dict create]
 foreach {bank neighbour_register} {input_settings input_link skid_settings_1 skid_link_1 skid_settings_0 skid_link_0} {
-    foreach buffer [clock_bank $bank [flop $neighbour_register 0] $tap_net] {
-        dict set clock_buffers [$buffer getName] 1
+    foreach cell [clock_bank $bank [flop $neighbour_register 0]] {
+        if {[dict exists $tap_leaves [$cell getName]]} {
+            dict set taps [$cell getName] 1
+        } else {
+            dict set clock_buffers [$cell getName] 1
+        }
     }
 }
 global_connect
@@ -434,15 +449,21 @@ proc tap_place {tap driver} {
     error "eco: no free place near [$driver getName] gives the tap an open input"
 }
 
-set tap_giving_way [tap_place $tap [net_driver $leaf]]
-set ::eco_fixed_cells [dict create [$tap getName] 1]
-lassign [$tap getLocation] tap_x tap_y
-lassign [[net_driver $leaf] getLocation] driver_x driver_y
-puts [format "ECO clock tap placed %.1f um from its driver, %d nets give way to its input" \
-    [expr {(abs($tap_x - $driver_x) + abs($tap_y - $driver_y)) / double($dbu)}] [llength $tap_giving_way]]
+set tap_giving_way {}
+set ::eco_fixed_cells [dict create]
+dict for {name leaf} $tap_leaves {
+    set tap [$block findInst $name]
+    set driver [net_driver $leaf]
+    lappend tap_giving_way {*}[tap_place $tap $driver]
+    dict set ::eco_fixed_cells $name 1
+    lassign [$tap getLocation] tap_x tap_y
+    lassign [$driver getLocation] driver_x driver_y
+    puts [format "ECO clock tap %s placed %.1f um from its driver" $name \
+        [expr {(abs($tap_x - $driver_x) + abs($tap_y - $driver_y)) / double($dbu)}]]
+}
 puts "ECO [dict size [changed_instances $states_before]] cells added: [expr {3 * $bits}] copy flops,\
-    [expr {2 * $bits + 2}] gates, [dict size $taps] clock taps and [dict size $clock_buffers] clock buffers,\
-    clock gates and tie cells"
+    [expr {2 * $bits + 6}] gates and select buffers, [dict size $taps] clock taps, and [dict size $clock_buffers]\
+    clock buffers and tie cells"
 
 # SCAN
 # Each new bank joins the chain whose link passes nearest to it: the link's scan input is cut,
