@@ -125,6 +125,7 @@ proc distance {a b} {
 # the typical corner, against sign-off's 150 ps, so a buffer drives four.
 set fanout_limit 8
 set group_size 4
+set group_reach [expr {100 * $dbu}]
 set clock_buffer $::env(ECO_CLOCK_BUFFER)
 set clock_tap $::env(ECO_CLOCK_TAP)
 
@@ -235,8 +236,10 @@ proc pick_leaf {root place} {
     return $best
 }
 
-# The bank's registers, already placed, go to buffers in groups of four along the bank's
-# longer side.
+# The bank's registers, already placed, go to buffers in groups of up to four near each other:
+# the flop farthest from the bank's middle and its three nearest within group_reach, and so
+# on. A flop that the legalizer set far from its bank gets a buffer of its own, unless the tap
+# would then drive more buffers than the fanout limit.
 proc clock_bank {bank neighbour} {
     set block [ord::get_db_block]
     set members [lmap bit [lsort -integer [dict keys [dict get $::new_banks $bank]]] { dict get $::new_banks $bank $bit }]
@@ -251,15 +254,51 @@ proc clock_bank {bank neighbour} {
     puts [format "ECO clock of %s: %s on leaf %s of %s, whose driver is %.1f um from the bank" $bank $::clock_tap \
         [$leaf getName] $root [expr {double($distance) / $::dbu}]]
 
-    set xs [lmap inst $members { lindex [$inst getLocation] 0 }]
-    set ys [lmap inst $members { lindex [$inst getLocation] 1 }]
-    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
-        >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
-    set sorted [lsort -integer -command [list apply {{axis a b} {
-        expr {[lindex [$a getLocation] $axis] - [lindex [$b getLocation] $axis]}
-    }} $axis] $members]
-    for {set first 0; set index 0} {$first < [llength $sorted]} {incr first $::group_size; incr index} {
-        set group [lrange $sorted $first [expr {$first + $::group_size - 1}]]
+    set groups {}
+    set left $members
+    set middle_place [middle $members]
+    while {[llength $left]} {
+        set seed [lindex [lsort -integer -decreasing -command [list apply {{place a b} {
+            lassign [$a getLocation] ax ay
+            lassign [$b getLocation] bx by
+            expr {(abs($ax - [lindex $place 0]) + abs($ay - [lindex $place 1]))
+                - (abs($bx - [lindex $place 0]) + abs($by - [lindex $place 1]))}
+        }} $middle_place] $left] 0]
+        set nearest [lsort -integer -command [list apply {{seed a b} {
+            expr {[distance $seed $a] - [distance $seed $b]}
+        }} $seed] $left]
+        set group [lmap inst [lrange $nearest 0 [expr {$::group_size - 1}]] {
+            expr {[distance $seed $inst] <= $::group_reach ? $inst : [continue]}
+        }]
+        lappend groups $group
+        set left [lmap inst $left { expr {$inst in $group ? [continue] : $inst} }]
+    }
+    # The tap drives at most fanout_limit buffers: the smallest group joins the group whose
+    # middle is nearest, up to the buffer's own fanout limit.
+    while {[llength $groups] > $::fanout_limit} {
+        set groups [lsort -command [list apply {{a b} { expr {[llength $a] - [llength $b]} }}] $groups]
+        set small [lindex $groups 0]
+        set best {}
+        for {set other 1} {$other < [llength $groups]} {incr other} {
+            set group [lindex $groups $other]
+            if {[llength $group] + [llength $small] > $::fanout_limit} {
+                continue
+            }
+            lassign [middle $small] x1 y1
+            lassign [middle $group] x2 y2
+            set gap [expr {abs($x1 - $x2) + abs($y1 - $y2)}]
+            if {![llength $best] || $gap < [lindex $best 1]} {
+                set best [list $other $gap]
+            }
+        }
+        if {![llength $best]} {
+            error "eco: the groups of $bank cannot be merged within the fanout limit"
+        }
+        set merged [concat [lindex $groups [lindex $best 0]] $small]
+        set groups [lreplace [lreplace $groups [lindex $best 0] [lindex $best 0] $merged] 0 0]
+    }
+    set index 0
+    foreach group $groups {
         set net [add_net ${::ingress}.${bank}_clock_$index]
         $net setSigType CLOCK
         lappend cells [add_cell $::clock_buffer ${::ingress}.${bank}_clock_buffer_$index [middle $group] \
@@ -270,6 +309,7 @@ proc clock_bank {bank neighbour} {
             attach [$inst findITerm CLK] $net
             attach [$inst findITerm RESET_B] $tie_net
         }
+        incr index
     }
     return $cells
 }
