@@ -7,19 +7,28 @@ SRAMs inside. Revision A keeps today's floorplan. Revision B is made from A's
 routed database by an ECO that moves the formatter's port to the north edge,
 and both are delivered. This note gives what the chip needs to place, power,
 clock and time the block, and what it must still check itself. All its
-figures are those of release 1.3, taken from one build of both revisions and
-the checks run on it, as below. A few of release 1.2's stand beside them in
+figures are those of release 1.4, taken from one build of both revisions and
+the checks run on it, as below. A few of release 1.3's stand beside them in
 parentheses for comparison.
 
-That build is run t10 of the run record Outline at 66% and the floorplan of
-release 1.3, made by the flow of commit 8837f20 on the outline of
-3196.32 x 2128.14 um. Revision A's database (``build/sps/7_final.odb``) was
-built there by ``make final`` on the RTL frozen at 3af0e6c, and revision B's
-(``build/sps_revb/7_final.odb``) is the one that ``make revb`` built from it.
-The whole sign-off of each revision ran on that build and passed every check
-that applied (``signoff run signoff/sps.toml --record``, 29 checks, and
-``signoff run signoff/sps_revb.toml --record``, 30 checks). The figures come
-from:
+Release 1.4 changes the block's function in one point: THRESH and STEPS are
+now copied when a header is taken on ``dd_*``, as the interface note states
+(When settings take effect). It is made by ECO on the routed layout of release
+1.3, so the block's outline, pins, supply straps, macros and abstract LEF are
+those of release 1.3, equal to them line for line (``make reva-lef``). The
+ECO added 48 flops and 88 other cells in the ingress and moved or resized no
+flop or macro of release 1.3. What the chip sees change is the timing model's
+clock insertion, whose maximum now covers the new flops (see Clocks), and the
+port timing by a few picoseconds, since some port registers' clock arrival
+moved (see Port timing).
+
+That build rebuilt release 1.3's layout (run t10 of the run record Outline at
+66%) from the RTL frozen at 3af0e6c, and ``make reva`` made revision A of
+release 1.4 on it (``build/sps_reva/7_final.odb``, run e13 of the run record
+Settings copy by ECO). Revision B's database (``build/sps_revb/7_final.odb``)
+is the one that ``make revb`` built from A. The whole sign-off of each
+revision ran on that build (``signoff run signoff/sps.toml --record`` and
+``signoff run signoff/sps_revb.toml --record``). The figures come from:
 
 - the views that ``make views`` built from both routed databases, unless a
   line says otherwise;
@@ -27,11 +36,11 @@ from:
   mean clock arrival and the skew;
 - the final stage's report of each revision, for the flow's own slack, and the
   placement log, for the chain lengths;
-- ``make revb-clock`` and ``make sram-antenna`` on that build, for B's clock
-  shift and the SRAM antennas.
+- ``make reva-clock``, ``make revb-clock`` and ``make sram-antenna`` on that
+  build, for the clock shifts and the SRAM antennas.
 
-The runs are recorded in Hand-off views of revisions A and B and in Sign-off
-of the closing runs (section v1.3).
+The runs are recorded in Settings copy by ECO, Hand-off views of revisions A
+and B and Sign-off runs (section v1.4).
 
 Views
 -----
@@ -59,19 +68,19 @@ readback.txt                      results of the read-back checks
 The abstract, both netlists and the timing models of each revision were read
 back once. Each abstract was read into a fresh router session and matched its
 routed block's 376 pins and 156 supply shapes. Both netlists linked, with the
-routed block's instance and port counts (349,313 instances, 195,100 of them
+routed block's instance and port counts (349,196 instances, 194,847 of them
 physical, and 374 ports in each revision). Each timing model was placed alone
 in a wrapper and timed under the block's own functional constraints. The setup
-and hold slack of every port but the two resets then came within 6.4 ps of the
+and hold slack of every port but the two resets then came within 6.3 ps of the
 routed block's own, timed from the database and the parasitics of that
 corner. The largest difference at each corner was:
 
 =======  ========================  =========================
 corner   revision A                revision B
 =======  ========================  =========================
-slow     6.4 ps, cand_data[67]     5.6 ps, scan_out[14]
+slow     6.3 ps, cand_data[67]     5.7 ps, scan_out[14]
 typical  3.1 ps, cand_data[66]     2.8 ps, cand_data[112]
-fast     2.2 ps, cand_data[28]     2.2 ps, cand_valid
+fast     2.2 ps, cand_data[28]     2.3 ps, cand_data[119]
 =======  ========================  =========================
 
 Outline and pins
@@ -140,7 +149,7 @@ the two together must stay within the specification's 3% on each rail.
 Clocks
 ------
 
-``clk`` and ``reg_clk`` each drive a clock tree inside the block, with 16,813
+``clk`` and ``reg_clk`` each drive a clock tree inside the block, with 16,861
 flops and 27 SRAM clock pins on ``clk`` and 79 flops on ``reg_clk``. The
 insertion delay from the pin to the register clock pins is as follows, taken
 midway between early and late arrival with the 5% OCV of the block's
@@ -149,21 +158,28 @@ constraints. Both revisions give the same figures to the picosecond.
 =======  ======  ========================  ====================
 clock    corner  flops, min / mean / max   SRAM clock pins
 =======  ======  ========================  ====================
-clk      slow    2.339 / 2.422 / 2.502 ns  2.375 to 2.466 ns
-clk      fast    1.064 / 1.111 / 1.183 ns  1.091 to 1.142 ns
+clk      slow    2.341 / 2.427 / 3.393 ns  2.377 to 2.470 ns
+clk      fast    1.066 / 1.113 / 1.503 ns  1.092 to 1.143 ns
 reg_clk  slow    0.631 / 0.641 / 0.646 ns
 reg_clk  fast    0.252 / 0.263 / 0.270 ns
 =======  ======  ========================  ====================
+
+The maximum belongs to the 48 flops that release 1.4 added in the ingress,
+which take their clock through a tap on a leaf of the tree and a buffer of
+their own; without them the maximum is release 1.3's, 2.502 ns slow and 1.183
+ns fast. The ECO kept the clock arrival of release 1.3's registers within
+3.55 ps at the fast corner; at the slow corner 473 of them moved by over 5 ps,
+at most 8.06 ps (``make reva-clock`` on the flow's extraction of both
+layouts).
 
 Revision B keeps A's clock tree frozen: no clock buffer or flop is added, moved
 or resized. On this layout the ECO changed no instance at all. It routes only
 the 130 nets from the port buffers to the pins, and it holds the wires of every
 other net, every clock net among them. B's register clock arrivals are within
-5 ps of A's at every clock pin (16,892 flops and 27 SRAM pins). The comparison
+5 ps of A's at every clock pin (16,940 flops and 27 SRAM pins). The comparison
 on the two sign-off extractions (``make revb-clock``) gives a worst shift of
-2.76 ps at the slow corner (``u_output_fifo.out_data[10]``) and 1.01 ps at the
-fast corner (``u_output_fifo.skid_data[5]``), so the tables here serve both
-revisions.
+2.76 ps at the slow corner (``u_output_fifo.out_data[10]``) and 1.02 ps at the
+fast corner (``u_output_fifo.out_data[4]``), so the tables here serve both revisions.
 
 The models carry the insertion as their minimum and maximum clock tree paths,
 given here for the rising edge at zero input slew. The two revisions' models
@@ -172,19 +188,18 @@ agree to the picosecond here too.
 =======  ===============  ===============  ===============
 clock    slow (ns)        typical (ns)     fast (ns)
 =======  ===============  ===============  ===============
-clk      2.271 to 2.435   1.492 to 1.627   1.042 to 1.160
+clk      2.274 to 3.326   1.494 to 2.144   1.043 to 1.481
 reg_clk  0.473 to 0.506   0.301 to 0.331   0.205 to 0.230
 =======  ===============  ===============  ===============
 
 The chip's tree should balance the block's ``clk`` pin against its own
 registers with that insertion, since the port budgets below count from the
 block's mean clock arrival. The whole sign-off of revision A puts that mean at
-2.420 ns at the slow corner (skew 0.162 ns), 1.584 ns typical and 1.111 ns
-fast (v1.2: 2.544, 1.674 and 1.177 ns, skew 0.240 ns), and finds the port
-registers of ``clk`` within 0.070 ns of it at the slow corner, 0.058 ns typical
-and 0.048 ns fast. The port registers of ``reg_clk`` lie within 0.009, 0.011
-and 0.010 ns of theirs. Revision B's sign-off gives the same means, skew and
-port skews within 0.1 ps.
+2.427 ns at the slow corner, 1.589 ns typical and 1.114 ns fast (v1.3: 2.420,
+1.584 and 1.111 ns), and finds the port registers of ``clk`` within 0.072 ns of
+it at the slow corner (v1.3: 0.070 ns). Its skew over all registers is 1.057
+ns, from the new flops (v1.3: 0.162 ns). Revision B's sign-off gives the same
+means and skews within 0.1 ps.
 
 Port timing
 -----------
@@ -200,10 +215,10 @@ with this slack in functional mode:
 ==========================================  =======  ===============  ==============
 ports (revision A)                          budget   setup slow (ns)  hold fast (ns)
 ==========================================  =======  ===============  ==============
-dd_valid, dd_header, dd_data                3.1 in   +2.768           +0.148
-cand_ready                                  3.1 in   +0.848           +0.226
-dd_ready                                    3.5 out  +1.961           +0.404
-cand_valid, cand_data                       3.5 out  +1.970           +0.210
+dd_valid, dd_header, dd_data                3.1 in   +2.764           +0.151
+cand_ready                                  3.1 in   +0.843           +0.230
+dd_ready                                    3.5 out  +1.963           +0.400
+cand_valid, cand_data                       3.5 out  +1.974           +0.206
 reg_req, reg_write, reg_addr, reg_wdata     9 in     +8.379           +0.102
 reg_ack, reg_rdata                          9 out    +9.758           +0.197
 ==========================================  =======  ===============  ==============
@@ -215,21 +230,35 @@ alike:
 ==========================================  =======  ===============  ==============
 ports (revision B)                          budget   setup slow (ns)  hold fast (ns)
 ==========================================  =======  ===============  ==============
-dd_valid, dd_header, dd_data                3.85 in  +2.018           +0.148
-cand_ready                                  3.1 in   +1.002           +0.174
-dd_ready                                    3.5 out  +1.961           +0.404
-cand_valid, cand_data                       4.2 out  +1.468           +0.167
+dd_valid, dd_header, dd_data                3.85 in  +2.014           +0.151
+cand_ready                                  3.1 in   +0.997           +0.178
+dd_ready                                    3.5 out  +1.963           +0.400
+cand_valid, cand_data                       4.2 out  +1.472           +0.163
 reg_req, reg_write, reg_addr, reg_wdata     9 in     +8.379           +0.102
 reg_ack, reg_rdata                          9 out    +9.758           +0.197
 ==========================================  =======  ===============  ==============
 
 ``reg_wdata[31]`` has no slack and no arc in the models, because no register
-has a field in bit 31 and the block never reads it.
+has a field in bit 31 and the block never reads it. The ``dd_*`` and
+``cand_*`` rows are release 1.4's, from the views' reports; they moved from
+release 1.3's by at most 4.7 ps, with the clock arrival of the port
+registers. The register port's rows are release 1.3's, which the ECO left
+within 1.3 ps.
 
 Inside the block, revision A has +0.214 ns of setup slack at the slow corner
-and +0.057 ns of hold slack at the fast corner in the flow's report, and
-+0.306 and +0.060 ns at sign-off. Revision B's flow report and sign-off give
-the same figures.
+and +0.058 ns of hold slack at the fast corner in the flow's report, and
++0.306 and +0.053 ns at sign-off (v1.3: +0.306 and +0.060 ns). Revision B's
+flow report and sign-off give the same figures.
+
+The timing models of release 1.4 differ from release 1.3's in three ways, all
+from the ECO's clock changes. The maximum clock tree path of ``clk`` rose by
+0.891 ns slow, 0.517 ns typical and 0.320 ns fast, and the minimum pulse width
+of ``clk`` by 69 ps slow, both from the new flops' later clock. The port arcs
+moved with their registers' clock arrival: by at most 5.2 ps on ``dd_*``,
+``cand_*`` and the register port (``cand_data[69]`` at the slow corner,
+compared at the tables' first point), and by up to 19.5 ps on the scan ports
+(``scan_in[8]`` setup at the slow corner). The tables below are release 1.3's
+and hold for release 1.4 within those amounts.
 
 For timing at the chip the models give each port's arcs at the block's pins,
 from the clock edge at ``clk`` (or ``reg_clk`` for the register port and
@@ -304,13 +333,16 @@ The specification (Resets) derives these lengths, and the interface note
 Scan and test pins
 ------------------
 
-The block has full scan with 17 chains that never cross a clock domain. The
-ECO moves no flop, so revision B keeps A's chains.
+The block has full scan with 17 chains that never cross a clock domain.
+Release 1.4's ECO stitched its 48 flops into chains 6 and 7, next to the
+links that passed nearest to them. Revision B's ECO moves no flop, so B keeps
+A's chains.
 
 =================================  ========  ==================================
-chains                             clock     flops (placement of v1.3)
+chains                             clock     flops
 =================================  ========  ==================================
-scan_in[15:0] to scan_out[15:0]    clk       1,050 or 1,051 each
+scan_in[5:0], scan_in[15:8]        clk       1,050 or 1,051 each
+scan_in[6], scan_in[7]             clk       1,067 and 1,083
 scan_in[16] to scan_out[16]        reg_clk   79
 =================================  ========  ==================================
 
@@ -321,7 +353,7 @@ scan_in[16] to scan_out[16]        reg_clk   79
   core straight from the pin.
 - ``scan_en`` is the test enable of the clock gates of the normalizer and the
   clusterer.
-- The chain lengths move with every placement. Take them from the placement log
+- The chain lengths move with every placement and ECO. Take them from the placement log
   of the run that built the delivered database.
 
 What integration must still check
@@ -330,8 +362,8 @@ What integration must still check
 - SRAM input antennas. The SRAM LEF files give every input pin its gate area
   and the metal inside the macro, and the router's antenna check and repair
   judge the nets into the SRAMs at those pins. No net breaks the rule, so no
-  diode sits on them, but some come close. ``make sram-antenna`` on the v1.3
-  build checks 1,384 nets into 5,568 SRAM input pins and reads 193.64 of 200
+  diode sits on them, but some come close. ``make sram-antenna`` on revision
+  A of release 1.4 checks 1,384 nets into 5,568 SRAM input pins and reads 193.64 of 200
   (96.8%) on Metal4 for ``A_DIN[6]`` of ``u_clusterer.u_row5.u_macro`` (v1.2:
   193.26 on Metal4 for ``A_DIN[27]`` of ``u_dsp.u_normalizer.u_stats.u_macro``).
   The kit's stricter antenna deck was not run on the merged GDS.
@@ -345,6 +377,22 @@ What integration must still check
 - Supply. The chip's grid must reach every TopMetal1 strap, and the chip's own
   share of the IR drop must be added to the block's.
 - Resets. Both resets must be timed as asynchronous inputs at the chip.
+- Logic. Sign-off's ``rtl`` check compares the final netlist with the RTL
+  register by register and passes on both revisions with a note. It proves
+  every output, clock, reset and macro input and all but 141 of the register
+  next states of the release RTL. The other 141 points, listed in
+  ``points.txt`` in the check's folder of each sign-off run, are arithmetic
+  that synthesis builds in another structure than the RTL: the 8 x 31-bit
+  product K x MAD that loads each width's threshold register (128 bits over
+  four widths), the count of labels in use, a counter of ones over 256 labels
+  (8 bits), and the count of flags dropped past the 512-hit row limit, a
+  counter of ones over 32 flags (5 bits). The proof gives up on these within
+  its conflict limit, so they rest on 64 random runs of 20,000 cycles, which
+  showed no difference. Synthesis merged, duplicated or moved none of these
+  registers, and none depends on SRAM read data. The equivalence of the
+  layout netlist with the synthesized netlist (``equiv``) and the project's
+  own equivalence check of the routed netlist against the RTL leave no point
+  undecided.
 
 Revision B adds no item of its own. Its whole sign-off passed, and its clock
 arrivals are within 2.76 ps of A's (see Clocks), so one clock balance at the

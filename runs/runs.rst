@@ -297,3 +297,23 @@ mode, in ns. Area is standard-cell area without the SRAMs.
      - 0
      - 2.378
      - outline-66.rst
+   * - e1 to e12, settings copy ECO trials
+     - c0d55c2+
+     - ECO on t10
+     - +0.188 to +0.214 (flow)
+     - 0.0
+     - +0.052 to +0.057 (flow)
+     - n/a
+     - 0 (e2: route failed)
+     - 2.382
+     - settings-copy.rst
+   * - e13, revision A of v1.4
+     - 0b41eb5
+     - ECO on t10, GDS
+     - +0.214 (flow)
+     - 0.0
+     - +0.058 (flow)
+     - n/a (ECO routes)
+     - 0
+     - 2.382
+     - settings-copy.rst
