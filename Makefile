@@ -161,6 +161,10 @@ MAKEFLAGS += --no-builtin-rules
 .PHONY: all synth floorplan place groute cts route final gds pictures final-picture floorplan-picture equiv early check-layout check-layout-selftest flow-check clean versions FORCE
 all: place
 
+# Revision A of release 1.4 and the release RTL, whose names the rules below take as
+# prerequisites, so they are read before them.
+include eco/reva.mk
+
 synth: $(SYNTH_NETLIST)
 floorplan: $(FLOORPLAN_DB)
 place: $(PLACE_DB) $(PLACE_FIGURES)
@@ -219,7 +223,7 @@ $(ROUTE_DB): $(STAMP_DIR)/route.md5
 $(FINAL_DB): $(STAMP_DIR)/final.md5
 	$(PNR_CMD) flow/final.tcl > $(BUILD_DIR)/7_final.log 2>&1 || { tail -30 $(BUILD_DIR)/7_final.log; exit 1; }
 	@grep -h '^FINAL' $(BUILD_DIR)/7_final.log
-$(FINAL_NETLIST) $(FINAL_DEF): $(FINAL_DB) ;
+$(FINAL_NETLIST) $(FINAL_DEF) $(FINAL_SPEF): $(FINAL_DB) ;
 
 # GDS
 # The routed DEF is streamed with the kit's layer map, and the cells and SRAMs take their
@@ -501,6 +505,5 @@ ci: model-test cases-check known known-selftest
 	$(MAKE) revb-early
 	$(MAKE) revb-equiv
 
-include eco/reva.mk
 include flow/views.mk
 include eco/eco.mk

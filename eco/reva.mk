@@ -67,6 +67,8 @@ ECO_CLOCK_TAP := sg13g2_buf_2
 ECO_CLOCK_BUFFER := sg13g2_buf_8
 START_CHAINS := $(BUILD_DIR)/scan/start_chain_lengths.txt
 
+$(BUILD_DIR)/3_place.log: $(PLACE_DB) ;
+
 $(START_CHAINS): $(BUILD_DIR)/3_place.log
 	@mkdir -p $(dir $@)
 	sed -n 's/^PLACE scan chain \([0-9]*\): \([0-9]*\) flops$$/\1 \2/p' $< > $@
