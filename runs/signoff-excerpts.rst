@@ -71,6 +71,44 @@ of A's at the slow corner (``u_output_fifo.out_data[10]``) and 1.02 ps at the
 fast corner, over 16,940 flop pins and 27 SRAM pins, and its self-test refused
 a clock net with twenty times its load.
 
+v1.4 from a clean checkout, and release runs
+--------------------------------------------
+
+``make signoff`` on a clean checkout of commit b440b49 (tag ``v1.4``), on an
+empty build folder, rebuilt the layout of release 1.3, revision A by the
+settings copy ECO and revision B on it, identical to the build above in every
+ECO figure (145 instances, 220 nets, 8.06 and 3.55 ps), and read::
+
+    KNOWN PASS: 1165 core cycles and 1 records judged, no control output unknown
+    SCAN PASS
+    RESET SEEDS PASS 32 of 32 runs passed, 0 listed misses
+    COUNT 145 instances added, resized or moved, 0.09% against 0.5%
+    ARRIVAL LISTED slow: 473 clock pins moved by over 5 ps or changed clock, the worst
+        u_dsp.u_snr_divide.g_stage[7].g_lane[0].quotient[15]$_DFF_P_/CLK by 8.06 ps, listed under reva_clock_slow
+    ARRIVAL PASS fast: every clock pin within 5 ps
+    LEF PASS the abstract equals the frozen layout's: 376 pins, 28 other lines
+    EQUIV exit 0
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS sps: 31 passed; not applicable: rebuilt, levels, faults
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS sps_revb: 31 passed; not applicable: rebuilt, levels, faults
+    ARRIVAL slow: 16940 flop pins, 27 sram pins compared, worst shift 2.76 ps at u_output_fifo.out_data[10]$_DFFE_PN0P_/CLK
+    ARRIVAL fast: 16940 flop pins, 27 sram pins compared, worst shift 1.02 ps at u_output_fifo.out_data[4]$_DFFE_PN0P_/CLK
+
+It took 52.5 minutes, with a peak of 17.1 GB. The self-tests that it runs
+(the count's, the clock comparison's, the LEF and pin comparisons') refused
+their bad inputs. ``.ci/run`` on a clean clone of the same commit, with an
+empty HOME, passed in 1,369 s beside it.
+
+On the same databases, one at a time, each with its own ``--out`` folder::
+
+    signoff run signoff/sps.toml --release --out build/signoff_release/sps
+    SIGNOFF PASS sps: 31 passed; not applicable: rebuilt, levels, faults        (1,218 s)
+    signoff run signoff/sps_revb.toml --release --out build/signoff_release/sps_revb
+    SIGNOFF PASS sps_revb: 31 passed; not applicable: rebuilt, levels, faults   (1,194 s)
+
+Both left out the kit's extra DRC rules (a release of over 10,000 cells).
+
 v1.3: outline at 66%, FIFO beside the output register
 ------------------------------------------------------
 

@@ -25,21 +25,29 @@ and buffers to it, routes only the nets that it changed and repairs hold on
 them. Revision B is then made on the new revision A by its own ECO, with its
 rules unchanged (specification, Release 1.4 ECO; runs/settings-copy.rst).
 
-Both revisions are signed off on one build of the commit that this README
-belongs to: the flow rebuilt the layout of release 1.3 from `rtl/`, `make
-reva` made revision A on it and `make revb` revision B on A. `signoff run
-signoff/sps.toml --record` read every check passed but `size`, `equiv` and `gatesim`, which stopped because the synthesized release RTL was being written again beside the run; `--only size,equiv,gatesim` then passed all three, and `signoff run
-signoff/sps_revb.toml --record` read `SIGNOFF PASS sps_revb` (30 passed); together they wrote
-`runs/signoff.csv`. On that build the ECO's own checks
-passed: at most 0.5% of release 1.3's instances added, resized or moved (145,
-0.09%) with no register or macro of it moved or resized (`make reva-count`
-and its self-test), the abstract LEF and pin list equal to release 1.3's
-(`make reva-lef` and its self-tests), the routed netlist equivalent to the
-release RTL (`make reva-equiv`), the scan shift of all 17 chains with the new
-lengths, the random start resets (32 of 32 runs), and the clock arrivals of
-release 1.3's registers within 5 ps at the fast corner (3.55 ps). At the slow
-corner 473 registers move by over 5 ps, at most 8.06 ps, which stays open.
-Revision B's ECO changed no instance of A, and its equivalence passed.
+Both revisions are signed off on one build of commit 6f49991, whose flow
+inputs are those of this commit. The flow rebuilt the layout of release 1.3
+from `rtl/`, `make reva` made revision A on it and `make revb` revision B on
+A. `signoff run signoff/sps.toml --record` passed every check but `size`,
+`equiv` and `gatesim`, which stopped because the synthesized release RTL was
+being written again beside the run, and `--only size,equiv,gatesim` then
+passed all three. `signoff run signoff/sps_revb.toml --record` read `SIGNOFF
+PASS sps_revb` (30 passed). Together they wrote `runs/signoff.csv`.
+
+`make signoff` on a clean checkout of commit b440b49 (tag `v1.4`), on an
+empty build folder, then read `SIGNOFF PASS sps` (31 passed, `record` 17 of
+17) and `SIGNOFF PASS sps_revb` (31 passed), with every own script that it
+runs passing or listed, in 53 minutes (peak 17.1 GB). On that build the ECO's
+own checks passed: 145 instances of release 1.3 added, resized or moved
+(0.09%, at most 0.5%), none of them a register or macro of release 1.3 (`make
+reva-count` and its self-test), the abstract LEF and pin list equal to
+release 1.3's (`make reva-lef` and its self-tests), the routed netlist
+equivalent to the release RTL (`make reva-equiv`), the scan shift of all 17
+chains with the new lengths, the random start resets (32 of 32 runs), and the
+clock arrivals of release 1.3's registers within 5 ps at the fast corner
+(3.55 ps). At the slow corner 473 registers move by over 5 ps, at most 8.06
+ps, which stays open. Revision B's ECO changed no instance of A, and its
+equivalence passed.
 
 ## Targets
 
@@ -111,6 +119,12 @@ They stand in `signoff/pending` with their figures and attempts:
   Metal2 at each of four macro corners, as in v1.3 (runs/outline-66.rst).
   Detailed routing closes with no violation, and the ECO routes its own nets
   with no violation either.
+
+The release runs `signoff run signoff/sps.toml --release` and `signoff run
+signoff/sps_revb.toml --release` on the databases of that `make signoff`, each
+with its own `--out` folder, read `SIGNOFF PASS sps: 31 passed` (1,218 s) and
+`SIGNOFF PASS sps_revb: 31 passed` (1,194 s); excerpts are in
+runs/signoff-excerpts.rst.
 
 In every sign-off run the kit's extra DRC rules are left out (a design of over
 10,000 cells) and no density is checked.
@@ -186,8 +200,10 @@ runs, in order:
   instance count and the count's self-test, the early sign-off on its routed
   DEF and the equivalence check of its netlist.
 
-`.ci/run` on a clean checkout of v1.3 (commit d7bfb98) passed in 865 s. Release
-1.4 adds the settings copy ECO and its checks to it.
+`.ci/run` on a clean checkout of commit b440b49 (tag `v1.4`), with an empty
+HOME, passed in 1,369 s (23 minutes), beside `make signoff` of the same
+commit; v1.3's (d7bfb98) passed in 865 s. The settings copy ECO and its checks
+take most of the difference.
 
 `make signoff` builds everything from a clean checkout to the GDS: the layout
 of release 1.3 from `rtl/`, and revision A on it by the settings copy ECO. It
@@ -209,7 +225,8 @@ count.
 
 On the 15-core build machine the flow from the synthesized netlist takes under
 3 minutes to the GDS, the settings copy ECO 7 to 8 minutes, revision B's ECO 2
-and `make views` 4 at four threads. The sign-off runs run one at a time. `make signoff` leaves
+and `make views` 4 at four threads. `make signoff` of commit b440b49 took 53
+minutes in all, with a peak of 17.1 GB of memory (v1.3: 37 minutes). The sign-off runs run one at a time. `make signoff` leaves
 about 13 GB under `build/`, and `make views` adds 3.6 GB. A `--release` run
 needs the same room as the whole run of its revision, in the folder that
 `--out` names, or in the whole run's folder, which it empties and refills.
