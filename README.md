@@ -10,7 +10,7 @@ SG13G2 at 130 MHz, with 19 SRAM macros. It comes in two revisions: A, and B,
 which moves the candidate port to the north edge by a scripted ECO on A's
 routed database (`eco/`).
 
-![placed floorplan of revision A, cells coloured by unit](runs/floorplan.png)
+![placed floorplan of revision A (release 1.3's placement, which the ECO keeps), cells coloured by unit](runs/floorplan.png)
 
 Release 1.4 copies THRESH and STEPS when a header is taken on `dd_*`, beside
 its LINK copy, as the interface note states. Release 1.3 copied them when the
