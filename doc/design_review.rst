@@ -653,10 +653,12 @@ cases that showed none.
        interface note allows either order, but the specification, which the
        model follows, differs from the RTL.
      - low
-     - Open. The window is the one cycle after a header's take, the change
-       predates release 1.4 and the interface note leaves the order free. No
-       case lands a LINK write and a flush request there, so the README lists
-       it among the weaknesses.
+     - The Detailed rules now state the RTL's rule: the flush takes its place
+       and its LINK copy at the input flops, so a request in the cycle after a
+       header's take, with the row before it complete, goes ahead of that
+       header with its LINK copy. The interface note gives the window in
+       which either order may occur. No case lands a request in that cycle,
+       so the README lists it among the weaknesses.
      - reading of the specification and the RTL; no test
    * - DR44
      - Interface note: "So a LINK_DM write between rows of one beam has no

@@ -351,8 +351,9 @@ scan_in[16] to scan_out[16]        reg_clk   79
   of the shift clock for every scan port.
 - ``test_mode`` bypasses the reset synchronizers, so ``rst_n`` then resets the
   core straight from the pin.
-- ``scan_en`` is the test enable of the clock gates of the normalizer and the
-  clusterer.
+- ``scan_en`` is the test enable of every clock gate of the block (specification,
+  Clocks, resets and modes, and the rules for every gate under Clock gating of
+  register banks).
 - The chain lengths move with every placement and ECO. Take them from the placement log
   of the run that built the delivered database.
 

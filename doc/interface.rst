@@ -145,7 +145,10 @@ addr   name        type  reset         fields
 0x01   CMD         RW    0             [0] flush: write 1 to request, reads 1 while pending
 0x02   STATUS      RO    0             [0] row open at the input, [1] busy,
                                        [2] current beam valid, [13:8] current beam,
-                                       [24:16] records in the output FIFO
+                                       [24:16] records accepted by the output
+                                       FIFO and not yet taken on ``cand_*``,
+                                       the one on ``cand_data`` included (0 to
+                                       256)
 0x03   THRESH      RW    0x00000030    [7:0] K, unsigned with 3 fraction bits (6.0)
 0x04   STEPS       RW    0x00000809    [3:0] median step, [11:8] MAD step
 0x05   INIT_M      RW    0             [30:0] initial median, 9 fraction bits
@@ -212,9 +215,12 @@ the last beat of the open row, or ahead of the header that ends it early. It
 takes the LINK copy at that place, closes every open cluster with cause 3 and
 marks every stored row empty. ``CMD[0]`` reads 1 until the flush has left the
 input buffer, which can be some cycles after its place while the input is held,
-and ``busy`` stays high until its records are in the output FIFO. A second
-request while one is pending is merged with it. A flush does not touch the
-normalizer.
+and ``busy`` stays high until its records are in the output FIFO. A request
+while ``CMD[0]`` reads 1 is merged with the pending flush, also when that
+flush took its place ahead of a header that has been taken since, so it closes
+nothing of that header's row. A host that needs a flush behind that row waits
+until ``CMD[0]`` reads 0 before it writes ``CMD`` again. A flush does not
+touch the normalizer.
 
 Where requests meet
 ~~~~~~~~~~~~~~~~~~~
@@ -233,8 +239,13 @@ is taken                                   edge between ``reg_req`` rising and `
 LINK write after a close-all is taken      the close-all header or flush keeps its copy,
                                            the write applies from the next close-all
 flush requested during a row               taken after that row's last beat
-flush request as a header is taken         either order: the flush goes ahead of the header
-                                           or after the header's row
+flush request as a header is taken         either order: the request reaches the input at
+                                           a core clock edge between ``reg_req`` rising
+                                           and ``reg_ack`` rising of its ``CMD`` write,
+                                           so a header taken after ``reg_ack`` rose
+                                           follows the flush, and one taken before
+                                           ``reg_req`` rose comes ahead of it, with the
+                                           flush after that header's row
 header with a new beam during a flush      the flush closes first (cause 3), then the beam
                                            change finds nothing open
 beam change and end of block together      one closure pass, cause 1
@@ -278,7 +289,9 @@ reg_rst_n  40 ns           the register port's request, acknowledge and read dat
                            ``reg_clk``; no core register
 =========  ==============  ===============================================================
 
-``clk`` must run while ``rst_n`` is low. With ``reg_clk`` stopped, ``rst_n``
+``clk`` must run while ``rst_n`` is low. ``reg_clk`` may stop while no access
+is in progress. The core runs on meanwhile, and accesses work again once
+``reg_clk`` runs. With ``reg_clk`` stopped, ``rst_n``
 resets the core only if ``reg_rst_n`` is asserted at least 40 ns before
 ``rst_n`` rises. Both resets held low together for 120 ns reset the block
 whether ``reg_clk`` runs or not. The specification derives these lengths

@@ -316,7 +316,9 @@ one or two entries, so a group pushed in one cycle can enter it in the next. It
 runs while its output buffer held fewer than two groups at the end of the
 previous cycle. From a beat taken at the input to its first hit at the
 clusterer is 17 cycles. While the input is held, seven beats lie between the
-input and the extractor. A flush token enters the chain at the ingress and not
+input and the extractor, the beat whose flags the extractor is passing
+included: after a beat with flags the input takes six more beats and is then
+held, as the cycle model also has it. A flush token enters the chain at the ingress and not
 at the input, so it is not counted among them.
 
 A beam change holds the input for 3 x WIDTH_COUNT + 5 cycles when the new beam
@@ -373,8 +375,9 @@ committed cases, with no tolerance, and the stalls of every row past 512 hits
 against the extractor's rule above. The clusterer's own figure is not checked
 by the testbench.
 
-The output FIFO sends at most one record every two cycles, which is far above
-the rate at which clusters close.
+The output FIFO sends records in pairs on consecutive cycles, one every two
+cycles on average (256 records in 509 cycles with ``cand_ready`` high), which
+is far above the rate at which clusters close.
 
 Hit queue depth. The queue covers the stretches in which the clusterer takes
 units more slowly than the extractor passes groups: groups that are not pairs,
@@ -490,11 +493,23 @@ follow them.
   beat register takes the copies of the beat that it takes, from the first
   skid entry while the skid buffer holds a beat and from the input flops
   otherwise. THRESH and STEPS travel in bits 53 to 38 of the beat's info field,
-  and the normalizer loads them as the header leaves its median stage. A flush takes its copy where
-  it takes its place in the input stream: in the cycle in which the request
-  reaches the ingress when the last row taken at the input is complete, else
-  with the last beat of the open row or the header that ends it early. The flush
-  then goes ahead of every beat taken after that point. The copy travels in the
+  and the normalizer loads them as the header leaves its median stage.
+- A flush takes its place and its LINK copy at the input flops, which hold
+  each beat in the cycle after its take. While a request waits to be placed,
+  the flush is placed in the first cycle in which one of these holds:
+
+  - Every row taken before the beat in the input flops is complete (or no
+    header has been taken since reset), so that beat is a header, a beat
+    outside a row or no beat at all. The flush goes ahead of it.
+  - That beat is the last beat of the open row. The flush goes behind it.
+  - That beat is a header that ends the open row early. The flush goes ahead
+    of it.
+
+  Its copy is the LINK of the cycle in which that beat was taken, or of the
+  current cycle when the input flops hold no beat. A request that reaches
+  the ingress in the cycle after a header's take, with the row before that
+  header complete, therefore goes ahead of that header with that header's LINK
+  copy. The flush then goes ahead of every beat taken after its place. The copy travels in the
   token's fields through the DSP chain, the hit queue and the S/N divider, and
   the clusterer loads it in step 1 of a close-all, so a LINK write that lands
   after the copy was taken never changes the rows before the next close-all.
@@ -678,8 +693,11 @@ For the register port this gives the following rules:
   before the core reset, which then erases it. A read returns the value from
   before the reset.
 - A request that has not been acknowledged when the port closes is made again
-  once the core has left reset, so it completes against the core's reset state
-  (a read returns reset values, a write lands).
+  once the core has left reset. A write lands, and a read returns the state
+  after the reset, which beats taken since the core left reset may already
+  have changed: ``dd_ready`` rises at the fifth ``clk`` edge after rst_n rises,
+  before the port opens and the request made again reaches the core, so a
+  header can already be counted in ROWS.
 - A reg_ack that is already high stays high until reg_req falls, through a core
   reset too. Only reg_rst_n drops it at once.
 - A closed port takes no access in the core. A reg_rst_n alone therefore

@@ -131,10 +131,9 @@ In every sign-off run the kit's extra DRC rules are left out (a design of over
 
 Weaknesses not covered by a sign-off check: a row of sparse hits after a
 stored row of interleaved lone hits can take more than 332 cycles (design
-review, DR20); pairing at odd width counts (DR29); a flush request in the
-cycle after a header's take is placed ahead of that header with its LINK copy,
-where the specification puts it behind the row (DR43), and no case tests it,
-nor a register write in the cycles between `reg_req` and `reg_ack` around a
+review, DR20); pairing at odd width counts (DR29); no case lands a flush
+request in the cycle after a header's take, which the specification places
+ahead of that header with that header's LINK copy (DR43), nor a register write in the cycles between `reg_req` and `reg_ack` around a
 header's take (DR42); the case `settings` holds its headers in the skid
 buffer only as long as the chain ahead of the hit extractor keeps its depth,
 and would pass on either RTL if that changed; the random start check clears
