@@ -71,7 +71,7 @@
       "+case=workload +gaps=1 +seed=3",
       "+case=directed,stored,index",
       "+case=directed,stored,index +gaps=1 +seed=5",
-      "+case=limits,output,settings",
+      "+case=limits,output,settings,init",
       "+case=limits,output,pairs +gaps=1 +seed=9",
       "+case=resets,pairs",
       "+case=sweeps,drift",

@@ -140,6 +140,10 @@ class Case:
     def read(self, address):
         return self.op("READ", address) & 0xFFFFFFFF
 
+    def read_live(self, address, value):
+        # The model has no pipeline, so a live register read in mid-row takes its value from the caller.
+        self.lines.append(OP_CODE["READ"] << 128 | address << 32 | value)
+
     def wait(self):
         return self.op("WAIT_IDLE")
 
@@ -1371,7 +1375,65 @@ def settings(width_count):
     return case
 
 
-CASES = (workload, directed, limits, resets, sweeps, output, drift, stored, index, pairs, settings)
+# INIT
+
+# Each held header makes a new beam current, and one write lands while it waits.
+HELD_STARTS = ((0, sps.INIT_M, 600 * 512), (1, sps.INIT_D, 8 * 512))
+HEADER_WAIT = 20  # clk cycles with the header taken and no beat behind it
+
+
+def init_rows(width_count, moved=()):
+    case = Case("init", ["INIT_M and INIT_D written while the header of a new beam waits at the input",
+                         "with no beat behind it"], width_count)
+    case.write(sps.INIT_M, 500 * 512)
+    case.write(sps.STEPS, 0x000)
+    starts = []
+    changes = []
+    for beam, address, value in HELD_STARTS:
+        if (address, value) in moved:
+            case.write(address, value)
+
+        # Header alone, then the write
+        # No beat follows the header, so the chain behind the ingress stays frozen and the beam
+        # change waits in it. STATUS shows the row open and busy with the previous beam still
+        # current, so the write lands after the header was taken and before its beam change.
+        previous = case.model.beam
+        case.op("HEADER", header_data(beam, 0, 0))
+        changes.append(case.model.costs[-1].hold)
+        case.op("IDLE", HEADER_WAIT)
+        case.read_live(sps.STATUS, 0x3 | (previous is not None) << 2 | (previous or 0) << 8)
+        if (address, value) not in moved:
+            case.write(address, value)
+
+        # Samples of 0 pull every median down by 8 per beat and push every MAD up by 8
+        for _ in range(sps.ROW_BEATS):
+            case.op("BEAT", beat_data([0] * sps.LANES))
+        case.wait()
+        statistics = [case.op("STATS", width) for width in range(width_count)]
+        starts.append([(entry >> 32 & 0xFFFFFFFF, entry & 0xFFFFFFFF) for entry in statistics])
+
+    case.op("FLUSH")
+    case.read_all()
+    return case, starts, changes
+
+
+def init(width_count):
+    case, starts, changes = init_rows(width_count)
+    print("init      median and MAD of each width after the held rows %s" % starts)
+    expect(changes == ["first", "new"], "the held headers give beam changes %s" % changes)
+    expect(starts[0][0][0] == 500 * 512 - 2048, "the first held row ends with a median of %d" % starts[0][0][0])
+
+    # Each write, taken as if it had landed before its header, must change every width of its row.
+    for part, (_, address, value) in enumerate(HELD_STARTS):
+        field = 0 if address == sps.INIT_M else 1
+        _, other, _ = init_rows(width_count, [(address, value)])
+        changed = [old[field] != new[field] for old, new in zip(starts[part], other[part])]
+        expect(all(changed), "the write of %d to register 0x%02X leaves widths unchanged: %s"
+               % (value, address, changed))
+    return case
+
+
+CASES = (workload, directed, limits, resets, sweeps, output, drift, stored, index, pairs, settings, init)
 
 
 def main():
