@@ -9,9 +9,11 @@ found DR20, which is open, and DR21, which corrected the specification, and DR22
 reading that showed no fault, with the cases that were run. The pair intake
 (DR26 to DR30) and the clock-gated register banks (DR31 to DR35) were each
 read in the same way before their RTL was committed, the floorplan of
-release 1.3 (DR36 to DR41) before its scripts were, and the settings copy of
+release 1.3 (DR36 to DR41) before its scripts were, the settings copy of
 release 1.4 with its ECO plan (DR42 to DR52) before the RTL patch and the ECO
-script were committed. Severity is high
+script were committed, and the INIT_M and INIT_D copy, the shift-mode timing of
+scan_en and the restated flush rule of release 1.5 (DR53 to DR65) before the
+RTL and the constraints were committed. Severity is high
 where the block would fail a requirement or could not be built as planned,
 medium where it would work only with a change the plan did not allow for, and
 low where only a figure of the plan is wrong. The last column names the testbench run or the layout run that
@@ -767,3 +769,128 @@ cases that showed none.
      - none
      - None needed.
      - ``make reva-count``; ``make reva-clock``; sign-off equiv
+   * - DR53
+     - The plan loaded INIT_M and INIT_D into bits 95 to 34 of a header word
+       at the input flops, so each of those 62 flops took a select driven by
+       ``dd_header``. The interface note promises that every ``dd_*`` input
+       enters a flop directly, and the port figures were measured that way.
+     - medium
+     - The input flops stay plain. ``input_init`` loads both registers in
+       every cycle, as ``input_settings`` does, and the header's bits 95 to
+       34 take it where the word leaves the input flops, into the skid
+       entries and the beat register (specification, Detailed rules).
+     - sign-off ``slack`` on the ``dd_*`` ports of both revisions;
+       ``+case=limits,output,settings,init``
+   * - DR54
+     - An INIT_M write lands while a header of a new beam waits behind a held
+       chain. The specification starts the beam from the take's copy, but the
+       interface note said only that INIT_M and INIT_D are used when the beam
+       becomes current, so a testbench written from it expects the new value.
+       The table of requests that meet had no INIT row.
+     - medium
+     - The interface note copies INIT_M and INIT_D with every header as it is
+       taken, and both table rows name them.
+     - ``+case=limits,output,settings,init``
+   * - DR55
+     - The plan named no release for the change, and its gating table and
+       the ECO table of release 1.4 did not count the new flops, so the 0.5%
+       bound of that ECO was not shown.
+     - medium
+     - Release 1.5 is a new run of the flow from the frozen RTL, which holds
+       the change, and revision B is made on it by its ECO. The gating table
+       counts the new flops (specification, Release 1.5).
+     - sign-off ``size``; ``make revb-count``; sign-off ``frozen`` of
+       revision B
+   * - DR56
+     - INIT_M = 2^30 at W = 2: the interface note gave the start value as
+       INIT_M x W_k with no limit, the specification clamps it at 2^31 - 1.
+     - low
+     - The interface note says that a start value saturates at 2^31 - 1.
+     - no case sets a start value above 2^31 - 1
+   * - DR57
+     - The Normalizer section said that the first header after reset loads
+       nothing, where it loads its INIT_M and INIT_D copies.
+     - low
+     - It reads and writes nothing in STATS and starts its beam from its own
+       copies.
+     - ``+case=init`` (its first header is the first after reset)
+   * - DR58
+     - With scan_en free in shift mode, the functional paths into the port
+       flops are timed at 40 ns, and the Port budgets gave shift mode only the
+       scan row.
+     - low
+     - Shift mode gives every port 10 ns each way against its own clock, as
+       the constraints already did.
+     - sign-off ``constrained`` and ``slack`` in shift mode; the flow's count
+       of unconstrained endpoints
+   * - DR59
+     - The 10 ns against both clocks holds only if the shift clocks rise
+       together, and the interface note gave no window for scan_en.
+     - low
+     - The interface note gives both shift clocks at 25 MHz with their rising
+       edges together, the window for scan_en and scan_in and the valid time
+       of scan_out.
+     - sign-off ``slack`` in shift mode; ``make scan-shift``
+   * - DR60
+     - The rules for every gate timed enables at the slow corner only, where
+       the modes time scan_en into every test enable at both corners.
+     - low
+     - Both corners in the rules for every gate.
+     - sign-off ``slack`` (gating checks) at both corners
+   * - DR61
+     - "16 chains on clk and one on reg_clk, balanced within 10%": the
+       reg_clk domain has 79 flops, so its chain cannot be within 10% of the
+       others.
+     - low
+     - The 10% applies to the 16 chains on clk.
+     - the layout check's scan targets; ``make scan-shift``
+   * - DR62
+     - The restated flush rule placed the flush ahead of the beat in the input
+       flops when "the last row ahead of" it was complete. With R1's 264th
+       beat in the input flops that reads either as ahead of the beat or, by
+       the next clause, behind it.
+     - medium
+     - The rule names the three cases by what the input flops hold: a header,
+       a beat outside a row or nothing, with every row before it complete
+       (ahead), the open row's last beat (behind), and a header that ends the
+       open row early (ahead).
+     - ``+case=directed,stored,index`` (flushes in mid-row and with no row
+       open); no case moves a request across a row's last beat
+   * - DR63
+     - The restated rule did not name a flush with no header since reset, or
+       with the input flops empty.
+     - low
+     - Both are in the first case of the rule, and the copy is that of the
+       current cycle when the input flops hold no beat.
+     - ``+case=directed,stored,index``; ``+test=registers``
+   * - DR64
+     - The interface note's "flush request as a header is taken: either
+       order" gave no window, so a header taken at edge e with the request at
+       the ingress at e+1 had no stated outcome.
+     - low
+     - The row gives the window, from ``reg_req`` rising to ``reg_ack``
+       rising of the ``CMD`` write, as for the settings.
+     - no case lands a request in that window (README, weaknesses)
+   * - DR65
+     - No fault in these cases. Back-to-back headers with rows of no data
+       beats: the beam change holds the chain with the next header in the
+       median stage, so one normalizer copy is enough. A header that is no
+       beam change, or of a beam seen before, loads the copy and does not use
+       it. The first header after reset takes the reset values unless a write
+       landed first. A header behind a held chain keeps its take's copy in the
+       skid entry or the beat register. A flush ahead of a header leaves the
+       header's copy alone. A data beat outside a row gets no INIT bits. Width
+       0 is one sample at every width count, and its 184-bit register and the
+       prefix stages hold the 62 bits. The widest width reaches back eight
+       beats, so data beat 0 reads lead-in beat 0 and never the header, nine
+       beats back. No part of the plan uses a header's sums or its bits 127
+       to 34. A core reset discards the words in flight and clears the valid
+       vector. scan_en has about 29.8 ns of setup budget, and its hold is
+       timed from a change at the clock edge itself, and no test enable of one clock is fed through the other
+       clock's logic, so the cut pairing is no path. At the first edge after
+       scan_en changes, each gate's latch holds while its clock is high, so no
+       edge is cut short or added, also through two levels of gates.
+     - none
+     - None needed.
+     - ``+case=limits,output,settings,init``; sign-off ``slack`` in shift
+       mode

@@ -50,6 +50,11 @@ gate, so that all flops shift. After a scan test the flops hold the scanned-in
 state, and both resets must be asserted, for their minimum lengths, before
 functional use.
 
+In shift mode ``clk`` and ``reg_clk`` run at 25 MHz (40 ns) with their rising
+edges together. ``scan_en`` and ``scan_in`` change between a rising edge and
+10 ns after it, and ``scan_out`` is valid from 10 ns before the next rising
+edge.
+
 Dedisperser input
 -----------------
 
@@ -171,7 +176,8 @@ core reset. ``busy`` is high while any beat, hit, flush or closure is in flight
 behind the input, so ``busy`` low with ``STATUS[0]`` low means that every record
 of the rows taken so far has reached the output FIFO. A LINK_DM of 0 acts as 1
 and one above 4 acts as 4, and the register reads back what was written. A
-starting MAD below 512 acts as 512. STAT_M and STAT_D read 0 while no beam is current, and for a STAT_SEL of WIDTH_COUNT or more.
+starting MAD below 512 acts as 512, and a start value above 2^31 - 1
+saturates there. STAT_M and STAT_D read 0 while no beam is current, and for a STAT_SEL of WIDTH_COUNT or more.
 
 When settings take effect
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -189,15 +195,18 @@ never changes a row in progress:
   The clusterer works with the copy of the last header or flush that closed
   every cluster: the first header after reset, a beam change, the end of a time
   block or a flush.
-- INIT_M and INIT_D are used when a beam that has not been seen since reset
-  becomes current. Width k starts from INIT_M x W_k and INIT_D x W_k (W_k its
-  width in samples), so both registers are given per sample.
+- INIT_M and INIT_D are copied by every header in the cycle in which the
+  header is taken on ``dd_*``. A header that makes current a beam that has not
+  been seen since reset starts that beam from its copies: width k starts from
+  INIT_M x W_k and INIT_D x W_k (W_k its width in samples), so both registers
+  are given per sample.
 
 A header is taken in the cycle in which ``dd_valid`` and ``dd_ready`` are both
 high, and it can then wait in the input buffer while the rows ahead of it are
-held. A THRESH or STEPS write that lands after a header has been taken applies
-from the next header taken, however long the taken header waits, so a THRESH
-write during a row applies from the next row taken after the write.
+held. A THRESH, STEPS, INIT_M or INIT_D write that lands after a header has
+been taken applies from the next header taken, however long the taken header
+waits, also while other headers wait ahead of it, so a THRESH write during a
+row applies from the next row taken after the write.
 
 A LINK write between two close-alls has no effect until the next close-all (a
 beam change, the end of a time block or a flush). A LINK write that lands after
@@ -229,10 +238,10 @@ Where requests meet
 case                                       outcome
 =========================================  =================================================
 register write during a row                the row keeps its copies, see above
-THRESH or STEPS write while a taken        the header keeps the copies taken with it, the
-header waits in the input buffer           write applies from the next header taken
-THRESH, STEPS or LINK write as a header    either value: the write lands at a core clock
-is taken                                   edge between ``reg_req`` rising and ``reg_ack``
+THRESH, STEPS, INIT_M or INIT_D write      the header keeps the copies taken with it, the
+while a taken header waits                 write applies from the next header taken
+THRESH, STEPS, LINK, INIT_M or INIT_D      either value: the write lands at a core clock
+write as a header is taken                 edge between ``reg_req`` rising and ``reg_ack``
                                            rising, so a header taken after ``reg_ack`` rose
                                            has the new value and one taken before
                                            ``reg_req`` rose the old one

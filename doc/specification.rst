@@ -127,12 +127,16 @@ K, MSTEP and DSTEP are the copies taken at the row's header.
 
 The values at the start of a row are those after the last beat of the previous
 row of the same beam. At a beam change the old beam's m and d of every width are
-written to STATS and the new beam's are read, or set from INIT_M and INIT_D
-when the new beam has not been current since reset. Width k then starts from
-m = min(INIT_M x W_k, 2^31 - 1) and d = min(max(INIT_D x W_k, 512), 2^31 - 1),
-since the sum of W samples scales the baseline by W. A 64-bit valid vector,
+written to STATS and the new beam's are read, or set from the INIT_M and
+INIT_D copies of the header that makes it current when the new beam has not
+been current since reset. Every header copies both registers in the cycle in
+which it is taken at the input, as it copies THRESH and STEPS (see Detailed
+rules). Width k then starts from m = min(INIT_M x W_k, 2^31 - 1) and
+d = min(max(INIT_D x W_k, 512), 2^31 - 1), since the sum of W samples scales
+the baseline by W. A 64-bit valid vector,
 cleared by reset, records which beams have been saved. Reset leaves no beam
-current, so the first header after reset always loads and saves nothing.
+current, so the first header after reset reads and writes nothing in STATS and
+starts its beam from its own INIT_M and INIT_D copies.
 
 S/N and hit order
 ~~~~~~~~~~~~~~~~~
@@ -484,9 +488,10 @@ follow them.
   header after a core reset count as beats outside a row.
 - When a flush is pending at a header that ends an open row early, the flush is
   taken first and the short row is counted once.
-- Every header takes its THRESH, STEPS and LINK copies in the cycle in which it
-  is taken at the input (``dd_valid`` and ``dd_ready`` high), before the input
-  skid buffer, where it can wait while the hit extractor holds the chain. The
+- Every header takes its THRESH, STEPS, LINK, INIT_M and INIT_D copies in the
+  cycle in which it is taken at the input (``dd_valid`` and ``dd_ready`` high),
+  before the input skid buffer, where it can wait while the hit extractor holds
+  the chain. The
   input flops load the three registers with every beat (``input_settings``
   beside ``input_link``), each skid entry holds the copies of its beat
   (``skid_settings_0`` and ``_1`` beside ``skid_link_0`` and ``_1``), and the
@@ -494,6 +499,17 @@ follow them.
   skid entry while the skid buffer holds a beat and from the input flops
   otherwise. THRESH and STEPS travel in bits 53 to 38 of the beat's info field,
   and the normalizer loads them as the header leaves its median stage.
+- INIT_M and INIT_D travel in the header's own data word. A header's fields
+  use bits 33 to 0, so the input flops load INIT_M and INIT_D into bits 95 to
+  34 of every header word, and the skid entries and the beat register hold
+  them with the word. A header's sums are never used, since the lead-in's
+  eight beats lie between it and the row's first data beat, so the prefix
+  sum's two stages and the boxcar register of width 0 pass the two values on
+  in bits 61 to 0 in place of the header's sums. The normalizer loads them
+  beside K and the steps as the header leaves its median stage, and the beam
+  change that the header then makes in the MAD stage, while the chain is held,
+  starts a new beam from that copy. Every header in flight thus carries its
+  own copy, also while other headers wait ahead of it.
 - A flush takes its place and its LINK copy at the input flops, which hold
   each beat in the cycle after its take. While a request waits to be placed,
   the flush is placed in the first cycle in which one of these holds:
@@ -553,8 +569,10 @@ reg    reg_clk    20 ns, asynchronous to clk  40 ns
 - Uncertainty is 0.23 ns for setup and 0.05 ns for hold on every clock in both
   modes. Timing uses 5% OCV on cells and nets at the slow corner (1.08 V, 125 C,
   maximum RC) and the fast corner (1.32 V, -40 C, minimum RC).
-- Modes are ``func`` (test_mode = 0, scan_en = 0) and ``shift`` (test_mode = 1,
-  scan_en = 1), set by case analysis.
+- Modes are ``func``, with test_mode and scan_en held at 0 by case analysis,
+  and ``shift``, with test_mode held at 1. In shift mode scan_en is free, with
+  its 10 ns input delay against both clocks, so that its paths into every scan
+  flop and clock gate are timed at the shift period at both corners.
 - Crossings are bounded by set_max_delay of at most one core period with
   set_false_path -hold. The register port crosses by a four-phase handshake:
   the request is synchronized into ``clk``, address and data are held stable by
@@ -566,8 +584,8 @@ reg    reg_clk    20 ns, asynchronous to clk  40 ns
 - Clock gates stop the normalizer and the clusterer between rows, and further
   gates clock the register banks (see Clock gating of register banks). Every
   gate's test enable is scan_en.
-- Full scan uses 16 chains on clk and one on reg_clk, balanced within 10%,
-  never crossing a clock domain and never ending on a synchronizer's first
+- Full scan uses 16 chains on clk, balanced within 10%, and one on reg_clk
+  for that domain's flops, never crossing a clock domain and never ending on a synchronizer's first
   stage. test_mode bypasses the reset synchronizers.
 
 Clock gating of register banks
@@ -591,13 +609,13 @@ The gates form up to three levels of the core clock tree:
 ==============  =====  ======  ==================================================
 unit            gates  flops   banks and their enables
 ==============  =====  ======  ==================================================
-ingress         6      501     input beat and skid entries on their loads, beat
+ingress         6      533     input beat and skid entries on their loads, beat
                                number, arrival state and flush LINK copy
 prefix sum      4      491     both stages on ``advance``, carry on a data or
                                header beat that advances
 boxcar          13     2,274   sum history one lane a gate, output register one
                                width a gate, tags, all on ``advance``
-normalizer      27     1,816   row settings on a header, tags and STATS capture;
+normalizer      27     1,878   row settings on a header, tags and STATS capture;
                                per width: median, MAD (load, restore or counted
                                beat), history, threshold, and deviations and
                                flags in two halves of four lanes
@@ -612,12 +630,13 @@ output FIFO     4      128     write word per FIFO memory on ``accept``
 register file   5      88      settings registers on their writes
 register port   3      102     read data in clk, request and read data in
                                reg_clk
-total           144    10,197
+total           144    10,291
 ==============  =====  ======  ==================================================
 
 Flop counts are those on the gates' outputs in the synthesized netlist of the
-RTL of commit 3af0e6c (release 1.4 adds 32 flops behind the two skid gates, Release
-1.4 ECO); the 164 and 5,645 flops that the normalizer's and the clusterer's
+RTL of commit 3af0e6c, with the 32 flops of the THRESH and STEPS copies
+behind the two skid gates and the 62 of the normalizer's INIT_M and INIT_D
+copy behind its row gate added by the RTL of release 1.5; the 164 and 5,645 flops that the normalizer's and the clusterer's
 unit gates drive directly are not counted. Banks left on enable logic, and
 why:
 
@@ -644,7 +663,8 @@ Rules for every gate:
   before the clock's rising edge at the gate, less the gate's setup. The gate
   stands ahead of its flops in the tree, so its clock edge comes earlier than
   theirs by the delay of its own branch. The layout places each gate beside its
-  bank and times every enable as a clock gating check at the slow corner.
+  bank and times every enable as a clock gating check at both corners, and
+  scan_en into every test enable in shift mode.
 - An enable is formed from registers of its own clock domain, except the
   register file's writes, which take the port's held address and write bit
   after the synchronized request has qualified them, as the flops behind them
@@ -741,7 +761,9 @@ reg_*          south  9 ns each way of 20    9 ns each way of 20
 scan           south  10 ns each way of 40   10 ns each way of 40
 =============  =====  =====================  ======================
 
-Budgets count from the mean clock arrival at the registers, so only a port
+In shift mode every port, the functional ones included, has 10 ns each way of
+the 40 ns period against its own clock, and scan_en has them against both
+clocks, whose edges are together. Budgets count from the mean clock arrival at the registers, so only a port
 flop's offset from that mean enters them. Ports are driven by sg13g2_buf_4 and
 loaded with 25 fF.
 
@@ -901,6 +923,14 @@ The macros are arranged as follows.
   holds ROW7 and ROW6, CT3 and CT2, ROW5 and ROW4, and the output FIFO as FIFO3
   and FIFO2, FIFO1 and FIFO0. The 200 um of the south edge under ROW7 belong to
   the strip's south end, where the clusterer's own logic stands.
+- The S/N divider's output buffer (its head and spare entries, 158 flops),
+  which drives the hit stream into the clusterer's own logic, is kept in a
+  region of 200 x 100 um in the south-east corner of the DSP region, beside
+  the strip's south end. It fixes the direction of the DSP chain, from the
+  ingress on the west edge and the boxcars under STATS in the north-west down
+  to the divider on the south edge. Without it the placer may turn the chain
+  round, with the divider under STATS, and then pulls the clusterer north,
+  away from its memories (runs/release-15.rst).
 - Both columns align their pairs on the outer edge, so the CT and FIFO macros'
   81 um of shorter width opens onto the strip. The wires out of their channels
   turn there, before they meet the strip's own north-south wires, which
@@ -1004,77 +1034,20 @@ a quarter of the limit of 3% per rail and leaves the chip its share. The
 sign-off run of the release layout read 0.388% (VDD) and 0.350% (VSS) at
 101.4 mW.
 
-Release 1.4 ECO
----------------
+Release 1.5
+-----------
 
-Release 1.4 takes the settings copy of the RTL freeze below into the routed
-layout of release 1.3 by ECO, since the block's views have gone to chip
-integration. The flow rebuilds that layout from ``rtl/``, and
-``eco/settings_copy.tcl`` changes it into revision A, which keeps its ports,
-macros, clock tree and every other cell where they are. Revision B is then made
-on revision A by its own ECO, with its rules unchanged.
+Release 1.5 is a new run of the flow from the RTL frozen below and from the
+constraints that time scan_en in shift mode, with the outline, macro places
+and grid of the floorplan above. Its placement, clock tree, routes and pin
+positions are its own, so its views replace those of earlier releases whole.
+Revision B is made on its revision A by the ECO described above, with its
+rules unchanged.
 
-The ECO adds the logic of the patch beside the registers that it joins, found
-by name in the routed database:
-
-================================  =====  ===========================================
-cells                             count  joins
-================================  =====  ===========================================
-``input_settings`` flops          16     the input flops, beside ``input_link``
-``skid_settings_1`` flops         16     skid entry 1, beside ``skid_link_1``
-``skid_settings_0`` flops         16     skid entry 0, beside ``skid_link_0``
-skid entry 0 load muxes           16     ``skid_count`` of 2 selects entry 1
-head muxes                        16     the beat register's info bits 53 to 38
-``skid_count`` gates              2      count of 2, and count not 0
-select buffers                    4      eight muxes each, for the fanout limit
-clock taps                        3      a leaf of each bank's clock tree
-clock buffers                     12     four flops each
-tie cells                         12     the flops' reset pins, four each
-================================  =====  ===========================================
-
-The old nets of info bits 53 to 38, from the register file's THRESH and STEPS
-registers, now end at the ``input_settings`` flops' D pins.
-
-- The flops are scan flops with reset (``sg13g2_sdfrbpq_1``), as their
-  neighbours. Each takes the scan enable net of the nearest old scan flop, and
-  each group of four a tie cell of its own for the reset pins.
-- Each bank is clocked from the tree of the bank that it sits beside:
-  ``input_settings`` from the free clock's, each skid bank from its skid
-  entry's gated tree. A tap, an ``sg13g2_buf_2`` at the open site nearest to
-  the driver, hangs on the leaf of that tree nearest to the bank with room
-  below the fanout limit of 8 and only flops as loads. The leaf keeps its wires
-  and gains only a branch from its driver to the tap. Each group of four flops
-  has an ``sg13g2_buf_8`` among them, since eight over the bank's spread gave
-  590 ps of clock slew at the typical corner.
-- Each bank joins the scan chain whose link passes nearest to it, ahead of that
-  link's flop, nearest flop first. The chain grows by the bank's 16 flops. A
-  chain that took all three banks would hold 1,098 flops against 1,050 to
-  1,051, within 10%.
-- New cells take the free sites nearest to their start with every other cell
-  locked, and none stands under a clock wire on Metal2 or Metal3. A scan flop
-  needs a free gap of 16.8 um, which is rare in the ingress, so the banks
-  spread over the free sites around their neighbours.
-- Only new nets and nets whose pins changed are routed, with every other wire
-  held. New wires keep four tracks off clock wires on their own layer and one
-  on the layers two above and below.
-  Rounds of repair on extracted wires then pad hold and size cells on the paths
-  that the change touched, with the final stage's margins (0.15 ns setup, 0.05
-  ns hold).
-
-The bounds, each reported by a project script (``make reva-count``,
-``reva-clock``, ``reva-lef``):
-
-- at most 0.5% of the instances of release 1.3 added, resized or moved, and no
-  register or macro of it moved, resized or removed;
-- ports unchanged, and the abstract LEF and pin list equal to release 1.3's;
-- every register of release 1.3 keeps its clock arrival within 5 ps at the slow
-  and the fast corner, on the flow's extraction of both layouts.
-
-Sign-off's ``frozen`` judges revision A against the layout of release 1.3, with
-the ECO's cells listed as its exceptions, and its equivalence judges the final
-netlist against the synthesis of the release RTL. The ingress then has 533 flops
-on its 6 gates, against 501 in the table of clock gating below, which is that
-of the RTL of commit 3af0e6c.
+The settings copy ECO of release 1.4, which made revision A on the routed
+layout of release 1.3 (``eco/reva.mk``, ``eco/settings_copy.tcl``,
+``eco/settings_copy_rtl.patch`` and ``eco/compare_lef.py``), is no longer
+part of the build. Its files run at commit b440b49 (tag ``v1.4``).
 
 Size
 ----
@@ -1108,15 +1081,12 @@ item:
   concrete cases before the RTL was committed (DR31 to DR35, 42ccf3e).
 
 The RTL was frozen again at commit 3af0e6c, and the layouts of releases 1.0 to
-1.3 are built from it. Release 1.4 changes it once more, for the case
-``settings`` of the testbench, which failed on it: THRESH and STEPS were copied
-when a header left the input skid buffer, so a write that landed while a taken
-header waited there changed that header's row, against the interface note and
-the reference model (DR42 onwards). Since release 1.4 is an ECO on the layout of
-release 1.3, ``rtl/`` stays as frozen at 3af0e6c, so that make rebuilds that
-layout, and the change is the patch ``eco/settings_copy_rtl.patch``, which make
-applies to a copy of the RTL in ``build/sps_reva/rtl/``. That copy is the RTL of
-release 1.4, frozen with the commit of the patch. It also corrects the output
-FIFO's comment that placed the write registers on the south edge. From here on
-an RTL change needs a reason from a report, a review or a failing test, named
-in its commit message.
+1.4 are built from it, release 1.4's by an ECO with the patch
+``eco/settings_copy_rtl.patch``, which copies THRESH and STEPS when a header
+is taken (the case ``settings``, DR42 onwards). ``rtl/`` holds the RTL of
+release 1.5, frozen with the commit that brought it there: that patch, and INIT_M and INIT_D
+copied when a header is taken, for the case ``init`` of the testbench, which
+failed on release 1.4's RTL because the normalizer set a new beam's start
+values from the registers as they stood when the beam change reached it
+(DR53 onwards). From here on an RTL change needs a reason from a report, a
+review or a failing test, named in its commit message.
