@@ -53,11 +53,10 @@ if {$mode eq "func"} {
     set_case_analysis 0 [get_ports test_mode]
     set_case_analysis 0 [get_ports scan_en]
 }
-# Shift mode holds both high, which bypasses the reset synchronizers and has every scan
-# flop take its scan input.
+# Shift mode holds test_mode high, which bypasses the reset synchronizers. scan_en stays
+# free, so that its paths into every scan flop and clock gate are timed at the shift period.
 if {$mode eq "shift"} {
     set_case_analysis 1 [get_ports test_mode]
-    set_case_analysis 1 [get_ports scan_en]
 }
 
 # DRIVERS AND LOADS
@@ -98,14 +97,25 @@ if {$mode eq "shift"} {
 }
 
 # SCAN ENABLE
-# The functional mode holds scan_en low and the shift mode gives it 30 ns of the 40 ns shift
-# period, so the flow gives it the same budget on the functional clock: a 10 ns input delay
-# and five periods (38.5 ns) for setup, with hold kept at the launch edge, and the register
-# port's flops get the 40 ns of the shift period in place of the crossing bound. Timed at 7.692 ns,
-# its tree of 2,000 buffers gained repair buffers that neither mode needs. The sign-off modes
-# do not use this exception, and the shift mode times the same paths at their real period.
-# Synthesis, where scan_en reaches only the clock gates, keeps the functional budget: with the
-# shift budget it built the rest of the netlist for speed, at 1.4% more area.
+# In shift mode scan_en has 10 ns of the 40 ns period after each shift clock, like every scan
+# port. The tester changes it against both clocks, so the register port's flops take it
+# against reg_clk. Each clock's input delay reaches only that clock's flops: the pairing
+# with the other clock is no path, and would otherwise fall under the crossing bounds below.
+if {$mode eq "shift"} {
+    set_input_delay {*}$port_clock -max 10.0 -add_delay [get_ports scan_en]
+    set_input_delay {*}$port_clock -min 0.0 -add_delay [get_ports scan_en]
+    # scan_en launched against clk is captured by clk flops alone, and against reg_clk by
+    # reg_clk flops alone
+    set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks reg_clk]
+    set_false_path -from [get_clocks reg_clk] -through [get_ports scan_en] -to [get_clocks clk]
+}
+
+# The flow times one mode on the functional clocks, so it gives scan_en the shift budget
+# there: a 10 ns input delay and five periods (38.5 ns) for setup, with hold kept at the
+# launch edge, and the register port's flops get the 40 ns of the shift period in place of
+# the crossing bound. Timed at 7.692 ns, its tree of 2,000 buffers gained repair buffers that
+# no mode needs. Synthesis, where scan_en reaches only the clock gates, keeps the functional
+# budget: with the shift budget it built the rest of the netlist for speed, at 1.4% more area.
 set synthesis [expr {[info exists ::env(FLOW_STAGE)] && $::env(FLOW_STAGE) eq "synthesis"}]
 if {$mode eq "flow" && !$synthesis} {
     set_input_delay {*}$core_clock -max 10.0 [get_ports scan_en]

@@ -66,6 +66,23 @@ foreach corner $corners {
     }
 }
 
+# SCAN ENABLE
+# Shift mode times scan_en into every scan flop and clock gate, at the shift period.
+if {$mode eq "shift"} {
+    foreach corner $corners {
+        foreach {side check} {max setup min hold} {
+            set path [lindex [find_timing_paths -from [get_ports scan_en] -path_delay $side -corner $corner -sort_by_slack] 0]
+            if {$path eq ""} {
+                error "report_stage: no timed path from scan_en at the $corner corner"
+            }
+            set slack [get_property $path slack]
+            set endpoint [get_full_name [get_property $path endpoint]]
+            puts $figures [format "scan_en_%s_slack_%s_ns %.3f" $check $corner $slack]
+            puts [format "REPORT %s %s scan_en %s %.3f ns at %s" $mode $corner $check $slack $endpoint]
+        }
+    }
+}
+
 # CLOCK LATENCY
 # Insertion delay at each register clock pin, midway between its early and late arrival so
 # that the derates cancel. Clock gates are no sinks, and the SRAMs are counted apart from the
