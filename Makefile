@@ -52,6 +52,9 @@ CLUSTER_STRIP := 630
 SOUTH_PIN_STRETCH := 263
 OUTPUT_REGISTER_WIDTH := 300
 OUTPUT_REGISTER_HEIGHT := 200
+# The S/N divider's output buffer, 158 flops, at about half density.
+DIVIDER_OUTPUT_WIDTH := 200
+DIVIDER_OUTPUT_HEIGHT := 100
 STUB_STRIP := 50
 # East of the output register the strip runs on to the east edge, deeper, and holds the
 # candidate pins: 130 pins on Metal3 and Metal5 by turns, each layer at two tracks.
@@ -96,7 +99,7 @@ FINAL_HOLD_MARGIN := 0.05
 
 export WIDTH_COUNT DESIGN_NAME DESIGN_TOP BUILD_DIR RTL_LIST SDC_FILE THREADS SDC_HELPER_DIR SYNTH_EFFORT
 export TECH_LEF CELL_LEF MACRO_LEFS SLOW_LIBS FAST_LIBS RC_FILE RCX_RULES DONT_USE_CELLS PNR_DONT_USE
-export CORE_UTILIZATION CORE_MARGIN PIN_SPACING MACRO_HALO ROUTED_CELL_AREA MACRO_CHANNEL TABLE_CHANNEL FIFO_CHANNEL SOUTH_PIN_STRETCH CLUSTER_STRIP OUTPUT_REGISTER_WIDTH OUTPUT_REGISTER_HEIGHT STUB_STRIP STUB_STRIP_EAST CAND_PORT_BUFFER CAND_INPUT_BUFFER CHANNEL_MOUTH PLACE_DENSITY CAPTURE_BAND FANOUT_TREE_BUFFER FANOUT_LEAF_BUFFER ROUTABILITY_MAX_DENSITY ROUTABILITY_TARGET SETUP_MARGIN
+export CORE_UTILIZATION CORE_MARGIN PIN_SPACING MACRO_HALO ROUTED_CELL_AREA MACRO_CHANNEL TABLE_CHANNEL FIFO_CHANNEL SOUTH_PIN_STRETCH CLUSTER_STRIP OUTPUT_REGISTER_WIDTH OUTPUT_REGISTER_HEIGHT DIVIDER_OUTPUT_WIDTH DIVIDER_OUTPUT_HEIGHT STUB_STRIP STUB_STRIP_EAST CAND_PORT_BUFFER CAND_INPUT_BUFFER CHANNEL_MOUTH PLACE_DENSITY CAPTURE_BAND FANOUT_TREE_BUFFER FANOUT_LEAF_BUFFER ROUTABILITY_MAX_DENSITY ROUTABILITY_TARGET SETUP_MARGIN
 export CTS_CLUSTER_SIZE CLOCK_SKEW_LIMIT DESIGN_MARGIN CTS_SETUP_MARGIN SRAM_PIN_BUFFER SRAM_PIN_OFFSET HOLD_MARGIN CTS_TOOL_ARGS ROUTE_ITERATIONS
 export GROUTE_SETUP_MARGIN FINAL_CAP_SHARE FINAL_SETUP_MARGIN FINAL_HOLD_MARGIN ROUTE_REPAIR_HOOK
 export SYNTH_NETLIST := $(BUILD_DIR)/1_synth.v
@@ -137,7 +140,7 @@ RTL_FILES = $(shell sed -e 's|//.*||' -e 's|#.*||' -e '/^+/d' $(RTL_LIST) 2>/dev
 SYNTH_INPUTS = $(RTL_LIST) $(RTL_FILES) $(SDC_FILE) tools/synth.tcl $(SLOW_LIBS) $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)
 SYNTH_VALUES = $(SYNTH_CMD) $(WIDTH_COUNT) $(DESIGN_TOP) $(DONT_USE_CELLS) $(SYNTH_EFFORT) $(THREADS)
 FLOORPLAN_INPUTS = $(SYNTH_NETLIST) $(SDC_FILE) flow/setup.tcl flow/floorplan.tcl flow/scan.tcl flow/pdn.tcl $(SLOW_LIBS) $(FAST_LIBS) $(MACRO_LEFS) $(RC_FILE)
-FLOORPLAN_VALUES = $(PNR_CMD) $(PNR_DONT_USE) $(CORE_UTILIZATION) $(CORE_MARGIN) $(ROUTED_CELL_AREA) $(PIN_SPACING) $(MACRO_HALO) $(MACRO_CHANNEL) $(TABLE_CHANNEL) $(FIFO_CHANNEL) $(SOUTH_PIN_STRETCH) $(CLUSTER_STRIP) $(OUTPUT_REGISTER_WIDTH) $(OUTPUT_REGISTER_HEIGHT) $(STUB_STRIP) $(STUB_STRIP_EAST) $(CHANNEL_MOUTH)
+FLOORPLAN_VALUES = $(PNR_CMD) $(PNR_DONT_USE) $(CORE_UTILIZATION) $(CORE_MARGIN) $(ROUTED_CELL_AREA) $(PIN_SPACING) $(MACRO_HALO) $(MACRO_CHANNEL) $(TABLE_CHANNEL) $(FIFO_CHANNEL) $(SOUTH_PIN_STRETCH) $(CLUSTER_STRIP) $(OUTPUT_REGISTER_WIDTH) $(OUTPUT_REGISTER_HEIGHT) $(DIVIDER_OUTPUT_WIDTH) $(DIVIDER_OUTPUT_HEIGHT) $(STUB_STRIP) $(STUB_STRIP_EAST) $(CHANNEL_MOUTH)
 PLACE_INPUTS = $(FLOORPLAN_DB) $(SDC_FILE) flow/setup.tcl flow/place.tcl flow/layers.tcl flow/stitch.tcl flow/tie_pins.tcl flow/capture.tcl flow/fanout_tree.tcl
 PLACE_VALUES = $(PNR_CMD) $(PNR_DONT_USE) $(CAND_PORT_BUFFER) $(CAND_INPUT_BUFFER) $(PLACE_DENSITY) $(CAPTURE_BAND) $(FANOUT_TREE_BUFFER) $(FANOUT_LEAF_BUFFER) $(ROUTABILITY_MAX_DENSITY) $(ROUTABILITY_TARGET) $(SETUP_MARGIN)
 GROUTE_INPUTS = $(PLACE_DB) $(SDC_FILE) flow/setup.tcl flow/groute.tcl flow/layers.tcl
@@ -160,10 +163,6 @@ MAKEFLAGS += --no-builtin-rules
 
 .PHONY: all synth floorplan place groute cts route final gds pictures final-picture floorplan-picture equiv early check-layout check-layout-selftest flow-check clean versions FORCE
 all: place
-
-# Revision A of release 1.4 and the release RTL, whose names the rules below take as
-# prerequisites, so they are read before them.
-include eco/reva.mk
 
 synth: $(SYNTH_NETLIST)
 floorplan: $(FLOORPLAN_DB)
@@ -224,6 +223,7 @@ $(FINAL_DB): $(STAMP_DIR)/final.md5
 	$(PNR_CMD) flow/final.tcl > $(BUILD_DIR)/7_final.log 2>&1 || { tail -30 $(BUILD_DIR)/7_final.log; exit 1; }
 	@grep -h '^FINAL' $(BUILD_DIR)/7_final.log
 $(FINAL_NETLIST) $(FINAL_DEF) $(FINAL_SPEF): $(FINAL_DB) ;
+$(BUILD_DIR)/3_place.log: $(PLACE_DB) ;
 
 # GDS
 # The routed DEF is streamed with the kit's layer map, and the cells and SRAMs take their
@@ -286,9 +286,9 @@ $(REPORT_DIR)/4_groute_congestion.png: $(GROUTE_DB) scripts/congestion_picture.p
 		--report $(REPORT_DIR)/4_groute_congestion.rpt --out $@
 
 # CHECKS
-# The early sign-off run takes revision A's routed DEF, with the scan chains stitched.
-early: $(REVA_DEF) $(REVA_FROZEN_EXCEPT)
-	signoff run signoff/$(DESIGN_NAME).toml --early $(REVA_DEF) --out build/signoff_early
+# The early sign-off run takes the routed DEF, with the scan chains stitched.
+early: $(FINAL_DEF)
+	signoff run signoff/$(DESIGN_NAME).toml --early $(FINAL_DEF) --out build/signoff_early
 
 CHECK_LAYOUT = python3 scripts/check_layout.py --settings $(FLOORPLAN_SETTINGS) \
 	--cell-area $$(awk '$$1 == "cell_area_um2" { print $$2 }' $(REPORT_DIR)/3_place_func.figures)
@@ -318,32 +318,33 @@ check-layout-selftest: $(PLACE_FIGURES)
 		fi; \
 	done
 
-# Revision A's slack in both modes and corners, its utilization, unconstrained endpoints and
-# the router's violations, and the frozen layout's global-route overflow, against the open
-# items.
-flow-check: $(REVA_FIGURES) $(FINAL_FIGURES)
-	python3 scripts/flow_check.py $(REVA_FIGURES) --drc $(REVA_REPORTS)/7_final_drc.rpt \
+# The routed design's slack in both modes and corners, its utilization, unconstrained
+# endpoints, global-route overflow and the router's violations, against the open items.
+flow-check: $(FINAL_FIGURES)
+	python3 scripts/flow_check.py $(FINAL_FIGURES) --drc $(REPORT_DIR)/7_final_drc.rpt \
 		--overflow $(REPORT_DIR)/6_groute_overflow.rpt --pending signoff/pending
 
 # EQUIVALENCE
-# The frozen layout's routed netlist, scan chains included, against the frozen RTL with
-# scan_en held low. Revision A's is reva-equiv (eco/reva.mk).
+# The routed netlist, scan chains included, against the RTL with scan_en held low.
 equiv: $(FINAL_DB)
 	$(EQUIV_STEPS)
 
 # SCAN SHIFT
-# Every chain of revision A's netlist is shifted in the simulator, and each chain's delay from
-# scan_in to scan_out must equal its flop count: the placement log's, with the flops that the
-# settings copy ECO added to it.
+# Every chain of the stitched netlist is shifted in the simulator, and each chain's delay from
+# scan_in to scan_out must equal its flop count in the placement log.
 .PHONY: scan-shift scan-shift-selftest
-SCAN_NETLIST ?= $(REVA_NETLIST)
-SCAN_DIR ?= $(REVA_DIR)/scan
-SCAN_LENGTHS = $(REVA_CHAINS)
+SCAN_NETLIST ?= $(FINAL_NETLIST)
+SCAN_DIR ?= $(BUILD_DIR)/scan
+SCAN_LENGTHS = $(BUILD_DIR)/scan/chain_lengths.txt
 SCAN_SEED ?= 1
 
 define SCAN_RUN
 $(SCAN_SIM_CMD) $(1) tb/sps_scan_tb.sv +lengths=$(SCAN_LENGTHS) +seed=$(SCAN_SEED) > $(2) 2>&1
 endef
+
+$(SCAN_LENGTHS): $(BUILD_DIR)/3_place.log
+	@mkdir -p $(dir $@)
+	sed -n 's/^PLACE scan chain \([0-9]*\): \([0-9]*\) flops$$/\1 \2/p' $< > $@
 
 scan-shift: $(SCAN_NETLIST) $(SCAN_LENGTHS) tb/sps_scan_tb.sv
 	@mkdir -p $(SCAN_DIR)
@@ -369,11 +370,10 @@ scan-shift-selftest: $(SCAN_NETLIST) $(SCAN_LENGTHS) tb/sps_scan_tb.sv
 	fi
 
 # SIGN-OFF
-# A whole sign-off run on revision A and its GDS, after the project's own checks and the
-# settings copy ECO's bounds, and then revision B's (eco/eco.mk).
+# A whole sign-off run on the routed design and its GDS, after the project's own checks, and
+# then revision B's (eco/eco.mk).
 .PHONY: signoff
-signoff: $(REVA_GDS) $(REVA_FIGURES) known scan-shift reset-seeds
-	$(MAKE) reva-count reva-count-selftest reva-clock reva-lef reva-equiv
+signoff: $(FINAL_GDS) $(FINAL_FIGURES) known scan-shift reset-seeds
 	signoff run signoff/$(DESIGN_NAME).toml
 	$(MAKE) signoff-revb
 
@@ -388,10 +388,10 @@ FORCE:
 # SRAM INPUT ANTENNAS
 # Every net into an SRAM input, checked alone, with its worst ratio at an SRAM pin.
 .PHONY: sram-antenna
-sram-antenna: $(REVA_DB)
-	ANTENNA_DB=$(REVA_DB) ANTENNA_DIR=$(REVA_REPORTS)/sram_antenna $(ECO_PNR_CMD) flow/report_sram_antenna.tcl \
-		> $(REVA_REPORTS)/sram_antenna.log 2>&1 || { tail -20 $(REVA_REPORTS)/sram_antenna.log; exit 1; }
-	grep '^SRAM ANTENNA' $(REVA_REPORTS)/sram_antenna.log
+sram-antenna: $(FINAL_DB)
+	ANTENNA_DB=$(FINAL_DB) ANTENNA_DIR=$(REPORT_DIR)/sram_antenna $(PNR_CMD) flow/report_sram_antenna.tcl \
+		> $(REPORT_DIR)/sram_antenna.log 2>&1 || { tail -20 $(REPORT_DIR)/sram_antenna.log; exit 1; }
+	grep '^SRAM ANTENNA' $(REPORT_DIR)/sram_antenna.log
 
 # LOGIC SPLIT
 # Flops, hold logic and the rest of the synthesized logic by unit (runs/hold-logic.rst).
@@ -432,28 +432,28 @@ cases-check:
 	done
 	@echo "cases: the committed files equal the generator's output"
 
-function: $(COPY_RTL_LIST) $(REVA_FROZEN_EXCEPT)
+function:
 	signoff run signoff/sps.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/function
 
-# Size, structure, crossings and gate-level runs of revision A's netlist, scan chains included.
-logic: $(REVA_DB) $(COPY_SYNTH_NETLIST)
+# Size, structure, crossings and gate-level runs of the routed netlist, scan chains included.
+logic: $(FINAL_DB)
 	signoff run signoff/sps.toml --only size,structure,crossings,gatesim --out $(CI_OUT)/logic
 
 # Four-state run: no control output may be unknown once both resets have acted. The self-test
 # removes the reset of the input skid buffer's count, which must leave dd_ready unknown.
-known: $(COPY_RTL_LIST)
+known:
 	@mkdir -p $(CI_OUT)
-	$(FOURSTATE_CMD) $(COPY_RTL_FILES) tb/sps_known_tb.sv > $(CI_OUT)/known.log 2>&1; tail -1 $(CI_OUT)/known.log
+	$(FOURSTATE_CMD) $(RTL_FILES) tb/sps_known_tb.sv > $(CI_OUT)/known.log 2>&1; tail -1 $(CI_OUT)/known.log
 	@grep -q '^KNOWN PASS' $(CI_OUT)/known.log && ! grep -q '^KNOWN FAIL' $(CI_OUT)/known.log
 
-known-selftest: $(COPY_RTL_LIST)
+known-selftest:
 	@mkdir -p $(CI_OUT)/known_bad
-	python3 -c "import sys; text = sys.stdin.read(); old = \"if (!rst_n) begin\n      skid_count <= 2'd0;\"; assert old in text; sys.stdout.write(text.replace(old, \"if (1'b0) begin\n      skid_count <= 2'd0;\"))" < $(COPY_RTL_DIR)/sps_ingress.v > $(CI_OUT)/known_bad/sps_ingress.v
-	$(FOURSTATE_CMD) $(subst $(COPY_RTL_DIR)/sps_ingress.v,$(CI_OUT)/known_bad/sps_ingress.v,$(COPY_RTL_FILES)) tb/sps_known_tb.sv > $(CI_OUT)/known_bad.log 2>&1; true
+	python3 -c "import sys; text = sys.stdin.read(); old = \"if (!rst_n) begin\n      skid_count <= 2'd0;\"; assert old in text; sys.stdout.write(text.replace(old, \"if (1'b0) begin\n      skid_count <= 2'd0;\"))" < rtl/sps_ingress.v > $(CI_OUT)/known_bad/sps_ingress.v
+	$(FOURSTATE_CMD) $(subst rtl/sps_ingress.v,$(CI_OUT)/known_bad/sps_ingress.v,$(RTL_FILES)) tb/sps_known_tb.sv > $(CI_OUT)/known_bad.log 2>&1; true
 	@if grep -q '^KNOWN FAIL' $(CI_OUT)/known_bad.log; then echo "PASS the four-state run refused a skid count without reset"; else echo "FAIL the four-state run missed a skid count without reset"; exit 1; fi
 
 # Both resets from random start states in the two-state simulator, the register and reset tests
-# with seeds 1 to 16, on the release RTL. The runs listed under reset_seeds in signoff/pending
+# with seeds 1 to 16. The runs listed under reset_seeds in signoff/pending
 # must fail and every other run must pass. Sign-off's SRAM models are the kit's, and its clock
 # gate cell behaves as the bench's own model. The simulator clears a flop only on an edge of
 # its reset, so scripts/reset_seeds_start.sv gives every reset net a fall at time zero, as the
@@ -461,19 +461,19 @@ known-selftest: $(COPY_RTL_LIST)
 .PHONY: reset-seeds reset-seeds-selftest
 RESET_SEEDS = python3 scripts/reset_seeds.py --models $(SRAM_MODELS) tb/models/sg13g2_slgcp_1.v
 
-reset-seeds: $(COPY_RTL_LIST)
-	$(RESET_SEEDS) --out build/reset_seeds --rtl $(COPY_RTL_DIR)
+reset-seeds:
+	$(RESET_SEEDS) --out build/reset_seeds --rtl rtl
 
 # The ingress's arrival state without its reset, behind a gate that is shut in reset, must
 # fail the check, since it then keeps its start value, starts open from seeds 1, 7 and 11 of
 # the register test, and the flush is never placed. The gate change alone no longer fails,
 # because the reset now clears the arrival state at time zero without a clock edge.
 RESET_SEEDS_BAD := build/reset_seeds_selftest
-reset-seeds-selftest: $(COPY_RTL_LIST)
+reset-seeds-selftest:
 	rm -rf $(RESET_SEEDS_BAD) && mkdir -p $(RESET_SEEDS_BAD)
-	cp -r $(COPY_RTL_DIR) $(RESET_SEEDS_BAD)/rtl
+	cp -r rtl $(RESET_SEEDS_BAD)/rtl
 	python3 -c "import sys; text = sys.stdin.read(); gate = 'u_arrival_gate (\n    .clk         (clk),\n    .enable      (arrival_step | ~rst_n),'; flops = 'always @(posedge arrival_clk or negedge rst_n) begin\n    if (!rst_n) begin'; assert text.count(gate) == 1 and text.count(flops) == 1; sys.stdout.write(text.replace(gate, gate.replace(' | ~rst_n', '')).replace(flops, flops.replace(' or negedge rst_n', '').replace('!rst_n', '1\'b0')))" \
-		< $(COPY_RTL_DIR)/sps_ingress.v > $(RESET_SEEDS_BAD)/rtl/sps_ingress.v
+		< rtl/sps_ingress.v > $(RESET_SEEDS_BAD)/rtl/sps_ingress.v
 	$(RESET_SEEDS) --out $(RESET_SEEDS_BAD)/run --rtl $(RESET_SEEDS_BAD)/rtl > $(RESET_SEEDS_BAD)/check.log; true
 	@cat $(RESET_SEEDS_BAD)/check.log
 	@if grep -q '^RESET SEEDS FAIL' $(RESET_SEEDS_BAD)/check.log \
@@ -485,7 +485,6 @@ reset-seeds-selftest: $(COPY_RTL_LIST)
 
 ci: model-test cases-check known known-selftest
 	$(MAKE) final
-	$(MAKE) reva
 	$(MAKE) function
 	$(MAKE) logic
 	$(MAKE) scan-shift
@@ -494,11 +493,7 @@ ci: model-test cases-check known known-selftest
 	$(MAKE) check-layout-selftest
 	$(MAKE) check-layout
 	$(MAKE) early
-	$(MAKE) reva-count
-	$(MAKE) reva-count-selftest
-	$(MAKE) reva-clock
-	$(MAKE) reva-lef
-	$(MAKE) reva-equiv
+	$(MAKE) equiv
 	$(MAKE) revb
 	$(MAKE) revb-count
 	$(MAKE) revb-count-selftest

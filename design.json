@@ -1,31 +1,31 @@
 {
   "top": "sps_top",
   "files": [
-    "build/sps_reva/rtl/sps_sram_1p256x64.v",
-    "build/sps_reva/rtl/sps_sram_2p256x32.v",
-    "build/sps_reva/rtl/sps_sram_1p512x64.v",
-    "build/sps_reva/rtl/sps_clock_gate.v",
-    "build/sps_reva/rtl/sps_sync.v",
-    "build/sps_reva/rtl/sps_reset_sync.v",
-    "build/sps_reva/rtl/sps_register_port.v",
-    "build/sps_reva/rtl/sps_register_file.v",
-    "build/sps_reva/rtl/sps_output_fifo.v",
-    "build/sps_reva/rtl/sps_boxcar.v",
-    "build/sps_reva/rtl/sps_cluster_table.v",
-    "build/sps_reva/rtl/sps_cluster_window.v",
-    "build/sps_reva/rtl/sps_clusterer.v",
-    "build/sps_reva/rtl/sps_dsp.v",
-    "build/sps_reva/rtl/sps_hit_extract.v",
-    "build/sps_reva/rtl/sps_hit_list.v",
-    "build/sps_reva/rtl/sps_ingress.v",
-    "build/sps_reva/rtl/sps_label_map.v",
-    "build/sps_reva/rtl/sps_normalizer.v",
-    "build/sps_reva/rtl/sps_prefix_sum.v",
-    "build/sps_reva/rtl/sps_run_pair.v",
-    "build/sps_reva/rtl/sps_select_first.v",
-    "build/sps_reva/rtl/sps_snr_divide.v",
-    "build/sps_reva/rtl/sps_width_stats.v",
-    "build/sps_reva/rtl/sps_top.v"
+    "rtl/sps_sram_1p256x64.v",
+    "rtl/sps_sram_2p256x32.v",
+    "rtl/sps_sram_1p512x64.v",
+    "rtl/sps_clock_gate.v",
+    "rtl/sps_sync.v",
+    "rtl/sps_reset_sync.v",
+    "rtl/sps_register_port.v",
+    "rtl/sps_register_file.v",
+    "rtl/sps_output_fifo.v",
+    "rtl/sps_boxcar.v",
+    "rtl/sps_cluster_table.v",
+    "rtl/sps_cluster_window.v",
+    "rtl/sps_clusterer.v",
+    "rtl/sps_dsp.v",
+    "rtl/sps_hit_extract.v",
+    "rtl/sps_hit_list.v",
+    "rtl/sps_ingress.v",
+    "rtl/sps_label_map.v",
+    "rtl/sps_normalizer.v",
+    "rtl/sps_prefix_sum.v",
+    "rtl/sps_run_pair.v",
+    "rtl/sps_select_first.v",
+    "rtl/sps_snr_divide.v",
+    "rtl/sps_width_stats.v",
+    "rtl/sps_top.v"
   ],
   "inc": [],
   "clocks": [

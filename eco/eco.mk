@@ -1,7 +1,6 @@
 # REVISION B
-# Revision B is an ECO on revision A's routed database, which is itself the settings copy ECO
-# on the frozen layout (eco/settings_copy.mk). Both run at their own thread count, so that the
-# frozen layout's stamps, which hold THREADS, stay as they are.
+# Revision B is an ECO on revision A's routed database, the flow's own layout. It runs at its
+# own thread count, so that the flow's stamps, which hold THREADS, stay as they are.
 ECO_THREADS ?= 4
 ECO_PNR_CMD = $(let THREADS,$(ECO_THREADS),$(PNR_CMD))
 ECO_PORT_BUFFER := $(CAND_PORT_BUFFER)
@@ -34,7 +33,7 @@ $(REVB_SDC): $(SDC_FILE) eco/sps_revb_sdc.patch
 # ECO
 ECO_ROUTE_SCRIPTS = eco/net_record.tcl eco/pin_access.tcl eco/port_slack.tcl eco/route_changed.tcl eco/splice_routes.py \
 	eco/eco_finish.tcl eco/eco_repair.tcl flow/setup.tcl flow/layers.tcl $(RCX_RULES)
-REVB_INPUTS = $(REVA_DB) $(REVA_DEF) $(REVB_SDC) eco/revb.tcl $(ECO_ROUTE_SCRIPTS)
+REVB_INPUTS = $(FINAL_DB) $(FINAL_DEF) $(REVB_SDC) eco/revb.tcl $(ECO_ROUTE_SCRIPTS)
 REVB_VALUES = $(ECO_PNR_CMD) $(PNR_DONT_USE) $(ECO_PORT_BUFFER) $(ROUTE_ITERATIONS) $(DESIGN_MARGIN) \
 	$(FINAL_SETUP_MARGIN) $(FINAL_HOLD_MARGIN) $(ECO_ROUTE_SETTINGS) $(ECO_REPAIR_ROUNDS)
 
@@ -44,7 +43,7 @@ define revb_stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-$(REVB_STAMPS)/eco.md5: $(REVA_DB) $(REVB_SDC) FORCE
+$(REVB_STAMPS)/eco.md5: $(FINAL_DB) $(REVB_SDC) FORCE
 	$(call revb_stamp,$(REVB_INPUTS),$(REVB_VALUES))
 
 # Only new and changed nets are routed. The edits write a patched DEF and the list of nets to
@@ -111,7 +110,7 @@ done || { rm -f $@; exit 1; }
 endef
 
 $(REVB_DB): $(REVB_STAMPS)/eco.md5
-	$(call ECO_RUN,$(REVB_DIR),eco/revb.tcl,$(REVA_DEF),$(call ECO_ENV,$(REVB_DIR),$(REVA_DB),$(REVB_SDC),$(REVA_CHAINS)),)
+	$(call ECO_RUN,$(REVB_DIR),eco/revb.tcl,$(FINAL_DEF),$(call ECO_ENV,$(REVB_DIR),$(FINAL_DB),$(REVB_SDC),$(SCAN_LENGTHS)),)
 	@$(COUNT_CHANGES) --final $(REVB_DEF) --frozen-except $(REVB_FROZEN_EXCEPT) > /dev/null || true
 $(REVB_DEF) $(REVB_NETLIST) $(REVB_SPEF) $(REVB_FROZEN_EXCEPT): $(REVB_DB) ;
 
@@ -138,10 +137,10 @@ $(REVB_REPORTS)/7_final_%_ports.rpt: $(REVB_DB) $(REVB_SDC) eco/report_ports.tcl
 		> $(REVB_DIR)/7_final_$*_ports.log 2>&1 || { tail -30 $(REVB_DIR)/7_final_$*_ports.log; exit 1; }
 	@grep -h '^PORTS' $(REVB_DIR)/7_final_$*_ports.log
 
-$(REVB_REPORTS)/7_start_func_ports.rpt: $(REVA_DB) $(SDC_FILE) eco/report_ports.tcl eco/port_slack.tcl
+$(REVB_REPORTS)/7_start_func_ports.rpt: $(FINAL_DB) $(SDC_FILE) eco/report_ports.tcl eco/port_slack.tcl
 	@mkdir -p $(REVB_REPORTS)
-	THREADS=$(ECO_THREADS) SDC_FILE=$(SDC_FILE) REPORT_DIR=$(REVB_REPORTS) SIGNOFF_MODE=func PORTS_DB=$(REVA_DB) \
-		PORTS_SPEF=$(REVA_SPEF) PORTS_REPORT=$@ $(ECO_PNR_CMD) eco/report_ports.tcl \
+	THREADS=$(ECO_THREADS) SDC_FILE=$(SDC_FILE) REPORT_DIR=$(REVB_REPORTS) SIGNOFF_MODE=func PORTS_DB=$(FINAL_DB) \
+		PORTS_SPEF=$(FINAL_SPEF) PORTS_REPORT=$@ $(ECO_PNR_CMD) eco/report_ports.tcl \
 		> $(REVB_DIR)/7_start_func_ports.log 2>&1 || { tail -30 $(REVB_DIR)/7_start_func_ports.log; exit 1; }
 	@grep -h '^PORTS' $(REVB_DIR)/7_start_func_ports.log
 
@@ -150,7 +149,7 @@ $(REVB_REPORTS)/7_start_func_ports.rpt: $(REVA_DB) $(SDC_FILE) eco/report_ports.
 # and never a register.
 COUNT_CHANGES_FROM = python3 eco/count_changes.py --start $(1) $(foreach lef,$(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS),--lef $(lef)) \
 	$(foreach lib,$(SLOW_LIBS),--liberty $(lib))
-COUNT_CHANGES = $(call COUNT_CHANGES_FROM,$(REVA_DEF)) --limit-pct $(ECO_CHANGE_LIMIT)
+COUNT_CHANGES = $(call COUNT_CHANGES_FROM,$(FINAL_DEF)) --limit-pct $(ECO_CHANGE_LIMIT)
 
 revb-count: $(REVB_DEF)
 	@$(COUNT_CHANGES) --final $(REVB_DEF) --list $(REVB_REPORTS)/7_eco_changes.txt > $(REVB_REPORTS)/7_eco_count.rpt; \
@@ -176,7 +175,7 @@ revb-count-selftest: $(REVB_DEF)
 START_PARASITICS := $(REVB_DIR)/signoff_start_parasitics
 REVB_SIGNOFF_DIR := build/signoff_revb_partial
 
-$(START_PARASITICS)/report.json: $(REVA_DEF) $(REVA_FROZEN_EXCEPT) signoff/$(DESIGN_NAME).toml
+$(START_PARASITICS)/report.json: $(FINAL_DEF) signoff/$(DESIGN_NAME).toml
 	signoff run signoff/$(DESIGN_NAME).toml -j $(ECO_THREADS) --only parasitics --out $(START_PARASITICS) \
 		> $(REVB_DIR)/signoff_start_parasitics.log 2>&1 || { tail -20 $(REVB_DIR)/signoff_start_parasitics.log; exit 1; }
 
@@ -191,7 +190,7 @@ endef
 ARRIVAL_RUN = $(call ARRIVAL_RUN_SPEF,$(1),$(2),$(3),$$(ls $(4)/parasitics/$(1)_*.spef),$(5))
 
 $(REVB_REPORTS)/arrival_start_%.txt: $(START_PARASITICS)/report.json eco/clock_arrival.tcl
-	$(call ARRIVAL_RUN,$*,$(REVA_DB),$(SDC_FILE),$(START_PARASITICS),$@)
+	$(call ARRIVAL_RUN,$*,$(FINAL_DB),$(SDC_FILE),$(START_PARASITICS),$@)
 
 $(REVB_REPORTS)/arrival_revb_%.txt: $(REVB_SIGNOFF_DIR)/report.json eco/clock_arrival.tcl
 	$(call ARRIVAL_RUN,$*,$(REVB_DB),$(REVB_SDC),$(REVB_SIGNOFF_DIR),$@)
@@ -223,9 +222,9 @@ $(call ARRIVAL_RUN_SPEF,$(1),$(2),$(3),$(basename $(5)).spef,$(5))
 rm -f $(basename $(5)).spef
 endef
 
-$(REVB_REPORTS)/arrival_flow_start_%.txt: $(REVA_DB) $(REVA_SPEF) eco/clock_arrival.tcl
+$(REVB_REPORTS)/arrival_flow_start_%.txt: $(FINAL_DB) $(FINAL_SPEF) eco/clock_arrival.tcl
 	@mkdir -p $(REVB_REPORTS)
-	$(call FLOW_ARRIVAL_RUN,$*,$(REVA_DB),$(SDC_FILE),$(REVA_SPEF),$@)
+	$(call FLOW_ARRIVAL_RUN,$*,$(FINAL_DB),$(SDC_FILE),$(FINAL_SPEF),$@)
 
 $(REVB_REPORTS)/arrival_flow_revb_%.txt: $(REVB_DB) $(REVB_SPEF) eco/clock_arrival.tcl
 	$(call FLOW_ARRIVAL_RUN,$*,$(REVB_DB),$(REVB_SDC),$(REVB_SPEF),$@)
@@ -249,7 +248,7 @@ revb-clock-selftest: $(REVB_REPORTS)/arrival_start_slow.txt
 		net && section == "conn" && /:CLK I/ { heavy = 1 } \
 		heavy && section == "cap" && NF >= 3 && $$1 ~ /^[0-9]+$$/ { $$NF = $$NF * 20 } { print }' \
 		$$(ls $(START_PARASITICS)/parasitics/slow_*.spef) > $(REVB_DIR)/selftest/parasitics/slow_heavy_clock.spef
-	$(call ARRIVAL_RUN,slow,$(REVA_DB),$(SDC_FILE),$(REVB_DIR)/selftest,$(REVB_DIR)/selftest/arrival_slow.txt)
+	$(call ARRIVAL_RUN,slow,$(FINAL_DB),$(SDC_FILE),$(REVB_DIR)/selftest,$(REVB_DIR)/selftest/arrival_slow.txt)
 	@if $(COMPARE_ARRIVALS) --corner slow --start $(REVB_REPORTS)/arrival_start_slow.txt \
 		--final $(REVB_DIR)/selftest/arrival_slow.txt > $(REVB_DIR)/selftest/arrival_slow.rpt; then \
 		echo "FAIL the clock comparison passed a clock net with twenty times its load"; exit 1; \
@@ -259,13 +258,12 @@ revb-clock-selftest: $(REVB_REPORTS)/arrival_start_slow.txt
 	fi
 
 # EQUIVALENCE
-# Revision B's routed netlist against the RTL of the release, as for revision A, with the
-# inner stages of that RTL's synthesis to guide the checker.
+# Revision B's routed netlist against the RTL, as for revision A, with the inner stages of
+# the RTL's synthesis to guide the checker.
 REVB_EQUIV_DIR := $(REVB_DIR)/equiv
 
-revb-equiv: $(REVB_DB) $(COPY_SYNTH_NETLIST)
-	$(let RTL_FILES,$(COPY_RTL_FILES),$(let EQUIV_DIR SYNTH_STAGES THREADS PNR_CMD,$(REVB_EQUIV_DIR) \
-		$(COPY_SYNTH_STAGES) $(ECO_THREADS) FINAL_DB=$(REVB_DB) $(ECO_PNR_CMD),$(EQUIV_STEPS)))
+revb-equiv: $(REVB_DB) $(SYNTH_NETLIST)
+	$(let EQUIV_DIR THREADS PNR_CMD,$(REVB_EQUIV_DIR) $(ECO_THREADS) FINAL_DB=$(REVB_DB) $(ECO_PNR_CMD),$(EQUIV_STEPS))
 
 # SIGN-OFF
 # The checks that the ECO can change, not the whole sign-off. The run's report stays for the

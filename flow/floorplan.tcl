@@ -399,6 +399,29 @@ if {$register_flops != 259} {
 }
 puts [format "FLOORPLAN output register: %d flops in (%.0f, %.0f) to (%.0f, %.0f) um" $register_flops {*}$register_box]
 
+# S/N DIVIDER OUTPUT
+# The divider's output buffer drives the hit stream into the clusterer's own logic at the
+# strip's south end. It is kept in the south-east corner of the DSP region, which fixes the
+# chain's direction: without it the placer may turn the chain round, with the divider under
+# STATS, and then pulls the clusterer north, away from its memories.
+set divider_right [expr {$west_left - $halo}]
+set divider_box [list [expr {$divider_right - $::env(DIVIDER_OUTPUT_WIDTH)}] $core_y $divider_right \
+    [expr {$core_y + $::env(DIVIDER_OUTPUT_HEIGHT)}]]
+set divider_region [odb::dbRegion_create $block snr_output]
+odb::dbBox_create $divider_region {*}[lmap value $divider_box { expr {round($value * $dbu)} }]
+set divider_group [odb::dbGroup_create $divider_region snr_output]
+set divider_flops 0
+foreach inst [$block getInsts] {
+    if {[regexp {^u_dsp\.u_snr_divide\.(head|spare)\\?[\[$]} [$inst getName]]} {
+        $divider_group addInst $inst
+        incr divider_flops
+    }
+}
+if {$divider_flops != 158} {
+    error "floorplan: found $divider_flops flops of the S/N divider's output buffer, expected 158"
+}
+puts [format "FLOORPLAN S/N divider output: %d flops in (%.0f, %.0f) to (%.0f, %.0f) um" $divider_flops {*}$divider_box]
+
 source [file join [file dirname [info script]] pdn.tcl]
 
 write_db $::env(FLOORPLAN_DB)

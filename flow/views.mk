@@ -1,8 +1,7 @@
 # HAND-OFF VIEWS
 # make views builds the views of revision A, and those of revision B when its routed
 # database exists. REV=reva or REV=revb builds one revision alone, and REV=revb fails when
-# B has not been built. REV=base builds those of the frozen layout that revision A's ECO
-# starts from, to compare them with A's.
+# B has not been built.
 VIEWS_DIR := build/views
 REVB_DIR := build/sps_revb
 
@@ -53,12 +52,6 @@ views-selftest:
 # REVISION PATHS
 ifdef REV
 ifeq ($(REV),reva)
-VIEW_SOURCE := $(REVA_DIR)
-VIEW_SDC := $(SDC_FILE)
-VIEW_INPUTS := $(REVA_DB)
-VIEW_GDS_SOURCE := $(REVA_GDS)
-VIEW_REQUIRED :=
-else ifeq ($(REV),base)
 VIEW_SOURCE := $(BUILD_DIR)
 VIEW_SDC := $(SDC_FILE)
 VIEW_INPUTS := $(FINAL_DB)
@@ -71,7 +64,7 @@ VIEW_INPUTS := $(wildcard $(REVB_DIR)/7_final.odb)
 VIEW_GDS_SOURCE := $(wildcard $(REVB_DIR)/7_final.gds)
 VIEW_REQUIRED := $(foreach file,odb def spef gds,$(REVB_DIR)/7_final.$(file)) $(VIEW_SDC)
 else
-$(error REV must be reva, revb or base, not $(REV))
+$(error REV must be reva or revb, not $(REV))
 endif
 
 VIEW_DB := $(VIEW_SOURCE)/7_final.odb

@@ -22,6 +22,8 @@ module sps_boxcar #(
   output [WIDTH_COUNT*184-1:0]      out_boxcar
 );
 
+  localparam [1:0] KIND_HEADER = 2'd1;
+
   // Width k of N is round(64^(k/(N-1))) samples
   function integer width_samples;
     input integer count;
@@ -148,8 +150,15 @@ module sps_boxcar #(
         .gated_clk   (boxcar_clk)
       );
 
-      always @(posedge boxcar_clk) begin
-        boxcar_q <= boxcar_next[184*width +: 184];
+      // The first width's header word carries INIT_M and INIT_D, as the sums do.
+      if (width == 0) begin : g_start_values
+        always @(posedge boxcar_clk) begin
+          boxcar_q <= (in_kind == KIND_HEADER) ? {boxcar_next[183:62], in_sum[61:0]} : boxcar_next[183:0];
+        end
+      end else begin : g_sums
+        always @(posedge boxcar_clk) begin
+          boxcar_q <= boxcar_next[184*width +: 184];
+        end
       end
 
       assign out_boxcar[184*width +: 184] = boxcar_q;

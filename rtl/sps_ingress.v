@@ -10,13 +10,15 @@ module sps_ingress (
   input  [127:0] dd_data,
   output         dd_ready,
 
-  // settings copied at each header
+  // settings copied as each beat is taken
   input  [7:0]   thresh_k,
   input  [3:0]   median_step,
   input  [3:0]   mad_step,
   input  [3:0]   link_time,
   input  [2:0]   link_width,
   input  [2:0]   link_dm,
+  input  [30:0]  init_m,
+  input  [30:0]  init_d,
 
   // flush
   input          flush_request,
@@ -61,9 +63,12 @@ module sps_ingress (
   reg         input_header;
   reg [127:0] input_data;
   reg   [9:0] input_link;            // LINK in the cycle the beat was taken
+  reg  [15:0] input_settings;        // STEPS and THRESH in that cycle
+  reg  [61:0] input_init;            // INIT_M and INIT_D in that cycle
   reg         ready;
 
   wire        arrived;
+  wire [127:0] input_word;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -79,9 +84,15 @@ module sps_ingress (
     input_header <= dd_header;
     input_data <= dd_data;
     input_link <= {link_dm, link_width, link_time};
+    input_settings <= {mad_step, median_step, thresh_k};
+    input_init <= {init_m, init_d};
   end
 
   assign arrived = input_valid & input_ready;
+
+  // A header word uses bits 33:0, so INIT_M and INIT_D of the take's cycle
+  // ride in bits 95:34 to the normalizer, which loads them with the row.
+  assign input_word = input_header ? {input_data[127:96], input_init, input_data[33:0]} : input_data;
 
   // SKID BUFFER
 
@@ -92,12 +103,15 @@ module sps_ingress (
   reg  [127:0] skid_data_1;
   reg  [9:0]   skid_link_0;
   reg  [9:0]   skid_link_1;
+  reg  [15:0]  skid_settings_0;
+  reg  [15:0]  skid_settings_1;
 
   wire         skid_any;
   wire         head_valid;
   wire         head_header;
   wire [127:0] head_data;
   wire [9:0]   head_link;
+  wire [15:0]  head_settings;
   wire         pop;
   wire         bypass;
   wire         store;
@@ -111,8 +125,9 @@ module sps_ingress (
   assign skid_any = (skid_count != 2'd0);
   assign head_valid = skid_any | arrived;
   assign head_header = skid_any ? skid_header_0 : input_header;
-  assign head_data = skid_any ? skid_data_0 : input_data;
+  assign head_data = skid_any ? skid_data_0 : input_word;
   assign head_link = skid_any ? skid_link_0 : input_link;
+  assign head_settings = skid_any ? skid_settings_0 : input_settings;
 
   assign bypass = pop & ~skid_any;
   assign store = arrived & ~bypass;
@@ -146,14 +161,16 @@ module sps_ingress (
 
   always @(posedge skid_clk_0) begin
     skid_header_0 <= (skid_count == 2'd2) ? skid_header_1 : input_header;
-    skid_data_0 <= (skid_count == 2'd2) ? skid_data_1 : input_data;
+    skid_data_0 <= (skid_count == 2'd2) ? skid_data_1 : input_word;
     skid_link_0 <= (skid_count == 2'd2) ? skid_link_1 : input_link;
+    skid_settings_0 <= (skid_count == 2'd2) ? skid_settings_1 : input_settings;
   end
 
   always @(posedge skid_clk_1) begin
     skid_header_1 <= input_header;
-    skid_data_1 <= input_data;
+    skid_data_1 <= input_word;
     skid_link_1 <= input_link;
+    skid_settings_1 <= input_settings;
   end
 
   // A beat taken in this cycle may still land in the skid buffer two cycles
@@ -365,7 +382,7 @@ module sps_ingress (
     beat_kind_q <= offer_flush ? KIND_FLUSH : offer_header ? KIND_HEADER : KIND_DATA;
     beat_lead_q <= (beat_number < 9'd8);
     beat_count_q <= (beat_number < 9'd8) ? beat_number[7:0] : data_number;
-    beat_info_q <= {mad_step, median_step, thresh_k, offer_flush ? flush_copy : head_link, close_cause,
+    beat_info_q <= {head_settings, offer_flush ? flush_copy : head_link, close_cause,
                     head_block[7:0], head_dm, head_beam};
     beat_data_q <= head_data;
   end

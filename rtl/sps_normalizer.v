@@ -15,9 +15,7 @@ module sps_normalizer #(
   input  [53:0]                    in_info,
   input  [WIDTH_COUNT*184-1:0]     in_boxcar,
 
-  // settings and readback
-  input  [30:0]                    init_m,
-  input  [30:0]                    init_d,
+  // readback
   input  [2:0]                     stat_sel,
   output [31:0]                    stat_m,
   output [31:0]                    stat_d,
@@ -122,6 +120,8 @@ module sps_normalizer #(
   reg [7:0]  row_k;
   reg [15:0] row_median_select;      // median step, one-hot
   reg [15:0] row_mad_select;         // MAD step, one-hot
+  reg [30:0] row_init_m;             // INIT_M and INIT_D at the header's take
+  reg [30:0] row_init_d;
 
   wire       row_load;
   wire       row_clk;
@@ -139,6 +139,8 @@ module sps_normalizer #(
 
   always @(posedge row_clk) begin
     row_k <= in_info[45:38];
+    row_init_m <= in_boxcar[61:31];
+    row_init_d <= in_boxcar[30:0];
     for (step = 0; step < 16; step = step + 1) begin
       row_median_select[step] <= (in_info[49:46] == step[3:0]);
       row_mad_select[step] <= (in_info[53:50] == step[3:0]);
@@ -207,8 +209,8 @@ module sps_normalizer #(
         .mad_select    (row_mad_select),
         .k             (row_k),
         .load_initial  (load_initial),
-        .init_m        (init_m),
-        .init_d        (init_d),
+        .init_m        (row_init_m),
+        .init_d        (row_init_d),
         .load_saved    (load_saved & (load_index == width)),
         .saved_m       (capture[61:31]),
         .saved_d       (capture[30:0]),

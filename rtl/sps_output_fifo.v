@@ -50,7 +50,7 @@ module sps_output_fifo (
   end
 
   // Each memory's quarter of the write register has a gate of its own, so that
-  // the gate can sit beside that memory on the south edge.
+  // the gate can sit beside that memory at the top of the east column.
   genvar word;
 
   generate

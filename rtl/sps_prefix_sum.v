@@ -108,8 +108,10 @@ module sps_prefix_sum (
     stage_1_info <= in_info;
   end
 
+  // A header's sums are never used, so its low bits carry INIT_M and INIT_D
+  // from the header word on to the normalizer.
   always @(posedge stage_1_clk) begin
-    stage_1_prefix <= prefix_next;
+    stage_1_prefix <= (in_kind == KIND_HEADER) ? {prefix_next[151:62], in_data[95:34]} : prefix_next;
   end
 
   // CARRY FROM THE PREVIOUS BEAT
@@ -175,7 +177,7 @@ module sps_prefix_sum (
   end
 
   always @(posedge stage_2_clk) begin
-    stage_2_sum <= sum_next;
+    stage_2_sum <= (stage_1_kind == KIND_HEADER) ? {sum_next[183:62], stage_1_prefix[61:0]} : sum_next;
   end
 
   assign out_valid = stage_2_valid;

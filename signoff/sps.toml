@@ -1,20 +1,12 @@
-include = ["signoff/sps.limits.toml", "build/sps_reva/frozen_except.toml"]
+include = "signoff/sps.limits.toml"
 design = "design.json"
 
 patience = 3
 
-# Revision A is the settings copy ECO on the frozen layout, and its reference netlist is the
-# synthesis of the release RTL.
 [files]
-synth = "build/sps_reva/synth/1_synth.v"
-def = "build/sps_reva/7_final.def"
-gds = "build/sps_reva/7_final.gds"
-
-# No cell of the frozen layout may move but those that the ECO lists in the included file,
-# written from its own DEF with the cells that it added.
-[frozen]
-start = "build/sps/7_final.def"
-keep = ["ports", "pins", "pin_order", "clock_tree", "placement", "outline"]
+synth = "build/sps/1_synth.v"
+def = "build/sps/7_final.def"
+gds = "build/sps/7_final.gds"
 
 [decks]
 extra_rules = false

@@ -5,7 +5,7 @@ design = "design.json"
 patience = 3
 
 [files]
-synth = "build/sps_reva/synth/1_synth.v"
+synth = "build/sps/1_synth.v"
 def = "build/sps_revb/7_final.def"
 gds = "build/sps_revb/7_final.gds"
 
@@ -23,7 +23,7 @@ sdc = ["build/sps_revb/sps_revb.sdc"]
 # No cell of revision A may move but those that the ECO lists in the included file, written
 # from its own DEF: cells that its timing repair sized up, or that had to make way for a pin.
 [frozen]
-start = "build/sps_reva/7_final.def"
+start = "build/sps/7_final.def"
 keep = ["ports", "logic", "clock_tree", "placement", "outline"]
 
 [[macro]]
