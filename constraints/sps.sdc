@@ -97,17 +97,12 @@ if {$mode eq "shift"} {
 }
 
 # SCAN ENABLE
-# In shift mode scan_en has 10 ns of the 40 ns period after each shift clock, like every scan
-# port. The tester changes it against both clocks, so the register port's flops take it
-# against reg_clk. Each clock's input delay reaches only that clock's flops: the pairing
-# with the other clock is no path, and would otherwise fall under the crossing bounds below.
+# In shift mode scan_en has 10 ns of the 40 ns period after each shift clock edge, like
+# every scan port. Both shift clocks rise together, so the register port's flops take it
+# from the same edge, which against reg_clk makes it a crossing: it gets the crossing bound
+# of one core period of this mode in place of the functional one below.
 if {$mode eq "shift"} {
-    set_input_delay {*}$port_clock -max 10.0 -add_delay [get_ports scan_en]
-    set_input_delay {*}$port_clock -min 0.0 -add_delay [get_ports scan_en]
-    # scan_en launched against clk is captured by clk flops alone, and against reg_clk by
-    # reg_clk flops alone
-    set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks reg_clk]
-    set_false_path -from [get_clocks reg_clk] -through [get_ports scan_en] -to [get_clocks clk]
+    set_max_delay 40.0 -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks reg_clk]
 }
 
 # The flow times one mode on the functional clocks, so it gives scan_en the shift budget

@@ -886,8 +886,7 @@ cases that showed none.
        beats back. No part of the plan uses a header's sums or its bits 127
        to 34. A core reset discards the words in flight and clears the valid
        vector. scan_en has about 29.8 ns of setup budget, and its hold is
-       timed from a change at the clock edge itself, and no test enable of one clock is fed through the other
-       clock's logic, so the cut pairing is no path. At the first edge after
+       timed from a change at the clock edge itself. At the first edge after
        scan_en changes, each gate's latch holds while its clock is high, so no
        edge is cut short or added, also through two levels of gates.
      - none

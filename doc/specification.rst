@@ -571,8 +571,11 @@ reg    reg_clk    20 ns, asynchronous to clk  40 ns
   maximum RC) and the fast corner (1.32 V, -40 C, minimum RC).
 - Modes are ``func``, with test_mode and scan_en held at 0 by case analysis,
   and ``shift``, with test_mode held at 1. In shift mode scan_en is free, with
-  its 10 ns input delay against both clocks, so that its paths into every scan
-  flop and clock gate are timed at the shift period at both corners.
+  its 10 ns input delay against ``clk``, so that its paths into every scan
+  flop and clock gate are timed at the shift period at both corners. Both
+  shift clocks rise together, so its paths into the register port's flops
+  cross into reg_clk, and they take the crossing bound of one core period of
+  the mode, 40 ns.
 - Crossings are bounded by set_max_delay of at most one core period with
   set_false_path -hold. The register port crosses by a four-phase handshake:
   the request is synchronized into ``clk``, address and data are held stable by
@@ -762,8 +765,7 @@ scan           south  10 ns each way of 40   10 ns each way of 40
 =============  =====  =====================  ======================
 
 In shift mode every port, the functional ones included, has 10 ns each way of
-the 40 ns period against its own clock, and scan_en has them against both
-clocks, whose edges are together. Budgets count from the mean clock arrival at the registers, so only a port
+the 40 ns period against its own clock, scan_en against ``clk``. Budgets count from the mean clock arrival at the registers, so only a port
 flop's offset from that mean enters them. Ports are driven by sg13g2_buf_4 and
 loaded with 25 fF.
 
