@@ -317,3 +317,63 @@ mode, in ns. Area is standard-cell area without the SRAMs.
      - 0
      - 2.382
      - settings-copy.rst
+   * - r1, first RTL of v1.5, no anchor
+     - 6284295+
+     - final, GDS
+     - +0.175 (flow)
+     - 0.0
+     - +0.021 (flow)
+     - 1,708
+     - 0
+     - 2.399
+     - release-15.rst
+   * - r2, S/N divider flops in 917 x 450 um
+     - 6284295+
+     - final, GDS
+     - +0.186 (flow)
+     - 0.0
+     - +0.020 (flow)
+     - 5,473
+     - 0
+     - 2.382
+     - release-15.rst
+   * - r3, final RTL, no anchor
+     - 6284295+
+     - placement (stopped, chain turned round)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - release-15.rst
+   * - t1, S/N divider flops in 917 x 450 um
+     - 6284295+
+     - final
+     - +0.175 (flow)
+     - 0.0
+     - +0.041 (flow)
+     - 4,635
+     - 0
+     - 2.374
+     - release-15.rst
+   * - t2, S/N divider flops in 917 x 200 um
+     - 6284295+
+     - final
+     - +0.213 (flow)
+     - 0.0
+     - +0.087 (flow)
+     - 3,358
+     - 0
+     - 2.372
+     - release-15.rst
+   * - t3, S/N output buffer in 200 x 100 um, revision A of v1.5
+     - 36cb844
+     - final, GDS
+     - +0.331 (flow)
+     - 0.0
+     - +0.078 (flow)
+     - 47
+     - 0
+     - 2.351
+     - release-15.rst
