@@ -76,6 +76,12 @@ modes = ["func"]
 reason = "the core reset, asserted once the register port has closed and released through its synchronizer in clk"
 
 [[crossing]]
+scheme = "other"
+from = ["rst_n", "reg_rst_n"]
+modes = ["shift"]
+reason = "in shift mode test_mode bypasses the reset synchronizers and the wait for the register port, so that scan controls every reset: both resets reach the core's and the register port's flops straight from their pins, and the tester holds them steady through shift and capture. scan_en is free in this mode, so the search follows the functional paths too"
+
+[[crossing]]
 scheme = "qualified"
 from = ["u_register_port.request_address", "u_register_port.request_wdata", "u_register_port.request_write"]
 reason = "address, write and data are held from the request's launch until its acknowledge, and the core reads them only when the synchronized request rises"
