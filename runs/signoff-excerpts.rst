@@ -3,6 +3,83 @@ Sign-off runs
 
 Newest release first. Each section names the build and commit of its runs.
 
+v1.5: INIT copy, scan_en in shift mode, new run
+-----------------------------------------------
+
+On the build of commit 74d8ddd, whose flow built revision A from ``rtl/``
+(run t3 of runs/release-15.rst) and ``make revb`` revision B on it,
+``signoff run signoff/sps.toml --record``::
+
+    PASS  size         2 of 2 items passed, 23 s
+    PASS  bench        16 of 16 items passed, 24 s
+    FAIL  crossings    9 of 10 items passed, 341 s
+            fail unlisted/shift: 1639 crossings with no [[crossing]] entry: reg_rst_n
+            (asynchronous) to u_register_reset_sync.second_stage (reg_clk), rst_n
+            (asynchronous) to u_register_port.u_core_running_sync.first_stage (reg_clk), ...
+    PASS  slack        39 of 39 items passed, 412 s
+    PASS  mutants      2 of 2 items passed, 477 s
+    PASS  constrained  19 of 19 items passed, 794 s
+    OPEN  sdc          22 of 23 items passed, 800 s
+            fail limits/shift: set_max_delay: 40 (at most 7.692) [open: limit: ...]
+    PASS  ir           2 of 2 items passed, 1242 s
+    PASS  rtl          7 of 7 items passed, 1350 s
+            note: not a full proof: 141 of 56925 compare points rest on 20000 random cycles
+    PASS  lvs          12 of 12 items passed, 1426 s
+    PASS  drc          3 of 3 items passed, 1440 s
+    SIGNOFF FAIL sps (not signed off): 27 passed; failed: crossings; open: sdc
+
+The crossing entry for the resets in shift mode followed (commit 8c139ff), and
+``signoff run signoff/sps.toml --only crossings`` on the same build then read
+``PASS crossings 11 of 11 items passed``. The first constraints of this
+release, with scan_en against both clocks and the pairing cut by false paths,
+had failed ``constrained`` (``crossings/shift: clk to reg_clk: no bound on the
+paths to u_register_port.acknowledge/SCE ... and 79 more``), which the 40 ns
+crossing bound of commit 74d8ddd mended.
+
+Main figures of revision A, against release 1.4's:
+
+==========================  =================  =================
+figure                      v1.4 A             v1.5 A
+==========================  =================  =================
+setup, slow                 +0.306 ns          +0.357 ns
+hold, fast                  +0.053 ns          +0.075 ns
+synthesized cells           121,495            122,647
+placed cells                154,373            151,814
+cell area, utilization      2.382 mm2, 66.5%   2.351 mm2, 66.0%
+power, workload             101.7 mW           99.95 mW
+clock tree power            30.8 mW            28.7 mW
+IR drop VDD, VSS            0.388%, 0.350%     0.371%, 0.300%
+clock mean, skew (slow)     2.427, 1.057 ns    2.661, 0.169 ns
+port skew                   0.072 ns           0.076 ns
+clock slew, typical         95.9 ps            54.0 ps
+rtl points on random runs   141 of 56,553      141 of 56,925
+==========================  =================  =================
+
+The worst setup path runs from ``u_clusterer.merge_valid`` into
+``u_clusterer.u_label_map.free_label[3]``, the worst hold path from
+``u_clusterer.u_cluster_table.store_entry[9]`` into CT0's ``B_DIN[9]``.
+
+``signoff run signoff/sps_revb.toml --record`` after ``make revb`` on that
+revision A, whose ECO changed no instance (``make revb-count``), with the
+crossing entry of commit 8c139ff::
+
+    PASS  crossings    11 of 11 items passed, 302 s
+    PASS  slack        39 of 39 items passed, 401 s
+    OPEN  sdc          22 of 23 items passed, 712 s
+            fail limits/shift: set_max_delay: 40 (at most 7.692) [open: the same limit ...]
+    PASS  frozen       5 of 5 items passed, 726 s
+    PASS  ir           2 of 2 items passed, 1124 s
+    PASS  rtl          7 of 7 items passed, 1270 s
+    PASS  drc          3 of 3 items passed, 1345 s
+    PASS  lvs          12 of 12 items passed, 1349 s
+    SIGNOFF OPEN sps_revb (not signed off): 29 passed; open: sdc
+
+Revision B reads setup +0.357 ns and hold +0.075 ns, 99.94 mW and 0.372% and
+0.301% of IR drop. ``make revb-clock`` on the parasitics of both runs (A's
+extracted again by ``--only parasitics`` on the same layout) found every clock
+pin within 3.84 ps at the slow corner and 1.23 ps at the fast corner, and its
+self-test refused a clock net with twenty times its load.
+
 v1.4: settings copy by ECO
 --------------------------
 
