@@ -976,7 +976,8 @@ The macros are arranged as follows.
   SRAMs and has no mouth. The north edge's middle third carries no macro, so
   revision B's ``cand_*`` pins there reach the output register through
   placeable rows.
-- ``dd_*`` pins are spread over the middle third of the west edge, ``cand_*``
+- ``dd_*`` pins lie in the middle third of the west edge, where the pin
+  placer puts them beside the ingress (710 to 984 um in release 1.5), ``cand_*``
   pins over the top 55 um of the east edge (Metal3 and Metal5 by turns, one
   track apart), and the register port, clock, reset and test pins over the
   west 263 um of the south edge, under the register port's logic.
@@ -1054,9 +1055,10 @@ part of the build. Its files run at commit b440b49 (tag ``v1.4``).
 Size
 ----
 
-The plan gave the block about 105,000 cells. Synthesis gives 122,142 cells
-(1.812 mm2) at WIDTH_COUNT 4, the bottom of its range, for the RTL of commit
-3af0e6c (sign-off's count), 144,597 for the RTL of 86e3a39, 141,472 for the RTL
+The plan gave the block about 105,000 cells. Synthesis gives 122,647 cells at
+WIDTH_COUNT 4, the bottom of its range, for the RTL of release 1.5 (commit
+36cb844, sign-off's count), 122,142 (1.812 mm2) for the RTL of commit 3af0e6c,
+144,597 for the RTL of 86e3a39, 141,472 for the RTL
 of b16d7d2 and 138,142 for the RTL of the first freeze. The planned size is corrected to the synthesized count at
 four widths, neither padded nor cut. The locked limit of cells is a ceiling on
 size, which the sign-off's size check holds the synthesized count to, and the

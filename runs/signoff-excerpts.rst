@@ -36,6 +36,18 @@ had failed ``constrained`` (``crossings/shift: clk to reg_clk: no bound on the
 paths to u_register_port.acknowledge/SCE ... and 79 more``), which the 40 ns
 crossing bound of commit 74d8ddd mended.
 
+``make signoff`` on a clean checkout of commit 163c1cc, on an empty build
+folder, in 51 minutes (peak 16.1 GB)::
+
+    SIGNOFF OPEN sps (not signed off): 29 passed; open: sdc; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF OPEN sps_revb (not signed off): 30 passed; open: sdc; not applicable: rebuilt, levels, faults
+    ARRIVAL slow: 17064 flop pins, 27 sram pins compared, worst shift 3.84 ps at u_clusterer.u_label_map.age[436]$_DFFE_PP_/CLK
+    ARRIVAL fast: 17064 flop pins, 27 sram pins compared, worst shift 1.23 ps at u_clusterer.u_label_map.age[423]$_DFFE_PP_/CLK
+
+with ``PASS record 17 of 17`` in both runs and the own scripts passing (four-state,
+scan shift, random start resets 32 of 32, revision B's count, equivalence and
+clock comparison with their self-tests).
+
 Main figures of revision A, against release 1.4's:
 
 ==========================  =================  =================

@@ -32,6 +32,15 @@ that `scan_en` needs into the register port's flops (see Open items). The
 limit misstates the specification's shift budget for that one port; it is
 listed, not relaxed. Every other sign-off check and every own check passed.
 
+`make signoff` on a clean checkout of commit 163c1cc, on an empty build
+folder, read `SIGNOFF OPEN sps` (29 passed, `record` 17 of 17, open: `sdc`)
+and `SIGNOFF OPEN sps_revb` (30 passed, `record` 17 of 17, open: `sdc`), with
+every own script that it runs passing: the four-state run, the scan shift of
+all 17 chains, the random start resets (32 of 32), revision B's instance count
+(0 changed) and its self-test, its equivalence check, and the clock arrival
+comparison (3.84 ps slow, 1.23 ps fast) and its self-test. The `--release`
+runs were not made, since a release run admits no open item.
+
 ## Targets
 
 The figures come from the runs `signoff run signoff/sps.toml --record` and
@@ -184,7 +193,9 @@ runs, in order:
   instance count and the count's self-test, the early sign-off on its routed
   DEF and the equivalence check of its netlist.
 
-@@CI@@
+`.ci/run` on a clean checkout of commit 163c1cc, with an empty HOME, passed in
+1,145 s (19 minutes), beside `make signoff` of the same commit; release 1.4's
+(b440b49), which built the settings copy ECO too, took 1,369 s.
 
 `make signoff` builds everything from a clean checkout to the GDS. It runs the
 four-state check, the scan shift and the random start reset check, and then
@@ -201,7 +212,11 @@ revision B's ECO its own under `build/sps_revb/`, and each runs again only
 when the content of its inputs changes; the thread count (`THREADS`, 8; the
 ECO runs at 4) is one of them, since results repeat only at a fixed count.
 
-@@TIMES@@
+On the 15-core build machine the flow takes about 3 minutes from the RTL to
+the GDS, revision B's ECO 2 and `make views` 4 at four threads. `make signoff`
+of commit 163c1cc took 51 minutes in all, with a peak of 16.1 GB of memory
+(release 1.4: 53 minutes). The sign-off runs run one at a time. `make signoff`
+leaves about 11 GB under `build/`, and `make views` adds 3.6 GB.
 
 The project needs the sign-off command `signoff`, Verilator, Yosys, OpenROAD,
 OpenSTA, KLayout with its Python module, Python 3 and the IHP SG13G2 kit in
